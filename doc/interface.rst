@@ -1,0 +1,861 @@
+Interface
+=========
+
+Varberga-OAM carries ATM cells in two directions between an SDH framer and an
+ATM layer device. The receive direction takes cells from framer receive
+(``frx``) to ATM-layer receive (``arx``). The transmit direction takes cells
+from ATM-layer transmit (``atx``) to framer transmit (``ftx``). This document
+gives everything that can be seen at the pins: the cell ports, the cell
+formats, the configuration commands, the registers, the resets and the test
+modes. All numbers that verification needs are given here once.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - own
+     - core clock, 116.64 MHz (8.573 ns)
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low
+   * - ``frx_clk``
+     - in
+     - own
+     - framer receive clock, 38.88 MHz, asynchronous to ``clk``
+   * - ``frx_data[7:0]``, ``frx_soc``, ``frx_valid``
+     - in
+     - ``frx_clk``, both edges
+     - framer receive cell stream
+   * - ``ftx_clk``
+     - out
+     - ``clk``/3
+     - framer transmit forwarded clock
+   * - ``ftx_data[7:0]``, ``ftx_soc``, ``ftx_valid``
+     - out
+     - ``ftx_clk``, both edges
+     - framer transmit cell stream
+   * - ``ftx_ready``
+     - in
+     - async
+     - the framer can take cells
+   * - ``atx_clk``
+     - in
+     - own
+     - ATM-layer transmit clock, 38.88 MHz, asynchronous to ``clk``
+   * - ``atx_data[7:0]``, ``atx_soc``, ``atx_valid``
+     - in
+     - ``atx_clk``, both edges
+     - ATM-layer transmit cell stream
+   * - ``atx_ready``
+     - out
+     - async
+     - the chip can take cells on ``atx``
+   * - ``arx_clk``
+     - out
+     - ``clk``/3
+     - ATM-layer receive forwarded clock
+   * - ``arx_data[7:0]``, ``arx_soc``, ``arx_valid``
+     - out
+     - ``arx_clk``, both edges
+     - ATM-layer receive cell stream
+   * - ``arx_ready``
+     - in
+     - async
+     - the ATM layer device can take cells
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan test; receive domains then run from ``clk``
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - ``clk``
+     - four scan chains
+   * - ``mbist_start``
+     - in
+     - async
+     - a rising edge starts memory BIST
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - async
+     - memory BIST result
+
+Cell ports
+----------
+
+Every cell port moves one byte on each edge of its clock, rising and falling.
+With a 38.88 MHz port clock a byte takes 1.5 core cycles, and a 53-byte cell
+slot takes 79.5 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning on one clock edge
+   * - ``data[7:0]``
+     - one byte of a cell
+   * - ``valid``
+     - 1 when ``data`` is a byte of a cell; bytes with ``valid`` low are ignored
+   * - ``soc``
+     - 1 on the first byte of a cell, only with ``valid``
+
+A cell is the 53 valid bytes that follow and include a byte with ``soc``.
+Valid bytes of one cell need not be adjacent. A ``soc`` that arrives before
+the 53rd byte of the current cell aborts that cell, which is dropped and
+counted as a runt. Valid bytes outside a cell are ignored.
+
+The receive ports (``frx``, ``atx``) capture on both edges of the forwarded
+clock. Their data is valid from 4.5 ns before to 4.5 ns after each edge.
+
+The transmit ports (``ftx``, ``arx``) forward a clock at ``clk``/3 with 50%
+duty and change data half way between its edges. Data is valid from 3.5 ns
+before to 3.5 ns after each edge into 10 pF. A transmit port starts a cell on
+any edge of its clock, and sends ``valid`` low for one byte time at a time
+when it has nothing to send.
+
+Flow control
+~~~~~~~~~~~~
+
+``ftx_ready`` and ``arx_ready`` are asynchronous. A transmit port starts no
+cell while its ready input is low; a cell already started is completed. The
+port samples ready through a two-stage synchronizer, so a cell may start up to
+3 byte times after ready falls.
+
+``atx_ready`` is asynchronous. While it is low the ATM layer device must start
+no new cell; a cell already started is completed and accepted. The chip lowers
+``atx_ready`` when the transmit user-cell FIFO has room for fewer than two
+cells, and while any logic behind the ``atx`` port is in reset. It lowers
+``atx_ready`` for at most 64 consecutive slots (5,088 core cycles) for a full
+FIFO. After that it raises ``atx_ready`` again, and a user cell that then
+finds the FIFO full is dropped and counted in ``TX_FIFO_DROPS``. This keeps
+configuration cells flowing while ``ftx`` is held.
+
+``frx`` cannot be held. A receive cell that finds the FIFO full is dropped and
+counted in ``RX_FIFO_DROPS``.
+
+Cell format
+-----------
+
+Cells use the NNI header. Payload byte *n* is cell byte 5 + *n*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - ``VPI[11:4]``
+   * - 1
+     - ``VPI[3:0]``, ``VCI[15:12]``
+   * - 2
+     - ``VCI[11:4]``
+   * - 3
+     - ``VCI[3:0]``, ``PTI[2:0]``, ``CLP``
+   * - 4
+     - HEC
+   * - 5 to 52
+     - payload bytes 0 to 47
+
+The HEC of a cell that the chip builds is the CRC-8 of bytes 0 to 3 with the
+generator x^8 + x^2 + x + 1, XORed with 0x55. Received HEC bytes are not
+checked, and cells that pass through keep their bytes unchanged.
+
+Cell classes
+~~~~~~~~~~~~
+
+Each received cell is classed by its header, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Header
+     - Handling
+   * - idle
+     - VPI 0 and VCI 0
+     - dropped at the ingress port; only its header is staged
+   * - configuration
+     - VPI 0, VCI 31, on ``atx``
+     - taken to the configuration handler; never enters the FIFO
+   * - reserved
+     - VPI 0, VCI 31, on ``frx``
+     - dropped and counted in ``RX_RESERVED_DROPS``
+   * - F4 segment OAM
+     - VCI 3
+     - processed on the VP connection of its VPI
+   * - F4 end-to-end OAM
+     - VCI 4
+     - processed on the VP connection of its VPI
+   * - F5 segment OAM
+     - PTI 100
+     - processed on the VC connection of its VPI and VCI
+   * - F5 end-to-end OAM
+     - PTI 101
+     - processed on the VC connection of its VPI and VCI
+   * - user
+     - any other
+     - passed; counted on its VC connection and its VP connection
+
+Only user cells with PTI 0xx count in performance-monitoring blocks. Cells
+with PTI 110 and 111 pass as user cells, refresh continuity, and are not
+counted in blocks.
+
+OAM cell payload
+~~~~~~~~~~~~~~~~
+
+OAM payloads follow the usual layout: byte 0 holds the OAM type and the
+function type, bytes 1 to 45 the function's fields, byte 46 six zero bits and
+the two high bits of the CRC-10, and byte 47 its low eight bits. The CRC-10
+uses the generator x^10 + x^9 + x^5 + x^4 + x + 1 with a zero start value,
+computed over payload bytes 0 to 45 and the six zero bits. Over all 48 bytes
+of a good cell it gives zero. Fields that the chip does not use are filled
+with 0x6A in cells that it builds, and ignored in cells that it receives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte 0
+     - Cell
+     - Fields
+   * - 0x10
+     - AIS
+     - none
+   * - 0x11
+     - RDI
+     - none
+   * - 0x14
+     - continuity check (CC)
+     - none
+   * - 0x18
+     - loopback (LB)
+     - byte 1 bit 0: loopback indication; bytes 2 and 3: correlation tag; bytes 4 to 37 0x6A
+   * - 0x20
+     - forward performance monitoring (FPM)
+     - byte 1: sequence number (MCSN); bytes 2 and 3: total user cells (TUC) modulo 65,536; bytes 4 and 5: BIP-16 of the block
+
+An OAM cell with a bad CRC-10 changes no state. It is counted in
+``RX_CRC_ERRORS`` or ``TX_CRC_ERRORS`` and is still passed or terminated by
+its flow as below.
+
+Connections
+-----------
+
+Each direction has 512 connections. A connection is either a VC, keyed by VPI
+and VCI, or a VP, keyed by VPI alone. The connection number is the index of
+its entry in the direction's lookup table, ``{set[7:0], way}``.
+
+Lookup table
+~~~~~~~~~~~~
+
+The table has 256 sets of two ways. Entry layout (32 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 30
+     - VP connection
+   * - 29:18
+     - VPI
+   * - 17:2
+     - VCI (0 for a VP)
+   * - 1:0
+     - 0
+
+The set of a key is ``fold(VPI, VCI) XOR {VP, 7'b0}``, with VCI taken as 0
+for a VP key and the fold chosen by ``HASH_SEL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HASH_SEL``
+     - fold
+   * - 0
+     - ``VCI[7:0] ^ VCI[15:8] ^ VPI[7:0] ^ {4'h0, VPI[11:8]}``
+   * - 1
+     - ``VCI[7:0] ^ {VCI[11:8], VCI[15:12]} ^ {VPI[3:0], VPI[7:4]} ^ {VPI[11:8], 4'h0}``
+   * - 2
+     - ``VCI[7:0] ^ VCI[15:8] ^ {VPI[6:0], VPI[7]} ^ {VPI[11:8], 4'h0}``
+   * - 3
+     - ``VCI[7:0] ^ {VCI[14:8], VCI[15]} ^ {VPI[0:7]} ^ {4'h0, VPI[11:8]}`` where ``VPI[0:7]`` is bits 0 to 7 in reversed order
+
+Every fold maps 256 consecutive VCI values of one VPI, and 256 consecutive
+VPI values, to distinct sets. All 512 connections fit for keys allocated in
+consecutive ranges. For random keys the first refusal comes near the 69th add,
+and about 374 keys fit. ``HASH_SEL`` must be written before any connection is
+added; changing it with connections in the table makes them unreachable.
+
+A cell is looked up with its VC key ``{VPI, VCI}`` and with its VP key
+``{VPI}``. Each hit is a connection of the cell. A cell with no hit passes
+unchanged.
+
+Context entry
+~~~~~~~~~~~~~
+
+Each connection has one 64-bit context entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``cc_source``
+     - send a CC cell in each tick in which no user cell of the connection passed
+   * - 1
+     - ``cc_sink``
+     - declare loss of continuity (LOC) after 3 ticks without a user or CC cell
+   * - 2
+     - ``seg_end``
+     - the connection ends segment flows (VCI 3, PTI 100): such OAM cells are terminated
+   * - 3
+     - ``e2e_end``
+     - the connection ends end-to-end flows (VCI 4, PTI 101): such OAM cells are terminated
+   * - 4
+     - ``lb_end``
+     - loopback cells with indication 1 on a terminated flow are turned around
+   * - 5
+     - ``rdi_gen``
+     - send RDI in the other direction while AIS or LOC is declared
+   * - 6
+     - ``events``
+     - report alarm events
+   * - 7
+     - ``provisioned``
+     - set by ``CONN_ADD``, cleared by ``CONN_DEL``
+   * - 8
+     - ``ais``
+     - AIS state
+   * - 9
+     - ``rdi``
+     - RDI state
+   * - 10
+     - ``loc``
+     - LOC state
+   * - 11
+     - ``lb_done``
+     - a loopback has returned and is not yet reported
+   * - 12
+     - ``ais_reported``
+     - the AIS state last reported
+   * - 13
+     - ``rdi_reported``
+     - the RDI state last reported
+   * - 14
+     - ``loc_reported``
+     - the LOC state last reported
+   * - 15
+     - ``lb_pending``
+     - a loopback was sent and has not returned
+   * - 23:16
+     - ``rx_tick``
+     - tick of the last user or CC cell received
+   * - 31:24
+     - ``tx_tick``
+     - tick of the last user cell passed
+   * - 39:32
+     - ``ais_tick``
+     - tick of the last AIS cell received
+   * - 47:40
+     - ``rdi_tick``
+     - tick of the last RDI cell received
+   * - 63:48
+     - ``lb_tag``
+     - correlation tag of the pending loopback
+
+Performance entries
+~~~~~~~~~~~~~~~~~~~
+
+Performance bank 0 holds the open block; bank 1 holds the totals. A
+connection can be a block source (it sends FPM cells) or a block sink (it
+checks received FPM cells) in each direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank 0 bits
+     - Field
+   * - 15:0
+     - running BIP-16 of the open block
+   * - 31:16
+     - user cells in the open block
+   * - 47:32
+     - TUC: the source's count of user cells sent, or the sink's TUC from the last FPM cell
+   * - 55:48
+     - MCSN: the next one to send, or the last one received
+   * - 57:56
+     - block size: 0 is 128 cells, 1 is 256, 2 is 512, 3 is 1,024
+   * - 58
+     - source
+   * - 59
+     - sink
+   * - 60
+     - primed: the sink has received its first FPM cell
+   * - 63:61
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank 1 bits
+     - Field
+   * - 15:0
+     - errored blocks
+   * - 31:16
+     - lost cells
+   * - 47:32
+     - misinserted cells
+   * - 63:48
+     - blocks checked
+
+Bank 1 counters saturate at 65,535.
+
+Cell processing
+---------------
+
+Per connection, a cell has these effects. A VP connection sees every cell of
+its VPI except F4 OAM cells as a user cell of its own. A VC connection sees
+only its own user cells and its F5 OAM cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Effect on the connection
+   * - user
+     - ``rx_tick`` and ``tx_tick`` set to the current tick, ``loc`` and ``ais`` cleared; with PTI 0xx, counted in the open block
+   * - CC
+     - ``rx_tick`` set, ``loc`` and ``ais`` cleared
+   * - AIS
+     - ``ais`` set, ``ais_tick`` set
+   * - RDI
+     - ``rdi`` set, ``rdi_tick`` set
+   * - LB, indication 1, on a terminated flow with ``lb_end``
+     - turned around: the same header and tag, indication 0, sent in the other direction
+   * - LB, indication 0, ``lb_pending`` and tag equal to ``lb_tag``
+     - ``lb_pending`` cleared, ``lb_done`` set
+   * - FPM, with ``sink``
+     - block checked as below
+
+An OAM cell is terminated (not passed) when its flow ends at the connection:
+``seg_end`` for VCI 3 and PTI 100, ``e2e_end`` for VCI 4 and PTI 101. Other
+OAM cells pass and are still processed. A loopback cell that must be turned
+around and finds the other direction's builder busy is dropped and counted in
+``LB_DROPS``.
+
+Block source
+~~~~~~~~~~~~
+
+Each user cell (PTI 0xx) of a source connection adds its payload to the
+BIP-16 (bytewise pairs XOR: payload bytes 2k and 2k+1 form bit 15:8 and 7:0 of
+word k) and counts 1. When the count reaches the block size, the block ends:
+an FPM cell with the next MCSN, TUC advanced by the block's count, and the
+block's BIP-16 is queued in the FIFO behind the block's last user cell, and the
+open block restarts. In the receive direction a block ends only while the
+FIFO, counting queued FPM cells, holds fewer than six cells; otherwise the
+block grows until a later user cell finds room. An FPM cell that reaches the
+head of the FIFO is always sent next.
+
+Block sink
+~~~~~~~~~~
+
+Each user cell (PTI 0xx) of a sink connection adds to the running BIP-16 and
+count. An FPM cell with a good CRC-10 ends the block. If the sink is primed,
+the block's sent count is its TUC minus the previous TUC (modulo 65,536):
+
+- fewer cells received than sent adds the difference to lost cells;
+- more received than sent adds the difference to misinserted cells;
+- equal counts with a BIP-16 different from the cell's adds one errored block;
+- blocks checked counts one.
+
+The sink then stores the TUC and MCSN, sets primed, and restarts the open
+block. The first FPM cell only primes the sink.
+
+Timer scan
+~~~~~~~~~~
+
+Each direction counts ticks of ``TICK_SLOTS`` times 80 core cycles. At the
+start of each tick its timer scan visits every provisioned connection once,
+starting after the first connection whose request was refused in the previous
+scan. A scan that has not finished when the next tick starts is counted in
+``RX_SCAN_OVERRUNS`` or ``TX_SCAN_OVERRUNS`` and finishes first. At tick T it:
+
+- declares LOC with ``cc_sink`` when T - ``rx_tick`` is 3 or more;
+- clears ``ais`` when T - ``ais_tick`` is 3 or more, and ``rdi`` likewise;
+- requests a CC cell with ``cc_source`` when T - ``tx_tick`` is 2 or more;
+- requests an RDI cell in the other direction with ``rdi_gen`` while ``ais`` or ``loc`` is set;
+- with ``events``, reports one alarm event for the lowest of AIS, RDI and LOC
+  whose state differs from its reported copy, or a returned loopback, and
+  updates the copy when the event is accepted.
+
+A refused CC or RDI request is tried again at the next tick. Tick differences
+are modulo 256, and the scan keeps every stamp within 8 ticks of T. LOC is
+cleared by the next user or CC cell.
+
+Cell order
+~~~~~~~~~~
+
+User cells and FPM cells of one connection leave in the order in which they
+arrived or were generated. Other cells that the chip builds (CC, AIS, RDI,
+loopback, responses and alarm events) may go ahead of queued user cells. In
+the receive direction an inserted cell takes a slot only while the FIFO holds
+fewer than six cells, or in a slot freed by a dropped idle, reserved or
+terminated cell. In the transmit direction an inserted cell goes next, and
+``atx_ready`` holds the ATM layer device while the FIFO fills.
+
+Order where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - context, performance and lookup banks
+     - cell path, configuration handler, timer scan
+     - the cell path wins; the handler is served ahead of the scan and is
+       given at least one read-modify-write in every slot; each request is one
+       whole read-modify-write, never interleaved
+   * - a connection
+     - ``CONN_DEL`` or ``CONN_ADD`` against a cell of that connection in flight
+     - the table change waits until no cell of the connection is between lookup and its last bank update
+   * - a builder
+     - FPM at the FIFO head, responses, RDI, loopback, CC, user cells
+     - in that order of priority
+   * - the response queue
+     - command responses, alarm events
+     - two places; events may take only one, so a response always finds room unless ``arx`` is held
+   * - a port
+     - port reset against a cell in transfer
+     - the cell is lost; no partial cell leaves a transmit port
+
+Configuration
+-------------
+
+Configuration cells arrive on ``atx`` with VPI 0, VCI 31. Each carries one
+command. Responses and alarm events leave on ``arx`` with VPI 0, VCI 31,
+PTI 0, CLP 0, and a CRC-10 in payload bytes 46 and 47. Commands are executed
+in arrival order, one at a time. Two commands can wait; a third is dropped and
+counted in ``CMD_DROPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload byte
+     - Command
+   * - 0
+     - opcode
+   * - 1
+     - tag, returned in the response
+   * - 2 to 11
+     - arguments
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Arguments
+     - Response data
+   * - 0x01
+     - ``REG_WRITE``
+     - byte 2: register; bytes 3 to 6: value, most significant first
+     - none
+   * - 0x02
+     - ``REG_READ``
+     - byte 2: register
+     - bytes 3 to 6: value
+   * - 0x03
+     - ``CONN_ADD``
+     - byte 2: bit 0 direction (0 receive, 1 transmit), bit 1 VP; bytes 3 and 4: VPI; bytes 5 and 6: VCI; byte 7: context bits 6:0; byte 8: bank 0 bits 59:56
+     - bytes 3 and 4: connection number
+   * - 0x04
+     - ``CONN_DEL``
+     - byte 2: direction; bytes 3 and 4: connection
+     - none
+   * - 0x05
+     - ``CTX_READ``
+     - byte 2: direction; bytes 3 and 4: connection
+     - bytes 3 to 10: context entry
+   * - 0x06
+     - ``PM_READ``
+     - byte 2: bit 0 direction, bit 1 bank; bytes 3 and 4: connection
+     - bytes 3 to 10: bank entry
+   * - 0x07
+     - ``CTX_SET``
+     - byte 2: direction; bytes 3 and 4: connection; byte 5: context bits 6:0
+     - none
+   * - 0x08
+     - ``LOOPBACK``
+     - byte 2: direction of the return; bytes 3 and 4: connection in that direction; bytes 5 and 6: tag
+     - none
+   * - 0x09
+     - ``PORT_RESET``
+     - byte 2: bit 0 ``frx``, 1 ``ftx``, 2 ``atx``, 3 ``arx``
+     - none
+   * - 0x0A
+     - ``PM_CLEAR``
+     - byte 2: direction; bytes 3 and 4: connection
+     - none
+
+Numbers wider than a byte are sent most significant byte first. A response's
+byte 0 is the opcode with bit 7 set, byte 1 the tag, byte 2 the status, and
+bytes 3 to 10 the data, with unused bytes 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - refused: a third key in a set (counted in ``ADD_REFUSED``), or a key already present
+   * - 2
+     - bad opcode, register or argument
+   * - 3
+     - no such connection
+
+``CONN_ADD`` writes the entry in way 0 of the key's set if it is free, else in
+way 1. It initialises the context with the given settings, ``provisioned``
+set, all states clear and every stamp at the current tick, bank 0 with the
+given size, source and sink bits and zero counts, and bank 1 with zeros.
+``CONN_DEL`` clears the entry's valid bit and the context's ``provisioned``
+bit. ``LOOPBACK`` sets ``lb_pending`` and ``lb_tag`` in the named
+connection's context and sends a loopback cell with indication 1 and that
+header in the opposite direction. ``PORT_RESET`` resets the named ports as
+under Resets.
+
+Alarm events
+~~~~~~~~~~~~
+
+An alarm event is a cell like a response, with byte 0 0xE0, byte 1 0, byte 2
+the direction (bit 4) and the event code (bits 3:0), and bytes 3 and 4 the
+connection number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Event
+   * - 1, 2
+     - AIS declared, cleared
+   * - 3, 4
+     - RDI declared, cleared
+   * - 5, 6
+     - LOC declared, cleared
+   * - 7
+     - loopback returned
+
+Registers
+---------
+
+Registers are 32 bits. Counters are 16 bits, saturate, read in bits 15:0, and
+are cleared by any ``REG_WRITE`` to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4F414D01
+     - device identifier
+   * - 0x01
+     - ``HASH_SEL``
+     - read, write
+     - 0
+     - bits 1:0: lookup fold
+   * - 0x02
+     - ``TICK_SLOTS``
+     - read, write
+     - 1458
+     - bits 15:0: tick length in units of 80 core cycles; values below 24 read back and act as 24; 1458 is 1 ms
+   * - 0x03
+     - ``STATUS``
+     - read
+     - 
+     - bit 0: table clear done; bits 7:4: ``frx``, ``ftx``, ``atx``, ``arx`` out of reset
+   * - 0x10
+     - ``RX_FIFO_DROPS``
+     - counter
+     - 0
+     - receive user cells dropped at a full FIFO
+   * - 0x11
+     - ``TX_FIFO_DROPS``
+     - counter
+     - 0
+     - transmit user cells dropped at a full FIFO
+   * - 0x12
+     - ``RSP_DROPS``
+     - counter
+     - 0
+     - responses dropped at a full response queue
+   * - 0x13
+     - ``ADD_REFUSED``
+     - counter
+     - 0
+     - ``CONN_ADD`` refused for a full set
+   * - 0x14
+     - ``RX_SCAN_OVERRUNS``
+     - counter
+     - 0
+     - receive scans that overran their tick
+   * - 0x15
+     - ``TX_SCAN_OVERRUNS``
+     - counter
+     - 0
+     - transmit scans that overran their tick
+   * - 0x16
+     - ``RX_CRC_ERRORS``
+     - counter
+     - 0
+     - receive OAM cells with a bad CRC-10
+   * - 0x17
+     - ``TX_CRC_ERRORS``
+     - counter
+     - 0
+     - transmit OAM cells with a bad CRC-10
+   * - 0x18
+     - ``RX_RUNTS``
+     - counter
+     - 0
+     - cells on ``frx`` aborted by an early ``soc``
+   * - 0x19
+     - ``TX_RUNTS``
+     - counter
+     - 0
+     - cells on ``atx`` aborted by an early ``soc``
+   * - 0x1A
+     - ``RX_RESERVED_DROPS``
+     - counter
+     - 0
+     - cells on ``frx`` with VPI 0, VCI 31
+   * - 0x1B
+     - ``CMD_DROPS``
+     - counter
+     - 0
+     - configuration cells dropped with two commands waiting
+   * - 0x1C
+     - ``LB_DROPS``
+     - counter
+     - 0
+     - loopback turnarounds dropped at a busy builder
+   * - 0x20
+     - ``RX_CELLS_IN``
+     - counter
+     - 0
+     - non-idle cells received on ``frx``
+   * - 0x21
+     - ``TX_CELLS_IN``
+     - counter
+     - 0
+     - non-idle cells received on ``atx``, configuration cells included
+   * - 0x22
+     - ``RX_CELLS_OUT``
+     - counter
+     - 0
+     - cells sent on ``arx``
+   * - 0x23
+     - ``TX_CELLS_OUT``
+     - counter
+     - 0
+     - cells sent on ``ftx``
+
+A read of an unused address returns status 2.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` low
+     - 16 core cycles (137 ns), with ``clk`` running
+     - everything; asserted at once, released through a synchronizer in each
+       of ``clk``, ``frx_clk`` and ``atx_clk``; then the table clear
+   * - table clear
+     - 512 core cycles, after every chip reset and every MBIST run
+     - writes every lookup entry invalid and every context and performance entry to zero; no port accepts a cell until it ends
+   * - ``PORT_RESET`` of a receive port
+     - 16 core cycles, generated inside
+     - the port's capture and staging logic and its core-side reader; the cell in transfer is lost; the reader restarts at the next ``soc`` after the port's release has returned through a synchronizer
+   * - ``PORT_RESET`` of a transmit port
+     - 16 core cycles, generated inside
+     - the port's egress staging and launch; a cell in transfer is cut, so the port sends ``valid`` low and the device sees a runt
+   * - MBIST
+     - about 5,200 core cycles, then the table clear
+     - every functional domain held in reset
+
+No port accepts a cell while the logic behind it is in reset: ``atx_ready`` is
+low, ``frx`` cells are dropped, and transmit ports send ``valid`` low. A
+receive port accepts the first ``soc`` that it sees after its reset has ended.
+The receive port clocks must run for 4 of their periods after ``rst_n`` rises
+before the port leaves reset.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - Use
+   * - functional
+     - 0
+     - 0
+     - 8.573 ns
+     - normal operation
+   * - scan shift
+     - 1
+     - 1
+     - 40 ns
+     - four chains, ``scan_in[n]`` to ``scan_out[n]``
+   * - scan capture
+     - 1
+     - 0
+     - 40 ns
+     - one capture pulse
+   * - MBIST
+     - 0
+     - 0
+     - 8.573 ns
+     - memory BIST at speed
+
+In test mode both receive domains run from ``clk``, asynchronous resets are
+held off, and every clock gate is open.
+
+Memory BIST starts on a rising edge of ``mbist_start``. The chip holds every
+functional domain in reset, waits until every bank engine is idle, runs March
+C- on all ten memories at speed, and then clears the tables. ``mbist_done``
+rises when the run and the clear have ended and stays high until the next
+rising edge of ``mbist_start`` or ``rst_n``. ``mbist_fail`` is then 1 if any
+memory failed.
