@@ -550,10 +550,13 @@ Configuration
 -------------
 
 Configuration cells arrive on ``atx`` with VPI 0, VCI 31. Each carries one
-command. Responses and alarm events leave on ``arx`` with VPI 0, VCI 31,
-PTI 0, CLP 0, and a CRC-10 in payload bytes 46 and 47. Commands are executed
-in arrival order, one at a time. Two commands can wait; a third is dropped and
-counted in ``CMD_DROPS``.
+command, which is taken when the whole cell has arrived; a configuration cell
+cut short by an early ``soc`` gives nothing. Their CRC-10 is not checked.
+Responses and alarm events leave on ``arx`` with VPI 0, VCI 31, PTI 0, CLP 0,
+and a CRC-10 in payload bytes 46 and 47. Commands are executed in arrival
+order, one at a time. Besides the command being executed, two commands can
+wait; a further one is dropped without a response and counted in
+``CMD_DROPS``. Every command that is executed gets exactly one response.
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +620,11 @@ counted in ``CMD_DROPS``.
 
 Numbers wider than a byte are sent most significant byte first. A response's
 byte 0 is the opcode with bit 7 set, byte 1 the tag, byte 2 the status, and
-bytes 3 to 10 the data, with unused bytes 0.
+bytes 3 to 10 the data. Unused bytes up to byte 11 are 0, and so is all data
+unless the status is 0. Any opcode outside 0x01 to 0x0A is a bad opcode.
+A connection number above 511, or a VPI above 4095 in ``CONN_ADD``, is a bad
+argument. Reserved argument bits are ignored, and the ``provisioned`` bit
+cannot be set by a command.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +634,7 @@ bytes 3 to 10 the data, with unused bytes 0.
    * - 0
      - done
    * - 1
-     - refused: a third key in a set (counted in ``ADD_REFUSED``), or a key already present
+     - refused: a third key in a set (counted in ``ADD_REFUSED``), or a key already present (not counted)
    * - 2
      - bad opcode, register or argument
    * - 3
@@ -641,7 +648,12 @@ given size, source and sink bits and zero counts, and bank 1 with zeros.
 bit. ``LOOPBACK`` sets ``lb_pending`` and ``lb_tag`` in the named
 connection's context and sends a loopback cell with indication 1 and that
 header in the opposite direction. ``PORT_RESET`` resets the named ports as
-under Resets.
+under Resets, and answers when their 16-cycle reset has ended; an empty mask
+answers status 0.
+
+When both directions offer an alarm event in the same cycle, they take turns,
+the receive direction first after reset. Events are never dropped: a
+direction's event waits in its context until the queue takes it.
 
 Alarm events
 ~~~~~~~~~~~~
@@ -784,7 +796,12 @@ are cleared by any ``REG_WRITE`` to them.
      - 0
      - cells sent on ``ftx``
 
-A read of an unused address returns status 2.
+A read of an unused address, and a write of ``ID``, ``STATUS`` or an unused
+address, returns status 2 and changes nothing. A counter write clears the
+counter whatever the value; an event counted in the same cycle is kept.
+Counts show two cycles after the event. Every register returns to its reset
+value after a chip reset and after an MBIST run, because both reset the
+configuration handler.
 
 Resets
 ------
