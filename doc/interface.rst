@@ -22,7 +22,7 @@ Pins
    * - ``clk``
      - in
      - own
-     - core clock, 116.64 MHz (8.573 ns)
+     - core clock, 116.64 MHz (8.573 ns), 45% to 55% duty
    * - ``rst_n``
      - in
      - async
@@ -120,7 +120,7 @@ The receive ports (``frx``, ``atx``) capture on both edges of the forwarded
 clock. Their data is valid from 4.5 ns before to 4.5 ns after each edge.
 
 The transmit ports (``ftx``, ``arx``) forward a clock at ``clk``/3 with 50%
-duty and change data half way between its edges. Data is valid from 3.5 ns
+duty (48.3% to 51.7% over the duty range of ``clk``) and change data half way between its edges. Data is valid from 3.5 ns
 before to 3.5 ns after each edge into 10 pF. A transmit port starts a cell on
 any edge of its clock, and sends ``valid`` low for one byte time at a time
 when it has nothing to send.
@@ -470,7 +470,9 @@ block's BIP-16 is queued in the FIFO behind the block's last user cell, and the
 open block restarts. In the receive direction a block ends only while the
 FIFO, counting queued FPM cells, holds fewer than six cells; otherwise the
 block grows until a later user cell finds room. An FPM cell that reaches the
-head of the FIFO is always sent next.
+head of the FIFO is always sent next. A block that grows past 65,535 cells is
+misreported at the far end; that takes the receive FIFO at six cells or more
+for about 45 ms.
 
 Block sink
 ~~~~~~~~~~
@@ -541,7 +543,8 @@ Order where requests meet
      - in that order of priority
    * - the response queue
      - command responses, alarm events
-     - two places; events may take only one, so a response always finds room unless ``arx`` is held
+     - two places; events may take only one, so a response always finds room
+       unless ``arx`` is held or the receive direction has no free slot
    * - a port
      - port reset against a cell in transfer
      - the cell is lost; no partial cell leaves a transmit port
@@ -867,8 +870,9 @@ Test modes
      - 8.573 ns
      - memory BIST at speed
 
-In test mode both receive domains run from ``clk``, asynchronous resets are
-held off, and every clock gate is open.
+In test mode both receive domains run from ``clk``, the reset synchronizers
+are bypassed so that ``rst_n`` drives every reset directly, and every clock
+gate is open. ``rst_n`` must be held high during scan shift and capture.
 
 Memory BIST starts on a rising edge of ``mbist_start``. The chip holds every
 functional domain in reset, waits until every bank engine is idle, runs March

@@ -1,0 +1,11 @@
+Varberga-OAM
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
+   verification

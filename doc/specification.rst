@@ -1,0 +1,1095 @@
+Specification
+=============
+
+Varberga-OAM is the ATM OAM fault-management and performance-monitoring
+processor of an STM-4c access multiplexer. It sits inline between the SDH
+framer and the ATM layer device, carries a cell in every slot in both
+directions, and checks and generates the OAM flows of 512 F4 and F5
+connections a direction. The chip is one flat level, ``varberga_oam``, in IHP
+SG13G2 at 116.64 MHz, with about 32,000 standard cells, ten SRAM macros and an
+84-pad ring. There is no hardened partition, so every limit belongs to this
+one level and flat timing is the only timing.
+
+What can be seen at the pins, including every number that the testbench
+checks, is given in the Interface specification. This document gives the
+architecture, the physical plan and the budgets behind them. Figures marked
+as estimates rest on typical-corner Liberty data and on assumed activity, and
+are replaced by measured figures as the runs come in.
+
+Directions and pipeline
+-----------------------
+
+The receive direction carries cells from framer receive (``frx``) to ATM-layer
+receive (``arx``). The transmit direction carries cells from ATM-layer
+transmit (``atx``) to framer transmit (``ftx``). Both directions are instances
+of ``oam_direction`` (``DIR`` 0 for receive, 1 for transmit) and each has its
+own five macros. A byte takes 1.5 core cycles, so a 53-byte slot takes 79.5
+core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work in one slot
+   * - 1
+     - ingress port
+     - DDR capture on the forwarded clock, write into the staging buffer,
+       Gray write pointer to the core
+   * - 2
+     - header parser
+     - VPI, VCI, PTI and CLP, cell class, running BIP-16 and CRC-10 over the
+       payload, FIFO place for the cell
+   * - 3
+     - lookup
+     - hash of the VC key and the VP key, read of both ways of each, tag
+       compare
+   * - 4
+     - context engine
+     - one read-modify-write of the context of each matched connection
+   * - 5
+     - monitor
+     - one read-modify-write of performance bank 0 for each matched
+       connection, and of bank 1 at block end or on an FPM cell
+   * - 6
+     - OAM cell builder
+     - pass, drop, terminate or turn around, and OAM cells built into free
+       slots with header, payload and CRC-10
+   * - 7
+     - user-cell FIFO
+     - user cells in order with FPM markers while an inserted cell goes out
+   * - 8
+     - egress port
+     - egress staging, DDR launch, forwarded clock at ``clk``/3
+
+Each cell is looked up with its VC key and with its VP key, because an F4
+flow sees every cell of its VP. A user cell therefore updates its VC
+connection and its VP connection when both are provisioned.
+
+The parser classifies a cell once its fourth header byte is in. A user cell
+gets its FIFO place at that point and is cut through, so it can leave while
+the rest of it is still arriving and while stages 3 to 5 update its
+connections.
+An OAM cell is also written into the FIFO as it arrives, but the builder
+decides at the end of the cell, once the context and the CRC-10 are known,
+whether it passes or is terminated. A terminated cell is removed before it
+reaches the head.
+
+Bank access
+~~~~~~~~~~~
+
+Each macro has a bank engine (``bank_engine``) placed along its pin edge. The
+engine holds the wide datapath (read data register, modify logic and write
+data) and serves the rest of the direction over a narrow request interface.
+Read data is registered at the macro with no logic in front of the register,
+because clock to data out takes 6.4 to 6.6 ns of the 8.573 ns period at the
+slow corner. A read-modify-write reads in cycle n, registers at n+1 and writes
+at n+2. The performance-bank update from the registered read data to the
+write data (16-bit XOR, increment and block-end compare) is one cycle and is
+never pipelined further.
+
+Every bank serves one whole read-modify-write at a time. The context bank is
+shared by the cell path, the configuration handler and the timer scan, in that
+order of priority, and the handler is given one read-modify-write in every
+slot ahead of the scan. The budget in one slot follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Context bank cycles
+   * - whole cycles in a slot, at least
+     - 79
+   * - cell path, two read-modify-writes
+     - 6
+   * - configuration handler, one read-modify-write
+     - 3
+   * - left for the timer scan
+     - 70
+
+A full scan of 512 entries takes 1,536 bank cycles, which is 21.9 slots at 70
+cycles a slot, so a scan ends within 22 slots. The tick clamps to a minimum of
+24 slots, which leaves two slots of margin, and a scan that overruns its tick
+is counted. The lookup bank needs at most four reads a slot and the
+performance banks at most two read-modify-writes each.
+
+Cell order and rate matching
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order rules and the drop rules are given in the Interface specification
+(Cell processing). The design reasons behind them follow.
+
+An FPM cell is queued as a marker behind the last user cell of its block, so
+that the far end counts the block over exactly the cells that it reports. In
+the receive direction ``frx`` cannot be held. An inserted cell therefore takes
+a slot only while the FIFO holds fewer than six entries, or in a slot freed by
+a dropped idle, reserved or terminated cell, and a marker is queued only
+under the same limit. A marker that reaches the head is always sent. It takes
+the slot in which the head entry would have left anyway, so sending it never
+makes the FIFO grow. The FIFO holds nine cells, and the three above the limit
+take the cells already in flight and the faster receive clock.
+
+The receive clocks may be up to 20 ppm faster than ``clk``/3. The difference
+is absorbed by idle cells, which are dropped at the ingress port and never
+staged past the header. A faster receive stream that carries no idle cell
+and no gap can therefore fill the FIFO, after which user cells are dropped and
+counted.
+
+The transmit direction holds ``atx`` with ``atx_ready`` for a full FIFO, but
+for a bounded time, so that configuration cells, which are taken out at the
+parser ahead of the FIFO, always get in.
+
+Hand-off between directions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Loopback cells to be returned and RDI requests are handed from one direction
+to the builder of the other. Configuration cells arrive on ``atx`` and go to
+the configuration handler at the east end of the spine. Responses and alarm
+events leave on ``arx`` through the receive builder, from a two-cell response
+queue in which one place is kept for command responses. The handler never
+stalls the transmit pipeline.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Placement
+     - Function
+   * - chip top
+     - ``varberga_oam``
+     - pad ring
+     - pads, supply pads and the core
+   * - core
+     - ``oam_core``
+     - whole core
+     - two directions, four ports, handler, MBIST, resets and test clocking
+   * - ingress port
+     - ``port_ingress``
+     - west edge (``frx``), east edge (``atx``)
+     - DDR capture, staging buffer, Gray crossing, port reset handshake
+   * - egress port
+     - ``port_egress``
+     - north-east opening (``arx``), south-west opening (``ftx``)
+     - egress staging, forwarded clock, DDR launch, ready synchronizer
+   * - direction
+     - ``oam_direction``
+     - receive or transmit band with its spine row and macro row
+     - parser, lookup, context engine, monitor, builder, FIFO, timer scan
+   * - configuration handler
+     - ``config_handler``
+     - east end of the spine
+     - command queue, registers and counters, bank requests, response queue
+   * - memory BIST
+     - ``mbist_sequencer``, ``mbist_collar``
+     - sequencer central, one collar beside each macro
+     - March C- on all ten macros at speed
+   * - wrappers
+     - ``clock_gate``, ``clock_mux``, ``sync_bit``, ``reset_sync``,
+       ``sram_512x32``, ``sram_512x64``, ``sram_256x16``
+     - with their users
+     - every clock gate, synchronizer and macro of the core sits behind one
+       of these
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Per direction
+     - Engine work
+   * - ``lut``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 1
+     - two-way hash table, key and valid
+   * - ``ctx``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 1
+     - AIS, RDI and LOC state, continuity stamps, loopback tag, settings
+   * - ``pm0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 1
+     - running BIP-16 and count of the open block, TUC, MCSN, block size
+   * - ``pm1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 1
+     - errored, lost and misinserted block totals, blocks checked
+   * - ``fifo``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 419.95 x 136.97
+     - 1
+     - user-cell FIFO, 9 cells of 27 words
+
+The macro area is 2 x (79,720 + 3 x 150,102 + 57,521) = 1,175,100 um2. Every
+macro sits behind its wrapper with ``A_DLY`` (and ``B_DLY``) tied to 1 and its
+BIST port driven by its collar. The field layouts of the banks are given in
+the Interface specification (Connections).
+
+Memory BIST
+~~~~~~~~~~~
+
+One sequencer broadcasts operation, address and data background to a collar
+beside each macro. Each collar drives its macro's BIST port and compares the
+read data locally, so no read data crosses the chip. March C- takes ten
+operations a word, which is 5,120 cycles on the 512-word macros. All ten
+macros run together, and a collar of a 256-word macro stays idle while the
+broadcast address is 256 or above, because a wrapped address would read a
+word that the same march element has already written.
+
+On ``mbist_start`` the sequencer holds every functional domain in reset and
+waits until every bank engine is idle. It keeps ``A_MEN`` and ``A_BIST_MEN``
+(and those of the B port) low for two cycles around each edge of
+``A_BIST_EN``, because the macros allow no access in the cycle before or after
+that edge and static timing cannot see the rule. The table clear follows the
+run.
+
+Staging buffers and STAGE_BYTES
+-------------------------------
+
+Each of the four ports stages ``STAGE_BYTES`` bytes of ``{soc, byte}`` in
+flip-flops. The parameter is one value in ``oam_pkg`` for all four ports. The
+planned depth is one cell and the accepted range is half a cell to two cells.
+The depth must be even, because the ingress write pointer counts byte pairs on
+the rising edge of the port clock and crosses to the core as a Gray code in a
+reflected window, whose cycle has even length. The planned depth is therefore
+54 and the range 28 to 106.
+
+The ingress buffer is written in the port's clock domain with one clock gate
+a byte lane, and read in the core domain once the synchronized pointer shows
+the byte. The egress buffer is loaded in the core domain and read by a byte
+select, not shifted, so each byte lane is clocked only when it is loaded.
+
+Functional floor
+~~~~~~~~~~~~~~~~
+
+The ingress buffer must hold every byte from its capture until the reader
+takes it. Taking the conservative case in which the reader takes no payload
+byte before the cell's class and FIFO place are decided, the peak occupancy
+is the number of bytes captured by the time of that decision. The budget below
+counts core cycles from the capture of byte 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Running total
+   * - byte 3 captured
+     - 4.5
+     - 4.5
+   * - pair holding byte 3 shown by the write pointer
+     - 3 at most
+     - 7.5
+   * - two-stage synchronizer in ``clk``
+     - 3 at most
+     - 10.5
+   * - reader and parser take bytes 0 to 3
+     - 4
+     - 14.5
+   * - class and FIFO place decided
+     - 1
+     - 15.5
+
+By 15.5 cycles byte 10 has been captured, so 11 bytes are staged and the next
+pair is being written, which makes 13 bytes. The ingress floor is therefore
+14 bytes, rounded up to an even depth. The egress buffer starts a cell once 8
+bytes are staged, and the hand-over from the direction needs about four more
+bytes to turn round on ``in_ready``, so its floor is 12 bytes.
+
+The latency limit of the requirements, ``latency_cycles - 1.5 x staged_bytes
+<= 24.5``, lets the latency grow by 1.5 cycles a staged byte, as it would if
+each buffer filled before it were read. Because user cells are cut through,
+the latency is nearly independent of the depth. The egress waits for byte 7,
+which is captured at 10.5 cycles and reaches the egress staging about 12
+cycles later, and the launch then waits up to 2.5 cycles for its edge. The
+estimated latency is about 26 cycles, which needs a depth of only 2 bytes
+under the limit. The limit is 66.5 cycles at 28 bytes and 105.5 cycles at 54
+bytes.
+
+The functional floor is therefore 14 bytes, below the accepted range, and
+every even depth from 28 to 106 works. The depth is set once, after the first
+synthesis, to bring the cell count nearest 32,000, and the run record gives
+the count at each depth tried. The testbench confirms the latency with its
+``latency_cycles`` figure.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``clk``
+     - input pad, north
+     - 8.573 ns, 40 ns in the scan modes
+     - the core, the egress ports and the ingress readers
+   * - ``frx_clk``
+     - input pad, west
+     - 25.720 ns, asynchronous
+     - ``frx`` capture and staging writes
+   * - ``atx_clk``
+     - input pad, east
+     - 25.720 ns, asynchronous
+     - ``atx`` capture and staging writes
+   * - ``ftx_clk``
+     - output pad, south
+     - ``clk``/3
+     - forwarded with ``ftx`` data
+   * - ``arx_clk``
+     - output pad, north
+     - ``clk``/3
+     - forwarded with ``arx`` data
+
+The core clock is set by the 512-word macros. The clock source must hold its
+duty cycle within 45% to 55% at the pad, because one edge of each forwarded
+clock is made from the falling edge of ``clk``. Skew stays within 0.7 ns in
+each domain.
+
+In test mode both receive domains are clocked from ``clk`` through
+``clock_mux``, so the scan modes have one clock.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each direction has a clock gate right after the root (``rx`` and ``tx``),
+opened while a non-idle cell is in the direction's pipeline. Below the root,
+each bank engine has its own gate, opened while any of its requesters (cell
+path, timer scan, configuration handler, hand-off from the other direction)
+has a request pending, and the builder and egress are clocked while they hold
+a cell. Each staging byte lane has its own gate. The timer scan's tick
+counter, the clock dividers and the synchronizers are on the ungated branch,
+so the timers keep running while the cell pipeline is stopped.
+
+The configuration handler sits on the ungated branch, but its command queue,
+response queue, register file and counters must be clocked only when they are
+loaded, by gates that synthesis infers from their load enables or by
+``clock_gate``. Left free-running, the handler alone would take about 4.4 mW,
+which is more than the whole idle budget below.
+
+Every gate is opened by its test enable in test mode. The gates lengthen the
+tree and tighten skew and fast-corner hold, so the tree is built with its
+gates in place from the first clock tree run.
+
+Idle power budget
+~~~~~~~~~~~~~~~~~
+
+Idle standard-cell power, with idle cells only on both receive ports and the
+timers running at the production tick of 1 ms, must be at most 15% of the
+full-load standard-cell power. The table shares that limit out block by block.
+The estimates take 0.040 pJ for each clock cycle of a flip-flop, including
+its share of the tree, and 0.030 pJ for each cycle at a clock gate's input,
+at the typical corner. Flip-flop counts are those expected at 54 staged bytes,
+about 6,000 in all. Leakage is below 0.05 mW at every corner and is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Full load, estimate (mW)
+     - Idle, estimate (mW)
+     - Idle budget (mW)
+   * - ingress ports (2), capture and lane gates running in the port domain
+     - 0.94
+     - 0.33
+     - 0.50
+   * - egress ports (2), divider and launch registers running
+     - 1.11
+     - 0.11
+     - 0.20
+   * - direction pipelines (2), behind the ``rx`` and ``tx`` gates
+     - 11.46
+     - 0.00
+     - 0.10
+   * - bank engines (10), open only for requests
+     - 0.96
+     - 0.06
+     - 0.15
+   * - timer scans (2), tick counters free-running
+     - 0.27
+     - 0.23
+     - 0.35
+   * - configuration handler, registers gated by load
+     - 1.00
+     - 0.19
+     - 0.40
+   * - MBIST sequencer and collars
+     - 0.05
+     - 0.05
+     - 0.10
+   * - clock trunk, resets and synchronizers
+     - 0.21
+     - 0.22
+     - 0.35
+   * - reserve
+     -
+     -
+     - 0.25
+   * - total
+     - 16.0
+     - 1.17 (7.3%)
+     - 2.40 (15%)
+
+The budgets scale with the measured full-load power. The idle-power script
+measures both figures from the testbench's workload and idle runs on the
+routed netlist, and a block over its budget is named in the run record.
+
+Resets
+------
+
+The chip reset ``rst_n`` is asserted asynchronously and released through one
+``reset_sync`` in each of ``clk``, ``frx_clk`` and ``atx_clk``. Every
+register that holds control state (valid bits, pointers, counters, state
+machines) has an asynchronous reset. Data registers behind a valid bit need
+none, and the SRAMs are cleared by the table clear, because they power up
+with random contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Released when
+   * - ``rst_n``
+     - every domain at once
+     - after two edges of each domain's own clock, then the table clear runs
+       before any port accepts a cell
+   * - table clear
+     - lookup valid bits, context and both performance banks
+     - after 512 cycles, one write a cycle to all banks of both directions
+       together
+   * - ``PORT_RESET``, receive port
+     - capture, staging writer and core-side reader of the port
+     - once the port domain's release has come back to ``clk`` through a
+       synchronizer, then the reader waits for ``soc``
+   * - ``PORT_RESET``, transmit port
+     - egress staging and launch of the port
+     - at the end of the internal pulse
+   * - MBIST
+     - every functional domain, held while the sequencer runs
+     - at the end of the run, then the table clear runs
+
+The minimum lengths are given in the Interface specification (Resets). They
+follow from this structure. Assertion is asynchronous in every domain, so a
+reset takes effect without a clock, and the minimum length of ``rst_n`` only
+has to exceed the delay of the reset tree with margin. The time goes into the
+release. A receive port leaves reset only after its own two-stage synchronizer
+has seen two rising edges of the port clock and the release has crossed back
+through two stages in ``clk``, which the four port-clock periods of the
+Interface specification cover with margin. A port reset is a handshake so
+that the reader and its pointer synchronizer restart together with the writer,
+and the core never reads stale bytes as a cell. No port accepts a transfer
+while the logic behind it is in reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``test_mode``
+     - ``scan_en``
+     - What is timed
+   * - functional
+     - 8.573 ns
+     - 0
+     - 0
+     - everything at speed, receive domains asynchronous to ``clk``
+   * - scan shift
+     - 40 ns
+     - 1
+     - 1
+     - four scan chains and the scan pins
+   * - scan capture
+     - 40 ns
+     - 1
+     - 0
+     - every functional path with all domains on ``clk``, hold in particular
+   * - MBIST
+     - 8.573 ns
+     - 0
+     - 0
+     - sequencer, collars and macro BIST ports at speed
+
+In test mode both receive domains run from ``clk``, asynchronous resets are
+held off (the reset synchronizers are bypassed and the tester holds ``rst_n``
+high), and every clock gate is open. The capture mode is timed without
+asynchronous clock groups, because the paths from the receive domains into
+their synchronizers are then real paths on one clock, and a hold miss there
+fails good dies on the tester.
+
+Scan is four chains balanced within 5%, inserted after the floorplan and
+stitched by location after the first global placement. With about 6,000
+flip-flops a chain holds about 1,500 of them, which takes 60 us to load at
+25 MHz. Negative-edge flip-flops (DDR capture, egress launch and the
+forwarded-clock toggles) go at the head of their chain, ahead of every
+positive-edge flip-flop, so that no bit is lost in shift. No chain ends on the
+first stage of a synchronizer.
+
+Pins and pads
+-------------
+
+The pins are listed in the Interface specification (Pins). The ring has 84
+pads: 49 signal pads, 13 test pads, 6 core VDD and 6 core VSS pads, and 5
+IOVDD and 5 IOVSS pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads
+     - Kit cell
+   * - inputs
+     - sg13g2_IOPadIn
+   * - outputs, forwarded clocks included
+     - sg13g2_IOPadOut30mA
+   * - core supply
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+   * - I/O supply
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+   * - corners
+     - sg13g2_Corner
+
+Every output, the forwarded clocks included, uses the same 30 mA pad so that
+clock and data delays track. Framer ports are on the west and south sides,
+ATM-layer ports on the east and north sides, and ``clk`` and ``rst_n`` on the
+north side. Test pins fill the remaining slots. Every side has at least one
+VDD and VSS pair and one IOVDD and IOVSS pair. The ``arx`` pads are packed
+toward the north-east corner and the ``ftx`` pads toward the south-west
+corner, so that their output clusters sit in the row openings next to them.
+The ``frx`` and ``atx`` groups are centred on the receive and transmit bands,
+with the forwarded clock near the middle of each group.
+
+Slots are numbered from the west end on the north and south sides and from
+the south end on the east and west sides. Within a side the pads of a group
+abut, and the spare length of the side lies between slot 5 and 6 on the
+north side, and between slot 12 and 13 on the east and south sides and slot
+10 and 11 on the west side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - North
+     - East
+     - South
+     - West
+   * - 1
+     - IOVDD
+     - ``atx_ready``
+     - ``ftx_ready``
+     - ``scan_in[1]``
+   * - 2
+     - IOVSS
+     - ``atx_valid``
+     - ``ftx_valid``
+     - ``scan_out[1]``
+   * - 3
+     - ``mbist_start``
+     - ``atx_soc``
+     - ``ftx_soc``
+     - VDD
+   * - 4
+     - ``mbist_done``
+     - ``atx_data[0]``
+     - ``ftx_data[0]``
+     - VSS
+   * - 5
+     - ``mbist_fail``
+     - ``atx_data[1]``
+     - ``ftx_data[1]``
+     - IOVDD
+   * - 6
+     - VDD
+     - ``atx_data[2]``
+     - ``ftx_data[2]``
+     - IOVSS
+   * - 7
+     - VSS
+     - ``atx_data[3]``
+     - ``ftx_data[3]``
+     - VDD
+   * - 8
+     - ``rst_n``
+     - ``atx_clk``
+     - ``ftx_clk``
+     - VSS
+   * - 9
+     - ``clk``
+     - ``atx_data[4]``
+     - ``ftx_data[4]``
+     - ``scan_in[0]``
+   * - 10
+     - ``arx_ready``
+     - ``atx_data[5]``
+     - ``ftx_data[5]``
+     - ``scan_out[0]``
+   * - 11
+     - ``arx_valid``
+     - ``atx_data[6]``
+     - ``ftx_data[6]``
+     - ``frx_data[0]``
+   * - 12
+     - ``arx_soc``
+     - ``atx_data[7]``
+     - ``ftx_data[7]``
+     - ``frx_data[1]``
+   * - 13
+     - ``arx_data[0]``
+     - VDD
+     - IOVDD
+     - ``frx_data[2]``
+   * - 14
+     - ``arx_data[1]``
+     - VSS
+     - IOVSS
+     - ``frx_data[3]``
+   * - 15
+     - ``arx_data[2]``
+     - ``scan_en``
+     - VDD
+     - ``frx_clk``
+   * - 16
+     - ``arx_data[3]``
+     - ``scan_in[3]``
+     - VSS
+     - ``frx_data[4]``
+   * - 17
+     - ``arx_clk``
+     - ``scan_out[3]``
+     - ``test_mode``
+     - ``frx_data[5]``
+   * - 18
+     - ``arx_data[4]``
+     - IOVDD
+     - ``scan_in[2]``
+     - ``frx_data[6]``
+   * - 19
+     - ``arx_data[5]``
+     - IOVSS
+     - ``scan_out[2]``
+     - ``frx_data[7]``
+   * - 20
+     - ``arx_data[6]``
+     - VDD
+     - IOVDD
+     - ``frx_soc``
+   * - 21
+     - ``arx_data[7]``
+     - VSS
+     - IOVSS
+     - ``frx_valid``
+
+The count per side is shown below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal
+     - Test
+     - VDD and VSS pairs
+     - IOVDD and IOVSS pairs
+   * - north
+     - 14
+     - 3
+     - 1
+     - 1
+   * - east
+     - 12
+     - 3
+     - 2
+     - 1
+   * - south
+     - 12
+     - 3
+     - 1
+     - 2
+   * - west
+     - 11
+     - 4
+     - 2
+     - 1
+   * - total
+     - 49
+     - 13
+     - 6
+     - 5
+
+Floorplan
+---------
+
+Core and die
+~~~~~~~~~~~~
+
+The core is square, and its size follows from 52% utilization counting
+standard cells and macros over the core. The plan's estimate is 590,000 um2
+of placed cells after scan, with 15% more after the tree and repair, which is
+678,500 um2. With 1,175,100 um2 of macros the core needs 3,564,600 um2, so
+its side is 1,888 um, and 1,905.12 um once rounded up to a whole number of
+rows and sites (63 x 30.24 um). The utilization is then 51.1%. The floorplan
+script repeats this sum from the synthesized netlist, and each 100,000 um2 of
+placed cells moves the side by about 60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the core edge outward
+     - Width (um)
+   * - core ring offset, two 10 um rings and their 5 um spacing
+     - 29
+   * - channel between ring and pads
+     - 25
+   * - pads
+     - 180
+   * - bond pads
+     - 70
+   * - seal ring and its spacing
+     - 70
+   * - total, each side
+     - 374
+
+The die is therefore about 1,905 + 2 x 374 = 2,653 um on a side. Each pad
+row is 2,653 - 2 x 320 = 2,013 um long, against 21 x 85 = 1,785 um for 21
+pads of 80 um with 5 um between them, so the pad ring is not the limit.
+
+Bands
+~~~~~
+
+The macros block Metal1 to Metal4, and Metal5 runs east to west, so no signal
+crosses a macro from north to south. Every macro is therefore a horizontal
+strip in R0 or MX only, so that its Metal4 supply pins run upright under the
+Metal5 straps, with its pin edge facing the logic that uses it. Signals pass
+between bands only through the openings.
+
+The keep-outs are chosen first. A macro keeps 25 um clear along its pin edge
+for pin access, and 10 um at its ends and between macros that face each
+other. A macro against the core edge needs no keep-out there. The core is
+five horizontal bands from north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+     - Height (um)
+   * - north row
+     - ``rx.pm0`` and ``rx.pm1`` from the west edge, R0, pins down
+     - 191.34 + 25
+   * - receive band
+     - ``frx`` ingress at the west edge, flow west to east, ``arx`` egress
+       at the north-east opening, PM engines along the top, lookup, context
+       and FIFO engines along the bottom
+     - about 515
+   * - spine
+     - upper row ``rx.lut``, ``rx.ctx``, ``rx.fifo`` from the west, MX, pins
+       up, and lower row ``tx.fifo``, ``tx.ctx``, ``tx.lut`` from the west,
+       R0, pins down, backs 10 um apart on the core's centre line
+     - 25 + 191.34 + 10 + 191.34 + 25
+   * - transmit band
+     - ``atx`` ingress at the east edge, flow east to west, ``ftx`` egress at
+       the south-west opening, the mirror of the receive band
+     - about 515
+   * - south row
+     - ``tx.pm1`` and ``tx.pm0`` from the east edge, MX, pins up
+     - 191.34 + 25
+
+The receive and transmit bands share 1,905.12 - 2 x 216.34 - 442.68 =
+1,029.8 um, so each is about 515 um high. The two FIFO macros are 54.37 um
+shorter than their rows, and the notch this leaves beside each one is used by
+its FIFO engine.
+
+Openings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opening
+     - Width (um)
+     - Carries
+   * - north row, east end
+     - 1,905.12 - 1,578.96 - 10 = 316
+     - ``arx`` output cluster, ``clk`` and ``rst_n`` into the core
+   * - south row, west end
+     - 316
+     - ``ftx`` output cluster
+   * - spine, west end
+     - 78
+     - receive-to-transmit hand-off, MBIST broadcast
+   * - spine, east end
+     - 166
+     - transmit-to-receive hand-off, configuration handler to the transmit
+       direction, clock trunk
+
+The spine rows are 1,641.07 um long with their two 10 um gaps, which leaves 2
+x 122 um for the two spine openings after their end keep-outs. The split
+follows the signals that must cross. The transmit-to-receive hand-off is a
+128-bit build request with its handshake, about 130 signals. The handler has
+its bulk at the east end of the receive band, next to the builder that sends
+its responses, so about 240 signals of its transmit-side bank requests,
+responses, configuration bytes, events and counter pulses cross at the east
+end. The west end carries the other hand-off and the MBIST broadcast, about
+150 signals. The vertical tracks are on Metal2 and Metal4 at a 0.48 um pitch,
+which is 4.2 tracks a micron, and taking 60% of them for crossings gives 2.5
+signals a micron. The east end then needs 148 um and the west end 60 um, and
+the remaining 36 um is shared evenly, so the spine is placed 44 um west of
+centre.
+
+The configuration handler and the root of the clock tree sit at the east end
+of the spine, the handler reaching up into the receive band. The ``clk`` pad
+is the nearest slot outside the ``arx`` group, and its trunk enters through
+the north opening.
+
+Macro orientation
+~~~~~~~~~~~~~~~~~
+
+Only R0 and MX are used. R0 puts the pin edge at the bottom and MX at the
+top. In both, the Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``)
+run north to south, so the Metal5 straps of the macro grid cross them.
+
+Receive ports
+~~~~~~~~~~~~~
+
+Receive data is valid 4.5 ns before and after each edge of its forwarded
+clock and is captured on the same edge. Setup has 4.5 - 0.26 = 4.24 ns and
+hold 4.5 - 0.05 = 4.45 ns for every difference between the clock and data
+paths, pads included. The capture registers therefore need not sit right
+under their pads. They are placed as one cluster at the outer end of their
+band (west end of the receive band, east end of the transmit band) on one
+port clock buffer. The group of 11 or 12 pads is taller than the band, so its
+outer pads reach the cluster through the pad channel.
+
+Transmit-port timing
+--------------------
+
+A transmit port forwards ``clk``/3 and changes data half way between its
+edges, so each byte is centred on one forwarded edge and must be valid 3.5 ns
+either side of it into 10 pF. The forwarded edges fall alternately on a
+rising and on a falling edge of ``clk``, 1.5 core periods apart, because a
+divide-by-3 with 50% duty needs both core edges.
+
+The plan launched every byte from a rising edge of ``clk``. The nearest core
+edge to each forwarded edge made from a falling edge is then half a period
+away (4.287 ns), which leaves 4.287 - 3.5 - 0.26 = 0.527 ns for setup and
+4.287 - 3.5 - 0.05 = 0.737 ns for hold, shared by every difference between the
+clock and data paths. The tight edge comes from the falling edge of ``clk``
+while its data comes from rising edges, so every percent of duty error moves
+85.7 ps from setup to hold. At 48% duty setup loses 0.17 ns, and at 45% it
+loses 0.43 ns, which is more than the margin left after the pads.
+
+Launch scheme
+~~~~~~~~~~~~~
+
+Each byte is launched one full core cycle before the forwarded edge that it
+is centred on, from a core edge of the same kind as the one that makes that
+forwarded edge. Each data pin is the XOR of a rising-edge register and a
+falling-edge register, and only one of the two changes in a byte time, so the
+pin does not glitch. The forwarded clock is made the same way from two toggle
+registers and leaves through the same XOR and the same pad type, and its edge
+made on the falling core edge rises at the pad. The registers of a port sit in
+one cluster by its pads on one clock buffer, with matched routes to the pads.
+
+Setup now spans one whole period between edges of the same kind and does not
+depend on the duty cycle. Hold spans the half period to the next launch, on
+the other kind of edge, so duty error moves into hold, and a data delay D on
+the way to the pads buys it back. The margins below are for every difference
+between the clock and data paths, pads and routes included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - launch to forwarded edge
+     - 8.573
+     - 4.287
+   * - required window
+     - -3.5
+     - -3.5
+   * - uncertainty
+     - -0.26
+     - -0.05
+   * - data delay D
+     - -D
+     - +D
+   * - margin at 50% duty
+     - 4.813 - D
+     - 0.737 + D
+   * - duty at 45% or 55%
+     - 0
+     - -0.43
+
+The data delay is sized at about 1.5 ns at the slow corner, which is about 0.8
+ns at the fast corner (estimate). Setup at the slow corner then keeps 3.31 ns
+and hold at the fast corner 1.11 ns with 45% duty. The pads' rise and fall
+differ by about 0.2 ns, and with 5% OCV the clock and data paths through the
+pads can differ by about 0.64 ns, which leaves 2.67 ns for setup and 0.47 ns
+for hold. The delay is placed by hold repair against the port constraints, or
+as delay cells after the XOR, and the constraints carry the full duty
+allowance. This interface is timed on the first placed netlist and on every
+layout after, at the slow and fast corners, and a miss is listed in the run
+record.
+
+Power grid
+----------
+
+The core grid is Metal1 followpins, TopMetal1 straps north to south and
+TopMetal2 straps east to west, with a core ring on TopMetal1 and TopMetal2
+that the 12 core supply pads feed. The followpins join TopMetal1 through via
+stacks, so Metal2 to Metal5 stay free for signals over the rows. Over each
+macro a macro grid lays Metal5 straps across its Metal4 supply pins and joins
+them to TopMetal1. Signals use Metal1 to Metal5 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch per net (um)
+   * - Metal1
+     - followpins
+     - 0.44
+     - every row
+   * - Metal5
+     - straps over macros, across their Metal4 pins
+     - 3.0
+     - 20
+   * - TopMetal1
+     - straps, north to south
+     - 4.0
+     - 60
+   * - TopMetal2
+     - straps, east to west
+     - 8.0
+     - 60
+   * - TopMetal1 and TopMetal2
+     - core ring, VDD and VSS
+     - 10.0, 5.0 apart
+     - ring
+
+TopMetal2 lines wider than 5 um keep 5 um to a neighbour where they run side
+by side for more than 50 um. The ring lines are 10 um wide and 5 um apart,
+and the VDD and VSS straps alternate 30 um apart, so 22 um lie between them.
+
+IR budget
+~~~~~~~~~
+
+Static drop must stay within 2% a rail at 1.25 times full-load power. Static
+drop scales with current, so the limit is 1.6% at full load, which is 19.2 mV
+at 1.2 V. Full load is both directions back to back, PM on every connection,
+the timer scan running and the SRAMs at characterized power. The estimate
+below takes the scan at its minimum tick, where it runs almost without a
+break, as the worst steady case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load, estimate
+     - Power (mW)
+   * - standard cells at full load
+     - 16.0
+   * - SRAMs, cell path, both directions
+     - 4.8
+   * - SRAMs, timer scan at the minimum tick, both directions
+     - 9.3
+   * - full load
+     - 30.1
+   * - 1.25 x full load
+     - 37.6
+
+The SRAM figures take 36 to 80 pJ an access of the 512-word macros and 14 to
+19 pJ of the FIFO from the kit's typical Liberty. At 1.25 times full load the
+core draws about 31 mA, or about 8.6 mA/mm2 over the core. The share of the
+limit and the estimated drop of each level of the grid follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the limit (%)
+     - Estimated drop (%)
+   * - pads to the ring and along the ring
+     - 0.5
+     - 0.15
+   * - TopMetal2 and TopMetal1 mesh
+     - 0.5
+     - 0.05
+   * - via stacks and Metal5 macro straps
+     - 0.3
+     - 0.02
+   * - Metal1 followpins between straps
+     - 0.2
+     - below 0.01
+   * - reserve
+     - 0.1
+     -
+   * - total
+     - 1.6
+     - about 0.2
+
+The grid is sized by the macro straps, the TopMetal2 spacing rule and the
+current-density limits rather than by drop. Sign-off measures the drop with
+the real supply pads as sources and the workload run's activity. There is one
+level, so the whole limit belongs to it.
+
+Decap, spares and antennas
+--------------------------
+
+Row area
+~~~~~~~~
+
+The keep-outs take about 202,000 um2, so the rows cover 3,629,500 -
+1,175,100 - 202,000 = 2,252,000 um2. Placed cells take 678,500 um2 of that,
+or 30%. Decap, spare groups, hold buffers and antenna diodes all compete for
+the free sites late in the run, and the low density of the bands leaves room
+for all four.
+
+Spares
+~~~~~~
+
+Spare groups make up about 1% of the logic instances (decap, fill, tap and
+antenna cells not counted), and no cell may be farther than 250 um from one.
+The core is divided into 8 x 8 tiles of 238 um with a group at the centre of
+each tile, moved to the nearest row where the centre falls on a macro. The
+farthest corner of a tile is 238 um from its centre along the routes. About
+52 tiles hold rows, and a group of seven cells (sg13g2_dfrbp_1, sg13g2_mux2_1,
+sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_xor2_1, sg13g2_a21oi_1, sg13g2_buf_4)
+gives about 364 cells, near 1% of about 37,000 instances after the tree and
+repair. Spare inputs are tied off, and the spare-cell map is written with the
+final layout.
+
+Decap
+~~~~~
+
+Decap fills at least 60% of the free row area left after the spares, which is
+about 0.94 mm2 at the planned cell area. It is placed after the tree and
+repair and before detailed routing, and never as part of the filler list,
+because decap cells in the filler step break rule M1.b.
+
+Antennas
+~~~~~~~~
+
+The antenna count must be zero. The SRAM views carry antenna data, so the
+router checks every net into a macro. The pads' views carry none, so a diode
+(sg13g2_antennanp) is placed next to each pad's core-side input. The router repairs the remaining nets with
+diodes after global routing. Long nets in the spine openings and the pad
+channel, up to about 1.3 mm, are the likely violations, and they are broken by
+a layer change near the gate where diodes do not clear them. The final check
+is the kit's antenna deck on the merged GDS.
