@@ -120,8 +120,9 @@ The receive ports (``frx``, ``atx``) capture on both edges of the forwarded
 clock. Their data is valid from 4.5 ns before to 4.5 ns after each edge.
 
 The transmit ports (``ftx``, ``arx``) forward a clock at ``clk``/3 with 50%
-duty (48.3% to 51.7% over the duty range of ``clk``) and change data half way between its edges. Data is valid from 3.5 ns
-before to 3.5 ns after each edge into 10 pF. A transmit port starts a cell on
+duty (48.3% to 51.7% over the duty range of ``clk``) and change data half way
+between its edges. Data is valid from 3.5 ns before to 3.5 ns after each edge
+into 10 pF. A transmit port starts a cell on
 any edge of its clock, and sends ``valid`` low for one byte time at a time
 when it has nothing to send.
 
