@@ -713,7 +713,7 @@ are cleared by any ``REG_WRITE`` to them.
      - ``STATUS``
      - read
      - 
-     - bit 0: table clear done; bits 7:4: ``frx``, ``ftx``, ``atx``, ``arx`` out of reset
+     - bit 0: table clear done; bits 4, 5, 6 and 7: ``frx``, ``ftx``, ``atx`` and ``arx`` out of reset
    * - 0x10
      - ``RX_FIFO_DROPS``
      - counter
