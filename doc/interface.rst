@@ -114,7 +114,8 @@ slot takes 79.5 core cycles.
 A cell is the 53 valid bytes that follow and include a byte with ``soc``.
 Valid bytes of one cell need not be adjacent. A ``soc`` that arrives before
 the 53rd byte of the current cell aborts that cell, which is dropped and
-counted as a runt. Valid bytes outside a cell are ignored.
+counted as a runt. An idle cell cut short is not counted, because only its
+header is staged. Valid bytes outside a cell are ignored.
 
 The receive ports (``frx``, ``atx``) capture on both edges of the forwarded
 clock. Their data is valid from 4.5 ns before to 4.5 ns after each edge.
