@@ -1,0 +1,80 @@
+FLOW_DIR := flow
+FLOW_BUILD := build/flow
+FLOW_TOP ?= varberga_oam
+FLOW_NETLIST ?= build/synth/$(FLOW_TOP).v
+FLOW_SDC ?= constraints/$(FLOW_TOP).sdc
+FLOW_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
+PYTHON ?= python3
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_TOP=$(FLOW_TOP) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	FLOW_PLAN=$(FLOW_BUILD)/floorplan_plan.tcl FLOW_REPORTS=$(FLOW_BUILD)/reports \
+	LEF_FILES="$(LEF_FILES)" LIB_SLOW="$(LIB_SLOW)" PLATFORM_DIR=$(PLATFORM_DIR)
+
+# a stage reruns only when the content of its inputs changed
+define input_sum
+	@mkdir -p $(FLOW_BUILD)/reports
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pad_order.csv \
+	$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
+
+$(FLOW_BUILD)/1_floorplan.sum: $(FLOW_NETLIST) FORCE
+	$(call input_sum,$(FLOW_FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/2_1_gplace.sum: $(FLOW_BUILD)/1_floorplan.odb FORCE
+	$(call input_sum,$(FLOW_BUILD)/1_floorplan.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/global_place.tcl)
+
+$(FLOW_BUILD)/2_2_scan.sum: $(FLOW_BUILD)/2_1_gplace.odb FORCE
+	$(call input_sum,$(FLOW_BUILD)/2_1_gplace.def $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan_stitch.tcl)
+
+$(FLOW_BUILD)/2_3_resize.sum: $(FLOW_BUILD)/2_2_scan.odb FORCE
+	$(call input_sum,$(FLOW_BUILD)/2_2_scan.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/resize.tcl $(FLOW_DIR)/fanout_trees.tcl)
+
+$(FLOW_BUILD)/2_4_dplace.sum: $(FLOW_BUILD)/2_3_resize.odb FORCE
+	$(call input_sum,$(FLOW_BUILD)/2_3_resize.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/detail_place.tcl)
+
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sum
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(FLOW_NETLIST) --lef $(LEF_FILES) \
+		--pads $(FLOW_DIR)/pad_order.csv --tcl $(FLOW_BUILD)/floorplan_plan.tcl \
+		--report $(FLOW_BUILD)/reports/floorplan.txt
+	$(FLOW_ENV) FLOW_OUT=$(FLOW_BUILD)/1_floorplan $(PNR) $(FLOW_DIR)/floorplan.tcl \
+		> $(FLOW_BUILD)/1_floorplan.log 2>&1 || (tail -20 $(FLOW_BUILD)/1_floorplan.log; exit 1)
+
+$(FLOW_BUILD)/2_1_gplace.odb: $(FLOW_BUILD)/2_1_gplace.sum
+	$(FLOW_ENV) FLOW_IN=$(FLOW_BUILD)/1_floorplan FLOW_OUT=$(FLOW_BUILD)/2_1_gplace \
+		$(PNR) $(FLOW_DIR)/global_place.tcl > $(FLOW_BUILD)/2_1_gplace.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/2_1_gplace.log; exit 1)
+
+$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_2_scan.sum
+	$(FLOW_ENV) FLOW_IN=$(FLOW_BUILD)/2_1_gplace FLOW_OUT=$(FLOW_BUILD)/2_2_scan \
+		$(PNR) $(FLOW_DIR)/scan_stitch.tcl > $(FLOW_BUILD)/2_2_scan.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/2_2_scan.log; exit 1)
+
+$(FLOW_BUILD)/2_3_resize.odb: $(FLOW_BUILD)/2_3_resize.sum
+	$(FLOW_ENV) FLOW_IN=$(FLOW_BUILD)/2_2_scan FLOW_OUT=$(FLOW_BUILD)/2_3_resize \
+		$(PNR) $(FLOW_DIR)/resize.tcl > $(FLOW_BUILD)/2_3_resize.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/2_3_resize.log; exit 1)
+
+$(FLOW_BUILD)/2_4_dplace.odb: $(FLOW_BUILD)/2_4_dplace.sum
+	$(FLOW_ENV) FLOW_IN=$(FLOW_BUILD)/2_3_resize FLOW_OUT=$(FLOW_BUILD)/2_4_dplace \
+		$(PNR) $(FLOW_DIR)/detail_place.tcl > $(FLOW_BUILD)/2_4_dplace.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/2_4_dplace.log; exit 1)
+
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/2_4_dplace.odb $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_BUILD)/2_4_dplace FLOW_OUT=$@ LEF_FILES="$(LEF_FILES)" \
+		$(OPENROAD) $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
+
+.PHONY: flow-floorplan flow-place flow-picture flow-check FORCE
+flow-floorplan: $(FLOW_BUILD)/1_floorplan.odb
+flow-place: $(FLOW_BUILD)/2_4_dplace.odb
+flow-picture: $(FLOW_BUILD)/placed.png
+
+flow-check: $(FLOW_BUILD)/2_4_dplace.odb
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(FLOW_BUILD)/2_4_dplace.def \
+		--plan $(FLOW_BUILD)/floorplan_plan.tcl --pads $(FLOW_DIR)/pad_order.csv \
+		--setup $(FLOW_DIR)/setup.tcl --lef $(LEF_FILES)
+
+FORCE:
