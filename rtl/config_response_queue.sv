@@ -100,6 +100,6 @@ module config_response_queue (
   assign rsp_req.header.vci = oam_pkg::CFG_VCI;
   assign rsp_req.header.pti = 3'b000;
   assign rsp_req.header.clp = 1'b0;
-  assign rsp_req.head = {entry[read_pointer], 8'h00};
+  assign rsp_req.head = {entry[read_pointer], oam_pkg::FILL_BYTE};
 
 endmodule
