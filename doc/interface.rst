@@ -115,7 +115,9 @@ A cell is the 53 valid bytes that follow and include a byte with ``soc``.
 Valid bytes of one cell need not be adjacent. A ``soc`` that arrives before
 the 53rd byte of the current cell aborts that cell, which is dropped and
 counted as a runt. An idle cell cut short is not counted, because only its
-header is staged. Valid bytes outside a cell are ignored.
+header is staged, and neither is a cell cut short within its header while the
+bytes so far are all zero. A cell in transfer when its port goes into reset,
+or during the table clear, is dropped silently. Valid bytes outside a cell are ignored.
 
 The receive ports (``frx``, ``atx``) capture on both edges of the forwarded
 clock. Their data is valid from 4.5 ns before to 4.5 ns after each edge.
@@ -145,7 +147,8 @@ finds the FIFO full is dropped and counted in ``TX_FIFO_DROPS``. This keeps
 configuration cells flowing while ``ftx`` is held.
 
 ``frx`` cannot be held. A receive cell that finds the FIFO full is dropped and
-counted in ``RX_FIFO_DROPS``.
+counted in ``RX_FIFO_DROPS``. A cell dropped at a full FIFO, OAM cells
+included, has no effect on any connection and is not checked for CRC-10.
 
 Cell format
 -----------
@@ -224,6 +227,11 @@ uses the generator x^10 + x^9 + x^5 + x^4 + x + 1 with a zero start value,
 computed over payload bytes 0 to 45 and the six zero bits. Over all 48 bytes
 of a good cell it gives zero. Fields that the chip does not use are filled
 with 0x6A in cells that it builds, and ignored in cells that it receives.
+
+The OAM cells that the chip builds (CC, AIS, RDI, FPM and loopback) belong to
+the end-to-end flow: on a VC connection the header is the connection's VPI and
+VCI with PTI 101, on a VP connection its VPI with VCI 4 and PTI 000, and CLP
+is 0. A turned-around loopback cell keeps the received header.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +457,7 @@ only its own user cells and its F5 OAM cells.
    * - RDI
      - ``rdi`` set, ``rdi_tick`` set
    * - LB, indication 1, on a terminated flow with ``lb_end``
-     - turned around: the same header and tag, indication 0, sent in the other direction
+     - turned around: the same header and tag, indication 0, sent in the other direction; only with a good CRC-10
    * - LB, indication 0, ``lb_pending`` and tag equal to ``lb_tag``
      - ``lb_pending`` cleared, ``lb_done`` set
    * - FPM, with ``sink``
@@ -489,7 +497,9 @@ the block's sent count is its TUC minus the previous TUC (modulo 65,536):
 - blocks checked counts one.
 
 The sink then stores the TUC and MCSN, sets primed, and restarts the open
-block. The first FPM cell only primes the sink.
+block. The first FPM cell only primes the sink. A connection that is both
+source and sink acts as the source for its user cells and as the sink for
+received FPM cells.
 
 Timer scan
 ~~~~~~~~~~
@@ -508,7 +518,9 @@ scan. A scan that has not finished when the next tick starts is counted in
   whose state differs from its reported copy, or a returned loopback, and
   updates the copy when the event is accepted.
 
-A refused CC or RDI request is tried again at the next tick. Tick differences
+A request is refused when the builder's request register for it is still
+full. A refused CC or RDI request is tried again at the next tick; a scan
+after one with no refusal starts at connection 0. Tick differences
 are modulo 256, and the scan keeps every stamp within 8 ticks of T. LOC is
 cleared by the next user or CC cell.
 
@@ -538,8 +550,8 @@ Order where requests meet
        given at least one read-modify-write in every slot; each request is one
        whole read-modify-write, never interleaved
    * - a connection
-     - ``CONN_DEL`` or ``CONN_ADD`` against a cell of that connection in flight
-     - the table change waits until no cell of the connection is between lookup and its last bank update
+     - ``CONN_DEL`` or ``CONN_ADD`` against a cell in flight
+     - the table change waits until no cell at all is between its lookup and its last bank update (at most about 25 cycles); ``CONN_ADD`` writes context and banks before the lookup entry
    * - a builder
      - FPM at the FIFO head, responses, RDI, loopback, CC, user cells
      - in that order of priority
@@ -625,8 +637,8 @@ wait; a further one is dropped without a response and counted in
 
 Numbers wider than a byte are sent most significant byte first. A response's
 byte 0 is the opcode with bit 7 set, byte 1 the tag, byte 2 the status, and
-bytes 3 to 10 the data. Unused bytes up to byte 11 are 0, and so is all data
-unless the status is 0. Any opcode outside 0x01 to 0x0A is a bad opcode.
+bytes 3 to 10 the data. Unused bytes up to byte 10 are 0, and so is all data
+unless the status is 0. Bytes 11 to 45 are 0x6A fill. Any opcode outside 0x01 to 0x0A is a bad opcode.
 A connection number above 511, or a VPI above 4095 in ``CONN_ADD``, is a bad
 argument. Reserved argument bits are ignored, and the ``provisioned`` bit
 cannot be set by a command.
@@ -650,7 +662,11 @@ way 1. It initialises the context with the given settings, ``provisioned``
 set, all states clear and every stamp at the current tick, bank 0 with the
 given size, source and sink bits and zero counts, and bank 1 with zeros.
 ``CONN_DEL`` clears the entry's valid bit and the context's ``provisioned``
-bit. ``LOOPBACK`` sets ``lb_pending`` and ``lb_tag`` in the named
+bit. ``CTX_READ`` and ``PM_READ`` return the entry whatever its state.
+``CTX_SET`` answers status 3 for a connection that is not provisioned,
+``LOOPBACK`` for one whose lookup entry is invalid or not provisioned, and
+``CONN_DEL`` for an invalid lookup entry. ``PM_CLEAR`` keeps bank 0 bits 59:56,
+zeroes the rest of bank 0 and all of bank 1, and always answers status 0. ``LOOPBACK`` sets ``lb_pending`` and ``lb_tag`` in the named
 connection's context and sends a loopback cell with indication 1 and that
 header in the opposite direction. ``PORT_RESET`` resets the named ports as
 under Resets, and answers when their 16-cycle reset has ended; an empty mask
@@ -664,8 +680,8 @@ Alarm events
 ~~~~~~~~~~~~
 
 An alarm event is a cell like a response, with byte 0 0xE0, byte 1 0, byte 2
-the direction (bit 4) and the event code (bits 3:0), and bytes 3 and 4 the
-connection number.
+the direction (bit 4) and the event code (bits 3:0), bytes 3 and 4 the
+connection number, bytes 5 to 10 zero and 0x6A fill from byte 11.
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +800,7 @@ are cleared by any ``REG_WRITE`` to them.
      - ``RX_CELLS_IN``
      - counter
      - 0
-     - non-idle cells received on ``frx``
+     - non-idle cells received on ``frx``, counted at their fourth header byte, runts and reserved cells included
    * - 0x21
      - ``TX_CELLS_IN``
      - counter
