@@ -1,0 +1,256 @@
+Verification
+============
+
+The chip is verified at its pins by one self-checking testbench,
+``varberga_oam_tb``, against expected results from a cell-level reference
+model. Both were written from the Interface specification, without the RTL.
+The bench drives the four cell ports, the ready inputs, ``rst_n`` and
+``mbist_start`` exactly as a framer and an ATM layer device would, and checks
+every cell that leaves ``ftx`` and ``arx``.
+
+Testbench
+---------
+
+The bench runs ``clk`` at the period given by ``+period_ns`` (default
+8.573 ns). ``frx_clk`` and ``atx_clk`` run free with a nominal period of three
+core periods, a start phase of their own, and an offset in parts per million
+that a run can change. Their edges are placed on an absolute time grid, so an
+offset of a few ppm is kept exactly over a long run. Receive data changes half
+way between port clock edges. ``test_mode``, ``scan_en`` and ``scan_in`` are
+held at 0.
+
+Each run reads seven files from ``tests/cases/RUN/``: the two receive-port
+streams, a control stream, two key tables and the expected cells of the two
+transmit ports. A port stream holds cells (written out in full, or as a burst
+of generated user cells over a key table), idle byte times, clock offsets and
+phase steps, and waits on responses or on flags raised by another stream. The
+``atx`` driver starts no cell while ``atx_ready`` is low. The control stream
+applies resets, starts memory BIST, holds ``ftx_ready`` and ``arx_ready``, and
+opens the window in which cell rates are measured.
+
+The transmit ports are captured on both edges of their forwarded clocks. A
+byte that changes less than 3.5 ns from a forwarded edge is an error. This
+check is switched off in the reset runs, where the forwarded clock itself may
+restart. Every captured cell is decoded into a short descriptor: a generated
+user cell by its seed, a built cell (fill 0x6A, good CRC-10) by its header and
+payload bytes 0 to 10, anything else as raw bytes, which never match.
+
+Expected cells come in three kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Matched
+     - Used for
+   * - ordered group 1
+     - in order
+     - passed cells and FPM cells
+   * - ordered group 2
+     - in order
+     - command responses
+   * - unordered
+     - any time, between a least and a most count
+     - CC, AIS, RDI and loopback cells, alarm events, FPM cells whose block
+       end depends on FIFO occupancy
+
+An ordered entry can be marked as one that may be lost (cells around a reset,
+user cells at a full transmit FIFO, responses at a held ``arx``). The number
+lost can be held against a counter read in the same run. Response fields that
+depend on timing (the tick stamps of a context entry, counters read while
+cells are being dropped) are masked. A run passes when every cell seen was
+expected, every ordered entry that may not be lost was seen, every unordered
+entry reached its least count, the runt counts stayed within the run's limit
+and no check fired. The last line is ``BENCH PASS`` or ``BENCH FAIL``. Every
+run has a watchdog in core cycles.
+
+Other checks run all the time: no transmit port sends ``valid`` and
+``atx_ready`` stays low while ``rst_n`` is low and during memory BIST,
+``atx_ready`` is never low for more than 64 slots outside a reset, no cell
+starts on ``ftx`` or ``arx`` more than three byte times after its ready input
+fell, no valid byte leaves outside a cell, and ``mbist_fail`` is 0 when
+``mbist_done`` rises.
+
+Reference model
+---------------
+
+``model/oam_model.py`` is a transaction model of the chip in Python 3.11 with
+the standard library only. It takes whole cells on the two receive ports and
+configuration commands, and gives the cells that leave each transmit port, the
+responses, the alarm events and the contents of the lookup, context and
+performance banks. Time is counted in core cycles. A tick lasts ``TICK_SLOTS``
+times 80 cycles, and the timer scan runs at the start of each tick over every
+provisioned connection. The model has no FIFO, builder or queue occupancy, so
+cells whose number or place depends on them (CC and RDI cells, events in a
+storm, FPM cells in a receive block that grows at a full FIFO) are checked by
+count ranges, not by position.
+
+``model/make_cases.py`` builds each run through ``model/case_writer.py``: it
+writes the stimulus streams and feeds the same cells, at their estimated
+arrival times, to the model, whose outputs become the expected files. Run
+``python3 model/make_cases.py`` after changing either. ``tb/run_bench.py``
+builds the bench in Verilator with the kit's pad, cell and SRAM models and runs
+every run, or the runs named on its command line.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - 512 connections a direction with consecutive keys added by command
+       (block sink on receive, block source on transmit), a refused 513th key
+       and a key already present, tick at its 24-slot minimum; both
+       directions at full load with FPM cells; polling at full receive load
+       with an idle cell every 16 cells; 40 latency probes with the receive
+       clocks at -20, -10, 0, 10 and 20 ppm and stepped phases
+     - every cell and response; 61 bank 1 totals and 35 bank 0 entries; drop,
+       refusal, overrun and cell counters; figures
+     - DR-03, DR-04, DR-06, DR-08, full-load activity
+   * - ``idle``
+     - idle cells only on ``frx`` after a connection's CC cells stop; a
+       receive connection added and read; CC cells resume; last, idle cells
+       both ways with the scan running and nothing to build
+     - LOC declared and cleared once each, RDI and CC cells built, responses
+       and context states
+     - DR-01
+   * - ``reset_mid``
+     - each reset alone in mid-traffic: ``rst_n`` at 16 cycles,
+       ``PORT_RESET`` of each port, memory BIST; a cell on ``atx`` queued to
+       start as soon as ``atx_ready`` rises
+     - traffic after each reset, registers back at reset values, tables
+       cleared, ``mbist_done`` and ``mbist_fail``
+     - reset requirements, DR-12
+   * - ``reset_min``
+     - ``rst_n`` at 16 cycles at 27 points of a cell transfer with stepped
+       sub-cycle phase; ``PORT_RESET`` of ``frx`` at 27 byte offsets and of
+       ``atx`` cutting the next cell at 14 byte offsets; receive clocks at
+       -13 and +17 ppm
+     - no stale or partial cell leaves, every cell sent after the reset arrives
+     - DR-11
+   * - ``reset_together``
+     - ``PORT_RESET`` of all four ports at once; ``rst_n`` at 8 points of a
+       port reset; ``ftx`` and ``arx`` resets at 8 byte offsets of a cell in
+       transfer; ``rst_n`` during memory BIST; a second BIST after a finished
+       one, then ``rst_n``
+     - as ``reset_min``, runts at most one a transmit reset, ``mbist_done``
+       cleared by ``mbist_start`` and by ``rst_n``
+     - DR-11, DR-12
+   * - ``vp_vc``
+     - transmit VP 7 with FPM source and CC source over VCs 7/40 and 7/41
+       (with PTI 0xx variety), VC 7/50 with CC source whose F5 CC cells fall
+       inside VP blocks; receive VP 8 sink with LOC detection over VCs 8/80
+       and 8/81, with errored, lost and misinserted blocks; one more VP a
+       direction with LOC detection, alive only through a VC's cells
+     - F4 and F5 FPM cells in place and exact; F4 and F5 totals; no LOC on
+       the VP while its VCs carry cells, LOC once they stop
+     - DR-02, R2-2
+   * - ``fpm_order``
+     - block ends while ``ftx_ready`` or ``arx_ready`` holds cells in the
+       FIFO; a receive source at full load with ten responses inserted
+     - each FPM cell right behind its block's last user cell; no receive drop
+       and no lost user cell with a marker at a FIFO of six
+     - DR-05, R2-1
+   * - ``backpressure``
+     - ``ftx_ready`` low for 200 slots under ``atx`` traffic and commands;
+       then ``arx_ready`` low for 200 slots with six commands sent
+     - ``atx_ready`` low at most 64 slots, responses during the hold,
+       ``TX_FIFO_DROPS`` equal to the user cells lost, two responses kept and
+       ``RSP_DROPS`` equal to those lost, transmit traffic through the
+       ``arx`` hold
+     - DR-13
+   * - ``commands``
+     - every opcode and register, bad opcodes, registers and arguments; the
+       four hash folds with two keys of one set, a third refused and a
+       duplicate; delete, re-delete and commands on a deleted connection;
+       sink blocks then ``PM_CLEAR``; delete and re-add at nine offsets
+       against an AIS cell in flight
+     - every response exactly
+     - DR-03 (folds and refusal), DR-14
+   * - ``oam_flows``
+     - AIS, RDI, loopback, CC and bad-CRC cells on VC and VP flows, ended and
+       passing; ``LOOPBACK`` and its return; a transmit connection's CC cells
+       stopping and its block sink; runts (idle ones too), a reserved cell, a
+       bad HEC, gaps inside cells, valid bytes outside a cell, PTI 110 and 111
+     - events, RDI and turned-around cells, context states, CRC, runt,
+       reserved and cell counters
+     - cell processing table
+   * - ``fibre_cut``
+     - 512 receive connections with consecutive keys and CC sink, events and
+       RDI; a refused 513th key; a CC cell each, then none, with the tick cut
+       from 2,000 to 24 slots; commands during the event storm
+     - one LOC event a connection, at least one RDI cell a connection, every
+       response, ``RSP_DROPS``
+     - DR-03, R2-4
+
+Figures
+-------
+
+The ``workload`` run prints three figures. ``slot_cycles`` is the mean time
+between cell starts at each transmit pad over a window of 1,200 to 1,500
+cells in each direction, the larger of the two, with both receive clocks at
+nominal rate. The window opens after both directions have carried their whole cell
+mix (user cells, received and built FPM cells) once, because a pipeline that
+first meets an OAM cell takes a one-time step in latency, which a short window
+would report as lost rate. ``latency_cycles`` is the largest time from the
+forwarded edge that captures a probe cell's first byte at ``frx`` or ``atx``
+to the forwarded edge that sends it at ``arx`` or ``ftx``, over 40 probes sent
+into an empty pipeline. ``staged_bytes`` is ``oam_pkg::STAGE_BYTES``.
+
+Two more pairs of figures mark windows for the power measurement.
+``load_from_ns`` and ``load_to_ns`` (from ``workload``) bound the full-load
+window above. ``idle_from_ns`` and ``idle_to_ns`` (from ``idle``) bound ten
+ticks of idle cells in both directions with the scan running at the 24-slot
+tick and no cell to build, which is more scan activity than the production
+tick of 1 ms gives.
+
+Readings of the specification
+-----------------------------
+
+Where the Interface specification leaves a point open, the model takes the
+reading below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reading
+   * - nominal receive clock
+     - three core periods, so that both directions have the same nominal rate
+   * - a CC cell sent by the source
+     - does not update ``tx_tick``, so an idle source sends one a tick after
+       the first two
+   * - a shorter ``TICK_SLOTS`` written during a tick
+     - the current tick ends at once if it has already run past the new length
+   * - ``RX_CELLS_IN`` and ``TX_CELLS_IN`` at a runt
+     - counted, as the cell passed its fourth header byte
+   * - ``rst_n`` during memory BIST
+     - ends the run; ``mbist_done`` stays low
+   * - passed OAM cells
+     - keep their order with user cells of every connection; the specification
+       asks this only within a connection
+   * - fields of a built loopback cell
+     - byte 1 bits 7:1 are 0, bytes 38 to 45 are 0x6A fill like bytes 4 to 37
+   * - CRC-10 counters
+     - count every F4 and F5 OAM cell with a bad CRC-10, hit or not (only hits
+       are driven)
+
+Not covered
+-----------
+
+- DR-07, R2-3 and R2-5, which are questions of placed and routed timing.
+- Counter saturation at 65,535, block counts past 65,535 and the wrap of tick
+  stamps after 256 ticks: no run is long enough.
+- ``LB_DROPS`` (a turnaround at a busy builder) and ``CMD_DROPS`` above zero:
+  both depend on pipeline timing that the specification does not fix.
+- ``ADD_REFUSED`` with random keys at the stated capacity of about 374.
+- Scan and test mode (``test_mode`` is 0 in every run), and the output window
+  at real pad delays; the 3.5 ns check only sees zero-delay edges.
+- A random start state is given only by gate-level simulation; in RTL
+  simulation the resets fall at varied points of running traffic.

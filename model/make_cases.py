@@ -1,0 +1,945 @@
+#!/usr/bin/env python3
+"""Writes the testbench runs under tests/cases/, with expected results from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from case_writer import (Case, FRX, ATX, FTX, ARX, MASK_CTX_TICKS, MASK_DATA, C_SLOT_WINDOW, C_FIGURES,
+                         C_SET_READY, C_MBIST, C_WAIT_MBIST, C_CHECK_MBIST, C_WINDOW_CHECK, C_CHECK_SKIPS, C_MARK,
+                         MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO, payload_mask, oam, user)
+from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word, oam_cell, user_cell, OAM_AIS, OAM_RDI,
+                       OAM_CC, OAM_LB, OAM_FPM, set_index)
+
+CASES = {}
+
+WORKLOAD_CONNECTIONS = 512
+
+# context settings
+CC_SOURCE = 0x01
+CC_SINK = 0x02
+SEG_END = 0x04
+E2E_END = 0x08
+LB_END = 0x10
+RDI_GEN = 0x20
+EVENTS = 0x40
+
+# bank 0 settings
+PM_SOURCE = 0x4
+PM_SINK = 0x8
+
+
+def case(function):
+    CASES[function.__name__] = function
+    return function
+
+
+def start(run, tick_slots=None):
+    run.reset(20)
+    run.wait_cycles("ctl", 1500)
+    run.sync()
+    if tick_slots is not None:
+        run.reg_write(0x02, tick_slots)
+
+
+def fpm(vpi, vci, mcsn, tuc, bip, vp=False):
+    fields = [mcsn & 0xFF, (tuc >> 8) & 0xFF, tuc & 0xFF, bip >> 8, bip & 0xFF]
+    if vp:
+        return oam_cell(header_word(vpi, 4), [OAM_FPM] + fields)
+    return oam_cell(header_word(vpi, vci, 5), [OAM_FPM] + fields)
+
+
+def counter(name):
+    return COUNTER_ADDRESS[name]
+
+
+def read_counters(run, names):
+    run.drain_commands()
+    run.wait_cycles(ATX, 3000)
+    for name in names:
+        run.reg_read(counter(name))
+
+
+@case
+def workload():
+    """Full load both ways with PM on every provisioned connection, the scan at its shortest tick, polling
+    at full receive load, and the latency sweep."""
+    run = Case("workload", 400000)
+    start(run)
+    run.reg_write(0x01, 0)
+    run.reg_write(0x02, 10)
+    run.reg_read(0x02)
+    conns = WORKLOAD_CONNECTIONS
+
+    # consecutive keys; every connection a block sink on receive and a block source on transmit
+    rx_keys = [header_word(1, 32 + n) for n in range(conns)]
+    tx_keys = [header_word(2, 32 + n) for n in range(conns)]
+    rx_conns = []
+    tx_conns = []
+    for n in range(conns):
+        rx_conns.append(run.conn_add(RX, 1, 32 + n, pm=PM_SINK, tag=n & 0xFF))
+        tx_conns.append(run.conn_add(TX, 2, 32 + n, pm=PM_SOURCE, tag=n & 0xFF))
+    assert None not in rx_conns and None not in tx_conns
+    assert run.conn_add(RX, 1, 32 + conns, tag=0x5A) is None
+    assert run.conn_add(TX, 2, 40, tag=0x5B) is None
+    run.reg_read(counter("ADD_REFUSED"), tag=0x5C)
+    run.drain_commands()
+    run.sync()
+
+    rx_base = run.add_keys(FRX, rx_keys)
+    tx_spread = run.add_keys(ATX, tx_keys)
+    hot = [tx_keys[n * 61 % conns] for n in range(3)]
+    mixed = []
+    for n in range(2 * conns):
+        mixed.append(hot[(n // 2) % 3] if n % 2 == 0 else tx_keys[(n // 2) % conns])
+    tx_mixed = run.add_keys(ATX, mixed)
+    rx_blocks = run.chip.directions[RX].blocks
+
+    # full load in both directions, measured at the transmit pads once both pipelines carry the whole mix
+    for n in range(conns):
+        run.send(FRX, fpm(1, 32 + n, 0, 1000 + n, 0))
+    early = 16
+    run.burst(FRX, rx_base, early, early, 0x1F000000)
+    run.flush(run.time[FRX])
+    for n in range(early):
+        run.send(FRX, fpm(1, 32 + n, 1, 1000 + n + 1, rx_blocks[rx_conns[n]].bip))
+    single = run.add_keys(ATX, [tx_keys[7]])
+    run.burst(ATX, single, 1, 130, 0x0E000000)
+    run.burst(ATX, tx_mixed, 2 * conns, 96, 0x0F000000)
+    run.control_waits_for_port(FRX)
+    run.control_waits_for_port(ATX)
+    run.ctl(C_SLOT_WINDOW, 1)
+    run.ctl(C_MARK, MARK_LOAD_FROM)
+    run.burst(ATX, tx_mixed, 2 * conns, 3 * conns, 0x10000000)
+    run.burst(FRX, rx_base, conns, 2 * conns, 0x20000000)
+    run.flush(run.time[FRX])
+    for n in range(conns):
+        conn = rx_conns[n]
+        tuc = 1000 + n + (3 if n < early else 2)
+        bip = rx_blocks[conn].bip
+        if n % 37 == 0:
+            bip ^= 0x0100
+        if n % 53 == 1:
+            tuc += 3
+        if n % 61 == 2:
+            tuc -= 1
+        run.send(FRX, fpm(1, 32 + n, 2 if n < early else 1, tuc, bip))
+    run.control_waits_for_port(FRX)
+    run.control_waits_for_port(ATX)
+    run.ctl(C_SLOT_WINDOW, 0)
+    run.ctl(C_MARK, MARK_LOAD_TO)
+    run.sync()
+
+    # polling at full receive load; the rare idle cell frees a slot for a response
+    for block in range(10):
+        run.burst(FRX, rx_base, conns, 16, 0x30000000 + 16 * block)
+        run.idle_cells(FRX, 1)
+    for block in range(10):
+        run.burst(ATX, tx_spread, conns, 16, 0x40000000 + 16 * block)
+        if block % 4 == 0:
+            run.reg_read(counter("RX_FIFO_DROPS"), tag=block)
+        else:
+            run.conn_command(0x05, RX, rx_conns[block * 7 % conns], tag=block, mask=MASK_CTX_TICKS)
+    run.drain_commands()
+    run.sync()
+
+    # latency with an empty pipeline, receive clocks across 20 ppm either side
+    for step, ppm in enumerate((-20, -10, 0, 10, 20)):
+        run.set_ppm(FRX, ppm)
+        run.set_ppm(ATX, -ppm)
+        for probe in range(4):
+            run.send(FRX, user_cell(rx_keys[(step * 4 + probe) * 7 % conns], 0x50000000 + step * 8 + probe),
+                     probe=1)
+            run.send(ATX, user_cell(tx_keys[(step * 4 + probe) * 11 % conns], 0x60000000 + step * 8 + probe),
+                     probe=1)
+            run.idle_bytes(FRX, 80)
+            run.idle_bytes(ATX, 80)
+            run.phase(FRX, 1373 * (probe + 1) % 8573)
+            run.phase(ATX, 2719 * (probe + 1) % 8573)
+            run.idle_bytes(FRX, 80)
+            run.idle_bytes(ATX, 80)
+    run.set_ppm(FRX, 0)
+    run.set_ppm(ATX, 0)
+    run.sync()
+
+    # block totals and counters
+    hot_conns = [tx_conns[tx_keys.index(key)] for key in hot] + [tx_conns[7]]
+    for n in range(conns):
+        if n % 16 == 0 or n % 37 == 0 or n % 53 == 1 or n % 61 == 2:
+            run.conn_command(0x06, RX | 2, rx_conns[n], tag=n & 0xFF)
+        if n % 16 == 0 or tx_conns[n] in hot_conns:
+            run.conn_command(0x06, TX, tx_conns[n], tag=n & 0xFF)
+    read_counters(run, ["RX_FIFO_DROPS", "TX_FIFO_DROPS", "RX_SCAN_OVERRUNS", "TX_SCAN_OVERRUNS",
+                        "RX_CELLS_IN", "TX_CELLS_IN", "RX_CELLS_OUT", "TX_CELLS_OUT", "RSP_DROPS", "CMD_DROPS"])
+    run.drain_commands()
+    run.ctl(C_FIGURES)
+    run.end()
+    return run
+
+
+
+def hold_ready(run, port, value):
+    run.ctl(C_SET_READY, (port << 8) | value)
+
+
+@case
+def idle():
+    """Idle cells only: the scan still declares LOC, sends RDI and CC, and a receive connection is added."""
+    run = Case("idle", 400000)
+    start(run, tick_slots=24)
+    run.built_slack = (3, None)
+    run.event_slack = (0, 0)
+    watched = run.conn_add(RX, 5, 50, settings=CC_SINK | E2E_END | EVENTS | RDI_GEN)
+    source = run.conn_add(TX, 6, 60, settings=CC_SOURCE)
+    run.drain_commands()
+    run.sync()
+
+    idle_key = run.add_keys(FRX, [0])
+    run.add_keys(ATX, [0])
+    for n in range(8):
+        run.send(FRX, oam(5, 50, 5, OAM_CC))
+        run.burst(FRX, idle_key, 1, 10, 0x100 * n)
+
+    # continuity stops; only idle cells from here on
+    run.burst(FRX, idle_key, 1, 180, 0x9000)
+    run.burst(ATX, idle_key, 1, 40, 0xA000)
+    run.sync()
+    added = run.conn_add(RX, 5, 51, settings=EVENTS, tag=0x77)
+    run.conn_command(0x05, RX, watched, tag=0x78, mask=MASK_CTX_TICKS)
+    run.conn_command(0x05, RX, added, tag=0x79, mask=MASK_CTX_TICKS)
+    run.reg_read(0x03, tag=0x7A)
+    run.drain_commands()
+    run.sync()
+
+    # continuity returns, LOC clears and RDI stops
+    for n in range(6):
+        run.send(FRX, oam(5, 50, 5, OAM_CC))
+        run.burst(FRX, idle_key, 1, 12, 0xB000 + 0x100 * n)
+    run.sync()
+    run.conn_command(0x05, RX, watched, tag=0x7B, mask=MASK_CTX_TICKS)
+    run.conn_command(0x05, TX, source, tag=0x7C, mask=MASK_CTX_TICKS)
+    run.drain_commands()
+
+    # idle cells both ways with the scan running and nothing to build, for idle power
+    run.conn_command(0x07, TX, source, [0], tag=0x7D)
+    run.conn_command(0x07, RX, watched, [0], tag=0x7E)
+    run.drain_commands()
+    run.sync()
+    run.wait_cycles("ctl", 2 * 24 * SLOT_CYCLES)
+    run.ctl(C_MARK, MARK_IDLE_FROM)
+    run.wait_cycles("ctl", 10 * 24 * SLOT_CYCLES)
+    run.ctl(C_MARK, MARK_IDLE_TO)
+    run.burst(FRX, idle_key, 1, 300, 0xC000)
+    run.burst(ATX, idle_key, 1, 300, 0xD000)
+    run.sync()
+    run.end()
+    return run
+
+
+@case
+def oam_flows():
+    """AIS, RDI, loopback, CRC errors, flow termination, runts and the counters on both directions."""
+    run = Case("oam_flows", 600000)
+    start(run, tick_slots=24)
+    run.built_slack = (3, 4)
+    x = run.conn_add(RX, 7, 70, settings=E2E_END | LB_END | EVENTS | RDI_GEN)
+    y = run.conn_add(RX, 8, vp=1, settings=SEG_END | EVENTS)
+    z = run.conn_add(TX, 9, 90, settings=E2E_END | LB_END | EVENTS)
+    w = run.conn_add(TX, 9, 95, settings=CC_SINK | EVENTS | RDI_GEN, pm=PM_SINK)
+    run.drain_commands()
+    run.sync()
+    tick = 24 * SLOT_CYCLES
+
+    # AIS on a VC: declared, RDI sent back, cleared after three ticks
+    run.send(FRX, oam(7, 70, 5, OAM_AIS))
+    run.wait_cycles(FRX, 7 * tick)
+    # RDI on a VP segment flow, terminated there
+    run.send(FRX, oam(8, 3, 0, OAM_RDI))
+    run.wait_cycles(FRX, 6 * tick)
+    # loopback turned around at the end of the flow
+    run.send(FRX, oam(7, 70, 5, OAM_LB, [1, 0x12, 0x34]))
+    # a segment cell of the VC passes, its end-to-end CC is terminated
+    run.send(FRX, oam(7, 70, 4, OAM_CC))
+    run.send(FRX, oam(7, 70, 5, OAM_CC))
+    # bad CRC: counted, no AIS, still terminated
+    run.send(FRX, oam(7, 70, 5, OAM_AIS, bad_crc=True))
+    run.wait_cycles(FRX, 2 * tick)
+    run.sync()
+
+    # loopback from a command, returned on frx
+    run.conn_command(0x08, RX, x, [0xBE, 0xEF], tag=0x81)
+    run.drain_commands()
+    run.port_waits_for_port(FRX, ATX)
+    run.wait_cycles(FRX, 400)
+    run.send(FRX, oam(7, 70, 5, OAM_LB, [0, 0x12, 0x35]))
+    run.send(FRX, oam(7, 70, 5, OAM_LB, [0, 0xBE, 0xEF]))
+    run.wait_cycles(FRX, 3 * tick)
+    run.sync()
+
+    # transmit direction: turnaround to arx, segment CC passes, bad CRC counted
+    run.send(ATX, oam(9, 90, 5, OAM_LB, [1, 0x56, 0x78]))
+    run.send(ATX, oam(9, 90, 4, OAM_CC))
+    run.send(ATX, oam(9, 90, 5, OAM_RDI, bad_crc=True))
+    run.send(ATX, user(9, 90, 0x4000, pti=6))
+    run.idle_cells(ATX, 2)
+
+    # transmit continuity and block sink: LOC on a transmit connection, RDI back on arx
+    blocks = run.chip.directions[TX].blocks
+    run.send(ATX, fpm(9, 95, 0, 50, 0))
+    for n in range(6):
+        run.send(ATX, oam(9, 95, 5, OAM_CC))
+        for k in range(3):
+            run.send(ATX, user(9, 95, 0x6100 + 4 * n + k, pti=k % 2))
+        run.idle_bytes(ATX, 300)
+    run.flush(run.time[ATX])
+    run.send(ATX, fpm(9, 95, 1, 50 + 17, blocks[w].bip))
+    run.wait_cycles(ATX, 8 * tick)
+    run.send(ATX, oam(9, 95, 5, OAM_CC))
+    run.wait_cycles(ATX, 3 * tick)
+    run.sync()
+
+    # odd cells: runts, reserved, a bad HEC, gaps inside a cell, stray bytes
+    bad_hec = user(7, 71, 0x5000)
+    bad_hec.desc |= 0x80 << 120
+    run.truncated(FRX, user(7, 72, 0x5001), 20)
+    run.truncated(FRX, user(0, 0, 0x5011), 30)
+    run.truncated(FRX, user(0, 1, 0x5012), 3)
+    run.send(FRX, user(7, 73, 0x5002))
+    run.stray_bytes(FRX, 7)
+    run.send(FRX, oam(0, 31, 0, 0x01, [0x22, 0x00]))
+    run.send(FRX, bad_hec)
+    run.send(FRX, user(7, 74, 0x5003), mid_pos=30, mid_len=9)
+    run.send(FRX, user(7, 75, 0x5004, pti=7, clp=1), pre_gap=5)
+    run.truncated(ATX, user(9, 91, 0x6001), 52)
+    run.send(ATX, user(9, 92, 0x6002), mid_pos=1, mid_len=40)
+    run.stray_bytes(ATX, 60)
+    run.send(ATX, user(9, 93, 0x6003))
+    run.sync()
+
+    for n, state in enumerate((x, y)):
+        run.conn_command(0x05, RX, state, tag=0x90 + n, mask=MASK_CTX_TICKS)
+    run.conn_command(0x05, TX, z, tag=0x92, mask=MASK_CTX_TICKS)
+    run.conn_command(0x05, TX, w, tag=0x93, mask=MASK_CTX_TICKS)
+    run.conn_command(0x06, TX | 2, w, tag=0x94)
+    read_counters(run, ["RX_CRC_ERRORS", "TX_CRC_ERRORS", "LB_DROPS", "RX_RUNTS", "TX_RUNTS", "RX_RESERVED_DROPS",
+                        "RX_CELLS_IN", "TX_CELLS_IN", "RX_FIFO_DROPS"])
+    run.reg_write(counter("RX_CRC_ERRORS"), 0)
+    run.reg_read(counter("RX_CRC_ERRORS"))
+    run.drain_commands()
+    run.end()
+    return run
+
+
+def colliding_keys(hash_sel, count, seed):
+    """Keys that share one set under a fold, and some that do not."""
+    rng = random.Random(seed)
+    target = rng.randrange(128)
+    keys = []
+    while len(keys) < count:
+        vpi = rng.randrange(1, 4096)
+        vci = rng.randrange(32, 65536)
+        if set_index(hash_sel, 0, vpi, vci) == target:
+            keys.append((vpi, vci))
+    return keys
+
+
+@case
+def commands():
+    """Every command and register, the four folds, refusals, and table changes against a cell in flight."""
+    run = Case("commands", 600000)
+    start(run)
+    for address, tag in ((0x00, 1), (0x01, 2), (0x02, 3), (0x03, 4), (0x05, 5), (0x1D, 6), (0x24, 7)):
+        run.reg_read(address, tag=tag)
+    run.reg_write(0x30, 5, tag=8)
+    run.reg_write(0x00, 5, tag=8)
+    run.reg_write(0x03, 5, tag=8)
+    run.reg_read(0x00, tag=8)
+    run.conn_add(RX, 4096, 5, tag=14)
+    run.conn_command(0x04, RX, 512, tag=15)
+    run.conn_command(0x05, TX, 700, tag=16)
+    run.command([0x00, 9])
+    run.command([0x0B, 10])
+    run.command([0xFF, 11])
+    for value in (23, 25, 1458):
+        run.reg_write(0x02, value, tag=12)
+        run.reg_read(0x02, tag=13)
+
+    # each fold: two keys of one set fit, the third is refused, and the numbers give the set
+    rng = random.Random(5)
+    for hash_sel in range(4):
+        run.reg_write(0x01, hash_sel, tag=0x20 + hash_sel)
+        run.reg_read(0x01, tag=0x24 + hash_sel)
+        added = []
+        for vpi, vci in colliding_keys(hash_sel, 3, hash_sel):
+            conn = run.conn_add(hash_sel & 1, vpi, vci, settings=0x15, pm=0x9, tag=0x30)
+            if conn is not None:
+                added.append((hash_sel & 1, conn))
+        for _ in range(6):
+            vpi, vci = rng.randrange(1, 4096), rng.randrange(32, 65536)
+            conn = run.conn_add(hash_sel & 1, vpi, vci, vp=rng.randrange(2), tag=0x31)
+            if conn is not None:
+                added.append((hash_sel & 1, conn))
+        run.conn_add(hash_sel & 1, *colliding_keys(hash_sel, 1, hash_sel)[0], tag=0x32)
+        direction, conn = added[0]
+        run.conn_command(0x06, direction, conn, tag=0x33)
+        run.conn_command(0x05, direction, conn, tag=0x34, mask=MASK_CTX_TICKS)
+        run.conn_command(0x07, direction, conn, [0x6B], tag=0x35)
+        run.conn_command(0x05, direction, conn, tag=0x36, mask=MASK_CTX_TICKS)
+        for direction, conn in added:
+            run.conn_command(0x04, direction, conn, tag=0x37)
+        run.conn_command(0x04, direction, conn, tag=0x38)
+        run.conn_command(0x05, direction, conn, tag=0x39)
+        run.conn_command(0x06, direction, conn, tag=0x3A)
+        run.conn_command(0x08, direction, conn, [1, 2], tag=0x3B)
+        run.conn_command(0x0A, direction, conn, tag=0x3C)
+    run.reg_write(0x01, 0, tag=0x3D)
+
+    # block totals, then PM_CLEAR
+    sink = run.conn_add(RX, 12, 120, pm=PM_SINK, tag=0x40)
+    run.conn_add(RX, 12, 120, pm=PM_SINK, tag=0x41)
+    run.drain_commands()
+    run.sync()
+    blocks = run.chip.directions[RX].blocks
+    tuc = 7
+    run.send(FRX, fpm(12, 120, 0, tuc, 0))
+    for block, (cells, claimed, flip) in enumerate(((5, 5, 0), (6, 4, 0), (3, 8, 0), (4, 4, 0x8000))):
+        for n in range(cells):
+            run.send(FRX, user(12, 120, 0x7000 + 16 * block + n, pti=n % 2))
+        run.send(FRX, user(12, 120, 0x7100 + block, pti=6))
+        run.flush(run.time[FRX])
+        tuc = (tuc + claimed) & 0xFFFF
+        run.send(FRX, fpm(12, 120, block + 1, tuc, blocks[sink].bip ^ flip))
+    run.send(FRX, user(12, 121, 0x7200))
+    run.sync()
+    run.conn_command(0x06, RX | 2, sink, tag=0x42)
+    run.conn_command(0x06, RX, sink, tag=0x43)
+    run.conn_command(0x0A, RX, sink, tag=0x44)
+    run.conn_command(0x06, RX | 2, sink, tag=0x45)
+
+    # delete and re-add while an AIS cell of the connection is in flight
+    victim = run.conn_add(RX, 13, 130, pm=PM_SINK, tag=0x50)
+    run.drain_commands()
+    run.sync()
+    for offset in range(0, 54, 6):
+        run.port_waits_for_port(ATX, FRX)
+        run.send(FRX, oam(13, 130, 5, OAM_AIS))
+        run.idle_bytes(ATX, offset)
+        run.conn_command(0x04, RX, victim, tag=0x51)
+        again = run.conn_add(RX, 13, 130, pm=PM_SINK, tag=0x52)
+        assert again == victim
+        run.drain_commands()
+        run.conn_command(0x05, RX, victim, tag=0x53, mask=MASK_CTX_TICKS)
+        run.drain_commands()
+        run.sync()
+    read_counters(run, ["ADD_REFUSED", "CMD_DROPS", "RSP_DROPS", "RX_CELLS_IN", "TX_CELLS_IN"])
+    run.command([0x09, 0x60, 0x00])
+    run.drain_commands()
+    run.end()
+    return run
+
+
+@case
+def vp_vc():
+    """A monitored VP carrying monitored VCs, with F5 CC cells inserted in the middle of VP blocks."""
+    run = Case("vp_vc", 700000)
+    start(run, tick_slots=24)
+    run.built_slack = (4, None)
+    vp_tx = run.conn_add(TX, 7, vp=1, settings=CC_SOURCE, pm=PM_SOURCE)
+    vc_tx = run.conn_add(TX, 7, 40, pm=PM_SOURCE)
+    run.conn_add(TX, 7, 50, settings=CC_SOURCE)
+    vp_rx = run.conn_add(RX, 8, vp=1, settings=CC_SINK | EVENTS, pm=PM_SINK)
+    vc_rx = run.conn_add(RX, 8, 80, pm=PM_SINK)
+    run.conn_add(TX, 23, vp=1, settings=CC_SINK | EVENTS)
+    run.conn_add(RX, 24, vp=1, settings=CC_SINK | EVENTS)
+    run.drain_commands()
+    run.fpm_groups[(TX, vp_tx)] = 3
+    run.fpm_groups[(RX, vp_rx)] = 3
+    run.sync()
+
+    # transmit: VC 7/40 and 7/41 traffic with gaps, so 7/50 CC cells fall inside VP blocks
+    keys = run.add_keys(ATX, [header_word(7, 40), header_word(7, 41), header_word(7, 40, 1), header_word(7, 40),
+                              header_word(23, 40)])
+    for n in range(10):
+        run.burst(ATX, keys, 5, 40, 0x1000 + 64 * n, pre_gap=12)
+    run.burst(ATX, keys, 5, 20, 0x3000)
+
+    # receive: user cells on VC 8/80 and 8/81 keep the VP alive; F4 and F5 monitoring blocks
+    rx_keys = run.add_keys(FRX, [header_word(8, 80), header_word(8, 81), header_word(8, 80, 2), header_word(24, 80)])
+    blocks = run.chip.directions[RX].blocks
+    vp_tuc, vc_tuc = 100, 200
+    run.send(FRX, fpm(8, 0, 0, vp_tuc, 0, vp=True))
+    run.send(FRX, fpm(8, 80, 0, vc_tuc, 0))
+    for block in range(5):
+        run.burst(FRX, rx_keys, 4, 40, 0x8000 + 64 * block, pre_gap=12)
+        run.flush(run.time[FRX])
+        vp_cells = blocks[vp_rx].count
+        vc_cells = blocks[vc_rx].count
+        vp_tuc = (vp_tuc + vp_cells + (1 if block == 2 else 0)) & 0xFFFF
+        vc_tuc = (vc_tuc + vc_cells - (2 if block == 3 else 0)) & 0xFFFF
+        run.send(FRX, fpm(8, 0, block + 1, vp_tuc, blocks[vp_rx].bip ^ (0x0001 if block == 4 else 0), vp=True))
+        run.send(FRX, fpm(8, 80, block + 1, vc_tuc, blocks[vc_rx].bip))
+    run.sync()
+    run.conn_command(0x06, TX, vp_tx, tag=1)
+    run.conn_command(0x06, TX, vc_tx, tag=2)
+    run.conn_command(0x06, RX | 2, vp_rx, tag=3)
+    run.conn_command(0x06, RX | 2, vc_rx, tag=4)
+    run.conn_command(0x05, RX, vp_rx, tag=5, mask=MASK_CTX_TICKS)
+    run.drain_commands()
+    run.wait_cycles(ATX, 6 * 24 * SLOT_CYCLES)
+    run.sync()
+    run.end()
+    return run
+
+
+@case
+def fpm_order():
+    """FPM cells behind their block's last user cell with a part-full FIFO, and a marker at a full receive FIFO."""
+    run = Case("fpm_order", 700000)
+    start(run)
+    tx_source = run.conn_add(TX, 20, 200, pm=PM_SOURCE)
+    rx_source = run.conn_add(RX, 21, 210, pm=PM_SOURCE)
+    rx_full = run.conn_add(RX, 22, 220, pm=PM_SOURCE)
+    run.drain_commands()
+    run.sync()
+    tx_key = run.add_keys(ATX, [header_word(20, 200), header_word(20, 201)])
+    rx_key = run.add_keys(FRX, [header_word(21, 210), header_word(21, 211), header_word(22, 220)])
+    idle_key = run.add_keys(FRX, [0])
+
+    # transmit: ftx held while the block's last cells wait in the FIFO
+    run.burst(ATX, tx_key, 1, 124, 0x1000)
+    run.control_waits_for_port(ATX)
+    hold_ready(run, 0, 0)
+    run.burst(ATX, tx_key, 2, 8, 0x2000)
+    run.wait_cycles("ctl", 12 * SLOT_CYCLES)
+    hold_ready(run, 0, 1)
+    run.burst(ATX, tx_key, 1, 140, 0x3000)
+
+    # receive: arx held for four slots around the block end
+    run.burst(FRX, rx_key, 1, 124, 0x4000)
+    run.control_waits_for_port(FRX)
+    hold_ready(run, 1, 0)
+    run.burst(FRX, rx_key, 2, 6, 0x5000)
+    run.wait_cycles("ctl", 4 * SLOT_CYCLES)
+    hold_ready(run, 1, 1)
+    run.burst(FRX, idle_key, 1, 10, 0x6000)
+    run.burst(FRX, rx_key, 1, 130, 0x7000)
+    run.burst(FRX, idle_key, 1, 10, 0x6100)
+    run.sync()
+
+    # receive at full load with responses inserted: the FIFO reaches six and blocks stretch
+    run.loose_fpm = True
+    run.burst(FRX, rx_key + 2, 1, 560, 0x8000)
+    for n in range(10):
+        run.reg_read(0x00, tag=0xA0 + n)
+    run.control_waits_for_port(FRX)
+    run.burst(FRX, idle_key, 1, 16, 0x6200)
+    run.burst(FRX, rx_key + 2, 1, 4, 0x9000)
+    run.burst(FRX, idle_key, 1, 4, 0x6300)
+    run.sync()
+    run.loose_fpm = False
+    run.conn_command(0x06, TX, tx_source, tag=1)
+    run.conn_command(0x06, RX, rx_source, tag=2)
+    run.conn_command(0x06, RX, rx_full, tag=3, mask=payload_mask(4, 5, 6, 7, 8, 9, 10))
+    read_counters(run, ["RX_FIFO_DROPS", "TX_FIFO_DROPS"])
+    run.drain_commands()
+    run.end()
+    return run
+
+
+@case
+def backpressure():
+    """ftx_ready and then arx_ready held low for 200 slots while commands are sent."""
+    run = Case("backpressure", 700000)
+    start(run)
+    tx_keys = run.add_keys(ATX, [header_word(30, 300 + n) for n in range(4)])
+    rx_keys = run.add_keys(FRX, [header_word(31, 310 + n) for n in range(4)])
+    idle_key = run.add_keys(FRX, [0])
+    run.sync()
+
+    # ftx held: the FIFO fills, atx_ready drops for at most 64 slots, then user cells are dropped and counted
+    run.control_waits_for_port(ATX)
+    hold_ready(run, 0, 0)
+    run.burst(ATX, tx_keys, 4, 5, 0x1000)
+    run.droppable = True
+    run.burst(ATX, tx_keys, 4, 10, 0x1100)
+    for n in range(12):
+        run.droppable = False
+        run.reg_read(0x00, tag=n)
+        run.droppable = True
+        run.burst(ATX, tx_keys, 4, 10, 0x2000 + 0x100 * n)
+    run.droppable = False
+    run.wait_cycles("ctl", 200 * SLOT_CYCLES)
+    hold_ready(run, 0, 1)
+    run.port_waits_for_control(ATX)
+    run.burst(ATX, tx_keys, 4, 40, 0x3000)
+    run.drain_commands()
+    run.wait_cycles(ATX, 2000)
+    run.reg_read(counter("TX_FIFO_DROPS"), tag=0x40, capture=1, mask=MASK_DATA)
+    run.drain_commands()
+    run.sync()
+
+    # arx held: two responses wait, the rest are dropped and counted; transmit traffic keeps flowing
+    hold_ready(run, 1, 0)
+    run.port_waits_for_control(ATX)
+    for n in range(6):
+        run.reg_read(0x00, tag=0x50 + n, wait=False, droppable=n >= 2)
+        run.burst(ATX, tx_keys, 4, 12, 0x4000 + 0x100 * n)
+    run.burst(FRX, idle_key, 1, 150, 0x5000)
+    run.control_waits_for_port(ATX)
+    run.wait_cycles("ctl", 200 * SLOT_CYCLES - 80 * SLOT_CYCLES)
+    hold_ready(run, 1, 1)
+    run.port_waits_for_control(ATX)
+    run.port_waits_for_control(FRX)
+    run.burst(FRX, rx_keys, 4, 30, 0x6000)
+    run.drain_commands()
+    run.reg_read(counter("RSP_DROPS"), tag=0x60, capture=2, mask=MASK_DATA)
+    run.reg_read(counter("CMD_DROPS"), tag=0x61)
+    run.drain_commands()
+    run.ctl(C_CHECK_SKIPS, (1 << 8) | (1 << 4) | 0)
+    run.ctl(C_CHECK_SKIPS, (2 << 8) | (2 << 4) | 1)
+    run.end()
+    return run
+
+
+@case
+def fibre_cut():
+    """512 receive connections lose continuity together: every LOC event and RDI cell must leave."""
+    run = Case("fibre_cut", 250000)
+    start(run, tick_slots=2000)
+    run.built_slack = (0, None)
+    run.event_slack = (0, 0)
+    conns = []
+    for n in range(512):
+        conns.append(run.conn_add(RX, 3, 100 + n, settings=CC_SINK | EVENTS | RDI_GEN, tag=n & 0xFF))
+    assert None not in conns
+    assert run.conn_add(RX, 3, 100 + 512, tag=0x5A) is None
+    run.reg_read(counter("ADD_REFUSED"), tag=0x5B)
+    run.drain_commands()
+    run.sync()
+    for n in range(512):
+        run.send(FRX, oam(3, 100 + n, 5, OAM_CC))
+    run.sync()
+
+    # the cut, with a short tick so the storm comes quickly
+    run.reg_write(0x02, 24, tag=0xF0)
+    run.wait_cycles(ATX, 10 * 24 * SLOT_CYCLES)
+    run.reg_read(0x00, tag=0xF1)
+    run.conn_command(0x05, RX, conns[0], tag=0xF2, mask=MASK_DATA)
+    run.drain_commands()
+    run.wait_cycles(ATX, 30 * 24 * SLOT_CYCLES)
+    run.sync()
+    run.conn_command(0x05, RX, conns[0], tag=0xF3, mask=MASK_CTX_TICKS)
+    run.conn_command(0x05, RX, conns[511], tag=0xF5, mask=MASK_CTX_TICKS)
+    # every RDI at least once; the count per connection is left open
+    for key in list(run.built):
+        run.built[key] = 1
+    run.reg_read(counter("RSP_DROPS"), tag=0xF4)
+    run.drain_commands()
+    run.end(settle_cycles=1000000)
+    return run
+
+
+
+def traffic_keys(run, vpi):
+    return (run.add_keys(FRX, [header_word(vpi, 200 + n) for n in range(5)]),
+            run.add_keys(ATX, [header_word(vpi + 1, 300 + n) for n in range(5)]))
+
+
+def lossy_burst(run, port, base, count, seed):
+    run.droppable = True
+    run.burst(port, base, 5, count, seed)
+    run.droppable = False
+
+
+@case
+def reset_mid():
+    """Each reset alone in the middle of traffic, with an access as soon as it has ended."""
+    run = Case("reset_mid", 900000)
+    start(run)
+    run.ctl(C_WINDOW_CHECK, 0)
+    run.ctl(C_CHECK_MBIST, 0)
+    run.runt_limit = {FTX: 3, ARX: 3}
+    rx_keys, tx_keys = traffic_keys(run, 40)
+    seed = 0x100000
+
+    def next_seed():
+        nonlocal seed
+        seed += 0x1000
+        return seed
+
+    # chip reset at its minimum length
+    run.reg_write(0x01, 2, tag=1)
+    run.conn_add(RX, 40, 400, tag=2)
+    run.drain_commands()
+    run.sync()
+    run.burst(FRX, rx_keys, 5, 4, next_seed())
+    lossy_burst(run, FRX, rx_keys, 2, next_seed())
+    run.burst(ATX, tx_keys, 5, 3, next_seed())
+    lossy_burst(run, ATX, tx_keys, 3, next_seed())
+    run.control_waits_for_port(FRX)
+    run.control_waits_for_port(ATX)
+    run.reset(16)
+    run.port_waits_for_control(ATX)
+    lossy_burst(run, FRX, rx_keys, 24, next_seed())
+    run.reg_read(0x01, tag=3)
+    run.conn_command(0x05, RX, 0, tag=4, mask=MASK_CTX_TICKS)
+    run.burst(ATX, tx_keys, 5, 10, next_seed())
+    run.burst(FRX, rx_keys, 5, 10, next_seed())
+    run.drain_commands()
+    run.sync()
+
+    # receive port reset
+    run.burst(FRX, rx_keys, 5, 6, next_seed())
+    run.port_waits_for_port(ATX, FRX)
+    lossy_burst(run, FRX, rx_keys, 14, next_seed())
+    run.command([0x09, 5, 0x01])
+    run.reg_read(0x03, tag=6)
+    run.drain_commands()
+    run.port_waits_for_port(FRX, ATX)
+    run.burst(FRX, rx_keys, 5, 10, next_seed())
+    run.sync()
+
+    # atx reset from its own command; the next cell waits for atx_ready
+    run.burst(ATX, tx_keys, 5, 6, next_seed())
+    run.command([0x09, 7, 0x04])
+    run.idle_bytes(ATX, 40)
+    run.reg_read(0x00, tag=8, wait=False)
+    run.burst(ATX, tx_keys, 5, 10, next_seed())
+    run.drain_commands()
+    run.sync()
+
+    # transmit port resets cut the cell in transfer
+    run.burst(ATX, tx_keys, 5, 3, next_seed())
+    lossy_burst(run, ATX, tx_keys, 4, next_seed())
+    run.command([0x09, 9, 0x02])
+    lossy_burst(run, ATX, tx_keys, 4, next_seed())
+    run.burst(ATX, tx_keys, 5, 10, next_seed())
+    run.drain_commands()
+    run.sync()
+    run.burst(FRX, rx_keys, 5, 6, next_seed())
+    run.port_waits_for_port(ATX, FRX)
+    lossy_burst(run, FRX, rx_keys, 8, next_seed())
+    run.command([0x09, 10, 0x08])
+    run.reg_read(0x00, tag=11)
+    run.drain_commands()
+    run.port_waits_for_port(FRX, ATX)
+    run.burst(FRX, rx_keys, 5, 10, next_seed())
+    run.sync()
+
+    # memory BIST in the middle of traffic and of the scan's bank accesses, then traffic again
+    run.reg_write(0x01, 3, tag=12)
+    run.reg_write(0x02, 24, tag=12)
+    run.conn_add(TX, 41, 410, tag=13)
+    for n in range(16):
+        run.conn_add(RX, 42, 420 + n, tag=13)
+        run.conn_add(TX, 43, 430 + n, tag=13)
+    run.drain_commands()
+    run.sync()
+    run.burst(FRX, rx_keys, 5, 4, next_seed())
+    lossy_burst(run, FRX, rx_keys, 2, next_seed())
+    run.burst(ATX, tx_keys, 5, 3, next_seed())
+    lossy_burst(run, ATX, tx_keys, 3, next_seed())
+    run.control_waits_for_port(FRX)
+    run.control_waits_for_port(ATX)
+    run.ctl(C_MBIST, 8)
+    lossy_burst(run, FRX, rx_keys, 90, next_seed())
+    run.ctl(C_WAIT_MBIST, 0)
+    run.ctl(C_CHECK_MBIST, 2)
+    run.time["ctl"] += 5800
+    run.chip.reset()
+    run.chip.cycles = run.time["ctl"]
+    run.chip.next_tick = run.chip.cycles + 1458 * SLOT_CYCLES
+    run.chip.tick_start = run.chip.cycles
+    run.port_waits_for_control(ATX)
+    run.reg_read(0x01, tag=14)
+    run.conn_command(0x05, TX, 0, tag=15)
+    run.burst(ATX, tx_keys, 5, 10, next_seed())
+    run.burst(FRX, rx_keys, 5, 10, next_seed())
+    run.drain_commands()
+    run.sync()
+    run.end()
+    return run
+
+
+@case
+def reset_min():
+    """Chip and receive port resets at their minimum length, swept across every cycle of a cell transfer."""
+    run = Case("reset_min", 900000)
+    start(run)
+    run.ctl(C_WINDOW_CHECK, 0)
+    run.runt_limit = {FTX: 40, ARX: 40}
+    rx_keys, tx_keys = traffic_keys(run, 50)
+    rng = random.Random(11)
+    seed = 0x200000
+    run.set_ppm(ATX, 17)
+    run.set_ppm(FRX, -13)
+
+    # rst_n for 16 cycles at every other core cycle of a cell
+    for step in range(27):
+        seed += 0x100
+        run.burst(FRX, rx_keys, 5, 2, seed)
+        run.burst(ATX, tx_keys, 5, 2, seed + 0x40)
+        run.idle_bytes(FRX, 150)
+        run.idle_bytes(ATX, 150)
+        lossy_burst(run, FRX, rx_keys, 1, seed + 0x20)
+        lossy_burst(run, ATX, tx_keys, 1, seed + 0x60)
+        run.control_waits_for_port(FRX)
+        run.control_waits_for_port(ATX)
+        run.wait_cycles("ctl", 3 * step + step % 3)
+        run.reset(16, offset_ps=(step * 2857 + rng.randrange(1000)) % 8573)
+        lossy_burst(run, FRX, rx_keys, 9, seed + 0x80)
+        lossy_burst(run, ATX, tx_keys, 3, seed + 0xC0)
+        run.port_waits_for_control(FRX)
+        run.port_waits_for_control(ATX)
+        run.wait_cycles(FRX, 700)
+        run.sync()
+
+    # PORT_RESET of frx at every other byte of a cell
+    for step in range(27):
+        seed += 0x100
+        run.burst(FRX, rx_keys, 5, 2, seed)
+        run.port_waits_for_port(ATX, FRX)
+        lossy_burst(run, FRX, rx_keys, 6, seed + 0x40)
+        run.phase(ATX, 2858)
+        run.idle_bytes(ATX, 2 * step)
+        run.command([0x09, step, 0x01])
+        run.drain_commands()
+        run.port_waits_for_port(FRX, ATX)
+        run.burst(FRX, rx_keys, 5, 2, seed + 0x80)
+        run.sync()
+
+    # PORT_RESET of atx, the next cell cut at a different byte each time
+    for step in range(14):
+        seed += 0x100
+        run.burst(ATX, tx_keys, 5, 2, seed)
+        run.command([0x09, 0x40 + step, 0x04])
+        run.idle_bytes(ATX, 3 * step)
+        lossy_burst(run, ATX, tx_keys, 1, seed + 0x40)
+        run.drain_commands()
+        run.burst(ATX, tx_keys, 5, 2, seed + 0x80)
+        run.sync()
+    run.reg_read(0x03, tag=0x70)
+    run.drain_commands()
+    run.end()
+    return run
+
+
+@case
+def reset_together():
+    """Resets that meet: all four ports at once, rst_n during a port reset or MBIST, transmit resets swept."""
+    run = Case("reset_together", 900000)
+    start(run)
+    run.ctl(C_WINDOW_CHECK, 0)
+    run.runt_limit = {FTX: 20, ARX: 20}
+    rx_keys, tx_keys = traffic_keys(run, 60)
+    seed = 0x300000
+
+    # every port at once
+    run.burst(FRX, rx_keys, 5, 6, seed)
+    run.burst(ATX, tx_keys, 5, 3, seed + 0x40)
+    lossy_burst(run, ATX, tx_keys, 3, seed + 0x80)
+    run.port_waits_for_port(FRX, ATX)
+    lossy_burst(run, FRX, rx_keys, 8, seed + 0xC0)
+    run.command([0x09, 1, 0x0F])
+    run.drain_commands()
+    run.reg_read(0x03, tag=2)
+    run.drain_commands()
+    run.port_waits_for_port(FRX, ATX)
+    run.burst(FRX, rx_keys, 5, 8, seed + 0x100)
+    run.burst(ATX, tx_keys, 5, 8, seed + 0x140)
+    run.idle_bytes(FRX, 300)
+    run.sync()
+
+    # rst_n at a different cycle of a port reset each time
+    for step in range(8):
+        seed += 0x1000
+        run.idle_bytes(FRX, 200)
+        lossy_burst(run, FRX, rx_keys, 2, seed)
+        run.command([0x09, 0x10 + step, 0x05], droppable=True)
+        run.control_waits_for_port(ATX)
+        run.wait_cycles("ctl", 3 * step)
+        run.reset(16)
+        lossy_burst(run, FRX, rx_keys, 12, seed + 0x40)
+        run.port_waits_for_control(ATX)
+        run.wait_cycles(ATX, 700)
+        run.reg_read(0x00, tag=0x20 + step)
+        run.drain_commands()
+        run.port_waits_for_port(FRX, ATX)
+        run.burst(FRX, rx_keys, 5, 3, seed + 0x80)
+        run.idle_bytes(FRX, 300)
+        run.sync()
+
+    # ftx and arx reset at a different byte of the cell in transfer
+    for step in range(8):
+        seed += 0x1000
+        run.burst(ATX, tx_keys, 5, 2, seed)
+        lossy_burst(run, ATX, tx_keys, 2, seed + 0x40)
+        run.idle_bytes(ATX, 7 * step)
+        run.command([0x09, 0x30 + step, 0x02])
+        lossy_burst(run, ATX, tx_keys, 2, seed + 0x80)
+        run.drain_commands()
+        run.burst(ATX, tx_keys, 5, 2, seed + 0xC0)
+        run.sync()
+        run.burst(FRX, rx_keys, 5, 2, seed + 0x100)
+        run.port_waits_for_port(ATX, FRX)
+        lossy_burst(run, FRX, rx_keys, 4, seed + 0x140)
+        run.idle_bytes(ATX, 7 * step)
+        run.command([0x09, 0x38 + step, 0x08])
+        run.drain_commands()
+        run.port_waits_for_port(FRX, ATX)
+        run.burst(FRX, rx_keys, 5, 2, seed + 0x180)
+        run.sync()
+
+    # rst_n in the middle of memory BIST ends it without mbist_done
+    run.wait_cycles("ctl", 1000)
+    run.ctl(C_MBIST, 8)
+    run.wait_cycles("ctl", 1500)
+    run.reset(16)
+    run.wait_cycles("ctl", 1500)
+    run.ctl(C_CHECK_MBIST, 0)
+    run.ctl(C_MBIST, 8)
+    run.ctl(C_WAIT_MBIST, 0)
+    run.ctl(C_CHECK_MBIST, 2)
+    run.wait_cycles("ctl", 1000)
+    run.ctl(C_MBIST, 8)
+    run.wait_cycles("ctl", 100)
+    run.ctl(C_CHECK_MBIST, 0)
+    run.ctl(C_WAIT_MBIST, 0)
+    run.ctl(C_CHECK_MBIST, 2)
+    run.wait_cycles("ctl", 1000)
+    run.reset(16)
+    run.wait_cycles("ctl", 1500)
+    run.ctl(C_CHECK_MBIST, 0)
+    run.port_waits_for_control(ATX)
+    run.port_waits_for_control(FRX)
+    run.reg_read(0x03, tag=0x50)
+    run.burst(FRX, rx_keys, 5, 4, seed + 0x200)
+    run.burst(ATX, tx_keys, 5, 4, seed + 0x240)
+    run.drain_commands()
+    run.sync()
+    run.end()
+    return run
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
+                                                      "cases"))
+    parser.add_argument("--only", nargs="*")
+    options = parser.parse_args()
+    for name, builder in CASES.items():
+        if options.only and name not in options.only:
+            continue
+        run = builder()
+        cycles = run.write(options.out)
+        print(f"{name}: about {cycles / 1000:.0f} k core cycles, "
+              f"{len(run.stim[FRX])} + {len(run.stim[ATX])} stimulus records, "
+              f"{len(run.expected[FTX])} + {len(run.expected[ARX])} expected entries")
+
+
+if __name__ == "__main__":
+    main()
