@@ -117,7 +117,8 @@ the 53rd byte of the current cell aborts that cell, which is dropped and
 counted as a runt. An idle cell cut short is not counted, because only its
 header is staged, and neither is a cell cut short within its header while the
 bytes so far are all zero. A cell in transfer when its port goes into reset,
-or during the table clear, is dropped silently. Valid bytes outside a cell are ignored.
+or during the table clear, is dropped silently. A cell leaves a transmit port only
+after it has been received whole, so a runt or a cut cell never leaves. Valid bytes outside a cell are ignored.
 
 The receive ports (``frx``, ``atx``) capture on both edges of the forwarded
 clock. Their data is valid from 4.5 ns before to 4.5 ns after each edge.
