@@ -1,0 +1,72 @@
+TOP := varberga_oam
+SHELL := bash
+
+PYTHON ?= python3
+
+# sources in the order that the design description gives
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL_FILES),)
+RTL_FILES := rtl/oam_pkg.sv $(filter-out rtl/oam_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_SDC := constraints/func.sdc
+MODE_SDC_FILES := $(addprefix constraints/,func.sdc mbist.sdc shift.sdc capture.sdc)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include tools/tools.mk
+
+FLOW_SDC := constraints/func.sdc
+-include flow/flow.mk
+
+PLACED_DEF ?= $(FLOW_BUILD)/2_4_dplace.def
+PLACED_NETLIST ?= $(FLOW_BUILD)/2_4_dplace.v
+
+# the layout starts from this checkout's synthesis
+$(FLOW_BUILD)/1_floorplan.sum: $(SYNTH_NETLIST)
+
+.PHONY: tools-present synth equivalence equivalence-placed cases bench signoff early ci ci-bench ci-place ci-equivalence ci-early ci-floorplan
+
+synth: $(SYNTH_NETLIST)
+
+equivalence: equivalence-run
+
+# Scan is stitched in the layout, so the shift enable is held at 0 and the
+# chain tails are left out. The placed netlist is proved against the
+# synthesized one, and that one against the rtl.
+equivalence-placed: ci-place equivalence-run
+	$(MAKE) equivalence-layout EQ_LAYOUT_NETLIST=$(PLACED_NETLIST) EQ_HELD_NETS=pad_scan_en/p2c=0 \
+	  EQ_HELD_PINS='$(foreach bit,0 1 2 3,pad_scan_out_$(bit)/c2p=0)'
+
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench
+
+signoff: flow-final
+	signoff run $(SIGNOFF_CONFIG)
+
+early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# what CI runs
+ci: ci-bench ci-place ci-equivalence ci-early ci-floorplan
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# the placed design must be fully constrained, legal and supplied
+ci-place: flow-place
+	mkdir -p build/ci
+	PLACED_DEF=$(PLACED_DEF) SDC_FILES='$(MODE_SDC_FILES)' LEF_FILES='$(LEF_FILES)' LIB_SLOW='$(LIB_SLOW)' \
+	$(PNR) .ci/placed.tcl > build/ci/placed.log 2>&1 || { tail -30 build/ci/placed.log; exit 1; }
+	tail -1 build/ci/placed.log
+
+ci-equivalence: equivalence-placed
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci-floorplan: ci-place
+	$(MAKE) flow-check

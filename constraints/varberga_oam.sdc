@@ -1,0 +1,137 @@
+set at_speed [expr {$mode in {func mbist}}]
+
+set receive_frx [get_ports {frx_data[*] frx_soc frx_valid}]
+set receive_atx [get_ports {atx_data[*] atx_soc atx_valid}]
+set transmit_ftx [get_ports {ftx_data[*] ftx_soc ftx_valid}]
+set transmit_arx [get_ports {arx_data[*] arx_soc arx_valid}]
+set asynchronous_inputs [get_ports {rst_n ftx_ready arx_ready mbist_start}]
+set asynchronous_outputs [get_ports {atx_ready mbist_done mbist_fail}]
+
+# core clock
+if {$at_speed} {
+  set core_period 8.573
+} else {
+  set core_period 40.0
+}
+create_clock -name clk -period $core_period [get_ports clk]
+
+# Move the falling edge of clk by 0.1 ns either way (a duty cycle of 48.8
+# to 51.2%) to allow for the clock source. Half-cycle paths and one edge of
+# each forwarded port clock depend on it.
+set_clock_latency -source -fall -early -0.1 [get_clocks clk]
+set_clock_latency -source -fall -late 0.1 [get_clocks clk]
+
+# receive port clocks
+# In the test modes the receive domains run from clk through their clock
+# muxes, so the port clocks are left undefined there.
+if {$at_speed} {
+  create_clock -name frx_clk -period 25.72 [get_ports frx_clk]
+  create_clock -name atx_clk -period 25.72 [get_ports atx_clk]
+}
+
+# forwarded port clocks
+# Each is the xor of two toggle registers. It rises when the falling-edge
+# register toggles and falls 1.5 core cycles later when the rising-edge
+# register toggles.
+create_generated_clock -name ftx_clk -source [get_ports clk] -edges {2 5 8} [get_ports ftx_clk]
+create_generated_clock -name arx_clk -source [get_ports clk] -edges {2 5 8} [get_ports arx_clk]
+
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# mode pins
+# Case analysis fixes the mode that each file times.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+if {$at_speed} {
+
+  # receive ports
+  set_input_delay -clock frx_clk -max 8.36 $receive_frx
+  set_input_delay -clock frx_clk -min 4.5 $receive_frx
+  set_input_delay -clock frx_clk -clock_fall -max 8.36 -add_delay $receive_frx
+  set_input_delay -clock frx_clk -clock_fall -min 4.5 -add_delay $receive_frx
+  set_input_delay -clock atx_clk -max 8.36 $receive_atx
+  set_input_delay -clock atx_clk -min 4.5 $receive_atx
+  set_input_delay -clock atx_clk -clock_fall -max 8.36 -add_delay $receive_atx
+  set_input_delay -clock atx_clk -clock_fall -min 4.5 -add_delay $receive_atx
+
+  # transmit ports
+  set_output_delay -clock ftx_clk -max 3.5 $transmit_ftx
+  set_output_delay -clock ftx_clk -min -3.5 $transmit_ftx
+  set_output_delay -clock ftx_clk -clock_fall -max 3.5 -add_delay $transmit_ftx
+  set_output_delay -clock ftx_clk -clock_fall -min -3.5 -add_delay $transmit_ftx
+  set_output_delay -clock arx_clk -max 3.5 $transmit_arx
+  set_output_delay -clock arx_clk -min -3.5 $transmit_arx
+  set_output_delay -clock arx_clk -clock_fall -max 3.5 -add_delay $transmit_arx
+  set_output_delay -clock arx_clk -clock_fall -min -3.5 -add_delay $transmit_arx
+
+  # Each transmit pin is the xor of a rising-edge and a falling-edge launch
+  # register. Each register loads once in three core cycles, 4.287 ns after
+  # a forwarded edge, but the timer takes every core edge as a launch.
+  # Against the forwarded edge that follows a real load by 21.43 ns the
+  # setup launch moves back two core cycles, and every hold launch moves two
+  # core cycles on, so that each check meets a real load.
+  set forwarded [get_clocks {ftx_clk arx_clk}]
+  set_multicycle_path -setup 3 -start -rise_from [get_clocks clk] -rise_to $forwarded
+  set_multicycle_path -setup 3 -start -fall_from [get_clocks clk] -fall_to $forwarded
+  set_multicycle_path -hold 2 -start -rise_from [get_clocks clk] -to $forwarded
+  set_multicycle_path -hold 2 -start -fall_from [get_clocks clk] -to $forwarded
+
+  # asynchronous pins
+  # Reset, ready and start inputs enter through synchronizers, and the
+  # outputs are sampled by the board without a clock. One core period bounds
+  # each path so that the synchronizers keep their full resolution time.
+  set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
+  set_false_path -hold -from $asynchronous_inputs
+  set_max_delay $core_period -ignore_clock_latency -to $asynchronous_outputs
+  set_false_path -hold -to $asynchronous_outputs
+
+  # The scan pins serve only the test modes. Here scan_en deselects the
+  # chain heads and nothing reads the chain tails, so both ends are bounded
+  # like the other untimed pins.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+
+  # clock domain crossings
+  # Write pointers cross in Gray code through two-stage synchronizers, and
+  # staged bytes are read only after their pointer has crossed. Port resets
+  # and their release handshake go through reset synchronizers. One core
+  # period keeps the pointer bits within one port clock of each other and
+  # the bytes ahead of their pointer.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks {frx_clk atx_clk}] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks {frx_clk atx_clk}] -to [get_clocks clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {frx_clk atx_clk}]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks {frx_clk atx_clk}]
+
+} else {
+
+  # tester
+  # The tester drives and strobes every pin against clk in the test modes.
+  set tester_inputs [delete_from_list [all_inputs] [get_ports {clk frx_clk atx_clk test_mode scan_en}]]
+  set tester_outputs [delete_from_list [all_outputs] [get_ports {ftx_clk arx_clk}]]
+  set_input_delay -clock clk -max 10.0 $tester_inputs
+  set_input_delay -clock clk -min 0.0 $tester_inputs
+  set_output_delay -clock clk -max 10.0 $tester_outputs
+  set_output_delay -clock clk -min 0.0 $tester_outputs
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05

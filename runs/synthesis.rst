@@ -1,0 +1,112 @@
+Synthesis and staging depth
+===========================
+
+The whole chip was synthesized at the slow corner (1.08 V, 125 C) with the
+functional constraints, registers kept by name and polarity, and every pad
+and clock gate kept. Each depth below was built from one snapshot of the RTL
+(the direction datapath and the configuration handler as first added) with
+only ``STAGE_BYTES`` changed, so the rows compare. Logic cells leave out
+buffers, tie cells, pads and macros. All cells count everything in the
+netlist, the 84 pads and 10 macros included, and the area includes the macros
+(1,175,100 um2) and the pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_BYTES``
+     - Logic cells
+     - All cells
+     - Registers
+     - Area (um2)
+   * - 28
+     - 29,378
+     - 31,189
+     - 7,095
+     - 2,950,911
+   * - 48
+     - 30,908
+     - 32,772
+     - 7,857
+     - 2,998,463
+   * - 52
+     - 31,295
+     - 33,191
+     - 8,005
+     - 3,009,076
+   * - 54
+     - 31,399
+     - 33,307
+     - 8,079
+     - 3,012,914
+   * - 56
+     - 31,570
+     - 33,449
+     - 8,153
+     - 3,017,362
+   * - 58
+     - 31,746
+     - 33,637
+     - 8,227
+     - 3,022,551
+   * - 60
+     - 31,847
+     - 33,814
+     - 8,301
+     - 3,027,651
+   * - 62
+     - 32,041
+     - 33,955
+     - 8,375
+     - 3,031,454
+   * - 64
+     - 31,996
+     - 33,979
+     - 8,451
+     - 3,035,401
+   * - 66
+     - 32,769
+     - 34,544
+     - 8,545
+     - 3,043,406
+   * - 68
+     - 32,624
+     - 34,532
+     - 8,619
+     - 3,046,807
+   * - 80
+     - 33,370
+     - 35,389
+     - 9,063
+     - 3,074,914
+   * - 106
+     - 35,563
+     - 37,607
+     - 10,025
+     - 3,135,853
+
+The count grows by 79 logic cells per staged byte across the four ports (37
+registers), and single builds scatter by about 130 cells around that line
+because each build draws its cells anew. The line reaches 32,000 logic cells
+at 61.2 bytes. At 62 bytes the build gave 32,041 cells and the line 32,063,
+so 62 is the depth that comes nearest. The build at 64 bytes (31,996) lies
+226 cells below the line, and the build at 66 bytes lies above the one at 68.
+
+An earlier sweep, on the RTL of an hour before, gave 31,562 cells at 54
+bytes and 31,971 at 58 bytes, so the count moves by a few hundred cells as
+modules change. The sweep has to be repeated on the frozen RTL before the
+depth is fixed, and the depth must stay at or above the functional floor
+that the specification derives.
+
+Every build reported the forwarded clocks as missed, for example at 54 bytes:
+
+::
+
+   Note: [FLOW-040] 33307 cells, 8079 of them registers, area 3012914.3; the clock of 25.72 ns
+   is missed by 1.27 ns, at ftx_clk, arx_clk by 1.27 ns
+
+Synthesis times the generated transmit clocks as ideal, so the pad delay of
+each data pin (about 4.6 ns into 10 pF) has no matching delay on the clock
+side. With propagated clocks the forwarded clock carries the same kinds of
+delay as the data (a register, an exclusive-or gate and an output pad), so
+the miss belongs to the ideal-clock view of synthesis and is judged again
+after the clock tree. The core clock was met in every build.
