@@ -20,6 +20,7 @@
     "rtl/oam_direction.sv",
     "rtl/port_egress.sv",
     "rtl/port_ingress.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x16.sv",
     "rtl/sram_512x32.sv",

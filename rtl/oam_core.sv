@@ -135,7 +135,12 @@ module oam_core (
     end
   end
 
-  assign func_rst_n = test_mode ? core_rst_n : hold_rst_n;
+  reset_mux func_reset_mux (
+    .functional_rst_n(hold_rst_n),
+    .test_rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(func_rst_n)
+  );
 
   // port resets
   // Every port stays in reset through its own reset command and until the
@@ -148,7 +153,14 @@ module oam_core (
     end
   end
 
-  assign port_rst_n = test_mode ? {4{core_rst_n}} : port_run;
+  for (genvar port = 0; port < 4; port++) begin : g_port_reset_mux
+    reset_mux port_reset_mux (
+      .functional_rst_n(port_run[port]),
+      .test_rst_n(core_rst_n),
+      .test_mode(test_mode),
+      .rst_n_out(port_rst_n[port])
+    );
+  end
 
   // receive clocks, taken from clk in test mode
   clock_mux frx_clock_mux (

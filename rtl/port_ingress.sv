@@ -221,7 +221,12 @@ module port_ingress (
     .q(released)
   );
 
-  assign reader_rst_n = test_mode ? rst_n : released;
+  reset_mux reader_reset_mux (
+    .functional_rst_n(released),
+    .test_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(reader_rst_n)
+  );
 
   // pointer crossing
   for (genvar i = 0; i < WINDOW_BITS; i++) begin : g_pointer

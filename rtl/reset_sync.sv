@@ -18,6 +18,11 @@ module reset_sync (
   // test mode bypass
   // The reset input reaches the domain directly in test mode, so the
   // synchronizer registers can sit in a scan chain without resetting it.
-  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+  reset_mux bypass_mux (
+    .functional_rst_n(stage[1]),
+    .test_rst_n(rst_n_in),
+    .test_mode(test_mode),
+    .rst_n_out(rst_n_out)
+  );
 
 endmodule
