@@ -15,12 +15,6 @@ if {$at_speed} {
 }
 create_clock -name clk -period $core_period [get_ports clk]
 
-# Move the falling edge of clk by 0.1 ns either way (a duty cycle of 48.8
-# to 51.2%) to allow for the clock source. Half-cycle paths and one edge of
-# each forwarded port clock depend on it.
-set_clock_latency -source -fall -early -0.1 [get_clocks clk]
-set_clock_latency -source -fall -late 0.1 [get_clocks clk]
-
 # receive port clocks
 # In the test modes the receive domains run from clk through their clock
 # muxes, so the port clocks are left undefined there.
@@ -38,6 +32,25 @@ create_generated_clock -name arx_clk -source [get_ports clk] -edges {2 5 8} [get
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# duty cycle
+# The source holds clk at 45 to 55% duty, so a falling edge may sit 0.429 ns
+# (5% of the functional period) off its place, and the tester is taken to do
+# no worse. The allowance is added to the uncertainty between unlike edges
+# only: half-cycle paths inside clk, and a forwarded edge against data
+# launched on the other kind of core edge (a rising forwarded edge is made
+# on a falling core edge). A source latency on the falling edge would also
+# part the two ends of every path that starts and ends on falling edges.
+set duty_allowance 0.429
+set forwarded [get_clocks {ftx_clk arx_clk}]
+foreach {from to} {rise fall fall rise} {
+  set_clock_uncertainty -${from}_from [get_clocks clk] -${to}_to [get_clocks clk] -setup [expr {0.26 + $duty_allowance}]
+  set_clock_uncertainty -${from}_from [get_clocks clk] -${to}_to [get_clocks clk] -hold [expr {0.05 + $duty_allowance}]
+}
+foreach edge {rise fall} {
+  set_clock_uncertainty -${edge}_from [get_clocks clk] -${edge}_to $forwarded -setup [expr {0.26 + $duty_allowance}]
+  set_clock_uncertainty -${edge}_from [get_clocks clk] -${edge}_to $forwarded -hold [expr {0.05 + $duty_allowance}]
+}
 
 # mode pins
 # Case analysis fixes the mode that each file times.
@@ -84,7 +97,6 @@ if {$at_speed} {
   # Against the forwarded edge that follows a real load by 21.43 ns the
   # setup launch moves back two core cycles, and every hold launch moves two
   # core cycles on, so that each check meets a real load.
-  set forwarded [get_clocks {ftx_clk arx_clk}]
   set_multicycle_path -setup 3 -start -rise_from [get_clocks clk] -rise_to $forwarded
   set_multicycle_path -setup 3 -start -fall_from [get_clocks clk] -fall_to $forwarded
   set_multicycle_path -hold 2 -start -rise_from [get_clocks clk] -to $forwarded

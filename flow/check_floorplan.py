@@ -94,6 +94,11 @@ def main():
         for inst, pin in pins:
             loads[(inst, pin)] = net
 
+    # the sign-off netlist reader refuses a name that is both an instance and a net
+    clashes = sorted(set(cells) & set(nets))
+    check(not clashes, "no instance shares its name with a net (%d)%s" % (
+        len(clashes), ", first %s" % clashes[0] if clashes else ""))
+
     # die, core and utilization
     check(abs(die[2] - die[3]) < 1e-6 and die[0] == 0 and die[1] == 0, "die is square (%.1f um)" % die[2])
     core_side = core[2] - core[0]

@@ -12,6 +12,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+time_forwarded_clocks
 set reports $::env(FLOW_REPORTS)
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/placed_setup.rpt
 report_worst_slack -max > $reports/placed_slack.rpt

@@ -30,7 +30,8 @@ $(FLOW_BUILD)/2_2_scan.sum: $(FLOW_BUILD)/2_1_gplace.odb FORCE
 	$(call input_sum,$(FLOW_BUILD)/2_1_gplace.def $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan_stitch.tcl)
 
 $(FLOW_BUILD)/2_3_resize.sum: $(FLOW_BUILD)/2_2_scan.odb FORCE
-	$(call input_sum,$(FLOW_BUILD)/2_2_scan.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/resize.tcl $(FLOW_DIR)/fanout_trees.tcl)
+	$(call input_sum,$(FLOW_BUILD)/2_2_scan.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/resize.tcl \
+		$(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/transmit_ports.tcl)
 
 $(FLOW_BUILD)/2_4_dplace.sum: $(FLOW_BUILD)/2_3_resize.odb FORCE
 	$(call input_sum,$(FLOW_BUILD)/2_3_resize.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/detail_place.tcl)
@@ -62,14 +63,28 @@ $(FLOW_BUILD)/2_4_dplace.odb: $(FLOW_BUILD)/2_4_dplace.sum
 		$(PNR) $(FLOW_DIR)/detail_place.tcl > $(FLOW_BUILD)/2_4_dplace.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/2_4_dplace.log; exit 1)
 
+# placed timing of every mode, one corner a session
+FLOW_MODES := func mbist shift capture
+FLOW_LIBS_slow = $(LIB_SLOW)
+FLOW_LIBS_fast = $(LIB_FAST)
+
+$(FLOW_BUILD)/reports/placed_summary_%.txt: $(FLOW_BUILD)/2_4_dplace.odb $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl \
+		$(FLOW_DIR)/report_placed.tcl
+	$(FLOW_ENV) FLOW_IN=$(FLOW_BUILD)/2_4_dplace FLOW_CORNER=$* FLOW_CORNER_LIBS="$(FLOW_LIBS_$*)" \
+		FLOW_MODES="$(FLOW_MODES)" FLOW_SDC_DIR=$(dir $(FLOW_SDC)) \
+		$(PNR) $(FLOW_DIR)/report_placed.tcl > $(FLOW_BUILD)/2_5_report_$*.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/2_5_report_$*.log; exit 1)
+	cat $@
+
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/2_4_dplace.odb $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_BUILD)/2_4_dplace FLOW_OUT=$@ LEF_FILES="$(LEF_FILES)" \
 		$(OPENROAD) $(FLOW_DIR)/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
 
-.PHONY: flow-floorplan flow-place flow-picture flow-check FORCE
+.PHONY: flow-floorplan flow-place flow-report flow-picture flow-check FORCE
 flow-floorplan: $(FLOW_BUILD)/1_floorplan.odb
-flow-place: $(FLOW_BUILD)/2_4_dplace.odb
+flow-place: $(FLOW_BUILD)/2_4_dplace.odb flow-report
+flow-report: $(FLOW_BUILD)/reports/placed_summary_slow.txt $(FLOW_BUILD)/reports/placed_summary_fast.txt
 flow-picture: $(FLOW_BUILD)/placed.png
 
 flow-check: $(FLOW_BUILD)/2_4_dplace.odb

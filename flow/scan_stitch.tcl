@@ -236,10 +236,12 @@ foreach chain {0 1 2 3} region [lindex $best 1] {
       set previous_info [dict get $flops $previous]
       set falling_to_rising [expr {[lindex $previous_info 3] && ![lindex $info 3]}]
       if {[lindex $previous_info 2] ne [lindex $info 2] && !$falling_to_rising} {
-        set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
+        # Instances and nets take different names, because the sign-off
+        # netlist reader refuses a name that is both.
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_latch_${chain}_$lockups"]
         set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${chain}_$lockups"]
-        set tie_net [odb::dbNet_create $block "scan_lockup_tie_${chain}_$lockups"]
-        set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+        set tie_net [odb::dbNet_create $block "scan_lockup_high_${chain}_$lockups"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_q_${chain}_$lockups"]
         [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
         [$latch findITerm GATE_N] connect [[[$block findInst $previous] findITerm CLK] getNet]

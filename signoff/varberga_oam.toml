@@ -108,3 +108,8 @@ reason = "staged bytes, read only once the synchronized write pointer shows them
 [[timing.macro_pin]]
 name = ["pad_ftx_*/pad", "pad_arx_*/pad", "pad_atx_ready/pad", "pad_scan_out_*/pad", "pad_mbist_done/pad", "pad_mbist_fail/pad"]
 reason = "the board load of 10 pF lies beyond the pad's max_capacitance of 2.6 pF but inside its delay tables (up to 30 pF)"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "lockup latches where a scan chain passes between clock domains or edges"

@@ -1,0 +1,123 @@
+Runs
+====
+
+Every run that decided something, on 25 December 2026. Placement runs stop
+after detailed placement, so no DRC count exists yet. WNS and TNS are the
+functional mode's setup side (recovery included) at the slow corner, hold is
+the functional mode's worst hold and removal at the slow and the fast
+corner, and overflow is the global placer's final density overflow. Clocks
+are ideal, and from the run at 19:57 on the forwarded clocks carry the delay
+of their own cells (see the placement record). Area counts standard cells,
+macros and pads in the core. Runs from 19:57 on use the RTL of commit
+a559456.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Change
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold slow / fast (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 18:39
+     - flow of commit 0f79546, RTL before the one-mux reset bypass
+     - placement
+     - -0.83
+     - -16.99
+     - not reported
+     - 0.095
+     - not routed
+     - 1,969,251
+   * - 19:57
+     - RTL of a559456, flow unchanged
+     - placement
+     - -0.52
+     - -7.39
+     - not reported
+     - 0.096
+     - not routed
+     - 1,969,373
+   * - 20:45
+     - forwarded clocks timed through their cells, transmit pads matched
+       and their data delayed, trees held through timed placement
+     - placement
+     - -0.81
+     - -0.81
+     - -0.59 / -0.24
+     - 0.094
+     - not routed
+     - 1,979,312
+   * - 20:44
+     - trees also on every net with 16 or more reset pins, released before
+       repair
+     - placement
+     - -0.18
+     - -0.18
+     - -0.54 / -0.22
+     - 0.095
+     - not routed
+     - 1,979,170
+   * - 20:44
+     - trees held through repair as well
+     - placement
+     - 0.81
+     - 0
+     - -0.54 / -0.22
+     - 0.095
+     - not routed
+     - 1,977,298
+   * - 20:09
+     - tree buffers held, tree nets open to repeaters
+     - placement
+     - 0.37
+     - 0
+     - -0.54 / -0.22
+     - 0.095
+     - not routed
+     - 1,980,281
+   * - 20:47
+     - duty allowance of 45 to 55% as source latency on the falling edge
+     - placement
+     - -0.33
+     - -0.33
+     - -0.53 / -0.66
+     - not kept
+     - not routed
+     - not kept
+   * - 20:48
+     - duty allowance as uncertainty between unlike edges, 5% of each mode's
+       period
+     - placement
+     - -0.70
+     - -1.60
+     - -0.49 / -0.21
+     - 0.096
+     - not routed
+     - 1,981,152
+   * - 20:48
+     - allowance fixed at 0.429 ns, setup repair on global places
+     - placement
+     - -0.21
+     - -0.28
+     - -0.49 / -0.21
+     - 0.098
+     - not routed
+     - 1,981,255
+   * - 20:52
+     - legal places before setup repair, transmit balance before it
+     - placement
+     - 0.76
+     - 0
+     - -0.48 / -0.20
+     - 0.098
+     - not routed
+     - 1,979,441
+
+The three runs on the fanout trees were first made between 20:00 and 20:09
+and repeated at 20:44 and 20:45 from copies of the flow, so that each row
+has all its figures. The record of these runs, with their failing paths, is
+in ``placement.rst``.
