@@ -5,9 +5,8 @@ The architecture plan was reviewed against the requirements before design
 work. Each finding came with a failing case, and the plan was fixed as the
 table states. A second review of the plan gave five more cases, numbered R2-1
 to R2-5, which were then checked against the Interface specification. Bench
-runs are named by their plusarg (``workload``, ``idle``, ``reset_mid``,
-``reset_min``, ``dr02`` and so on). Timing, power and floorplan checks are
-named by what they measure.
+runs are named as in Verification (Runs). Timing, power and floorplan
+checks are named by what they measure, and run records by their titles.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +25,7 @@ named by what they measure.
      - Each bank engine has its own gate, opened by any pending requester.
        The builder and egress are clocked while they hold a cell. Idle power
        is measured with the scan at the production tick.
-     - ``idle``, idle-power script
+     - ``idle``; idle power on the routed netlist, not measured yet
    * - DR-02
      - The VP key was read only on a VC miss, so a VP whose traffic rides a
        monitored VC counted nothing and reported errored blocks and LOC on a
@@ -34,7 +33,7 @@ named by what they measure.
      - serious
      - Both keys are looked up for every cell, and both connections are
        updated.
-     - ``dr02``
+     - ``vp_vc``
    * - DR-03
      - With one hash over 256 two-way sets, random keys meet the first
        refusal near the 69th add, far short of 512.
@@ -42,7 +41,7 @@ named by what they measure.
      - The macro stays 512x32. The hash is chosen by register from XOR folds
        that spread consecutive keys, the capacity is stated for consecutive
        and for random keys, and a third key in a set is refused and counted.
-     - ``dr03``
+     - ``workload``, ``commands``, ``fibre_cut``
    * - DR-04
      - A lone cell ready just after an empty 53-byte egress slot waited 78
        cycles, which broke the latency limit.
@@ -56,14 +55,14 @@ named by what they measure.
      - serious
      - The FPM cell is queued as a marker behind the last user cell of its
        block.
-     - ``dr05``
+     - ``fpm_order``
    * - DR-06
      - On a full ``frx`` line every inserted response pushed later user
        cells back a slot, and after nine the FIFO dropped user cells.
      - serious
      - An inserted receive cell takes a slot only while the FIFO holds fewer
        than six cells, or a slot freed by a dropped cell.
-     - ``workload`` with configuration traffic, drops against the model
+     - ``workload``, with configuration traffic, drops against the model
    * - DR-07
      - A byte launched 4.287 ns before its forwarded edge kept 0.527 ns,
        and the pads' rise against fall with OCV took 0.64 ns.
@@ -71,7 +70,8 @@ named by what they measure.
      - Superseded by R2-3. Bytes are launched a full core cycle ahead from
        the same kind of core edge, from one register cluster on one clock
        buffer beside the 30 mA pads.
-     - routed timing of ``ftx`` and ``arx`` at the slow and fast corners
+     - placed timing of the ``ftx`` and ``arx`` outputs at the slow and fast
+       corners (Placement timing), then sign-off on the routed layout
    * - DR-08
      - With the scan ranked above the handler, the scan took every free
        cycle, configuration starved, and a 512-entry scan took 25.6 slots.
@@ -79,25 +79,27 @@ named by what they measure.
      - One read-modify-write a slot is kept for the handler, the scan gets at
        least 70 cycles a slot and ends within 22 slots, the tick clamps to 24
        slots, and overruns are counted.
-     - ``dr08``
+     - ``workload``
    * - DR-09
      - Metal5 runs east to west and TopMetal1 carries no signals, so nothing
        crosses a strip north to south, and a 40 um halo narrowed the spine
        openings to about 55 um.
      - moderate
-     - Keep-outs are chosen first (25 um at pin edges, 10 um at ends) and the
-       bands and openings derived from them, with the spine off centre to
-       give the east opening its crossings. ``arx`` and ``ftx`` pads are
-       packed toward their openings.
-     - floorplan check script in CI
+     - Keep-outs are chosen first (25 um at pin edges, 10 um elsewhere) and
+       the bands and openings derived from them. The centred spine leaves
+       167.1 um at each end, more than the 148 um that the east end's
+       crossings need. ``arx`` and ``ftx`` pads are packed toward their
+       openings.
+     - floorplan check in CI
    * - DR-10
      - At about 19 cells a staged byte, a design that synthesizes small would
        be pushed to the deepest staging.
      - moderate
      - No change. The depth is the requirements' sizing parameter within its
-       range. The specification derives a functional floor of 14 bytes, below
-       the range.
-     - synthesis run record with the count at each depth tried
+       range. The specification derives a functional floor of 44 bytes from
+       the latency limit, and states as a known weakness that the ingress
+       buffers need only a few byte pairs.
+     - Synthesis and staging depth, with the count at each depth tried
    * - DR-11
      - A Gray pointer modulo 53 flipped four bits at the wrap, and a port
        reset cleared five bits at once, so the core could read 49 stale
@@ -105,7 +107,7 @@ named by what they measure.
      - serious
      - Even depth, a byte-pair pointer in a reflected Gray window, and a port
        reset that is a handshake with the core-side reader.
-     - ``reset_min``, ``reset_mid``
+     - ``reset_min``, ``reset_together``
    * - DR-12
      - ``mbist_start`` in the middle of a read-modify-write changed
        ``A_BIST_EN`` next to an access, and the lookup valid bits were random
@@ -114,7 +116,8 @@ named by what they measure.
      - The sequencer resets the functional domains, waits for idle engines
        and keeps the enables low two cycles around each ``A_BIST_EN`` edge. A
        512-cycle table clear follows every chip reset and MBIST run.
-     - ``dr12``, BIST simulation on the final netlist
+     - ``reset_mid``, ``reset_together``; BIST simulation on the final
+       netlist, not run yet
    * - DR-13
      - ``ftx_ready`` held low filled the transmit FIFO and dropped
        ``atx_ready``, so no configuration cell could get in, and a held
@@ -123,13 +126,13 @@ named by what they measure.
      - ``atx_ready`` stays low for a bounded time, configuration cells are
        taken out ahead of the FIFO, and responses queue two deep and drop
        with a count.
-     - ``dr13``
+     - ``backpressure``
    * - DR-14
      - A connection deleted and re-added while its OAM cell waited for its
        CRC-10 took that cell's context update on the new connection.
      - moderate
      - Table changes on a connection wait until no cell of it is in flight.
-     - ``dr14``
+     - ``commands``
    * - R2-1
      - At full receive load with six inserted cells in the FIFO, an FPM
        marker at the head could leave only below six cells, so the FIFO
@@ -139,14 +142,14 @@ named by what they measure.
        while the FIFO, markers counted, holds fewer than six entries, or it
        grows until a later cell finds room, and an FPM cell at the head is
        always sent next.
-     - ``sr1``
+     - ``fpm_order``
    * - R2-2
      - F5 OAM cells inserted or terminated after the monitor, or passing a
        queued VP marker, were miscounted in the VP's F4 block.
      - serious
      - Already handled by the Interface specification. Only user cells with
        PTI 0xx count in blocks, so no F5 OAM cell is in any F4 block.
-     - ``sr2``
+     - ``vp_vc``
    * - R2-3
      - The tight forwarded edge came from the falling edge of ``clk`` and its
        data from rising edges, so 2% of duty error used up the margin.
@@ -154,10 +157,11 @@ named by what they measure.
      - Fixed in the design. Each byte is launched one full core cycle ahead
        of its forwarded edge from the same kind of core edge, which leaves
        4.81 ns of setup before any data delay. Duty error moves into hold,
-       which a data delay of about 1.5 ns buys back. The constraints must
-       carry a 45% to 55% duty allowance.
-     - routed timing of ``ftx`` and ``arx`` at the slow and fast corners,
-       with the duty allowance
+       which four or five delay cells before each data pad buy back. The
+       constraints carry the 45% to 55% duty allowance as 0.429 ns between
+       unlike edges.
+     - the transmit launch scheme, and placed timing of the ``ftx`` and
+       ``arx`` outputs with the allowance (Placement timing)
    * - R2-4
      - A fibre cut declared LOC on 512 connections in one scan, but the
        queues sent about 24 events and RDI cells and lost the rest.
@@ -167,7 +171,7 @@ named by what they measure.
        after the first refused request, RDI is requested every tick while AIS
        or LOC is set, and one response place is kept for commands. About 22
        events leave a scan, so 512 take about 24 ticks.
-     - ``sr4``
+     - ``fibre_cut``
    * - R2-5
      - No mode had ``test_mode`` 1 and ``scan_en`` 0, so the scan capture
        cycle, in which the Gray pointers feed their synchronizers on one
@@ -175,8 +179,10 @@ named by what they measure.
      - serious
      - Already handled by the Interface specification, which lists the scan
        capture mode. The constraints time it at 40 ns with all domains on
-       ``clk`` and no asynchronous clock groups, and hold is repaired in it.
-     - sign-off hold in the capture mode at the fast corner
+       ``clk`` and no asynchronous clock groups, and hold is repaired in it
+       with the clock tree.
+     - the capture mode in the constraints and in the sign-off
+       configuration; its hold repair comes with the clock tree
 
 Open points
 -----------
@@ -186,13 +192,16 @@ Four points are still open and are tracked here until they close.
 - R2-1 leaves the growth of a receive block unbounded. With user cells in
   every slot, no idle cell and six entries in the FIFO, no block can end, and
   after 65,536 cells (about 45 ms) the count wraps and the far end misreports
-  the block. The Interface specification does not bound it yet.
+  the block. The Interface specification states this limit but does not
+  bound it.
 - R2-2 counts F4 blocks over PTI 0xx cells only. A far end that counts F5 OAM
   cells in its F4 blocks will disagree whenever F5 OAM cells ride the VP, so
   both ends must count the same way.
-- R2-3 is closed only when the constraints model the launch scheme with the
-  full duty allowance and routed timing meets the port limits at both
-  corners.
-- R2-5 is closed only when the sign-off configuration times the capture mode.
-  The locked limits give clock periods for the functional, MBIST and shift
-  modes only.
+- R2-3 meets the port windows on the placed design with the full duty
+  allowance, with an ideal core clock and estimated wires. It closes when
+  sign-off on the routed layout meets them at both corners.
+- R2-5 has the capture mode in the constraints and in the sign-off
+  configuration. On the placed design its only hold misses are those at the
+  SRAM inputs that the functional mode shows too (-0.479 ns slow, -0.203 ns
+  fast), which wait for the clock tree. It closes when hold is met in the
+  capture mode on the routed layout.

@@ -11,9 +11,10 @@ These notes cover what the board and the chip integrator need beyond that.
 Hand-off views
 --------------
 
-All views are built from a clean checkout under ``build/``. None of them is
-committed. The views that the flow does not produce yet are marked, and their
-make targets are the ones planned for the Makefile.
+No routed layout exists yet, so the hand-off views that depend on one are
+not built. The views below that exist are built from a clean checkout under
+``build/``, and none of them is committed. The make targets of the planned
+views do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,34 +27,39 @@ make targets are the ones planned for the Makefile.
      - gate-level Verilog of the whole chip, pads and macros as instances
      - ``make synth``
      - built
+   * - netlist, placed
+     - gate-level Verilog after scan stitching, fanout trees, transmit
+       balance, repair and detailed placement
+     - ``make flow-place``
+     - built
    * - placed DEF
      - floorplan, pads, grid, scan chains and placed cells
      - ``make flow-place``
-     - built, first placement only
-   * - GDS
-     - merged layout with pad ring, seal ring and fill
-     - ``make views`` (planned)
-     - not built yet
-   * - LEF
-     - abstract of the die with its bond pads, for package work
-     - ``make views`` (planned)
-     - not built yet
-   * - Liberty
-     - timing views of the chip at the slow, typical and fast corners
-     - ``make views`` (planned)
-     - not built yet
-   * - netlist, routed
-     - final gate-level Verilog with scan, tree, repair and spares
-     - ``make views`` (planned)
-     - not built yet
-   * - SPEF
-     - extracted parasitics, one file a corner
-     - ``make views`` (planned)
-     - not built yet
+     - built
    * - SDC
      - constraints by mode (functional, scan shift, scan capture, MBIST)
-     - committed sources, copied by ``make views`` (planned)
-     - written, not yet timed on a routed layout
+     - committed sources in ``constraints/``
+     - written, timed on the placed design only
+   * - GDS
+     - merged layout with pad ring, seal ring and fill
+     - planned
+     - not built
+   * - LEF
+     - abstract of the die with its bond pads, for package work
+     - planned
+     - not built
+   * - Liberty
+     - timing views of the chip at the slow, typical and fast corners
+     - planned
+     - not built
+   * - netlist, routed
+     - final gate-level Verilog with scan, tree, repair and spares
+     - planned
+     - not built
+   * - SPEF
+     - extracted parasitics, one file a corner
+     - planned
+     - not built
 
 The spare-cell map, the pad order as placed and the BIST simulation on the
 final netlist are delivered with the GDS.
@@ -83,7 +89,7 @@ is 25 mA at 1.2 V, and the grid is sized for 1.25 times that. The I/O supply
 drives 20 transmit pins and two forwarded clocks into 10 pF each, an estimated
 42 mW at 3.3 V with random data. Neither figure has been measured.
 
-The die is about 2.65 mm on a side (estimate from the planned cell area). Pads
+The die is 2.783 mm on a side in the current floorplan, at 54 staged bytes. Pads
 are 80 um wide and 180 um deep, abut in groups with 5 um between them, and
 have their bond pads outside them toward the die edge. The pad order is given
 in the Specification (Pins and pads).
@@ -121,10 +127,10 @@ Clocks
      - route with the ``arx`` data, lengths matched
 
 The design is specified, and its testbench runs, with the receive clocks
-within 20 ppm of one third of the ``clk`` rate. A receive port that runs faster than the transmit port of
-its direction needs idle cells or gaps in its stream to absorb the
-difference. Without them the FIFO fills, and the chip drops user cells and
-counts them.
+within 20 ppm of one third of the ``clk`` rate. A receive port that runs
+faster than the transmit port of its direction needs idle cells or gaps in its
+stream to absorb the difference. Without them the FIFO fills, and the chip
+drops user cells and counts them.
 
 ``clk`` must run while ``rst_n`` is low. The receive clocks may start late, but
 a receive port leaves reset only after its clock has run for the time given in
@@ -186,7 +192,8 @@ Test pins and modes
 In scan shift and scan capture ``clk`` runs at 25 MHz (40 ns), both receive
 domains are clocked from ``clk``, ``rst_n`` drives every reset directly, and
 every clock gate is open. The four chains are balanced within 5% and hold
-about 1,500 flip-flops each (estimate), so a load takes about 60 us. The
+2,019 or 2,020 flip-flops each in the placed design, so a load takes about
+81 us. The
 receive port clocks are ignored in test mode, and the transmit ports forward
 ``clk``/3. Memory BIST runs in functional mode at the full clock rate.
 
@@ -224,8 +231,11 @@ at each output.
 Targets and measured results
 ----------------------------
 
-No target below has been measured on a routed layout yet. Estimates come
-from the Specification and are marked.
+No target has been measured on a routed layout yet. Timing figures are from
+the placed design, with an ideal core clock and wires estimated from the
+placement, and are not sign-off figures. Throughput and latency are from the
+``workload`` run of the testbench on the RTL at 54 staged bytes. Estimates
+come from the Specification and are marked.
 
 .. list-table::
    :header-rows: 1
@@ -235,22 +245,24 @@ from the Specification and are marked.
      - Result
    * - core clock, slow corner
      - 116.64 MHz
-     - not yet measured
+     - placed, worst setup slack +0.761 ns, TNS 0; hold misses at SRAM
+       inputs (-0.479 ns slow, -0.203 ns fast) wait for the clock tree
    * - throughput, core cycles a cell
      - at most 79.5
-     - not yet measured
+     - 79.50
    * - user-cell latency less 1.5 x staged bytes
      - at most 24.5 cycles
-     - not yet measured (about 26 cycles at any depth, estimate)
-   * - transmit port windows, slow and fast corners
+     - 90.11 - 81 = 9.11 cycles
+   * - transmit port windows, setup and hold slack
      - 3.5 ns either side
-     - not yet measured (2.67 ns setup and 0.47 ns hold left, estimate)
+     - placed, ``ftx`` 1.14 and 1.73 ns slow, 2.96 and 0.61 ns fast;
+       ``arx`` 1.34 and 1.78 ns slow, 2.97 and 0.65 ns fast
    * - skew in each domain
      - 0.7 ns
-     - not yet measured
+     - no clock tree yet
    * - utilization
      - 52%
-     - 51.1% at the planned cell area (estimate)
+     - 51.0% planned with allowances, about 49.7% placed
    * - idle standard-cell power
      - at most 15% of full load
      - 7.3% (estimate)
@@ -273,9 +285,9 @@ from the Specification and are marked.
 Not delivered yet
 -----------------
 
-The flow reaches global and detailed placement only. The clock tree, routing,
+The flow reaches detailed placement only. The clock tree, routing,
 extraction, the merged GDS and every view built from them are still to come,
 and so are the spare-cell map and the BIST simulation on the final netlist.
 No scan test patterns are delivered, because the flow has no pattern
-generator. The capture mode is constrained but is not yet in the sign-off
-configuration.
+generator. The scan capture mode is in the constraints and in the sign-off
+configuration, and its hold repair comes with the clock tree.

@@ -562,7 +562,8 @@ Order where requests meet
        unless ``arx`` is held or the receive direction has no free slot
    * - a port
      - port reset against a cell in transfer
-     - the cell is lost; no partial cell leaves a transmit port
+     - the cell is lost; a receive-port reset never sends a partial cell on, and a
+       transmit-port reset cuts the cell in transfer, so the device sees a runt
 
 Configuration
 -------------

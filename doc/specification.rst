@@ -67,13 +67,14 @@ flow sees every cell of its VP. A user cell therefore updates its VC
 connection and its VP connection when both are provisioned.
 
 The parser classifies a cell once its fourth header byte is in. A user cell
-gets its FIFO place at that point and is cut through, so it can leave while
-the rest of it is still arriving and while stages 3 to 5 update its
-connections.
-An OAM cell is also written into the FIFO as it arrives, but the builder
-decides at the end of the cell, once the context and the CRC-10 are known,
-whether it passes or is terminated. A terminated cell is removed before it
-reaches the head.
+gets its FIFO place at that point and is written as it arrives, while stages
+3 to 5 update its connections. It is stored and forwarded: it may start to
+leave only once its last byte is in the FIFO. A runt, or a cell cut by a port
+reset, is marked dropped in its place and removed before it reaches the
+head, so it never leaves. An OAM cell is written into the FIFO in the same
+way, and the builder decides at the end of the cell, once the context and the
+CRC-10 are known, whether it passes or is terminated. A terminated cell is
+removed like a runt.
 
 Bank access
 ~~~~~~~~~~~
@@ -126,7 +127,9 @@ a slot only while the FIFO holds fewer than six entries, or in a slot freed by
 a dropped idle, reserved or terminated cell, and a marker is queued only
 under the same limit. A marker that reaches the head is always sent. It takes
 the slot in which the head entry would have left anyway, so sending it never
-makes the FIFO grow. The FIFO holds nine cells, and the three above the limit
+makes the FIFO grow. A cell holds its place from its fourth header byte
+until its last byte has left, so the cell being received and the cell being
+sent each take one. The FIFO holds nine cells, and the three above the limit
 take the cells already in flight and the faster receive clock.
 
 The receive clocks may be up to 20 ppm faster than ``clk``/3. The difference
@@ -273,55 +276,59 @@ select, not shifted, so each byte lane is clocked only when it is loaded.
 Functional floor
 ~~~~~~~~~~~~~~~~
 
-The ingress buffer must hold every byte from its capture until the reader
-takes it. Taking the conservative case in which the reader takes no payload
-byte before the cell's class and FIFO place are decided, the peak occupancy
-is the number of bytes captured by the time of that decision. The budget below
-counts core cycles from the capture of byte 0.
+The ingress reader never stalls. It takes each byte as soon as the
+synchronized pointer shows it, and the parser writes the byte into the FIFO or
+drops it. The ingress buffer therefore holds only the bytes captured while a
+byte crosses to the core.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
-     - Running total
-   * - byte 3 captured
-     - 4.5
-     - 4.5
-   * - pair holding byte 3 shown by the write pointer
+     - Core cycles
+   * - byte pair shown by the write pointer, after its first byte
      - 3 at most
-     - 7.5
    * - two-stage synchronizer in ``clk``
      - 3 at most
-     - 10.5
-   * - reader and parser take bytes 0 to 3
-     - 4
-     - 14.5
-   * - class and FIFO place decided
+   * - reader takes the byte
      - 1
-     - 15.5
+   * - total
+     - 7 at most
 
-By 15.5 cycles byte 10 has been captured, so 11 bytes are staged and the next
-pair is being written, which makes 13 bytes. The ingress floor is therefore
-14 bytes, rounded up to an even depth. The egress buffer starts a cell once 8
-bytes are staged, and the hand-over from the direction needs about four more
-bytes to turn round on ``in_ready``, so its floor is 12 bytes.
+About five bytes are captured in 7 cycles, so the buffer never holds more
+than four byte pairs. The egress buffer is loaded at up to a byte a cycle and
+starts a cell with its first byte. It holds the direction back through
+``in_ready`` when it is full, so its depth only sets how far loading can run
+ahead of the launch, and its floor is the few bytes that the direction sends
+before it sees ``in_ready`` fall.
 
-The latency limit of the requirements, ``latency_cycles - 1.5 x staged_bytes
-<= 24.5``, lets the latency grow by 1.5 cycles a staged byte, as it would if
-each buffer filled before it were read. Because user cells are cut through,
-the latency is nearly independent of the depth. The egress waits for byte 7,
-which is captured at 10.5 cycles and reaches the egress staging about 12
-cycles later, and the launch then waits up to 2.5 cycles for its edge. The
-estimated latency is about 26 cycles, which needs a depth of only 2 bytes
-under the limit. The limit is 66.5 cycles at 28 bytes and 105.5 cycles at 54
-bytes.
+The floor is set by the latency limit of the requirements instead:
 
-The functional floor is therefore 14 bytes, below the accepted range, and
-every even depth from 28 to 106 works. The depth is set once, after the first
-synthesis, to bring the cell count nearest 32,000, and the run record gives
-the count at each depth tried. The testbench confirms the latency with its
-``latency_cycles`` figure.
+``latency_cycles - 1.5 x staged_bytes <= 24.5``
+
+Because user cells are stored and forwarded, the latency includes the
+arrival of the whole cell. The last byte is captured 78 cycles after the
+first, and the crossing, the FIFO write and read, the hand-over and the wait
+for a launch edge come on top. The ``workload`` run measures 90.11 cycles at
+54 staged bytes, against a limit of 105.5 cycles. No buffer fills before it
+is read, so the latency hardly moves with the depth, and the limit holds for
+a depth of at least (90.11 - 24.5) / 1.5 = 43.7 bytes. The functional floor
+is therefore 44 bytes, the next even depth.
+
+The depth is set once, on the frozen RTL, to the even value at or above the
+floor that brings the logic cell count nearest 32,000. The sweep in the
+synthesis record (Synthesis and staging depth) puts that value near 62
+bytes. Figures in this document are at 54 bytes unless stated.
+
+Known weakness
+~~~~~~~~~~~~~~
+
+Beyond four byte pairs, the depth of the ingress buffers adds no function in
+this design, because the reader drains them as bytes arrive. The depth is
+still set by cell count, because it is the sizing parameter of the
+requirements, which fix it that way. At about 62 bytes most flip-flops of the
+two ingress buffers therefore add area and no function. Each staged byte costs
+about 79 logic cells and 37 registers across the four ports.
 
 Clocks
 ------
@@ -355,9 +362,18 @@ Clocks
      - forwarded with ``arx`` data
 
 The core clock is set by the 512-word macros. The clock source must hold its
-duty cycle within 45% to 55% at the pad, because one edge of each forwarded
-clock is made from the falling edge of ``clk``. Skew stays within 0.7 ns in
-each domain.
+duty cycle within 45% to 55% at the pad, because the transmit ports launch
+their data and their forwarded clocks on both edges of ``clk``. Skew stays
+within 0.7 ns in each domain.
+
+The constraints take the duty range as an allowance of 0.429 ns (5% of the
+functional period), added to the setup and hold uncertainty of paths between
+unlike edges only. These are the half-cycle paths inside ``clk`` and the
+paths from ``clk`` to a forwarded clock whose edge is made on the other kind
+of core edge. A source latency on the falling edge was not used, because it
+also parts the launch and capture of every path that starts and ends on
+falling edges. The scan modes use the same 0.429 ns, because the tester
+places its edges no worse than the functional source.
 
 In test mode both receive domains are clocked from ``clk`` through
 ``clock_mux``, so the scan modes have one clock.
@@ -392,8 +408,10 @@ timers running at the production tick of 1 ms, must be at most 15% of the
 full-load standard-cell power. The table shares that limit out block by block.
 The estimates take 0.040 pJ for each clock cycle of a flip-flop, including
 its share of the tree, and 0.030 pJ for each cycle at a clock gate's input,
-at the typical corner. Flip-flop counts are those expected at 54 staged bytes,
-about 6,000 in all. Leakage is below 0.05 mW at every corner and is left out.
+at the typical corner. Flip-flop counts are those expected before synthesis,
+about 6,000 in all. Synthesis gives 8,079 at 54 staged bytes, so the estimates
+are low until the measured figures replace them. Leakage is below 0.05 mW at
+every corner and is left out.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +461,10 @@ about 6,000 in all. Leakage is below 0.05 mW at every corner and is left out.
      - 1.17 (7.3%)
      - 2.40 (15%)
 
-The budgets scale with the measured full-load power. The idle-power script
-measures both figures from the testbench's workload and idle runs on the
-routed netlist, and a block over its budget is named in the run record.
+The budgets scale with the measured full-load power. Both figures are
+measured on the routed netlist with the activity of the testbench's
+``workload`` and ``idle`` runs, and a block over its budget is named in the
+run record. No such measurement has been made yet.
 
 Resets
 ------
@@ -534,12 +553,12 @@ their synchronizers are then real paths on one clock, and a hold miss there
 fails good dies on the tester.
 
 Scan is four chains balanced within 5%, inserted after the floorplan and
-stitched by location after the first global placement. With about 6,000
-flip-flops a chain holds about 1,500 of them, which takes 60 us to load at
-25 MHz. Negative-edge flip-flops (DDR capture, egress launch and the
-forwarded-clock toggles) go at the head of their chain, ahead of every
-positive-edge flip-flop, so that no bit is lost in shift. No chain ends on the
-first stage of a synchronizer.
+stitched by location after the first global placement. The placed design at 54
+staged bytes has 8,079 flip-flops, so a chain holds 2,019 or 2,020 of them and
+takes 81 us to load at 25 MHz. Negative-edge flip-flops (DDR capture, egress
+launch and the forwarded-clock toggles) go at the head of their chain, ahead
+of every positive-edge flip-flop, so that no bit is lost in shift. No chain
+ends on the first stage of a synchronizer.
 
 Pins and pads
 -------------
@@ -737,13 +756,33 @@ Core and die
 ~~~~~~~~~~~~
 
 The core is square, and its size follows from 52% utilization counting
-standard cells and macros over the core. The plan's estimate is 590,000 um2
-of placed cells after scan, with 15% more after the tree and repair, which is
-678,500 um2. With 1,175,100 um2 of macros the core needs 3,564,600 um2, so
-its side is 1,888 um, and 1,905.12 um once rounded up to a whole number of
-rows and sites (63 x 30.24 um). The utilization is then 51.1%. The floorplan
-script repeats this sum from the synthesized netlist, and each 100,000 um2 of
-placed cells moves the side by about 60 um.
+standard cells and macros over the core. The floorplan script makes the sum
+from the synthesized netlist. The figures below are at 54 staged bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells in the synthesized netlist
+     - 628,675
+   * - scan flip-flops, 8,079 registers changed to their scan versions
+     - 117,268
+   * - clock tree and repair, 15% of the two lines above
+     - 111,892
+   * - macros
+     - 1,175,095
+   * - total
+     - 2,032,930
+
+At 52% the core needs 3,909,480 um2, so its side is 1,977.2 um, and 1,995.84
+um once rounded up to a whole number of rows and sites (66 x 30.24 um). The
+planned utilization is then 51.0% with the allowances, and 48.2% without them
+at the start of placement. The last placement run (Placement timing) ends at
+about 49.7% after scan, fanout trees, transmit balance and repair. Each
+100,000 um2 of standard cells moves the side by about 55 um, in steps of 30.24
+um. At 62 staged bytes synthesis adds about 18,500 um2, which leaves the
+side at 1,995.84 um and the planned utilization near 51.7% (estimate).
 
 .. list-table::
    :header-rows: 1
@@ -763,9 +802,12 @@ placed cells moves the side by about 60 um.
    * - total, each side
      - 374
 
-The die is therefore about 1,905 + 2 x 374 = 2,653 um on a side. Each pad
-row is 2,653 - 2 x 320 = 2,013 um long, against 21 x 85 = 1,785 um for 21
-pads of 80 um with 5 um between them, so the pad ring is not the limit.
+The 374 um are rounded up to 393.12 um (13 x 30.24 um), so that the core's
+corner lies on the site and row grid. The die is 1,995.84 + 2 x 393.12 =
+2,782.08 um, rounded up to 2,783 um on a side so that the pad sites fall on
+whole microns. Each pad row is 2,783 - 2 x 320 = 2,143 um long, against 21 x
+85 + 5 = 1,790 um for 21 pads of 80 um with 5 um between them, so the pad
+ring is not the limit.
 
 Bands
 ~~~~~
@@ -774,12 +816,15 @@ The macros block Metal1 to Metal4, and Metal5 runs east to west, so no signal
 crosses a macro from north to south. Every macro is therefore a horizontal
 strip in R0 or MX only, so that its Metal4 supply pins run upright under the
 Metal5 straps, with its pin edge facing the logic that uses it. Signals pass
-between bands only through the openings.
+between bands only through the openings. The 10 um gaps between neighbouring
+macros of a row are closed to Metal2 and Metal4, so that no signal squeezes
+through them.
 
 The keep-outs are chosen first. A macro keeps 25 um clear along its pin edge
-for pin access, and 10 um at its ends and between macros that face each
-other. A macro against the core edge needs no keep-out there. The core is
-five horizontal bands from north to south.
+for pin access, and 10 um on its other sides, between macros of a row and
+between the backs of the two spine rows. A keep-out that falls outside the
+core has no effect, so the macros of the north and south rows sit against the
+core edge. The core is five horizontal bands from north to south.
 
 .. list-table::
    :header-rows: 1
@@ -794,27 +839,35 @@ five horizontal bands from north to south.
      - ``frx`` ingress at the west edge, flow west to east, ``arx`` egress
        at the north-east opening, PM engines along the top, lookup, context
        and FIFO engines along the bottom
-     - about 515
+     - 561.46
    * - spine
      - upper row ``rx.lut``, ``rx.ctx``, ``rx.fifo`` from the west, MX, pins
        up, and lower row ``tx.fifo``, ``tx.ctx``, ``tx.lut`` from the west,
-       R0, pins down, backs 10 um apart on the core's centre line
+       R0, pins down, backs 10 um apart
      - 25 + 191.34 + 10 + 191.34 + 25
    * - transmit band
      - ``atx`` ingress at the east edge, flow east to west, ``ftx`` egress at
        the south-west opening, the mirror of the receive band
-     - about 515
+     - 559.02
    * - south row
      - ``tx.pm1`` and ``tx.pm0`` from the east edge, MX, pins up
      - 191.34 + 25
 
-The receive and transmit bands share 1,905.12 - 2 x 216.34 - 442.68 =
-1,029.8 um, so each is about 515 um high. The two FIFO macros are 54.37 um
+The receive and transmit bands share 1,995.84 - 2 x 216.34 - 442.68 =
+1,120.48 um. The back of the upper spine row is placed on the row boundary
+nearest 5 um above the core's centre line, at 1,001.70 um from the south
+edge, and the lower back 10 um below it. This makes the receive band 561.46
+um and the transmit band 559.02 um high. The two FIFO macros are 54.37 um
 shorter than their rows, and the notch this leaves beside each one is used by
 its FIFO engine.
 
 Openings
 ~~~~~~~~
+
+Macros are placed on the 0.48 um site grid, each 10 um after its neighbour,
+so the two macros of the north and south rows take 794.88 + 784.48 =
+1,579.36 um. The spine rows take 426.72 + 794.88 + 419.95 = 1,641.55 um
+(upper) and 430.08 + 794.88 + 416.64 = 1,641.60 um (lower).
 
 .. list-table::
    :header-rows: 1
@@ -823,37 +876,36 @@ Openings
      - Width (um)
      - Carries
    * - north row, east end
-     - 1,905.12 - 1,578.96 - 10 = 316
+     - 1,995.84 - 1,579.36 - 10 = 406.5
      - ``arx`` output cluster, ``clk`` and ``rst_n`` into the core
    * - south row, west end
-     - 316
+     - 406.2 (the row starts on the site grid)
      - ``ftx`` output cluster
    * - spine, west end
-     - 78
+     - (1,995.84 - 1,641.55) / 2 - 10 = 167.1
      - receive-to-transmit hand-off, MBIST broadcast
    * - spine, east end
-     - 166
+     - 167.1
      - transmit-to-receive hand-off, configuration handler to the transmit
        direction, clock trunk
 
-The spine rows are 1,641.07 um long with their two 10 um gaps, which leaves 2
-x 122 um for the two spine openings after their end keep-outs. The split
-follows the signals that must cross. The transmit-to-receive hand-off is a
-128-bit build request with its handshake, about 130 signals. The handler has
-its bulk at the east end of the receive band, next to the builder that sends
-its responses, so about 240 signals of its transmit-side bank requests,
-responses, configuration bytes, events and counter pulses cross at the east
-end. The west end carries the other hand-off and the MBIST broadcast, about
-150 signals. The vertical tracks are on Metal2 and Metal4 at a 0.48 um pitch,
-which is 4.2 tracks a micron, and taking 60% of them for crossings gives 2.5
-signals a micron. The east end then needs 148 um and the west end 60 um, and
-the remaining 36 um is shared evenly, so the spine is placed 44 um west of
-centre.
+The spine is centred, and both ends have room for the signals that must
+cross. The transmit-to-receive hand-off is a 128-bit build request with its
+handshake, about 130 signals. The handler has its bulk at the east end of
+the receive band, next to the builder that sends its responses, so about 240
+signals of its transmit-side bank requests, responses, configuration bytes,
+events and counter pulses cross at the east end. The west end carries the
+other hand-off and the MBIST broadcast, about 150 signals. The vertical
+tracks are on Metal2 and Metal4 at a 0.48 um pitch, which is 4.2 tracks a
+micron, and taking 60% of them for crossings gives 2.5 signals a micron. The
+east end then needs 148 um and the west end 60 um, both within 167.1 um.
 
-The configuration handler and the root of the clock tree sit at the east end
-of the spine, the handler reaching up into the receive band. The ``clk`` pad
-is the nearest slot outside the ``arx`` group, and its trunk enters through
-the north opening.
+The ``arx`` and ``ftx`` output clusters are fenced into a strip 30 um deep
+along the core edge in their openings, beside their pads. The configuration
+handler and the root of the clock tree sit at the east end of the spine, the
+handler reaching up into the receive band. The ``clk`` pad is the nearest
+slot outside the ``arx`` group, and its trunk enters through the north
+opening.
 
 Macro orientation
 ~~~~~~~~~~~~~~~~~
@@ -933,28 +985,62 @@ between the clock and data paths, pads and routes included.
      - 0.737 + D
    * - duty at 45% or 55%
      - 0
-     - -0.43
+     - -0.429
 
-The data delay is sized at about 1.5 ns at the slow corner, which is about 0.8
-ns at the fast corner (estimate). Setup at the slow corner then keeps 3.31 ns
-and hold at the fast corner 1.11 ns with 45% duty. The pads' rise and fall
-differ by about 0.2 ns, and with 5% OCV the clock and data paths through the
-pads can differ by about 0.64 ns, which leaves 2.67 ns for setup and 0.47 ns
-for hold. The delay is placed by hold repair against the port constraints, or
-as delay cells after the XOR, and the constraints carry the full duty
-allowance. This interface is timed on the first placed netlist and on every
-layout after, at the slow and fast corners, and a miss is listed in the run
-record.
+Hold is therefore the tight side. The flow puts one 8x buffer
+(sg13g2_buf_8) in front of every transmit pad, the forwarded clock's
+included, so that clock and data leave through matched cells. It then adds
+delay cells (sg13g2_dlygate4sd3_1) in front of the buffer of each data pin
+until hold slack at the slow corner reaches setup slack. This places four or
+five cells on each pin, 83 in all, and the buffers and delay cells are kept
+out of later repair. Each forwarded clock is defined on its output port, so
+its delay through the toggle registers, XOR, buffer and pad is measured and
+set as its source latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``ftx``
+     - slow
+     - 1.14
+     - 1.73
+   * - ``ftx``
+     - fast
+     - 2.96
+     - 0.61
+   * - ``arx``
+     - slow
+     - 1.34
+     - 1.78
+   * - ``arx``
+     - fast
+     - 2.97
+     - 0.65
+
+These slacks are from the placed design (Placement timing), with an ideal
+core clock, wires estimated from the placement and the duty allowance in the
+constraints. They are not sign-off figures. The ports are timed again on
+every later layout at both corners, and a miss is listed in the run record.
 
 Power grid
 ----------
 
 The core grid is Metal1 followpins, TopMetal1 straps north to south and
 TopMetal2 straps east to west, with a core ring on TopMetal1 and TopMetal2
-that the 12 core supply pads feed. The followpins join TopMetal1 through via
-stacks, so Metal2 to Metal5 stay free for signals over the rows. Over each
-macro a macro grid lays Metal5 straps across its Metal4 supply pins and joins
-them to TopMetal1. Signals use Metal1 to Metal5 only.
+that the 12 core supply pads feed. Over each macro a macro grid lays Metal5
+straps across its Metal4 supply pins and joins them to TopMetal1. Signals use
+Metal1 to Metal5 only.
+
+The rows are fed from TopMetal1 through via stacks down to the followpins.
+This departs from the architecture plan, which also ran Metal5 straps across
+the rows. Metal5 runs east to west, parallel to the Metal1 rails, so a Metal5
+strap over the rows would cross no rail to join and would only take signal
+tracks. Metal5 straps are therefore laid over the macros only, and Metal2 to
+Metal5 stay free for signals over the rows.
 
 .. list-table::
    :header-rows: 1
@@ -973,11 +1059,11 @@ them to TopMetal1. Signals use Metal1 to Metal5 only.
      - 20
    * - TopMetal1
      - straps, north to south
-     - 4.0
+     - 6.0
      - 60
    * - TopMetal2
      - straps, east to west
-     - 8.0
+     - 12.0
      - 60
    * - TopMetal1 and TopMetal2
      - core ring, VDD and VSS
@@ -986,7 +1072,8 @@ them to TopMetal1. Signals use Metal1 to Metal5 only.
 
 TopMetal2 lines wider than 5 um keep 5 um to a neighbour where they run side
 by side for more than 50 um. The ring lines are 10 um wide and 5 um apart,
-and the VDD and VSS straps alternate 30 um apart, so 22 um lie between them.
+and the VDD and VSS straps alternate 30 um apart, so 18 um lie between the
+12 um TopMetal2 straps.
 
 IR budget
 ~~~~~~~~~
@@ -1016,7 +1103,7 @@ break, as the worst steady case.
 
 The SRAM figures take 36 to 80 pJ an access of the 512-word macros and 14 to
 19 pJ of the FIFO from the kit's typical Liberty. At 1.25 times full load the
-core draws about 31 mA, or about 8.6 mA/mm2 over the core. The share of the
+core draws about 31 mA, or about 7.9 mA/mm2 over the core. The share of the
 limit and the estimated drop of each level of the grid follow.
 
 .. list-table::
@@ -1055,31 +1142,32 @@ Decap, spares and antennas
 Row area
 ~~~~~~~~
 
-The keep-outs take about 202,000 um2, so the rows cover 3,629,500 -
-1,175,100 - 202,000 = 2,252,000 um2. Placed cells take 678,500 um2 of that,
-or 30%. Decap, spare groups, hold buffers and antenna diodes all compete for
-the free sites late in the run, and the low density of the bands leaves room
-for all four.
+The keep-outs take about 201,000 um2, so the rows cover 3,983,377 - 1,175,095
+- 201,000 = 2,607,000 um2. Standard cells with the scan, tree and repair
+allowances take 857,835 um2 of that, or 33%. Decap, spare groups, hold buffers
+and antenna diodes all compete for the free sites late in the run, and the low
+density of the bands leaves room for all four.
 
 Spares
 ~~~~~~
 
 Spare groups make up about 1% of the logic instances (decap, fill, tap and
 antenna cells not counted), and no cell may be farther than 250 um from one.
-The core is divided into 8 x 8 tiles of 238 um with a group at the centre of
-each tile, moved to the nearest row where the centre falls on a macro. The
-farthest corner of a tile is 238 um from its centre along the routes. About
-52 tiles hold rows, and a group of seven cells (sg13g2_dfrbp_1, sg13g2_mux2_1,
-sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_xor2_1, sg13g2_a21oi_1, sg13g2_buf_4)
-gives about 364 cells, near 1% of about 37,000 instances after the tree and
-repair. Spare inputs are tied off, and the spare-cell map is written with the
-final layout.
+The core is divided into 9 x 9 tiles of 221.76 um with a group at the centre
+of each tile, moved to the nearest row where the centre falls on a macro or
+its keep-out (26 of the 81 tiles). The farthest corner of a tile is 221.76 um
+from its centre along the routes. Eight tiles of 249.48 um would leave no
+room for a group moved off a macro. A group of five cells (sg13g2_dfrbp_1,
+sg13g2_mux2_1, sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21oi_1) gives 405
+cells, near 1% of the 40,219 cells of the placed design. Spare inputs are
+tied off, and the spare-cell map is written with the final layout, where the
+distance from every cell to its nearest group is measured.
 
 Decap
 ~~~~~
 
 Decap fills at least 60% of the free row area left after the spares, which is
-about 0.94 mm2 at the planned cell area. It is placed after the tree and
+about 1.05 mm2 at the planned cell area. It is placed after the tree and
 repair and before detailed routing, and never as part of the filler list,
 because decap cells in the filler step break rule M1.b.
 
@@ -1088,8 +1176,9 @@ Antennas
 
 The antenna count must be zero. The SRAM views carry antenna data, so the
 router checks every net into a macro. The pads' views carry none, so a diode
-(sg13g2_antennanp) is placed next to each pad's core-side input. The router repairs the remaining nets with
-diodes after global routing. Long nets in the spine openings and the pad
-channel, up to about 1.3 mm, are the likely violations, and they are broken by
-a layer change near the gate where diodes do not clear them. The final check
-is the kit's antenna deck on the merged GDS.
+(sg13g2_antennanp) is placed next to each pad's core-side input. The router
+repairs the remaining nets with diodes after global routing. Long nets in the
+spine openings and the pad channel, up to about 1.3 mm, are the likely
+violations, and they are broken by a layer change near the gate where diodes
+do not clear them. The final check is the kit's antenna deck on the merged
+GDS.

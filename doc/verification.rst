@@ -244,7 +244,9 @@ reading below.
 Not covered
 -----------
 
-- DR-07, R2-3 and R2-5, which are questions of placed and routed timing.
+- DR-07, R2-3 and R2-5, which are questions of layout timing. They are
+  covered by the placed timing in the Placement timing record and, later, by
+  sign-off on the routed layout.
 - Counter saturation at 65,535, block counts past 65,535 and the wrap of tick
   stamps after 256 ticks: no run is long enough.
 - ``LB_DROPS`` (a turnaround at a busy builder) and ``CMD_DROPS`` above zero:
