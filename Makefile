@@ -25,7 +25,7 @@ PLACED_NETLIST ?= $(FLOW_BUILD)/2_4_dplace.v
 # the layout starts from this checkout's synthesis
 $(FLOW_BUILD)/1_floorplan.sum: $(SYNTH_NETLIST)
 
-.PHONY: tools-present synth equivalence equivalence-placed cases bench signoff early ci ci-bench ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: flow-final tools-present synth equivalence equivalence-placed cases bench signoff early ci ci-bench ci-place ci-equivalence ci-early ci-floorplan
 
 synth: $(SYNTH_NETLIST)
 
@@ -43,6 +43,11 @@ cases:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
+
+# The clock tree, routing and GDS stages are not written yet, so a whole
+# sign-off stops here instead of judging a placed design as final.
+flow-final:
+	@echo "flow-final: the clock tree, routing and GDS stages are not in the flow yet"; exit 1
 
 signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG)
