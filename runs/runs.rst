@@ -1,20 +1,21 @@
 Runs
 ====
 
-Every run that decided something, on 25 December 2026. Placement runs stop
-after detailed placement, so no DRC count exists yet. WNS and TNS are the
+Every layout run that decided something, on 25 December 2026, named P1
+onward in the order in which they were made. Placement runs stop after
+detailed placement, so no DRC count exists yet. WNS and TNS are the
 functional mode's setup side (recovery included) at the slow corner, hold is
 the functional mode's worst hold and removal at the slow and the fast
 corner, and overflow is the global placer's final density overflow. Clocks
-are ideal, and from the run at 19:57 on the forwarded clocks carry the delay
-of their own cells (see the placement record). Area counts standard cells,
-macros and pads in the core. Runs from 19:57 on use the RTL of commit
-a559456.
+are ideal, and from P3 on the forwarded clocks carry the delay of their own
+cells (see the placement record). Area counts standard cells and macros.
+Runs from P2 on use the RTL of commit a559456.
 
 .. list-table::
    :header-rows: 1
 
-   * - Time
+   * - Run
+     - Time
      - Change
      - Stage
      - WNS (ns)
@@ -23,7 +24,8 @@ a559456.
      - Overflow
      - DRC
      - Area (um2)
-   * - 18:39
+   * - P1
+     - 18:39
      - flow of commit 0f79546, RTL before the one-mux reset bypass
      - placement
      - -0.83
@@ -32,7 +34,8 @@ a559456.
      - 0.095
      - not routed
      - 1,969,251
-   * - 19:57
+   * - P2
+     - 19:57
      - RTL of a559456, flow unchanged
      - placement
      - -0.52
@@ -41,7 +44,8 @@ a559456.
      - 0.096
      - not routed
      - 1,969,373
-   * - 20:45
+   * - P3
+     - 20:45
      - forwarded clocks timed through their cells, transmit pads matched
        and their data delayed, trees held through timed placement
      - placement
@@ -51,7 +55,8 @@ a559456.
      - 0.094
      - not routed
      - 1,979,312
-   * - 20:44
+   * - P4
+     - 20:44
      - trees also on every net with 16 or more reset pins, released before
        repair
      - placement
@@ -61,7 +66,8 @@ a559456.
      - 0.095
      - not routed
      - 1,979,170
-   * - 20:44
+   * - P5
+     - 20:44
      - trees held through repair as well
      - placement
      - 0.81
@@ -70,7 +76,8 @@ a559456.
      - 0.095
      - not routed
      - 1,977,298
-   * - 20:09
+   * - P6
+     - 20:09
      - tree buffers held, tree nets open to repeaters
      - placement
      - 0.37
@@ -79,7 +86,8 @@ a559456.
      - 0.095
      - not routed
      - 1,980,281
-   * - 20:47
+   * - P7
+     - 20:47
      - duty allowance of 45 to 55% as source latency on the falling edge
      - placement
      - -0.33
@@ -88,7 +96,8 @@ a559456.
      - not kept
      - not routed
      - not kept
-   * - 20:48
+   * - P8
+     - 20:48
      - duty allowance as uncertainty between unlike edges, 5% of each mode's
        period
      - placement
@@ -98,7 +107,8 @@ a559456.
      - 0.096
      - not routed
      - 1,981,152
-   * - 20:48
+   * - P9
+     - 20:48
      - allowance fixed at 0.429 ns, setup repair on global places
      - placement
      - -0.21
@@ -107,7 +117,8 @@ a559456.
      - 0.098
      - not routed
      - 1,981,255
-   * - 20:52
+   * - P10
+     - 20:52
      - legal places before setup repair, transmit balance before it
      - placement
      - 0.76
