@@ -116,9 +116,12 @@ Valid bytes of one cell need not be adjacent. A ``soc`` that arrives before
 the 53rd byte of the current cell aborts that cell, which is dropped and
 counted as a runt. An idle cell cut short is not counted, because only its
 header is staged, and neither is a cell cut short within its header while the
-bytes so far are all zero. A cell in transfer when its port goes into reset,
-or during the table clear, is dropped silently. A cell leaves a transmit port only
-after it has been received whole, so a runt or a cut cell never leaves. Valid bytes outside a cell are ignored.
+bytes so far are all zero. A cell in transfer when its receive port goes
+into reset, or during the table clear, is dropped silently. A cell leaves a
+transmit port only after it has been received whole, so a runt or a cell cut
+at a receive port never leaves. Valid bytes outside a cell are ignored. The
+last byte of a cell is staged and read by the core even when no byte
+follows it.
 
 The receive ports (``frx``, ``atx``) capture on both edges of the forwarded
 clock. Their data is valid from 4.5 ns before to 4.5 ns after each edge.
@@ -478,9 +481,11 @@ BIP-16 (bytewise pairs XOR: payload bytes 2k and 2k+1 form bit 15:8 and 7:0 of
 word k) and counts 1. When the count reaches the block size, the block ends:
 an FPM cell with the next MCSN, TUC advanced by the block's count, and the
 block's BIP-16 is queued in the FIFO behind the block's last user cell, and the
-open block restarts. In the receive direction a block ends only while the
-FIFO, counting queued FPM cells, holds fewer than six cells; otherwise the
-block grows until a later user cell finds room. An FPM cell that reaches the
+open block restarts. A queued FPM cell takes one of the FIFO's nine places
+until it has been sent. In the receive direction a block ends only while the
+FIFO, counting queued FPM cells, holds fewer than six cells, and in the
+transmit direction only while a place is free; otherwise the block grows
+until a later user cell finds room. An FPM cell that reaches the
 head of the FIFO is always sent next. A block that grows past 65,535 cells is
 misreported at the far end; that takes the receive FIFO at six cells or more
 for about 45 ms.
@@ -575,7 +580,9 @@ Responses and alarm events leave on ``arx`` with VPI 0, VCI 31, PTI 0, CLP 0,
 and a CRC-10 in payload bytes 46 and 47. Commands are executed in arrival
 order, one at a time. Besides the command being executed, two commands can
 wait; a further one is dropped without a response and counted in
-``CMD_DROPS``. Every command that is executed gets exactly one response.
+``CMD_DROPS``. Every command that is executed gives exactly one response
+cell, which is dropped and counted in ``RSP_DROPS`` when it finds both
+places of the response queue taken.
 
 .. list-table::
    :header-rows: 1
