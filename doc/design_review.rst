@@ -184,10 +184,99 @@ checks are named by what they measure, and run records by their titles.
      - the capture mode in the constraints and in the sign-off
        configuration; its hold repair comes with the clock tree
 
+Review of the store-and-forward change
+--------------------------------------
+
+User cells were first cut through the FIFO, so a runt or a cell cut by a port
+reset left the chip padded with fill. They are now stored and forwarded,
+which raised the user-cell latency from about 38 to 90.11 cycles at a depth
+of 54 bytes. The change was given, with the requirements and the
+specification, to a reviewer who had no part in it. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 42
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none, and the covering test or run
+   * - SF-1
+     - Six inserted transmit cells leave a standing backlog of five user
+       cells, because ``atx_ready`` falls only with room for fewer than two
+       cells, so later user cells wait about 488 cycles.
+     - moderate
+     - Open. The latency limit holds with the FIFO empty, but the backlog
+       should drain; lowering ``atx_ready`` while more than two places are
+       held is the proposed fix. No run covers it yet.
+   * - SF-2
+     - With ``ftx_ready`` low for 100 slots, the 64-slot release of
+       ``atx_ready`` can stay in force, so later inserted cells cost dropped
+       user cells.
+     - moderate
+     - Open. The restart of the 64-slot count must be stated and tested;
+       ``backpressure`` holds ``ftx_ready`` and ``arx_ready`` for 200 slots
+       but does not follow this sequence.
+   * - SF-3
+     - At full receive load no response can be inserted, and the documents
+       both promised one response a command and counted dropped responses.
+     - moderate
+     - Fixed in the Interface specification: a response that finds both queue
+       places taken is dropped and counted in ``RSP_DROPS``. Covered by
+       ``backpressure`` and ``fibre_cut``.
+   * - SF-4
+     - Where FPM markers were stored was not stated, so the transmit FIFO
+       could seem to need eleven places for nine.
+     - moderate
+     - Fixed in the Interface specification: a queued FPM cell takes one of
+       the nine places, and a block that finds none grows. Covered by
+       ``fpm_order``.
+   * - SF-5
+     - The last byte of a 53-byte cell is half a byte pair and could wait in
+       staging for a byte that never comes.
+     - moderate
+     - Already handled by the design: a staged entry holds one or two bytes.
+       The Interface specification now states that the last byte is read
+       when no byte follows. Covered by ``commands``, whose configuration
+       cells stand alone.
+   * - SF-6
+     - A cell cut by a transmit-port reset never sends its last byte, so it
+       might never free its FIFO place.
+     - moderate
+     - Open. ``reset_mid`` and ``reset_together`` reset ``ftx`` and ``arx``
+       in mid-cell and then pass traffic, which would show lost places, but
+       no run counts the places afterwards.
+   * - SF-7
+     - The 44-byte floor leaves 0.39 cycles of margin, and the latency creeps
+       when the receive clock runs 20 ppm fast with no idle cells.
+     - minor
+     - The depth is set well above the floor by the cell count. The figure is
+       the largest latency seen over the ppm sweep of ``workload``.
+   * - SF-8
+     - The bench's nominal port clock is three core periods (25.719 ns), 39
+       ppm from 25.72 ns.
+     - minor
+     - No change. Three core periods is the nominal rate that the core
+       divides to, and the sweep of 20 ppm either side is taken around it.
+   * - SF-9
+     - An inserted cell and two FPM markers can pass the six-cell check in the
+       same cycle.
+     - minor
+     - Open. The design gives the last free place to a marker only when the
+       parser does not claim it in the same cycle; inserted cells are not
+       yet counted against markers in that cycle.
+   * - SF-10
+     - "A cut cell never leaves" contradicted the transmit-port reset, which
+       sends a runt.
+     - minor
+     - Fixed in the Interface specification, which limits the rule to cells
+       cut at a receive port.
+
 Open points
 -----------
 
-Four points are still open and are tracked here until they close.
+Four points of the plan's reviews are still open, besides SF-1, SF-2, SF-6
+and SF-9 above, and are tracked here until they close.
 
 - R2-1 leaves the growth of a receive block unbounded. With user cells in
   every slot, no idle cell and six entries in the FIFO, no block can end, and
