@@ -20,6 +20,8 @@ module cell_parser
   output logic [WORD_BITS-1:0] write_word,
   output logic [15:0] write_data,
   output logic write_last,
+  output logic finish_valid,
+  output logic [SLOT_BITS-1:0] finish_slot,
   output logic abort_valid,
   output logic [SLOT_BITS-1:0] abort_slot,
   output cell_job_t job,
@@ -255,8 +257,10 @@ module cell_parser
             if (index >= 6'd5) begin
               crc <= crc_next;
               bip <= bip_next;
+              // Payload bytes 0 to 5 are shifted in. A write at a variable byte offset was lowered
+              // by synthesis to a part-select at a negative offset, which simulation reads as zero.
               if (payload_index < 6'd6) begin
-                oam[8*(5-payload_index[2:0]) +: 8] <= data;
+                oam <= {oam[39:0], data};
               end
               if (config_cell) begin
                 cfg_valid <= 1'b1;
@@ -298,6 +302,10 @@ module cell_parser
   end
 
   assign at_class_byte = in_cell && index == 6'd3;
+
+  // the last byte of a stored cell is taken, so the cell can no longer be cut
+  assign finish_valid = data_byte && index == 6'd52 && stored;
+  assign finish_slot = slot;
 
   // pulses must see one more clock to return low
   assign active = valid || in_cell || deferred || write_valid || job_valid || abort_valid || cfg_valid || cfg_abort

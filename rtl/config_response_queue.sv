@@ -16,11 +16,9 @@ module config_response_queue (
 );
 
   logic [87:0] entry [2];
-  logic is_event [2];
   logic read_pointer;
   logic write_pointer;
   logic [1:0] count;
-  logic event_held;
   logic turn;
   logic event_room;
   logic rx_take;
@@ -34,10 +32,10 @@ module config_response_queue (
   logic [87:0] write_bytes;
 
   // admission
-  // events may hold only one of the two places, which leaves a response
-  // room unless the builder has been held; when both directions offer an
-  // event, the one not taken last goes first
-  assign event_room = !response_push && !event_held && count != 2'd2;
+  // An event is taken only into an empty queue. Once the event ahead has left, a response may
+  // still be waiting for the builder, and an event beside it would leave the next response no
+  // place. When both directions offer an event, the one not taken last goes first.
+  assign event_room = !response_push && count == 2'd0;
   assign rx_event_ready = event_room && !(tx_event_valid && turn);
   assign tx_event_ready = event_room && !(rx_event_valid && !turn);
   assign rx_take = rx_event_valid && rx_event_ready;
@@ -59,7 +57,6 @@ module config_response_queue (
       read_pointer <= 1'b0;
       write_pointer <= 1'b0;
       count <= '0;
-      event_held <= 1'b0;
       turn <= 1'b0;
     end else begin
       if (rx_take) begin
@@ -74,11 +71,6 @@ module config_response_queue (
         read_pointer <= !read_pointer;
       end
       count <= count + {1'b0, push} - {1'b0, pop};
-      if (event_push) begin
-        event_held <= 1'b1;
-      end else if (pop && is_event[read_pointer]) begin
-        event_held <= 1'b0;
-      end
     end
   end
 
@@ -86,11 +78,8 @@ module config_response_queue (
     if (!rst_n) begin
       entry[0] <= '0;
       entry[1] <= '0;
-      is_event[0] <= 1'b0;
-      is_event[1] <= 1'b0;
     end else if (push) begin
       entry[write_pointer] <= write_bytes;
-      is_event[write_pointer] <= event_push;
     end
   end
 

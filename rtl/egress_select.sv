@@ -25,6 +25,7 @@ module egress_select
   input  logic [7:0] user_byte,
   input  logic user_byte_valid,
   output logic user_byte_take,
+  output logic user_first_take,
   output logic [7:0] out_byte,
   output logic out_soc,
   output logic out_valid,
@@ -102,12 +103,14 @@ module egress_select
   );
 
   // output register toward the port
-  assign source_valid = state == SEND_BUILT || (state == SEND_USER && user_byte_valid);
+  // The first user byte moves in the cycle that starts the cell, because the fifo holds it ready.
+  assign source_valid = state == SEND_BUILT || ((state == SEND_USER || user_start) && user_byte_valid);
   assign source_byte = state == SEND_BUILT ? built_byte : user_byte;
   assign port_take = stage_valid && (out_ready || discard || !out_port_up);
   assign advance = !stage_valid || port_take;
   assign move = source_valid && advance;
-  assign user_byte_take = state == SEND_USER && move;
+  assign user_byte_take = state == SEND_USER && user_byte_valid && advance;
+  assign user_first_take = user_start && user_byte_valid && advance;
 
   assign out_byte = stage_byte;
   assign out_soc = stage_soc;

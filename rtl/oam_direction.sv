@@ -79,6 +79,8 @@ module oam_direction
   logic [WORD_BITS-1:0] write_word;
   logic [15:0] write_data;
   logic write_last;
+  logic finish_valid;
+  logic [SLOT_BITS-1:0] finish_slot;
   logic abort_valid;
   logic [SLOT_BITS-1:0] abort_slot;
   cell_job_t job;
@@ -109,6 +111,7 @@ module oam_direction
   logic [7:0] user_byte;
   logic user_byte_valid;
   logic user_byte_take;
+  logic user_first_take;
   logic fpm_valid;
   build_req_t fpm_request;
   logic fpm_take;
@@ -231,6 +234,8 @@ module oam_direction
     .write_word(write_word),
     .write_data(write_data),
     .write_last(write_last),
+    .finish_valid(finish_valid),
+    .finish_slot(finish_slot),
     .abort_valid(abort_valid),
     .abort_slot(abort_slot),
     .job(job),
@@ -340,6 +345,8 @@ module oam_direction
     .write_word(write_word),
     .write_data(write_data),
     .write_last(write_last),
+    .finish_valid(finish_valid),
+    .finish_slot(finish_slot),
     .abort_valid(abort_valid),
     .abort_slot(abort_slot),
     .sequencer_active(sequencer_active),
@@ -358,6 +365,7 @@ module oam_direction
     .user_byte(user_byte),
     .user_byte_valid(user_byte_valid),
     .user_byte_take(user_byte_take),
+    .user_first_take(user_first_take),
     .fpm_valid(fpm_valid),
     .fpm_request(fpm_request),
     .fpm_take(fpm_take),
@@ -577,6 +585,7 @@ module oam_direction
     .user_byte(user_byte),
     .user_byte_valid(user_byte_valid),
     .user_byte_take(user_byte_take),
+    .user_first_take(user_first_take),
     .out_byte(out_byte),
     .out_soc(out_soc),
     .out_valid(out_valid),

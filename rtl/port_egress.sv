@@ -19,7 +19,6 @@ module port_egress (
 
   localparam int POINTER_BITS = $clog2(STAGE_BYTES);
   localparam int COUNT_BITS = $clog2(STAGE_BYTES + 1);
-  localparam int START_BYTES = 8;
 
   logic [2:0] phase;
   logic decide;
@@ -131,11 +130,10 @@ module port_egress (
   );
 
   // byte choice, twice in three core cycles
-  // A cell starts once START_BYTES of it are staged, so the direction's
-  // hand-over stays ahead of the launch. A soc inside a cell cuts it, and
-  // bytes found outside a cell are dropped.
-  assign start_cell = decide && !sending && staged && head_soc && ready_sync
-                      && count >= COUNT_BITS'(START_BYTES);
+  // A cell starts with its first byte, because the direction hands over
+  // every cell whole at a byte a cycle, ahead of the launch. A soc inside a
+  // cell cuts it, and bytes found outside a cell are dropped.
+  assign start_cell = decide && !sending && staged && head_soc && ready_sync;
   assign continue_cell = decide && sending && staged && !head_soc;
   assign cut_cell = decide && sending && staged && head_soc;
   assign drop_byte = decide && !sending && staged && !head_soc;

@@ -16,6 +16,8 @@ module user_fifo
   input  logic [WORD_BITS-1:0] write_word,
   input  logic [15:0] write_data,
   input  logic write_last,
+  input  logic finish_valid,
+  input  logic [SLOT_BITS-1:0] finish_slot,
   input  logic abort_valid,
   input  logic [SLOT_BITS-1:0] abort_slot,
   input  logic sequencer_active,
@@ -34,6 +36,7 @@ module user_fifo
   output logic [7:0] user_byte,
   output logic user_byte_valid,
   input  logic user_byte_take,
+  input  logic user_first_take,
   output logic fpm_valid,
   output build_req_t fpm_request,
   input  logic fpm_take,
@@ -57,7 +60,6 @@ module user_fifo
   logic [SLOTS-1:0] done;
   logic [SLOTS-1:0] dropped;
   logic [SLOTS-1:0] is_marker;
-  logic [WORD_BITS-1:0] truncate_words [SLOTS];
 
   // cell order
   logic [SLOT_BITS-1:0] order [16];
@@ -66,23 +68,16 @@ module user_fifo
   logic [4:0] order_count;
   logic [SLOT_BITS-1:0] pending_slot;
 
-  // writer
-  logic [SLOT_BITS-1:0] current_slot;
-  logic [WORD_BITS-1:0] current_words;
+  // marker writer
   logic [SLOT_BITS-1:0] marker_slot;
   logic [2:0] marker_index;
   logic [79:0] marker_words;
 
   // reader
   read_state_e read_state;
-  logic [SLOT_BITS-1:0] read_slot;
   logic [WORD_BITS-1:0] read_word;
-  logic stage1_valid;
-  logic stage1_fill;
-  logic stage2_valid;
-  logic stage2_fill;
+  logic read_pending;
   logic [15:0] memory_read_data;
-  logic [15:0] read_data;
   logic [15:0] word_queue [4];
   logic [1:0] queue_read;
   logic [1:0] queue_write;
@@ -98,13 +93,13 @@ module user_fifo
   logic any_free;
   logic [SLOT_BITS-1:0] head_slot;
   logic [SLOTS-1:0] head_mask;
-  logic [SLOTS-1:0] read_mask;
+  logic [SLOT_BITS-1:0] head_next;
+  logic [SLOT_BITS-1:0] push_slot;
+  logic push;
   logic head_marker;
   logic head_dropped;
   logic head_done;
-  logic read_done;
-  logic read_dropped;
-  logic [WORD_BITS-1:0] read_truncate;
+  logic head_complete;
   logic head_valid;
   logic head_user_ok;
   logic alloc_now;
@@ -113,10 +108,14 @@ module user_fifo
   logic [SLOTS-1:0] release_mask;
   logic pop;
   logic cancel_pending;
+  logic prime;
+  logic flush;
+  logic start_user;
+  logic start_marker;
   logic fetch;
-  logic fetch_fill;
   logic word_ready;
   logic last_byte;
+  logic byte_taken;
   logic pop_word;
   logic memory_write;
   logic [FIFO_ADDR_BITS-1:0] memory_write_address;
@@ -162,49 +161,53 @@ module user_fifo
   // a cell joins the order once the cell ahead of it has placed its markers
   assign enqueue_now = enqueue_pending && !sequencer_active && !cancel_pending;
 
-  assign head_slot = order[order_read];
-  assign head_valid = order_count != 5'd0;
-  assign head_mask = SLOTS'(1) << head_slot;
-  assign read_mask = SLOTS'(1) << read_slot;
-  assign head_marker = |(head_mask & is_marker);
-  assign head_dropped = |(head_mask & dropped);
-  assign head_done = |(head_mask & done);
-  assign read_done = |(read_mask & done);
-  assign read_dropped = |(read_mask & dropped);
+  // The head slot is kept in registers, binary and one-hot, to keep the order queue's read mux
+  // off the paths that start a cell.
+  assign push = enqueue_now || marker_now;
+  assign push_slot = marker_now ? highest_free : pending_slot;
 
   always_comb begin
-    read_truncate = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (read_mask[i]) begin
-        read_truncate = truncate_words[i];
-      end
+    head_next = head_slot;
+    if (pop) begin
+      head_next = order_count >= 5'd2 ? order[order_read + 4'd1] : push_slot;
+    end else if (order_count == 5'd0) begin
+      head_next = push_slot;
     end
   end
 
-  assign head_user_ok = head_valid && !head_marker && |(head_mask & pass) && !head_dropped
-                        && (head_done || (head_slot == current_slot && current_words >= 5'd4));
-  assign user_ready = read_state == READ_IDLE && head_user_ok;
+  assign head_valid = order_count != 5'd0;
+  assign head_marker = |(head_mask & is_marker);
+  assign head_dropped = |(head_mask & dropped);
+  assign head_done = |(head_mask & done);
+
+  // A user cell leaves only once it is whole, so a runt or a cut cell never reaches the egress.
+  // The parser's last byte already settles this, two cycles before the slot shows done. Words 0
+  // and 1 of the head cell are fetched ahead, so the first byte can go in the cycle that starts
+  // the cell.
+  assign head_complete = head_done || (finish_valid && |(head_mask & (SLOTS'(1) << finish_slot)));
+  assign head_user_ok = head_valid && !head_marker && |(head_mask & pass) && !head_dropped && head_complete;
+  assign user_ready = read_state == READ_IDLE && head_user_ok && queue_count != 3'd0;
 
   // reader word fetch
-  // A cell still being written is read only while four of its words lie ahead of the reader, so
-  // the egress does not run dry in mid-cell. A cell cut short after it started to leave is
-  // completed with fill bytes, because the egress has no way to abort a cell.
+  assign prime = read_state == READ_IDLE && head_valid && !head_marker && !head_dropped && read_word < 5'd2;
+  assign flush = read_state == READ_IDLE && head_valid && head_dropped;
+  assign start_user = user_ready && user_start;
+  assign start_marker = read_state == READ_IDLE && head_valid && !head_dropped && head_marker && head_done;
+
   always_comb begin
     word_ready = 1'b0;
     if (read_state == READ_USER) begin
-      word_ready = read_done || read_dropped
-                   || (read_slot == current_slot && read_word + 5'd4 <= current_words);
+      word_ready = read_word < 5'(CELL_WORDS) && (3'(queue_count) + 3'(read_pending)) < 3'd4;
     end else if (read_state == READ_MARKER) begin
       word_ready = read_word < 5'd5;
     end
   end
-  assign fetch = word_ready && read_word < 5'(CELL_WORDS)
-                 && (3'(queue_count) + 3'(stage1_valid) + 3'(stage2_valid)) < 3'd4;
-  assign fetch_fill = read_state == READ_USER && read_dropped && read_word >= read_truncate;
+  assign fetch = prime || start_marker || word_ready;
 
   assign user_byte = low_byte ? word_queue[queue_read][7:0] : word_queue[queue_read][15:8];
-  assign user_byte_valid = read_state == READ_USER && queue_count != 3'd0;
+  assign user_byte_valid = (read_state == READ_IDLE || read_state == READ_USER) && queue_count != 3'd0;
   assign last_byte = byte_index == 6'd52;
+  assign byte_taken = user_byte_valid && (user_byte_take || user_first_take);
   assign pop_word = user_byte_valid && user_byte_take && (low_byte || last_byte);
 
   assign fpm_valid = read_state == READ_FPM;
@@ -217,16 +220,16 @@ module user_fifo
   always_comb begin
     release_mask = '0;
     pop = 1'b0;
-    if (read_state == READ_IDLE && head_valid && head_dropped) begin
+    if (flush) begin
       release_mask = head_mask;
       pop = 1'b1;
     end
     if (read_state == READ_USER && user_byte_valid && user_byte_take && last_byte) begin
-      release_mask = read_mask;
+      release_mask = head_mask;
       pop = 1'b1;
     end
     if (read_state == READ_FPM && fpm_take) begin
-      release_mask = read_mask;
+      release_mask = head_mask;
       pop = 1'b1;
     end
     if (cancel_pending) begin
@@ -241,19 +244,16 @@ module user_fifo
       done <= '0;
       dropped <= '0;
       is_marker <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        truncate_words[i] <= '0;
-      end
       for (int i = 0; i < 16; i++) begin
         order[i] <= '0;
       end
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
+      head_slot <= '0;
+      head_mask <= SLOTS'(1);
       enqueue_pending <= 1'b0;
       pending_slot <= '0;
-      current_slot <= '0;
-      current_words <= '0;
       marker_busy <= 1'b0;
       marker_now <= 1'b0;
       marker_slot <= '0;
@@ -272,14 +272,9 @@ module user_fifo
         pass[lowest_free] <= alloc_user;
         enqueue_pending <= 1'b1;
         pending_slot <= lowest_free;
-        current_slot <= lowest_free;
-        current_words <= '0;
       end
 
       // parser writes
-      if (write_valid && write_slot == current_slot) begin
-        current_words <= write_word + 5'd1;
-      end
       if (write_valid && write_last) begin
         done[write_slot] <= 1'b1;
       end
@@ -289,7 +284,6 @@ module user_fifo
           enqueue_pending <= 1'b0;
         end else begin
           dropped[abort_slot] <= 1'b1;
-          truncate_words[abort_slot] <= current_words;
         end
       end
 
@@ -298,19 +292,19 @@ module user_fifo
           pass[decide_slot] <= 1'b1;
         end else begin
           dropped[decide_slot] <= 1'b1;
-          truncate_words[decide_slot] <= '0;
         end
       end
 
       // order queue
       if (enqueue_now) begin
         enqueue_pending <= 1'b0;
-        order[order_write] <= pending_slot;
+      end
+      if (push) begin
+        order[order_write] <= push_slot;
       end
       if (marker_now) begin
         used[highest_free] <= 1'b1;
         is_marker[highest_free] <= 1'b1;
-        order[order_write] <= highest_free;
         marker_busy <= 1'b1;
         marker_slot <= highest_free;
         marker_index <= '0;
@@ -319,9 +313,11 @@ module user_fifo
       if (marker_request && marker_ok) begin
         marker_words <= {marker.header, OAM_FPM, marker.mcsn, marker.tuc, marker.bip};
       end
-      order_write <= order_write + 4'(enqueue_now || marker_now);
+      order_write <= order_write + 4'(push);
       order_read <= order_read + 4'(pop);
-      order_count <= order_count + 5'(enqueue_now || marker_now) - 5'(pop);
+      order_count <= order_count + 5'(push) - 5'(pop);
+      head_slot <= head_next;
+      head_mask <= SLOTS'(1) << head_next;
 
       // marker words go in the gaps between parser writes
       if (marker_busy && !write_valid) begin
@@ -339,12 +335,8 @@ module user_fifo
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_state <= READ_IDLE;
-      read_slot <= '0;
       read_word <= '0;
-      stage1_valid <= 1'b0;
-      stage1_fill <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage2_fill <= 1'b0;
+      read_pending <= 1'b0;
       for (int i = 0; i < 4; i++) begin
         word_queue[i] <= '0;
       end
@@ -356,42 +348,32 @@ module user_fifo
       marker_received <= '0;
       fpm_words <= '0;
     end else begin
-      stage1_valid <= fetch;
-      stage1_fill <= fetch_fill;
-      stage2_valid <= stage1_valid;
-      stage2_fill <= stage1_fill;
+      read_pending <= fetch;
       if (fetch) begin
         read_word <= read_word + 5'd1;
+      end
+      if (byte_taken) begin
+        byte_index <= byte_index + 6'd1;
+        low_byte <= !low_byte;
       end
 
       case (read_state)
         READ_IDLE: begin
-          read_word <= '0;
-          byte_index <= '0;
-          low_byte <= 1'b0;
           marker_received <= '0;
-          if (head_valid && !head_dropped) begin
-            if (head_marker && head_done) begin
-              read_state <= READ_MARKER;
-              read_slot <= head_slot;
-            end else if (head_user_ok && user_start) begin
-              read_state <= READ_USER;
-              read_slot <= head_slot;
-            end
+          if (start_marker) begin
+            read_state <= READ_MARKER;
+          end else if (start_user) begin
+            read_state <= READ_USER;
           end
         end
         READ_USER: begin
-          if (user_byte_valid && user_byte_take) begin
-            byte_index <= byte_index + 6'd1;
-            low_byte <= !low_byte;
-            if (last_byte) begin
-              read_state <= READ_IDLE;
-            end
+          if (user_byte_valid && user_byte_take && last_byte) begin
+            read_state <= READ_IDLE;
           end
         end
         READ_MARKER: begin
-          if (stage2_valid) begin
-            fpm_words <= {fpm_words[63:0], read_data};
+          if (read_pending) begin
+            fpm_words <= {fpm_words[63:0], memory_read_data};
             marker_received <= marker_received + 3'd1;
             if (marker_received == 3'd4) begin
               read_state <= READ_FPM;
@@ -401,31 +383,30 @@ module user_fifo
         default: begin
           if (fpm_take) begin
             read_state <= READ_IDLE;
+            read_word <= '0;
           end
         end
       endcase
 
-      // word queue
-      if (stage2_valid && read_state == READ_USER) begin
-        word_queue[queue_write] <= stage2_fill ? {FILL_BYTE, FILL_BYTE} : read_data;
+      // word queue, loaded straight from the macro
+      if (read_pending && read_state != READ_MARKER) begin
+        word_queue[queue_write] <= memory_read_data;
         queue_write <= queue_write + 2'd1;
       end
       if (pop_word) begin
         queue_read <= queue_read + 2'd1;
       end
-      queue_count <= queue_count + 3'(stage2_valid && read_state == READ_USER) - 3'(pop_word);
-      if (read_state == READ_USER && user_byte_valid && user_byte_take && last_byte) begin
+      queue_count <= queue_count + 3'(read_pending && read_state != READ_MARKER) - 3'(pop_word);
+
+      // the cell has left, or the head fetched ahead was dropped
+      if ((read_state == READ_USER && user_byte_valid && user_byte_take && last_byte) || flush) begin
+        read_word <= '0;
+        byte_index <= '0;
+        low_byte <= 1'b0;
         queue_read <= '0;
         queue_write <= '0;
         queue_count <= '0;
       end
-    end
-  end
-
-  // read data registered at the macro
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      read_data <= memory_read_data;
     end
   end
 
@@ -434,20 +415,20 @@ module user_fifo
   assign memory_write_address = write_valid ? slot_base(write_slot) + FIFO_ADDR_BITS'(write_word)
                                             : slot_base(marker_slot) + FIFO_ADDR_BITS'(marker_index);
   assign memory_write_data = write_valid ? write_data : marker_words[79:64];
-  assign memory_read_address = slot_base(read_slot) + FIFO_ADDR_BITS'(read_word);
+  assign memory_read_address = slot_base(head_slot) + FIFO_ADDR_BITS'(read_word);
 
   sram_256x16 memory (
     .clk(clk),
     .write(memory_write),
     .write_addr(memory_write_address),
     .wdata(memory_write_data),
-    .read(fetch && !fetch_fill),
+    .read(fetch),
     .read_addr(memory_read_address),
     .rdata(memory_read_data),
     .mbist(mbist),
     .mbist_fail(mbist_fail)
   );
 
-  assign busy = |used || enqueue_pending || marker_busy || read_state != READ_IDLE || stage1_valid || stage2_valid;
+  assign busy = |used || enqueue_pending || marker_busy || read_state != READ_IDLE || read_pending;
 
 endmodule
