@@ -1,7 +1,7 @@
 package oam_pkg;
 
   // sizing
-  parameter int STAGE_BYTES = 54;
+  parameter int STAGE_BYTES = 68;
   parameter int CELL_BYTES = 53;
   parameter int CELL_WORDS = 27;
   parameter int CONNS = 512;

@@ -84,7 +84,7 @@ netlist, the 84 pads and 10 macros included, and the area includes the macros
      - 10,025
      - 3,135,853
 
-The count grows by 79 logic cells per staged byte across the four ports (37
+This first sweep ran on the cut-through RTL. The count grows by 79 logic cells per staged byte across the four ports (37
 registers), and single builds scatter by about 130 cells around that line
 because each build draws its cells anew. The line reaches 32,000 logic cells
 at 61.2 bytes. At 62 bytes the build gave 32,041 cells and the line 32,063,
@@ -96,6 +96,66 @@ bytes and 31,971 at 58 bytes, so the count moves by a few hundred cells as
 modules change. The sweep has to be repeated on the frozen RTL before the
 depth is fixed, and the depth must stay at or above the functional floor
 that the specification derives.
+
+Sweep on the store-and-forward RTL
+----------------------------------
+
+The RTL changed after that sweep: user cells are stored and forwarded in the
+FIFO (commit f0d4d06), which removed the cut-through fill logic. The sweep
+was repeated on that commit, one build a depth, each from a copy of the
+checkout with only ``STAGE_BYTES`` changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_BYTES``
+     - Logic cells
+     - All cells
+     - Least-squares line
+   * - 44
+     - 29,987
+     - 31,830
+     - 29,846
+   * - 54
+     - 30,670
+     - 32,555
+     - 30,703
+   * - 58
+     - 30,969
+     - 32,900
+     - 31,046
+   * - 60
+     - 31,038
+     - 33,012
+     - 31,217
+   * - 62
+     - 31,264
+     - 33,174
+     - 31,389
+   * - 64
+     - 31,421
+     - 33,338
+     - 31,560
+   * - 66
+     - 32,082
+     - 33,881
+     - 31,732
+   * - 68
+     - 31,904
+     - 33,828
+     - 31,903
+   * - 70
+     - 32,136
+     - 34,122
+     - 32,075
+
+The line rises by 86 logic cells a staged byte and reaches 32,000 cells at
+69.1 bytes. At 68 bytes the build (31,904) and the line (31,903) agree and
+lie 96 cells below 32,000; at 70 bytes the build lies 136 cells above it,
+and at 66 bytes the build lies 350 cells above the line. ``STAGE_BYTES`` is
+set to 68, above the functional floor of 44 bytes that the measured latency
+gives. The build at 68 bytes repeats exactly (31,904 logic cells in a
+second run of the same checkout).
 
 Every build reported the forwarded clocks as missed, for example at 54 bytes:
 
