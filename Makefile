@@ -13,6 +13,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SDC := constraints/func.sdc
 MODE_SDC_FILES := $(addprefix constraints/,func.sdc mbist.sdc shift.sdc capture.sdc)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 
@@ -59,7 +60,7 @@ early: flow-place
 ci: ci-bench ci-place ci-equivalence ci-early ci-floorplan
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 
 # the placed design must be fully constrained, legal and supplied
 ci-place: flow-place
