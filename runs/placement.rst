@@ -284,3 +284,49 @@ tree. The output pads show their Liberty limits of 1.2 ns slew and 2.63 pF
 against the 10 pF board load, which sign-off judges separately. The placed
 netlist was proved equal to the synthesized one, and early sign-off passed
 on its DEF.
+
+Run P11: the store-and-forward RTL at 68 staging bytes
+------------------------------------------------------
+
+The flow of P10 ran unchanged on the RTL of commit 023bba3, in which user
+cells are stored and forwarded and ``STAGE_BYTES`` is 68. The four extra
+staging bytes a port and the new FIFO reader added about 29,000 um2 of cells,
+and placed utilization rose from 49.7% to 50.8%. The functional mode still
+meets setup at the slow corner with no failing endpoint.
+
+::
+
+   func     slow  setup   0.381 tns     0.000   hold  -0.554 tns   -73.829
+   func     slow  ftx setup   1.190 at ftx_data[1]
+   func     slow  arx setup   1.156 at arx_data[2]
+   func     fast  setup   2.028 tns     0.000   hold  -0.228 tns   -35.323
+   func     fast  ftx hold    0.613 at ftx_data[2]
+   func     fast  arx hold    0.631 at arx_data[3]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P10
+     - P11
+   * - worst setup, functional, slow (ns)
+     - 0.761
+     - 0.381
+   * - worst hold, functional, slow / fast (ns)
+     - -0.479 / -0.203
+     - -0.554 / -0.228
+   * - ``ftx`` setup / hold, slow (ns)
+     - 1.14 / 1.73
+     - 1.19 / 1.73
+   * - ``arx`` setup / hold, slow (ns)
+     - 1.34 / 1.78
+     - 1.16 / 1.74
+   * - placed utilization
+     - 49.7%
+     - 50.8%
+   * - scan chains
+     - 2,019 to 2,020 flops
+     - 2,122 flops each, 3 lockup latches
+
+The hold misses are still all at SRAM inputs and wait for the clock tree.
+The figures rest on an ideal core clock and estimated wires.

@@ -127,6 +127,16 @@ Runs from P2 on use the RTL of commit a559456.
      - 0.098
      - not routed
      - 1,979,441
+   * - P11
+     - 21:22
+     - RTL of commit 023bba3: store and forward, staging depth 68
+     - placement
+     - 0.38
+     - 0
+     - -0.55 / -0.23
+     - 0.095
+     - not routed
+     - 2,008,090
 
 The three runs on the fanout trees were first made between 20:00 and 20:09
 and repeated at 20:44 and 20:45 from copies of the flow, so that each row
