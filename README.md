@@ -1,0 +1,105 @@
+# Varberga-OAM
+
+Varberga-OAM is an ATM OAM fault-management and performance-monitoring
+processor for an STM-4c access multiplexer. It sits inline between the SDH
+framer and the ATM layer device, carries a cell in every 79.5-cycle slot in
+each direction, and serves 512 F4 and F5 connections a direction: lookup,
+AIS/RDI and continuity checking, loopback, and BIP-16 block monitoring. It is
+one flat chip in IHP SG13G2 at 116.64 MHz: about 32,000 standard cells, ten
+SRAM macros and an 84-pad ring. Configuration arrives in cells on a reserved
+channel; responses and alarm events leave the same way.
+
+![placed chip](runs/placed.png)
+
+The picture shows the chip after detailed placement (run P10 in
+`runs/runs.rst`): the pad ring, the five macro bands and the two cell bands.
+
+## Targets and measured figures
+
+The design is **not signed off**. It has been taken through detailed
+placement; clock tree, routing, GDS and the full sign-off run are open.
+
+Figures come from the commit or run named beside them; runs P1 to P11 are
+listed in `runs/runs.rst`. Placement figures rest on an ideal core clock and
+estimated wires, so none of them is a sign-off figure.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Core clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | 8.573 ns; placed within 5% (WNS >= -0.43 ns) | WNS +0.381 ns, TNS 0 | placement P11 | met at placement |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | -0.554 ns slow, -0.228 ns fast, all at SRAM inputs | placement P11 | open: repaired with the clock tree |
+| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, commit 817b4b1 | met |
+| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 90.11 - 102 = -11.89 | bench `workload`, commit 817b4b1 | met |
+| Staging depth (`bench_staged_bytes`) | even, 28 to 106, nearest 32,000 cells, floor 44 | 68 | `runs/synthesis.rst` | met |
+| Size | about 32,000 cells | 31,904 logic cells (33,828 with buffers, ties, pads and macros) | synthesis, commit 817b4b1 | met |
+| Receive ports, 4.5 ns either side of each edge | met in `func` and `mbist` | constrained; early checks pass | `make early`, P11 | timed only with the tree |
+| Transmit ports, 3.5 ns either side into 10 pF | setup and hold >= 0 | `ftx` 1.19 / 1.73 ns slow, 2.99 / 0.61 ns fast; `arx` 1.16 / 1.74 slow, 2.93 / 0.63 fast (setup / hold) | placement P11 | met at placement |
+| Skew within 0.7 ns a domain | <= 0.7 ns | no clock tree yet | | open |
+| Modes | `func`, `shift` (25 MHz, four chains within 5%), `mbist` | four modes constrained (with scan capture); chains of 2,122 flops each, 0.00% apart | placement P11 | met at placement |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square, die 2,783 um; 51.0% planned with allowances, 50.8% placed | placement P11, floorplan check | met |
+| Pads | 84, sides as planned, one supply pair a side | 84 placed, floorplan check passes 75 of 75 items | CI floorplan check, P11 | met |
+| Static IR drop | <= 1.6% of supply at full load | not measured | | open: needs a routed layout |
+| Idle power | <= 15% of full load | not measured (specification estimate 7.3%) | | open |
+| Decap, spares, fill, antenna | 60% of free rows, 1% spares within 250 um, density rules, no antenna | not built | | open |
+| DRC and LVS | clean | not run | | open |
+| Bench on the RTL | every run passes | 11 of 11 | `signoff run --only design,bench`, commit 817b4b1 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 76.7% and 75% | `signoff run --only mutants`, commit f0d4d06 | open (`tb/pending`) |
+| Equivalence of the placed netlist with the RTL | proved | proved in two steps (RTL to synthesis, synthesis to placement) | `make equivalence-placed` | met |
+
+## Status
+
+Closed: the specification, interface and review table (`doc/`), the
+reference model and the self-checking testbench with all eleven runs passing,
+the whole RTL at full size with both directions, ten SRAM macros and the
+84-pad ring, constraints in four modes, synthesis, and the flow through
+detailed placement with scan, meeting the placed timing bar.
+
+Open, besides the layout stages after placement: the mutant score (`tb/pending`);
+the findings SF-1, SF-2, SF-6 and SF-9 of the review of the store-and-forward
+change and the open points of the plan's reviews (`doc/design_review.rst`);
+hold at the SRAM inputs; and the ingress staging buffer, which the
+store-and-forward pipeline drains at once, so that beyond a few byte pairs its
+depth adds area and no function. The depth follows the cell count, as the
+requirements set it.
+
+## Building
+
+The whole build runs from this checkout with the installed tools and the
+IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
+
+| Command | What it does |
+|---|---|
+| `make synth` | synthesis of the whole chip at the slow corner, `build/synth/` |
+| `make flow-place` | floorplan, pad ring, power grid, scan, placement, `build/flow/` |
+| `make flow-picture` | the placed picture |
+| `make cases` | regenerates the bench's stimulus and expected results from the reference model |
+| `make bench` | the testbench on the RTL through the sign-off command |
+| `make equivalence-placed` | proves the placed netlist equal to the RTL (in two steps) |
+| `make early` | the sign-off command's early checks on the placed design |
+| `make ci` | what CI runs (`.ci/run` calls it) |
+| `python3 tb/run_bench.py [runs]` | the bench runs in Verilator, logs in `build/bench/` |
+
+The test command is `bash .ci/run`. `build/` is a scratch folder and may be
+a link to a cache.
+
+The sign-off command `signoff` is a required tool: it judges the design, and
+only `SIGNOFF PASS` counts as signed off. Its configuration is
+`signoff/varberga_oam.toml`, which includes the locked limits
+`signoff/varberga_oam.limits.toml`. Open items stand in `signoff/pending`
+and `tb/pending`. The synthesis, layout, simulation and equivalence tools
+are named only in `tools/`; `tools/README.rst` gives their versions and the
+steps that each runs.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `oam_pkg.sv` holds the staging depth `STAGE_BYTES` |
+| `tb/` | the self-checking top-level testbench and its run script |
+| `model/` | the Python reference model and the case generator |
+| `tests/cases/` | generated stimulus and expected results, one folder a run |
+| `constraints/` | timing constraints by mode (functional, MBIST, scan shift, scan capture) |
+| `flow/` | floorplan, pad order, power grid, scan and placement scripts |
+| `tools/` | tool commands, synthesis script and equivalence jobs |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, verification plan, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
