@@ -202,6 +202,15 @@ module port_egress (
 
   assign {port_valid, port_soc, port_data} = rise_launch ^ fall_launch;
 
+  // launch phases
+  // The transmit multicycle paths in the constraints hold only while each
+  // launch and toggle register loads in its own phase of the divider.
+  phase_one_hot: assert property (@(posedge clk) disable iff (!clock_rst_n) $onehot(phase));
+  rise_in_phase: assert property (@(posedge clk) disable iff (!rst_n) rise_launch != $past(rise_launch) |-> $past(phase[1]));
+  fall_in_phase: assert property (@(negedge clk) disable iff (!rst_n) fall_launch != $past(fall_launch) |-> $past(phase[0]));
+  clock_rise_in_phase: assert property (@(posedge clk) disable iff (!clock_rst_n) clock_rise != $past(clock_rise) |-> $past(phase[2]));
+  clock_fall_in_phase: assert property (@(negedge clk) disable iff (!clock_rst_n) clock_fall != $past(clock_fall) |-> $past(phase[1]));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_up <= 1'b0;
