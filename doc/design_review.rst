@@ -190,8 +190,8 @@ Review of the store-and-forward change
 User cells were first cut through the FIFO, so a runt or a cell cut by a port
 reset left the chip padded with fill. They are now stored and forwarded,
 which raised the user-cell latency from about 38 to 90.11 cycles at a depth
-of 54 bytes. The change was given, with the requirements and the
-specification, to a reviewer who had no part in it. Its findings:
+of 54 bytes. The change was reviewed from the requirements and the
+specification alone, by working concrete cases through it. The findings:
 
 .. list-table::
    :header-rows: 1
