@@ -23,6 +23,8 @@ FLOW_SDC := constraints/func.sdc
 PLACED_DEF ?= $(FLOW_BUILD)/2_4_dplace.def
 PLACED_NETLIST ?= $(FLOW_BUILD)/2_4_dplace.v
 
+include tests/tests.mk
+
 # the layout starts from this checkout's synthesis
 $(FLOW_BUILD)/1_floorplan.sum: $(SYNTH_NETLIST)
 
@@ -57,7 +59,7 @@ early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # what CI runs
-ci: ci-bench ci-place ci-equivalence ci-early ci-floorplan
+ci: ci-bench ci-place ci-equivalence ci-early ci-floorplan tests
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)

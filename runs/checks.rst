@@ -34,6 +34,22 @@ checks are not listed here.
        data-window check against a stub, the runt limit, the lost-cell count
        against its counter, the memory BIST quiet check
      - BENCH FAIL on each
+   * - outputs known after reset, RTL (``make test-xprop``)
+     - copies of the RTL with the reset of ``mbist_done`` removed, with the
+       ``atx_ready`` pad input left open, and with the ``ftx_clk`` pad input
+       tied low
+     - XPROP FAIL and exit 1 on each: ``mbist_done=x`` in 1,357 samples,
+       ``atx_ready=z`` in 3,157, no ``ftx_clk`` edge
+   * - scan shift through the placed netlist (``make test-scan``)
+     - copies of the placed netlist with the scan data pin of flip-flop 1,062
+       tied low, in each of the four chains in turn, and with flip-flop 1,502
+       of chain 0 bypassed, simulated against the intact netlist's lengths;
+       the cut copy traced on its own; a chain report that gives chain 2 as
+       2,121 flip-flops; a plusargs file without the latency of chain 3
+     - SCAN FAIL with 50 of 96 bits wrong and no marker on each cut chain;
+       marker after 2,121 cycles instead of 2,122 and 46 bits wrong on the
+       bypass; the trace stops at the cut (chain 1 "reaches nothing"); exit 1
+       on the length mismatch; SCAN FAIL for the missing latency
 
 Checks not yet seen failing: valid during a reset, ``atx_ready`` held past
 64 slots, a late cell start after a ready input falls, and ``mbist_fail``
