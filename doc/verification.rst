@@ -56,7 +56,10 @@ Expected cells come in three kinds:
 
 An ordered entry can be marked as one that may be lost (cells around a reset,
 user cells at a full transmit FIFO, responses at a held ``arx``). The number
-lost can be held against a counter read in the same run. Response fields that
+lost can be held against a counter read in the same run. A transmit-port
+reset is commanded at least one slot after the last cell that must arrive
+whole, because a cell stays in transfer at the transmit pad for about 90
+cycles after its last byte was received. Response fields that
 depend on timing (the tick stamps of a context entry, counters read while
 cells are being dropped) are masked. A run passes when every cell seen was
 expected, every ordered entry that may not be lost was seen, every unordered
@@ -123,9 +126,12 @@ Runs
    * - ``reset_mid``
      - each reset alone in mid-traffic: ``rst_n`` at 16 cycles,
        ``PORT_RESET`` of each port, memory BIST; a cell on ``atx`` queued to
-       start as soon as ``atx_ready`` rises
-     - traffic after each reset, registers back at reset values, tables
-       cleared, ``mbist_done`` and ``mbist_fail``
+       start as soon as ``atx_ready`` rises; a cell on ``frx`` paused after
+       20 bytes across its port's reset and finished with 33 valid bytes
+       after the response
+     - traffic after each reset, the paused cell never leaves, registers
+       back at reset values, tables cleared, ``mbist_done`` and
+       ``mbist_fail``
      - reset requirements, DR-12
    * - ``reset_min``
      - ``rst_n`` at 16 cycles at 27 points of a cell transfer with stepped
@@ -147,9 +153,11 @@ Runs
        (with PTI 0xx variety), VC 7/50 with CC source whose F5 CC cells fall
        inside VP blocks; receive VP 8 sink with LOC detection over VCs 8/80
        and 8/81, with errored, lost and misinserted blocks; one more VP a
-       direction with LOC detection, alive only through a VC's cells
+       direction with LOC detection, alive only through a VC's cells and
+       placed in way 1 of its set
      - F4 and F5 FPM cells in place and exact; F4 and F5 totals; no LOC on
-       the VP while its VCs carry cells, LOC once they stop
+       the VPs while their VCs carry cells (context read in mid-traffic),
+       LOC once they stop
      - DR-02, R2-2
    * - ``fpm_order``
      - block ends while ``ftx_ready`` or ``arx_ready`` holds cells in the
@@ -175,11 +183,12 @@ Runs
      - DR-03 (folds and refusal), DR-14
    * - ``oam_flows``
      - AIS, RDI, loopback, CC and bad-CRC cells on VC and VP flows, ended and
-       passing; ``LOOPBACK`` and its return; a transmit connection's CC cells
+       passing; ``LOOPBACK`` in each direction and its return; a transmit
+       connection's CC cells
        stopping and its block sink; runts (idle ones too), a reserved cell, a
        bad HEC, gaps inside cells, valid bytes outside a cell, PTI 110 and 111
-     - events, RDI and turned-around cells, context states, CRC, runt,
-       reserved and cell counters
+     - events, RDI and turned-around cells, the ``LOOPBACK`` cell on ``arx``
+       exactly once, context states, CRC, runt, reserved and cell counters
      - cell processing table
    * - ``fibre_cut``
      - 512 receive connections with consecutive keys and CC sink, events and

@@ -196,6 +196,11 @@ class Case:
         ctrl = (least << 8) | (most << 16)
         self.expected[port].append((ctrl << 256) | (desc << 128) | mask)
 
+    def exact_built(self, port, desc):
+        """Built cells of one form that must all leave, outside the count tolerance in force."""
+        count = self.built.pop((port, desc), 0)
+        self.expect_any(port, desc, count, count)
+
     def flush_built(self):
         """Cells that the timer scan or a turnaround built, with the count tolerance in force."""
         below, above = self.built_slack
@@ -232,6 +237,13 @@ class Case:
         elif not idle:
             self.chip.count(suffix + "RUNTS")
             self.chip.count(suffix + "CELLS_IN")
+
+    def partial(self, port, cell, length):
+        """The first bytes of a cell that a port reset will cut; it is counted in, but is not a runt."""
+        self.stim[port].append(self.stim_op(S_TRUNC, desc=cell.desc, mid_pos=length))
+        self.step(port, length * BYTE_CYCLES)
+        if length >= 4 and (cell.header >> 4) != 0:
+            self.chip.count("RX_CELLS_IN" if port == FRX else "TX_CELLS_IN")
 
     def stray_bytes(self, port, count):
         self.stim[port].append(self.stim_op(S_STRAY, count))
@@ -280,8 +292,9 @@ class Case:
         self.stim[port].append(self.stim_op(S_PHASE, picoseconds))
 
     # configuration
-    def command(self, payload, wait=True, mask=0, droppable=False, capture=None, model=True):
-        """One configuration cell on atx; at most two commands are left outstanding."""
+    def command(self, payload, wait=True, mask=0, droppable=False, capture=None, model=True, queued=False):
+        """One configuration cell on atx; at most two commands are left outstanding. A queued command reaches
+        the model in time order with cells of the other port that are written later."""
         if wait and self.responses >= 2:
             self.stim[ATX].append(self.stim_op(S_WAIT_RSP, self.responses - 1))
             self.time[ATX] = max(self.time[ATX], self.response_times[self.responses - 2])
@@ -291,16 +304,25 @@ class Case:
         self.step(ATX, CELL_CYCLES)
         if not model:
             return None
-        self.flush(self.time[ATX])
-        self.chip.receive(TX, cell)
-        response = self.chip.command(payload[:12])
-        self.chip.emit(RX, response, "response")
-        self.collect()
-        self.expect(ARX, response.desc, GROUP_RESPONSE, droppable=droppable, mask=mask, capture=capture)
+        result = []
+
+        def execute():
+            self.chip.receive(TX, cell)
+            response = self.chip.command(payload[:12])
+            self.chip.emit(RX, response, "response")
+            self.collect()
+            self.expect(ARX, response.desc, GROUP_RESPONSE, droppable=droppable, mask=mask, capture=capture)
+            result.append(response)
+
+        if queued:
+            self.schedule(self.time[ATX], execute)
+        else:
+            self.flush(self.time[ATX])
+            execute()
         if not droppable:
             self.responses += 1
             self.response_times.append(self.time[ATX] + 2 * SLOT_CYCLES)
-        return response
+        return result[0] if result else None
 
     def drain_commands(self):
         if self.responses:

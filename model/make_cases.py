@@ -280,6 +280,16 @@ def oam_flows():
     run.wait_cycles(FRX, 3 * tick)
     run.sync()
 
+    # loopback from a command, sent on arx and returned on atx
+    run.conn_command(0x08, TX, z, [0xCA, 0xFE], tag=0x82)
+    run.drain_commands()
+    run.flush(run.time[ATX])
+    run.exact_built(ARX, oam(9, 90, 5, OAM_LB, [1, 0xCA, 0xFE]).desc)
+    run.wait_cycles(ATX, 400)
+    run.send(ATX, oam(9, 90, 5, OAM_LB, [0, 0xCA, 0xFE]))
+    run.wait_cycles(ATX, 3 * tick)
+    run.sync()
+
     # transmit direction: turnaround to arx, segment CC passes, bad CRC counted
     run.send(ATX, oam(9, 90, 5, OAM_LB, [1, 0x56, 0x78]))
     run.send(ATX, oam(9, 90, 4, OAM_CC))
@@ -453,8 +463,12 @@ def vp_vc():
     run.conn_add(TX, 7, 50, settings=CC_SOURCE)
     vp_rx = run.conn_add(RX, 8, vp=1, settings=CC_SINK | EVENTS, pm=PM_SINK)
     vc_rx = run.conn_add(RX, 8, 80, pm=PM_SINK)
-    run.conn_add(TX, 23, vp=1, settings=CC_SINK | EVENTS)
-    run.conn_add(RX, 24, vp=1, settings=CC_SINK | EVENTS)
+    # a VC of the same set first, so these VPs take way 1
+    run.conn_add(TX, 23, 128)
+    run.conn_add(RX, 24, 128)
+    alive_tx = run.conn_add(TX, 23, vp=1, settings=CC_SINK | EVENTS)
+    alive_rx = run.conn_add(RX, 24, vp=1, settings=CC_SINK | EVENTS)
+    assert alive_tx & 1 and alive_rx & 1
     run.drain_commands()
     run.fpm_groups[(TX, vp_tx)] = 3
     run.fpm_groups[(RX, vp_rx)] = 3
@@ -465,6 +479,9 @@ def vp_vc():
                               header_word(23, 40)])
     for n in range(10):
         run.burst(ATX, keys, 5, 40, 0x1000 + 64 * n, pre_gap=12)
+        if n == 3:
+            run.conn_command(0x05, TX, alive_tx, tag=6, mask=MASK_CTX_TICKS, queued=True)
+            run.conn_command(0x05, RX, alive_rx, tag=7, mask=MASK_CTX_TICKS, queued=True)
     run.burst(ATX, keys, 5, 20, 0x3000)
 
     # receive: user cells on VC 8/80 and 8/81 keep the VP alive; F4 and F5 monitoring blocks
@@ -703,6 +720,16 @@ def reset_mid():
     run.burst(FRX, rx_keys, 5, 10, next_seed())
     run.sync()
 
+    # a cell that the frx reset cuts never leaves, and its last bytes after the reset are ignored
+    run.partial(FRX, user(40, 209, next_seed()), 20)
+    run.port_waits_for_port(ATX, FRX)
+    run.command([0x09, 0x0D, 0x01])
+    run.drain_commands()
+    run.port_waits_for_port(FRX, ATX)
+    run.stray_bytes(FRX, 33)
+    run.burst(FRX, rx_keys, 5, 6, next_seed())
+    run.sync()
+
     # atx reset from its own command; the next cell waits for atx_ready
     run.burst(ATX, tx_keys, 5, 6, next_seed())
     run.command([0x09, 7, 0x04])
@@ -723,6 +750,8 @@ def reset_mid():
     run.burst(FRX, rx_keys, 5, 6, next_seed())
     run.port_waits_for_port(ATX, FRX)
     lossy_burst(run, FRX, rx_keys, 8, next_seed())
+    # a slot of margin, so the last whole cell has left arx before the reset cuts the next one
+    run.idle_bytes(ATX, 53)
     run.command([0x09, 10, 0x08])
     run.reg_read(0x00, tag=11)
     run.drain_commands()
@@ -844,6 +873,7 @@ def reset_together():
     lossy_burst(run, ATX, tx_keys, 3, seed + 0x80)
     run.port_waits_for_port(FRX, ATX)
     lossy_burst(run, FRX, rx_keys, 8, seed + 0xC0)
+    run.idle_bytes(ATX, 53)
     run.command([0x09, 1, 0x0F])
     run.drain_commands()
     run.reg_read(0x03, tag=2)
@@ -887,7 +917,7 @@ def reset_together():
         run.burst(FRX, rx_keys, 5, 2, seed + 0x100)
         run.port_waits_for_port(ATX, FRX)
         lossy_burst(run, FRX, rx_keys, 4, seed + 0x140)
-        run.idle_bytes(ATX, 7 * step)
+        run.idle_bytes(ATX, 53 + 7 * step)
         run.command([0x09, 0x38 + step, 0x08])
         run.drain_commands()
         run.port_waits_for_port(FRX, ATX)
