@@ -315,10 +315,11 @@ is read, so the latency hardly moves with the depth, and the limit holds for
 a depth of at least (90.11 - 24.5) / 1.5 = 43.7 bytes. The functional floor
 is therefore 44 bytes, the next even depth.
 
-The depth is set once, on the frozen RTL, to the even value at or above the
-floor that brings the logic cell count nearest 32,000. The sweep in the
-synthesis record (Synthesis and staging depth) puts that value near 62
-bytes. Figures in this document are at 54 bytes unless stated.
+The depth is set to the even value at or above the floor that brings the
+logic cell count nearest 32,000. The sweep on the store-and-forward RTL in
+the synthesis record (Synthesis and staging depth) sets it at 68 bytes,
+where synthesis gives 31,904 logic cells, and the sweep is repeated at RTL
+freeze. The latency limit at 68 bytes is 126.5 cycles.
 
 Known weakness
 ~~~~~~~~~~~~~~
@@ -326,9 +327,9 @@ Known weakness
 Beyond four byte pairs, the depth of the ingress buffers adds no function in
 this design, because the reader drains them as bytes arrive. The depth is
 still set by cell count, because it is the sizing parameter of the
-requirements, which fix it that way. At about 62 bytes most flip-flops of the
-two ingress buffers therefore add area and no function. Each staged byte costs
-about 79 logic cells and 37 registers across the four ports.
+requirements, which fix it that way. At 68 bytes most flip-flops of the two
+ingress buffers therefore add area and no function. Each staged byte costs
+about 86 logic cells and 37 registers across the four ports.
 
 Clocks
 ------
@@ -757,7 +758,8 @@ Core and die
 
 The core is square, and its size follows from 52% utilization counting
 standard cells and macros over the core. The floorplan script makes the sum
-from the synthesized netlist. The figures below are at 54 staged bytes.
+from the synthesized netlist. The figures below are at 68 staged bytes, the
+depth that the cell count sets.
 
 .. list-table::
    :header-rows: 1
@@ -765,24 +767,23 @@ from the synthesized netlist. The figures below are at 54 staged bytes.
    * - Item
      - Area (um2)
    * - standard cells in the synthesized netlist
-     - 628,675
-   * - scan flip-flops, 8,079 registers changed to their scan versions
-     - 117,268
+     - 651,299
+   * - scan flip-flops, 8,488 registers changed to their scan versions
+     - 123,205
    * - clock tree and repair, 15% of the two lines above
-     - 111,892
+     - 116,176
    * - macros
      - 1,175,095
    * - total
-     - 2,032,930
+     - 2,065,775
 
-At 52% the core needs 3,909,480 um2, so its side is 1,977.2 um, and 1,995.84
+At 52% the core needs 3,972,644 um2, so its side is 1,993.2 um, and 1,995.84
 um once rounded up to a whole number of rows and sites (66 x 30.24 um). The
-planned utilization is then 51.0% with the allowances, and 48.2% without them
-at the start of placement. The last placement run (Placement timing) ends at
-about 49.7% after scan, fanout trees, transmit balance and repair. Each
-100,000 um2 of standard cells moves the side by about 55 um, in steps of 30.24
-um. At 62 staged bytes synthesis adds about 18,500 um2, which leaves the
-side at 1,995.84 um and the planned utilization near 51.7% (estimate).
+planned utilization is then 51.9% with the allowances, and 48.9% without them
+at the start of placement. The last placement run (run P11 of the run table)
+ends at 50.4% after scan, fanout trees, transmit balance and repair. Each
+100,000 um2 of standard cells moves the side by about 55 um, in steps of
+30.24 um.
 
 .. list-table::
    :header-rows: 1

@@ -291,7 +291,9 @@ Run P11: the store-and-forward RTL at 68 staging bytes
 The flow of P10 ran unchanged on the RTL of commit 023bba3, in which user
 cells are stored and forwarded and ``STAGE_BYTES`` is 68. The four extra
 staging bytes a port and the new FIFO reader added about 29,000 um2 of cells,
-and placed utilization rose from 49.7% to 50.8%. The functional mode still
+and placed utilization (cells and macros over the core, as the floorplan
+check counts it) rose to 50.4%; the planned figure with the tree and repair
+allowances is 51.9%. The functional mode still
 meets setup at the slow corner with no failing endpoint.
 
 ::
@@ -321,9 +323,9 @@ meets setup at the slow corner with no failing endpoint.
    * - ``arx`` setup / hold, slow (ns)
      - 1.34 / 1.78
      - 1.16 / 1.74
-   * - placed utilization
-     - 49.7%
-     - 50.8%
+   * - placed utilization, floorplan check
+     - 49.4%
+     - 50.4%
    * - scan chains
      - 2,019 to 2,020 flops
      - 2,122 flops each, 3 lockup latches

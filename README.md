@@ -35,7 +35,7 @@ estimated wires, so none of them is a sign-off figure.
 | Transmit ports, 3.5 ns either side into 10 pF | setup and hold >= 0 | `ftx` 1.19 / 1.73 ns slow, 2.99 / 0.61 ns fast; `arx` 1.16 / 1.74 slow, 2.93 / 0.63 fast (setup / hold) | placement P11 | met at placement |
 | Skew within 0.7 ns a domain | <= 0.7 ns | no clock tree yet | | open |
 | Modes | `func`, `shift` (25 MHz, four chains within 5%), `mbist` | four modes constrained (with scan capture); chains of 2,122 flops each, 0.00% apart | placement P11 | met at placement |
-| Floorplan | square core at 52% utilization | core 1,995.84 um square, die 2,783 um; 51.0% planned with allowances, 50.8% placed | placement P11, floorplan check | met |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square, die 2,783 um; 51.9% planned with allowances, 50.4% placed (cells, taps and macros over the core) | placement P11, floorplan check | met |
 | Pads | 84, sides as planned, one supply pair a side | 84 placed, floorplan check passes 75 of 75 items | CI floorplan check, P11 | met |
 | Static IR drop | <= 1.6% of supply at full load | not measured | | open: needs a routed layout |
 | Idle power | <= 15% of full load | not measured (specification estimate 7.3%) | | open |
