@@ -41,8 +41,8 @@ estimated wires, so none of them is a sign-off figure.
 | Idle power | <= 15% of full load | not measured (specification estimate 7.3%) | | open |
 | Decap, spares, fill, antenna | 60% of free rows, 1% spares within 250 um, density rules, no antenna | not built | | open |
 | DRC and LVS | clean | not run | | open |
-| Bench on the RTL | every run passes | 11 of 11 | `signoff run --only design,bench`, commit 817b4b1 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 76.7% and 75% | `signoff run --only mutants`, commit f0d4d06 | open (`tb/pending`) |
+| Bench on the RTL | every run passes | 11 of 11 | `signoff run --only design,bench`, commits 817b4b1 and 3bfc631 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 85% (17 of 20) | `signoff run --only mutants`, commit 3bfc631 | open for all modules (`tb/pending`); control met |
 | Equivalence of the placed netlist with the RTL | proved | proved in two steps (RTL to synthesis, synthesis to placement) | `make equivalence-placed` | met |
 
 ## Status
