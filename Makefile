@@ -62,7 +62,7 @@ early: flow-place
 ci: ci-bench ci-place ci-equivalence ci-early ci-floorplan tests
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # the placed design must be fully constrained, legal and supplied
 ci-place: flow-place
