@@ -43,6 +43,9 @@ estimated wires, so none of them is a sign-off figure.
 | DRC and LVS | clean | not run | | open |
 | Bench on the RTL | every run passes | 11 of 11 | `signoff run --only design,bench`, commits 817b4b1 and 3bfc631 | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 85% (17 of 20) | `signoff run --only mutants`, commit 3bfc631 | open for all modules (`tb/pending`); control met |
+| Coverage | 90% of lines and branches | 98.26% lines, 97.47% branches | `runs/logic_checks.rst`, commit 3bfc631 | met |
+| Gate simulation | every run on the synthesized and final netlists, random starts | 22 of 22 (final = placed netlist) | `runs/logic_checks.rst` | met at placement |
+| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 12 of 12 | `runs/logic_checks.rst` | met at placement |
 | Equivalence of the placed netlist with the RTL | proved | proved in two steps (RTL to synthesis, synthesis to placement) | `make equivalence-placed` | met |
 
 ## Status
