@@ -93,3 +93,70 @@ flow-check: $(FLOW_BUILD)/2_4_dplace.odb
 		--setup $(FLOW_DIR)/setup.tcl --lef $(LEF_FILES)
 
 FORCE:
+
+# clock tree and routing
+$(FLOW_BUILD)/3_cts.odb $(FLOW_BUILD)/4_groute.odb $(FLOW_BUILD)/5_droute.odb $(FLOW_BUILD)/reports/cts_summary_%.txt \
+	$(FLOW_BUILD)/reports/groute_summary_%.txt: private THREADS = 8
+
+FLOW_LATE_ENV = $(FLOW_ENV) LIB_FAST="$(LIB_FAST)"
+
+$(FLOW_BUILD)/3_cts.sum: $(FLOW_BUILD)/2_4_dplace.odb FORCE
+	$(call input_sum,$(FLOW_BUILD)/2_4_dplace.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/late_setup.tcl $(FLOW_DIR)/cts.tcl \
+		$(FLOW_DIR)/transmit_leaves.tcl)
+
+$(FLOW_BUILD)/3_cts.odb: $(FLOW_BUILD)/3_cts.sum
+	$(FLOW_LATE_ENV) FLOW_IN=$(FLOW_BUILD)/2_4_dplace FLOW_OUT=$(FLOW_BUILD)/3_cts \
+		$(PNR) $(FLOW_DIR)/cts.tcl > $(FLOW_BUILD)/3_cts.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/3_cts.log; exit 1)
+
+# timing of every mode after a late stage, one corner a session
+define stage_report
+$(FLOW_BUILD)/reports/$(1)_summary_%.txt: $(FLOW_BUILD)/$(2).odb $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl \
+		$(FLOW_DIR)/late_setup.tcl $(FLOW_DIR)/report_stage.tcl
+	$$(FLOW_LATE_ENV) FLOW_IN=$(FLOW_BUILD)/$(2) FLOW_STAGE=$(1) FLOW_CORNER=$$* FLOW_CORNER_LIBS="$$(FLOW_LIBS_$$*)" \
+		FLOW_MODES="$$(FLOW_MODES)" FLOW_SDC_DIR=$$(dir $$(FLOW_SDC)) \
+		$$(PNR) $$(FLOW_DIR)/report_stage.tcl > $(FLOW_BUILD)/$(2)_report_$$*.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/$(2)_report_$$*.log; exit 1)
+	cat $$@
+endef
+$(eval $(call stage_report,cts,3_cts))
+$(eval $(call stage_report,groute,4_groute))
+
+$(FLOW_BUILD)/4_groute.sum: $(FLOW_BUILD)/3_cts.odb FORCE
+	$(call input_sum,$(FLOW_BUILD)/3_cts.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/late_setup.tcl $(FLOW_DIR)/global_route.tcl)
+
+$(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/4_groute.sum
+	$(FLOW_LATE_ENV) FLOW_IN=$(FLOW_BUILD)/3_cts FLOW_OUT=$(FLOW_BUILD)/4_groute \
+		$(PNR) $(FLOW_DIR)/global_route.tcl > $(FLOW_BUILD)/4_groute.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/4_groute.log; exit 1)
+	grep -h -A8 'Final congestion report' $(FLOW_BUILD)/4_groute.log | tail -9
+	$(FLOW_OVERFLOW_CHECK) $(FLOW_BUILD)/4_groute.log || { rm -f $@; exit 1; }
+
+# The global route must end with no overflow on any layer, counted on the
+# last congestion report of the log, before detailed routing starts.
+FLOW_OVERFLOW_CHECK = awk '/Final congestion report/ { found = 1 } found && /^Total/ { overflow = $$NF; found = 0 } \
+	END { if (overflow == "") { print "global route: no congestion report"; exit 1 } \
+	if (overflow != 0) { print "global route: overflow " overflow; exit 1 } print "global route: no overflow" }'
+
+# a routed layout has no router violation or antenna violation
+FLOW_ROUTE_CHECK = awk '{ count[$$1] = $$NF } END { if (!("antenna" in count) || !("router" in count)) \
+	{ print "detailed route: checks incomplete"; exit 1 } for (name in count) if (count[name] != 0) \
+	{ print "detailed route: " name " " count[name]; exit 1 } print "detailed route: clean" }'
+
+$(FLOW_BUILD)/5_droute.sum: $(FLOW_BUILD)/4_groute.odb FORCE
+	$(call input_sum,$(FLOW_BUILD)/4_groute.def $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/late_setup.tcl $(FLOW_DIR)/detail_route.tcl)
+
+$(FLOW_BUILD)/5_droute.odb: $(FLOW_BUILD)/5_droute.sum
+	$(FLOW_LATE_ENV) FLOW_IN=$(FLOW_BUILD)/4_groute FLOW_OUT=$(FLOW_BUILD)/5_droute \
+		$(PNR) $(FLOW_DIR)/detail_route.tcl > $(FLOW_BUILD)/5_droute.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/5_droute.log; exit 1)
+	grep -h 'Number of violations' $(FLOW_BUILD)/5_droute.log | tail -1 | sed 's/.*= *\([0-9]*\).*/router violations \1/' \
+		>> $(FLOW_BUILD)/reports/droute_checks.txt
+	cat $(FLOW_BUILD)/reports/droute_checks.txt
+	$(FLOW_ROUTE_CHECK) $(FLOW_BUILD)/reports/droute_checks.txt || { rm -f $@; exit 1; }
+
+.PHONY: flow-cts flow-groute flow-droute
+flow-cts: $(FLOW_BUILD)/3_cts.odb $(FLOW_BUILD)/reports/cts_summary_slow.txt $(FLOW_BUILD)/reports/cts_summary_fast.txt
+flow-groute: $(FLOW_BUILD)/4_groute.odb $(FLOW_BUILD)/reports/groute_summary_slow.txt \
+	$(FLOW_BUILD)/reports/groute_summary_fast.txt
+flow-droute: $(FLOW_BUILD)/5_droute.odb

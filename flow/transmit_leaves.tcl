@@ -1,0 +1,167 @@
+# one buffer for a port's toggle and launch registers, fanning out to leaves
+# of at most eight
+proc hang_transmit_cluster {port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # toggle and launch registers
+  set sinks {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "core.${port}_egress.*" $name] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    if {[string match "*launch*" $name] || [string match "*clock_rise*" $name] || [string match "*clock_fall*" $name]} {
+      set box [$inst getBBox]
+      lappend sinks [list [$inst findITerm CLK] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] != 22} {
+    error "transmit leaves: $port has [llength $sinks] toggle and launch registers, not 22"
+  }
+
+  # The falling-edge registers are rising-edge cells behind the tree's
+  # inverter, so the edge is taken from the register's name.
+  set edges [dict create rise {} fall {}]
+  foreach sink $sinks {
+    set name [[[lindex $sink 0] getInst] getName]
+    dict lappend edges [expr {[string match "*rise*" $name] ? "rise" : "fall"}] $sink
+  }
+  if {[llength [dict get $edges rise]] != 11} {
+    error "transmit leaves: $port has [llength [dict get $edges rise]] rising-edge registers, not 11"
+  }
+
+  # the leaf that holds most rising-edge registers, and the net above it
+  set counts [dict create]
+  foreach sink [dict get $edges rise] {
+    dict incr counts [[[lindex $sink 0] getNet] getName]
+  }
+  set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set leaf_buffer [[[$block findNet $leaf_net] getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$leaf_buffer getMaster] getName]]} {
+    error "transmit leaves: $port leaf $leaf_net is driven by [[$leaf_buffer getMaster] getName], not a buffer"
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+
+  # The root and its two branch cells add two levels, so the cluster hangs
+  # up to two buffers further up, where the net there has room.
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[$parent getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    set loads 0
+    foreach iterm [$above getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} {
+      break
+    }
+    set parent $above
+  }
+  set old_nets {}
+  foreach sink $sinks {
+    set name [[[lindex $sink 0] getNet] getName]
+    if {$name ni $old_nets} {
+      lappend old_nets $name
+    }
+  }
+
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set root_net [odb::dbNet_create $block "${port}_launch_clock"]
+  $root_net setSigType CLOCK
+  set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "${port}_launch_clock_root"]
+  [$root findITerm A] connect $parent
+  [$root findITerm X] connect $root_net
+  $root setLocation [expr {$sum_x / 22}] [expr {$sum_y / 22}]
+  $root setPlacementStatus PLACED
+  set nets [list [$root_net getName]]
+  set cells [list [$root getName]]
+
+  # Rising- and falling-edge registers split below the root, through a
+  # buffer and an inverter of like delay, and each side is cut into leaves
+  # of at most eight in x order.
+  set leaf_count 0
+  foreach {edge master} {rise sg13g2_buf_4 fall sg13g2_inv_4} {
+    set branch_net [odb::dbNet_create $block "${port}_launch_clock_$edge"]
+    $branch_net setSigType CLOCK
+    set branch [odb::dbInst_create $block [$db findMaster $master] "${port}_launch_clock_$edge"]
+    [$branch findITerm A] connect $root_net
+    [$branch findITerm [expr {$edge eq "rise" ? "X" : "Y"}]] connect $branch_net
+    $branch setLocation [expr {$sum_x / 22}] [expr {$sum_y / 22}]
+    $branch setPlacementStatus PLACED
+    lappend nets [$branch_net getName]
+    lappend cells [$branch getName]
+
+    set sorted [lsort -integer -index 1 [dict get $edges $edge]]
+    set count [expr {([llength $sorted] + 7) / 8}]
+    set size [expr {([llength $sorted] + $count - 1) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      set group [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+      set net [odb::dbNet_create $block "${port}_launch_clock_${edge}_$index"]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "${port}_launch_clock_${edge}_leaf_$index"]
+      [$buffer findITerm A] connect $branch_net
+      [$buffer findITerm X] connect $net
+      set x 0
+      set y 0
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend nets [$net getName]
+      lappend cells [$buffer getName]
+      incr leaf_count
+    }
+  }
+
+  # leaves that the registers left empty, and buffers above them left with
+  # nothing to drive
+  set removed 0
+  set pending $old_nets
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {$loads == 0 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      lappend pending [$above getName]
+      incr removed
+    }
+  }
+
+  set fanout 0
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr fanout
+    }
+  }
+  set_dont_touch [get_cells $cells]
+  set_dont_touch [get_nets $nets]
+  return [format "%s: 22 registers from %d leaves onto %d under %s, fed from %s (fanout %d), %d emptied tree buffers removed" \
+    $port [llength $old_nets] $leaf_count [$root getName] [$parent getName] $fanout $removed]
+}
