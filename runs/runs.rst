@@ -137,8 +137,90 @@ Runs from P2 on use the RTL of commit a559456.
      - 0.095
      - not routed
      - 2,008,090
+   * - L1
+     - 21:28
+     - first clock tree, 0.3 ns skew limit, transmit registers moved under
+       one leaf, global-route cuts 0.65 / 0.5 / 0.15
+     - clock tree, global route
+     - 0.62
+     - 0
+     - 0.09 / -0.05
+     - 24
+     - not routed
+     - 2,057,295
+   * - L2
+     - 21:30
+     - transmit clusters split by clock edge, forwarded clocks ideal with
+       measured latency, hold repaired at both corners, cuts 0.5 / 0.4 / 0.15
+     - global route
+     - 0.69
+     - 0
+     - 0.23 / 0.07
+     - 15
+     - not routed
+     - 2,062,907
+   * - L3
+     - 21:36
+     - cuts 0.3 / 0.25 / 0.05, decap and fill before detailed routing
+     - detailed route
+     - 0.70
+     - 0
+     - 0.21 / 0.08
+     - 0
+     - 0
+     - 2,063,070
+   * - L4
+     - 21:39
+     - transmit clusters hung up to two buffers higher, 0.2 ns limit on skew
+       on purpose
+     - global route
+     - 0.69
+     - 0
+     - 0.23 / 0.07
+     - 1
+     - not kept
+     - 2,063,072
+   * - L5
+     - 21:41
+     - cuts 0.25 / 0.2 / 0.05
+     - detailed route
+     - 0.69
+     - 0
+     - 0.23 / 0.08
+     - 0
+     - 0
+     - 2,063,072
+   * - L6
+     - 21:42
+     - transmit ports left out of the repair that sees both corners
+     - detailed route
+     - 0.72
+     - 0
+     - 0.20 / 0.07
+     - 0
+     - 0
+     - 2,062,518
+   * - L7
+     - 21:53
+     - tree built without skew limits, cuts 0.2 / 0.15 / 0.05
+     - detailed route
+     - 0.76
+     - 0
+     - 0.15 / 0.05
+     - 0
+     - 0
+     - 2,052,280
 
 The three runs on the fanout trees were first made between 20:00 and 20:09
 and repeated at 20:44 and 20:45 from copies of the flow, so that each row
 has all its figures. The record of these runs, with their failing paths, is
 in ``placement.rst``.
+
+Runs L1 to L7 start from the placement of P11 (flow of commit 4a8f9a5)
+and run the clock tree and routing stages that follow it. In these rows WNS,
+TNS and hold are taken on global-route wires, except for L1, whose figures
+are from the clock tree stage, and overflow is the global route's overflow
+in tracks on its last route. DRC counts the router's violations after
+detailed routing. L1 clocked the rising-edge launch registers on the falling
+edge and was rejected. The sign-off checks of L6, on extracted wires, and
+the record of these runs are in ``cts.rst`` and ``routing.rst``.
