@@ -47,10 +47,9 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
-# The clock tree, routing and GDS stages are not written yet, so a whole
-# sign-off stops here instead of judging a placed design as final.
-flow-final:
-	@echo "flow-final: the clock tree, routing and GDS stages are not in the flow yet"; exit 1
+# The GDS merge is not written yet, so a whole sign-off judges the routed
+# database and fails its GDS checks.
+flow-final: flow-droute
 
 signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG)

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/varberga_oam.v"
-def = "build/flow/2_4_dplace.def"
+def = "build/flow/5_droute.def"
 
 [[mode]]
 name = "func"
