@@ -16,30 +16,35 @@ The picture shows the chip after detailed placement (run P10 in
 
 ## Targets and measured figures
 
-The design is **not signed off**. It has been taken through detailed
-placement; clock tree, routing, GDS and the full sign-off run are open.
+The design is **not signed off**. It has been taken through clock tree and
+detailed routing (run L7, no router or antenna violation). The GDS merge,
+fill, spares, DRC, LVS, IR drop, power and the whole sign-off run are open.
 
-Figures come from the commit or run named beside them; runs P1 to P11 are
-listed in `runs/runs.rst`. Placement figures rest on an ideal core clock and
-estimated wires, so none of them is a sign-off figure.
+Figures come from the commit or run named beside them; runs P1 to P11
+(placement) and L1 to L7 (clock tree and routing) are listed in
+`runs/runs.rst`. Placement figures rest on an ideal core clock and estimated
+wires. Routed figures come from the sign-off command's timing, clock,
+electrical, routing and antenna checks on the routed database of L7, with
+extracted wires, run from a copy of the configuration (`runs/routing.rst`);
+no whole sign-off run has been made, so none of them is a sign-off result.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | 8.573 ns; placed within 5% (WNS >= -0.43 ns) | WNS +0.381 ns, TNS 0 | placement P11 | met at placement |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | -0.554 ns slow, -0.228 ns fast, all at SRAM inputs | placement P11 | open: repaired with the clock tree |
+| Core clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | 8.573 ns; placed within 5% (WNS >= -0.43 ns) | placed WNS +0.381 ns; routed +1.035 ns slow, +2.565 ns fast (functional and MBIST) | P11; L7 | met on the routed layout in `func` and `mbist` |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | routed +0.156 ns slow, +0.053 ns fast (functional and MBIST); scan shift and capture -2.31 ns slow | L7 | open in the scan modes: their tester budgets count from the clock pad |
 | Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, commit 817b4b1 | met |
 | Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 90.11 - 102 = -11.89 | bench `workload`, commit 817b4b1 | met |
 | Staging depth (`bench_staged_bytes`) | even, 28 to 106, nearest 32,000 cells, floor 44 | 68 | `runs/synthesis.rst` | met |
 | Size | about 32,000 cells | 31,904 logic cells (33,828 with buffers, ties, pads and macros) | synthesis, commit 817b4b1 | met |
 | Receive ports, 4.5 ns either side of each edge | met in `func` and `mbist` | constrained; early checks pass | `make early`, P11 | timed only with the tree |
-| Transmit ports, 3.5 ns either side into 10 pF | setup and hold >= 0 | `ftx` 1.19 / 1.73 ns slow, 2.99 / 0.61 ns fast; `arx` 1.16 / 1.74 slow, 2.93 / 0.63 fast (setup / hold) | placement P11 | met at placement |
-| Skew within 0.7 ns a domain | <= 0.7 ns | no clock tree yet | | open |
+| Transmit ports, 3.5 ns either side into 10 pF | setup and hold >= 0 | placed `ftx` 1.19 / 1.73 ns slow, 2.99 / 0.61 ns fast; after the tree `ftx` 0.79 / 0.79 ns and `arx` 0.78 / 0.78 ns slow, about 0.19 ns hold fast (setup / hold) | P11; L7 | met on the routed layout |
+| Skew within 0.7 ns a domain | <= 0.7 ns | by edge: `clk` 0.56 ns rising, 0.20 ns falling, `frx_clk` 0.35, `atx_clk` 0.33 (slow); the sign-off figure over both edges is 0.74 ns | L7, `runs/cts.rst` | open: the sign-off figure is over the limit |
 | Modes | `func`, `shift` (25 MHz, four chains within 5%), `mbist` | four modes constrained (with scan capture); chains of 2,122 flops each, 0.00% apart | placement P11 | met at placement |
 | Floorplan | square core at 52% utilization | core 1,995.84 um square, die 2,783 um; 51.9% planned with allowances, 50.4% placed (cells, taps and macros over the core) | placement P11, floorplan check | met |
 | Pads | 84, sides as planned, one supply pair a side | 84 placed, floorplan check passes 75 of 75 items | CI floorplan check, P11 | met |
 | Static IR drop | <= 1.6% of supply at full load | not measured | | open: needs a routed layout |
 | Idle power | <= 15% of full load | not measured (specification estimate 7.3%) | | open |
-| Decap, spares, fill, antenna | 60% of free rows, 1% spares within 250 um, density rules, no antenna | not built | | open |
+| Decap, spares, fill, antenna | 60% of free rows, 1% spares within 250 um, density rules, no antenna | decap and fillers in every row gap; no antenna violation by the router's check; spares and density fill not built | L7 | open |
 | DRC and LVS | clean | not run | | open |
 | Bench on the RTL | every run passes | 11 of 11 | `signoff run --only design,bench`, commits 817b4b1 and 3bfc631 | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 85% (17 of 20) | `signoff run --only mutants`, commit 3bfc631 | open for all modules (`tb/pending`); control met |
@@ -54,12 +59,14 @@ Closed: the specification, interface and review table (`doc/`), the
 reference model and the self-checking testbench with all eleven runs passing,
 the whole RTL at full size with both directions, ten SRAM macros and the
 84-pad ring, constraints in four modes, synthesis, and the flow through
-detailed placement with scan, meeting the placed timing bar.
+detailed placement with scan, meeting the placed timing bar. A first pass of
+the clock tree and routing (`runs/cts.rst`, `runs/routing.rst`) routes clean.
 
-Open, besides the layout stages after placement: the mutant score (`tb/pending`);
+Open, besides the GDS and the whole sign-off: the scan modes' port budgets
+and the sign-off skew figure; the mutant score (`tb/pending`);
 the findings SF-1, SF-2, SF-6 and SF-9 of the review of the store-and-forward
 change and the open points of the plan's reviews (`doc/design_review.rst`);
-hold at the SRAM inputs; and the ingress staging buffer, which the
+and the ingress staging buffer, which the
 store-and-forward pipeline drains at once, so that beyond a few byte pairs its
 depth adds area and no function. The depth follows the cell count, as the
 requirements set it.
@@ -73,7 +80,10 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 |---|---|
 | `make synth` | synthesis of the whole chip at the slow corner, `build/synth/` |
 | `make flow-place` | floorplan, pad ring, power grid, scan, placement, `build/flow/` |
+| `make flow-cts`, `make flow-groute`, `make flow-droute` | clock tree, global route, detailed route with decap and fill |
 | `make flow-picture` | the placed picture |
+| `make tests` | the four-state reset test on the RTL and the scan shift test on the placed netlist |
+| `make signoff` | the whole sign-off run on the routed database (fails until the GDS merge exists) |
 | `make cases` | regenerates the bench's stimulus and expected results from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make equivalence-placed` | proves the placed netlist equal to the RTL (in two steps) |
