@@ -51,6 +51,18 @@ checks are not listed here.
        bypass; the trace stops at the cut (chain 1 "reaches nothing"); exit 1
        on the length mismatch; SCAN FAIL for the missing latency
 
+   * - global-route overflow check (``make flow-groute``)
+     - the logs of runs L2 and L4 (overflow 15 and 1 tracks), and an empty
+       log
+     - the stage failed on each
+   * - detailed-route check (``make flow-droute``)
+     - a check file with four router violations, and one without the
+       router's count
+     - the stage failed on each
+   * - transmit-leaf step of the clock tree stage
+     - the placed database (no tree yet), and an unknown port name
+     - the step stopped on each
+
 Checks not yet seen failing: valid during a reset, ``atx_ready`` held past
 64 slots, a late cell start after a ready input falls, and ``mbist_fail``
 in the bench.
