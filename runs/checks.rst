@@ -50,7 +50,6 @@ checks are not listed here.
        marker after 2,121 cycles instead of 2,122 and 46 bits wrong on the
        bypass; the trace stops at the cut (chain 1 "reaches nothing"); exit 1
        on the length mismatch; SCAN FAIL for the missing latency
-
    * - global-route overflow check (``make flow-groute``)
      - the logs of runs L2 and L4 (overflow 15 and 1 tracks), and an empty
        log
