@@ -42,6 +42,7 @@ report_tns >> $reports/cts_before_repair.rpt
 # Hold into the SRAMs needs a margin of 0.1 ns, which repair takes for every end.
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+repair_test_hold -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose

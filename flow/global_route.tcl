@@ -31,6 +31,7 @@ report_tns >> $reports/groute_before_repair.rpt
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+repair_test_hold -global_routing
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -36,3 +36,34 @@ proc time_built_clocks {} {
 proc leave_transmit_ports {} {
   set_false_path -to [get_ports {ftx_* arx_*} -filter "direction == output"]
 }
+
+# In the scan modes the tester's inputs count from the clock pad, so every
+# port path into a register loses the tree's latency to hold. A second hold
+# repair therefore sees the functional, shift and capture constraints at
+# both corners. It keeps 0.5 ns of setup slack, because its delay goes in
+# front of the receive capture registers, which lose functional setup to it.
+# The first set_mode drops the constraints read so far, so the functional
+# ones are read again.
+proc repair_test_hold {parasitics} {
+  set sdc_dir [file dirname $::env(FLOW_SDC)]
+  foreach mode {func shift capture} {
+    set_mode $mode
+    if {$mode ne "func"} {
+      define_scene ${mode}_slow -mode $mode -liberty $::env(LIB_SLOW)
+      define_scene ${mode}_fast -mode $mode -liberty $::env(LIB_FAST)
+    }
+    set ::clock_tree_built 1
+    read_sdc [file join $sdc_dir $mode.sdc]
+    estimate_parasitics $parasitics
+    # The forwarded clocks serve only the transmit ports, which this
+    # repair leaves alone, so the test modes time the core clock alone.
+    if {$mode eq "func"} {
+      time_built_clocks
+    } else {
+      set_propagated_clock [get_clocks clk]
+    }
+    leave_transmit_ports
+  }
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.5
+  set_mode func
+}
