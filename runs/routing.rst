@@ -23,8 +23,9 @@ on Metal2 and Metal4 and 0.42 um on Metal3 and Metal5.
 
 After a first route the wires are estimated from it, ports and limits are
 repaired (396 buffers), then setup, then hold with a margin of 0.1 ns at
-both corners (293 hold buffers), as in the clock tree stage. The design is
-legalized and routed again, and antennas are repaired with
+both corners (293 hold buffers), as in the clock tree stage. From L8 on a
+second hold repair follows with the scan modes loaded as well (see below).
+The design is legalized and routed again, and antennas are repaired with
 ``sg13g2_antennanp`` diodes at a ratio margin of 30%. In L7 that placed one
 diode, and the check after it found no violation on the global routes.
 
@@ -206,6 +207,109 @@ Sign-off also gave a clock skew of 0.74 ns (its own figure, over both edges
 and every path), a port skew of 0.61 ns, a clock slew of 68 ps at the
 typical corner and 3,644 mm of signal wire.
 
+Scan-mode port paths (run L8)
+-----------------------------
+
+In L7 the shift and capture modes missed setup and hold at the slow corner
+on extracted wires, and hold at all three corners. Every miss was on a port
+path. The tester drives and strobes every pin against ``clk`` at the pad,
+and the registers see ``clk`` 2.4 to 3.3 ns later, behind the pad and the
+tree.
+
+Hold missed at 23 endpoints: the receive data, ``soc`` and ``valid`` pins
+into the rising-edge capture registers, which run from ``clk`` in test
+mode, and ``ftx_ready``, ``arx_ready`` and ``mbist_start`` into the first
+stage of their synchronizers. A tester input that may change 0 ns after the edge
+reaches these registers about 0.35 ns after the pad. Removal missed in the
+same way from ``rst_n`` into the core reset synchronizer and a few MBIST
+control registers (5 endpoints at the slow corner, 35 at the fast one).
+The repairs of the tree and global-route stages saw only the functional
+constraints, so they never padded these paths.
+
+Both stages now repair hold a second time, after the functional repair, with
+the functional, shift and capture constraints loaded at the slow and the
+fast corner. That repair keeps 0.5 ns of setup slack, because the delay goes
+in front of the receive capture registers, whose functional setup it
+shortens. It added 150 hold buffers after the tree and 115 after global
+route. The constraints are unchanged. Tried on the tree of L7 with
+placement estimates, the same repair without a setup margin left 0.24 ns of
+functional receive setup, and with a margin of 0.8 ns it stopped 0.02 ns
+short of the hold margin.
+
+Setup still misses on all 20 transmit data pins (``ftx`` and ``arx``), in
+both scan modes and only at the slow corner. Each pin is the xor of a
+rising-edge and a falling-edge launch register, and in test mode the
+falling-edge one launches at 20 ns against a strobe at 30 ns, so the path
+has half a cycle less the tester's 10 ns:
+
+::
+
+   Startpoint: core.arx_egress.fall_launch[0]$_DFFE_NN0P_ (clk')
+   Endpoint: arx_data[0] (output port clocked by clk)
+     20.0000   clock clk' (rise edge)
+     21.1492 v pad_clk/p2c (sg13g2_IOPadIn)
+     23.3033 ^ core.arx_egress.fall_launch[0]$_DFFE_NN0P_/CLK
+     26.9171 ^ rebuffer5016_delay7974/X (sg13g2_dlygate4sd3_1)
+     31.4354 ^ arx_data[0] (out)
+     -0.6890   inter-clock uncertainty
+    -10.0000   output external delay
+     -2.1244   slack (VIOLATED)
+
+The path takes 11.44 ns against 9.31 ns: 3.30 ns of clock to the register
+(0.90 ns of it in the clock pad's falling edge), 0.57 ns of register and
+xor, 3.05 ns in the five delay cells that centre the functional transmit
+window, and 4.52 ns in the pad buffer and the pad into 10 pF. The delay
+cells stay, because with them the functional transmit hold keeps only
+0.38 ns at the fast corner. Hanging the transmit clusters near the root
+would save about 1.5 ns by the tree's own delays, which is not enough, and
+would take the same time from the functional paths into the launch
+registers. It was not tried. The test budget and the clock-pad reference
+are taken as given, so the miss is left open. It needs either a change in test
+mode that keeps the falling-edge launch off these pins (for example the
+falling-edge launch registers clocked on the rising edge when ``test_mode``
+is 1) or a tester strobe for these pins later in the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (extracted)
+     - L7
+     - L8
+   * - shift and capture setup, slow (ns)
+     - -2.101
+     - -2.124
+   * - shift and capture setup, typical / fast (ns)
+     - 2.148 / 4.354
+     - 2.127 / 4.337
+   * - shift and capture hold, slow / typical / fast (ns)
+     - -2.313 / -1.482 / -1.009
+     - 0.240 / 0.149 / 0.079
+   * - shift and capture removal, slow / typical / fast (ns)
+     - -1.234 / -0.845 / -0.621
+     - 1.556 / 0.888 / 0.546
+   * - shift and capture recovery, slow (ns)
+     - 6.929
+     - 3.672
+   * - functional setup and recovery, slow / typical / fast (ns)
+     - 1.035 / 2.038 / 2.565
+     - 0.625 / 1.944 / 2.511
+   * - functional hold, slow / typical / fast (ns)
+     - 0.156 / 0.091 / 0.053
+     - 0.240 / 0.149 / 0.079
+   * - functional receive setup, slow (ns)
+     - 4.22
+     - 0.87
+   * - endpoints that miss, shift and capture, slow
+     - 20 setup, 23 hold, 5 removal
+     - 20 setup
+
+The functional and MBIST modes still meet setup and hold at every corner.
+The functional receive setup at the slow corner fell by the delay in front
+of the capture registers, and the worst functional setup at the slow corner
+moved to ``core.mbist_control.mbist[14]`` into the ``tx`` send gate. The
+clocks and electrical checks passed on L8, as on L7. Sign-off of L8 was run
+for slack, clocks and electrical limits only.
+
 Not checked
 -----------
 
@@ -215,5 +319,7 @@ stands beside the macro pins yet, and the router's antenna check cannot see
 those nets. Timing after detailed routing comes only from the sign-off runs.
 The flow's own timing stops at global route, because the extraction refuses
 the port nets, which meet their pads through overlapping pins with no wire.
-Metal fill, IR drop and power are not run. The routed layout of L7 has not
-been simulated.
+Metal fill, IR drop and power are not run. The routed netlist of L8 has not
+been checked for equivalence, and its routing, placement and antenna checks
+were not run in sign-off. The routed layouts of L7 and L8 have not been
+simulated.

@@ -210,17 +210,29 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - 0
      - 2,052,280
+   * - L8
+     - 22:16
+     - second hold repair after the tree and after global route, with the
+       functional, shift and capture constraints at both corners
+     - detailed route
+     - 0.76
+     - 0
+     - 0.16 / 0.07
+     - 0
+     - 0
+     - 2,054,902
 
 The three runs on the fanout trees were first made between 20:00 and 20:09
 and repeated at 20:44 and 20:45 from copies of the flow, so that each row
 has all its figures. The record of these runs, with their failing paths, is
 in ``placement.rst``.
 
-Runs L1 to L7 start from the placement of P11 (flow of commit 4a8f9a5)
+Runs L1 to L8 start from the placement of P11 (flow of commit 4a8f9a5)
 and run the clock tree and routing stages that follow it. In these rows WNS,
 TNS and hold are taken on global-route wires, except for L1, whose figures
 are from the clock tree stage, and overflow is the global route's overflow
 in tracks on its last route. DRC counts the router's violations after
 detailed routing. L1 clocked the rising-edge launch registers on the falling
 edge and was rejected. The sign-off checks of L6, on extracted wires, and
-the record of these runs are in ``cts.rst`` and ``routing.rst``.
+the record of these runs are in ``cts.rst`` and ``routing.rst``. From L8 on,
+the shift and capture modes have the same worst hold as the functional mode.
