@@ -287,7 +287,11 @@ corner:
    shift    fast  setup   5.426 tns     0.000   hold  -0.014 tns    -0.041
    capture  fast  setup   5.444 tns     0.000   hold   0.004 tns     0.000
 
-The change belongs in the constraints and is not made here.
+That change was not made: the locked limits give the scan pins' budgets
+against the pin, and the mean-arrival reference does not go with a budget
+against the pin. Run L8 (``routing.rst``, Scan-mode port paths) repairs the
+hold misses in the flow instead, and leaves the setup of the transmit pins
+in the scan modes open.
 
 Not checked
 -----------

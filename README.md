@@ -17,21 +17,21 @@ The picture shows the chip after detailed placement (run P10 in
 ## Targets and measured figures
 
 The design is **not signed off**. It has been taken through clock tree and
-detailed routing (run L7, no router or antenna violation). The GDS merge,
+detailed routing (runs L7 and L8, no router or antenna violation). The GDS merge,
 fill, spares, DRC, LVS, IR drop, power and the whole sign-off run are open.
 
 Figures come from the commit or run named beside them; runs P1 to P11
 (placement) and L1 to L7 (clock tree and routing) are listed in
 `runs/runs.rst`. Placement figures rest on an ideal core clock and estimated
 wires. Routed figures come from the sign-off command's timing, clock,
-electrical, routing and antenna checks on the routed database of L7, with
-extracted wires, run from a copy of the configuration (`runs/routing.rst`);
+electrical, routing and antenna checks on the routed databases of L7 and
+L8, with extracted wires (`runs/routing.rst`);
 no whole sign-off run has been made, so none of them is a sign-off result.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | 8.573 ns; placed within 5% (WNS >= -0.43 ns) | placed WNS +0.381 ns; routed +1.035 ns slow, +2.565 ns fast (functional and MBIST) | P11; L7 | met on the routed layout in `func` and `mbist` |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | routed +0.156 ns slow, +0.053 ns fast (functional and MBIST); scan shift and capture -2.31 ns slow | L7 | open in the scan modes: their tester budgets count from the clock pad |
+| Core clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | 8.573 ns; placed within 5% (WNS >= -0.43 ns) | placed WNS +0.381 ns; routed +0.625 ns slow, +2.511 ns fast (functional and MBIST) | P11; L8 | met on the routed layout in `func` and `mbist` |
+| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | routed +0.240 ns slow, +0.079 ns fast in every mode, removal met | L8 | met on the routed layout |
 | Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, commit 817b4b1 | met |
 | Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 90.11 - 102 = -11.89 | bench `workload`, commit 817b4b1 | met |
 | Staging depth (`bench_staged_bytes`) | even, 28 to 106, nearest 32,000 cells, floor 44 | 68 | `runs/synthesis.rst` | met |
@@ -39,7 +39,7 @@ no whole sign-off run has been made, so none of them is a sign-off result.
 | Receive ports, 4.5 ns either side of each edge | met in `func` and `mbist` | constrained; early checks pass | `make early`, P11 | timed only with the tree |
 | Transmit ports, 3.5 ns either side into 10 pF | setup and hold >= 0 | placed `ftx` 1.19 / 1.73 ns slow, 2.99 / 0.61 ns fast; after the tree `ftx` 0.79 / 0.79 ns and `arx` 0.78 / 0.78 ns slow, about 0.19 ns hold fast (setup / hold) | P11; L7 | met on the routed layout |
 | Skew within 0.7 ns a domain | <= 0.7 ns | by edge: `clk` 0.56 ns rising, 0.20 ns falling, `frx_clk` 0.35, `atx_clk` 0.33 (slow); the sign-off figure over both edges is 0.74 ns | L7, `runs/cts.rst` | open: the sign-off figure is over the limit |
-| Modes | `func`, `shift` (25 MHz, four chains within 5%), `mbist` | four modes constrained (with scan capture); chains of 2,122 flops each, 0.00% apart | placement P11 | met at placement |
+| Modes | `func`, `shift` (25 MHz, four chains within 5%), `mbist` | four modes constrained (with scan capture); chains of 2,122 flops each, 0.00% apart; routed, shift and capture miss setup by 2.12 ns on the 20 transmit data pins, whose falling-edge launch and pad leave 9.31 ns against 11.44 needed | P11; L8 | open: setup of the transmit pins in the scan modes |
 | Floorplan | square core at 52% utilization | core 1,995.84 um square, die 2,783 um; 51.9% planned with allowances, 50.4% placed (cells, taps and macros over the core) | placement P11, floorplan check | met |
 | Pads | 84, sides as planned, one supply pair a side | 84 placed, floorplan check passes 75 of 75 items | CI floorplan check, P11 | met |
 | Static IR drop | <= 1.6% of supply at full load | not measured | | open: needs a routed layout |
@@ -62,8 +62,8 @@ the whole RTL at full size with both directions, ten SRAM macros and the
 detailed placement with scan, meeting the placed timing bar. A first pass of
 the clock tree and routing (`runs/cts.rst`, `runs/routing.rst`) routes clean.
 
-Open, besides the GDS and the whole sign-off: the scan modes' port budgets
-and the sign-off skew figure; the mutant score (`tb/pending`);
+Open, besides the GDS and the whole sign-off: the setup of the transmit
+pins in the scan modes and the sign-off skew figure; the mutant score (`tb/pending`);
 the findings SF-1, SF-2, SF-6 and SF-9 of the review of the store-and-forward
 change and the open points of the plan's reviews (`doc/design_review.rst`);
 and the ingress staging buffer, which the
