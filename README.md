@@ -11,7 +11,7 @@ channel; responses and alarm events leave the same way.
 
 ![placed chip](runs/placed.png)
 
-The picture shows the chip after detailed placement (run P10 in
+The picture shows the chip after detailed placement (run P11 in
 `runs/runs.rst`): the pad ring, the five macro bands and the two cell bands.
 
 ## Targets and measured figures
@@ -21,7 +21,7 @@ detailed routing (runs L7 and L8, no router or antenna violation). The GDS merge
 fill, spares, DRC, LVS, IR drop, power and the whole sign-off run are open.
 
 Figures come from the commit or run named beside them; runs P1 to P11
-(placement) and L1 to L7 (clock tree and routing) are listed in
+(placement) and L1 to L8 (clock tree and routing) are listed in
 `runs/runs.rst`. Placement figures rest on an ideal core clock and estimated
 wires. Routed figures come from the sign-off command's timing, clock,
 electrical, routing and antenna checks on the routed databases of L7 and
@@ -36,13 +36,13 @@ no whole sign-off run has been made, so none of them is a sign-off result.
 | Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 90.11 - 102 = -11.89 | bench `workload`, commit 817b4b1 | met |
 | Staging depth (`bench_staged_bytes`) | even, 28 to 106, nearest 32,000 cells, floor 44 | 68 | `runs/synthesis.rst` | met |
 | Size | about 32,000 cells | 31,904 logic cells (33,828 with buffers, ties, pads and macros) | synthesis, commit 817b4b1 | met |
-| Receive ports, 4.5 ns either side of each edge | met in `func` and `mbist` | constrained; early checks pass | `make early`, P11 | timed only with the tree |
+| Receive ports, 4.5 ns either side of each edge | met in `func` and `mbist` | routed: receive setup +0.87 ns slow, hold met at every corner; early checks pass | L8; `make early` | met on the routed layout |
 | Transmit ports, 3.5 ns either side into 10 pF | setup and hold >= 0 | placed `ftx` 1.19 / 1.73 ns slow, 2.99 / 0.61 ns fast; after the tree `ftx` 0.79 / 0.79 ns and `arx` 0.78 / 0.78 ns slow, about 0.19 ns hold fast (setup / hold) | P11; L7 | met on the routed layout |
 | Skew within 0.7 ns a domain | <= 0.7 ns | by edge: `clk` 0.56 ns rising, 0.20 ns falling, `frx_clk` 0.35, `atx_clk` 0.33 (slow); the sign-off figure over both edges is 0.74 ns | L7, `runs/cts.rst` | open: the sign-off figure is over the limit |
 | Modes | `func`, `shift` (25 MHz, four chains within 5%), `mbist` | four modes constrained (with scan capture); chains of 2,122 flops each, 0.00% apart; routed, shift and capture miss setup by 2.12 ns on the 20 transmit data pins, whose falling-edge launch and pad leave 9.31 ns against 11.44 needed | P11; L8 | open: setup of the transmit pins in the scan modes |
 | Floorplan | square core at 52% utilization | core 1,995.84 um square, die 2,783 um; 51.9% planned with allowances, 50.4% placed (cells, taps and macros over the core) | placement P11, floorplan check | met |
-| Pads | 84, sides as planned, one supply pair a side | 84 placed, floorplan check passes 75 of 75 items | CI floorplan check, P11 | met |
-| Static IR drop | <= 1.6% of supply at full load | not measured | | open: needs a routed layout |
+| Pads | 84, sides as planned, one supply pair a side | 84 placed, floorplan check passes 76 of 76 items | CI floorplan check, P11 | met |
+| Static IR drop | <= 1.6% of supply at full load | not measured | | open: power analysis on the routed layout not run |
 | Idle power | <= 15% of full load | not measured (specification estimate 7.3%) | | open |
 | Decap, spares, fill, antenna | 60% of free rows, 1% spares within 250 um, density rules, no antenna | decap and fillers in every row gap; no antenna violation by the router's check; spares and density fill not built | L7 | open |
 | DRC and LVS | clean | not run | | open |
