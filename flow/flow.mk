@@ -160,3 +160,22 @@ flow-cts: $(FLOW_BUILD)/3_cts.odb $(FLOW_BUILD)/reports/cts_summary_slow.txt $(F
 flow-groute: $(FLOW_BUILD)/4_groute.odb $(FLOW_BUILD)/reports/groute_summary_slow.txt \
 	$(FLOW_BUILD)/reports/groute_summary_fast.txt
 flow-droute: $(FLOW_BUILD)/5_droute.odb
+
+# gds merge
+FLOW_GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+	$(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(FLOW_BUILD)/6_final.gds: private THREADS = 8
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_droute.def $(FLOW_DIR)/gds.py
+	PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_DIR)/libs.tech/klayout QT_QPA_PLATFORM=offscreen \
+		GDS_DEF=$(FLOW_BUILD)/5_droute.def GDS_OUT=$@ GDS_PNG=$(FLOW_BUILD)/6_final.png GDS_THREADS=$(THREADS) \
+		GDS_FILES="$(FLOW_GDS_CELLS)" GDS_BONDPAD=$(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+		LEF_FILES="$(LEF_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(KLAYOUT) -n sg13g2 -zz -r $(FLOW_DIR)/gds.py > $(FLOW_BUILD)/6_gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/6_gds.log; rm -f $@; exit 1; }
+	grep -q 'wrote $(FLOW_BUILD)/6_final.png' $(FLOW_BUILD)/6_gds.log || { tail -20 $(FLOW_BUILD)/6_gds.log; rm -f $@; exit 1; }
+	grep -h -E 'bond pads|seal ring|fill in|wrote' $(FLOW_BUILD)/6_gds.log
+
+.PHONY: flow-gds
+flow-gds: $(FLOW_BUILD)/6_final.gds
