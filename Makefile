@@ -47,9 +47,7 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
-# The GDS merge is not written yet, so a whole sign-off judges the routed
-# database and fails its GDS checks.
-flow-final: flow-droute
+flow-final: flow-droute flow-gds
 
 signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG)

@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/varberga_oam.v"
 def = "build/flow/5_droute.def"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
