@@ -221,6 +221,16 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - 0
      - 2,054,902
+   * - G1
+     - 22:43
+     - GDS merge of L8 with bond pads, seal ring and tiled fill
+     - GDS
+     - as L8
+     - as L8
+     - as L8
+     - 0
+     - density only: M2.j over the chip, 13 windows (M2Fil.h 8, M3Fil.h 2, M5Fil.h 3); full DRC not run
+     - as L8
 
 The three runs on the fanout trees were first made between 20:00 and 20:09
 and repeated at 20:44 and 20:45 from copies of the flow, so that each row
@@ -234,5 +244,6 @@ are from the clock tree stage, and overflow is the global route's overflow
 in tracks on its last route. DRC counts the router's violations after
 detailed routing. L1 clocked the rising-edge launch registers on the falling
 edge and was rejected. The sign-off checks of L6, on extracted wires, and
-the record of these runs are in ``cts.rst`` and ``routing.rst``. From L8 on,
+the record of these runs are in ``cts.rst`` and ``routing.rst``. Run G1 is
+the GDS merge of L8, whose record is ``gds.rst``. From L8 on,
 the shift and capture modes have the same worst hold as the functional mode.
