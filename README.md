@@ -9,16 +9,20 @@ one flat chip in IHP SG13G2 at 116.64 MHz: about 32,000 standard cells, ten
 SRAM macros and an 84-pad ring. Configuration arrives in cells on a reserved
 channel; responses and alarm events leave the same way.
 
-![placed chip](runs/placed.png)
+![merged GDS of the routed chip](runs/final.png)
 
-The picture shows the chip after detailed placement (run P11 in
-`runs/runs.rst`): the pad ring, the five macro bands and the two cell bands.
+The picture shows the merged GDS of the routed chip (run G1 in
+`runs/runs.rst`): the pad ring with its bond pads and seal ring, the five
+macro bands and the two cell bands. `runs/placed.png` shows it after
+placement (run P11).
 
 ## Targets and measured figures
 
-The design is **not signed off**. It has been taken through clock tree and
-detailed routing (runs L7 and L8, no router or antenna violation). The GDS merge,
-fill, spares, DRC, LVS, IR drop, power and the whole sign-off run are open.
+The design is **not signed off**. It has been taken through clock tree,
+detailed routing (runs L7 and L8, no router or antenna violation) and a
+first GDS merge with seal ring and fill (G1), which still fails the kit's
+density rules on Metal2. Spares, the full DRC, LVS, IR drop, power and the
+whole sign-off run are open.
 
 Figures come from the commit or run named beside them; runs P1 to P11
 (placement) and L1 to L8 (clock tree and routing) are listed in
@@ -44,8 +48,8 @@ no whole sign-off run has been made, so none of them is a sign-off result.
 | Pads | 84, sides as planned, one supply pair a side | 84 placed, floorplan check passes 76 of 76 items | CI floorplan check, P11 | met |
 | Static IR drop | <= 1.6% of supply at full load | not measured | | open: power analysis on the routed layout not run |
 | Idle power | <= 15% of full load | not measured (specification estimate 7.3%) | | open |
-| Decap, spares, fill, antenna | 60% of free rows, 1% spares within 250 um, density rules, no antenna | decap and fillers in every row gap; no antenna violation by the router's check; spares and density fill not built | L7 | open |
-| DRC and LVS | clean | not run | | open |
+| Decap, spares, fill, antenna | 60% of free rows, 1% spares within 250 um, density rules, no antenna | decap and fillers in every row gap; no antenna violation by the router's check; density fill drawn, but Metal2 at 27.1% against 35% and 13 windows below 25% on Metal2, Metal3 and Metal5; spares not built | L7, G1 (`runs/gds.rst`) | open |
+| DRC and LVS | clean | only the density rules run (they fail, see above); full DRC and LVS not run | G1 | open |
 | Bench on the RTL | every run passes | 11 of 11 | `signoff run --only design,bench`, commits 817b4b1 and 3bfc631 | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 85% (17 of 20) | `signoff run --only mutants`, commit 3bfc631 | open for all modules (`tb/pending`); control met |
 | Coverage | 90% of lines and branches | 98.26% lines, 97.47% branches | `runs/logic_checks.rst`, commit 3bfc631 | met |
