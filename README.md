@@ -64,7 +64,8 @@ reference model and the self-checking testbench with all eleven runs passing,
 the whole RTL at full size with both directions, ten SRAM macros and the
 84-pad ring, constraints in four modes, synthesis, and the flow through
 detailed placement with scan, meeting the placed timing bar. A first pass of
-the clock tree and routing (`runs/cts.rst`, `runs/routing.rst`) routes clean.
+the clock tree and routing (`runs/cts.rst`, `runs/routing.rst`) routes clean,
+and a first GDS merge exists (`runs/gds.rst`).
 
 Open, besides the GDS and the whole sign-off: the setup of the transmit
 pins in the scan modes and the sign-off skew figure; the mutant score (`tb/pending`);
@@ -85,6 +86,7 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 | `make synth` | synthesis of the whole chip at the slow corner, `build/synth/` |
 | `make flow-place` | floorplan, pad ring, power grid, scan, placement, `build/flow/` |
 | `make flow-cts`, `make flow-groute`, `make flow-droute` | clock tree, global route, detailed route with decap and fill |
+| `make flow-gds` | the merged GDS with bond pads, seal ring and fill, and its picture |
 | `make flow-picture` | the placed picture |
 | `make tests` | the four-state reset test on the RTL and the scan shift test on the placed netlist |
 | `make signoff` | the whole sign-off run on the routed database (fails until the GDS merge exists) |
