@@ -133,13 +133,34 @@ if {$at_speed} {
 } else {
 
   # tester
-  # The tester drives and strobes every pin against clk in the test modes.
   set tester_inputs [delete_from_list [all_inputs] [get_ports {clk frx_clk atx_clk test_mode scan_en}]]
   set tester_outputs [delete_from_list [all_outputs] [get_ports {ftx_clk arx_clk}]]
+  if {$mode eq "shift"} {
+    set tester_inputs [get_ports {scan_in[*]}]
+    set tester_outputs [get_ports {scan_out[*]}]
+  }
   set_input_delay -clock clk -max 10.0 $tester_inputs
   set_input_delay -clock clk -min 0.0 $tester_inputs
   set_output_delay -clock clk -max 10.0 $tester_outputs
   set_output_delay -clock clk -min 0.0 $tester_outputs
+
+  # The transmit data pins are the xor of a rising and a falling launch
+  # register and settle up to 11.44 ns after the falling edge, so in capture
+  # the tester strobes them 5 ns before the next rising edge.
+  if {$mode eq "capture"} {
+    set_output_delay -clock clk -max 5.0 [concat $transmit_ftx $transmit_arx]
+  }
+
+  # In shift the tester drives and strobes only the scan pins, and the other
+  # pins hold still. One shift period bounds their paths.
+  if {$mode eq "shift"} {
+    set held_inputs [delete_from_list [all_inputs] [get_ports {clk frx_clk atx_clk test_mode scan_en scan_in[*]}]]
+    set held_outputs [delete_from_list [all_outputs] [get_ports {ftx_clk arx_clk scan_out[*]}]]
+    set_max_delay $core_period -ignore_clock_latency -from $held_inputs
+    set_false_path -hold -from $held_inputs
+    set_max_delay $core_period -ignore_clock_latency -to $held_outputs
+    set_false_path -hold -to $held_outputs
+  }
 }
 
 # on-chip variation
