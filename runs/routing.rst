@@ -310,6 +310,27 @@ moved to ``core.mbist_control.mbist[14]`` into the ``tx`` send gate. The
 clocks and electrical checks passed on L8, as on L7. Sign-off of L8 was run
 for slack, clocks and electrical limits only.
 
+Scan-mode port budgets (L8, constraints of commit 5c2e9fe)
+----------------------------------------------------------
+
+The constraints then gave every functional pin a tester budget in shift
+mode as well, while the plan's mode table times only the chains and the scan
+pins in shift, and the locked budget names only ``scan_in`` and
+``scan_out``. Shift now constrains the scan pins against ``clk`` and bounds
+the held functional pins by one shift period, like the asynchronous pins of
+the functional mode. In capture the tester strobes the 20 transmit data
+pins 5 ns before the rising edge (at 35 ns), because they settle up to
+11.44 ns after the falling edge. The design did not change. Sign-off on the
+routed DEF of L8 (``--only slack,sdc,constrained,exceptions``):
+
+::
+
+   PASS  slack        81 of 81 items passed, 175 s
+   PASS  exceptions   3 of 3 items passed, 277 s
+   PASS  constrained  33 of 33 items passed, 278 s
+   PASS  sdc          40 of 40 items passed, 278 s
+   figures: period_ns=8.573 setup_slack_ns=0.62525 hold_slack_ns=0.079247
+
 Not checked
 -----------
 
