@@ -197,6 +197,13 @@ every clock gate is open. The four chains are balanced within 5% and hold
 receive port clocks are ignored in test mode, and the transmit ports forward
 ``clk``/3. Memory BIST runs in functional mode at the full clock rate.
 
+The tester drives its inputs 0 to 10 ns after the rising edge of ``clk`` at
+the pad and strobes outputs at 30 ns. In shift it drives and strobes only the
+scan pins, and the other pins hold still. In capture the 20 transmit data
+pins (``ftx_data``, ``ftx_soc``, ``ftx_valid`` and the ``arx`` set) are
+strobed at 35 ns, because they are launched on the falling edge and settle
+up to 11.44 ns later into 10 pF at the slow corner.
+
 Cell port timing at the board
 -----------------------------
 
