@@ -15,6 +15,19 @@ proc fault {kind text} {
   }
 }
 
+proc tied {pin_name} {
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # constraints that match nothing, and endpoints that no mode times
 set modes {}
 foreach sdc $::env(SDC_FILES) {
@@ -46,6 +59,11 @@ foreach sdc $::env(SDC_FILES) {
     }
     set name [string trim $line]
     if {$name eq "" || $name in $sources} {
+      continue
+    }
+
+    # a spare register's clock pin is tied low on purpose
+    if {[string match "*unclocked register*" $heading] && [tied $name]} {
       continue
     }
 

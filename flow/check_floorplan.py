@@ -17,6 +17,14 @@ SPINE_OPENING = 100.0
 TM2_WIDE = 5.0
 TM2_SPACING = 5.0
 TM2_RUN = 50.0
+SPARE_TILES = 9
+SPARE_INPUTS = {
+    "flop": ("sg13g2_dfrbp_1", ("D", "CLK", "RESET_B")),
+    "mux": ("sg13g2_mux2_1", ("A0", "A1", "S")),
+    "nand": ("sg13g2_nand2_1", ("A", "B")),
+    "nor": ("sg13g2_nor2_1", ("A", "B")),
+    "aoi": ("sg13g2_a21oi_1", ("A1", "A2", "B1")),
+}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 FIRST_STAGE = re.compile(r"sync|(^|[./])stage\\?\[0\\?\]", re.I)
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -327,6 +335,32 @@ def main():
     if lengths and max(lengths) > 0:
         imbalance = (max(lengths) - min(lengths)) / max(lengths)
         check(imbalance <= CHAIN_BALANCE, "chains balanced within 5 %% (%.2f %%, %s)" % (imbalance * 100, lengths))
+
+    # spare groups: one a tile, whole, tied off and out of the chains
+    spare = re.compile(r"spare_x(\d+)_y(\d+)_(\w+)$")
+    groups = {}
+    for name, cell in cells.items():
+        match = spare.match(name)
+        if match and match.group(3) in SPARE_INPUTS:
+            groups.setdefault((int(match.group(1)), int(match.group(2))), {})[match.group(3)] = name
+    tiles = {(x, y) for x in range(SPARE_TILES) for y in range(SPARE_TILES)}
+    whole = [key for key, members in groups.items()
+             if all(members.get(role) and cells[members[role]][0] == master for role, (master, _pins) in SPARE_INPUTS.items())]
+    check(set(groups) == tiles and len(whole) == len(tiles), "%d spare groups of %d cells, one a tile (%d groups, %d whole)" % (
+        len(tiles), len(SPARE_INPUTS), len(groups), len(whole)))
+    loose = []
+    for members in groups.values():
+        for role, name in members.items():
+            for pin in SPARE_INPUTS[role][1]:
+                net = loads.get((name, pin))
+                if net is None or not any(cells.get(inst, ("",))[0].startswith("sg13g2_tie") for inst, _pin in nets[net]):
+                    loose.append("%s/%s" % (name, pin))
+    check(not loose, "every spare input tied off (%d loose)%s" % (len(loose), ", first %s" % loose[0] if loose else ""))
+    spare_flops = {members["flop"] for members in groups.values() if "flop" in members}
+    plain = sorted(n for n, c in cells.items() if re.match(r"sg13g2_df", c[0]) and n not in spare_flops)
+    check(not plain, "every flip-flop but the spares is a scan flip-flop (%d others)%s" % (
+        len(plain), ", first %s" % plain[0] if plain else ""))
+    check(not spare_flops & chained, "no spare flip-flop in a chain")
 
     print("floorplan: %d passed, %d failed" % (len(passes), len(failures)))
     if failures:

@@ -31,7 +31,7 @@ $(FLOW_BUILD)/2_2_scan.sum: $(FLOW_BUILD)/2_1_gplace.odb FORCE
 
 $(FLOW_BUILD)/2_3_resize.sum: $(FLOW_BUILD)/2_2_scan.odb FORCE
 	$(call input_sum,$(FLOW_BUILD)/2_2_scan.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/resize.tcl \
-		$(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/transmit_ports.tcl)
+		$(FLOW_DIR)/spares.tcl $(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/transmit_ports.tcl)
 
 $(FLOW_BUILD)/2_4_dplace.sum: $(FLOW_BUILD)/2_3_resize.odb FORCE
 	$(call input_sum,$(FLOW_BUILD)/2_3_resize.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/detail_place.tcl)

@@ -16,6 +16,10 @@ estimate_parasitics -placement
 time_forwarded_clocks
 global_placement -incremental -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# Spares go in after global placement, which would pull them off their
+# tiles, and before legalization, which makes room for them.
+source $::env(FLOW_DIR)/spares.tcl
+
 # Repair may add repeaters on the trees' long wires, but keeps their buffers.
 unset_dont_touch [get_nets $tree_nets]
 estimate_parasitics -placement
