@@ -1152,23 +1152,29 @@ density of the bands leaves room for all four.
 Spares
 ~~~~~~
 
-Spare groups make up about 1% of the logic instances (decap, fill, tap and
-antenna cells not counted), and no cell may be farther than 250 um from one.
-The core is divided into 9 x 9 tiles of 221.76 um with a group at the centre
-of each tile, moved to the nearest row where the centre falls on a macro or
-its keep-out (26 of the 81 tiles). The farthest corner of a tile is 221.76 um
-from its centre along the routes. Eight tiles of 249.48 um would leave no
-room for a group moved off a macro. A group of five cells (sg13g2_dfrbp_1,
-sg13g2_mux2_1, sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21oi_1) gives 405
-cells, near 1% of the 40,219 cells of the placed design. Spare inputs are
-tied off, and the spare-cell map is written with the final layout, where the
-distance from every cell to its nearest group is measured.
+Spare groups make up about 1% of the logic instances (decap, fill, tap,
+antenna, pad and macro cells not counted), and no cell may be farther than
+250 um from one. The core is divided into 9 x 9 tiles of 221.76 um with a
+group at the centre of each tile. Where the centre falls on a macro, its
+keep-out or the spine, the group moves to the nearest free stretch of row,
+at least 10 um from any other group. This moves 31 of the 81 groups, the
+seven spine tiles among them, whose groups sit at the spine's edge. Eight
+tiles of 249.48 um would leave no room for a group moved off a macro. A
+group of five cells (sg13g2_dfrbp_1, sg13g2_mux2_1, sg13g2_nand2_1,
+sg13g2_nor2_1, sg13g2_a21oi_1) gives 405 cells. Two tie cells a group hold
+its inputs, because one would drive more than the fanout limit of eight.
+The flop's clock is tied low, so that the clock tree does not count it.
+Groups go in after the incremental global placement, which would otherwise
+pull them off their tiles, and before legalization. The spare-cell map is
+written with the final layout, where the distance from every cell to its
+nearest group is measured.
 
 Decap
 ~~~~~
 
 Decap fills at least 60% of the free row area left after the spares, which is
-about 1.05 mm2 at the planned cell area. It is placed after the tree and
+about 1.05 mm2 at the planned cell area. The filler step puts decap in every
+gap that takes one, which gives far more. It is placed after the tree and
 repair and before detailed routing, and never as part of the filler list,
 because decap cells in the filler step break rule M1.b.
 
