@@ -76,10 +76,12 @@ module mbist_collar #(
   end
 
   // sticky fail for one run
+  // Cleared while the macros are off their bist port, because a collar on a
+  // gated clock may first be clocked when the test starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
-    end else if (!test) begin
+    end else if (!test || !mbist.bist_en) begin
       fail <= 1'b0;
     end else if (compare_check && (read_data != {DATA_BITS{expect_check}})) begin
       fail <= 1'b1;

@@ -211,7 +211,7 @@ module mbist_sequencer (
       fail_seen <= |collar_fail;
       if (state == IDLE && start_pending) begin
         mbist_fail <= 1'b0;
-      end else if (mbist.test && fail_seen) begin
+      end else if (mbist.bist_en && fail_seen) begin
         mbist_fail <= 1'b1;
       end
     end
