@@ -904,11 +904,20 @@ def reset_together():
         run.sync()
 
     # ftx and arx reset at a different byte of the cell in transfer
+    # Hold the ftx cells back with ftx_ready and release them ahead of the
+    # command, so that the reset meets a cell in transfer at the pin. Without
+    # the backlog the command's own latency lets every cell finish first.
     for step in range(8):
         seed += 0x1000
+        run.control_waits_for_port(ATX)
+        hold_ready(run, 0, 0)
+        run.port_waits_for_control(ATX)
         run.burst(ATX, tx_keys, 5, 2, seed)
-        lossy_burst(run, ATX, tx_keys, 2, seed + 0x40)
-        run.idle_bytes(ATX, 7 * step)
+        lossy_burst(run, ATX, tx_keys, 3, seed + 0x40)
+        run.control_waits_for_port(ATX)
+        hold_ready(run, 0, 1)
+        run.port_waits_for_control(ATX)
+        run.idle_bytes(ATX, 53 + 7 * step)
         run.command([0x09, 0x30 + step, 0x02])
         lossy_burst(run, ATX, tx_keys, 2, seed + 0x80)
         run.drain_commands()
