@@ -143,8 +143,8 @@ Runs
    * - ``reset_together``
      - ``PORT_RESET`` of all four ports at once; ``rst_n`` at 8 points of a
        port reset; ``ftx`` and ``arx`` resets at 8 byte offsets of a cell in
-       transfer; ``rst_n`` during memory BIST; a second BIST after a finished
-       one, then ``rst_n``
+       transfer, on ``ftx`` in a backlog released by ``ftx_ready``; ``rst_n``
+       during memory BIST; a second BIST after a finished one, then ``rst_n``
      - as ``reset_min``, runts at most one a transmit reset, ``mbist_done``
        cleared by ``mbist_start`` and by ``rst_n``
      - DR-11, DR-12
@@ -218,6 +218,132 @@ window above. ``idle_from_ns`` and ``idle_to_ns`` (from ``idle``) bound ten
 ticks of idle cells in both directions with the scan running at the 24-slot
 tick and no cell to build, which is more scan activity than the production
 tick of 1 ms gives.
+
+Memory BIST on the final netlist
+--------------------------------
+
+``tests/bist/bist_tb.sv`` runs memory BIST on the routed netlist with the
+kit's cell, pad and SRAM models, in four states with zero delay. Every
+register and memory starts unknown. The testbench holds ``rst_n`` low for 16
+core cycles, waits 1,200 cycles for the table clear with all three clocks
+running, and then raises ``mbist_start`` for 8 cycles, 0.4 of a period after a
+clock edge. Traffic is idle throughout (``valid`` low on both receive ports,
+both ready inputs high, ``test_mode`` and ``scan_en`` at 0).
+
+From 16 cycles after the start edge until ``mbist_done`` rises,
+``mbist_done``, ``atx_ready`` and the ``valid`` outputs of both transmit ports
+must be 0. ``mbist_done`` must rise 5,695 core cycles after the start edge,
+within 2 cycles for the phase of the start synchronizer. The figure is the
+sequence of the Interface specification (Resets) counted out: 5,120 cycles of
+March C- (ten operations on each of 512 addresses), seven guards of 8 cycles
+around the enables, the 512-cycle table clear, and 7 cycles for the start
+synchronizer and the hand-overs between the steps. ``mbist_fail`` must then
+be 0, and ``atx_ready`` must be high 8 cycles later.
+
+A second kind of run forces bit 5 of one macro's read data, at the pin that
+the BIST reads (port A of a single-port macro, port B of a FIFO macro), and
+expects ``mbist_fail`` to be 1. The fault is put in after the table clear, so
+that only the BIST sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Use
+   * - ``+stuck_macro=N``
+     - none
+     - macro whose read data bit is forced: 0 and 1 the lookup banks
+       (receive, transmit), 2 and 3 the context banks, 4 to 7 the performance
+       banks (receive 0 and 1, transmit 0 and 1), 8 and 9 the FIFOs
+   * - ``+stuck_value=V``
+     - 1
+     - level of the forced bit
+   * - ``+expect_fail=1``
+     - 0
+     - ``mbist_fail`` expected at the end
+   * - ``+done_cycles=N``, ``+done_margin=M``
+     - unchecked
+     - expected cycles from the start edge to ``mbist_done``
+
+``make check-bist`` runs the clean run and one faulty run for each of the ten
+macros, stuck at 0 on even and at 1 on odd numbers. It passes only when the
+clean run passes and every fault is caught, and writes
+``build/checks/bist/report.txt`` with one line a run and the time it took.
+Each run takes 3 to 5 s including the build, and the whole check under a
+minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``FINAL_NETLIST``
+     - ``$(FLOW_BUILD)/5_droute.v``
+     - netlist that is simulated
+   * - ``BIST_STUCK_MACROS``
+     - ``0 1 2 3 4 5 6 7 8 9``
+     - macros given a fault, one run each
+   * - ``BIST_CLEAN_ARGS``
+     - empty
+     - plusargs added to the clean run only
+   * - ``BIST_SIM_ARGS``
+     - empty
+     - simulator arguments for every run, such as a start state
+   * - ``BIST_DONE_CYCLES``, ``BIST_DONE_MARGIN``
+     - 5,695 and 2
+     - expected done time
+
+On the routed netlist of run L8 the clean run ended with ``mbist_fail``
+unknown, so the check failed. The collars of the two FIFO macros have no
+reset, and their clock gate opens only once the sequencer raises the test
+signal, so their sticky fail bit kept its power-up value into the run. From
+an all-ones start the clean run ended with ``mbist_fail`` at 1. A chip reset
+followed by memory BIST with no traffic in between could therefore report a
+failure on good memories. Traffic before the run hid the fault, because it
+clocks the collars with the test signal low, which is why the ``reset_mid``
+and ``reset_together`` runs passed. Each collar now clears its fail bit while
+``A_BIST_EN`` is low, and the sequencer takes collar fails only while it is
+high. On the netlist synthesized from that RTL the clean run passes from an
+unknown start and the stuck bit is caught in all ten macros.
+
+Mutation score
+--------------
+
+The sign-off mutant check draws 30 mutants over all modules, of which the
+runs catch 25 (83.3%, against a bar of 85%). Traced through the RTL, none of
+the five survivors changes a pin in a way that the Interface specification
+fixes, so no test from the specification can catch them. The effects below
+come from that reading. Only mutant 1 was also simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Effect at the pins
+   * - 1
+     - a discarded cell's remaining bytes reach the transmit port after a
+       transmit-port reset ends
+     - the port drops them as bytes outside a cell, so the next cell starts
+       later (by 4.5 and 13.5 cycles at two of the eight ``ftx`` cuts of
+       ``reset_together``); the specification fixes no restart time
+   * - 9
+     - a cell dropped at a full FIFO also rewrites word 1 of the slot last
+       stored
+     - that cell is still in its slot, so the word keeps its value; at most a
+       marker write waits one cycle
+   * - 16
+     - a marker takes one more write cycle and writes a zero word past its
+       five
+     - the FPM cell is ready one cycle later, which never delays it at a port
+   * - 23
+     - the receive FIFO macro reads in every cycle
+     - no read data is taken in the extra cycles
+   * - 24
+     - a performance bank macro also reads on a write
+     - the read data register loads only in the cycle after a read
 
 Readings of the specification
 -----------------------------
