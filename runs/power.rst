@@ -1,0 +1,81 @@
+Power
+=====
+
+Idle power is measured by ``make check-idle-power`` on the routed layout,
+and full-load power, IR drop and the workload's activity by the sign-off
+command. The figures below are from the routed layout of run L8, before the
+spare groups and the last MBIST change. The final layout's figures are in the
+sign-off record.
+
+Method
+------
+
+The routed netlist is simulated with zero delay and the kit's cell models,
+and the activity of every net is dumped only inside a window that the
+testbench marks. Power is then computed on the routed database at the
+typical corner (1.20 V, 25 C) with wires extracted from the layout and the
+functional constraints. Every one of the 162,527 pins gets an activity.
+Macros and pads are left out of both figures, because the limit is on
+standard-cell power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Run
+     - Length
+   * - full load
+     - ``workload``, both directions back to back, PM on all 512 connections
+       a direction, the timer scan at its shortest tick
+     - 122,112 core cycles
+   * - idle
+     - ``idle_production``, every connection provisioned with PM, idle cells
+       only on both receive ports, the production tick of 1,458 slots (1 ms)
+     - two ticks, 233,280 core cycles
+
+The bench's own ``idle`` run is not used, because its tick is 24 slots.
+
+Result
+------
+
+::
+
+   group                 full load mW    idle mW
+   sequential                  14.223      7.008
+   combinational                2.752      0.368
+   clock network               12.060      7.174
+   standard cells              29.035     14.550
+   ratio 50.11% (limit 15%) FAIL
+
+Idle standard-cell power is 50.1% of full load, against a limit of 15%, so
+the target is missed by far. About 2,370 of the 8,488 flip-flops are clocked
+while idle. The largest idle loads are the clock tree ahead of the gates
+(524 buffers on the root net, 5.79 mW), the configuration register file
+(0.81 mW), the two table access blocks (0.75 mW each), the command and
+response queues (0.52 and 0.45 mW), the ingress ports (0.45 mW each) and the
+egress ports (0.31 mW each). Ports carry idle cells at the full line rate, so
+their capture and launch registers run whether or not a cell is a user cell.
+
+The ratio follows mostly from power that does not depend on the traffic. Of
+the 29.0 mW at full load, 14.5 mW are also spent while idle. For a ratio of
+15% the power spent while idle would have to fall to about 2.6 mW with the
+traffic-dependent part unchanged, which needs far more than gating the
+register file, the access blocks and the queues: the trunk of the tree ahead
+of the 284 clock gates alone takes 5.8 mW. The plan's budget (16 mW full
+load, 1.17 mW idle) assumed a far smaller ungated tree. This is a question
+for the plan, and the RTL is frozen.
+
+The check was seen to fail on a cut activity file, on reports with a missing
+line, on activity for only 62 pins, on a total that is not the sum of its
+groups and on a testbench log with a failure, and to pass on an idle report
+scaled to a tenth (5.0%).
+
+Weaknesses
+----------
+
+Glitch power is not counted. The power engine of the layout tool and the
+open timer disagree on a flip-flop's internal power (4.8 against 7.3 uW for
+one always-clocked scan flop at the same activity). With the open timer idle
+is 21.5 mW against 41.1 mW at full load (52.2%), so the verdict is the same.
+The 62 port nets have no metal between pad and port and are extracted with
+connection faults allowed; they feed only pads.
