@@ -9,6 +9,9 @@ OPENROAD ?= openroad -threads $(THREADS) -no_splash -exit
 STA ?= sta -no_splash -exit
 KLAYOUT ?= klayout
 
+# skew limits of laypnr's clock tree builder
+PNR_TREE_LIMITS ?= -max_skew 0.2 -may_skew 0.1
+
 # laypnr reads no Python, so odb scripts in Python run in OpenROAD on a DEF
 PNR_PY ?= openroad -python -threads $(THREADS) -no_splash -exit
 
