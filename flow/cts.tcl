@@ -13,19 +13,87 @@ set reports $::env(FLOW_REPORTS)
 # Liberty limits every pin to a fanout of 8, clock nets included.
 set_max_fanout 8 [current_design]
 estimate_parasitics -placement
+
+# Skew limits are options of the layout tool's tree builder that OpenROAD
+# lacks, so they come from the tool settings in FLOW_TREE_LIMITS. Without them the builder spends
+# skew on data paths, and has left the rising-edge registers alone 0.78 ns
+# apart.
+set tree_limits {}
+if {[info exists ::env(FLOW_TREE_LIMITS)]} {
+  set tree_limits $::env(FLOW_TREE_LIMITS)
+}
+puts "tree limits: [expr {[llength $tree_limits] ? $tree_limits : {none}}]"
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none
+  -sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none {*}$tree_limits
 report_cts -out_file $reports/cts_tree.rpt
 
 # transmit leaves
 # The forwarded clocks are timed as if the toggle and launch registers of a
 # port were clocked together, so each port's 22 registers are taken off the
 # leaves that the builder gave them and hung under one buffer of their own.
+estimate_parasitics -placement
 set leaves [list [hang_transmit_cluster ftx] [hang_transmit_cluster arx]]
 set handle [open $reports/cts_transmit_leaves.txt w]
 puts $handle [join $leaves \n]
 close $handle
 puts [join $leaves \n]
+
+# falling-edge capture
+# The receive clock pads' falling output is about 0.6 ns slower than their
+# rising one at the slow corner, so the inverters in front of the
+# falling-edge capture registers, and the lockup latches that open on the
+# falling edge, are hung one buffer higher in their trees, or two where the
+# net one buffer up is full.
+set block [ord::get_db_block]
+set raised {}
+set inverters {}
+foreach clock {frx_clk atx_clk} {
+  foreach pin [all_registers -fall_clock $clock -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      if {[$driver getName] in $inverters} {
+        continue
+      }
+      lappend inverters [$driver getName]
+      set iterm [$driver findITerm A]
+      set net [$iterm getNet]
+      set driver [[$net getFirstOutput] getInst]
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      error "falling-edge capture: [get_full_name $pin] hangs from [$driver getName], not a tree buffer"
+    }
+    set target ""
+    for {set level 0} {$level < 2 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {incr level} {
+      set above [[$driver findITerm A] getNet]
+      set loads 0
+      foreach load [$above getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads < 8} {
+        set target $above
+        break
+      }
+      set driver [[$above getFirstOutput] getInst]
+    }
+    if {$target ne ""} {
+      $iterm disconnect
+      $iterm connect $target
+      lappend raised "[get_full_name $pin] from [$net getName] to [$target getName]"
+    } else {
+      lappend raised "[get_full_name $pin] stays on [$net getName], the two nets above are full"
+    }
+  }
+}
+set handle [open $reports/cts_falling_capture.txt w]
+puts $handle [join $raised \n]
+close $handle
+puts "falling-edge capture: [llength [lsearch -all -glob $raised {* to *}]] of [llength $raised] sinks hung higher"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

@@ -32,6 +32,9 @@ proc hang_transmit_cluster {port} {
     error "transmit leaves: $port has [llength [dict get $edges rise]] rising-edge registers, not 11"
   }
 
+  # latency that the tree gave the rising-edge registers
+  set leaf_latency [mean_arrival [lmap sink [dict get $edges rise] {lindex $sink 0}] rise]
+
   # the leaf that holds most rising-edge registers, and the net above it
   set counts [dict create]
   foreach sink [dict get $edges rise] {
@@ -94,7 +97,7 @@ proc hang_transmit_cluster {port} {
   foreach {edge master} {rise sg13g2_buf_4 fall sg13g2_inv_4} {
     set branch_net [odb::dbNet_create $block "${port}_launch_clock_$edge"]
     $branch_net setSigType CLOCK
-    set branch [odb::dbInst_create $block [$db findMaster $master] "${port}_launch_clock_$edge"]
+    set branch [odb::dbInst_create $block [$db findMaster $master] "${port}_launch_clock_${edge}_branch"]
     [$branch findITerm A] connect $root_net
     [$branch findITerm [expr {$edge eq "rise" ? "X" : "Y"}]] connect $branch_net
     $branch setLocation [expr {$sum_x / 22}] [expr {$sum_y / 22}]
@@ -154,6 +157,51 @@ proc hang_transmit_cluster {port} {
     }
   }
 
+  # The falling-edge registers see the source's falling edge, which reaches
+  # the tree later than the rising one, mostly in the clock pad (about
+  # 0.6 ns at the slow corner). The cluster is therefore moved up the tree
+  # until the mean of its two edges' latencies is the leaf's latency, so
+  # that its falling-edge registers stay within the rising ones' spread.
+  # It goes to the buffer net with room whose arrival is nearest.
+  estimate_parasitics -placement
+  set rising {}
+  set falling {}
+  foreach sink $sinks {
+    if {[lsearch -exact [dict get $edges rise] $sink] >= 0} {
+      lappend rising [lindex $sink 0]
+    } else {
+      lappend falling [lindex $sink 0]
+    }
+  }
+  set excess [expr {([mean_arrival $rising rise] + [mean_arrival $falling fall]) / 2 - $leaf_latency}]
+  set arrival [net_arrival $parent]
+  set best $parent
+  set best_arrival $arrival
+  set net $parent
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set here [net_arrival $net]
+    if {$loads < 8 && abs($here - ($arrival - $excess)) < abs($best_arrival - ($arrival - $excess))} {
+      set best $net
+      set best_arrival $here
+    }
+  }
+  if {$best ne $parent} {
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $best
+    set parent $best
+  }
+
   set fanout 0
   foreach iterm [$parent getITerms] {
     if {[$iterm isInputSignal]} {
@@ -162,6 +210,25 @@ proc hang_transmit_cluster {port} {
   }
   set_dont_touch [get_cells $cells]
   set_dont_touch [get_nets $nets]
-  return [format "%s: 22 registers from %d leaves onto %d under %s, fed from %s (fanout %d), %d emptied tree buffers removed" \
-    $port [llength $old_nets] $leaf_count [$root getName] [$parent getName] $fanout $removed]
+  return [format "%s: 22 registers from %d leaves onto %d under %s, fed from %s (fanout %d, %.3f ns earlier against %.3f ns late), %d emptied tree buffers removed" \
+    $port [llength $old_nets] $leaf_count [$root getName] [$parent getName] $fanout [expr {$arrival - $best_arrival}] \
+    $excess $removed]
+}
+
+# mean latency of clock pins from the core clock's edge, at the latest corner
+proc mean_arrival {iterms edge} {
+  set offset [expr {$edge eq "rise" ? 0 : [sta::time_sta_ui [lindex [[lindex [get_clocks clk] 0] waveform] 1]]}]
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] - $offset}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# rising arrival at the driver of a clock net
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
 }
