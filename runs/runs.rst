@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every layout run that decided something, on 25 December 2026, named P1
+Every layout run that decided something, on 25 and 26 December 2026, named P1
 onward in the order in which they were made. Placement runs stop after
 detailed placement, so no DRC count exists yet. WNS and TNS are the
 functional mode's setup side (recovery included) at the slow corner, hold is
@@ -231,12 +231,36 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - density only: M2.j over the chip, 13 windows (M2Fil.h 8, M3Fil.h 2, M5Fil.h 3); full DRC not run
      - as L8
+   * - P12
+     - 00:24 (26 Dec)
+     - RTL of commit 8fed006 (MBIST fail bits), spare groups, test-mode
+       constraints of commit 5c2e9fe
+     - placement
+     - 0.95
+     - 0
+     - -0.60 / -0.25
+     - 0.096
+     - not routed
+     - 2,032,055
+   * - L9
+     - 00:38 (26 Dec)
+     - tree with skew limits of 0.2 / 0.1 ns, transmit clusters climbed to
+       the rising registers' latency, falling-edge capture hung higher
+     - detailed route
+     - 0.62
+     - 0
+     - 0.18 / 0.06
+     - 0
+     - 0
+     - 2,100,181
 
 The three runs on the fanout trees were first made between 20:00 and 20:09
 and repeated at 20:44 and 20:45 from copies of the flow, so that each row
 has all its figures. The record of these runs, with their failing paths, is
 in ``placement.rst``.
 
+Run L9 starts from the placement of P12 and is the final layout of the flow
+as committed; the clock tree record and ``power.rst`` describe it.
 Runs L1 to L8 start from the placement of P11 (flow of commit 4a8f9a5)
 and run the clock tree and routing stages that follow it. In these rows WNS,
 TNS and hold are taken on global-route wires, except for L1, whose figures
