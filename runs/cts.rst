@@ -150,6 +150,66 @@ purpose (run L6) its own figure fell from 892 to 688 ps, worst setup at this
 stage fell from 0.61 to 0.28 ns, and the nominal rising-edge skew fell from
 0.56 to 0.36 ns.
 
+Skew in the final tree (run L9)
+-------------------------------
+
+``make check-skew`` measures clock arrival on the routed layout of L9 with
+wires extracted from it, in the functional mode, derates off, each sink from
+the edge it is active on, and with both edges of a domain together. The
+older figures above counted the edges apart. Counted together, L8 missed:
+``clk`` spread 0.904 ns at the slow corner, ``frx_clk`` 0.743 and
+``atx_clk`` 0.744.
+
+The clock pads switch their falling output about 0.6 ns later than their
+rising one at the slow corner (1.09 against 0.47 ns for ``clk``), so every
+falling-edge sink arrives late. Measured from the pad, the tree itself was
+balanced. On ``clk`` the only falling-edge sinks are the 22 registers of the
+transmit clusters, and on the receive clocks the falling-edge capture
+registers and lockup latches. A rebuild also showed the builder spending
+skew on data paths, with the rising edge of ``clk`` alone 0.78 ns apart.
+
+Three changes followed. Each transmit cluster climbs the tree until the mean
+of its rising and falling latency equals the latency that the tree first gave
+its rising registers. The inverters ahead of the 20 falling-edge receive
+registers and latches hang one buffer higher, or two where the first net is
+full (``cts_falling_capture.txt``). The builder gets skew limits of 0.2 ns
+and 0.1 ns on purpose. On trial trees from one placement, the cluster change
+alone gave 0.859 ns on ``clk``, the limits alone 0.628, and all three 0.612.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Slow: latency, spread (ns)
+     - Typical spread (ns)
+     - Fast spread (ns)
+   * - ``clk`` (7,108 sinks)
+     - 2.445 to 3.057, 0.612 (rising 0.570, falling 0.032)
+     - 0.388
+     - 0.272
+   * - ``frx_clk`` (697 sinks)
+     - 1.697 to 2.317, 0.620 (rising 0.204, falling 0.034)
+     - 0.401
+     - 0.260
+   * - ``atx_clk`` (697 sinks)
+     - 1.636 to 2.249, 0.613 (rising 0.197, falling 0.206)
+     - 0.396
+     - 0.260
+
+Every domain is within 0.7 ns at every corner, with about 0.08 ns to spare
+at the slow corner. The transmit ports still meet (``ftx`` setup 0.62 ns,
+hold 0.85 ns at the slow corner and 0.24 ns at the fast one, after global
+route). In the scan modes the receive capture registers join ``clk`` through
+the clock muxes, and that combined domain is not within 0.7 ns: the sign-off
+command gives 0.889 ns in capture on the same tree, from ``arx``
+``rise_launch[7]`` at 2.508 ns to ``atx`` ``fall_data[1]`` at 3.397 ns. The
+check times the functional mode only. It uses late arrivals, counts the
+lockup latches as falling-edge sinks, and leaves out the 1,372 pins that
+``clk`` reaches only through a deselected mux input. The platform's
+extraction rules have one model, so the same wiring serves all three
+corners. The check was seen to fail on a missing layout, on a layout whose
+extraction fails, on a missing corner, and on L8 itself.
+
 Results
 -------
 
