@@ -141,24 +141,31 @@ for cell in layout.top_cells():
 log(f"seal ring {die_w:.1f} x {die_h:.1f} um")
 
 # fill
-# fill stays out of the seal ring's 70 um and off every pad, bond pad and
-# SRAM, and front-end fill also off the standard cells, whose wells and
-# implants it would break
+# fill stays out of the seal ring's 70 um and off every pad and bond pad, and
+# front-end fill also off the standard cells, whose wells and implants it
+# would break
+# the srams use metal up to Metal4, so fill from Metal5 up runs over them
 seal_keepout = round(70.0 / dbu)
-fill_area = db.Region(die.enlarged(-seal_keepout, -seal_keepout))
-hard = db.Region()
+inner_area = db.Region(die.enlarged(-seal_keepout, -seal_keepout))
+pads = db.Region()
+srams = db.Region()
 cell_outlines = db.Region()
 for inst in top.each_inst():
     cell = inst.cell
-    if cell.name.startswith(("sg13g2_IO", "sg13g2_Corner", "sg13g2_Filler")) or cell.name.startswith("RM_IHPSG13"):
-        hard.insert(inst.bbox())
+    if cell.name.startswith(("sg13g2_IO", "sg13g2_Corner", "sg13g2_Filler")):
+        pads.insert(inst.bbox())
+    elif cell.name.startswith("RM_IHPSG13"):
+        srams.insert(inst.bbox())
     elif not cell.name.startswith("VIA_"):
         cell_outlines.insert(inst.bbox())
 for box in bondpads:
-    hard.insert(box)
-hard.merge()
+    pads.insert(box)
+pads.merge()
+srams.merge()
 cell_outlines.merge()
-fill_area -= hard.sized(round(5.0 / dbu))
+upper_area = inner_area - pads.sized(round(5.0 / dbu))
+fill_area = upper_area - srams.sized(round(1.0 / dbu))
+front_area = upper_area - srams.sized(round(5.0 / dbu)) - cell_outlines.sized(round(1.5 / dbu))
 log("fill area set")
 
 
@@ -187,29 +194,35 @@ def grid_boxes(tile, width, height, step_x, step_y, shift_x=0, shift_y=0):
     return boxes
 
 
-# layer, fill box (w, h), space between fills, space to other shapes
-# metal fill keeps 0.5 um from other metal, just over the kit's 0.42 um, since
-# the platform's 1.0 um leaves the routed core too thin
-# bars run along each layer's routing direction, which leaves them the most room
+# layer, bar (w, h), space between bars, space to other shapes
+# bars run along each layer's routing direction and hold open areas near
+# half density, and the room that they leave between wires is then cut into
+# pieces of 1 to 4.55 um
 metal_fill = [
-    (8, 2.0, 5.0, 1.2, 0.5),
-    (10, 2.0, 5.0, 1.2, 0.5),
-    (30, 5.0, 2.0, 1.2, 0.5),
-    (50, 2.0, 5.0, 1.2, 0.5),
-    (67, 5.0, 2.0, 1.2, 0.5),
+    (8, 2.0, 5.0, 1.2, 0.45),
+    (10, 2.0, 5.0, 1.2, 0.45),
+    (30, 5.0, 2.0, 1.2, 0.45),
+    (50, 2.0, 5.0, 1.2, 0.45),
+    (67, 5.0, 2.0, 1.2, 0.45),
     (126, 10.0, 5.0, 3.0, 4.9),
     (134, 5.0, 10.0, 3.0, 4.9),
 ]
 
+# pieces sit in cells of 4.55 um on a 5 um pitch, so that none passes the
+# kit's maximum fill width of 5 um, and each is at least 1 um wide and 0.45 um
+# from the next (the kit's extra rules ask for 1 um and 0.42 um)
+piece_step, piece_gap, piece_width = 5.0, 0.45, 1.0
+
 # activ squares and gatpoly bars in alternate rows, 7 um apart
+# gatpoly bars stand 1.2 um apart, closer than the kit's filler script puts
+# them, since global GatPoly otherwise ends just 0.06 points over its minimum
 activ_size, activ_step_x, row_step = 3.4, 5.0, 7.0
-poly_w, poly_h, poly_step_x, poly_shift_y = 5.0, 1.4, 5.0 + 3.6, 3.4 + 1.1
+poly_w, poly_h, poly_step_x, poly_shift_y = 5.0, 1.4, 5.0 + 1.2, 3.4 + 1.1
 
 fill_layers = {number: layout.layer(number, 22) for number in [1, 5] + [m[0] for m in metal_fill]}
-active_keepout = cell_outlines.sized(round(1.5 / dbu))
 tile = round(tile_um / dbu)
 margin = round(5.0 / dbu)
-area_box = fill_area.bbox()
+area_box = upper_area.bbox()
 tile_boxes = []
 for ty in range(area_box.bottom, area_box.top, tile):
     for tx in range(area_box.left, area_box.right, tile):
@@ -219,26 +232,34 @@ for ty in range(area_box.bottom, area_box.top, tile):
 def fill_tile(tile_box):
     found = {}
     free = fill_area & db.Region(tile_box)
-    if free.is_empty():
+    free_upper = upper_area & db.Region(tile_box)
+    if free_upper.is_empty():
         return found
     search = tile_box.enlarged(margin, margin)
 
     for number, width, height, space, clearance in metal_fill:
         blocked = layer_region(number, search).sized(round(clearance / dbu))
-        room = free - blocked
+        room = (free_upper if number >= 67 else free) - blocked
         boxes = grid_boxes(tile_box, width, height, width + space, height + space).inside(room)
 
-        # squares of the least fill area go into the gaps that the bars leave
-        # they keep the fill space from the tile's edge too, since the next
+        # pieces keep the gap from the tile's edge too, since the next
         # tile's bars are not seen here
         if number < 126:
-            room -= boxes.sized(round(space / dbu))
-            room &= db.Region(tile_box.enlarged(-round(space / dbu), -round(space / dbu)))
-            boxes += grid_boxes(tile_box, 2.0, 2.0, 2.0 + space, 2.0 + space).inside(room)
+            gap = round(piece_gap / dbu)
+            room -= boxes.sized(gap)
+            room &= db.Region(tile_box.enlarged(-gap, -gap))
+            cells = grid_boxes(tile_box, piece_step - piece_gap, piece_step - piece_gap, piece_step, piece_step)
+            half = round(piece_width / 2 / dbu)
+            pieces = (room & cells).sized(-half).sized(half)
+
+            # the opening leaves some diagonal necks and notches, and the
+            # pieces that hold one are dropped
+            flaws = pieces.width_check(2 * half).polygons(1) + pieces.space_check(round(0.42 / dbu)).polygons(1)
+            boxes += pieces.not_interacting(flaws)
         found[number] = boxes
 
     # activ keeps 1.1 um from poly, contacts and activ, 1.5 um from nwell
-    front = free - active_keepout
+    front = front_area & db.Region(tile_box)
     for number, clearance in ((1, 1.1), (5, 1.1), (6, 1.1), (31, 1.5)):
         front -= layer_region(number, search).sized(round(clearance / dbu))
     found[1] = grid_boxes(tile_box, activ_size, activ_size, activ_step_x, row_step).inside(front)
@@ -258,7 +279,7 @@ for worker in range(workers):
         result = []
         for tile_box in tile_boxes[worker::workers]:
             for number, boxes in fill_tile(tile_box).items():
-                result.extend((number, b.left, b.bottom, b.right, b.top) for b in (p.bbox() for p in boxes.each()))
+                result.extend((number, str(polygon)) for polygon in boxes.each())
         with os.fdopen(write_end, "wb") as stream:
             pickle.dump(result, stream, protocol=pickle.HIGHEST_PROTOCOL)
         os._exit(0)
@@ -272,8 +293,8 @@ for pid, read_end in pipes:
     _, status = os.waitpid(pid, 0)
     if status != 0:
         fail(f"fill worker {pid} failed")
-    for number, left, bottom, right, top_edge in result:
-        top.shapes(fill_layers[number]).insert(db.Box(left, bottom, right, top_edge))
+    for number, text in result:
+        top.shapes(fill_layers[number]).insert(db.Polygon.from_s(text))
         counts[number] += 1
 log(f"fill in {len(tile_boxes)} tiles of {tile_um:g} um on {workers} workers: "
     + ", ".join(f"{n}/22 {c}" for n, c in counts.items()))
