@@ -20,15 +20,24 @@ include tools/tools.mk
 FLOW_SDC := constraints/func.sdc
 -include flow/flow.mk
 
+# the final layout, which the sign-off checks read
+FINAL_ODB ?= $(FLOW_BUILD)/5_droute.odb
+FINAL_DEF ?= $(FLOW_BUILD)/5_droute.def
+FINAL_NETLIST ?= $(FLOW_BUILD)/5_droute.v
+FINAL_GDS ?= $(FLOW_BUILD)/6_final.gds
+
 PLACED_DEF ?= $(FLOW_BUILD)/2_4_dplace.def
 PLACED_NETLIST ?= $(FLOW_BUILD)/2_4_dplace.v
 
 include tests/tests.mk
 
+# the project's own sign-off checks on the final layout
+-include $(sort $(wildcard checks/*.mk))
+
 # the layout starts from this checkout's synthesis
 $(FLOW_BUILD)/1_floorplan.sum: $(SYNTH_NETLIST)
 
-.PHONY: flow-final tools-present synth equivalence equivalence-placed cases bench signoff early ci ci-bench ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: handoff signoff-checks check-scan flow-final tools-present synth equivalence equivalence-placed cases bench signoff early ci ci-bench ci-place ci-equivalence ci-early ci-floorplan
 
 synth: $(SYNTH_NETLIST)
 
@@ -49,8 +58,44 @@ bench:
 
 flow-final: flow-droute flow-gds
 
+# The whole sign-off: the chip rebuilt to its merged GDS, the sign-off
+# command, then the project's own checks on the same layout. Every part
+# runs, and the target fails if any part failed.
+SIGNOFF_CHECKS := test-xprop check-scan check-bist check-skew check-utilization check-idle-power \
+	check-decap check-spares check-topmetal2
+
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: $(SIGNOFF_CHECKS)
+
+# hand-off views of the final layout: GDS, LEF, Liberty and SPEF by corner,
+# netlist and SDC, one corner a session
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_LIBS_slow = $(LIB_SLOW)
+HANDOFF_LIBS_typ = $(LIB_TYP)
+HANDOFF_LIBS_fast = $(LIB_FAST)
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).gds
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_ODB) flow/handoff.tcl $(SDC_FILES)
+	mkdir -p $(HANDOFF_DIR)
+	FLOW_DIR=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_IN=$(basename $(FINAL_ODB)) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
+	$(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	grep -q 'handoff $* written' $(HANDOFF_DIR)/$*.log
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# every scan chain of the routed netlist
+check-scan:
+	$(MAKE) test-scan SCAN_NETLIST=$(FINAL_NETLIST)
 
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
