@@ -92,16 +92,21 @@ def insert_flat(cell_index, trans):
     instance.flatten()
 
 
-# bond pads, 70 um outside each pad cell's outer edge
-# the bond pad is flattened into the top cell, so that the GDS holds no
-# instance that the database lacks
+# bond pads, outside each pad cell's outer edge
+# The bond pad is flattened into the top cell, so that the GDS holds no
+# instance that the database lacks. It stands off the pad cell by an exit of
+# TopMetal2 at least 7 um long (rule Pad.fR), so that no shorter metal of the
+# pad cell leaves its edge, and the lower metals of its stack touch nothing.
 bond = db.Layout()
 bond.read(bondpad_gds)
 bond_top = bond.cell("bondpad_70x70")
 bond_index = layout.add_cell("bondpad_70x70")
 layout.cell(bond_index).copy_tree(bond_top)
 bond_size = round(70.0 / dbu)
+bond_exit = round(7.5 / dbu)
+topmetal2 = layout.layer(134, 0)
 bondpads = []
+exits = []
 for inst in top.each_inst():
     master = inst.cell.name
     if not master.startswith("sg13g2_IOPad"):
@@ -112,15 +117,22 @@ for inst in top.each_inst():
     side = min(gaps, key=gaps.get)
     if side in ("south", "north"):
         x = box.center().x - bond_size // 2
-        y = box.bottom - bond_size if side == "south" else box.top
+        y = box.bottom - bond_exit - bond_size if side == "south" else box.top + bond_exit
+        exit_box = db.Box(x, y + bond_size, x + bond_size, box.bottom) if side == "south" else \
+            db.Box(x, box.top, x + bond_size, y)
     else:
         y = box.center().y - bond_size // 2
-        x = box.left - bond_size if side == "west" else box.right
+        x = box.left - bond_exit - bond_size if side == "west" else box.right + bond_exit
+        exit_box = db.Box(x + bond_size, y, box.left, y + bond_size) if side == "west" else \
+            db.Box(box.right, y, x, y + bond_size)
     bondpads.append(db.Box(x, y, x + bond_size, y + bond_size))
+    exits.append(exit_box)
 for box in bondpads:
     insert_flat(bond_index, db.Trans(db.Vector(box.left, box.bottom)))
+for box in exits:
+    top.shapes(topmetal2).insert(box)
 layout.delete_cell_rec(bond_index)
-log(f"{len(bondpads)} bond pads")
+log(f"{len(bondpads)} bond pads, each {bond_exit * dbu:g} um off its pad cell")
 
 # seal ring at the die's edge
 library = pya.Library.library_by_name("SG13_dev")
@@ -158,7 +170,7 @@ for inst in top.each_inst():
         srams.insert(inst.bbox())
     elif not cell.name.startswith("VIA_"):
         cell_outlines.insert(inst.bbox())
-for box in bondpads:
+for box in bondpads + exits:
     pads.insert(box)
 pads.merge()
 srams.merge()
