@@ -1,8 +1,8 @@
 GDS merge
 =========
 
-The GDS is streamed from the routed DEF of run L8 (``build/flow/5_droute.def``)
-by ``make flow-gds``, which runs ``flow/gds.py`` in KLayout's batch mode and
+The GDS is streamed from the routed DEF (``build/flow/5_droute.def``, run L9
+for G2 and G3, L8 for G1) by ``make flow-gds``, which runs ``flow/gds.py`` in KLayout's batch mode and
 writes ``build/flow/6_final.gds``, a picture ``build/flow/6_final.png`` and
 the log ``build/flow/6_gds.log``. The stage reads only the DEF, so it never
 starts the router again.
@@ -28,7 +28,7 @@ for them. Nothing else is put above or around the top cell
      - Count
    * - Standard cells, fillers, decaps, antenna diodes
      - platform GDS
-     - 216,083 components in the DEF, 111 masters in all
+     - 215,624 components in the DEF of L9, 111 masters in all
    * - I/O cells, corners and I/O fillers
      - platform GDS
      - 84 pads, 4 corners, 124 fillers
@@ -50,13 +50,26 @@ Bond pads
 
 The kit's pads carry no bond opening and the kit has no LEF for one, so the
 database holds no bond pads. The platform's ``bondpad_70x70`` layout is
-placed outside each ``sg13g2_IOPad*`` cell, centred on it, with its
-TopMetal2 abutting the pad's outer edge, where the pad's TopMetal2 pin lies.
-This is the position that the platform's own pad script gives
-(offset 5 um along the edge, 70 um outward), and it fills the 70 um band
-that the floorplan keeps between the pad ring and the seal ring. The bond
-pad's shapes are copied flat into the top cell, so no instance is added that
-the database lacks.
+placed outside each ``sg13g2_IOPad*`` cell, centred on it, and joined to the
+pad's TopMetal2 pin by a TopMetal2 exit 7.5 um long and 70 um wide. Its lower
+metals touch nothing. The bond pad's shapes are copied flat into the top
+cell, so no instance is added that the database lacks.
+
+In G1 and G2 the bond pad abutted the pad cell. The sign-off DRC of G2 then
+found rule Pad.fR (minimum metal exit length of 7 um) at every pad, 1,121
+markers on Metal2 to TopMetal2, where short metals of the pad cell met the
+bond pad's edge:
+
+::
+
+   fail rule/Pad.fR_M2: 668 of '6.9. Pad.fR_M2 : Min. recommended M2 exit length is 7.0 um' at (1383.22, 2638.00) ...
+   fail rule/Pad.fR_M3: 84 of '6.9. Pad.fR_M3 : Min. recommended M3 exit length is 7.0 um' at (365.00, 145.00) ...
+   fail rule/Pad.fR_TM2: 117 of '6.9. Pad.fR_TM2 : Min. recommended TM2 exit length is 7.0 um' at (1398.00, 2638.00) ...
+
+With the exit (G3) the kit's pad, TopMetal2 and seal ring tables, run alone
+with ``run_drc.py --table=pad --table=topmetal2 --table=sealring``, found no
+marker (3 min 18 s). The bond pads now start 67.5 um inside the die edge,
+31 um clear of the seal ring.
 
 Seal ring
 ~~~~~~~~~
@@ -73,69 +86,63 @@ Fill
 
 Fill is drawn on datatype 22 of each layer, in tiles of 200 um that run in
 eight forked workers. It stays 70 um inside the die edge and off every pad,
-corner, I/O filler, bond pad and SRAM (with 5 um of margin). On Metal1 to
-Metal5 each tile first takes bars along the layer's routing direction and
-then 2 x 2 um squares in the gaps that the bars leave. Metal fill keeps
-0.5 um from other metal, just over the kit's rule of 0.42 um (MFil.c): with
-the platform's 1.0 um the routed core took almost no fill.
+corner, I/O filler, bond pad and bond pad exit (with 5 um of margin), and
+1 um off the SRAMs on Metal1 to Metal4. The SRAMs use no metal above
+Metal4, so Metal5, TopMetal1 and TopMetal2 fill runs over them. On Metal1 to
+Metal5 each tile first takes 2 x 5 um bars along the layer's routing
+direction, and the room left between wires is then cut into pieces of 1 to
+4.55 um on a 5 um grid, 0.45 um apart, so that no piece passes the kit's
+maximum fill width of 5 um. Pieces with a narrow neck or notch are dropped.
+Metal fill keeps 0.45 um from other metal, just over the kit's rule of
+0.42 um (MFil.c).
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Fill shape (um)
-     - Space between fills (um)
      - Space to other shapes (um)
-     - Shapes
+     - Shapes (G3)
    * - Metal1, Metal2, Metal4
-     - 2 x 5, and 2 x 2
-     - 1.2
-     - 0.5
-     - 36,909 / 95,651 / 103,578
+     - 2 x 5 bars, pieces of 1 to 4.55
+     - 0.45
+     - 55,154 / 172,244 / 170,243
    * - Metal3, Metal5
-     - 5 x 2, and 2 x 2
-     - 1.2
-     - 0.5
-     - 85,200 / 91,307
+     - 5 x 2 bars, pieces of 1 to 4.55
+     - 0.45
+     - 155,525 / 209,345
    * - TopMetal1
      - 10 x 5
-     - 3.0
      - 4.9
-     - 7,342
+     - 8,815
    * - TopMetal2
      - 5 x 10
-     - 3.0
      - 4.9
-     - 3,787
+     - 3,891
    * - Activ
      - 3.4 x 3.4, pitch 5.0 x 7.0
-     - 1.6
      - 1.1 (1.5 to NWell)
      - 22,871
    * - GatPoly
-     - 5 x 1.4, pitch 8.6 x 7.0
-     - 3.6
+     - 5 x 1.4, pitch 6.2 x 7.0
      - 1.1
-     - 13,939
+     - 18,943
 
-Activ and GatPoly fill share rows 7 um apart, with each GatPoly bar 1.1 um
-above an Activ row, and keep 1.5 um off every standard cell's outline, so
-the front-end fill only lands outside the rows (around the macros, in the
-channels and between the core and the pad ring).
+Activ and GatPoly fill share rows 7 um apart and keep 1.5 um off every
+standard cell's outline, so the front-end fill only lands outside the rows
+(around the macros, in the channels and between the core and the pad ring).
 
 Run
 ---
 
 ::
 
-   [   23.4 s] 84 bond pads
-   [   24.0 s] seal ring 2783.0 x 2783.0 um
-   [  116.8 s] fill in 196 tiles of 200 um on 8 workers: 1/22 22871, 5/22 13939, 8/22 36909, 10/22 95651, 30/22 85200, 50/22 103578, 67/22 91307, 126/22 7342, 134/22 3787
-   [  118.0 s] wrote build/flow/6_final.gds (200.2 MB)
-   [  126.0 s] wrote build/flow/6_final.png
+   [   31.0 s] 84 bond pads, each 7.5 um off its pad cell
+   [  146.5 s] wrote build/flow/6_final.gds (226.0 MB)
+   [  157.3 s] wrote build/flow/6_final.png
 
-The stage took 2 min 9 s of wall time (10 min of processor time) and about
-0.9 GB in the main process. The GDS is 200 MB.
+The stage took about 2 min 40 s of wall time on eight workers. The GDS is
+226 MB.
 
 The stage fails when a placed master has no layout, when an input file or
 setting is missing, when a fill worker fails, and when the log lacks the
@@ -148,70 +155,74 @@ script ends its own process for a failure.
 Density
 -------
 
-The kit's density rules were run on the final GDS with
-``run_drc.py --density_only --density_thr=8`` (6 min 51 s). They fail on
-Metal2 and on local Metal2, Metal3 and Metal5 windows:
-
-::
-
-   Activ      Density % = 36.23%  [Min = 35.00%,  Max = 55.00%]
-   GatPoly    Density % = 15.06%  [Min = 15.00%]
-   Metal1     Density % = 37.81%  [Min = 35.00%,  Max = 60.00%]
-   Metal2     Density % = 27.09%  [Min = 35.00%,  Max = 60.00%]
-   Metal3     Density % = 43.33%  [Min = 35.00%,  Max = 60.00%]
-   Metal4     Density % = 44.21%  [Min = 35.00%,  Max = 60.00%]
-   Metal5     Density % = 42.56%  [Min = 35.00%,  Max = 60.00%]
-   TopMetal1  Density % = 39.72%  [Min = 25.00%,  Max = 70.00%]
-   TopMetal2  Density % = 42.83%  [Min = 25.00%,  Max = 70.00%]
-   Violated rules are : {'M2.j', 'M2Fil.h', 'M5Fil.h', 'M3Fil.h'}
-
-The first fill, with the platform's bars across each layer's routing
-direction, 1.0 um to other metal, no squares and GatPoly bars 10 um apart,
-was checked the same way:
+G1's fill sat on a fixed grid of 2 um bars and squares and left Metal2 at
+27.1% against the kit's minimum of 35%, with 13 windows of 800 um under 25%
+on Metal2, Metal3 and Metal5. The free room lay in strips between vertical
+wires that rarely lined up with the grid. Cutting the room between wires
+into pieces fixed it. The kit's density rules on the L8 layout with this
+fill (``run_drc.py --density_only``, 11 min 52 s):
 
 .. list-table::
    :header-rows: 1
 
-   * - Rule
-     - First fill
-     - Final fill
-   * - GFil.g, global GatPoly (min 15%)
-     - 14.90%
-     - 15.06%
-   * - M2.j, global Metal2 (min 35%)
-     - 25.10%
-     - 27.09%
-   * - M2Fil.h, 800 um windows under 25%
-     - 17 (lowest 16.6%)
-     - 8 (lowest 20.2%)
-   * - M3Fil.h
-     - 8
-     - 2 (lowest 24.4%)
-   * - M4Fil.h
-     - 9
+   * - Layer (limits %)
+     - G1
+     - New fill
+   * - Activ (35 to 55)
+     - 36.23
+     - 36.23
+   * - GatPoly (min 15)
+     - 15.06
+     - 15.51
+   * - Metal1 (35 to 60)
+     - 37.81
+     - 40.61
+   * - Metal2 (35 to 60)
+     - 27.09
+     - 37.11
+   * - Metal3
+     - 43.33
+     - 51.25
+   * - Metal4
+     - 44.21
+     - 54.37
+   * - Metal5
+     - 42.56
+     - 56.22
+   * - TopMetal1 / TopMetal2 (25 to 70)
+     - 39.72 / 42.83
+     - 40.68 / 42.90
+   * - 800 um windows under 25% (Metal2, Metal3, Metal5)
+     - 13
      - 0
-   * - M5Fil.h
-     - 16
-     - 3 (lowest 24.0%)
 
-Metal2 is short because the fill sits on a fixed grid. In a routed core tile
-at (600, 800) to (800, 1000) um, 47% of the area is more than 0.5 um from any
-Metal2 shape, yet fill covers only 4.5%, since the free room lies in strips
-between vertical wires that rarely line up with a 2 um bar on a 3.2 um
-pitch. The next step is a fill that tries several grid offsets a tile (as
-KLayout's ``fill_region`` does with its remaining parts), with narrower
-Metal2 shapes where the kit's minimum fill width allows them. Both the
-global Metal2 rule and the low windows must pass before the GDS is handed
-on. The SRAMs take no fill, which also lowers the windows that hold them.
+The sign-off DRC of G2 and G3 runs the density rules too, and found no
+density marker. Metal5 and Metal4 stand 4 to 6 points under their maximum.
+
+Kit DRC of the whole chip
+-------------------------
+
+The kit's main rules (``run_drc.py --disable_extra_rules --mp 4``, 46.5 min)
+ran on a GDS of the L8 layout with the new fill and the abutting bond pads.
+Besides Pad.fR (see above), they found 7,516 ``metal1_pin_Offgrid`` markers,
+all inside the kit's clamp cells (``sg13g2_Clamp_P15N15D`` and
+``sg13g2_Clamp_N15N15D``) of the pad ring, whose Metal1 pin shapes lie off
+the 5 nm grid in the kit's own layout. The sign-off DRC treats the kit's pad
+cells as black boxes and does not report them. Every other rule had no
+marker, decap and routing included (no M1.b).
+
+The TopMetal2 spacing of the plan (5 um beside lines over 5 um wide that run
+side by side for over 50 um) is held by ``make check-topmetal2``: no run
+under 5 um among 282 wide lines, the closest at exactly 5.000 um between the
+pad ring and the core ring.
 
 Not checked
 -----------
 
-The density rules fail as described above, and they are the only check run
-on this GDS. The kit's main and extra DRC rules, LVS, the sign-off decks
-and the strict antenna deck have not run. The bond pads' exit metal and the Pad.fR markers against the I/O cells
-are therefore unchecked, as are the fill's own rules (spacing, width and
-the front-end keep-outs). The GDS has not been compared with the
-database by any tool. Routing blockages in the DEF (Metal2 and Metal4 BLK,
-and the placement blockages) have no layer in the map and are dropped, as
+The kit's extra rules, which also hold the fill's own width and spacing
+rules, were not run on the whole chip (they are left out at this size, as at
+a release). A script of the GDS stage's own found no fill piece under
+1.0 um wide or 0.42 um apart, and 8 places where two pieces in one 5 um cell
+overlap slightly on Metal3 and Metal4. The strict antenna deck has not run.
+Routing blockages in the DEF have no layer in the map and are dropped, as
 intended for a mask layout.

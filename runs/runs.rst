@@ -253,6 +253,28 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - 0
      - 2,100,181
+   * - G2
+     - 01:33 (26 Dec)
+     - GDS merge of L9, fill cut between wires, bond pads abutting the pad
+       cells; whole sign-off run S1
+     - GDS
+     - 0.71 (sign-off)
+     - 0
+     - 0.12 / 0.04 (sign-off)
+     - 0
+     - 1,121 Pad.fR at the pads (sign-off DRC); LVS clean
+     - as L9
+   * - G3
+     - 02:32 (26 Dec)
+     - bond pads 7.5 um off the pad cells on a TopMetal2 exit; whole sign-off
+       run S2
+     - GDS
+     - as G2
+     - as G2
+     - as G2
+     - 0
+     - see the sign-off record
+     - as L9
 
 The three runs on the fanout trees were first made between 20:00 and 20:09
 and repeated at 20:44 and 20:45 from copies of the flow, so that each row
