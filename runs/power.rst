@@ -3,9 +3,8 @@ Power
 
 Idle power is measured by ``make check-idle-power`` on the routed layout,
 and full-load power, IR drop and the workload's activity by the sign-off
-command. The figures below are from the routed layout of run L8, before the
-spare groups and the last MBIST change. The final layout's figures are in the
-sign-off record.
+command. The first measurement was on the routed layout of run L8; the
+final layout L9 is listed after it.
 
 Method
 ------
@@ -47,7 +46,19 @@ Result
    standard cells              29.035     14.550
    ratio 50.11% (limit 15%) FAIL
 
-Idle standard-cell power is 50.1% of full load, against a limit of 15%, so
+On the final layout L9 (spares, the skew-limited tree and the MBIST change
+of commit 8fed006) the figures barely moved:
+
+::
+
+   group                 full load mW    idle mW
+   sequential                  14.229      7.008
+   combinational                2.881      0.376
+   clock network               13.677      8.009
+   standard cells              30.788     15.392
+   ratio 49.99% (limit 15%) FAIL
+
+Idle standard-cell power is 50% of full load, against a limit of 15%, so
 the target is missed by far. About 2,370 of the 8,488 flip-flops are clocked
 while idle. The largest idle loads are the clock tree ahead of the gates
 (524 buffers on the root net, 5.79 mW), the configuration register file

@@ -1,0 +1,89 @@
+Sign-off
+========
+
+The whole sign-off command ran twice on the final layout, with
+``signoff/varberga_oam.toml`` and eight cores: S1 on the GDS merge G2 of
+run L9 (RTL of commit 8fed006, flow of commit 97ec98f, GDS of commit
+9dbf002), with ``--record``, which wrote ``signoff.csv`` in this folder, and
+S2 on G3, whose bond pads stand off the pad cells on a 7.5 um exit (GDS of
+commit eafed7c). Both read the same routed database, so only the DRC and
+LVS differ between them. The kit's extra DRC rules are left out at this
+size, as at a release. The project's own checks ran on the same layout
+(``make signoff-checks``).
+
+Run S1
+------
+
+::
+
+   PASS  slack        81 of 81 items passed, 147 s
+   PASS  clocks       32 of 32 items passed, 353 s
+   PASS  routing      6 of 6 items passed, 1227 s
+   PASS  power        5 of 5 items passed, 1534 s
+   FAIL  drc          3 of 9 items passed, 1851 s
+           fail rule/Pad.fR_M2: 668 of '6.9. Pad.fR_M2 : Min. recommended M2 exit length is 7.0 um' at (1383.22, 2638.00) in varberga_oam ...
+   PASS  gatesim      22 of 22 items passed, 1991 s
+   PASS  ir           2 of 2 items passed, 1992 s
+   OPEN  mutants      1 of 2 items passed, 2156 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  lvs          23 of 23 items passed, 2982 s
+   SIGNOFF FAIL varberga_oam (not signed off): 27 passed; failed: drc; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed (lock, design, size, structure, bench, antenna,
+placement, equiv, crossings, parasitics, electrical, corners, grid,
+coverage, exceptions, constrained, sdc, macros, rtl, goals). The DRC found
+only rule Pad.fR (1,121 markers on Metal2 to TopMetal2, one set at every
+pad), because the bond pads abutted the pad cells; its density, GDS-to-
+database and other rule items passed. The bond pads were moved for S2 (see
+the GDS record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (S1)
+     - Value
+   * - setup slack, ``func`` and ``mbist``, slow / typical / fast (ns)
+     - 0.711 / 1.844 / 2.359
+   * - setup slack, ``capture`` / ``shift``, slow (ns)
+     - 2.837 / 10.659
+   * - hold slack, every mode, slow / typical / fast (ns)
+     - 0.122 / 0.083 / 0.045
+   * - clock latency, skew, port skew (ns), clock slew (ps)
+     - 2.965, 0.845, 0.496, 58
+   * - power over the load window (mW): total, standard cells, macros, pads
+     - 103.3, 42.4, 11.6, 49.3
+   * - IR drop, VDD (%, mV)
+     - 0.217, 2.6
+   * - utilization (%), placed cells, wire length (um)
+     - 52.34, 45,579, 3,722,483
+   * - die and core area (um2)
+     - 7,745,089 and 3,983,377
+
+The sign-off command's clock skew figure of 0.845 ns is taken over every
+mode. In the functional mode the project's check finds every domain within
+0.62 ns (``cts.rst``); the larger figure comes from scan capture, where the
+receive capture registers run from ``clk`` through the clock muxes.
+
+The project's checks on L9
+--------------------------
+
+::
+
+   XPROP PASS
+   SCAN PASS
+   CHECK-BIST PASS clean run done after 5695 cycles with mbist_fail 0, stuck bit caught in 10 of 10 macros
+   CHECK-SKEW PASS worst spread 0.620 ns within 0.7 ns, 3 domains at 3 corners
+   CHECK-UTILIZATION PASS utilization 52.12 % (band 50 to 54 %), every cell 94.58 %, core 1995.84 x 1995.84 um
+   CHECK-IDLE-POWER FAIL idle 15.392 mW full 30.788 mW ratio 49.99% limit 15% idle window 233280 cycles full window 122112 cycles corner sg13g2_stdcell_typ_1p20V_25C
+   CHECK-DECAP PASS decap 1545216 um2 in 126402 cells is 86.8 % of the free row area 1780799 um2 (limit 60 %)
+   CHECK-SPARES PASS 81 groups, 405 spare cells of 45578 logic instances (0.89 %, band 0.8 to 1.5 %), farthest cell 230.7 um from a group (limit 250 um)
+   CHECK-TOPMETAL2 PASS 0 runs under 5 um, 282 wide lines, closest run over 50 um at 5.000 um
+
+Each check was seen to fail once on a bad input (a doctored DEF, GDS,
+netlist or report, or a missing file). The spare-cell map of L9 is
+``spare_map.csv`` in this folder, written by ``checks/spares.py``. The
+idle-power miss is described in ``power.rst``. The clock-pin slew check of
+the plan applies only if the constraints limit clock-path slew, and they set
+no slew limit, so it was not written; the sign-off command's own limit of
+150 ps at the typical corner passed (58 ps).
+

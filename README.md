@@ -11,70 +11,86 @@ channel; responses and alarm events leave the same way.
 
 ![merged GDS of the routed chip](runs/final.png)
 
-The picture shows the merged GDS of the routed chip (run G1 in
+The picture shows the merged GDS of the routed chip (run G3 in
 `runs/runs.rst`): the pad ring with its bond pads and seal ring, the five
-macro bands and the two cell bands. `runs/placed.png` shows it after
+macro bands and the two cell bands. `runs/placed.png` shows an earlier
 placement (run P11).
 
 ## Targets and measured figures
 
-The design is **not signed off**. It has been taken through clock tree,
-detailed routing (runs L7 and L8, no router or antenna violation) and a
-first GDS merge with seal ring and fill (G1), which still fails the kit's
-density rules on Metal2. Spares, the full DRC, LVS, IR drop, power and the
-whole sign-off run are open.
+The design is **not signed off**. The whole sign-off command ran on the
+final layout (runs S1 on G2 and S2 on G3, `runs/signoff.rst`), in every mode
+(`func`, `shift`, `capture`, `mbist`) at every corner, together with the
+project's own checks (`make signoff`). What stays open is listed below, in
+`signoff/pending` and in `tb/pending`. The RTL is frozen at commit 8fed006;
+later RTL changes need a reason from a report, a review or a failing test.
 
-Figures come from the commit or run named beside them; runs P1 to P11
-(placement) and L1 to L8 (clock tree and routing) are listed in
-`runs/runs.rst`. Placement figures rest on an ideal core clock and estimated
-wires. Routed figures come from the sign-off command's timing, clock,
-electrical, routing and antenna checks on the routed databases of L7 and
-L8, with extracted wires (`runs/routing.rst`);
-no whole sign-off run has been made, so none of them is a sign-off result.
+Layout figures come from run L9 (flow of commit 97ec98f, RTL of 8fed006)
+and its GDS merges; runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | 8.573 ns; placed within 5% (WNS >= -0.43 ns) | placed WNS +0.381 ns; routed +0.625 ns slow, +2.511 ns fast (functional and MBIST) | P11; L8 | met on the routed layout in `func` and `mbist` |
-| Hold, slow and fast corners, 50 ps uncertainty | >= 0 | routed +0.240 ns slow, +0.079 ns fast in every mode, removal met | L8 | met on the routed layout |
-| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, commit 817b4b1 | met |
-| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 90.11 - 102 = -11.89 | bench `workload`, commit 817b4b1 | met |
+| Core clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | WNS >= 0 at 8.573 ns | +0.711 ns slow, +1.844 typical, +2.359 fast (`func` and `mbist`); `capture` +2.837, `shift` +10.659 | S1 | met |
+| Hold, every corner, 50 ps uncertainty | >= 0 | +0.122 ns slow, +0.083 typical, +0.045 fast, every mode; removal met | S1 | met |
+| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, RTL of 8fed006, S1 | met |
+| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 90.11 - 102 = -11.89 | S1 | met |
 | Staging depth (`bench_staged_bytes`) | even, 28 to 106, nearest 32,000 cells, floor 44 | 68 | `runs/synthesis.rst` | met |
-| Size | about 32,000 cells | 31,904 logic cells (33,828 with buffers, ties, pads and macros) | synthesis, commit 817b4b1 | met |
-| Receive ports, 4.5 ns either side of each edge | met in `func` and `mbist` | routed: receive setup +0.87 ns slow, hold met at every corner; early checks pass | L8; `make early` | met on the routed layout |
-| Transmit ports, 3.5 ns either side into 10 pF | setup and hold >= 0 | placed `ftx` 1.19 / 1.73 ns slow, 2.99 / 0.61 ns fast; after the tree `ftx` 0.79 / 0.79 ns and `arx` 0.78 / 0.78 ns slow, about 0.19 ns hold fast (setup / hold) | P11; L7 | met on the routed layout |
-| Skew within 0.7 ns a domain | <= 0.7 ns | by edge: `clk` 0.56 ns rising, 0.20 ns falling, `frx_clk` 0.35, `atx_clk` 0.33 (slow); the sign-off figure over both edges is 0.74 ns | L7, `runs/cts.rst` | open: the sign-off figure is over the limit |
-| Modes | `func`, `shift` (25 MHz, four chains within 5%), `mbist` | four modes constrained (with scan capture); chains of 2,122 flops each, 0.00% apart; routed, shift and capture miss setup by 2.12 ns on the 20 transmit data pins, whose falling-edge launch and pad leave 9.31 ns against 11.44 needed | P11; L8 | open: setup of the transmit pins in the scan modes |
-| Floorplan | square core at 52% utilization | core 1,995.84 um square, die 2,783 um; 51.9% planned with allowances, 50.4% placed (cells, taps and macros over the core) | placement P11, floorplan check | met |
-| Pads | 84, sides as planned, one supply pair a side | 84 placed, floorplan check passes 76 of 76 items | CI floorplan check, P11 | met |
-| Static IR drop | <= 1.6% of supply at full load | not measured | | open: power analysis on the routed layout not run |
-| Idle power | <= 15% of full load | not measured (specification estimate 7.3%) | | open |
-| Decap, spares, fill, antenna | 60% of free rows, 1% spares within 250 um, density rules, no antenna | decap and fillers in every row gap; no antenna violation by the router's check; density fill drawn, but Metal2 at 27.1% against 35% and 13 windows below 25% on Metal2, Metal3 and Metal5; spares not built | L7, G1 (`runs/gds.rst`) | open |
-| DRC and LVS | clean | only the density rules run (they fail, see above); full DRC and LVS not run | G1 | open |
-| Bench on the RTL | every run passes | 11 of 11 | `signoff run --only design,bench`, commits 817b4b1 and 3bfc631 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 85% (17 of 20) | `signoff run --only mutants`, commit 3bfc631 | open for all modules (`tb/pending`); control met |
-| Coverage | 90% of lines and branches | 98.26% lines, 97.47% branches | `runs/logic_checks.rst`, commit 3bfc631 | met |
-| Gate simulation | every run on the synthesized and final netlists, random starts | 22 of 22 (final = placed netlist) | `runs/logic_checks.rst` | met at placement |
-| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 12 of 12 | `runs/logic_checks.rst` | met at placement |
-| Equivalence of the placed netlist with the RTL | proved | proved in two steps (RTL to synthesis, synthesis to placement) | `make equivalence-placed` | met |
+| Size | about 32,000 cells | 31,911 logic cells (33,784 with buffers, ties and pads) | synthesis of 8fed006, S1 | met |
+| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in `func` and `mbist` at every corner (sign-off slack, 81 of 81 items); port skew 0.50 ns | S1 | met |
+| Skew within 0.7 ns a domain | <= 0.7 ns | functional mode, both edges together: `clk` 0.612, `frx_clk` 0.620, `atx_clk` 0.613 ns (slow); the sign-off command's figure over every mode is 0.845 ns, from scan capture, where the receive registers join `clk` | `make check-skew` on L9; S1 | met in `func`; open in the scan modes |
+| Modes | `func`, `shift` (25 MHz, four chains within 5%), `mbist` | all four modes meet setup and hold; chains of 2,122 flops each, 0.00% apart; the scan shift test passes through all four chains of the final netlist | S1, `make check-scan` | met |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square, die 2,783 um square; 52.12% (cells without fill, decap and spares, and macros, over the core), 52.34% by the sign-off command | `make check-utilization`, S1 | met |
+| Pads | 84, sides as planned, one supply pair a side | 84 placed; floorplan check passes | CI floorplan check | met |
+| Static IR drop | <= 1.6% of supply at full-load power | 0.217% (2.6 mV) on VDD at 103.3 mW over the workload's load window | S1 | met |
+| Idle power | idle standard-cell power <= 15% of full load | 15.39 mW idle against 30.79 mW at full load, 49.99% | `make check-idle-power` on L9, `runs/power.rst` | **open** |
+| Decap | >= 60% of the free row area after spares | 86.8% | `make check-decap` on L9 | met |
+| Spares | about 1% of instances, every cell within 250 um of a group | 81 groups, 405 cells, 0.89%; farthest cell 230.7 um | `make check-spares` on L9 | met |
+| Fill and density | density rules on every layer | no density marker in the sign-off DRC; Metal2 37.1% with this fill on the L8 layout (G1 27.1%) | S1, S2, `runs/gds.rst` | met |
+| Antenna | no violation | 0 (sign-off antenna check, router check) | S1, L9 | met; the kit's strict antenna deck not run |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` on G3 | met |
+| DRC | clean | S1 on G2: 1,121 Pad.fR markers at the bond pads, nothing else; G3 adds 7.5 um exits, see S2 | S1, S2 | see S2 |
+| LVS | clean | 23 of 23 items pass | S1 | met |
+| Bench on the RTL | every run passes | 16 of 16 items | S1 | met |
+| Gate simulation | every run on the synthesized and final netlists, random starts | 22 of 22 | S1 | met |
+| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` on L9 | met |
+| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` | met |
+| Equivalence of the final netlist with the RTL | proved | sign-off equivalence and RTL checks pass; the placed netlist is proved in CI | S1, CI | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 85% (17 of 20) | S1 | open for all modules (`tb/pending`) |
+| Coverage | 90% of lines and branches | passes (3 of 3 items); in CI | S1, CI | met |
+| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 12 of 12 | S1 | met |
 
 ## Status
 
 Closed: the specification, interface and review table (`doc/`), the
-reference model and the self-checking testbench with all eleven runs passing,
-the whole RTL at full size with both directions, ten SRAM macros and the
-84-pad ring, constraints in four modes, synthesis, and the flow through
-detailed placement with scan, meeting the placed timing bar. A first pass of
-the clock tree and routing (`runs/cts.rst`, `runs/routing.rst`) routes clean,
-and a first GDS merge exists (`runs/gds.rst`).
+reference model and the self-checking testbench, the whole RTL at full size,
+constraints in four modes, synthesis, the flow from floorplan to the merged
+GDS with spares, decap, fill, bond pads and seal ring, and the whole
+sign-off run on that GDS with the project's own checks. The hand-off views
+(GDS, LEF, Liberty and SPEF at three corners, netlist, SDC) are built by
+`make handoff`.
 
-Open, besides the GDS and the whole sign-off: the setup of the transmit
-pins in the scan modes and the sign-off skew figure; the mutant score (`tb/pending`);
-the findings SF-1, SF-2, SF-6 and SF-9 of the review of the store-and-forward
-change and the open points of the plan's reviews (`doc/design_review.rst`);
-and the ingress staging buffer, which the
-store-and-forward pipeline drains at once, so that beyond a few byte pairs its
-depth adds area and no function. The depth follows the cell count, as the
-requirements set it.
+Open:
+
+- Idle power is 50% of full load against 15%. Most standard-cell power does
+  not follow the traffic: the trunk of the clock tree ahead of the 284 clock
+  gates (5.8 mW), registers of the configuration block, the table access
+  blocks and the command and response queues that are clocked on every
+  cycle, and the ports, which carry idle cells at line rate. A ratio of 15%
+  needs a change to the plan's clock structure (`runs/power.rst`).
+- In the scan modes the receive capture registers run from `clk` through
+  the clock muxes and are up to 0.845 ns apart from the core's sinks.
+- The mutant score (83.3% against 85%); the five survivors are described in
+  `tb/pending` and the verification plan.
+- The kit's strict antenna deck and the kit's extra DRC rules have not run
+  on the whole chip. The kit's own clamp cells in the pad ring hold Metal1
+  pin shapes off the 5 nm grid (7,516 markers in the kit's full deck, inside
+  cells that the sign-off DRC takes as black boxes).
+- The findings SF-1, SF-2, SF-6 and SF-9 of the review of the
+  store-and-forward change and the open points of the plan's reviews
+  (`doc/design_review.rst`), and the ingress staging buffer, which the
+  store-and-forward pipeline drains at once, so that beyond a few byte pairs
+  its depth adds area and no function. The depth follows the cell count, as
+  the requirements set it.
 
 ## Building
 
@@ -89,7 +105,8 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 | `make flow-gds` | the merged GDS with bond pads, seal ring and fill, and its picture |
 | `make flow-picture` | the placed picture |
 | `make tests` | the four-state reset test on the RTL and the scan shift test on the placed netlist |
-| `make signoff` | the whole sign-off run on the routed database (fails until the GDS merge exists) |
+| `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares and TopMetal2 spacing |
+| `make handoff` | hand-off views of the final layout in `build/handoff/` |
 | `make cases` | regenerates the bench's stimulus and expected results from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make equivalence-placed` | proves the placed netlist equal to the RTL (in two steps) |
@@ -117,7 +134,8 @@ steps that each runs.
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results, one folder a run |
 | `constraints/` | timing constraints by mode (functional, MBIST, scan shift, scan capture) |
-| `flow/` | floorplan, pad order, power grid, scan and placement scripts |
+| `flow/` | floorplan, pad order, power grid, scan, placement, spares, clock tree, routing, GDS and hand-off scripts |
+| `checks/` | the project's own sign-off checks on the final layout |
 | `tools/` | tool commands, synthesis script and equivalence jobs |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
