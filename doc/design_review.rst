@@ -25,7 +25,8 @@ checks are named by what they measure, and run records by their titles.
      - Each bank engine has its own gate, opened by any pending requester.
        The builder and egress are clocked while they hold a cell. Idle power
        is measured with the scan at the production tick.
-     - ``idle``; idle power on the routed netlist, not measured yet
+     - ``idle``; idle power on the routed netlist (``make check-idle-power``)
+       is 50% of full load against 15%, so the idle limit is open
    * - DR-02
      - The VP key was read only on a VC miss, so a VP whose traffic rides a
        monitored VC counted nothing and reported errored blocks and LOC on a
