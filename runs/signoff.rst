@@ -64,6 +64,30 @@ mode. In the functional mode the project's check finds every domain within
 0.62 ns (``cts.rst``); the larger figure comes from scan capture, where the
 receive capture registers run from ``clk`` through the clock muxes.
 
+Run S2
+------
+
+::
+
+   PASS  drc          3 of 3 items passed, 1717 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 1759 s
+   PASS  gatesim      22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  lvs          23 of 23 items passed, 3198 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN varberga_oam (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+With the bond pad exits the DRC passes, density included, and LVS passes
+again. Every figure equals S1's (the record check compares them with
+``signoff.csv``). The only open item of the command is the mutant score,
+which stands in ``tb/pending``. The kit's pads, corners, I/O fillers and
+SRAMs are black boxes to the DRC and LVS, and the kit's extra rules were not
+run. A clean checkout rebuilt the same routed DEF, byte for byte, in
+6 minutes with eight threads (``make flow-final``).
+
 The project's checks on L9
 --------------------------
 
@@ -86,4 +110,19 @@ idle-power miss is described in ``power.rst``. The clock-pin slew check of
 the plan applies only if the constraints limit clock-path slew, and they set
 no slew limit, so it was not written; the sign-off command's own limit of
 150 ps at the typical corner passed (58 ps).
+
+Strict antenna deck
+-------------------
+
+The kit's antenna deck counts a driver that only a higher metal joins, so it
+passes most antennas at a macro's edge. A copy was made stricter by the edit
+that the sign-off command's notes give, which takes a gate as protected only
+by a diode on its own net. It ran on G3 in 28 min 20 s and wrote no marker:
+
+::
+
+   klayout -b -r strict.drc -rd input=build/flow/6_final.gds -rd topcell=varberga_oam -rd report=antenna.lyrdb
+
+The copy was not tried on a layout with a known antenna fault, so its
+clean result rests on the deck alone.
 

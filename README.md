@@ -21,8 +21,10 @@ placement (run P11).
 The design is **not signed off**. The whole sign-off command ran on the
 final layout (runs S1 on G2 and S2 on G3, `runs/signoff.rst`), in every mode
 (`func`, `shift`, `capture`, `mbist`) at every corner, together with the
-project's own checks (`make signoff`). What stays open is listed below, in
-`signoff/pending` and in `tb/pending`. The RTL is frozen at commit 8fed006;
+project's own checks (`make signoff`). S2 ends in `SIGNOFF OPEN`: 29 checks
+pass, DRC and LVS among them, and only the mutant score is open. Of the
+project's checks, idle power misses by far. What stays open is listed
+below, in `signoff/pending` and in `tb/pending`. The RTL is frozen at commit 8fed006;
 later RTL changes need a reason from a report, a review or a failing test.
 
 Layout figures come from run L9 (flow of commit 97ec98f, RTL of 8fed006)
@@ -46,10 +48,10 @@ and its GDS merges; runs are listed in `runs/runs.rst`.
 | Decap | >= 60% of the free row area after spares | 86.8% | `make check-decap` on L9 | met |
 | Spares | about 1% of instances, every cell within 250 um of a group | 81 groups, 405 cells, 0.89%; farthest cell 230.7 um | `make check-spares` on L9 | met |
 | Fill and density | density rules on every layer | no density marker in the sign-off DRC; Metal2 37.1% with this fill on the L8 layout (G1 27.1%) | S1, S2, `runs/gds.rst` | met |
-| Antenna | no violation | 0 (sign-off antenna check, router check) | S1, L9 | met; the kit's strict antenna deck not run |
+| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the kit's antenna deck made strict (a driver joined only by a higher metal counts no diode), 28 min on G3 | S1, L9, `runs/signoff.rst` | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` on G3 | met |
-| DRC | clean | S1 on G2: 1,121 Pad.fR markers at the bond pads, nothing else; G3 adds 7.5 um exits, see S2 | S1, S2 | see S2 |
-| LVS | clean | 23 of 23 items pass | S1 | met |
+| DRC | clean | kit deck, main rules and density: clean on G3 (S2); S1 on G2 found 1,121 Pad.fR markers where the bond pads abutted the pads, mended by 7.5 um exits | S2, S1 | met; extra rules not run at this size |
+| LVS | clean | 23 of 23 items pass | S1, S2 | met |
 | Bench on the RTL | every run passes | 16 of 16 items | S1 | met |
 | Gate simulation | every run on the synthesized and final netlists, random starts | 22 of 22 | S1 | met |
 | Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` on L9 | met |
@@ -81,8 +83,7 @@ Open:
   the clock muxes and are up to 0.845 ns apart from the core's sinks.
 - The mutant score (83.3% against 85%); the five survivors are described in
   `tb/pending` and the verification plan.
-- The kit's strict antenna deck and the kit's extra DRC rules have not run
-  on the whole chip. The kit's own clamp cells in the pad ring hold Metal1
+- The kit's extra DRC rules have not run on the whole chip. The kit's own clamp cells in the pad ring hold Metal1
   pin shapes off the 5 nm grid (7,516 markers in the kit's full deck, inside
   cells that the sign-off DRC takes as black boxes).
 - The findings SF-1, SF-2, SF-6 and SF-9 of the review of the
