@@ -83,7 +83,7 @@ Run S2
 With the bond pad exits the DRC passes, density included, and LVS passes
 again. Every figure equals S1's (the record check compares them with
 ``signoff.csv``). The only open item of the command is the mutant score,
-which stands in ``tb/pending``. The kit's pads, corners, I/O fillers and
+which stands in ``signoff/pending``. The kit's pads, corners, I/O fillers and
 SRAMs are black boxes to the DRC and LVS, and the kit's extra rules were not
 run. A clean checkout rebuilt the same routed DEF, byte for byte, in
 6 minutes with eight threads (``make flow-final``).

@@ -24,7 +24,7 @@ final layout (runs S1 on G2 and S2 on G3, `runs/signoff.rst`), in every mode
 project's own checks (`make signoff`). S2 ends in `SIGNOFF OPEN`: 29 checks
 pass, DRC and LVS among them, and only the mutant score is open. Of the
 project's checks, idle power misses by far. What stays open is listed
-below, in `signoff/pending` and in `tb/pending`. The RTL is frozen at commit 8fed006;
+below and in `signoff/pending`. The RTL is frozen at commit 8fed006;
 later RTL changes need a reason from a report, a review or a failing test.
 
 Layout figures come from run L9 (flow of commit 97ec98f, RTL of 8fed006)
@@ -57,7 +57,7 @@ and its GDS merges; runs are listed in `runs/runs.rst`.
 | Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` on L9 | met |
 | Four-state reset test | no control output unknown after reset | passes | `make test-xprop` | met |
 | Equivalence of the final netlist with the RTL | proved | sign-off equivalence and RTL checks pass; the placed netlist is proved in CI | S1, CI | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 85% (17 of 20) | S1 | open for all modules (`tb/pending`) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 85% (17 of 20) | S1 | open for all modules (`signoff/pending`) |
 | Coverage | 90% of lines and branches | passes (3 of 3 items); in CI | S1, CI | met |
 | Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 12 of 12 | S1 | met |
 
@@ -82,7 +82,7 @@ Open:
 - In the scan modes the receive capture registers run from `clk` through
   the clock muxes and are up to 0.845 ns apart from the core's sinks.
 - The mutant score (83.3% against 85%); the five survivors are described in
-  `tb/pending` and the verification plan.
+  `signoff/pending` and the verification plan.
 - The kit's extra DRC rules have not run on the whole chip. The kit's own clamp cells in the pad ring hold Metal1
   pin shapes off the 5 nm grid (7,516 markers in the kit's full deck, inside
   cells that the sign-off DRC takes as black boxes).
@@ -121,8 +121,9 @@ a link to a cache.
 The sign-off command `signoff` is a required tool: it judges the design, and
 only `SIGNOFF PASS` counts as signed off. Its configuration is
 `signoff/varberga_oam.toml`, which includes the locked limits
-`signoff/varberga_oam.limits.toml`. Open items stand in `signoff/pending`
-and `tb/pending`. The synthesis, layout, simulation and equivalence tools
+`signoff/varberga_oam.limits.toml`. Open items stand in `signoff/pending`,
+the sign-off command's rows first and the project's own (`own:`) after
+them. The synthesis, layout, simulation and equivalence tools
 are named only in `tools/`; `tools/README.rst` gives their versions and the
 steps that each runs.
 
