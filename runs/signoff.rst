@@ -1,13 +1,13 @@
 Sign-off
 ========
 
-The whole sign-off command ran twice on the final layout, with
+The whole sign-off command ran three times on the final layout, with
 ``signoff/varberga_oam.toml`` and eight cores: S1 on the GDS merge G2 of
 run L9 (RTL of commit 8fed006, flow of commit 97ec98f, GDS of commit
-9dbf002), with ``--record``, which wrote ``signoff.csv`` in this folder, and
+9dbf002), with ``--record``, which wrote ``signoff.csv`` in this folder,
 S2 on G3, whose bond pads stand off the pad cells on a 7.5 um exit (GDS of
-commit eafed7c). Both read the same routed database, so only the DRC and
-LVS differ between them. The kit's extra DRC rules are left out at this
+commit eafed7c), and S3 on G3 through ``make signoff`` on a clean checkout.
+All read the same routed database, so only the DRC and LVS of S1 differ. The kit's extra DRC rules are left out at this
 size, as at a release. The project's own checks ran on the same layout
 (``make signoff-checks``).
 
@@ -87,6 +87,28 @@ which stands in ``signoff/pending``. The kit's pads, corners, I/O fillers and
 SRAMs are black boxes to the DRC and LVS, and the kit's extra rules were not
 run. A clean checkout rebuilt the same routed DEF, byte for byte, in
 6 minutes with eight threads (``make flow-final``).
+
+Run S3, make signoff on a clean checkout
+----------------------------------------
+
+``make signoff THREADS=8`` on a clean checkout of commit a0fe7e5 (layout
+rebuilt there by the same make, identical to L9) ran the whole sign-off and
+then every project check, in 69 min:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2248 s
+   PASS  lvs          23 of 23 items passed, 3682 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN varberga_oam (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   CHECK-IDLE-POWER FAIL idle 15.392 mW full 30.788 mW ratio 49.99% limit 15% ...
+
+The lock check has nothing to compare outside the project's own machine, so
+it reads N/A there. Every other project check passed, as listed below, and
+the target exits non-zero on the idle-power miss. The first attempt stopped
+at once with ``SIGNOFF ERROR: there are two lists of open items,
+tb/pending and signoff/pending; keep one``, so the mutant row moved into
+``signoff/pending``.
 
 The project's checks on L9
 --------------------------

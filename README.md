@@ -19,7 +19,8 @@ placement (run P11).
 ## Targets and measured figures
 
 The design is **not signed off**. The whole sign-off command ran on the
-final layout (runs S1 on G2 and S2 on G3, `runs/signoff.rst`), in every mode
+final layout (runs S1 on G2, S2 on G3, and S3 through `make signoff` on a
+clean checkout, `runs/signoff.rst`), in every mode
 (`func`, `shift`, `capture`, `mbist`) at every corner, together with the
 project's own checks (`make signoff`). S2 ends in `SIGNOFF OPEN`: 29 checks
 pass, DRC and LVS among them, and only the mutant score is open. Of the
