@@ -79,3 +79,8 @@ max = 79.5
 figure = "latency_over_staging"
 value = "bench_max_latency_cycles - 1.5 * bench_staged_bytes"
 max = 24.5
+
+# outline at 52% utilization, fixed at RTL freeze: 2,783 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 7745089
