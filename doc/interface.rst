@@ -476,6 +476,14 @@ around and finds the other direction's builder busy is dropped and counted in
 Block source
 ~~~~~~~~~~~~
 
+A block counts user cells with PTI 0xx only. An F4 block of a VP counts
+the PTI 0xx cells of every VCI of the VP, except VCI 3 and 4, and no OAM cell
+at all: F4 OAM cells, F5 OAM cells (PTI 100 and 101) riding the VP, and the
+cells that the chip inserts are left out of its TUC and its BIP-16. An F5
+block counts the PTI 0xx cells of its VC. A far end agrees with these counts
+only when it counts the same cells, so an F4 far end must leave F5 OAM cells
+and PTI 11x cells out of its blocks.
+
 Each user cell (PTI 0xx) of a source connection adds its payload to the
 BIP-16 (bytewise pairs XOR: payload bytes 2k and 2k+1 form bit 15:8 and 7:0 of
 word k) and counts 1. When the count reaches the block size, the block ends:
@@ -678,7 +686,7 @@ bit. ``CTX_READ`` and ``PM_READ`` return the entry whatever its state.
 zeroes the rest of bank 0 and all of bank 1, and always answers status 0. ``LOOPBACK`` sets ``lb_pending`` and ``lb_tag`` in the named
 connection's context and sends a loopback cell with indication 1 and that
 header in the opposite direction. ``PORT_RESET`` resets the named ports as
-under Resets, and answers when their 16-cycle reset has ended; an empty mask
+under Resets, and answers when their 48-cycle reset has ended; an empty mask
 answers status 0.
 
 When both directions offer an alarm event in the same cycle, they take turns,
@@ -850,10 +858,13 @@ Resets
      - 512 core cycles, after every chip reset and every MBIST run
      - writes every lookup entry invalid and every context and performance entry to zero; no port accepts a cell until it ends
    * - ``PORT_RESET`` of a receive port
-     - 16 core cycles, generated inside
-     - the port's capture and staging logic and its core-side reader; the cell in transfer is lost; the reader restarts at the next ``soc`` after the port's release has returned through a synchronizer
+     - 48 core cycles, generated inside
+     - the port's capture and staging writer stop at once and the cell in
+       transfer is lost; a cell already being handed to the FIFO still leaves
+       whole; then the core-side reader resets, and restarts at the next ``soc``
+       after the port's release has returned through a synchronizer
    * - ``PORT_RESET`` of a transmit port
-     - 16 core cycles, generated inside
+     - 48 core cycles, generated inside
      - the port's egress staging and launch; a cell in transfer is cut, so the port sends ``valid`` low and the device sees a runt
    * - MBIST
      - about 5,200 core cycles, then the table clear

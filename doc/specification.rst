@@ -38,8 +38,8 @@ core cycles.
        Gray write pointer to the core
    * - 2
      - header parser
-     - VPI, VCI, PTI and CLP, cell class, running BIP-16 and CRC-10 over the
-       payload, FIFO place for the cell
+     - VPI, VCI, PTI and CLP read ahead as the header crosses, cell class,
+       running BIP-16 and CRC-10 over the payload
    * - 3
      - lookup
      - hash of the VC key and the VP key, read of both ways of each, tag
@@ -57,7 +57,8 @@ core cycles.
        slots with header, payload and CRC-10
    * - 7
      - user-cell FIFO
-     - user cells in order with FPM markers while an inserted cell goes out
+     - user cells handed off a word a cycle, in order with FPM markers, while
+       an inserted cell goes out
    * - 8
      - egress port
      - egress staging, DDR launch, forwarded clock at ``clk``/3
@@ -66,15 +67,16 @@ Each cell is looked up with its VC key and with its VP key, because an F4
 flow sees every cell of its VP. A user cell therefore updates its VC
 connection and its VP connection when both are provisioned.
 
-The parser classifies a cell once its fourth header byte is in. A user cell
-gets its FIFO place at that point and is written as it arrives, while stages
-3 to 5 update its connections. It is stored and forwarded: it may start to
-leave only once its last byte is in the FIFO. A runt, or a cell cut by a port
-reset, is marked dropped in its place and removed before it reaches the
-head, so it never leaves. An OAM cell is written into the FIFO in the same
-way, and the builder decides at the end of the cell, once the context and the
-CRC-10 are known, whether it passes or is terminated. A terminated cell is
-removed like a runt.
+The ingress staging buffer is the store of store-and-forward. The header is
+read as soon as its byte pairs have crossed to the core, so the lookup, the
+context and monitor updates and the decision run while the rest of the cell
+arrives, and BIP-16 and CRC-10 accumulate as the bytes cross. A cell is handed
+to the FIFO only once all 53 bytes have crossed and the decision is made. A
+runt, a cell cut by a port reset, an idle cell and a cell that the builder
+terminates are discarded in the staging buffer and never take a FIFO place,
+so the FIFO holds only cells that will leave. The hand-off moves one byte pair,
+which is one FIFO word, every cycle, and the FIFO cuts through: a cell may start
+to leave as soon as its first word is written.
 
 Bank access
 ~~~~~~~~~~~
@@ -127,10 +129,10 @@ a slot only while the FIFO holds fewer than six entries, or in a slot freed by
 a dropped idle, reserved or terminated cell, and a marker is queued only
 under the same limit. A marker that reaches the head is always sent. It takes
 the slot in which the head entry would have left anyway, so sending it never
-makes the FIFO grow. A cell holds its place from its fourth header byte
-until its last byte has left, so the cell being received and the cell being
-sent each take one. The FIFO holds nine cells, and the three above the limit
-take the cells already in flight and the faster receive clock.
+makes the FIFO grow. A cell takes its FIFO place when its hand-off starts and
+holds it until its last byte has left the FIFO. The FIFO holds nine cells, and
+the three above the limit take the cell being sent, a cell being handed off
+and the faster receive clock.
 
 The receive clocks may be up to 20 ppm faster than ``clk``/3. The difference
 is absorbed by idle cells, which are dropped at the ingress port and never
@@ -260,76 +262,90 @@ run.
 Staging buffers and STAGE_BYTES
 -------------------------------
 
-Each of the four ports stages ``STAGE_BYTES`` bytes of ``{soc, byte}`` in
-flip-flops. The parameter is one value in ``oam_pkg`` for all four ports. The
-planned depth is one cell and the accepted range is half a cell to two cells.
-The depth must be even, because the ingress write pointer counts byte pairs on
-the rising edge of the port clock and crosses to the core as a Gray code in a
-reflected window, whose cycle has even length. The planned depth is therefore
-54 and the range 28 to 106.
+Each of the four ports stages ``STAGE_BYTES`` bytes in flip-flops. The
+parameter is one value in ``oam_pkg`` for all four ports. The planned depth
+is one cell and the accepted range is half a cell to two cells. The depth must
+be even, because the ingress write pointer counts byte pairs on the rising
+edge of the port clock and crosses to the core as a Gray code in a reflected
+window, whose cycle has even length.
+
+Ingress store
+~~~~~~~~~~~~~
 
 The ingress buffer is written in the port's clock domain with one clock gate
-a byte lane, and read in the core domain once the synchronized pointer shows
-the byte. The egress buffer is loaded in the core domain and read by a byte
-select, not shifted, so each byte lane is clocked only when it is loaded.
+a byte lane. Each lane holds ``{valid, soc, byte}``, and a pair is counted by
+the write pointer when either of its bytes is valid, so the odd 53rd byte of
+a lone cell crosses without waiting for a following byte. The port domain
+checks the header, and an idle cell moves neither the lanes nor the pointer,
+so a port that carries idle cells only leaves the core side of the port
+unclocked.
+
+The core reads the buffer once the synchronized pointer shows a pair, and the
+reader skips invalid bytes. The header parser takes the bytes as they cross,
+so the lookup, the context and monitor updates and the decision overlap the
+cell's arrival, and the decision is registered one cycle after the last byte
+has crossed. A cell that passes is then handed to the FIFO one word a cycle,
+27 cycles a cell, and a hand-off never stalls once it has started. A user cell
+that finds no free FIFO place at that point is dropped and counted. Every
+other cell stays in the buffer until the writer overwrites it.
+
+The FIFO cuts through. A cell becomes the FIFO head as soon as its first word
+is written, and the builder reads it at most one word a cycle, one cycle
+behind the writes, so it can never overtake the hand-off. An assertion in
+``user_fifo`` checks that no word is read before it is written.
+
+The egress buffer is loaded in the core domain and read by a byte select, not
+shifted, so each byte lane is clocked only when it is loaded. It holds one
+whole cell, so a cell is loaded in one burst and the direction behind it can
+stop for the rest of the slot. An idle egress sends ``valid`` low from its
+launch registers and loads nothing.
 
 Functional floor
 ~~~~~~~~~~~~~~~~
 
-The ingress reader never stalls. It takes each byte as soon as the
-synchronized pointer shows it, and the parser writes the byte into the FIFO or
-drops it. The ingress buffer therefore holds only the bytes captured while a
-byte crosses to the core.
+The writer cannot be held on ``frx``, so the buffer must hold a whole cell
+plus the bytes of the next cell that arrive before the hand-off has read the
+first pair of the staged one. The worst case is back-to-back cells with the
+receive clock 20 ppm fast. Times are in core cycles from the capture of the
+staged cell's first byte.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Core cycles
-   * - byte pair shown by the write pointer, after its first byte
+   * - last byte (byte 52) captured, 52 byte times of 1.5 cycles
+     - 78
+   * - its pair counted by the write pointer at the next rising port edge
      - 3 at most
    * - two-stage synchronizer in ``clk``
      - 3 at most
-   * - reader takes the byte
+   * - last byte read and decision registered
      - 1
-   * - total
-     - 7 at most
+   * - first pair read by the hand-off, at the latest
+     - 85
 
-About five bytes are captured in 7 cycles, so the buffer never holds more
-than four byte pairs. The egress buffer is loaded at up to a byte a cycle and
-starts a cell with its first byte. It holds the direction back through
-``in_ready`` when it is full, so its depth only sets how far loading can run
-ahead of the launch, and its floor is the few bytes that the direction sends
-before it sees ``in_ready`` fall.
+The next cell's byte *j* is captured at 79.5 + 1.5 *j* cycles. It lands in
+the pair that held the staged cell's first byte once 53 + *j* + 1 bytes have
+been written since that byte, so the first overwrite comes at byte
+*j* = ``STAGE_BYTES`` - 54 in the worst alignment, where the staged cell
+starts in the second lane of a pair. The overwrite must come after cycle 85:
 
-The floor is set by the latency limit of the requirements instead:
+``79.5 + 1.5 x (STAGE_BYTES - 54) > 85``, so ``STAGE_BYTES > 57.7``
 
-``latency_cycles - 1.5 x staged_bytes <= 24.5``
+The hand-off then reads a pair a cycle, three times as fast as the writer
+writes them, so once the first pair is safe every later pair is too. At 20
+ppm the next cell comes 0.002 cycles early, which leaves the result
+unchanged. The functional floor is therefore 58 bytes. An assertion in
+``port_ingress`` checks that the writer never overwrites a pair that the
+hand-off still needs, and the ``back_to_back`` run of the testbench runs at
+the floor with both receive clocks 20 ppm fast and the phase of the port
+clock swept against ``clk``.
 
-Because user cells are stored and forwarded, the latency includes the
-arrival of the whole cell. The last byte is captured 78 cycles after the
-first, and the crossing, the FIFO write and read, the hand-over and the wait
-for a launch edge come on top. The ``workload`` run measures 90.11 cycles at
-54 staged bytes, against a limit of 105.5 cycles. No buffer fills before it
-is read, so the latency hardly moves with the depth, and the limit holds for
-a depth of at least (90.11 - 24.5) / 1.5 = 43.7 bytes. The functional floor
-is therefore 44 bytes, the next even depth.
-
-The depth is set to the even value at or above the floor that brings the
-logic cell count nearest 32,000. The sweep on the store-and-forward RTL in
-the synthesis record (Synthesis and staging depth) sets it at 68 bytes,
-where synthesis gives 31,904 logic cells, and the sweep is repeated at RTL
-freeze. The latency limit at 68 bytes is 126.5 cycles.
-
-Known weakness
-~~~~~~~~~~~~~~
-
-Beyond four byte pairs, the depth of the ingress buffers adds no function in
-this design, because the reader drains them as bytes arrive. The depth is
-still set by cell count, because it is the sizing parameter of the
-requirements, which fix it that way. At 68 bytes most flip-flops of the two
-ingress buffers therefore add area and no function. Each staged byte costs
-about 86 logic cells and 37 registers across the four ports.
+The depth is set to the even value from the floor to 106 that brings the
+logic cell count nearest 32,000. The sweep is recorded in the synthesis
+record (Synthesis and staging depth). The user-cell latency limit is
+``24.5 + 1.5 x STAGE_BYTES`` cycles, 111.5 cycles at the floor.
 
 Clocks
 ------
@@ -382,24 +398,53 @@ In test mode both receive domains are clocked from ``clk`` through
 Clock gating
 ~~~~~~~~~~~~
 
-Each direction has a clock gate right after the root (``rx`` and ``tx``),
-opened while a non-idle cell is in the direction's pipeline. Below the root,
-each bank engine has its own gate, opened while any of its requesters (cell
-path, timer scan, configuration handler, hand-off from the other direction)
-has a request pending, and the builder and egress are clocked while they hold
-a cell. Each staging byte lane has its own gate. The timer scan's tick
-counter, the clock dividers and the synchronizers are on the ungated branch,
-so the timers keep running while the cell pipeline is stopped.
+Three root gates sit right after the clock root, beside the ``clk`` pad's
+entry at the east end of the spine: ``rx_root_gate`` and ``tx_root_gate``
+gate a whole direction each, and ``cfg_root_gate`` gates the configuration
+handler. Every other clock gate of the core clock hangs below one of them, so
+the trunk from the root to the gates stays short and is the only part of the
+tree that runs while the chip is idle.
 
-The configuration handler sits on the ungated branch, but its command queue,
-response queue, register file and counters must be clocked only when they are
-loaded, by gates that synthesis infers from their load enables or by
-``clock_gate``. Left free-running, the handler alone would take about 4.4 mW,
-which is more than the whole idle budget below.
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate
+     - Clocks
+     - Open while
+   * - ``rx``, ``tx``
+     - the direction's header reader and hand-off, lookup, context and
+       monitor engines, builder, FIFO logic and egress loading, with the
+       bank-engine and egress-lane gates below
+     - a cell is staged or in flight anywhere between the ingress reader and
+       the egress buffer, the direction's timer scan runs its burst, a hand-off
+       from the other direction or a configuration access to its banks waits,
+       (``rx`` only) a response or alarm event waits until its cell is loaded
+       into the ``arx`` egress buffer, during the table clear and MBIST
+   * - ``cfg``
+     - the handler's command and response queues, register file and counters
+     - a configuration cell, a command, a response or an alarm event is
+       pending or being handled
+
+Register groups with a load enable (register file, counters, queues, table
+access) have a ``clock_gate`` instance of their own below the root gates, so
+the gating does not depend on synthesis inferring it.
+
+The ungated branch holds only what must run while the chip is idle: the timer
+tick counters and scan starts, the enable logic of the root gates, the pointer
+and reset synchronizers with each ingress port's pointer compare, each egress
+port's launch registers and forwarded-clock divider, and the MBIST start. It
+is limited to 300 flip-flops in a few clusters, each on its own branch from
+the root, balanced to the latency of the gated branches at the cluster, so
+the root net drives the three root gates and those branches and nothing else.
+
+In each receive port domain, idle cells are dropped at the header, so while
+the chip is idle only the capture registers, the header check and the write
+pointer are clocked. The staging buffer is placed beside its port's pads, to
+keep that domain's tree short.
 
 Every gate is opened by its test enable in test mode. The gates lengthen the
 tree and tighten skew and fast-corner hold, so the tree is built with its
-gates in place from the first clock tree run.
+gates in place.
 
 Idle power budget
 ~~~~~~~~~~~~~~~~~
@@ -492,7 +537,8 @@ with random contents.
      - after 512 cycles, one write a cycle to all banks of both directions
        together
    * - ``PORT_RESET``, receive port
-     - capture, staging writer and core-side reader of the port
+     - capture and staging writer at once; the core-side reader and its
+       pointer synchronizer once a started hand-off has ended
      - once the port domain's release has come back to ``clk`` through a
        synchronizer, then the reader waits for ``soc``
    * - ``PORT_RESET``, transmit port
@@ -506,13 +552,18 @@ The minimum lengths are given in the Interface specification (Resets). They
 follow from this structure. Assertion is asynchronous in every domain, so a
 reset takes effect without a clock, and the minimum length of ``rst_n`` only
 has to exceed the delay of the reset tree with margin. The time goes into the
-release. A receive port leaves reset only after its own two-stage synchronizer
-has seen two rising edges of the port clock and the release has crossed back
-through two stages in ``clk``, which the four port-clock periods of the
-Interface specification cover with margin. A port reset is a handshake so
-that the reader and its pointer synchronizer restart together with the writer,
-and the core never reads stale bytes as a cell. No port accepts a transfer
-while the logic behind it is in reset.
+release.
+
+A receive port reset is a handshake. The port-domain writer stops at once. A
+hand-off to the FIFO that has started finishes, because the staged cell is
+whole and nothing can overwrite it while the writer is stopped, and only then
+do the core-side reader and its pointer synchronizer enter reset. They stay
+in reset until the port's release has come back through a two-stage
+synchronizer, so the pointers restart together and the core never reads stale
+bytes as a cell. The internal ``PORT_RESET`` pulse is 48 core cycles, which
+covers an unfinished hand-off (28 cycles at most, with the read ahead), the
+reader's entry into reset and two edges of the port clock (6 cycles each way)
+with margin. No port accepts a transfer while the logic behind it is in reset.
 
 Modes
 -----
