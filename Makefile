@@ -72,26 +72,63 @@ signoff: flow-final
 
 signoff-checks: $(SIGNOFF_CHECKS)
 
-# hand-off views of the final layout: GDS, LEF, Liberty and SPEF by corner,
-# netlist and SDC, one corner a session
-HANDOFF_DIR := build/handoff
+# hand-off views of the final layout, from the database that sign-off
+# judges: GDS, LEF, netlist and the SDC of each mode in one session, Liberty
+# and SPEF one corner a session
+HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_LIBS_common = $(LIB_SLOW)
 HANDOFF_LIBS_slow = $(LIB_SLOW)
 HANDOFF_LIBS_typ = $(LIB_TYP)
 HANDOFF_LIBS_fast = $(LIB_FAST)
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).gds
+HANDOFF_COMMON := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_BY_CORNER := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_COMMON) $(HANDOFF_BY_CORNER)
+HANDOFF_INPUTS := $(FINAL_ODB) flow/handoff.tcl flow/setup.tcl flow/late_setup.tcl $(SDC_FILES)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_ODB) flow/handoff.tcl $(SDC_FILES)
-	mkdir -p $(HANDOFF_DIR)
-	FLOW_DIR=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_IN=$(basename $(FINAL_ODB)) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
-	$(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
-	grep -q 'handoff $* written' $(HANDOFF_DIR)/$*.log
+# $(call handoff_session,CORNER,VIEWS)
+define handoff_session
+mkdir -p $(HANDOFF_DIR)
+FLOW_DIR=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(basename $(FINAL_ODB)) \
+HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_MODES="$(HANDOFF_MODES)" \
+HANDOFF_SDC_DIR=$(dir $(FLOW_SDC)) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/$(1).log; rm -f $(2); exit 1; }
+grep -q 'handoff $(1) written' $(HANDOFF_DIR)/$(1).log || { tail -20 $(HANDOFF_DIR)/$(1).log; rm -f $(2); exit 1; }
+endef
+
+.PHONY: pad-table check-pad-table
+
+handoff: check-pad-table $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > views.sha256
+	sha256sum $(FINAL_DEF) $(FINAL_GDS) > $(HANDOFF_DIR)/layout.sha256
+	ls -l $(HANDOFF_VIEWS)
+
+# The hand-off netlist must be the flow's final netlist, which the BIST
+# simulation reads, so a difference stops the hand-off.
+$(HANDOFF_COMMON) &: $(HANDOFF_INPUTS)
+	$(call handoff_session,common,$(HANDOFF_COMMON))
+	cmp -s $(HANDOFF_DIR)/$(TOP).v $(FINAL_NETLIST) \
+	  || { echo "handoff: $(HANDOFF_DIR)/$(TOP).v differs from $(FINAL_NETLIST)"; rm -f $(HANDOFF_COMMON); exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_INPUTS)
+	$(call handoff_session,$*,$(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/$(TOP)_$*.spef)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# pad table of the integration notes, from the pad order and the chip top
+PAD_ORDER ?= $(FLOW_DIR)/pad_order.csv
+PAD_TABLE_ARGS = --pads $(PAD_ORDER) --top rtl/$(TOP).sv --doc doc/integration.rst
+
+pad-table:
+	$(PYTHON) $(FLOW_DIR)/pad_table.py $(PAD_TABLE_ARGS) --write
+
+check-pad-table:
+	$(PYTHON) $(FLOW_DIR)/pad_table.py $(PAD_TABLE_ARGS) --check
 
 # every scan chain of the routed netlist
 check-scan:

@@ -2,70 +2,76 @@ Integration notes
 =================
 
 Varberga-OAM is delivered as one flat chip, ``varberga_oam``, in IHP SG13G2:
-the core, ten SRAM macros and an 84-pad ring with seal ring and fill. It sits
-between an SDH framer and an ATM layer device on four DDR cell ports. The pin
-functions, the cell formats and the reset lengths are given in the Interface
-specification, and the pad order, floorplan and budgets in the Specification.
-These notes cover what the board and the chip integrator need beyond that.
+the core, ten SRAM macros and an 84-pad ring with bond pads, seal ring and
+fill. It sits between an SDH framer and an ATM layer device on four DDR cell
+ports and is configured through cells on a reserved channel. The pin
+functions, cell formats, commands and registers are given in the Interface
+specification. These notes give what the package, board, tester and host
+need beyond that.
+
+Figures name the run that made them. Runs L9 (route), G3 (GDS merge) and the
+sign-off runs S1 to S3 are the final layout before the revision of the
+clock gating and the ingress store, and their figures stand until the
+revised design's final run replaces them. A line that reads "figure from run
+..." marks a place that the revised run fills. Figures that rest on the
+typical corner alone are marked as estimates.
 
 Hand-off views
 --------------
 
-No routed layout exists yet, so the hand-off views that depend on one are
-not built. The views below that exist are built from a clean checkout under
-``build/``, and none of them is committed. The make targets of the planned
-views do not exist yet.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/`` (``HANDOFF_DIR``). It first builds the final layout if it
+is missing or out of date, and reads the same routed database that sign-off
+judges (``build/flow/5_droute.odb``, with its DEF and merged GDS). None of
+the views is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - Make target
-     - Status
-   * - netlist, synthesized
-     - gate-level Verilog of the whole chip, pads and macros as instances
-     - ``make synth``
-     - built
-   * - netlist, placed
-     - gate-level Verilog after scan stitching, fanout trees, transmit
-       balance, repair and detailed placement
-     - ``make flow-place``
-     - built
-   * - placed DEF
-     - floorplan, pads, grid, scan chains and placed cells
-     - ``make flow-place``
-     - built
-   * - SDC
-     - constraints by mode (functional, scan shift, scan capture, MBIST)
-     - committed sources in ``constraints/``
-     - written, timed on the placed design only
    * - GDS
-     - merged layout with pad ring, seal ring and fill
-     - planned
-     - not built
+     - ``varberga_oam.gds``
+     - merged layout with pads, corners, I/O fillers, bond pads, seal ring
+       and fill, a copy of ``build/flow/6_final.gds``
    * - LEF
-     - abstract of the die with its bond pads, for package work
-     - planned
-     - not built
+     - ``varberga_oam.lef``
+     - abstract of the die, with each port's pin on its pad cell's pin
+   * - netlist
+     - ``varberga_oam.v``
+     - final gate-level Verilog with pads, macros, scan, tree, repair and
+       spares, without fill, decap and corner cells
    * - Liberty
-     - timing views of the chip at the slow, typical and fast corners
-     - planned
-     - not built
-   * - netlist, routed
-     - final gate-level Verilog with scan, tree, repair and spares
-     - planned
-     - not built
+     - ``varberga_oam_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the chip as one cell at each corner, functional mode
    * - SPEF
-     - extracted parasitics, one file a corner
-     - planned
-     - not built
+     - ``varberga_oam_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics extracted from the routed database
+   * - SDC
+     - ``varberga_oam_func.sdc``, ``_shift.sdc``, ``_capture.sdc``,
+       ``_mbist.sdc``
+     - the constraints of each mode, as sign-off reads them
 
-The spare-cell map, the pad order as placed and the BIST simulation on the
-final netlist are delivered with the GDS.
+The make target checks that the netlist it writes is the flow's final
+netlist, on which the BIST simulation runs, and stops if it differs. It
+writes the checksums of the views to ``views.sha256`` and those of the
+routed DEF and the merged GDS to ``layout.sha256``.
 
-Supplies and pads
------------------
+The platform's extraction rules hold one model, so the three SPEF files
+carry the same wiring and differ only in the last digit of some values. The
+Liberty models are written in the functional mode with the tree as built and
+the board driver and load of the constraints. Path exceptions that name
+``-through`` or ``-to`` points are not carried into a model, so a model can
+be tighter than sign-off. The bond pads are drawn only in the GDS (Pad ring
+below), and the LEF pins lie on the pad cells' own pins.
+
+Three further items are delivered with the views: the pad order (Pad ring),
+the spare-cell map (Spare cells) and the BIST simulation on the final
+netlist (Memory BIST).
+
+Supplies and power
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -76,23 +82,299 @@ Supplies and pads
      - Feeds
    * - VDD, VSS
      - 1.2 V
-     - 6 and 6, at least one pair a side
+     - 6 and 6, at least one pair on each side
      - core ring, standard cells and SRAMs
    * - IOVDD, IOVSS
      - 3.3 V
-     - 5 and 5, at least one pair a side
-     - the pad ring's output drivers and input buffers
+     - 5 and 5, at least one pair on each side
+     - output drivers and input buffers of the pad ring
 
-Setup and hold are timed at 1.08 V and 125 C, and hold also at the fast
-corner, all with 5% OCV. The core draws an estimated 30 mW at full load, which
-is 25 mA at 1.2 V, and the grid is sized for 1.25 times that. The I/O supply
-drives 20 transmit pins and two forwarded clocks into 10 pF each, an estimated
-42 mW at 3.3 V with random data. Neither figure has been measured.
+Timing is signed off at the slow (1.08 V, 125 C), typical and fast (1.32 V,
+-40 C) corners, all with 5% OCV.
 
-The die is 2.783 mm on a side in the current floorplan, at 54 staged bytes. Pads
-are 80 um wide and 180 um deep, abut in groups with 5 um between them, and
-have their bond pads outside them toward the die edge. The pad order is given
-in the Specification (Pins and pads).
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power over the workload's full-load window, typical corner (estimate)
+     - 103.3 mW: standard cells 42.4, macros 11.6, pads 49.3
+     - S1 on L9, equal in S2
+   * - static IR drop at that power, limit 1.6% (2% at 1.25 times full load)
+     - VDD 0.217% (2.6 mV), VSS 0.203% (2.4 mV), estimate on the typical
+       power above
+     - S2 on L9
+   * - idle standard-cell power against full load, limit 15%
+     - 15.39 mW against 30.79 mW, 49.99%, which misses
+     - ``make check-idle-power`` on L9
+   * - revised design: power, IR drop and idle ratio
+     - figure from the revised design's final sign-off run
+     -
+
+The drop is measured with the twelve core supply pads as sources, so each
+pad must be bonded.
+
+Pad ring
+--------
+
+The die is 2,783 um square, and the core 1,995.84 um square. Each side holds
+21 pads of 80 x 180 um in abutting groups, with the kit's corner cell
+(sg13g2_Corner) at each corner and I/O fillers between the groups. A 70 x
+70 um bond pad stands outside each pad cell, centred on it, joined to the
+pad's TopMetal2 pin by a TopMetal2 exit 7.5 um long, and its outer edge
+lies 67.5 um inside the die edge. The seal ring is the kit's sealring cell,
+whose outline is the die. Its shapes lie between 25 and 36.4 um inside the
+die edge, so 31 um clear of the bond pads (G3).
+
+.. pad table begin
+
+The two tables below are generated by ``flow/pad_table.py`` from the pad order
+that the floorplan reads (``flow/pad_order.csv``) and the pad cells of the
+chip top (``rtl/varberga_oam.sv``). ``make pad-table`` writes them again, and
+``make check-pad-table`` fails when they differ from the generator's output.
+Each entry gives the signal, then the pad cell, its direction and, for an
+output, its drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - North, from the north-west corner
+     - East, from the south-east corner
+     - South, from the south-west corner
+     - West, from the south-west corner
+   * - 1
+     - | IOVDD
+       | sg13g2_IOPadIOVdd, I/O supply
+     - | ``atx_ready``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``ftx_ready``
+       | sg13g2_IOPadIn, in
+     - | ``scan_in[1]``
+       | sg13g2_IOPadIn, in
+   * - 2
+     - | IOVSS
+       | sg13g2_IOPadIOVss, I/O ground
+     - | ``atx_valid``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_valid``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``scan_out[1]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+   * - 3
+     - | ``mbist_start``
+       | sg13g2_IOPadIn, in
+     - | ``atx_soc``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_soc``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | VDD
+       | sg13g2_IOPadVdd, core supply
+   * - 4
+     - | ``mbist_done``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``atx_data[0]``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_data[0]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | VSS
+       | sg13g2_IOPadVss, core ground
+   * - 5
+     - | ``mbist_fail``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``atx_data[1]``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_data[1]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | IOVDD
+       | sg13g2_IOPadIOVdd, I/O supply
+   * - 6
+     - | VDD
+       | sg13g2_IOPadVdd, core supply
+     - | ``atx_data[2]``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_data[2]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | IOVSS
+       | sg13g2_IOPadIOVss, I/O ground
+   * - 7
+     - | VSS
+       | sg13g2_IOPadVss, core ground
+     - | ``atx_data[3]``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_data[3]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | VDD
+       | sg13g2_IOPadVdd, core supply
+   * - 8
+     - | ``rst_n``
+       | sg13g2_IOPadIn, in
+     - | ``atx_clk``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_clk``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | VSS
+       | sg13g2_IOPadVss, core ground
+   * - 9
+     - | ``clk``
+       | sg13g2_IOPadIn, in
+     - | ``atx_data[4]``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_data[4]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``scan_in[0]``
+       | sg13g2_IOPadIn, in
+   * - 10
+     - | ``arx_ready``
+       | sg13g2_IOPadIn, in
+     - | ``atx_data[5]``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_data[5]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``scan_out[0]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+   * - 11
+     - | ``arx_valid``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``atx_data[6]``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_data[6]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``frx_data[0]``
+       | sg13g2_IOPadIn, in
+   * - 12
+     - | ``arx_soc``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``atx_data[7]``
+       | sg13g2_IOPadIn, in
+     - | ``ftx_data[7]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``frx_data[1]``
+       | sg13g2_IOPadIn, in
+   * - 13
+     - | ``arx_data[0]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | VDD
+       | sg13g2_IOPadVdd, core supply
+     - | IOVDD
+       | sg13g2_IOPadIOVdd, I/O supply
+     - | ``frx_data[2]``
+       | sg13g2_IOPadIn, in
+   * - 14
+     - | ``arx_data[1]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | VSS
+       | sg13g2_IOPadVss, core ground
+     - | IOVSS
+       | sg13g2_IOPadIOVss, I/O ground
+     - | ``frx_data[3]``
+       | sg13g2_IOPadIn, in
+   * - 15
+     - | ``arx_data[2]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``scan_en``
+       | sg13g2_IOPadIn, in
+     - | VDD
+       | sg13g2_IOPadVdd, core supply
+     - | ``frx_clk``
+       | sg13g2_IOPadIn, in
+   * - 16
+     - | ``arx_data[3]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``scan_in[3]``
+       | sg13g2_IOPadIn, in
+     - | VSS
+       | sg13g2_IOPadVss, core ground
+     - | ``frx_data[4]``
+       | sg13g2_IOPadIn, in
+   * - 17
+     - | ``arx_clk``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``scan_out[3]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``test_mode``
+       | sg13g2_IOPadIn, in
+     - | ``frx_data[5]``
+       | sg13g2_IOPadIn, in
+   * - 18
+     - | ``arx_data[4]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | IOVDD
+       | sg13g2_IOPadIOVdd, I/O supply
+     - | ``scan_in[2]``
+       | sg13g2_IOPadIn, in
+     - | ``frx_data[6]``
+       | sg13g2_IOPadIn, in
+   * - 19
+     - | ``arx_data[5]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | IOVSS
+       | sg13g2_IOPadIOVss, I/O ground
+     - | ``scan_out[2]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | ``frx_data[7]``
+       | sg13g2_IOPadIn, in
+   * - 20
+     - | ``arx_data[6]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | VDD
+       | sg13g2_IOPadVdd, core supply
+     - | IOVDD
+       | sg13g2_IOPadIOVdd, I/O supply
+     - | ``frx_soc``
+       | sg13g2_IOPadIn, in
+   * - 21
+     - | ``arx_data[7]``
+       | sg13g2_IOPadOut30mA, out, 30 mA
+     - | VSS
+       | sg13g2_IOPadVss, core ground
+     - | IOVSS
+       | sg13g2_IOPadIOVss, I/O ground
+     - | ``frx_valid``
+       | sg13g2_IOPadIn, in
+
+Within a group the pad cells stand 5 um apart. The spare length of a side lies
+between north slots 5 and 6, east slots 12 and 13, south slots 12 and 13 and
+west slots 10 and 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad cell
+     - Direction
+     - Drive
+     - Pads
+   * - sg13g2_IOPadIOVdd
+     - I/O supply
+     -
+     - 5
+   * - sg13g2_IOPadIOVss
+     - I/O ground
+     -
+     - 5
+   * - sg13g2_IOPadIn
+     - in
+     -
+     - 33
+   * - sg13g2_IOPadOut30mA
+     - out
+     - 30 mA
+     - 29
+   * - sg13g2_IOPadVdd
+     - core supply
+     -
+     - 6
+   * - sg13g2_IOPadVss
+     - core ground
+     -
+     - 6
+   * - total
+     -
+     -
+     - 84
+
+.. pad table end
 
 Clocks
 ------
@@ -103,65 +385,164 @@ Clocks
    * - Clock
      - Direction
      - Source
-     - Board requirement
+     - Requirement at the pin
    * - ``clk``
      - in
      - board oscillator
-     - 116.64 MHz, duty cycle 45% to 55% at the pad, period jitter within
-       the 0.26 ns that timing allows
+     - 116.64 MHz (8.573 ns), duty cycle 45% to 55%, cycle-to-cycle jitter
+       within 0.26 ns, 25 MHz (40 ns) in the scan modes
    * - ``frx_clk``
      - in
      - framer, with its receive data
-     - 38.88 MHz, asynchronous to ``clk``
+     - 38.88 MHz within 20 ppm, asynchronous to ``clk``
    * - ``atx_clk``
      - in
      - ATM layer device, with its transmit data
-     - 38.88 MHz, asynchronous to ``clk``
+     - 38.88 MHz within 20 ppm, asynchronous to ``clk``
    * - ``ftx_clk``
      - out
-     - ``clk``/3, forwarded with ``ftx`` data
-     - route with the ``ftx`` data, lengths matched
+     - ``clk``/3
+     - forwarded with the ``ftx`` data, duty 48.3% to 51.7%
    * - ``arx_clk``
      - out
-     - ``clk``/3, forwarded with ``arx`` data
-     - route with the ``arx`` data, lengths matched
+     - ``clk``/3
+     - forwarded with the ``arx`` data, duty 48.3% to 51.7%
 
-The design is specified, and its testbench runs, with the receive clocks
-within 20 ppm of one third of the ``clk`` rate. A receive port that runs
-faster than the transmit port of its direction needs idle cells or gaps in its
-stream to absorb the difference. Without them the FIFO fills, and the chip
-drops user cells and counts them.
+The constraints keep a setup uncertainty of 0.26 ns on every path and take
+skew from the built tree, so the uncertainty holds the jitter of ``clk`` and
+nothing else. The source's cycle-to-cycle jitter at the pad, board noise
+included, must therefore stay within 0.26 ns peak. Hold keeps 50 ps. The
+duty range of ``clk`` is a separate allowance of 0.429 ns (5% of the period)
+on the paths between unlike edges, because the transmit ports launch data
+and forwarded clocks on both edges of ``clk``.
 
-``clk`` must run while ``rst_n`` is low. The receive clocks may start late, but
-a receive port leaves reset only after its clock has run for the time given in
-the Interface specification (Resets).
+``clk`` must run while ``rst_n`` is low. A receive clock may start late, but
+its port leaves reset only after the clock has run for four of its periods
+after ``rst_n`` rises. A receive port that runs faster than the transmit port
+of its direction needs idle cells or gaps to absorb the difference, or the
+FIFO fills and user cells are dropped and counted.
 
-Reset sequencing
-----------------
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Notes
+   * - ``rst_n`` low
+     - 16 core cycles (137 ns), with ``clk`` running
+     - asserted at once, released through a synchronizer in each clock
+       domain, then the table clear
+   * - table clear
+     - 512 core cycles (4.4 us), generated inside
+     - after every chip reset and every MBIST run, and no port accepts a
+       cell meanwhile
+   * - ``PORT_RESET`` command, any port
+     - 48 core cycles (412 ns), generated inside
+     - the response comes when the reset has ended, and a receive port
+       first finishes a started hand-off to the FIFO
+   * - MBIST
+     - 5,695 core cycles with the table clear (L9)
+     - every functional domain is held in reset
 
 A board brings the chip up in this order:
 
 1. Apply both supplies and start ``clk``.
-2. Hold ``rst_n`` low for at least its minimum length with ``clk`` running,
-   then release it.
-3. Let the receive port clocks run. Each receive port leaves reset on its
-   own once its clock has run long enough.
-4. The chip clears its tables, which takes 512 core cycles (4.4 us). No port
-   accepts a cell meanwhile. ``atx_ready`` stays low and ``frx`` cells are
-   dropped.
+2. Hold ``rst_n`` low for at least 16 core cycles with ``clk`` running, then
+   release it.
+3. Start the receive clocks, if they are not running yet. Each receive port
+   leaves reset four of its clock periods after ``rst_n`` rises, or after its
+   clock starts.
+4. Wait for the table clear (512 core cycles). Meanwhile ``atx_ready`` stays
+   low, ``frx`` cells are dropped and both transmit ports send ``valid`` low.
 5. Once ``atx_ready`` rises, configuration cells can be sent on ``atx``.
-   ``REG_READ`` of ``STATUS`` shows the table clear done and each port out
-   of reset.
 
-A single port can be reset with ``PORT_RESET`` without disturbing the others.
-A cell in transfer on that port is lost, and a transmit port cut in mid-cell
-leaves a runt at the far device. Memory BIST is started by a rising edge of
-``mbist_start`` and takes about 5,700 core cycles (49 us) with the table clear
-that follows it. Traffic stops for that time, and every connection must be
-provisioned again afterwards, because the clear empties the tables.
+A single port can be reset with ``PORT_RESET`` without disturbing the
+others. A cell in transfer on a receive port is lost, and a transmit port cut
+in mid-cell leaves a runt at the far device.
 
-Test pins and modes
--------------------
+Configuration channel
+---------------------
+
+The host reaches the chip through the ATM layer device. It sends each
+command as one cell on ``atx`` with VPI 0 and VCI 31, and the chip answers
+with one response cell on ``arx`` with VPI 0, VCI 31 and PTI 0. Payload byte
+0 holds the opcode and byte 1 a tag that the response returns, so that the
+host can match responses to commands. Alarm events arrive on the same
+channel unasked, with byte 0 at 0xE0. The formats are given in the Interface
+specification (Configuration).
+
+Commands are executed one at a time in arrival order, and two more can
+wait. A host must therefore keep at most three commands outstanding, or the
+fourth is dropped without a response and counted in ``CMD_DROPS``. The
+response queue has two places, and it drops responses (``RSP_DROPS``) only
+while ``arx_ready`` is held low or the receive direction has no free slot. The
+ATM layer device must take VPI 0, VCI 31 out of the ``arx`` stream and pass it
+to the host.
+
+A host sets the chip up in this order:
+
+1. ``REG_READ`` of ``ID`` (0x4F414D01) and ``STATUS``, which shows the table
+   clear done and each port out of reset.
+2. ``REG_WRITE`` of ``HASH_SEL`` before any connection is added, and of
+   ``TICK_SLOTS`` (1,458 gives 1 ms).
+3. ``CONN_ADD`` for each connection, which returns its connection number.
+   Status 1 refuses a third key in a set.
+4. ``CTX_READ``, ``PM_READ`` and the counters for monitoring, ``LOOPBACK``
+   for a loopback test, and ``PORT_RESET`` to restart a port.
+
+After a chip reset or an MBIST run every register is at its reset value and
+every table is empty, so the host must provision again.
+
+Cell port timing
+----------------
+
+The windows are those of the Interface specification (Cell ports), at the
+chip's pins. The constraints assume a board driver as strong as the kit's
+sg13g2_buf_4 at every input and 10 pF at every output. Trace skew between a
+forwarded clock and its data on the board comes out of the far device's own
+margin. Slack is the margin left after the 0.26 ns setup and 50 ps hold
+uncertainty and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Window at the pins
+     - Slack, slow / typical / fast (ns)
+     - Run
+   * - ``frx`` and ``atx`` data, ``soc``, ``valid`` in
+     - valid 4.5 ns before and after every edge of the port clock
+     - at least the chip's worst paths, setup 0.711 / 1.844 / 2.359 and hold
+       0.122 / 0.083 / 0.045, which are core paths
+     - S2 on L9
+   * - ``ftx`` and ``arx`` data, ``soc``, ``valid`` out
+     - valid 3.5 ns before and after every edge of the forwarded clock,
+       into 10 pF
+     - setup 1.075 / 2.267 / 2.949 (``ftx_data[3]``), hold 1.165 / 0.611 /
+       0.388 (``ftx_soc``)
+     - S2 on L9
+   * - ``ftx_ready``, ``arx_ready`` in
+     - asynchronous
+     - a cell may start up to three byte times after ready falls
+     -
+   * - ``atx_ready`` out
+     - asynchronous
+     - the far device must start no new cell while it is low
+     -
+   * - revised design, every port
+     - as above
+     - figure from the revised design's final sign-off run
+     -
+
+The capture registers of a receive port lie within 0.463 ns (``frx``) and
+0.496 ns (``atx``) of each other, and the launch registers of both transmit
+ports within 0.413 ns, at the slow corner (S2).
+
+Test modes
+----------
 
 .. list-table::
    :header-rows: 1
@@ -177,124 +558,113 @@ Test pins and modes
      - 1 in shift, 0 for the capture pulse
    * - ``scan_in[3:0]``
      - tied low
-     - chain inputs, driven 0 to 10 ns after the ``clk`` edge
+     - chain inputs
    * - ``scan_out[3:0]``
      - open
-     - chain outputs, change after a ``clk`` edge and are stable from 10 ns
-       before the next
+     - chain outputs
    * - ``mbist_start``
      - from a controller, or tied low
-     - rising edge starts memory BIST
+     - a rising edge starts memory BIST
    * - ``mbist_done``, ``mbist_fail``
      - to a controller, or open
      - BIST result
 
-In scan shift and scan capture ``clk`` runs at 25 MHz (40 ns), both receive
-domains are clocked from ``clk``, ``rst_n`` drives every reset directly, and
-every clock gate is open. The four chains are balanced within 5% and hold
-2,019 or 2,020 flip-flops each in the placed design, so a load takes about
-81 us. The
-receive port clocks are ignored in test mode, and the transmit ports forward
-``clk``/3. Memory BIST runs in functional mode at the full clock rate.
-
-The tester drives its inputs 0 to 10 ns after the rising edge of ``clk`` at
-the pad and strobes outputs at 30 ns. In shift it drives and strobes only the
-scan pins, and the other pins hold still. In capture the 20 transmit data
-pins (``ftx_data``, ``ftx_soc``, ``ftx_valid`` and the ``arx`` set) are
-strobed at 35 ns, because they are launched on the falling edge and settle
-up to 11.44 ns later into 10 pF at the slow corner.
-
-Cell port timing at the board
------------------------------
-
-The windows are those of the Interface specification (Cell ports), stated
-at the chip's pins. Trace skew between a forwarded clock and its data on the
-board comes out of the far device's own margin. Timing assumes a board
-driver as strong as the kit's sg13g2_buf_4 at each input and a load of 10 pF
-at each output.
+In scan shift and scan capture, ``clk`` runs at 25 MHz (40 ns), both receive
+domains are clocked from ``clk``, ``rst_n`` drives every reset directly and
+must be held high, and every clock gate is open. The receive port clocks are
+ignored, and the transmit ports forward ``clk``/3. The tester's times count
+from the rising edge of ``clk`` at the pad.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Pins
-     - Chip needs or gives
-   * - ``frx``, ``atx``
-     - ``*_data[7:0]``, ``*_soc``, ``*_valid`` in
-     - data valid 4.5 ns before and 4.5 ns after every edge of the port
-       clock
-   * - ``ftx``, ``arx``
-     - ``*_data[7:0]``, ``*_soc``, ``*_valid`` out
-     - data valid 3.5 ns before and 3.5 ns after every edge of the
-       forwarded clock, into at most 10 pF
-   * - ``ftx``, ``arx``
-     - ``*_ready`` in
-     - asynchronous, synchronized inside, a cell may start up to three byte
-       times after ready falls
-   * - ``atx``
-     - ``atx_ready`` out
-     - asynchronous, the far device must start no new cell while it is low
+   * - Mode
+     - Inputs driven
+     - Outputs strobed
+   * - scan shift
+     - ``scan_in`` 0 to 10 ns, every other input held still
+     - ``scan_out`` at 30 ns
+   * - scan capture
+     - every input 0 to 10 ns
+     - every output at 30 ns, except the 20 transmit data pins (``ftx`` and
+       ``arx`` data, ``soc`` and ``valid``) at 35 ns
 
-Targets and measured results
-----------------------------
+The transmit data pins strobe later in capture because they are launched on
+the falling edge of ``clk`` and settle up to 11.44 ns later into 10 pF at the
+slow corner. The four chains hold 2,122 flip-flops each on L9, so a load
+takes 2,122 cycles (84.9 us). Figure from the revised design's final run
+for its chain length. No scan patterns are delivered, because the flow has
+no pattern generator.
 
-No target has been measured on a routed layout yet. Timing figures are from
-the placed design, with an ideal core clock and wires estimated from the
-placement, and are not sign-off figures. Throughput and latency are from the
-``workload`` run of the testbench on the RTL at 54 staged bytes. Estimates
-come from the Specification and are marked.
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs in the functional mode at the full clock rate
+(``test_mode`` and ``scan_en`` low), after a chip reset and its table clear:
+
+1. Raise ``mbist_start``. The chip takes the rising edge through a
+   synchronizer, holds every functional domain in reset and waits until every
+   bank engine is idle.
+2. The sequencer runs March C- on all ten macros together, 5,120 cycles on
+   the 512-word macros, with two idle cycles around each edge of the macros'
+   BIST enable, and then clears the tables.
+3. ``mbist_done`` rises 5,695 core cycles (48.8 us) after the start edge,
+   within 2 cycles. ``mbist_fail`` is then valid, 1 if any macro failed.
+   Both hold until the next rising edge of ``mbist_start`` or a chip reset.
+
+``atx_ready`` stays low and no transmit port sends a cell during the run.
+Traffic resumes once ``atx_ready`` rises, and the host must provision
+again. The cycle count is from the BIST simulation of the L9 netlist, which
+also caught a stuck read bit in each of the ten macros (``runs/bist.rst``).
+
+Far-end performance monitoring
+------------------------------
+
+A far end agrees with the chip's F4 and F5 block counts, and its lost,
+misinserted and errored block totals stay at zero on a clean path, only when
+it counts the same cells. The chip counts user cells with PTI 0xx only,
+CLP 0 and 1 together.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - Limit
-     - Result
-   * - core clock, slow corner
-     - 116.64 MHz
-     - placed, worst setup slack +0.761 ns, TNS 0; hold misses at SRAM
-       inputs (-0.479 ns slow, -0.203 ns fast) wait for the clock tree
-   * - throughput, core cycles a cell
-     - at most 79.5
-     - 79.50
-   * - user-cell latency less 1.5 x staged bytes
-     - at most 24.5 cycles
-     - 90.11 - 81 = 9.11 cycles
-   * - transmit port windows, setup and hold slack
-     - 3.5 ns either side
-     - placed, ``ftx`` 1.14 and 1.73 ns slow, 2.96 and 0.61 ns fast;
-       ``arx`` 1.34 and 1.78 ns slow, 2.97 and 0.65 ns fast
-   * - skew in each domain
-     - 0.7 ns
-     - no clock tree yet
-   * - utilization
-     - 52%
-     - 51.0% planned with allowances, about 49.7% placed
-   * - idle standard-cell power
-     - at most 15% of full load
-     - 7.3% (estimate)
-   * - static IR drop at full load
-     - 1.6%
-     - about 0.2% (estimate)
-   * - decap in free row area after spares
-     - at least 60%
-     - not yet built
-   * - spare groups
-     - about 1%, every cell within 250 um
-     - not yet built
-   * - antenna violations
-     - 0
-     - not yet routed
-   * - DRC and LVS on the merged GDS
-     - clean, no waiver
-     - not yet run
+   * - Flow
+     - Counted in a block
+     - Left out
+   * - F5, a VC
+     - PTI 0xx cells of the VC
+     - F5 OAM cells (PTI 100 and 101), PTI 11x cells
+   * - F4, a VP
+     - PTI 0xx cells of every VCI of the VP, except VCI 3 and 4
+     - F4 OAM cells (VCI 3 and 4), F5 OAM cells of the VP's VCs, PTI 11x
+       cells, and every cell that the chip inserts
 
-Not delivered yet
------------------
+An F4 far end must therefore leave F5 OAM cells and PTI 11x cells out of its
+blocks. The only cells that the chip inserts with PTI 0xx are the responses
+and alarm events on VPI 0, VCI 31, so an F4 flow on VP 0 in the receive
+direction agrees only if the far end also leaves VCI 31 out.
 
-The flow reaches detailed placement only. The clock tree, routing,
-extraction, the merged GDS and every view built from them are still to come,
-and so are the spare-cell map and the BIST simulation on the final netlist.
-No scan test patterns are delivered, because the flow has no pattern
-generator. The scan capture mode is in the constraints and in the sign-off
-configuration, and its hold repair comes with the clock tree.
+The chip queues each FPM cell behind the last user cell of its block, so the
+far end sees the block boundary where the chip counted it. A block ends only
+while the FIFO has room for the FPM cell (in the receive direction, while it
+holds fewer than six cells), so a block can run longer than its nominal
+size. The far end must take the block length from the TUC difference of
+consecutive FPM cells, not from the block size.
+
+Spare cells
+-----------
+
+Spare groups make up about 1% of the logic instances (fill, decap, tap,
+antenna, pad and macro cells not counted), and no cell lies farther than
+250 um from a group. The core is divided into 9 x 9 tiles with a group near
+the centre of each. A group holds sg13g2_dfrbp_1, sg13g2_mux2_1,
+sg13g2_nand2_1, sg13g2_nor2_1 and sg13g2_a21oi_1, with its inputs on two tie
+cells and the flip-flop's clock tied low.
+
+The spare-cell map ``runs/spare_map.csv`` gives each spare cell's group,
+tile, instance, master, role and place in um. ``checks/spares.py``
+(``make check-spares``) writes it from the final DEF, measures the distance
+from every cell to its nearest group, and fails when either rule is missed.
+On L9 it found 81 groups of 405 cells, 0.89% of 45,578 logic instances, and
+the farthest cell 230.7 um from a group. Figure from the revised design's
+final run for its map.
