@@ -150,9 +150,11 @@ FIFO. After that it raises ``atx_ready`` again, and a user cell that then
 finds the FIFO full is dropped and counted in ``TX_FIFO_DROPS``. This keeps
 configuration cells flowing while ``ftx`` is held.
 
-``frx`` cannot be held. A receive cell that finds the FIFO full is dropped and
-counted in ``RX_FIFO_DROPS``. A cell dropped at a full FIFO, OAM cells
-included, has no effect on any connection and is not checked for CRC-10.
+``frx`` cannot be held. A user cell takes its FIFO place once it has been
+received whole, and a receive user cell that then finds the FIFO full is
+dropped and counted in ``RX_FIFO_DROPS``. The context and performance updates
+of a user cell follow its FIFO place, so a cell dropped at a full FIFO, a runt
+and a cell cut by a port reset have no effect on any connection.
 
 Cell format
 -----------
@@ -545,9 +547,11 @@ User cells and FPM cells of one connection leave in the order in which they
 arrived or were generated. Other cells that the chip builds (CC, AIS, RDI,
 loopback, responses and alarm events) may go ahead of queued user cells. In
 the receive direction an inserted cell takes a slot only while the FIFO holds
-fewer than six cells, or in a slot freed by a dropped idle, reserved or
-terminated cell. In the transmit direction an inserted cell goes next, and
-``atx_ready`` holds the ATM layer device while the FIFO fills.
+fewer than six cells, or in a slot freed by a dropped reserved or
+terminated cell. Idle cells are dropped at the port and never reach the FIFO,
+so they free slots by lowering its occupancy. In the transmit direction an
+inserted cell goes next, and ``atx_ready`` holds the ATM layer device while the
+FIFO fills.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~

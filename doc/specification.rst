@@ -126,7 +126,7 @@ An FPM cell is queued as a marker behind the last user cell of its block, so
 that the far end counts the block over exactly the cells that it reports. In
 the receive direction ``frx`` cannot be held. An inserted cell therefore takes
 a slot only while the FIFO holds fewer than six entries, or in a slot freed by
-a dropped idle, reserved or terminated cell, and a marker is queued only
+a dropped reserved or terminated cell, and a marker is queued only
 under the same limit. A marker that reaches the head is always sent. It takes
 the slot in which the head entry would have left anyway, so sending it never
 makes the FIFO grow. A cell takes its FIFO place when its hand-off starts and
