@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/late_setup.tcl
 source $::env(FLOW_DIR)/transmit_leaves.tcl
+source $::env(FLOW_DIR)/clock_branches.tcl
 
 read_corner_libraries
 read_db $::env(FLOW_IN).odb
@@ -26,6 +27,15 @@ puts "tree limits: [expr {[llength $tree_limits] ? $tree_limits : {none}}]"
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none {*}$tree_limits
 report_cts -out_file $reports/cts_tree.rpt
+
+# root gates onto the root net
+set gates [root_gates]
+if {[llength $gates] == 3} {
+  set root [clock_root]
+  set root_net [[[[ord::get_db_block] findInst $root] findITerm X] getNet]
+  set lifted [lmap gate $gates {expr {"[$gate getName] lifted by [lift_root_gate $gate $root_net] levels"}}]
+  puts [join $lifted \n]
+}
 
 # transmit leaves
 # The forwarded clocks are timed as if the toggle and launch registers of a
@@ -93,6 +103,27 @@ set handle [open $reports/cts_falling_capture.txt w]
 puts $handle [join $raised \n]
 close $handle
 puts "falling-edge capture: [llength [lsearch -all -glob $raised {* to *}]] of [llength $raised] sinks hung higher"
+
+# test clock branches
+estimate_parasitics -placement
+set core_pins [core_sinks]
+set branches [list [hang_test_clock frx $core_pins] [hang_test_clock atx $core_pins]]
+set handle [open $reports/cts_test_clock.txt w]
+puts $handle [join $branches \n]
+close $handle
+puts [join $branches \n]
+
+# ungated branches against the gated registers near them
+if {[llength $gates] == 3} {
+  estimate_parasitics -placement
+  set lines [concat $lifted [report_clock_root $root $gates $core_pins]]
+} else {
+  set lines [list "no root gates in this netlist"]
+}
+set handle [open $reports/cts_clock_root.txt w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

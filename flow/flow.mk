@@ -102,7 +102,7 @@ FLOW_LATE_ENV = $(FLOW_ENV) LIB_FAST="$(LIB_FAST)" FLOW_TREE_LIMITS="$(PNR_TREE_
 
 $(FLOW_BUILD)/3_cts.sum: $(FLOW_BUILD)/2_4_dplace.odb FORCE
 	$(call input_sum,$(FLOW_BUILD)/2_4_dplace.def $(FLOW_SDC_FILES) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/late_setup.tcl $(FLOW_DIR)/cts.tcl \
-		$(FLOW_DIR)/transmit_leaves.tcl tools/tools.mk)
+		$(FLOW_DIR)/transmit_leaves.tcl $(FLOW_DIR)/clock_branches.tcl tools/tools.mk)
 
 $(FLOW_BUILD)/3_cts.odb: $(FLOW_BUILD)/3_cts.sum
 	$(FLOW_LATE_ENV) FLOW_IN=$(FLOW_BUILD)/2_4_dplace FLOW_OUT=$(FLOW_BUILD)/3_cts \
