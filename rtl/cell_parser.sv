@@ -10,34 +10,23 @@ module cell_parser
   input  logic [7:0] in_byte,
   input  logic in_soc,
   input  logic in_valid,
+  input  stage_position_t in_position,
   input  logic in_port_up,
-  output logic alloc_request,
-  output logic alloc_user,
-  input  logic alloc_ok,
-  input  logic [SLOT_BITS-1:0] alloc_slot,
-  output logic write_valid,
-  output logic [SLOT_BITS-1:0] write_slot,
-  output logic [WORD_BITS-1:0] write_word,
-  output logic [15:0] write_data,
-  output logic write_last,
-  output logic finish_valid,
-  output logic [SLOT_BITS-1:0] finish_slot,
-  output logic abort_valid,
-  output logic [SLOT_BITS-1:0] abort_slot,
   output cell_job_t job,
   output logic job_valid,
   input  logic job_take,
+  output cell_tail_t tail,
+  output logic tail_valid,
+  input  logic tail_take,
   output logic [7:0] cfg_byte,
   output logic [5:0] cfg_index,
   output logic cfg_valid,
   output logic cfg_abort,
-  output logic fifo_drop,
   output logic crc_error,
   output logic runt,
   output logic reserved_drop,
   output logic cell_in,
   output logic slot_freed,
-  output logic at_class_byte,
   output logic active
 );
 
@@ -46,21 +35,18 @@ module cell_parser
   logic [7:0] header0;
   logic [7:0] header1;
   logic [7:0] header2;
-  logic [7:0] pair_high;
-  logic stored;
+  logic issued;
   logic config_cell;
-  logic [SLOT_BITS-1:0] slot;
+  stage_position_t position;
   cell_class_e cell_class;
-  cell_header_t header;
   logic [9:0] crc;
   logic [15:0] bip;
   logic [47:0] oam;
-  logic deferred;
-  logic [15:0] deferred_data;
 
   logic [7:0] data;
   logic soc;
   logic valid;
+  stage_position_t data_position;
   logic byte_ok;
   logic start;
   logic data_byte;
@@ -72,6 +58,9 @@ module cell_parser
   cell_header_t new_header;
   cell_class_e new_class;
   logic oam_class;
+  logic tracked_class;
+  logic job_load;
+  logic tail_load;
 
   // input register, away from the port reader's output
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,10 +68,12 @@ module cell_parser
       data <= '0;
       soc <= 1'b0;
       valid <= 1'b0;
+      data_position <= '0;
     end else begin
       data <= in_byte;
       soc <= in_soc;
       valid <= in_valid;
+      data_position <= in_position;
     end
   end
 
@@ -120,9 +111,7 @@ module cell_parser
     end
   end
 
-  assign alloc_request = data_byte && index == 6'd3 && new_class != CLS_IDLE && new_class != CLS_CONFIG
-                         && new_class != CLS_RESERVED;
-  assign alloc_user = new_class == CLS_USER;
+  assign tracked_class = new_class != CLS_IDLE && new_class != CLS_CONFIG && new_class != CLS_RESERVED;
   assign oam_class = cell_class == CLS_F4_SEG || cell_class == CLS_F4_E2E || cell_class == CLS_F5_SEG
                      || cell_class == CLS_F5_E2E;
 
@@ -144,43 +133,29 @@ module cell_parser
       header0 <= '0;
       header1 <= '0;
       header2 <= '0;
-      pair_high <= '0;
-      stored <= 1'b0;
+      issued <= 1'b0;
       config_cell <= 1'b0;
-      slot <= '0;
+      position <= '0;
       cell_class <= CLS_IDLE;
-      header <= '0;
       crc <= '0;
       bip <= '0;
       oam <= '0;
-      deferred <= 1'b0;
-      deferred_data <= '0;
-      write_valid <= 1'b0;
-      write_slot <= '0;
-      write_word <= '0;
-      write_data <= '0;
-      write_last <= 1'b0;
-      abort_valid <= 1'b0;
-      abort_slot <= '0;
       job <= '0;
       job_valid <= 1'b0;
+      tail <= '0;
+      tail_valid <= 1'b0;
       cfg_byte <= '0;
       cfg_index <= '0;
       cfg_valid <= 1'b0;
       cfg_abort <= 1'b0;
-      fifo_drop <= 1'b0;
       crc_error <= 1'b0;
       runt <= 1'b0;
       reserved_drop <= 1'b0;
       cell_in <= 1'b0;
       slot_freed <= 1'b0;
     end else begin
-      write_valid <= 1'b0;
-      write_last <= 1'b0;
-      abort_valid <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_abort <= 1'b0;
-      fifo_drop <= 1'b0;
       crc_error <= 1'b0;
       runt <= 1'b0;
       reserved_drop <= 1'b0;
@@ -189,37 +164,37 @@ module cell_parser
       if (job_take) begin
         job_valid <= 1'b0;
       end
-
-      // second header word one cycle after the first
-      if (deferred) begin
-        deferred <= 1'b0;
-        write_valid <= 1'b1;
-        write_slot <= slot;
-        write_word <= 5'd1;
-        write_data <= deferred_data;
+      if (tail_take) begin
+        tail_valid <= 1'b0;
       end
 
       // early soc, port down or table clear
+      // A header that the sequencer has not taken yet is withdrawn, and one
+      // that it has taken gets a cut tail, so the cell stays in staging.
       if (drop_current) begin
         in_cell <= 1'b0;
-        deferred <= 1'b0;
-        stored <= 1'b0;
+        issued <= 1'b0;
         config_cell <= 1'b0;
         runt <= start && !idle_so_far;
-        if (stored) begin
-          abort_valid <= 1'b1;
-          abort_slot <= slot;
-        end
         cfg_abort <= config_cell;
+        if (issued) begin
+          if (job_valid && !job_take) begin
+            job_valid <= 1'b0;
+          end else begin
+            tail_valid <= 1'b1;
+            tail.cut <= 1'b1;
+          end
+        end
       end
 
       if (start) begin
         in_cell <= 1'b1;
         index <= 6'd1;
         header0 <= data;
+        position <= data_position;
         crc <= '0;
         bip <= '0;
-        stored <= 1'b0;
+        issued <= 1'b0;
         config_cell <= 1'b0;
       end else if (data_byte) begin
         index <= index + 6'd1;
@@ -227,7 +202,6 @@ module cell_parser
           6'd1: header1 <= data;
           6'd2: header2 <= data;
           6'd3: begin
-            header <= new_header;
             cell_class <= new_class;
             if (new_class == CLS_IDLE) begin
               in_cell <= 1'b0;
@@ -239,18 +213,14 @@ module cell_parser
               end else if (new_class == CLS_RESERVED) begin
                 reserved_drop <= 1'b1;
                 slot_freed <= 1'b1;
-              end else if (alloc_ok) begin
-                stored <= 1'b1;
-                slot <= alloc_slot;
-                write_valid <= 1'b1;
-                write_slot <= alloc_slot;
-                write_word <= 5'd0;
-                write_data <= {header0, header1};
-                deferred <= 1'b1;
-                deferred_data <= {header2, data};
-              end else begin
-                fifo_drop <= 1'b1;
               end
+            end
+            if (tracked_class) begin
+              issued <= 1'b1;
+              job_valid <= 1'b1;
+              job.header <= new_header;
+              job.cell_class <= new_class;
+              job.position <= position;
             end
           end
           default: begin
@@ -268,30 +238,16 @@ module cell_parser
                 cfg_byte <= data;
               end
             end
-            if (!index[0]) begin
-              pair_high <= data;
-            end else begin
-              write_valid <= stored;
-              write_slot <= slot;
-              write_word <= index[5:1];
-              write_data <= {pair_high, data};
-            end
             if (index == 6'd52) begin
               in_cell <= 1'b0;
+              issued <= 1'b0;
               config_cell <= 1'b0;
-              write_valid <= stored;
-              write_slot <= slot;
-              write_word <= 5'd26;
-              write_data <= {data, 8'h00};
-              write_last <= stored;
-              if (stored) begin
-                job_valid <= 1'b1;
-                job.header <= header;
-                job.cell_class <= cell_class;
-                job.crc_ok <= crc_next == 10'd0;
-                job.bip <= bip_next;
-                job.oam <= oam;
-                job.slot <= slot;
+              if (issued) begin
+                tail_valid <= 1'b1;
+                tail.cut <= 1'b0;
+                tail.crc_ok <= crc_next == 10'd0;
+                tail.bip <= bip_next;
+                tail.oam <= oam;
                 crc_error <= oam_class && crc_next != 10'd0;
               end
             end
@@ -301,14 +257,15 @@ module cell_parser
     end
   end
 
-  assign at_class_byte = in_cell && index == 6'd3;
-
-  // the last byte of a stored cell is taken, so the cell can no longer be cut
-  assign finish_valid = data_byte && index == 6'd52 && stored;
-  assign finish_slot = slot;
-
   // pulses must see one more clock to return low
-  assign active = valid || in_cell || deferred || write_valid || job_valid || abort_valid || cfg_valid || cfg_abort
-                  || fifo_drop || crc_error || runt || reserved_drop || cell_in || slot_freed;
+  assign active = valid || in_cell || job_valid || tail_valid || cfg_valid || cfg_abort || crc_error || runt
+                  || reserved_drop || cell_in || slot_freed;
+
+  // the sequencer takes a header and a tail before the next ones are due
+  assign job_load = data_byte && index == 6'd3 && tracked_class;
+  assign tail_load = (drop_current && issued && !(job_valid && !job_take)) || (data_byte && index == 6'd52 && issued);
+
+  job_kept: assert property (@(posedge clk) disable iff (!rst_n) job_load |-> !job_valid || job_take);
+  tail_kept: assert property (@(posedge clk) disable iff (!rst_n) tail_load |-> !tail_valid || tail_take);
 
 endmodule

@@ -7,8 +7,13 @@ module cell_sequencer
   input  cell_job_t job,
   input  logic job_valid,
   output logic job_take,
-  input  logic enqueue_pending,
+  input  cell_tail_t tail,
+  input  logic tail_valid,
+  output logic tail_take,
+  input  logic port_up,
+  input  logic table_write,
   output logic active,
+  output logic updating,
   input  logic [1:0] hash_sel,
   input  logic [7:0] tick,
   output logic lut_request,
@@ -18,6 +23,7 @@ module cell_sequencer
   input  logic [31:0] lut_read_data,
   output logic ctx_request,
   output logic [8:0] ctx_address,
+  output logic ctx_write_op,
   input  logic ctx_grant,
   input  logic ctx_data_valid,
   input  logic [63:0] ctx_read_data,
@@ -34,9 +40,10 @@ module cell_sequencer
   input  logic pm1_data_valid,
   input  logic [63:0] pm1_read_data,
   output logic [63:0] pm1_write_data,
-  output logic decide_valid,
-  output logic [SLOT_BITS-1:0] decide_slot,
-  output logic decide_pass,
+  output logic claim_request,
+  output stage_position_t claim_position,
+  input  logic claim_ok,
+  output logic fifo_drop,
   output logic marker_request,
   output marker_t marker,
   input  logic marker_ok,
@@ -49,9 +56,11 @@ module cell_sequencer
   output logic pulsing
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     SEQ_IDLE,
     SEQ_LOOKUP,
+    SEQ_PEEK,
+    SEQ_WAIT,
     SEQ_SELECT,
     SEQ_TARGET,
     SEQ_PREPARE,
@@ -61,6 +70,10 @@ module cell_sequencer
 
   seq_state_e state;
   cell_job_t current;
+  cell_tail_t payload;
+  logic stale;
+  logic peek_pending;
+  logic pass;
   logic [2:0] requested;
   logic [2:0] received;
   logic vc_hit;
@@ -104,7 +117,7 @@ module cell_sequencer
   assign f5_cell = current.cell_class == CLS_F5_SEG || current.cell_class == CLS_F5_E2E;
   assign segment_flow = current.cell_class == CLS_F4_SEG || current.cell_class == CLS_F5_SEG;
   assign oam_cell = f4_cell || f5_cell;
-  assign oam_type = current.oam[47:40];
+  assign oam_type = payload.oam[47:40];
 
   // lookup keys
   assign vc_set = lookup_set(hash_sel, 1'b0, current.header.vpi, current.header.vci);
@@ -137,11 +150,14 @@ module cell_sequencer
   end
 
   assign counted_user = role == ROLE_USER && !current.header.pti[2];
-  assign fpm_cell = role == ROLE_OAM && oam_type == OAM_FPM && current.crc_ok;
+  assign fpm_cell = role == ROLE_OAM && oam_type == OAM_FPM && payload.crc_ok;
   assign pm0_needed = counted_user || fpm_cell;
 
-  assign ctx_address = target_conn;
-  assign ctx_request = state == SEQ_TARGET && ctx_pending;
+  // The context of an oam cell's own connection is read ahead with the header, so the pass or
+  // terminate decision is ready when the last byte has crossed.
+  assign ctx_address = state == SEQ_PEEK ? (f4_cell ? vp_conn : vc_conn) : target_conn;
+  assign ctx_request = (state == SEQ_TARGET && ctx_pending) || (state == SEQ_PEEK && peek_pending);
+  assign ctx_write_op = state != SEQ_PEEK;
   assign pm0_request = state == SEQ_TARGET && pm0_pending && !(counted_user && marker_busy);
   assign pm1_request = state == SEQ_TOTALS && totals_pending;
 
@@ -155,8 +171,8 @@ module cell_sequencer
   assign entry = ctx_read_data;
   assign provisioned = entry[7];
   assign flow_ends = provisioned && (segment_flow ? entry[2] : entry[3]);
-  assign loopback_indication = current.oam[32];
-  assign turnaround = role == ROLE_OAM && current.crc_ok && oam_type == OAM_LB && loopback_indication && flow_ends
+  assign loopback_indication = payload.oam[32];
+  assign turnaround = role == ROLE_OAM && payload.crc_ok && oam_type == OAM_LB && loopback_indication && flow_ends
                       && entry[4];
 
   always_comb begin
@@ -167,7 +183,7 @@ module cell_sequencer
       ctx_write_data[31:24] = tick;
       ctx_write_data[10] = 1'b0;
       ctx_write_data[8] = 1'b0;
-    end else if (current.crc_ok) begin
+    end else if (payload.crc_ok) begin
       case (oam_type)
         OAM_CC: begin
           ctx_write_data[23:16] = tick;
@@ -183,7 +199,7 @@ module cell_sequencer
           ctx_write_data[47:40] = tick;
         end
         OAM_LB: begin
-          if (!loopback_indication && entry[15] && current.oam[31:16] == entry[63:48]) begin
+          if (!loopback_indication && entry[15] && payload.oam[31:16] == entry[63:48]) begin
             ctx_write_data[15] = 1'b0;
             ctx_write_data[11] = 1'b1;
           end
@@ -195,7 +211,7 @@ module cell_sequencer
 
   assign cross_load = state == SEQ_TARGET && ctx_data_valid && turnaround && cross_free;
   assign cross_request.header = current.header;
-  assign cross_request.head = {OAM_LB, 8'h00, current.oam[31:16], {8{FILL_BYTE}}};
+  assign cross_request.head = {OAM_LB, 8'h00, payload.oam[31:16], {8{FILL_BYTE}}};
 
   // open block update, one cycle from the read register to the write data
   logic [63:0] block;
@@ -207,7 +223,7 @@ module cell_sequencer
 
   assign block = pm0_read_data;
   assign count_next = block[31:16] + 16'd1;
-  assign bip_next = block[15:0] ^ current.bip;
+  assign bip_next = block[15:0] ^ payload.bip;
   assign tuc_next = block[47:32] + count_next;
 
   always_comb begin
@@ -240,8 +256,8 @@ module cell_sequencer
       pm0_write_enable = block[59];
       pm0_write_data[15:0] = 16'd0;
       pm0_write_data[31:16] = 16'd0;
-      pm0_write_data[47:32] = current.oam[31:16];
-      pm0_write_data[55:48] = current.oam[39:32];
+      pm0_write_data[47:32] = payload.oam[31:16];
+      pm0_write_data[55:48] = payload.oam[39:32];
       pm0_write_data[60] = 1'b1;
     end
   end
@@ -265,8 +281,17 @@ module cell_sequencer
                            saturating_add(pm1_read_data[15:0], {15'd0, errored})};
 
   assign active = state != SEQ_IDLE;
-  assign pulsing = decide_valid || lb_drop || slot_freed;
-  assign job_take = state == SEQ_IDLE && job_valid && !enqueue_pending;
+  assign updating = state != SEQ_IDLE && state != SEQ_LOOKUP && state != SEQ_PEEK && state != SEQ_WAIT;
+  assign pulsing = fifo_drop || lb_drop || slot_freed;
+  assign job_take = state == SEQ_IDLE && job_valid;
+
+  // hand-off decision at the tail
+  // A user cell passes at once. A cut cell, or one whose port went down
+  // after its last byte, stays in staging and has no effect.
+  assign tail_take = state == SEQ_WAIT && tail_valid && !stale;
+  assign pass = !oam_cell || !terminate;
+  assign claim_request = tail_take && !tail.cut && port_up && pass;
+  assign claim_position = current.position;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,15 +317,21 @@ module cell_sequencer
       lost <= '0;
       misinserted <= '0;
       errored <= 1'b0;
-      decide_valid <= 1'b0;
-      decide_slot <= '0;
-      decide_pass <= 1'b0;
+      fifo_drop <= 1'b0;
       lb_drop <= 1'b0;
       slot_freed <= 1'b0;
+      payload <= '0;
+      stale <= 1'b0;
+      peek_pending <= 1'b0;
     end else begin
-      decide_valid <= 1'b0;
+      fifo_drop <= 1'b0;
       lb_drop <= 1'b0;
       slot_freed <= 1'b0;
+
+      // a table change during the lookup or the wait for the tail repeats the lookup
+      if (table_write && (state == SEQ_LOOKUP || state == SEQ_PEEK || state == SEQ_WAIT)) begin
+        stale <= 1'b1;
+      end
 
       case (state)
         SEQ_IDLE: begin
@@ -311,7 +342,41 @@ module cell_sequencer
             vc_hit <= 1'b0;
             vp_hit <= 1'b0;
             terminate <= 1'b0;
+            stale <= 1'b0;
             state <= SEQ_LOOKUP;
+          end
+        end
+
+        SEQ_PEEK: begin
+          if (ctx_grant) begin
+            peek_pending <= 1'b0;
+          end
+          if (ctx_data_valid) begin
+            terminate <= flow_ends;
+            state <= SEQ_WAIT;
+          end
+        end
+
+        SEQ_WAIT: begin
+          if (stale) begin
+            stale <= 1'b0;
+            requested <= '0;
+            received <= '0;
+            vc_hit <= 1'b0;
+            vp_hit <= 1'b0;
+            terminate <= 1'b0;
+            state <= SEQ_LOOKUP;
+          end else if (tail_valid) begin
+            payload <= tail;
+            if (tail.cut || !port_up) begin
+              state <= SEQ_IDLE;
+            end else if (pass && !claim_ok) begin
+              fifo_drop <= 1'b1;
+              state <= SEQ_IDLE;
+            end else begin
+              slot_freed <= !pass;
+              state <= SEQ_SELECT;
+            end
           end
         end
 
@@ -333,7 +398,12 @@ module cell_sequencer
               end
             end
             if (received == 3'd3) begin
-              state <= SEQ_SELECT;
+              if (f5_cell && vc_hit || f4_cell && (vp_hit || lut_read_data == vp_key)) begin
+                peek_pending <= 1'b1;
+                state <= SEQ_PEEK;
+              end else begin
+                state <= SEQ_WAIT;
+              end
             end
           end
         end
@@ -346,12 +416,12 @@ module cell_sequencer
           if (vc_active && !target) begin
             state <= SEQ_TARGET;
             pm0_pending <= !current.header.pti[2] && !f5_cell
-                           || f5_cell && oam_type == OAM_FPM && current.crc_ok;
+                           || f5_cell && oam_type == OAM_FPM && payload.crc_ok;
           end else if (vp_active) begin
             target <= 1'b1;
             state <= SEQ_TARGET;
             pm0_pending <= !current.header.pti[2] && !f4_cell
-                           || f4_cell && oam_type == OAM_FPM && current.crc_ok;
+                           || f4_cell && oam_type == OAM_FPM && payload.crc_ok;
           end else begin
             state <= SEQ_FINISH;
           end
@@ -375,9 +445,9 @@ module cell_sequencer
             pm0_done <= 1'b1;
             if (fpm_cell && block[59]) begin
               check_needed <= block[60];
-              check_sent <= current.oam[31:16] - block[47:32];
+              check_sent <= payload.oam[31:16] - block[47:32];
               check_count <= block[31:16];
-              check_bip_bad <= block[15:0] != current.oam[15:0];
+              check_bip_bad <= block[15:0] != payload.oam[15:0];
             end
           end
           if ((ctx_done || ctx_data_valid) && (!pm0_needed || pm0_done || pm0_data_valid)) begin
@@ -425,12 +495,6 @@ module cell_sequencer
         end
 
         default: begin
-          if (oam_cell) begin
-            decide_valid <= 1'b1;
-            decide_slot <= current.slot;
-            decide_pass <= !terminate;
-            slot_freed <= terminate;
-          end
           target <= 1'b0;
           state <= SEQ_IDLE;
         end

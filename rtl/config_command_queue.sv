@@ -3,6 +3,7 @@ module config_command_queue #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [7:0] cfg_byte,
   input  logic [5:0] cfg_index,
   input  logic cfg_valid,
@@ -36,24 +37,27 @@ module config_command_queue #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < COMMAND_BYTES; i++) begin
-        assembly[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < COMMAND_BYTES; i++) begin
-        if (cfg_valid && 32'(cfg_index) == i) begin
-          assembly[i] <= cfg_byte;
-        end
-      end
-    end
-  end
+  for (genvar i = 0; i < COMMAND_BYTES; i++) begin : g_assembly
+    logic byte_clk;
+    logic [7:0] byte_q;
 
-  always_comb begin
-    for (int i = 0; i < COMMAND_BYTES; i++) begin
-      packed_command[(COMMAND_BYTES-1-i)*8 +: 8] = assembly[i];
+    clock_gate byte_gate (
+      .clk(clk),
+      .enable(cfg_valid && cfg_index == 6'(i)),
+      .test_enable(test_mode),
+      .gclk(byte_clk)
+    );
+
+    always_ff @(posedge byte_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        byte_q <= '0;
+      end else begin
+        byte_q <= cfg_byte;
+      end
     end
+
+    assign assembly[i] = byte_q;
+    assign packed_command[(COMMAND_BYTES-1-i)*8 +: 8] = assembly[i];
   end
 
   assign complete = assembling && cfg_valid && cfg_index == 6'd47 && !cfg_abort;
@@ -77,13 +81,26 @@ module config_command_queue #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry[0] <= '0;
-      entry[1] <= '0;
-    end else if (push) begin
-      entry[write_pointer] <= packed_command;
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic entry_clk;
+    logic [COMMAND_BYTES*8-1:0] entry_q;
+
+    clock_gate entry_gate (
+      .clk(clk),
+      .enable(push && write_pointer == 1'(k)),
+      .test_enable(test_mode),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= packed_command;
+      end
     end
+
+    assign entry[k] = entry_q;
   end
 
   assign head = entry[read_pointer];

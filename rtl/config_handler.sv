@@ -1,6 +1,9 @@
 module config_handler (
   input  logic clk,
+  input  logic gated_clk,
   input  logic rst_n,
+  input  logic test_mode,
+  output logic clock_request,
   input  logic [7:0] cfg_byte,
   input  logic [5:0] cfg_index,
   input  logic cfg_valid,
@@ -49,6 +52,10 @@ module config_handler (
   localparam logic [7:0] OP_PORT_RESET = 8'h09;
   localparam logic [7:0] OP_PM_CLEAR = 8'h0a;
 
+  // The port reset must cover the receive port's handshake, in which an
+  // unfinished 27-cycle hand-off to the fifo ends before the reader resets.
+  localparam int PULSE_CYCLES = 48;
+
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
@@ -78,6 +85,7 @@ module config_handler (
   logic read_ok;
   logic write_ok;
   logic register_write;
+  logic counts_pending;
 
   bank_rsp_t bank_answer;
   logic bank_answer_valid;
@@ -86,12 +94,21 @@ module config_handler (
   logic add_refused;
   logic response_push;
   logic response_drop;
-  logic [3:0] pulse_count;
+  logic [5:0] pulse_count;
+
+  logic command_clk;
+  logic result_clk;
+  logic result_load;
+
+  // clock request
+  assign clock_request = cfg_valid || cfg_abort || command_waiting || state != IDLE || rsp_valid
+                         || rx_event_valid || tx_event_valid || counts_pending;
 
   // waiting commands
   config_command_queue command_queue (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .cfg_byte(cfg_byte),
     .cfg_index(cfg_index),
     .cfg_valid(cfg_valid),
@@ -154,13 +171,16 @@ module config_handler (
 
   config_register_file register_file (
     .clk(clk),
+    .gated_clk(gated_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .address(argument[2]),
     .write(register_write),
     .write_data({argument[5], argument[6]}),
     .read_data(read_data),
     .read_ok(read_ok),
     .write_ok(write_ok),
+    .counts_pending(counts_pending),
     .fifo_drop(fifo_drop),
     .crc_error(crc_error),
     .runt(runt),
@@ -182,12 +202,9 @@ module config_handler (
   assign pop = state == IDLE && command_waiting;
   assign response_push = state == RESPOND;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      command <= '0;
-      status <= '0;
-      data <= '0;
       bank_req_valid <= '0;
       port_reset <= '0;
       pulse_count <= '0;
@@ -198,34 +215,19 @@ module config_handler (
       case (state)
         IDLE: begin
           if (command_waiting) begin
-            command <= head;
             state <= DECODE;
           end
         end
 
         DECODE: begin
-          status <= ST_OK;
-          data <= '0;
           state <= RESPOND;
-          if (opcode == OP_REG_WRITE) begin
-            if (!write_ok) begin
-              status <= ST_BAD_ARG;
-            end
-          end else if (opcode == OP_REG_READ) begin
-            if (read_ok) begin
-              data <= {read_data, 32'd0};
-            end else begin
-              status <= ST_BAD_ARG;
-            end
-          end else if (opcode == OP_PORT_RESET) begin
+          if (opcode == OP_PORT_RESET) begin
             port_reset <= argument[2][3:0];
             pulse_count <= '0;
             state <= PULSE;
           end else if (bank_command && arguments_ok) begin
             bank_req_valid[direction] <= 1'b1;
             state <= REQUEST;
-          end else begin
-            status <= ST_BAD_ARG;
           end
         end
 
@@ -239,22 +241,14 @@ module config_handler (
         // the answer never comes in the cycle of the request handshake
         WAIT: begin
           if (bank_answer_valid) begin
-            status <= bank_answer.status;
-            if (bank_answer.status == ST_OK) begin
-              if (opcode == OP_CONN_ADD) begin
-                data <= {7'd0, bank_answer.conn, 48'd0};
-              end else if (opcode == OP_CTX_READ || opcode == OP_PM_READ) begin
-                data <= bank_answer.data;
-              end
-            end
             add_refused <= opcode == OP_CONN_ADD && bank_answer.status == ST_REFUSED && !bank_answer.data[0];
             state <= RESPOND;
           end
         end
 
         PULSE: begin
-          pulse_count <= pulse_count + 4'd1;
-          if (pulse_count == 4'd15) begin
+          pulse_count <= pulse_count + 6'd1;
+          if (pulse_count == 6'(PULSE_CYCLES - 1)) begin
             port_reset <= '0;
             state <= RESPOND;
           end
@@ -271,10 +265,69 @@ module config_handler (
     end
   end
 
+  // command register
+  clock_gate command_gate (
+    .clk(gated_clk),
+    .enable(pop),
+    .test_enable(test_mode),
+    .gclk(command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command <= '0;
+    end else begin
+      command <= head;
+    end
+  end
+
+  // status and data of the response
+  assign result_load = state == DECODE || (state == WAIT && bank_answer_valid);
+
+  clock_gate result_gate (
+    .clk(gated_clk),
+    .enable(result_load),
+    .test_enable(test_mode),
+    .gclk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= '0;
+      data <= '0;
+    end else if (state == DECODE) begin
+      status <= ST_OK;
+      data <= '0;
+      if (opcode == OP_REG_WRITE) begin
+        if (!write_ok) begin
+          status <= ST_BAD_ARG;
+        end
+      end else if (opcode == OP_REG_READ) begin
+        if (read_ok) begin
+          data <= {read_data, 32'd0};
+        end else begin
+          status <= ST_BAD_ARG;
+        end
+      end else if (opcode != OP_PORT_RESET && !(bank_command && arguments_ok)) begin
+        status <= ST_BAD_ARG;
+      end
+    end else if (state == WAIT && bank_answer_valid) begin
+      status <= bank_answer.status;
+      if (bank_answer.status == ST_OK) begin
+        if (opcode == OP_CONN_ADD) begin
+          data <= {7'd0, bank_answer.conn, 48'd0};
+        end else if (opcode == OP_CTX_READ || opcode == OP_PM_READ) begin
+          data <= bank_answer.data;
+        end
+      end
+    end
+  end
+
   // responses and alarm events
   config_response_queue response_queue (
-    .clk(clk),
+    .clk(gated_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .response_push(response_push),
     .response({opcode | 8'h80, tag, status, data}),
     .response_drop(response_drop),

@@ -1,12 +1,15 @@
 module config_register_file (
   input  logic clk,
+  input  logic gated_clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [7:0] address,
   input  logic write,
   input  logic [15:0] write_data,
   output logic [31:0] read_data,
   output logic read_ok,
   output logic write_ok,
+  output logic counts_pending,
   input  logic [1:0] fifo_drop,
   input  logic [1:0] crc_error,
   input  logic [1:0] runt,
@@ -25,49 +28,43 @@ module config_register_file (
 );
 
   localparam int COUNTERS = 17;
+  localparam int PULSES = 18;
   localparam logic [31:0] DEVICE_ID = 32'h4f41_4d01;
   localparam logic [15:0] TICK_RESET = 16'd1458;
   localparam logic [15:0] TICK_MIN = 16'(oam_pkg::TICK_MIN_SLOTS);
 
+  logic [PULSES-1:0] pulse;
   logic [1:0] increment [COUNTERS];
-  logic [1:0] increment_next [COUNTERS];
   logic [15:0] count [COUNTERS];
   logic [16:0] sum [COUNTERS];
+  logic [COUNTERS-1:0] clear;
   logic counter_hit;
   logic [4:0] counter_index;
+  logic settings_clk;
   logic [7:0] status;
 
-  // counter pulses in address order, registered once because they arrive
-  // from both ends of the core
-  always_comb begin
-    increment_next[0] = {1'b0, fifo_drop[0]};
-    increment_next[1] = {1'b0, fifo_drop[1]};
-    increment_next[2] = {1'b0, response_drop};
-    increment_next[3] = {1'b0, add_refused};
-    increment_next[4] = {1'b0, scan_overrun[0]};
-    increment_next[5] = {1'b0, scan_overrun[1]};
-    increment_next[6] = {1'b0, crc_error[0]};
-    increment_next[7] = {1'b0, crc_error[1]};
-    increment_next[8] = {1'b0, runt[0]};
-    increment_next[9] = {1'b0, runt[1]};
-    increment_next[10] = {1'b0, rx_reserved_drop};
-    increment_next[11] = {1'b0, command_drop};
-    increment_next[12] = {1'b0, lb_drop[0]} + {1'b0, lb_drop[1]};
-    increment_next[13] = {1'b0, cell_in[0]};
-    increment_next[14] = {1'b0, cell_in[1]};
-    increment_next[15] = {1'b0, cell_out[0]};
-    increment_next[16] = {1'b0, cell_out[1]};
-  end
-
+  // counter pulses
+  // The pulses arrive from both ends of the core, so they are registered
+  // once on the ungated clock, and the register opens the handler's clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        increment[i] <= '0;
-      end
+      pulse <= '0;
     end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        increment[i] <= increment_next[i];
-      end
+      pulse <= {lb_drop[1], cell_out, cell_in, lb_drop[0], command_drop, rx_reserved_drop, runt, crc_error,
+                scan_overrun, add_refused, response_drop, fifo_drop};
+    end
+  end
+
+  assign counts_pending = |pulse;
+
+  // increments in address order
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      increment[i] = {1'b0, pulse[i]};
+    end
+    increment[12] = {1'b0, pulse[12]} + {1'b0, pulse[17]};
+    for (int i = 13; i < COUNTERS; i++) begin
+      increment[i] = {1'b0, pulse[i]};
     end
   end
 
@@ -85,33 +82,47 @@ module config_register_file (
   end
 
   // saturating counters
-  // a write clears the counter but keeps a pulse of the same cycle
-  always_comb begin
-    for (int i = 0; i < COUNTERS; i++) begin
-      sum[i] = {1'b0, count[i]} + {15'b0, increment[i]};
-    end
-  end
+  // A write clears the counter but keeps a pulse of the same cycle. The
+  // counter and settings gates also open in reset, so that a simulation that
+  // starts with reset low still loads the reset values.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic counter_clk;
+    logic [15:0] count_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        count[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (write && counter_hit && 32'(counter_index) == i) begin
-          count[i] <= {14'b0, increment[i]};
-        end else if (sum[i][16]) begin
-          count[i] <= 16'hffff;
-        end else begin
-          count[i] <= sum[i][15:0];
-        end
+    assign clear[i] = write && counter_hit && counter_index == 5'(i);
+    assign sum[i] = {1'b0, count[i]} + {15'b0, increment[i]};
+
+    clock_gate counter_gate (
+      .clk(gated_clk),
+      .enable(clear[i] || increment[i] != 2'd0 || !rst_n),
+      .test_enable(test_mode),
+      .gclk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (clear[i]) begin
+        count_q <= {14'b0, increment[i]};
+      end else if (sum[i][16]) begin
+        count_q <= 16'hffff;
+      end else begin
+        count_q <= sum[i][15:0];
       end
     end
+
+    assign count[i] = count_q;
   end
 
   // settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate settings_gate (
+    .clk(gated_clk),
+    .enable(write && (address == 8'h01 || address == 8'h02) || !rst_n),
+    .test_enable(test_mode),
+    .gclk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       hash_sel <= '0;
       tick_slots <= TICK_RESET;

@@ -1,6 +1,7 @@
 module config_response_queue (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic response_push,
   input  logic [87:0] response,
   output logic response_drop,
@@ -74,13 +75,26 @@ module config_response_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry[0] <= '0;
-      entry[1] <= '0;
-    end else if (push) begin
-      entry[write_pointer] <= write_bytes;
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic entry_clk;
+    logic [87:0] entry_q;
+
+    clock_gate entry_gate (
+      .clk(clk),
+      .enable(push && write_pointer == 1'(k)),
+      .test_enable(test_mode),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= write_bytes;
+      end
     end
+
+    assign entry[k] = entry_q;
   end
 
   // cell to the receive builder

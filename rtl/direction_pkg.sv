@@ -13,15 +13,21 @@ package direction_pkg;
     ROLE_OAM = 2'd2
   } conn_role_e;
 
-  // a complete cell handed from the parser to the cell sequencer
+  // a cell's header, handed from the parser to the cell sequencer as soon as
+  // it has crossed
   typedef struct packed {
     cell_header_t header;
     cell_class_e cell_class;
+    stage_position_t position;
+  } cell_job_t;
+
+  // the rest of the cell, once its last byte has crossed or it was cut
+  typedef struct packed {
+    logic cut;
     logic crc_ok;
     logic [15:0] bip;
     logic [47:0] oam;
-    logic [SLOT_BITS-1:0] slot;
-  } cell_job_t;
+  } cell_tail_t;
 
   // block-end marker queued behind the last user cell of a block
   typedef struct packed {

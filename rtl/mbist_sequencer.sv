@@ -1,7 +1,9 @@
 module mbist_sequencer (
   input  logic clk,
+  input  logic run_clk,
   input  logic rst_n,
   input  logic mbist_start_sync,
+  output logic running,
   input  logic engines_idle,
   output logic mbist_hold,
   output oam_pkg::mbist_bus_t mbist,
@@ -74,8 +76,10 @@ module mbist_sequencer (
     end
   end
 
-  // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sequence, clocked only outside idle
+  assign running = state != IDLE || start_pending;
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SETTLE;
       guard <= '0;
@@ -203,7 +207,7 @@ module mbist_sequencer (
   end
 
   // result
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_seen <= 1'b0;
       mbist_fail <= 1'b0;

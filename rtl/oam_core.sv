@@ -48,6 +48,20 @@ module oam_core (
   logic frx_domain_clk;
   logic atx_domain_clk;
 
+  logic rx_clk;
+  logic tx_clk;
+  logic cfg_clk;
+  logic mbist_clk;
+  logic rx_request;
+  logic tx_request;
+  logic cfg_request;
+  logic mbist_request;
+  logic rx_enable;
+  logic tx_enable;
+  logic cfg_enable;
+  logic arx_busy;
+  logic ftx_busy;
+
   logic mbist_start_sync;
   logic mbist_hold;
   mbist_bus_t mbist;
@@ -63,6 +77,13 @@ module oam_core (
   logic [7:0] rx_in_byte;
   logic rx_in_soc;
   logic rx_in_valid;
+  stage_position_t rx_in_position;
+  logic rx_pending;
+  logic rx_handoff_start;
+  stage_position_t rx_handoff_position;
+  logic rx_handoff_valid;
+  logic [4:0] rx_handoff_word;
+  logic [15:0] rx_handoff_data;
   logic [7:0] rx_out_byte;
   logic rx_out_soc;
   logic rx_out_valid;
@@ -70,6 +91,13 @@ module oam_core (
   logic [7:0] tx_in_byte;
   logic tx_in_soc;
   logic tx_in_valid;
+  stage_position_t tx_in_position;
+  logic tx_pending;
+  logic tx_handoff_start;
+  stage_position_t tx_handoff_position;
+  logic tx_handoff_valid;
+  logic [4:0] tx_handoff_word;
+  logic [15:0] tx_handoff_data;
   logic [7:0] tx_out_byte;
   logic tx_out_soc;
   logic tx_out_valid;
@@ -117,6 +145,38 @@ module oam_core (
 
   // scan is stitched in the layout
   assign scan_out = 4'b0000;
+
+  // root gates
+  // Every other gate of the core clock hangs below one of these three. A
+  // waiting response or alarm event holds the receive gate open until the
+  // receive builder has loaded its cell into the arx egress. The gates also
+  // open in the functional reset, so that the registers below them take
+  // their reset values even in a simulation that starts with reset low.
+  assign rx_enable = rx_request || rsp_valid || rx_event_valid || tx_event_valid || bank_req_valid[0] || arx_busy
+                     || !func_rst_n;
+  assign tx_enable = tx_request || tx_event_valid || bank_req_valid[1] || ftx_busy || !func_rst_n;
+  assign cfg_enable = cfg_request || mbist_request || !func_rst_n;
+
+  clock_gate rx_root_gate (
+    .clk(clk),
+    .enable(rx_enable),
+    .test_enable(test_mode),
+    .gclk(rx_clk)
+  );
+
+  clock_gate tx_root_gate (
+    .clk(clk),
+    .enable(tx_enable),
+    .test_enable(test_mode),
+    .gclk(tx_clk)
+  );
+
+  clock_gate cfg_root_gate (
+    .clk(clk),
+    .enable(cfg_enable),
+    .test_enable(test_mode),
+    .gclk(cfg_clk)
+  );
 
   // chip reset
   reset_sync core_reset (
@@ -184,6 +244,8 @@ module oam_core (
     .port_soc(frx_soc),
     .port_valid(frx_valid),
     .clk(clk),
+    .root_clk(rx_clk),
+    .core_rst_n(func_rst_n),
     .rst_n(port_rst_n[FRX]),
     .test_mode(test_mode),
     .hold(1'b0),
@@ -191,6 +253,13 @@ module oam_core (
     .out_byte(rx_in_byte),
     .out_soc(rx_in_soc),
     .out_valid(rx_in_valid),
+    .pending(rx_pending),
+    .out_position(rx_in_position),
+    .handoff_start(rx_handoff_start),
+    .handoff_position(rx_handoff_position),
+    .handoff_valid(rx_handoff_valid),
+    .handoff_word(rx_handoff_word),
+    .handoff_data(rx_handoff_data),
     .port_up(port_up[FRX])
   );
 
@@ -200,6 +269,8 @@ module oam_core (
     .port_soc(atx_soc),
     .port_valid(atx_valid),
     .clk(clk),
+    .root_clk(tx_clk),
+    .core_rst_n(func_rst_n),
     .rst_n(port_rst_n[ATX]),
     .test_mode(test_mode),
     .hold(tx_fifo_hold),
@@ -207,11 +278,19 @@ module oam_core (
     .out_byte(tx_in_byte),
     .out_soc(tx_in_soc),
     .out_valid(tx_in_valid),
+    .pending(tx_pending),
+    .out_position(tx_in_position),
+    .handoff_start(tx_handoff_start),
+    .handoff_position(tx_handoff_position),
+    .handoff_valid(tx_handoff_valid),
+    .handoff_word(tx_handoff_word),
+    .handoff_data(tx_handoff_data),
     .port_up(port_up[ATX])
   );
 
   port_egress arx_egress (
     .clk(clk),
+    .load_clk(rx_clk),
     .rst_n(port_rst_n[ARX]),
     .clock_rst_n(core_rst_n),
     .test_mode(test_mode),
@@ -224,11 +303,13 @@ module oam_core (
     .port_data(arx_data),
     .port_soc(arx_soc),
     .port_valid(arx_valid),
-    .port_ready(arx_ready)
+    .port_ready(arx_ready),
+    .busy(arx_busy)
   );
 
   port_egress ftx_egress (
     .clk(clk),
+    .load_clk(tx_clk),
     .rst_n(port_rst_n[FTX]),
     .clock_rst_n(core_rst_n),
     .test_mode(test_mode),
@@ -241,7 +322,8 @@ module oam_core (
     .port_data(ftx_data),
     .port_soc(ftx_soc),
     .port_valid(ftx_valid),
-    .port_ready(ftx_ready)
+    .port_ready(ftx_ready),
+    .busy(ftx_busy)
   );
 
   // directions
@@ -249,6 +331,15 @@ module oam_core (
     .DIR(1'b0)
   ) rx (
     .clk(clk),
+    .root_clk(rx_clk),
+    .root_enable(rx_request),
+    .ingress_pending(rx_pending),
+    .in_position(rx_in_position),
+    .handoff_start(rx_handoff_start),
+    .handoff_position(rx_handoff_position),
+    .handoff_valid(rx_handoff_valid),
+    .handoff_word(rx_handoff_word),
+    .handoff_data(rx_handoff_data),
     .rst_n(func_rst_n),
     .test_mode(test_mode),
     .in_byte(rx_in_byte),
@@ -303,6 +394,15 @@ module oam_core (
     .DIR(1'b1)
   ) tx (
     .clk(clk),
+    .root_clk(tx_clk),
+    .root_enable(tx_request),
+    .ingress_pending(tx_pending),
+    .in_position(tx_in_position),
+    .handoff_start(tx_handoff_start),
+    .handoff_position(tx_handoff_position),
+    .handoff_valid(tx_handoff_valid),
+    .handoff_word(tx_handoff_word),
+    .handoff_data(tx_handoff_data),
     .rst_n(func_rst_n),
     .test_mode(test_mode),
     .in_byte(tx_in_byte),
@@ -358,7 +458,10 @@ module oam_core (
   // configuration
   config_handler configuration (
     .clk(clk),
+    .gated_clk(cfg_clk),
     .rst_n(func_rst_n),
+    .test_mode(test_mode),
+    .clock_request(cfg_request),
     .cfg_byte(cfg_byte),
     .cfg_index(cfg_index),
     .cfg_valid(cfg_valid),
@@ -404,10 +507,20 @@ module oam_core (
     .q(mbist_start_sync)
   );
 
+  // sequencer clock, open from a start until the run and its clear end
+  clock_gate mbist_gate (
+    .clk(cfg_clk),
+    .enable(mbist_request || !core_rst_n),
+    .test_enable(test_mode),
+    .gclk(mbist_clk)
+  );
+
   mbist_sequencer mbist_control (
     .clk(clk),
+    .run_clk(mbist_clk),
     .rst_n(core_rst_n),
     .mbist_start_sync(mbist_start_sync),
+    .running(mbist_request),
     .engines_idle(rx_idle && tx_idle),
     .mbist_hold(mbist_hold),
     .mbist(mbist),

@@ -5,12 +5,21 @@ module oam_direction
   parameter bit DIR = 1'b0
 ) (
   input  logic clk,
+  input  logic root_clk,
+  output logic root_enable,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic ingress_pending,
   input  logic [7:0] in_byte,
   input  logic in_soc,
   input  logic in_valid,
+  input  stage_position_t in_position,
   input  logic in_port_up,
+  output logic handoff_start,
+  output stage_position_t handoff_position,
+  input  logic handoff_valid,
+  input  logic [WORD_BITS-1:0] handoff_word,
+  input  logic [15:0] handoff_data,
   output logic [7:0] out_byte,
   output logic out_soc,
   output logic out_valid,
@@ -69,26 +78,15 @@ module oam_direction
   logic pm0_enable;
   logic pm1_enable;
 
-  // parser to fifo and sequencer
-  logic alloc_request;
-  logic alloc_user;
-  logic alloc_ok;
-  logic [SLOT_BITS-1:0] alloc_slot;
-  logic write_valid;
-  logic [SLOT_BITS-1:0] write_slot;
-  logic [WORD_BITS-1:0] write_word;
-  logic [15:0] write_data;
-  logic write_last;
-  logic finish_valid;
-  logic [SLOT_BITS-1:0] finish_slot;
-  logic abort_valid;
-  logic [SLOT_BITS-1:0] abort_slot;
+  // parser to sequencer
   cell_job_t job;
   logic job_valid;
   logic job_take;
+  cell_tail_t tail;
+  logic tail_valid;
+  logic tail_take;
   logic parser_active;
   logic parser_freed;
-  logic parser_at_class;
   logic [7:0] parser_cfg_byte;
   logic [5:0] parser_cfg_index;
   logic parser_cfg_valid;
@@ -96,10 +94,10 @@ module oam_direction
 
   // sequencer and fifo
   logic sequencer_active;
-  logic enqueue_pending;
-  logic decide_valid;
-  logic [SLOT_BITS-1:0] decide_slot;
-  logic decide_pass;
+  logic sequencer_updating;
+  logic claim_request;
+  logic claim_ok;
+  logic table_write;
   logic marker_request;
   marker_t marker;
   logic marker_ok;
@@ -197,11 +195,23 @@ module oam_direction
   logic fifo_full_for_insert;
   logic rsp_take;
   logic tail_busy;
+  logic scan_burst;
+  logic [1:0] hold_state;
 
-  assign tail_busy = sequencer_active || job_valid;
+  // A table change may meet a cell that waits for its tail, which then repeats its lookup, but
+  // never one whose banks are being updated.
+  assign tail_busy = sequencer_updating || tail_valid;
 
-  // clock gates
-  assign path_enable = in_valid || parser_active || tail_busy || sequencer_pulsing || fifo_busy || mbist.test;
+  // root gate request
+  // Every term is a register or an input, so the request is settled well ahead of the edge.
+  assign root_enable = path_enable || send_enable || lut_enable || ctx_enable || pm0_enable || pm1_enable
+                       || ingress_pending || handoff_valid || scan_burst || cross_in_valid || cross_out_valid
+                       || cc_valid || event_valid || bank_req_valid || access_active || bank_rsp_valid
+                       || (!DIR && rsp_valid) || clear_start || clear_hold || mbist.test || |hold_state;
+
+  // clock gates, below the root gate
+  assign path_enable = in_valid || parser_active || sequencer_active || job_valid || sequencer_pulsing || fifo_busy
+                       || handoff_valid || mbist.test;
   assign send_enable = send_busy || fpm_valid || (!DIR && rsp_valid) || cross_in_valid || cc_valid || user_ready
                        || parser_freed || sequencer_freed || mbist.test;
   assign lut_enable = |lut_request || lut_busy || clear_hold || mbist.test;
@@ -209,12 +219,12 @@ module oam_direction
   assign pm0_enable = |pm0_request || pm0_busy || clear_hold || mbist.test;
   assign pm1_enable = |pm1_request || pm1_busy || clear_hold || mbist.test;
 
-  clock_gate path_gate (.clk(clk), .enable(path_enable), .test_enable(test_mode), .gclk(path_clk));
-  clock_gate send_gate (.clk(clk), .enable(send_enable), .test_enable(test_mode), .gclk(send_clk));
-  clock_gate lut_gate (.clk(clk), .enable(lut_enable), .test_enable(test_mode), .gclk(lut_clk));
-  clock_gate ctx_gate (.clk(clk), .enable(ctx_enable), .test_enable(test_mode), .gclk(ctx_clk));
-  clock_gate pm0_gate (.clk(clk), .enable(pm0_enable), .test_enable(test_mode), .gclk(pm0_clk));
-  clock_gate pm1_gate (.clk(clk), .enable(pm1_enable), .test_enable(test_mode), .gclk(pm1_clk));
+  clock_gate path_gate (.clk(root_clk), .enable(path_enable), .test_enable(test_mode), .gclk(path_clk));
+  clock_gate send_gate (.clk(root_clk), .enable(send_enable), .test_enable(test_mode), .gclk(send_clk));
+  clock_gate lut_gate (.clk(root_clk), .enable(lut_enable), .test_enable(test_mode), .gclk(lut_clk));
+  clock_gate ctx_gate (.clk(root_clk), .enable(ctx_enable), .test_enable(test_mode), .gclk(ctx_clk));
+  clock_gate pm0_gate (.clk(root_clk), .enable(pm0_enable), .test_enable(test_mode), .gclk(pm0_clk));
+  clock_gate pm1_gate (.clk(root_clk), .enable(pm1_enable), .test_enable(test_mode), .gclk(pm1_clk));
 
   // header parser
   cell_parser #(.DIR(DIR)) parser (
@@ -224,34 +234,23 @@ module oam_direction
     .in_byte(in_byte),
     .in_soc(in_soc),
     .in_valid(in_valid),
+    .in_position(in_position),
     .in_port_up(in_port_up),
-    .alloc_request(alloc_request),
-    .alloc_user(alloc_user),
-    .alloc_ok(alloc_ok),
-    .alloc_slot(alloc_slot),
-    .write_valid(write_valid),
-    .write_slot(write_slot),
-    .write_word(write_word),
-    .write_data(write_data),
-    .write_last(write_last),
-    .finish_valid(finish_valid),
-    .finish_slot(finish_slot),
-    .abort_valid(abort_valid),
-    .abort_slot(abort_slot),
     .job(job),
     .job_valid(job_valid),
     .job_take(job_take),
+    .tail(tail),
+    .tail_valid(tail_valid),
+    .tail_take(tail_take),
     .cfg_byte(parser_cfg_byte),
     .cfg_index(parser_cfg_index),
     .cfg_valid(parser_cfg_valid),
     .cfg_abort(parser_cfg_abort),
-    .fifo_drop(fifo_drop),
     .crc_error(crc_error),
     .runt(runt),
     .reserved_drop(reserved_drop),
     .cell_in(cell_in),
     .slot_freed(parser_freed),
-    .at_class_byte(parser_at_class),
     .active(parser_active)
   );
 
@@ -276,8 +275,13 @@ module oam_direction
     .job(job),
     .job_valid(job_valid),
     .job_take(job_take),
-    .enqueue_pending(enqueue_pending),
+    .tail(tail),
+    .tail_valid(tail_valid),
+    .tail_take(tail_take),
+    .port_up(in_port_up),
+    .table_write(table_write),
     .active(sequencer_active),
+    .updating(sequencer_updating),
     .hash_sel(hash_sel),
     .tick(tick),
     .lut_request(lut_request[0]),
@@ -287,6 +291,7 @@ module oam_direction
     .lut_read_data(lut_read_data),
     .ctx_request(ctx_request[0]),
     .ctx_address(ctx_address[0]),
+    .ctx_write_op(ctx_write[0]),
     .ctx_grant(ctx_grant[0]),
     .ctx_data_valid(ctx_data_valid[0]),
     .ctx_read_data(ctx_read_data),
@@ -303,9 +308,10 @@ module oam_direction
     .pm1_data_valid(pm1_data_valid[0]),
     .pm1_read_data(pm1_read_data),
     .pm1_write_data(pm1_write_data[0]),
-    .decide_valid(decide_valid),
-    .decide_slot(decide_slot),
-    .decide_pass(decide_pass),
+    .claim_request(claim_request),
+    .claim_position(handoff_position),
+    .claim_ok(claim_ok),
+    .fifo_drop(fifo_drop),
     .marker_request(marker_request),
     .marker(marker),
     .marker_ok(marker_ok),
@@ -322,7 +328,6 @@ module oam_direction
   assign lut_write[0] = 1'b0;
   assign lut_write_data[0] = '0;
   assign ctx_read[0] = 1'b1;
-  assign ctx_write[0] = 1'b1;
   assign pm0_address[0] = ctx_address[0];
   assign pm0_read[0] = 1'b1;
   assign pm0_write[0] = 1'b1;
@@ -332,28 +337,18 @@ module oam_direction
   assign pm1_write_enable[0] = 1'b1;
 
   // user-cell fifo
+  assign handoff_start = claim_request && claim_ok;
+  assign table_write = (lut_grant[1] && lut_write[1]) || (ctx_grant[1] && ctx_write[1]);
+
   user_fifo #(.DIR(DIR)) fifo (
     .clk(path_clk),
     .rst_n(rst_n),
-    .alloc_request(alloc_request),
-    .alloc_user(alloc_user),
-    .parser_at_class(parser_at_class),
-    .alloc_ok(alloc_ok),
-    .alloc_slot(alloc_slot),
-    .write_valid(write_valid),
-    .write_slot(write_slot),
-    .write_word(write_word),
-    .write_data(write_data),
-    .write_last(write_last),
-    .finish_valid(finish_valid),
-    .finish_slot(finish_slot),
-    .abort_valid(abort_valid),
-    .abort_slot(abort_slot),
-    .sequencer_active(sequencer_active),
-    .enqueue_pending(enqueue_pending),
-    .decide_valid(decide_valid),
-    .decide_slot(decide_slot),
-    .decide_pass(decide_pass),
+    .claim_request(claim_request),
+    .claim_waiting(tail_valid),
+    .claim_ok(claim_ok),
+    .write_valid(handoff_valid),
+    .write_word(handoff_word),
+    .write_data(handoff_data),
     .marker_request(marker_request),
     .marker(marker),
     .marker_ok(marker_ok),
@@ -376,7 +371,7 @@ module oam_direction
 
   // configuration handler access
   table_access access (
-    .clk(clk),
+    .clk(root_clk),
     .rst_n(rst_n),
     .bank_req(bank_req),
     .bank_req_valid(bank_req_valid),
@@ -432,8 +427,10 @@ module oam_direction
   // timer scan
   timer_scan #(.DIR(DIR)) scan (
     .clk(clk),
+    .root_clk(root_clk),
     .rst_n(rst_n),
     .tick_slots(tick_slots),
+    .burst(scan_burst),
     .tick(tick),
     .lut_request(lut_request[2]),
     .lut_address(lut_address[2]),
@@ -552,7 +549,7 @@ module oam_direction
   assign banks_busy = lut_busy || ctx_busy || pm0_busy || pm1_busy;
 
   table_clear clear (
-    .clk(clk),
+    .clk(root_clk),
     .rst_n(rst_n),
     .clear_start(clear_start),
     .banks_busy(banks_busy),
@@ -598,7 +595,7 @@ module oam_direction
   assign rsp_ready = DIR ? 1'b0 : rsp_take;
 
   // requests waiting for a builder, alarm events
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_full_for_insert <= 1'b0;
       cc_valid <= 1'b0;
@@ -649,7 +646,7 @@ module oam_direction
 
       assign want_hold = free_slots < 4'd2;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
           hold_cycles <= '0;
           hold_expired <= 1'b0;
@@ -665,8 +662,10 @@ module oam_direction
       end
 
       assign fifo_hold = !clear_done || (want_hold && !hold_expired);
+      assign hold_state = {hold_cycles != '0, hold_expired};
     end else begin : g_no_hold
       assign fifo_hold = 1'b0;
+      assign hold_state = '0;
     end
   endgenerate
 

@@ -2,6 +2,8 @@ package oam_pkg;
 
   // sizing
   parameter int STAGE_BYTES = 68;
+  parameter int STAGE_PAIRS = STAGE_BYTES / 2;
+  parameter int STAGE_SLOT_BITS = $clog2(STAGE_PAIRS);
   parameter int CELL_BYTES = 53;
   parameter int CELL_WORDS = 27;
   parameter int CONNS = 512;
@@ -36,6 +38,13 @@ package oam_pkg;
     CLS_F5_SEG = 3'd6,
     CLS_F5_E2E = 3'd7
   } cell_class_e;
+
+  // place of a byte in an ingress staging buffer
+  typedef struct packed {
+    logic lap;
+    logic [STAGE_SLOT_BITS-1:0] slot;
+    logic lane;
+  } stage_position_t;
 
   typedef struct packed {
     logic [11:0] vpi;

@@ -1,5 +1,6 @@
 module port_egress (
   input  logic clk,
+  input  logic load_clk,
   input  logic rst_n,
   input  logic clock_rst_n,
   input  logic test_mode,
@@ -12,7 +13,8 @@ module port_egress (
   output logic [7:0] port_data,
   output logic port_soc,
   output logic port_valid,
-  input  logic port_ready
+  input  logic port_ready,
+  output logic busy
 );
 
   import oam_pkg::*;
@@ -30,6 +32,7 @@ module port_egress (
   logic [COUNT_BITS-1:0] count;
   logic [8:0] entry [STAGE_BYTES];
   logic load;
+  logic select_clk;
 
   logic ready_sync;
   logic sending;
@@ -96,7 +99,7 @@ module port_egress (
     logic [8:0] entry_q;
 
     clock_gate entry_gate (
-      .clk(clk),
+      .clk(load_clk),
       .enable(load && write_pointer == POINTER_BITS'(i)),
       .test_enable(test_mode),
       .gclk(entry_clk)
@@ -139,7 +142,20 @@ module port_egress (
   assign drop_byte = decide && !sending && staged && !head_soc;
   assign take = start_cell || continue_cell || drop_byte;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // byte choice clock
+  // The byte choice holds its state while nothing is staged or being sent
+  // and valid is low, and its gate then stays closed. The launch registers
+  // keep sending valid low on their own.
+  assign busy = staged || sending || next_valid;
+
+  clock_gate select_gate (
+    .clk(load_clk),
+    .enable(load || busy || !rst_n),
+    .test_enable(test_mode),
+    .gclk(select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -155,7 +171,7 @@ module port_egress (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
       sent <= '0;

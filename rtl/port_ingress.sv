@@ -1,23 +1,32 @@
-module port_ingress (
+module port_ingress
+  import oam_pkg::*;
+(
   input  logic port_clk,
   input  logic [7:0] port_data,
   input  logic port_soc,
   input  logic port_valid,
   input  logic clk,
+  input  logic root_clk,
+  input  logic core_rst_n,
   input  logic rst_n,
   input  logic test_mode,
   input  logic hold,
   output logic ready,
+  output logic pending,
   output logic [7:0] out_byte,
   output logic out_soc,
   output logic out_valid,
-  output logic port_up
+  output stage_position_t out_position,
+  output logic port_up,
+  input  logic handoff_start,
+  input  stage_position_t handoff_position,
+  output logic handoff_valid,
+  output logic [4:0] handoff_word,
+  output logic [15:0] handoff_data
 );
 
-  import oam_pkg::*;
-
-  localparam int PAIRS = STAGE_BYTES / 2;
-  localparam int SLOT_BITS = $clog2(PAIRS);
+  localparam int PAIRS = STAGE_PAIRS;
+  localparam int SLOT_BITS = STAGE_SLOT_BITS;
   localparam int WINDOW_BITS = $clog2(STAGE_BYTES);
   localparam int WINDOW_START = 2 ** (WINDOW_BITS - 1) - PAIRS;
   localparam int WINDOW_END = WINDOW_START + STAGE_BYTES - 1;
@@ -26,10 +35,28 @@ module port_ingress (
     logic open;
     logic [5:0] index;
     logic zero;
+    logic tag;
   } cell_state_t;
 
+  // a captured byte on its way to the staging buffer
+  typedef struct packed {
+    logic valid;
+    logic soc;
+    logic [7:0] data;
+    logic head;
+    logic tag;
+  } lane_t;
+
+  typedef struct packed {
+    lane_t first;
+    lane_t second;
+  } pair_t;
+
+  logic writer_rst_n;
   logic port_rst_n;
   logic released;
+  logic reader_run;
+  logic stop_pending;
   logic reader_rst_n;
 
   logic rise_valid;
@@ -41,27 +68,35 @@ module port_ingress (
 
   cell_state_t cell_state;
   cell_state_t middle_state;
-  logic keep_first;
-  logic keep_second;
+  cell_state_t end_state;
+  pair_t arriving;
+  pair_t early;
+  pair_t late;
+  pair_t leaving;
+  logic idle_first;
+  logic idle_second;
+  logic idle_tag;
   logic write;
-  logic two;
-  logic [8:0] first_entry;
 
   logic [SLOT_BITS-1:0] write_slot;
   logic [WINDOW_BITS-1:0] write_window;
   logic [WINDOW_BITS-1:0] write_gray;
   logic [WINDOW_BITS-1:0] write_gray_sync;
 
-  logic [9:0] first_lane [PAIRS];
+  logic [10:0] first_lane [PAIRS];
   logic [8:0] second_lane [PAIRS];
 
   logic [SLOT_BITS-1:0] read_slot;
+  logic read_lap;
   logic [WINDOW_BITS-1:0] read_window;
   logic [WINDOW_BITS-1:0] read_gray;
   logic read_half;
   logic available;
-  logic [9:0] read_first;
+  logic [10:0] read_first;
   logic [8:0] read_second;
+  logic read_lane;
+  logic read_advance;
+  logic handoff_busy;
 
   // pointer code, zero at reset
   function automatic logic [WINDOW_BITS-1:0] to_gray(input logic [WINDOW_BITS-1:0] value);
@@ -70,9 +105,11 @@ module port_ingress (
     return (value ^ (value >> 1)) ^ (start ^ (start >> 1));
   endfunction
 
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == SLOT_BITS'(PAIRS - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
   // cell tracking for one captured byte
-  // Bytes outside a cell are not staged, nor the payload of an idle cell
-  // once its header has shown VPI 0 and VCI 0.
   function automatic cell_state_t track(
     input cell_state_t state,
     input logic valid,
@@ -85,6 +122,7 @@ module port_ingress (
       next.open = 1'b1;
       next.index = 6'd1;
       next.zero = data == 8'h00;
+      next.tag = !state.tag;
     end else if (valid && state.open) begin
       if (state.index == 6'd1 || state.index == 6'd2) begin
         next.zero = state.zero && data == 8'h00;
@@ -97,18 +135,43 @@ module port_ingress (
     return next;
   endfunction
 
-  function automatic logic staged(
+  // Bytes outside a cell are not staged, nor the payload of an idle cell.
+  function automatic lane_t capture(
     input cell_state_t state,
     input logic valid,
-    input logic soc
+    input logic soc,
+    input logic [7:0] data
   );
-    return valid && (soc || (state.open && !(state.zero && state.index >= 6'd4)));
+    lane_t lane;
+    lane.valid = valid && (soc || (state.open && !(state.zero && state.index >= 6'd4)));
+    lane.soc = soc;
+    lane.data = data;
+    lane.head = soc || state.index < 6'd4;
+    lane.tag = soc ? !state.tag : state.tag;
+    return lane;
+  endfunction
+
+  // the header of an idle cell is taken back out of the pre-stage
+  function automatic lane_t unstage(input lane_t lane, input logic idle, input logic tag);
+    lane_t result;
+    result = lane;
+    if (idle && lane.head && lane.tag == tag) begin
+      result.valid = 1'b0;
+    end
+    return result;
+  endfunction
+
+  function automatic pair_t unstage_pair(input pair_t pair, input logic idle, input logic tag);
+    pair_t result;
+    result.first = unstage(pair.first, idle, tag);
+    result.second = unstage(pair.second, idle, tag);
+    return result;
   endfunction
 
   // port domain reset
   reset_sync port_reset (
     .clk(port_clk),
-    .rst_n_in(rst_n),
+    .rst_n_in(writer_rst_n),
     .test_mode(test_mode),
     .rst_n_out(port_rst_n)
   );
@@ -140,21 +203,39 @@ module port_ingress (
     fall_data <= port_data;
   end
 
-  // byte pair selection
+  // byte pair and idle check
   assign middle_state = track(cell_state, rise_valid, rise_soc, rise_data);
-  assign keep_first = staged(cell_state, rise_valid, rise_soc);
-  assign keep_second = staged(middle_state, fall_valid, fall_soc);
-  assign write = keep_first || keep_second;
-  assign two = keep_first && keep_second;
-  assign first_entry = keep_first ? {rise_soc, rise_data} : {fall_soc, fall_data};
+  assign end_state = track(middle_state, fall_valid, fall_soc, fall_data);
+  assign arriving.first = capture(cell_state, rise_valid, rise_soc, rise_data);
+  assign arriving.second = capture(middle_state, fall_valid, fall_soc, fall_data);
+  assign idle_first = rise_valid && middle_state.open && middle_state.index == 6'd4 && middle_state.zero;
+  assign idle_second = fall_valid && end_state.open && end_state.index == 6'd4 && end_state.zero;
+  assign idle_tag = idle_second ? end_state.tag : middle_state.tag;
 
   always_ff @(posedge port_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       cell_state <= '0;
     end else begin
-      cell_state <= track(middle_state, fall_valid, fall_soc, fall_data);
+      cell_state <= end_state;
     end
   end
+
+  // pre-stage
+  // Every pair waits two port cycles, so the fourth header byte is seen
+  // before the first one is staged, and an idle cell never moves the write
+  // pointer.
+  always_ff @(posedge port_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      early <= '0;
+      late <= '0;
+    end else begin
+      early <= unstage_pair(arriving, idle_first || idle_second, idle_tag);
+      late <= unstage_pair(early, idle_first || idle_second, idle_tag);
+    end
+  end
+
+  assign leaving = unstage_pair(late, idle_first || idle_second, idle_tag);
+  assign write = leaving.first.valid || leaving.second.valid;
 
   // write pointer
   // The pair count runs through a window of the reflected Gray code that
@@ -165,7 +246,7 @@ module port_ingress (
       write_window <= WINDOW_BITS'(WINDOW_START);
       write_gray <= '0;
     end else if (write) begin
-      write_slot <= (write_slot == SLOT_BITS'(PAIRS - 1)) ? '0 : write_slot + 1'b1;
+      write_slot <= next_slot(write_slot);
       if (write_window == WINDOW_BITS'(WINDOW_END)) begin
         write_window <= WINDOW_BITS'(WINDOW_START);
         write_gray <= to_gray(WINDOW_BITS'(WINDOW_START));
@@ -177,10 +258,12 @@ module port_ingress (
   end
 
   // staging, one clock gate per byte lane
+  // The first lane holds both valid bits, so the second lane is clocked
+  // only when its byte is valid.
   for (genvar i = 0; i < PAIRS; i++) begin : g_pair
     logic first_clk;
     logic second_clk;
-    logic [9:0] first_entry_q;
+    logic [10:0] first_entry_q;
     logic [8:0] second_entry_q;
 
     clock_gate first_gate (
@@ -192,17 +275,17 @@ module port_ingress (
 
     clock_gate second_gate (
       .clk(port_clk),
-      .enable(two && write_slot == SLOT_BITS'(i)),
+      .enable(leaving.second.valid && write_slot == SLOT_BITS'(i)),
       .test_enable(test_mode),
       .gclk(second_clk)
     );
 
     always_ff @(posedge first_clk) begin
-      first_entry_q <= {two, first_entry};
+      first_entry_q <= {leaving.first.valid, leaving.second.valid, leaving.first.soc, leaving.first.data};
     end
 
     always_ff @(posedge second_clk) begin
-      second_entry_q <= {fall_soc, fall_data};
+      second_entry_q <= {leaving.second.soc, leaving.second.data};
     end
 
     assign first_lane[i] = first_entry_q;
@@ -210,19 +293,40 @@ module port_ingress (
   end
 
   // reset handshake
-  // The reader and its pointer synchronizer leave reset only after the
-  // port domain's release has come back, so the pointers restart together.
+  // A port reset stops the writer at once. The reader and its pointer
+  // synchronizer follow only once a started hand-off has finished, and the
+  // writer stays in reset until then, so nothing overwrites the cell that is
+  // still being handed off. The reader leaves reset after the port domain's
+  // release has come back.
+  assign writer_rst_n = rst_n && !stop_pending;
+
   sync_bit #(
     .STAGES(2)
   ) release_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(writer_rst_n),
     .d(port_rst_n),
     .q(released)
   );
 
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stop_pending <= 1'b0;
+      reader_run <= 1'b0;
+    end else if (stop_pending || !rst_n) begin
+      if (handoff_busy || handoff_start) begin
+        stop_pending <= 1'b1;
+      end else begin
+        stop_pending <= 1'b0;
+        reader_run <= 1'b0;
+      end
+    end else if (released) begin
+      reader_run <= 1'b1;
+    end
+  end
+
   reset_mux reader_reset_mux (
-    .functional_rst_n(released),
+    .functional_rst_n(reader_run),
     .test_rst_n(rst_n),
     .test_mode(test_mode),
     .rst_n_out(reader_rst_n)
@@ -240,10 +344,24 @@ module port_ingress (
     );
   end
 
+  // status and flow control
+  always_ff @(posedge clk or negedge reader_rst_n) begin
+    if (!reader_rst_n) begin
+      port_up <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      port_up <= rst_n && !stop_pending;
+      ready <= rst_n && !stop_pending && !hold;
+    end
+  end
+
+  // pointer compare, on the ungated clock's registers
+  assign available = port_up && read_gray != write_gray_sync;
+  assign pending = available || out_valid || handoff_busy || handoff_valid;
+
   // core-side reader
   // A staged pair is read at least two core cycles after it was written,
   // because its pointer passes both synchronizer stages first.
-  assign available = read_gray != write_gray_sync;
   always_comb begin
     read_first = '0;
     read_second = '0;
@@ -255,18 +373,26 @@ module port_ingress (
     end
   end
 
-  always_ff @(posedge clk or negedge reader_rst_n) begin
+  // invalid bytes are skipped
+  assign read_lane = read_half || !read_first[10];
+  assign read_advance = read_lane || !read_first[9];
+
+  always_ff @(posedge root_clk or negedge reader_rst_n) begin
     if (!reader_rst_n) begin
       read_slot <= '0;
+      read_lap <= 1'b0;
       read_window <= WINDOW_BITS'(WINDOW_START);
       read_gray <= '0;
       read_half <= 1'b0;
     end else if (available) begin
-      if (!read_half && read_first[9]) begin
+      if (!read_advance) begin
         read_half <= 1'b1;
       end else begin
         read_half <= 1'b0;
-        read_slot <= (read_slot == SLOT_BITS'(PAIRS - 1)) ? '0 : read_slot + 1'b1;
+        read_slot <= next_slot(read_slot);
+        if (read_slot == SLOT_BITS'(PAIRS - 1)) begin
+          read_lap <= !read_lap;
+        end
         if (read_window == WINDOW_BITS'(WINDOW_END)) begin
           read_window <= WINDOW_BITS'(WINDOW_START);
           read_gray <= to_gray(WINDOW_BITS'(WINDOW_START));
@@ -278,28 +404,129 @@ module port_ingress (
     end
   end
 
-  always_ff @(posedge clk or negedge reader_rst_n) begin
+  always_ff @(posedge root_clk or negedge reader_rst_n) begin
     if (!reader_rst_n) begin
       out_valid <= 1'b0;
       out_soc <= 1'b0;
       out_byte <= '0;
+      out_position <= '0;
     end else begin
       out_valid <= available;
       if (available) begin
-        {out_soc, out_byte} <= read_half ? read_second : read_first[8:0];
+        {out_soc, out_byte} <= read_lane ? read_second : read_first[8:0];
+        out_position <= {read_lap, read_slot, read_lane};
       end
     end
   end
 
-  // status and flow control
-  always_ff @(posedge clk or negedge reader_rst_n) begin
-    if (!reader_rst_n) begin
-      port_up <= 1'b0;
-      ready <= 1'b0;
-    end else begin
-      port_up <= 1'b1;
-      ready <= !hold;
+  // hand-off to the fifo
+  // Two staged pairs are read each cycle and the next two valid bytes of the
+  // cell make one fifo word, so a cell takes 27 cycles however its bytes were
+  // spaced at the port.
+  stage_position_t handoff_at;
+  logic [SLOT_BITS-1:0] handoff_next_slot;
+  logic [10:0] near_first;
+  logic [8:0] near_second;
+  logic [10:0] far_first;
+  logic [8:0] far_second;
+  logic [3:0] lane_valid;
+  logic [3:0][7:0] lane_data;
+  logic [1:0] first_pick;
+  logic [1:0] second_pick;
+  stage_position_t handoff_after;
+
+  assign handoff_next_slot = next_slot(handoff_at.slot);
+
+  always_comb begin
+    near_first = '0;
+    near_second = '0;
+    far_first = '0;
+    far_second = '0;
+    for (int i = 0; i < PAIRS; i++) begin
+      if (handoff_at.slot == SLOT_BITS'(i)) begin
+        near_first = first_lane[i];
+        near_second = second_lane[i];
+      end
+      if (handoff_next_slot == SLOT_BITS'(i)) begin
+        far_first = first_lane[i];
+        far_second = second_lane[i];
+      end
     end
   end
+
+  assign lane_valid = {far_first[9], far_first[10], near_first[9], near_first[10] && !handoff_at.lane};
+  assign lane_data = {far_second[7:0], far_first[7:0], near_second[7:0], near_first[7:0]};
+
+  // The near pair always holds a valid byte at or after the position, and
+  // every counted pair holds one, so two valid bytes are always in view.
+  always_comb begin
+    first_pick = lane_valid[0] ? 2'd0 : 2'd1;
+    if (first_pick == 2'd0 && lane_valid[1]) begin
+      second_pick = 2'd1;
+    end else if (lane_valid[2]) begin
+      second_pick = 2'd2;
+    end else begin
+      second_pick = 2'd3;
+    end
+  end
+
+  always_comb begin
+    handoff_after = handoff_at;
+    handoff_after.lane = 1'b0;
+    handoff_after.slot = handoff_next_slot;
+    if (handoff_at.slot == SLOT_BITS'(PAIRS - 1)) begin
+      handoff_after.lap = !handoff_at.lap;
+    end
+    if (second_pick == 2'd2 && lane_valid[3]) begin
+      handoff_after.lane = 1'b1;
+    end else if (second_pick != 2'd1) begin
+      handoff_after.slot = next_slot(handoff_next_slot);
+      if (handoff_next_slot == SLOT_BITS'(PAIRS - 1)) begin
+        handoff_after.lap = !handoff_after.lap;
+      end
+    end
+  end
+
+  always_ff @(posedge root_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      handoff_busy <= 1'b0;
+      handoff_at <= '0;
+      handoff_valid <= 1'b0;
+      handoff_word <= '0;
+      handoff_data <= '0;
+    end else begin
+      handoff_valid <= handoff_busy;
+      if (handoff_valid) begin
+        handoff_word <= handoff_word + 5'd1;
+      end
+      if (handoff_start) begin
+        handoff_busy <= 1'b1;
+        handoff_at <= handoff_position;
+        handoff_word <= '0;
+      end else if (handoff_busy) begin
+        handoff_at <= handoff_after;
+        handoff_data <= {lane_data[first_pick], lane_data[second_pick]};
+        if (handoff_valid && handoff_word == 5'(CELL_WORDS - 2)) begin
+          handoff_busy <= 1'b0;
+          handoff_data <= {lane_data[first_pick], 8'h00};
+        end
+      end
+    end
+  end
+
+  // overrun
+  // The writer must never reach a pair that the hand-off has yet to read,
+  // which the depth of the staging buffer has to guarantee.
+  function automatic int pair_distance(input logic [WINDOW_BITS-1:0] window, input logic lap,
+                                       input logic [SLOT_BITS-1:0] slot);
+    int written;
+    int taken;
+    written = int'(window) - WINDOW_START;
+    taken = (lap ? PAIRS : 0) + int'(slot);
+    return (written - taken + 2 * PAIRS) % (2 * PAIRS);
+  endfunction
+
+  staging_overrun: assert property (@(posedge root_clk) disable iff (!core_rst_n)
+    handoff_busy && port_rst_n |-> pair_distance(write_window, handoff_at.lap, handoff_at.slot) <= PAIRS);
 
 endmodule

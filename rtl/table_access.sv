@@ -4,6 +4,7 @@ module table_access
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  bank_req_t bank_req,
   input  logic bank_req_valid,
   output logic bank_req_ready,
@@ -73,6 +74,18 @@ module table_access
   logic pm1_waiting;
   status_e status;
   logic [63:0] data;
+
+  logic control_clk;
+  logic command_clk;
+  logic way0_clk;
+  logic way1_clk;
+  logic result_clk;
+  logic answer_clk;
+  logic command_load;
+  logic way0_load;
+  logic way1_load;
+  logic result_load;
+  logic answer_load;
 
   logic [7:0] set;
   logic [31:0] key;
@@ -146,25 +159,59 @@ module table_access
   assign pm1_read = command.op == BANK_PM_READ;
   assign pm1_write = command.op != BANK_PM_READ;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+
+  // register groups by load enable
+  assign command_load = state == ACCESS_IDLE && bank_req_valid;
+  assign way0_load = state == ACCESS_LOOKUP && lut_data_valid && reads_received == 2'd0;
+  assign way1_load = state == ACCESS_LOOKUP && lut_data_valid && reads_received != 2'd0;
+  assign result_load = command_load || state == ACCESS_DECIDE || state == ACCESS_BANKS;
+  assign answer_load = !(state inside {ACCESS_IDLE, ACCESS_QUIET, ACCESS_LOOKUP, ACCESS_DECIDE, ACCESS_BANKS, ACCESS_STORE});
+
+  clock_gate control_gate (.clk(clk), .enable(bank_req_valid || active || bank_rsp_valid), .test_enable(test_mode), .gclk(control_clk));
+  clock_gate command_gate (.clk(clk), .enable(command_load), .test_enable(test_mode), .gclk(command_clk));
+  clock_gate way0_gate (.clk(clk), .enable(way0_load), .test_enable(test_mode), .gclk(way0_clk));
+  clock_gate way1_gate (.clk(clk), .enable(way1_load), .test_enable(test_mode), .gclk(way1_clk));
+  clock_gate result_gate (.clk(clk), .enable(result_load), .test_enable(test_mode), .gclk(result_clk));
+  clock_gate answer_gate (.clk(clk), .enable(answer_load), .test_enable(test_mode), .gclk(answer_clk));
+
+  // command and lookup ways
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command <= '0;
+    end else begin
+      command <= bank_req;
+    end
+  end
+
+  always_ff @(posedge way0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      way0 <= '0;
+    end else begin
+      way0 <= lut_read_data;
+    end
+  end
+
+  always_ff @(posedge way1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      way1 <= '0;
+    end else begin
+      way1 <= lut_read_data;
+    end
+  end
+
+  // sequence
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ACCESS_IDLE;
-      command <= '0;
       reads_sent <= '0;
       reads_received <= '0;
       reads_needed <= '0;
-      way0 <= '0;
-      way1 <= '0;
-      connection <= '0;
       ctx_pending <= 1'b0;
       pm0_pending <= 1'b0;
       pm1_pending <= 1'b0;
       ctx_waiting <= 1'b0;
       pm0_waiting <= 1'b0;
       pm1_waiting <= 1'b0;
-      status <= ST_OK;
-      data <= '0;
-      bank_rsp <= '0;
       bank_rsp_valid <= 1'b0;
     end else begin
       bank_rsp_valid <= 1'b0;
@@ -172,10 +219,6 @@ module table_access
       case (state)
         ACCESS_IDLE: begin
           if (bank_req_valid) begin
-            command <= bank_req;
-            connection <= bank_req.conn;
-            status <= ST_OK;
-            data <= '0;
             reads_sent <= '0;
             reads_received <= '0;
             reads_needed <= bank_req.op == BANK_CONN_ADD ? 2'd2 : 2'd1;
@@ -208,7 +251,6 @@ module table_access
                 state <= ACCESS_BANKS;
               end
               default: begin
-                status <= ST_BAD_ARG;
                 state <= ACCESS_RESPOND;
               end
             endcase
@@ -228,11 +270,6 @@ module table_access
           end
           if (lut_data_valid) begin
             reads_received <= reads_received + 2'd1;
-            if (reads_received == 2'd0) begin
-              way0 <= lut_read_data;
-            end else begin
-              way1 <= lut_read_data;
-            end
             if (reads_received + 2'd1 == reads_needed) begin
               state <= ACCESS_DECIDE;
             end
@@ -242,11 +279,7 @@ module table_access
         ACCESS_DECIDE: begin
           state <= ACCESS_RESPOND;
           if (is_add) begin
-            if (way0 == key || way1 == key) begin
-              status <= ST_REFUSED;
-              data <= 64'd1;
-            end else if (!way0[31] || !way1[31]) begin
-              connection <= {set, way0[31]};
+            if (way0 != key && way1 != key && (!way0[31] || !way1[31])) begin
               ctx_pending <= 1'b1;
               ctx_waiting <= 1'b1;
               pm0_pending <= 1'b1;
@@ -254,19 +287,15 @@ module table_access
               pm1_pending <= 1'b1;
               pm1_waiting <= 1'b1;
               state <= ACCESS_BANKS;
-            end else begin
-              status <= ST_REFUSED;
             end
-          end else if (lookup_read) begin
-            data <= {32'd0, way0};
-          end else if (!way0[31]) begin
-            status <= ST_NO_CONN;
-          end else if (is_delete) begin
-            state <= ACCESS_STORE;
-          end else begin
-            ctx_pending <= 1'b1;
-            ctx_waiting <= 1'b1;
-            state <= ACCESS_BANKS;
+          end else if (!lookup_read && way0[31]) begin
+            if (is_delete) begin
+              state <= ACCESS_STORE;
+            end else begin
+              ctx_pending <= 1'b1;
+              ctx_waiting <= 1'b1;
+              state <= ACCESS_BANKS;
+            end
           end
         end
 
@@ -291,29 +320,19 @@ module table_access
           end
           if (ctx_data_valid) begin
             ctx_waiting <= 1'b0;
-            data <= ctx_read_data;
-            if (command.op == BANK_CTX_SET || is_loopback) begin
-              if (!provisioned) begin
-                status <= ST_NO_CONN;
-              end else if (is_loopback && !cross_free) begin
-                ctx_pending <= 1'b1;
-                ctx_waiting <= 1'b1;
-              end
+            if (is_loopback && provisioned && !cross_free) begin
+              ctx_pending <= 1'b1;
+              ctx_waiting <= 1'b1;
             end
           end
           if (pm0_data_valid) begin
             pm0_waiting <= 1'b0;
-            data <= pm0_read_data;
           end
           if (pm1_data_valid) begin
             pm1_waiting <= 1'b0;
-            data <= pm1_read_data;
           end
           if (!ctx_waiting && !pm0_waiting && !pm1_waiting) begin
             state <= is_add ? ACCESS_STORE : ACCESS_RESPOND;
-            if (command.op != BANK_CTX_READ && command.op != BANK_PM_READ) begin
-              data <= '0;
-            end
           end
         end
 
@@ -331,12 +350,82 @@ module table_access
 
         default: begin
           bank_rsp_valid <= 1'b1;
-          bank_rsp.status <= status;
-          bank_rsp.conn <= connection;
-          bank_rsp.data <= data;
           state <= ACCESS_IDLE;
         end
       endcase
+    end
+  end
+
+  // connection, status and data of the answer
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      connection <= '0;
+      status <= ST_OK;
+      data <= '0;
+    end else begin
+      case (state)
+        ACCESS_IDLE: begin
+          if (bank_req_valid) begin
+            connection <= bank_req.conn;
+            status <= ST_OK;
+            data <= '0;
+            if (!(bank_req.op inside {BANK_CONN_ADD, BANK_CONN_DEL, BANK_LB_START, BANK_LUT_READ, BANK_CTX_READ,
+                                      BANK_CTX_SET, BANK_PM_READ, BANK_PM_CLEAR})) begin
+              status <= ST_BAD_ARG;
+            end
+          end
+        end
+
+        ACCESS_DECIDE: begin
+          if (is_add) begin
+            if (way0 == key || way1 == key) begin
+              status <= ST_REFUSED;
+              data <= 64'd1;
+            end else if (!way0[31] || !way1[31]) begin
+              connection <= {set, way0[31]};
+            end else begin
+              status <= ST_REFUSED;
+            end
+          end else if (lookup_read) begin
+            data <= {32'd0, way0};
+          end else if (!way0[31]) begin
+            status <= ST_NO_CONN;
+          end
+        end
+
+        ACCESS_BANKS: begin
+          if (ctx_data_valid) begin
+            data <= ctx_read_data;
+            if ((command.op == BANK_CTX_SET || is_loopback) && !provisioned) begin
+              status <= ST_NO_CONN;
+            end
+          end
+          if (pm0_data_valid) begin
+            data <= pm0_read_data;
+          end
+          if (pm1_data_valid) begin
+            data <= pm1_read_data;
+          end
+          if (!ctx_waiting && !pm0_waiting && !pm1_waiting) begin
+            if (command.op != BANK_CTX_READ && command.op != BANK_PM_READ) begin
+              data <= '0;
+            end
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // answer to the handler
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_rsp <= '0;
+    end else begin
+      bank_rsp.status <= status;
+      bank_rsp.conn <= connection;
+      bank_rsp.data <= data;
     end
   end
 

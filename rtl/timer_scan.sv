@@ -5,8 +5,10 @@ module timer_scan
   parameter bit DIR = 1'b0
 ) (
   input  logic clk,
+  input  logic root_clk,
   input  logic rst_n,
   input  logic [15:0] tick_slots,
+  output logic burst,
   output logic [7:0] tick,
   output logic lut_request,
   output logic [8:0] lut_address,
@@ -39,7 +41,7 @@ module timer_scan
     SCAN_WAIT
   } scan_state_e;
 
-  // tick of tick_slots x 80 cycles
+  // tick of tick_slots x 80 cycles, on the ungated clock
   logic [6:0] cycle_count;
   logic [15:0] slot_count;
   logic last_slot;
@@ -65,18 +67,39 @@ module timer_scan
     end
   end
 
-  // scan of all entries
+  // scan start
+  // A tick that finds the burst still running is an overrun, and the scan
+  // starts again as soon as the burst ends.
   scan_state_e state;
+  logic start_pending;
+  logic start_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      scan_overrun <= 1'b0;
+    end else begin
+      scan_overrun <= tick_pulse && state != SCAN_IDLE;
+      if (tick_pulse) begin
+        start_pending <= 1'b1;
+      end else if (start_take) begin
+        start_pending <= 1'b0;
+      end
+    end
+  end
+
+  // scan burst, below the direction's root gate
   logic [8:0] index;
   logic [8:0] visited;
   logic refused_seen;
   logic [8:0] refused_index;
-  logic restart;
   logic next_fetched;
   logic [31:0] key;
   logic last_entry;
   logic next_granted;
 
+  assign start_take = state == SCAN_IDLE && start_pending;
+  assign burst = start_pending || state != SCAN_IDLE;
   assign last_entry = visited == 9'd511;
   assign lut_address = state == SCAN_WAIT ? index + 9'd1 : index;
   assign lut_request = state == SCAN_LUT || (state == SCAN_WAIT && !next_fetched && !last_entry);
@@ -164,32 +187,23 @@ module timer_scan
   assign event_data.kind = event_kind;
   assign event_data.conn = index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SCAN_IDLE;
       index <= '0;
       visited <= '0;
       refused_seen <= 1'b0;
       refused_index <= '0;
-      restart <= 1'b0;
       next_fetched <= 1'b0;
       key <= '0;
-      scan_overrun <= 1'b0;
     end else begin
-      scan_overrun <= 1'b0;
       if (lut_data_valid) begin
         key <= lut_read_data;
       end
 
-      if (tick_pulse && state != SCAN_IDLE) begin
-        scan_overrun <= 1'b1;
-        restart <= 1'b1;
-      end
-
       case (state)
         SCAN_IDLE: begin
-          if (tick_pulse || restart) begin
-            restart <= 1'b0;
+          if (start_take) begin
             index <= refused_seen ? refused_index + 9'd1 : 9'd0;
             visited <= '0;
             refused_seen <= 1'b0;

@@ -6,25 +6,12 @@ module user_fifo
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic alloc_request,
-  input  logic alloc_user,
-  input  logic parser_at_class,
-  output logic alloc_ok,
-  output logic [SLOT_BITS-1:0] alloc_slot,
+  input  logic claim_request,
+  input  logic claim_waiting,
+  output logic claim_ok,
   input  logic write_valid,
-  input  logic [SLOT_BITS-1:0] write_slot,
   input  logic [WORD_BITS-1:0] write_word,
   input  logic [15:0] write_data,
-  input  logic write_last,
-  input  logic finish_valid,
-  input  logic [SLOT_BITS-1:0] finish_slot,
-  input  logic abort_valid,
-  input  logic [SLOT_BITS-1:0] abort_slot,
-  input  logic sequencer_active,
-  output logic enqueue_pending,
-  input  logic decide_valid,
-  input  logic [SLOT_BITS-1:0] decide_slot,
-  input  logic decide_pass,
   input  logic marker_request,
   input  marker_t marker,
   output logic marker_ok,
@@ -56,17 +43,19 @@ module user_fifo
 
   // slot state
   logic [SLOTS-1:0] used;
-  logic [SLOTS-1:0] pass;
   logic [SLOTS-1:0] done;
-  logic [SLOTS-1:0] dropped;
   logic [SLOTS-1:0] is_marker;
+
+  // the cell now handed off from staging
+  logic filling;
+  logic [SLOT_BITS-1:0] fill_slot;
+  logic [WORD_BITS-1:0] fill_words;
 
   // cell order
   logic [SLOT_BITS-1:0] order [16];
   logic [3:0] order_write;
   logic [3:0] order_read;
   logic [4:0] order_count;
-  logic [SLOT_BITS-1:0] pending_slot;
 
   // marker writer
   logic [SLOT_BITS-1:0] marker_slot;
@@ -97,19 +86,15 @@ module user_fifo
   logic [SLOT_BITS-1:0] push_slot;
   logic push;
   logic head_marker;
-  logic head_dropped;
   logic head_done;
-  logic head_complete;
   logic head_valid;
   logic head_user_ok;
-  logic alloc_now;
+  logic word_written;
+  logic claim_now;
   logic marker_now;
-  logic enqueue_now;
   logic [SLOTS-1:0] release_mask;
   logic pop;
-  logic cancel_pending;
   logic prime;
-  logic flush;
   logic start_user;
   logic start_marker;
   logic fetch;
@@ -149,22 +134,19 @@ module user_fifo
   end
   assign free_slots = 4'(SLOTS) - cells;
 
-  // allocation: the parser takes the lowest free slot and a marker the highest
-  assign alloc_ok = any_free && !enqueue_pending && !(marker_now && free_slots == 4'd1);
-  assign alloc_slot = lowest_free;
-  assign alloc_now = alloc_request && alloc_ok;
-  // A marker is placed one cycle after the block ends, off the open block update path. The
-  // last free slot goes to a marker only while the parser cannot claim it in the same cycle.
-  assign marker_ok = (free_slots >= 4'd2 || (free_slots == 4'd1 && !parser_at_class)) && !marker_busy
+  // places: a handed-off cell takes the lowest free one and a marker the highest
+  // Both claims come from the cell sequencer, which asks for the next cell's place only after the
+  // block's last cell has placed its marker, so they never meet in one cycle. A marker leaves the
+  // last place to a cell whose tail already waits, and its block then grows by that cell.
+  assign claim_ok = any_free && !marker_now;
+  assign claim_now = claim_request && claim_ok;
+  assign marker_ok = (free_slots >= 4'd2 || (free_slots == 4'd1 && !claim_waiting)) && !marker_busy
                      && !marker_now && (DIR || cells < 4'(RX_INSERT_LIMIT));
-
-  // a cell joins the order once the cell ahead of it has placed its markers
-  assign enqueue_now = enqueue_pending && !sequencer_active && !cancel_pending;
 
   // The head slot is kept in registers, binary and one-hot, to keep the order queue's read mux
   // off the paths that start a cell.
-  assign push = enqueue_now || marker_now;
-  assign push_slot = marker_now ? highest_free : pending_slot;
+  assign push = claim_now || marker_now;
+  assign push_slot = marker_now ? highest_free : lowest_free;
 
   always_comb begin
     head_next = head_slot;
@@ -177,27 +159,22 @@ module user_fifo
 
   assign head_valid = order_count != 5'd0;
   assign head_marker = |(head_mask & is_marker);
-  assign head_dropped = |(head_mask & dropped);
   assign head_done = |(head_mask & done);
 
-  // A user cell leaves only once it is whole, so a runt or a cut cell never reaches the egress.
-  // The parser's last byte already settles this, two cycles before the slot shows done. Words 0
-  // and 1 of the head cell are fetched ahead, so the first byte can go in the cycle that starts
-  // the cell.
-  assign head_complete = head_done || (finish_valid && |(head_mask & (SLOTS'(1) << finish_slot)));
-  assign head_user_ok = head_valid && !head_marker && |(head_mask & pass) && !head_dropped && head_complete;
+  // cut-through: a word of the cell in hand-off is read a cycle after it was written at the earliest
+  assign word_written = head_done || (filling && head_slot == fill_slot && read_word < fill_words);
+  assign head_user_ok = head_valid && !head_marker;
   assign user_ready = read_state == READ_IDLE && head_user_ok && queue_count != 3'd0;
 
   // reader word fetch
-  assign prime = read_state == READ_IDLE && head_valid && !head_marker && !head_dropped && read_word < 5'd2;
-  assign flush = read_state == READ_IDLE && head_valid && head_dropped;
+  assign prime = read_state == READ_IDLE && head_user_ok && read_word < 5'd2 && word_written;
   assign start_user = user_ready && user_start;
-  assign start_marker = read_state == READ_IDLE && head_valid && !head_dropped && head_marker && head_done;
+  assign start_marker = read_state == READ_IDLE && head_valid && head_marker && head_done;
 
   always_comb begin
     word_ready = 1'b0;
     if (read_state == READ_USER) begin
-      word_ready = read_word < 5'(CELL_WORDS) && (3'(queue_count) + 3'(read_pending)) < 3'd4;
+      word_ready = read_word < 5'(CELL_WORDS) && (3'(queue_count) + 3'(read_pending)) < 3'd4 && word_written;
     end else if (read_state == READ_MARKER) begin
       word_ready = read_word < 5'd5;
     end
@@ -215,15 +192,9 @@ module user_fifo
   assign fpm_request.head = {fpm_words[47:0], {6{FILL_BYTE}}};
 
   // slot release
-  assign cancel_pending = abort_valid && enqueue_pending && abort_slot == pending_slot;
-
   always_comb begin
     release_mask = '0;
     pop = 1'b0;
-    if (flush) begin
-      release_mask = head_mask;
-      pop = 1'b1;
-    end
     if (read_state == READ_USER && user_byte_valid && user_byte_take && last_byte) begin
       release_mask = head_mask;
       pop = 1'b1;
@@ -232,17 +203,12 @@ module user_fifo
       release_mask = head_mask;
       pop = 1'b1;
     end
-    if (cancel_pending) begin
-      release_mask[abort_slot] = 1'b1;
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used <= '0;
-      pass <= '0;
       done <= '0;
-      dropped <= '0;
       is_marker <= '0;
       for (int i = 0; i < 16; i++) begin
         order[i] <= '0;
@@ -252,8 +218,9 @@ module user_fifo
       order_count <= '0;
       head_slot <= '0;
       head_mask <= SLOTS'(1);
-      enqueue_pending <= 1'b0;
-      pending_slot <= '0;
+      filling <= 1'b0;
+      fill_slot <= '0;
+      fill_words <= '0;
       marker_busy <= 1'b0;
       marker_now <= 1'b0;
       marker_slot <= '0;
@@ -261,44 +228,25 @@ module user_fifo
       marker_words <= '0;
     end else begin
       used <= used & ~release_mask;
-      pass <= pass & ~release_mask;
       done <= done & ~release_mask;
-      dropped <= dropped & ~release_mask;
       is_marker <= is_marker & ~release_mask;
 
-      // parser allocation
-      if (alloc_now) begin
+      // hand-off from staging
+      if (claim_now) begin
         used[lowest_free] <= 1'b1;
-        pass[lowest_free] <= alloc_user;
-        enqueue_pending <= 1'b1;
-        pending_slot <= lowest_free;
+        filling <= 1'b1;
+        fill_slot <= lowest_free;
+        fill_words <= '0;
       end
-
-      // parser writes
-      if (write_valid && write_last) begin
-        done[write_slot] <= 1'b1;
-      end
-
-      if (abort_valid) begin
-        if (cancel_pending) begin
-          enqueue_pending <= 1'b0;
-        end else begin
-          dropped[abort_slot] <= 1'b1;
-        end
-      end
-
-      if (decide_valid) begin
-        if (decide_pass) begin
-          pass[decide_slot] <= 1'b1;
-        end else begin
-          dropped[decide_slot] <= 1'b1;
+      if (write_valid) begin
+        fill_words <= fill_words + 5'd1;
+        if (write_word == 5'(CELL_WORDS - 1)) begin
+          filling <= 1'b0;
+          done[fill_slot] <= 1'b1;
         end
       end
 
       // order queue
-      if (enqueue_now) begin
-        enqueue_pending <= 1'b0;
-      end
       if (push) begin
         order[order_write] <= push_slot;
       end
@@ -398,8 +346,8 @@ module user_fifo
       end
       queue_count <= queue_count + 3'(read_pending && read_state != READ_MARKER) - 3'(pop_word);
 
-      // the cell has left, or the head fetched ahead was dropped
-      if ((read_state == READ_USER && user_byte_valid && user_byte_take && last_byte) || flush) begin
+      // the cell has left
+      if (read_state == READ_USER && user_byte_valid && user_byte_take && last_byte) begin
         read_word <= '0;
         byte_index <= '0;
         low_byte <= 1'b0;
@@ -412,7 +360,7 @@ module user_fifo
 
   // macro ports
   assign memory_write = write_valid || marker_busy;
-  assign memory_write_address = write_valid ? slot_base(write_slot) + FIFO_ADDR_BITS'(write_word)
+  assign memory_write_address = write_valid ? slot_base(fill_slot) + FIFO_ADDR_BITS'(write_word)
                                             : slot_base(marker_slot) + FIFO_ADDR_BITS'(marker_index);
   assign memory_write_data = write_valid ? write_data : marker_words[79:64];
   assign memory_read_address = slot_base(head_slot) + FIFO_ADDR_BITS'(read_word);
@@ -429,6 +377,15 @@ module user_fifo
     .mbist_fail(mbist_fail)
   );
 
-  assign busy = |used || enqueue_pending || marker_busy || read_state != READ_IDLE || read_pending;
+  assign busy = |used || marker_busy || read_state != READ_IDLE || read_pending;
+
+  // the egress never reads a word of a cell before the hand-off has written it
+  word_before_write: assert property (@(posedge clk) disable iff (!rst_n)
+    fetch && read_state != READ_MARKER && !start_marker |-> head_done
+      || (filling && head_slot == fill_slot && read_word < fill_words));
+
+  // the hand-off never starts while the previous one still writes
+  claim_after_fill: assert property (@(posedge clk) disable iff (!rst_n)
+    claim_now |-> !filling || (write_valid && write_word == 5'(CELL_WORDS - 1)));
 
 endmodule
