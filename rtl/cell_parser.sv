@@ -27,6 +27,7 @@ module cell_parser
   output logic reserved_drop,
   output logic cell_in,
   output logic slot_freed,
+  output logic tail_near,
   output logic active
 );
 
@@ -256,6 +257,9 @@ module cell_parser
       end
     end
   end
+
+  // Twenty bytes take at least twenty cycles to cross, which covers a repeated lookup and peek.
+  assign tail_near = in_cell && issued && index >= 6'(CELL_BYTES - 20);
 
   // pulses must see one more clock to return low
   assign active = valid || in_cell || job_valid || tail_valid || cfg_valid || cfg_abort || crc_error || runt

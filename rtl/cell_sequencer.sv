@@ -293,6 +293,10 @@ module cell_sequencer
   assign claim_request = tail_take && !tail.cut && port_up && pass;
   assign claim_position = current.position;
 
+  // a whole cell's tail always finds its lookup done
+  decision_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    tail_valid && !tail.cut |-> state == SEQ_WAIT && !stale);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEQ_IDLE;

@@ -87,6 +87,7 @@ module oam_direction
   logic tail_take;
   logic parser_active;
   logic parser_freed;
+  logic parser_tail_near;
   logic [7:0] parser_cfg_byte;
   logic [5:0] parser_cfg_index;
   logic parser_cfg_valid;
@@ -168,6 +169,9 @@ module oam_direction
   // configuration access
   logic access_active;
   logic [8:0] access_address;
+  logic access_lut_request;
+  logic access_ctx_request;
+  logic change_hold;
   logic access_cross_load;
   build_req_t access_cross_request;
 
@@ -251,6 +255,7 @@ module oam_direction
     .reserved_drop(reserved_drop),
     .cell_in(cell_in),
     .slot_freed(parser_freed),
+    .tail_near(parser_tail_near),
     .active(parser_active)
   );
 
@@ -372,6 +377,7 @@ module oam_direction
   // configuration handler access
   table_access access (
     .clk(root_clk),
+    .test_mode(test_mode),
     .rst_n(rst_n),
     .bank_req(bank_req),
     .bank_req_valid(bank_req_valid),
@@ -381,14 +387,14 @@ module oam_direction
     .tail_busy(tail_busy),
     .hash_sel(hash_sel),
     .tick(tick),
-    .lut_request(lut_request[1]),
+    .lut_request(access_lut_request),
     .lut_address(lut_address[1]),
     .lut_write(lut_write[1]),
     .lut_write_data(lut_write_data[1]),
     .lut_grant(lut_grant[1]),
     .lut_data_valid(lut_data_valid[1]),
     .lut_read_data(lut_read_data),
-    .ctx_request(ctx_request[1]),
+    .ctx_request(access_ctx_request),
     .ctx_read(ctx_read[1]),
     .ctx_write(ctx_write[1]),
     .ctx_write_data(ctx_write_data[1]),
@@ -415,6 +421,13 @@ module oam_direction
     .cross_request(access_cross_request),
     .active(access_active)
   );
+
+  // table changes held off near a cell's tail
+  // Their requests wait until the decision has been taken, so the decision
+  // never waits for a repeated lookup.
+  assign change_hold = parser_tail_near || tail_valid;
+  assign lut_request[1] = access_lut_request && !(lut_write[1] && change_hold);
+  assign ctx_request[1] = access_ctx_request && !(ctx_write[1] && change_hold);
 
   assign lut_read[1] = !lut_write[1];
   assign ctx_address[1] = access_address;
@@ -637,14 +650,16 @@ module oam_direction
     end
   end
 
-  // atx hold, at most 64 slots for a full fifo
+  // atx hold, at most 64 slots at a time
+  // Ready falls as soon as the fifo holds a third place, because a place is claimed only at the
+  // hand-off and the cell being staged and one already started must still find room.
   generate
     if (DIR) begin : g_hold
       logic [12:0] hold_cycles;
       logic hold_expired;
       logic want_hold;
 
-      assign want_hold = free_slots < 4'd2;
+      assign want_hold = cells > 4'd2;
 
       always_ff @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin

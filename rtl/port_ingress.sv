@@ -44,6 +44,7 @@ module port_ingress
     logic soc;
     logic [7:0] data;
     logic head;
+    logic last;
     logic tag;
   } lane_t;
 
@@ -76,6 +77,14 @@ module port_ingress
   logic idle_first;
   logic idle_second;
   logic idle_tag;
+  logic idle_seen;
+  lane_t held;
+  lane_t kept;
+  logic following;
+  logic [1:0] leaving_count;
+  lane_t [2:0] ordered;
+  pair_t packed_pair;
+  lane_t held_next;
   logic write;
 
   logic [SLOT_BITS-1:0] write_slot;
@@ -147,6 +156,7 @@ module port_ingress
     lane.soc = soc;
     lane.data = data;
     lane.head = soc || state.index < 6'd4;
+    lane.last = !soc && state.open && state.index == 6'(CELL_BYTES - 1);
     lane.tag = soc ? !state.tag : state.tag;
     return lane;
   endfunction
@@ -224,18 +234,70 @@ module port_ingress
   // Every pair waits two port cycles, so the fourth header byte is seen
   // before the first one is staged, and an idle cell never moves the write
   // pointer.
+  assign idle_seen = idle_first || idle_second;
+
   always_ff @(posedge port_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       early <= '0;
       late <= '0;
     end else begin
-      early <= unstage_pair(arriving, idle_first || idle_second, idle_tag);
-      late <= unstage_pair(early, idle_first || idle_second, idle_tag);
+      early <= unstage_pair(arriving, idle_seen, idle_tag);
+      late <= unstage_pair(early, idle_seen, idle_tag);
     end
   end
 
-  assign leaving = unstage_pair(late, idle_first || idle_second, idle_tag);
-  assign write = leaving.first.valid || leaving.second.valid;
+  assign leaving = unstage_pair(late, idle_seen, idle_tag);
+
+  // byte packing
+  // Valid bytes are staged as one stream whatever their spacing at the port,
+  // so a lone byte waits for its partner and every pair is full. The last
+  // byte of a cell is written alone only when no byte follows it in the next
+  // port cycle, so the 53rd byte of a lone cell still crosses.
+  assign kept = unstage(held, idle_seen, idle_tag);
+  assign following = early.first.valid || early.second.valid;
+
+  always_comb begin
+    ordered = '0;
+    leaving_count = 2'd0;
+    if (kept.valid) begin
+      ordered[0] = kept;
+      leaving_count = 2'd1;
+    end
+    if (leaving.first.valid) begin
+      ordered[leaving_count] = leaving.first;
+      leaving_count = leaving_count + 2'd1;
+    end
+    if (leaving.second.valid) begin
+      ordered[leaving_count] = leaving.second;
+      leaving_count = leaving_count + 2'd1;
+    end
+  end
+
+  always_comb begin
+    packed_pair = '0;
+    held_next = '0;
+    if (leaving_count >= 2'd2) begin
+      packed_pair.first = ordered[0];
+      packed_pair.second = ordered[1];
+      held_next = ordered[2];
+    end else if (leaving_count == 2'd1) begin
+      if (ordered[0].last && (kept.valid || !following)) begin
+        packed_pair.first = ordered[0];
+      end else begin
+        held_next = ordered[0];
+      end
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      held <= '0;
+    end else begin
+      held <= held_next;
+    end
+  end
+
+  assign write = packed_pair.first.valid;
 
   // write pointer
   // The pair count runs through a window of the reflected Gray code that
@@ -275,17 +337,18 @@ module port_ingress
 
     clock_gate second_gate (
       .clk(port_clk),
-      .enable(leaving.second.valid && write_slot == SLOT_BITS'(i)),
+      .enable(packed_pair.second.valid && write_slot == SLOT_BITS'(i)),
       .test_enable(test_mode),
       .gclk(second_clk)
     );
 
     always_ff @(posedge first_clk) begin
-      first_entry_q <= {leaving.first.valid, leaving.second.valid, leaving.first.soc, leaving.first.data};
+      first_entry_q <= {packed_pair.first.valid, packed_pair.second.valid, packed_pair.first.soc,
+                        packed_pair.first.data};
     end
 
     always_ff @(posedge second_clk) begin
-      second_entry_q <= {leaving.second.soc, leaving.second.data};
+      second_entry_q <= {packed_pair.second.soc, packed_pair.second.data};
     end
 
     assign first_lane[i] = first_entry_q;
@@ -356,7 +419,10 @@ module port_ingress
   end
 
   // pointer compare, on the ungated clock's registers
-  assign available = port_up && read_gray != write_gray_sync;
+  // The writer's pointer is cleared as soon as a port reset starts, while the
+  // synchronizer still runs. The reader stops in that same cycle so that it
+  // never takes the jump back to zero as new pairs.
+  assign available = port_up && rst_n && !stop_pending && read_gray != write_gray_sync;
   assign pending = available || out_valid || handoff_busy || handoff_valid;
 
   // core-side reader

@@ -202,9 +202,11 @@ module timer_scan
       end
 
       case (state)
+        // The next scan starts at the first refused connection, not after it. Started after it,
+        // that connection came last in every scan and could be refused in each one.
         SCAN_IDLE: begin
           if (start_take) begin
-            index <= refused_seen ? refused_index + 9'd1 : 9'd0;
+            index <= refused_seen ? refused_index : 9'd0;
             visited <= '0;
             refused_seen <= 1'b0;
             state <= SCAN_LUT;
