@@ -114,14 +114,14 @@ slot takes 79.5 core cycles.
 A cell is the 53 valid bytes that follow and include a byte with ``soc``.
 Valid bytes of one cell need not be adjacent. A ``soc`` that arrives before
 the 53rd byte of the current cell aborts that cell, which is dropped and
-counted as a runt. An idle cell cut short is not counted, because only its
-header is staged, and neither is a cell cut short within its header while the
-bytes so far are all zero. A cell in transfer when its receive port goes
+counted as a runt. An idle cell cut short is not counted, because an idle
+cell is dropped at the port from its header, and neither is a cell cut short
+within its header while the bytes so far are all zero. A cell in transfer when its receive port goes
 into reset, or during the table clear, is dropped silently. A cell leaves a
 transmit port only after it has been received whole, so a runt or a cell cut
 at a receive port never leaves. Valid bytes outside a cell are ignored. The
 last byte of a cell is staged and read by the core even when no byte
-follows it.
+follows it, one port clock cycle after it was captured.
 
 The receive ports (``frx``, ``atx``) capture on both edges of the forwarded
 clock. Their data is valid from 4.5 ns before to 4.5 ns after each edge.
@@ -142,12 +142,15 @@ port samples ready through a two-stage synchronizer, so a cell may start up to
 3 byte times after ready falls.
 
 ``atx_ready`` is asynchronous. While it is low the ATM layer device must start
-no new cell; a cell already started is completed and accepted. The chip lowers
-``atx_ready`` when the transmit user-cell FIFO has room for fewer than two
-cells, and while any logic behind the ``atx`` port is in reset. It lowers
-``atx_ready`` for at most 64 consecutive slots (5,088 core cycles) for a full
-FIFO. After that it raises ``atx_ready`` again, and a user cell that then
-finds the FIFO full is dropped and counted in ``TX_FIFO_DROPS``. This keeps
+no new cell; a cell already started is completed and accepted, unless the
+``atx`` port is reset while it is in transfer. The chip lowers ``atx_ready``
+while the transmit user-cell FIFO holds more than two cells (user cells and
+queued FPM cells), and while any logic behind the ``atx`` port is in reset. It lowers
+``atx_ready`` for at most 64 consecutive slots (5,088 core cycles) for a
+FIFO that does not drain. After that it raises ``atx_ready`` again, and a user
+cell that then finds the FIFO full is dropped and counted in
+``TX_FIFO_DROPS``. The 64-slot count starts again once the FIFO holds two
+cells or fewer. This keeps
 configuration cells flowing while ``ftx`` is held.
 
 ``frx`` cannot be held. A user cell takes its FIFO place once it has been
@@ -196,7 +199,7 @@ Each received cell is classed by its header, in this order:
      - Handling
    * - idle
      - VPI 0 and VCI 0
-     - dropped at the ingress port; only its header is staged
+     - dropped at the ingress port from its header; nothing of it is staged
    * - configuration
      - VPI 0, VCI 31, on ``atx``
      - taken to the configuration handler; never enters the FIFO
@@ -522,7 +525,7 @@ Timer scan
 
 Each direction counts ticks of ``TICK_SLOTS`` times 80 core cycles. At the
 start of each tick its timer scan visits every provisioned connection once,
-starting after the first connection whose request was refused in the previous
+starting at the first connection whose request was refused in the previous
 scan. A scan that has not finished when the next tick starts is counted in
 ``RX_SCAN_OVERRUNS`` or ``TX_SCAN_OVERRUNS`` and finishes first. At tick T it:
 
@@ -569,7 +572,7 @@ Order where requests meet
        whole read-modify-write, never interleaved
    * - a connection
      - ``CONN_DEL`` or ``CONN_ADD`` against a cell in flight
-     - the table change waits until no cell at all is between its lookup and its last bank update (at most about 25 cycles); ``CONN_ADD`` writes context and banks before the lookup entry
+     - a lookup or context write waits while a cell is within 20 bytes of its last byte or waits for its decision, and until no cell is between its FIFO place and its last bank update (about 25 cycles); a cell whose lookup meets a table write repeats the lookup; ``CONN_ADD`` writes context and banks before the lookup entry
    * - a builder
      - FPM at the FIFO head, responses, RDI, loopback, CC, user cells
      - in that order of priority
@@ -695,7 +698,9 @@ answers status 0.
 
 When both directions offer an alarm event in the same cycle, they take turns,
 the receive direction first after reset. Events are never dropped: a
-direction's event waits in its context until the queue takes it.
+direction's event waits in its context until the queue takes it. An event
+cell that is in transfer on ``arx`` when that port is reset is cut like any
+other cell there.
 
 Alarm events
 ~~~~~~~~~~~~

@@ -304,48 +304,65 @@ Functional floor
 ~~~~~~~~~~~~~~~~
 
 The writer cannot be held on ``frx``, so the buffer must hold a whole cell
-plus the bytes of the next cell that arrive before the hand-off has read the
-first pair of the staged one. The worst case is back-to-back cells with the
-receive clock 20 ppm fast. Times are in core cycles from the capture of the
-staged cell's first byte.
+plus the pairs of the next cell that are written before the hand-off has
+read the first pair of the staged one. The port domain packs the valid bytes
+of the stream into full pairs, holding a lone byte until its partner
+arrives, so a cell touches exactly 27 pairs whatever the gaps in its
+``valid``. Only byte 52 of a cell is written as a half pair, and only when no
+byte follows in the next port cycle. The writer advances at most one pair a
+port cycle. An idle cell's header is held in a two-pair pre-stage until its
+fourth byte has been checked, which delays every byte by the same two port
+cycles and so leaves the floor unchanged.
+
+The worst case is back-to-back cells with the receive clock 20 ppm fast and
+byte 52 sharing its pair with byte 51. Times are in core cycles after the
+staged cell's last pair is written.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Core cycles
-   * - last byte (byte 52) captured, 52 byte times of 1.5 cycles
-     - 78
-   * - its pair counted by the write pointer at the next rising port edge
-     - 3 at most
-   * - two-stage synchronizer in ``clk``
-     - 3 at most
-   * - last byte read and decision registered
-     - 1
-   * - first pair read by the hand-off, at the latest
-     - 85
+   * - pointer in the first synchronizer stage
+     - 1 at most
+   * - pointer shown to the reader (second stage)
+     - 2
+   * - reader registers byte 51, then byte 52
+     - 3, 4
+   * - parser input register
+     - 5
+   * - tail registered
+     - 6
+   * - hand-off start registered (decision)
+     - 7
+   * - hand-off samples the cell's first pair
+     - 8
 
-The next cell's byte *j* is captured at 79.5 + 1.5 *j* cycles. It lands in
-the pair that held the staged cell's first byte once 53 + *j* + 1 bytes have
-been written since that byte, so the first overwrite comes at byte
-*j* = ``STAGE_BYTES`` - 54 in the worst alignment, where the staged cell
-starts in the second lane of a pair. The overwrite must come after cycle 85:
+The next cell's pairs are written 3, 6, 9 and so on cycles after the staged
+cell's last pair, one a port cycle. With ``STAGE_BYTES`` = 2P, the staged
+cell's first pair is overwritten 3 (P - 26) cycles after its last pair was
+written, so it is safe when
 
-``79.5 + 1.5 x (STAGE_BYTES - 54) > 85``, so ``STAGE_BYTES > 57.7``
+``3 x (P - 26) > 8``, so ``P >= 29`` and ``STAGE_BYTES >= 58``
 
 The hand-off then reads a pair a cycle, three times as fast as the writer
 writes them, so once the first pair is safe every later pair is too. At 20
 ppm the next cell comes 0.002 cycles early, which leaves the result
-unchanged. The functional floor is therefore 58 bytes. An assertion in
-``port_ingress`` checks that the writer never overwrites a pair that the
-hand-off still needs, and the ``back_to_back`` run of the testbench runs at
-the floor with both receive clocks 20 ppm fast and the phase of the port
-clock swept against ``clk``.
+unchanged. The functional floor is therefore 58 bytes, with one cycle of
+margin, or two when byte 52 opens its pair. The decision is never later than
+the table: a configuration write to the lookup or context bank waits while a
+cell is within 20 bytes of its tail, because a lookup repeated after such a
+write takes up to 13 cycles. An assertion in ``port_ingress``
+(``staging_overrun``) checks that the writer never overwrites a pair that
+the hand-off still needs, and fires at 56 bytes. The ``back_to_back`` run of
+the testbench runs at the floor with both receive clocks 20 ppm fast and the
+phase of the port clock swept against ``clk``.
 
 The depth is set to the even value from the floor to 106 that brings the
-logic cell count nearest 32,000. The sweep is recorded in the synthesis
-record (Synthesis and staging depth). The user-cell latency limit is
-``24.5 + 1.5 x STAGE_BYTES`` cycles, 111.5 cycles at the floor.
+logic cell count nearest 32,000. The sweep in the synthesis record (Sweep on
+the revised store) sets it at 64 bytes, where synthesis gives 31,927 logic
+cells. The user-cell latency limit is ``24.5 + 1.5 x STAGE_BYTES`` cycles,
+which is 111.5 cycles at the floor and 120.5 cycles at 64 bytes.
 
 Clocks
 ------

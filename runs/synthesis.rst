@@ -170,3 +170,129 @@ side. With propagated clocks the forwarded clock carries the same kinds of
 delay as the data (a register, an exclusive-or gate and an output pad), so
 the miss belongs to the ideal-clock view of synthesis and is judged again
 after the clock tree. The core clock was met in every build.
+
+Sweep on the revised store
+--------------------------
+
+The store of store-and-forward moved into the ingress staging buffer and the
+clock structure was rebuilt around three root gates (commits 7bb8732 and
+dfe3630), so the sweep was repeated on dfe3630 over every even depth from
+the functional floor of 58 bytes to 106, one build a depth at two threads,
+each from a copy of the checkout with only ``STAGE_BYTES`` changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_BYTES``
+     - Logic cells
+     - All cells
+     - Least-squares line
+   * - 58
+     - 31,461
+     - 33,100
+     - 31,417
+   * - 60
+     - 31,747
+     - 33,426
+     - 31,650
+   * - 62
+     - 31,827
+     - 33,542
+     - 31,883
+   * - 64
+     - 31,927
+     - 33,650
+     - 32,116
+   * - 66
+     - 32,293
+     - 34,180
+     - 32,349
+   * - 68
+     - 32,514
+     - 34,410
+     - 32,582
+   * - 70
+     - 32,794
+     - 34,727
+     - 32,814
+   * - 72
+     - 33,073
+     - 34,919
+     - 33,047
+   * - 74
+     - 33,259
+     - 35,146
+     - 33,280
+   * - 76
+     - 33,567
+     - 35,486
+     - 33,513
+   * - 78
+     - 33,884
+     - 35,825
+     - 33,746
+   * - 80
+     - 34,127
+     - 36,119
+     - 33,978
+   * - 82
+     - 34,124
+     - 36,135
+     - 34,211
+   * - 84
+     - 34,548
+     - 36,403
+     - 34,444
+   * - 86
+     - 34,559
+     - 36,568
+     - 34,677
+   * - 88
+     - 35,003
+     - 36,991
+     - 34,910
+   * - 90
+     - 35,091
+     - 37,048
+     - 35,143
+   * - 92
+     - 35,302
+     - 37,310
+     - 35,375
+   * - 94
+     - 35,715
+     - 37,678
+     - 35,608
+   * - 96
+     - 36,112
+     - 37,914
+     - 35,841
+   * - 98
+     - 35,942
+     - 38,016
+     - 36,074
+   * - 100
+     - 36,224
+     - 38,303
+     - 36,307
+   * - 102
+     - 36,505
+     - 38,542
+     - 36,539
+   * - 104
+     - 36,690
+     - 38,778
+     - 36,772
+   * - 106
+     - 36,993
+     - 39,071
+     - 37,005
+
+The line rises by 116 logic cells a staged byte, more than before because
+the hand-off reads two pairs a cycle from every place of the buffer, and
+reaches 32,000 cells at 63.0 bytes, half way between 62 and 64. The build at
+64 bytes (31,927) lies 73 cells below 32,000 and the one at 62 bytes (31,827)
+lies 173 below, so ``STAGE_BYTES`` is set to 64. The latency limit there is
+24.5 + 1.5 x 64 = 120.5 cycles. The builds scatter by up to about 150 cells
+around the line (98 bytes lies below 96), because each build draws its
+cells anew.
