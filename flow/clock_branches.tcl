@@ -107,6 +107,9 @@ proc hang_test_clock {port core_pins} {
     set buffer [$driver getInst]
     lappend chain [list $net $buffer]
     set net [[$buffer findITerm A] getNet]
+    if {[$net isDoNotTouch]} {
+      break
+    }
   }
 
   # Every load that serves the mux alone may be moved up to any net above
@@ -126,7 +129,8 @@ proc hang_test_clock {port core_pins} {
     set home [lindex $chain $low 0]
     for {set high [expr {$low + 1}]} {$high < [llength $chain]} {incr high} {
       set target [lindex $chain $high 0]
-      if {[input_loads $target] >= 8} {
+      # a net that the other mux has already taken is held
+      if {[input_loads $target] >= 8 || [$target isDoNotTouch]} {
         continue
       }
       $load disconnect
