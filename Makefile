@@ -30,6 +30,7 @@ PLACED_DEF ?= $(FLOW_BUILD)/2_4_dplace.def
 PLACED_NETLIST ?= $(FLOW_BUILD)/2_4_dplace.v
 
 include tests/tests.mk
+include tb/bench.mk
 
 # the project's own sign-off checks on the final layout
 -include $(sort $(wildcard checks/*.mk))
@@ -61,7 +62,7 @@ flow-final: flow-droute flow-gds
 # The whole sign-off: the chip rebuilt to its merged GDS, the sign-off
 # command, then the project's own checks on the same layout. Every part
 # runs, and the target fails if any part failed.
-SIGNOFF_CHECKS := test-xprop check-scan check-bist check-skew check-utilization check-idle-power \
+SIGNOFF_CHECKS := bench-assert bench-floor test-xprop check-scan check-bist check-skew check-utilization check-idle-power \
 	check-decap check-spares check-topmetal2
 
 signoff: flow-final
@@ -138,7 +139,7 @@ early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # what CI runs
-ci: ci-bench ci-place ci-equivalence ci-early ci-floorplan tests
+ci: ci-bench bench-assert bench-floor ci-place ci-equivalence ci-early ci-floorplan tests
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)

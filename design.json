@@ -65,20 +65,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 55,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=idle",
       "+test=reset_mid",
-      "+test=reset_min",
-      "+test=reset_together",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_together +verilator+rand+reset+2 +verilator+seed+12",
       "+test=vp_vc",
       "+test=fpm_order",
       "+test=backpressure",
       "+test=commands",
       "+test=oam_flows",
-      "+test=fibre_cut"
+      "+test=fibre_cut",
+      "+test=store_forward"
     ]
   },
   "spec": "doc/specification.rst",

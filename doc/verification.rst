@@ -12,7 +12,10 @@ Testbench
 ---------
 
 The bench runs ``clk`` at the period given by ``+period_ns`` (default
-8.573 ns). ``frx_clk`` and ``atx_clk`` run free with a nominal period of three
+8.573 ns). It starts with ``rst_n`` falling 1 ps after time zero and the
+design's assertions turned off for the first four core cycles, so that a
+random start state meets its asynchronous resets before any assertion is
+judged. ``frx_clk`` and ``atx_clk`` run free with a nominal period of three
 core periods, a start phase of their own, and an offset in parts per million
 that a run can change. Their edges are placed on an absolute time grid, so an
 offset of a few ppm is kept exactly over a long run. Receive data changes half
@@ -23,10 +26,13 @@ Each run reads seven files from ``tests/cases/RUN/``: the two receive-port
 streams, a control stream, two key tables and the expected cells of the two
 transmit ports. A port stream holds cells (written out in full, or as a burst
 of generated user cells over a key table), idle byte times, clock offsets and
-phase steps, and waits on responses or on flags raised by another stream. The
-``atx`` driver starts no cell while ``atx_ready`` is low. The control stream
-applies resets, starts memory BIST, holds ``ftx_ready`` and ``arx_ready``, and
-opens the window in which cell rates are measured.
+phase steps, and waits on responses or on flags raised by another stream. A
+stream can also idle until its next byte falls on a rising or a falling
+port clock edge, until ``atx_ready`` is high, or until the first bytes of a
+given response have left ``arx``. The ``atx`` driver starts no cell while
+``atx_ready`` is low. The control stream applies resets, starts memory BIST,
+holds ``ftx_ready`` and ``arx_ready``, and opens the window in which cell
+rates are measured.
 
 The transmit ports are captured on both edges of their forwarded clocks. A
 byte that changes less than 3.5 ns from a forwarded edge is an error. This
@@ -67,6 +73,13 @@ entry reached its least count, the runt counts stayed within the run's limit
 and no check fired. The last line is ``BENCH PASS`` or ``BENCH FAIL``. Every
 run has a watchdog in core cycles.
 
+Two checks are turned on by a run. With the latency check on, every probe
+cell must leave within ``24.5 + 1.5 x STAGE_BYTES`` core cycles of its first
+byte, measured as for the ``latency_cycles`` figure below, with
+``STAGE_BYTES`` read from ``oam_pkg``. A command cell can be timed. Its
+response must then start on ``arx`` within the run's response limit, counted
+from the forwarded edge that captures the command's last byte.
+
 Other checks run all the time: no transmit port sends ``valid`` and
 ``atx_ready`` stays low while ``rst_n`` is low and during memory BIST,
 ``atx_ready`` is never low for more than 64 slots outside a reset, no cell
@@ -91,9 +104,38 @@ count ranges, not by position.
 ``model/make_cases.py`` builds each run through ``model/case_writer.py``: it
 writes the stimulus streams and feeds the same cells, at their estimated
 arrival times, to the model, whose outputs become the expected files. Run
-``python3 model/make_cases.py`` after changing either. ``tb/run_bench.py``
-builds the bench in Verilator with the kit's pad, cell and SRAM models and runs
-every run, or the runs named on its command line.
+``make cases`` after changing either.
+
+``tb/run_bench.py`` builds the bench in Verilator with the kit's pad, cell and
+SRAM models and runs every run of ``design.json``, or the runs named on its
+command line. Its options are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Use
+   * - ``--build DIR``
+     - build folder under the checkout, default ``build/bench`` or
+       ``$BENCH_BUILD``
+   * - ``--stage-bytes N``
+     - build against a copy of ``oam_pkg`` in the build folder with
+       ``STAGE_BYTES`` set to N, which must be even and within 28 to 106;
+       the rtl is not changed
+   * - ``--random-start SEED``
+     - start every register, memory and latch of the design at random
+       values from SEED
+   * - ``--no-build``
+     - run the bench already built in the folder
+
+``make bench-floor`` (``tb/bench.mk``) runs ``store_forward`` and
+``reset_min`` with ``STAGE_BYTES`` at ``BENCH_FLOOR_BYTES``, the functional
+floor of the specification (Staging buffers and STAGE_BYTES), which is 58
+bytes. ``make bench-random`` runs every run from a random start with
+``BENCH_SEED``. The ``reset_min`` and ``reset_together`` runs of
+``design.json`` carry a random start of their own
+(``+verilator+rand+reset+2`` with a fixed seed), so that the sign-off bench
+check starts them from a random state too.
 
 Runs
 ----
@@ -123,28 +165,44 @@ Runs
      - LOC declared and cleared once each, RDI and CC cells built, responses
        and context states
      - DR-01
+   * - ``idle`` (end)
+     - idle cells only on ``frx`` with ``TICK_SLOTS`` at 1,458 (1 ms);
+       three bursts of 3, 4 and 5 commands in consecutive ``atx`` slots
+       (register reads, context and bank reads of a receive connection)
+     - every response, each starting on ``arx`` within 159 cycles (two
+       slots) of its command's last byte
+     - R3-4
    * - ``reset_mid``
      - each reset alone in mid-traffic: ``rst_n`` at 16 cycles,
-       ``PORT_RESET`` of each port, memory BIST; a cell on ``atx`` queued to
-       start as soon as ``atx_ready`` rises; a cell on ``frx`` paused after
-       20 bytes across its port's reset and finished with 33 valid bytes
-       after the response
-     - traffic after each reset, the paused cell never leaves, registers
-       back at reset values, tables cleared, ``mbist_done`` and
-       ``mbist_fail``
+       ``PORT_RESET`` of each port, memory BIST; a cell on ``atx`` and a cell
+       on ``frx`` started in the byte time in which ``atx_ready`` rises after
+       ``rst_n``; a cell on ``frx`` started as the ``PORT_RESET`` response
+       starts on ``arx``; a cell on ``frx`` paused after 20 bytes across its
+       port's reset and finished with 33 valid bytes after the response
+     - traffic after each reset, the first cells after each reset arrive,
+       the paused cell never leaves, registers back at reset values, tables
+       cleared, ``mbist_done`` and ``mbist_fail``
      - reset requirements, DR-12
    * - ``reset_min``
-     - ``rst_n`` at 16 cycles at 27 points of a cell transfer with stepped
-       sub-cycle phase; ``PORT_RESET`` of ``frx`` at 27 byte offsets and of
-       ``atx`` cutting the next cell at 14 byte offsets; receive clocks at
-       -13 and +17 ppm
-     - no stale or partial cell leaves, every cell sent after the reset arrives
-     - DR-11
+     - from a random start; ``rst_n`` at 16 cycles in each of the 45 core
+       cycles after the last byte of a cell on both receive ports, with
+       stepped sub-cycle phase; ``PORT_RESET`` of ``frx`` at 27 byte offsets
+       of a cell; ``PORT_RESET`` of ``frx`` at 107 points 0.5 core cycles
+       apart, from shortly before the last byte of a cell to past the end
+       of its hand-off to the FIFO; ``PORT_RESET`` of ``atx`` cutting the
+       next cell at 14 byte offsets; receive clocks at -13 and +17 ppm, and
+       at nominal rate for the hand-off sweep
+     - no stale, partial or corrupt cell leaves, the cell at the reset
+       leaves whole or not at all, every cell sent after the reset arrives
+       in order
+     - DR-11, R3-5
    * - ``reset_together``
-     - ``PORT_RESET`` of all four ports at once; ``rst_n`` at 8 points of a
-       port reset; ``ftx`` and ``arx`` resets at 8 byte offsets of a cell in
-       transfer, on ``ftx`` in a backlog released by ``ftx_ready``; ``rst_n``
-       during memory BIST; a second BIST after a finished one, then ``rst_n``
+     - from a random start; ``PORT_RESET`` of all four ports at once;
+       ``rst_n`` at every third cycle from the end of a ``PORT_RESET``
+       command to 60 cycles after it, across the whole 48-cycle port reset;
+       ``ftx`` and ``arx`` resets at 8 byte offsets of a cell in transfer,
+       on ``ftx`` in a backlog released by ``ftx_ready``; ``rst_n`` during
+       memory BIST; a second BIST after a finished one, then ``rst_n``
      - as ``reset_min``, runts at most one a transmit reset, ``mbist_done``
        cleared by ``mbist_start`` and by ``rst_n``
      - DR-11, DR-12
@@ -190,6 +248,19 @@ Runs
      - events, RDI and turned-around cells, the ``LOOPBACK`` cell on ``arx``
        exactly once, context states, CRC, runt, reserved and cell counters
      - cell processing table
+   * - ``store_forward``
+     - both receive clocks 20 ppm fast; 48 groups of three back-to-back
+       cells on ``frx`` and ``atx``, with a phase step of 5/16 of a core
+       period between groups, so that the groups meet every 1/16 of the
+       port period; 60 back-to-back cells; then 18 lone probe cells a port
+       at -20, 0 and +20 ppm, first byte on rising and on falling edges,
+       with ``valid`` low after each; a lone configuration cell on each
+       edge
+     - every cell whole and in order, each probe's latency within
+       ``24.5 + 1.5 x STAGE_BYTES``, each response within two slots;
+       figures
+     - R3-1 (also at the floor depth with ``make bench-floor``), R3-3,
+       R3-2 by latency
    * - ``fibre_cut``
      - 512 receive connections with consecutive keys and CC sink, events and
        RDI; a refused 513th key; a CC cell each, then none, with the tick cut
@@ -201,7 +272,9 @@ Runs
 Figures
 -------
 
-The ``workload`` run prints three figures. ``slot_cycles`` is the mean time
+The ``workload`` run prints three figures, and ``store_forward`` prints
+``latency_cycles`` and ``staged_bytes`` as well. The sign-off command takes
+the largest ``latency_cycles`` over the runs. ``slot_cycles`` is the mean time
 between cell starts at each transmit pad over a window of 1,200 to 1,500
 cells in each direction, the larger of the two, with both receive clocks at
 nominal rate. The window opens after both directions have carried their whole cell
@@ -375,10 +448,30 @@ reading below.
    * - CRC-10 counters
      - count every F4 and F5 OAM cell with a bad CRC-10, hit or not (only hits
        are driven)
+   * - time to a response on an idle chip
+     - two slots (159 cycles) from the command's last byte to the response's
+       first byte at most; the specification gives no figure, and a response
+       that waits for a timer scan takes up to a tick
+   * - end of ``rst_n`` seen at ``frx``
+     - ``frx`` accepts a cell whose first byte is captured in the byte time
+       in which ``atx_ready`` rises, because both follow the end of the
+       table clear
+   * - end of a ``PORT_RESET`` seen at the pins
+     - the first bytes of its response on ``arx``, because the command
+       answers only once the reset has ended
 
 Not covered
 -----------
 
+- A ``PORT_RESET`` of ``atx`` during the hand-off of an ``atx`` cell. The
+  command arrives on ``atx`` itself, so every cell ahead of it has been
+  handed off, and the cell behind it is still arriving, when the reset
+  starts. That hand-off is reset only by ``rst_n`` in ``reset_min``.
+- The ``frx`` hand-off sweep places the reset by the command's latency,
+  which the specification does not fix. With the current rtl the reset
+  falls in every core cycle from the cell's last byte to 49 cycles after
+  it, and the hand-off runs from about 16 to 43 cycles after it. A slower or faster
+  command path moves the sweep.
 - DR-07, R2-3 and R2-5, which are questions of layout timing. They are
   covered by the placed timing in the Placement timing record and, later, by
   sign-off on the routed layout.

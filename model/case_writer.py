@@ -12,7 +12,7 @@ ARX = 1
 
 # stimulus ops
 S_END, S_CELL, S_BURST, S_IDLE_BYTES, S_WAIT_RSP, S_WAIT_FLAG, S_SET_FLAG, S_TRUNC, S_WAIT_CYCLES, S_SET_PPM, \
-    S_PHASE, S_STRAY = range(12)
+    S_PHASE, S_STRAY, S_ALIGN, S_WAIT_READY, S_WAIT_RSP_START = range(15)
 
 # control ops
 C_END, C_WAIT_CYCLES, C_RESET, C_MBIST, C_WAIT_MBIST, C_SET_READY, C_WAIT_FLAG, C_SET_FLAG, C_SLOT_WINDOW, \
@@ -20,6 +20,8 @@ C_END, C_WAIT_CYCLES, C_RESET, C_MBIST, C_WAIT_MBIST, C_SET_READY, C_WAIT_FLAG, 
 C_WATCHDOG, C_WINDOW_CHECK, C_CHECK_SKIPS, C_FIGURES = range(11, 15)
 C_CHECK_MBIST = 0x11
 C_MARK = 0x12
+C_LATENCY_CHECK = 0x13
+C_RESPONSE_LIMIT = 0x14
 MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO = range(4)
 
 KIND_BURST = 0x10
@@ -137,9 +139,10 @@ class Case:
 
     # records
     @staticmethod
-    def stim_op(op, arg=0, desc=None, pre_gap=0, mid_pos=0, mid_len=0, probe=0):
+    def stim_op(op, arg=0, desc=None, pre_gap=0, mid_pos=0, mid_len=0, probe=0, timed=0):
         value = desc if desc is not None else arg & 0xFFFFFFFF
-        return (op << 152) | (pre_gap << 144) | (mid_pos << 138) | (mid_len << 132) | (probe << 128) | value
+        return (op << 152) | (pre_gap << 144) | (mid_pos << 138) | (mid_len << 132) | (timed << 129) | \
+            (probe << 128) | value
 
     def ctl(self, op, arg=0):
         self.control.append((op << 56) | arg)
@@ -186,8 +189,8 @@ class Case:
         self.open_burst[port] = entry
         self.expected[port].append(entry)
 
-    def expect(self, port, desc, group, droppable=False, probe=0, mask=0, capture=None):
-        ctrl = group | (int(droppable) << 4) | (probe << 5)
+    def expect(self, port, desc, group, droppable=False, probe=0, mask=0, capture=None, timed=False):
+        ctrl = group | (int(droppable) << 4) | (probe << 5) | (int(timed) << 6)
         if capture is not None:
             ctrl |= (1 << 7) | (capture << 8)
         self.expected[port].append((ctrl << 256) | (desc << 128) | mask)
@@ -285,14 +288,28 @@ class Case:
             self.stim[port].append(self.stim_op(S_WAIT_CYCLES, cycles))
             self.step(port, cycles)
 
+    def align(self, port, falling):
+        """Idle until the next byte is captured on a rising (False) or falling (True) port clock edge."""
+        self.stim[port].append(self.stim_op(S_ALIGN, int(falling)))
+        self.step(port, BYTE_CYCLES / 2)
+
+    def wait_ready(self, port):
+        """Idle until atx_ready is high."""
+        self.stim[port].append(self.stim_op(S_WAIT_READY))
+
+    def wait_response_start(self, port, count):
+        """Idle until the first bytes of response number count have left arx."""
+        self.stim[port].append(self.stim_op(S_WAIT_RSP_START, count))
+
     def set_ppm(self, port, ppm):
         self.stim[port].append(self.stim_op(S_SET_PPM, int(round(ppm * 1000)) & 0xFFFFFFFF))
 
     def phase(self, port, picoseconds):
-        self.stim[port].append(self.stim_op(S_PHASE, picoseconds))
+        self.stim[port].append(self.stim_op(S_PHASE, picoseconds & 0xFFFFFFFF))
 
     # configuration
-    def command(self, payload, wait=True, mask=0, droppable=False, capture=None, model=True, queued=False):
+    def command(self, payload, wait=True, mask=0, droppable=False, capture=None, model=True, queued=False,
+                timed=False):
         """One configuration cell on atx; at most two commands are left outstanding. A queued command reaches
         the model in time order with cells of the other port that are written later."""
         if wait and self.responses >= 2:
@@ -300,7 +317,7 @@ class Case:
             self.time[ATX] = max(self.time[ATX], self.response_times[self.responses - 2])
         payload = list(payload) + [0x6A] * (11 - len(payload))
         cell = config_cell(payload)
-        self.stim[ATX].append(self.stim_op(S_CELL, desc=cell.desc))
+        self.stim[ATX].append(self.stim_op(S_CELL, desc=cell.desc, timed=int(timed)))
         self.step(ATX, CELL_CYCLES)
         if not model:
             return None
@@ -311,7 +328,8 @@ class Case:
             response = self.chip.command(payload[:12])
             self.chip.emit(RX, response, "response")
             self.collect()
-            self.expect(ARX, response.desc, GROUP_RESPONSE, droppable=droppable, mask=mask, capture=capture)
+            self.expect(ARX, response.desc, GROUP_RESPONSE, droppable=droppable, mask=mask, capture=capture,
+                        timed=timed)
             result.append(response)
 
         if queued:

@@ -11,13 +11,23 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_writer import (Case, FRX, ATX, FTX, ARX, MASK_CTX_TICKS, MASK_DATA, C_SLOT_WINDOW, C_FIGURES,
                          C_SET_READY, C_MBIST, C_WAIT_MBIST, C_CHECK_MBIST, C_WINDOW_CHECK, C_CHECK_SKIPS, C_MARK,
-                         MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO, payload_mask, oam, user)
+                         MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO, C_LATENCY_CHECK, C_RESPONSE_LIMIT,
+                         payload_mask, oam, user)
 from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word, oam_cell, user_cell, OAM_AIS, OAM_RDI,
                        OAM_CC, OAM_LB, OAM_FPM, set_index)
 
 CASES = {}
 
 WORKLOAD_CONNECTIONS = 512
+
+# The receive clocks may run 20 ppm fast, and a stream with no gap is then
+# the fastest that a port can see.
+FAST_PPM = -20
+
+# A response to a command on an otherwise idle chip must leave arx within two
+# slots of the command's last byte. That is far above the command, builder
+# and egress latency, and far below the 1,458 slots of a production tick.
+RESPONSE_LIMIT_CYCLES = 159
 
 # context settings
 CC_SOURCE = 0x01
@@ -182,6 +192,63 @@ def workload():
 
 
 
+@case
+def store_forward():
+    """Back-to-back cells at +20 ppm over stepped port clock phases, then lone cells on rising and falling
+    edges, each with its latency checked."""
+    run = Case("store_forward", 120000)
+    start(run)
+    run.ctl(C_LATENCY_CHECK, 1)
+    run.ctl(C_RESPONSE_LIMIT, RESPONSE_LIMIT_CYCLES)
+    rx_keys = run.add_keys(FRX, [header_word(70, 700 + n) for n in range(4)])
+    tx_keys = run.add_keys(ATX, [header_word(71, 710 + n) for n in range(4)])
+    run.set_ppm(FRX, FAST_PPM)
+    run.set_ppm(ATX, FAST_PPM)
+
+    # three cells back to back, then a phase step of 5/16 of a core period in a
+    # two-byte gap, so that 48 groups visit every 1/16 of the port period
+    for group in range(48):
+        run.burst(FRX, rx_keys, 4, 3, 0x01000000 + 0x100 * group)
+        run.burst(ATX, tx_keys, 4, 3, 0x02000000 + 0x100 * group)
+        run.idle_bytes(FRX, 2)
+        run.idle_bytes(ATX, 2)
+        run.phase(FRX, 8573 * 5 // 16)
+        run.phase(ATX, 8573 * 7 // 16)
+    run.burst(FRX, rx_keys, 4, 60, 0x03000000)
+    run.burst(ATX, tx_keys, 4, 60, 0x04000000)
+    run.sync()
+
+    # lone cells with valid low after each, first byte on a rising or a falling edge
+    seed = 0x05000000
+    for ppm in (FAST_PPM, 0, -FAST_PPM):
+        run.set_ppm(FRX, ppm)
+        run.set_ppm(ATX, -ppm)
+        for falling in (False, True):
+            for probe in range(3):
+                seed += 1
+                run.align(FRX, falling)
+                run.align(ATX, falling)
+                run.send(FRX, user_cell(run.keys[FRX][rx_keys + probe], seed), probe=1)
+                run.send(ATX, user_cell(run.keys[ATX][tx_keys + probe], seed + 0x100), probe=1)
+                run.idle_bytes(FRX, 200)
+                run.idle_bytes(ATX, 200)
+                run.phase(FRX, 2731 * (probe + 1))
+                run.phase(ATX, 1979 * (probe + 1))
+    run.set_ppm(FRX, 0)
+    run.set_ppm(ATX, 0)
+    run.sync()
+
+    # a lone configuration cell, valid low after it
+    for falling in (False, True):
+        run.align(ATX, falling)
+        run.reg_read(0x00, tag=0x40 + int(falling), timed=True)
+        run.drain_commands()
+        run.sync()
+    run.ctl(C_FIGURES)
+    run.end()
+    return run
+
+
 def hold_ready(run, port, value):
     run.ctl(C_SET_READY, (port << 8) | value)
 
@@ -235,6 +302,30 @@ def idle():
     run.ctl(C_MARK, MARK_IDLE_TO)
     run.burst(FRX, idle_key, 1, 300, 0xC000)
     run.burst(ATX, idle_key, 1, 300, 0xD000)
+    run.sync()
+
+    # production tick, idle cells on frx, and bursts of commands in
+    # consecutive atx slots, each answered within the limit
+    run.reg_write(0x02, 1458, tag=0x7F)
+    run.drain_commands()
+    run.sync()
+    run.ctl(C_RESPONSE_LIMIT, RESPONSE_LIMIT_CYCLES)
+    run.burst(FRX, idle_key, 1, 160, 0xE000)
+    bursts = (
+        [(0x02, 0x00), (0x02, 0x02), (0x02, 0x03)],
+        [(0x05, watched), (0x06, watched), (0x02, counter("RSP_DROPS")), (0x05, added)],
+        [(0x02, 0x00), (0x02, counter("CMD_DROPS")), (0x02, 0x01), (0x02, counter("RSP_DROPS")), (0x02, 0x00)],
+    )
+    for number, commands in enumerate(bursts):
+        run.wait_cycles(ATX, 2000)
+        for index, (opcode, argument) in enumerate(commands):
+            tag = 0xC0 + 0x10 * number + index
+            if opcode == 0x02:
+                run.reg_read(argument, tag=tag, wait=False, timed=True)
+            else:
+                run.conn_command(opcode, RX, argument, tag=tag, wait=False, timed=True,
+                                 mask=MASK_CTX_TICKS if opcode == 0x05 else 0)
+        run.drain_commands()
     run.sync()
     run.end()
     return run
@@ -701,7 +792,12 @@ def reset_mid():
     run.control_waits_for_port(ATX)
     run.reset(16)
     run.port_waits_for_control(ATX)
-    lossy_burst(run, FRX, rx_keys, 24, next_seed())
+    run.port_waits_for_control(FRX)
+
+    # frx starts a cell as atx_ready rises, at the end of the table clear
+    run.wait_ready(FRX)
+    run.step(FRX, 530)
+    run.burst(FRX, rx_keys, 5, 4, next_seed())
     run.reg_read(0x01, tag=3)
     run.conn_command(0x05, RX, 0, tag=4, mask=MASK_CTX_TICKS)
     run.burst(ATX, tx_keys, 5, 10, next_seed())
@@ -709,11 +805,15 @@ def reset_mid():
     run.drain_commands()
     run.sync()
 
-    # receive port reset
+    # receive port reset; frx starts a cell as soon as the response leaves arx
     run.burst(FRX, rx_keys, 5, 6, next_seed())
     run.port_waits_for_port(ATX, FRX)
-    lossy_burst(run, FRX, rx_keys, 14, next_seed())
+    lossy_burst(run, FRX, rx_keys, 3, next_seed())
     run.command([0x09, 5, 0x01])
+    run.wait_response_start(FRX, run.responses)
+    # the response starts about 60 cycles after the command's last byte
+    run.time[FRX] = max(run.time[FRX], run.time[ATX] + 60)
+    run.burst(FRX, rx_keys, 5, 4, next_seed())
     run.reg_read(0x03, tag=6)
     run.drain_commands()
     run.port_waits_for_port(FRX, ATX)
@@ -807,8 +907,9 @@ def reset_min():
     run.set_ppm(ATX, 17)
     run.set_ppm(FRX, -13)
 
-    # rst_n for 16 cycles at every other core cycle of a cell
-    for step in range(27):
+    # rst_n for 16 cycles at each of the first 45 core cycles after a cell's
+    # last byte, which takes in the crossing and the whole hand-off
+    for step in range(45):
         seed += 0x100
         run.burst(FRX, rx_keys, 5, 2, seed)
         run.burst(ATX, tx_keys, 5, 2, seed + 0x40)
@@ -818,13 +919,13 @@ def reset_min():
         lossy_burst(run, ATX, tx_keys, 1, seed + 0x60)
         run.control_waits_for_port(FRX)
         run.control_waits_for_port(ATX)
-        run.wait_cycles("ctl", 3 * step + step % 3)
+        run.wait_cycles("ctl", step)
         run.reset(16, offset_ps=(step * 2857 + rng.randrange(1000)) % 8573)
         lossy_burst(run, FRX, rx_keys, 9, seed + 0x80)
         lossy_burst(run, ATX, tx_keys, 3, seed + 0xC0)
         run.port_waits_for_control(FRX)
         run.port_waits_for_control(ATX)
-        run.wait_cycles(FRX, 700)
+        run.wait_cycles(FRX, 400)
         run.sync()
 
     # PORT_RESET of frx at every other byte of a cell
@@ -840,6 +941,40 @@ def reset_min():
         run.port_waits_for_port(FRX, ATX)
         run.burst(FRX, rx_keys, 5, 2, seed + 0x80)
         run.sync()
+
+    # PORT_RESET of frx at each core cycle from shortly before the last byte
+    # of a cell to past the end of its hand-off. The command ends offset
+    # bytes after the cell's first byte, or the cell starts offset bytes
+    # after the command's first byte. Both receive clocks run at nominal rate
+    # here, so the offsets step by exactly a byte time. Each offset is taken
+    # three times, half a core cycle apart, and five times where the two
+    # orders meet, so that the reset falls in each core cycle.
+    run.set_ppm(FRX, 0)
+    run.set_ppm(ATX, 0)
+    victim_seed = 0x280000
+    run.sync()
+    offsets = [(True, count) for count in range(10, -1, -1)] + [(False, count) for count in range(22)]
+    for command_first, offset in [item for item in offsets for _ in range(3 if item[1] > 1 else 5)]:
+        victim_seed += 0x10
+        run.phase(FRX, 4287)
+        run.droppable = True
+        if command_first:
+            run.port_waits_for_port(FRX, ATX)
+            run.command([0x09, 0x50, 0x01], wait=False)
+            run.idle_bytes(FRX, offset)
+            run.send(FRX, user(50, 290, victim_seed + 2))
+        else:
+            run.port_waits_for_port(ATX, FRX)
+            run.send(FRX, user(50, 290, victim_seed + 2))
+            run.idle_bytes(ATX, offset)
+            run.command([0x09, 0x50, 0x01], wait=False)
+        run.droppable = False
+        run.drain_commands()
+        run.port_waits_for_port(FRX, ATX)
+        run.burst(FRX, rx_keys, 5, 2, victim_seed + 4)
+        run.sync()
+    run.set_ppm(ATX, 17)
+    run.set_ppm(FRX, -13)
 
     # PORT_RESET of atx, the next cell cut at a different byte each time
     for step in range(14):
@@ -884,8 +1019,8 @@ def reset_together():
     run.idle_bytes(FRX, 300)
     run.sync()
 
-    # rst_n at a different cycle of a port reset each time
-    for step in range(8):
+    # rst_n at every third cycle of a port reset and past its end
+    for step in range(21):
         seed += 0x1000
         run.idle_bytes(FRX, 200)
         lossy_burst(run, FRX, rx_keys, 2, seed)

@@ -24,6 +24,9 @@ module varberga_oam_tb;
   localparam logic [7:0] S_SET_PPM = 8'h09;
   localparam logic [7:0] S_PHASE = 8'h0a;
   localparam logic [7:0] S_STRAY = 8'h0b;
+  localparam logic [7:0] S_ALIGN = 8'h0c;
+  localparam logic [7:0] S_WAIT_READY = 8'h0d;
+  localparam logic [7:0] S_WAIT_RSP_START = 8'h0e;
 
   // control ops
   localparam logic [7:0] C_END = 8'h00;
@@ -42,6 +45,8 @@ module varberga_oam_tb;
   localparam logic [7:0] C_FIGURES = 8'h0e;
   localparam logic [7:0] C_CHECK_MBIST = 8'h11;
   localparam logic [7:0] C_MARK = 8'h12;
+  localparam logic [7:0] C_LATENCY_CHECK = 8'h13;
+  localparam logic [7:0] C_RESPONSE_LIMIT = 8'h14;
 
   localparam int FRX = 0;
   localparam int ATX = 1;
@@ -147,6 +152,13 @@ module varberga_oam_tb;
   real probe_in [2][$];
   real latency_max;
   int latency_count;
+  logic latency_check;
+  real latency_limit;
+  real command_end [$];
+  real response_limit;
+  real response_max;
+  int response_count;
+  int responses_started;
   logic slot_window;
   real slot_first [2];
   real slot_last [2];
@@ -237,6 +249,7 @@ module varberga_oam_tb;
       put_byte(port, 1'b1, n == 0, octets[n]);
       if (n == 0 && record[128]) probe_in[port].push_back($realtime + port_half_ns[port] / 2.0);
     end
+    if (record[129]) command_end.push_back($realtime + port_half_ns[port] / 2.0);
   endtask
 
   task automatic drive_port(input int port);
@@ -266,8 +279,17 @@ module varberga_oam_tb;
           while (cycle < stop_at) put_byte(port, 1'b0, 1'b0, 8'h00);
         end
         S_SET_PPM: port_ppb[port] = longint'($signed(record[31:0]));
-        S_PHASE: port_next_edge[port] = port_next_edge[port] + real'(record[31:0]) / 1000.0;
+        S_PHASE: port_next_edge[port] = port_next_edge[port] + real'($signed(record[31:0])) / 1000.0;
         S_STRAY: for (int n = 0; n < int'(record[31:0]); n++) put_byte(port, 1'b1, 1'b0, 8'h5a ^ 8'(n));
+
+        // next byte captured on a rising (0) or falling (1) edge
+        S_ALIGN: begin
+          logic level;
+          level = port == FRX ? frx_clk : atx_clk;
+          if (level == record[0]) put_byte(port, 1'b0, 1'b0, 8'h00);
+        end
+        S_WAIT_READY: while (atx_ready !== 1'b1) put_byte(port, 1'b0, 1'b0, 8'h00);
+        S_WAIT_RSP_START: while (responses_started < int'(record[31:0])) put_byte(port, 1'b0, 1'b0, 8'h00);
         default: begin
           fail($sformatf("bad stimulus record %0d on port %0d", index - 1, port));
           forever put_byte(port, 1'b0, 1'b0, 8'h00);
@@ -322,6 +344,22 @@ module varberga_oam_tb;
         latency = (when - probe_in[direction].pop_front()) / period_ns;
         latency_count++;
         if (latency > latency_max) latency_max = latency;
+        if (latency_check && latency > latency_limit)
+          fail($sformatf("%s cell latency %0.2f cycles, limit %0.2f: %s", port == FTX ? "ftx" : "arx", latency,
+                         latency_limit, describe(seen)));
+      end
+    end
+    if (entry[262]) begin
+      if (command_end.size() == 0) begin
+        fail("timed response with no timed command sent");
+      end else begin
+        real delay;
+        delay = (when - command_end.pop_front()) / period_ns;
+        response_count++;
+        if (delay > response_max) response_max = delay;
+        if (delay > response_limit)
+          fail($sformatf("response %0.1f cycles after its command, limit %0.1f: %s", delay, response_limit,
+                         describe(seen)));
       end
     end
     if (entry[263]) captured[entry[271:264]] = seen[63:32];
@@ -493,6 +531,9 @@ module varberga_oam_tb;
           if (soc === 1'b1 || assembled[port] > 0) begin
             assembling[port][assembled[port]] = data;
             assembled[port]++;
+            if (port == ARX && assembled[port] == 6 && assembling[port][5][7] && assembling[port][5] != 8'he0 &&
+                {assembling[port][0], assembling[port][1], assembling[port][2], assembling[port][3]} == 32'h000001f0)
+              responses_started++;
             if (assembled[port] == 53) begin
               assembled[port] = 0;
               cell_done(port, assembling[port], soc_time[port]);
@@ -585,7 +626,7 @@ module varberga_oam_tb;
   task automatic finish_run();
     final_checks();
     if (figures_on) begin
-      $display("FIGURE slot_cycles %0.2f", slot_result);
+      if (slot_result > 0.0) $display("FIGURE slot_cycles %0.2f", slot_result);
       $display("FIGURE latency_cycles %0.2f", latency_max);
       $display("FIGURE staged_bytes %0d", oam_pkg::STAGE_BYTES);
       if (latency_count == 0) fail("no latency probe was seen");
@@ -596,6 +637,14 @@ module varberga_oam_tb;
     if (marked[1]) $display("FIGURE load_to_ns %0.1f", marks[1]);
     if (marked[2]) $display("FIGURE idle_from_ns %0.1f", marks[2]);
     if (marked[3]) $display("FIGURE idle_to_ns %0.1f", marks[3]);
+    if (latency_check) begin
+      $display("latency: %0d probes, largest %0.2f cycles, limit %0.2f", latency_count, latency_max, latency_limit);
+      if (latency_count == 0) fail("latency check on, but no probe was seen");
+    end
+    if (response_count > 0)
+      $display("responses timed: %0d, largest delay %0.1f cycles, limit %0.1f", response_count, response_max,
+               response_limit);
+    if (command_end.size() != 0) fail($sformatf("%0d timed commands without a response", command_end.size()));
     $display("cells seen: ftx %0d, arx %0d; responses %0d, events %0d; cycles %0d", cells_seen[FTX], cells_seen[ARX],
              responses_seen, events_seen, cycle);
     if (errors == 0) $display("BENCH PASS");
@@ -698,6 +747,8 @@ module varberga_oam_tb;
           marked[record[1:0]] = 1'b1;
         end
         C_FIGURES: figures_on = 1'b1;
+        C_LATENCY_CHECK: latency_check = record[0];
+        C_RESPONSE_LIMIT: response_limit = real'(record[31:0]);
         default: fail($sformatf("bad control record %0d", index - 1));
       endcase
     end
@@ -718,10 +769,17 @@ module varberga_oam_tb;
 
   initial begin
     string folder;
-    rst_n = 1'b0;
+    // From a random start state the design's assertions are off until rst_n
+    // has been low for a few cycles, and rst_n gets a falling edge, so that
+    // every asynchronous reset acts.
+    $assertoff;
+    capture_on = 1'b0;
+    rst_n = 1'b1;
     clk = 1'b0;
     frx_clk = 1'b0;
     atx_clk = 1'b0;
+    #0.001;
+    rst_n = 1'b0;
     frx_data = 8'h00;
     frx_soc = 1'b0;
     frx_valid = 1'b0;
@@ -737,7 +795,6 @@ module varberga_oam_tb;
     cycle = 0;
     errors = 0;
     flags = '0;
-    capture_on = 1'b0;
     window_check = 1'b1;
     finished = 1'b0;
     runts = '{0, 0};
@@ -747,6 +804,11 @@ module varberga_oam_tb;
     events_seen = 0;
     latency_max = 0.0;
     latency_count = 0;
+    latency_check = 1'b0;
+    response_limit = 1.0e9;
+    response_max = 0.0;
+    response_count = 0;
+    responses_started = 0;
     slot_window = 1'b0;
     slot_cells = '{0, 0};
     slot_first = '{0.0, 0.0};
@@ -779,8 +841,10 @@ module varberga_oam_tb;
       $finish;
     end
     port_half_ns = '{1.5 * period_ns, 1.5 * period_ns};
+    latency_limit = 24.5 + 1.5 * real'(oam_pkg::STAGE_BYTES);
     port_phase_ns = '{3.1, 7.7};
-    folder = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    folder = {folder, "/", test_name, "/"};
     // a missing or empty file leaves the all-ones fill, which fails the run below
     foreach (stim_load[i]) stim_load[i] = '1;
     foreach (expected_load[i]) expected_load[i] = '1;
@@ -816,6 +880,10 @@ module varberga_oam_tb;
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
 
     fork
+      begin
+        wait_cycles(4);
+        $asserton;
+      end
       core_clock();
       port_clock(FRX);
       port_clock(ATX);
