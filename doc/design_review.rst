@@ -295,3 +295,190 @@ and SF-9 above, and are tracked here until they close.
   SRAM inputs that the functional mode shows too (-0.479 ns slow, -0.203 ns
   fast), which wait for the clock tree. It closes when hold is met in the
   capture mode on the routed layout.
+
+Review of the revision after the first full pass
+------------------------------------------------
+
+The first routed layout showed two faults of the plan. Its idle-power
+measurement (FP-1) and the specification's own note on the staging depth
+(FP-2) led to a revised plan, whose review gave R3-1 to R3-5. After the
+specification had been changed, it was reviewed again from the requirements
+and the changed specification alone, working concrete cases, which gave N3-1
+to N3-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FP-1
+     - With idle cells only and the production tick, idle standard-cell
+       power was 15.39 mW against 30.79 mW at full load (49.99%), because the
+       gates hung from the root, and the trunk, the handler and the egress
+       lanes ran on every cycle.
+     - serious
+     - Fixed in the design: root gates ``rx``, ``tx`` and ``cfg`` after the
+       clock root, ``clock_gate`` instances for every register group with a
+       load enable, an ungated branch of 192 flip-flops, and an idle egress
+       that loads nothing.
+     - ``make check-idle-power`` on the routed layout
+   * - FP-2
+     - Beyond four byte pairs the ingress staging depth added area and no
+       function, because the FIFO was the store and the reader drained the
+       staging buffer as bytes arrived.
+     - serious
+     - Fixed in the design: the staging buffer is the store, and its depth
+       has a functional floor (Specification, Functional floor).
+     - ``store_forward`` and ``make bench-floor`` at the floor
+   * - R3-1
+     - At a depth of 54 the next cell's first byte overwrites byte 0 of the
+       staged cell at cycle 81, before its first read at cycle 85.
+     - serious
+     - Fixed in the specification: the floor is derived and the depth set
+       between it and 106. An assertion in ``port_ingress`` flags an
+       overwrite of a pair that the hand-off still needs.
+     - ``store_forward``, both receive clocks 20 ppm fast and the phase
+       swept, in ``make bench-floor`` at 58 bytes with the assertions on;
+       ``staging_overrun`` fires at 56 bytes
+   * - R3-2
+     - A FIFO written a byte a cycle is overtaken by a word-a-cycle egress
+       burst, so words 1 to 26 are read stale.
+     - serious
+     - Fixed in the design: the hand-off writes a word a cycle and the reader
+       trails it by a cycle.
+     - assertion ``word_before_write`` in ``user_fifo``, seen to fire on a
+       changed compare; the latency figure of ``workload``
+   * - R3-3
+     - The odd 53rd byte of a lone cell never crosses, so a lone
+       configuration cell waits for the next cell.
+     - serious
+     - Fixed in the design: a valid bit a byte lane, and a pair counted when
+       either byte is valid.
+     - ``store_forward`` (lone cells on each edge, latency checked)
+   * - R3-4
+     - With idle ``frx`` the ``rx`` root gate stays closed, so responses wait
+       for the next scan burst and the third of three is dropped.
+     - serious
+     - Fixed in the design: a pending response or alarm event holds ``rx``
+       open until its cell is in the ``arx`` egress buffer.
+     - ``idle`` (command bursts with idle ``frx`` at the production tick)
+   * - R3-5
+     - A port reset 20 cycles into a cut-through hand-off sends a corrupt
+       cell and misframes every later one.
+     - serious
+     - Fixed in the design: the writer stops at once, a started hand-off
+       finishes, and only then does the reader reset. The pulse is 48 cycles.
+     - ``reset_min`` (a ``frx`` reset at every cycle from a cell's last byte
+       to 49 cycles after it)
+   * - N3-1
+     - A cell with ``valid`` low on four byte times after byte 3 took 29
+       staging pairs at 58 bytes, so the next cell overwrote its first pair
+       before the hand-off read it.
+     - serious
+     - Fixed in the design: the port domain packs valid bytes into full
+       pairs, so a cell touches 27 pairs whatever its gaps.
+     - a gap case at 58 bytes with ``staging_overrun``, which fired before
+       the fix and passed after, was run once and is not a bench run; the
+       bench's stimulus allows one gap a cell, so many gaps are not run
+   * - N3-2
+     - A cell dropped at a full FIFO had already changed its connections.
+     - serious
+     - Already handled by the design: the FIFO place is taken at the tail and
+       the context and performance updates of a user cell follow it. The
+       Interface specification now says so, for runts and cut cells too.
+     - ``backpressure`` drops and counts cells; no run yet reads a dropped
+       cell's connection afterwards
+   * - N3-3
+     - Counters below the ``cfg`` gate lost events while the gate was closed.
+     - serious
+     - Fixed in the design: the counter pulses are registered on the
+       ungated branch and open ``cfg``.
+     - ``backpressure`` reads ``TX_FIFO_DROPS`` after the drops, with no
+       configuration traffic in between
+   * - N3-4
+     - With back-to-back cells every table change waited forever, because
+       the lookup-to-last-update windows of consecutive cells overlapped.
+     - serious
+     - Fixed in the design: a table change waits only for cells between
+       their FIFO place and their last update, and a cell whose lookup meets
+       a table write repeats it.
+     - ``commands``; a table change under back-to-back traffic is not yet a
+       run of its own
+   * - N3-5
+     - ``atx_ready`` no longer covered a cell being staged, so a started
+       cell could find the FIFO full.
+     - moderate
+     - Fixed with SF-1: ``atx_ready`` falls while more than two places are
+       held, which leaves six for the staged cell, the started one and their
+       markers.
+     - ``backpressure``
+   * - N3-6
+     - During the reset handshake the reader could see the cleared write
+       pointer and take stale pairs as a cell.
+     - moderate
+     - Fixed in the design: the header reader stops in the first cycle of
+       the pulse; only a started hand-off continues.
+     - ``reset_mid``, ``reset_min``, ``reset_together``
+   * - N3-7
+     - Clearing the lane valid bits at a port reset would garble the cell
+       being handed off.
+     - moderate
+     - Already handled by the design: the staged lanes have no reset, and
+       their gates open only on a write, which the held writer never makes.
+     - ``reset_min`` (a ``frx`` reset at every cycle from a cell's last byte
+       to 49 cycles after it)
+   * - N3-8
+     - The egress read-out had no clock once the direction's root gate
+       closed behind a lone cell.
+     - moderate
+     - Fixed in the design: ``rx`` and ``tx`` stay open while the egress
+       holds unsent bytes.
+     - ``store_forward`` (lone cells), ``idle``
+   * - N3-9
+     - A loopback request from the handler, the table clear and MBIST woke no
+       root gate.
+     - moderate
+     - Fixed in the design: a handler request to a direction's banks, a
+       hand-off from the other direction, the clear and MBIST open the root
+       gate, and MBIST forces the bank-engine gates open.
+     - ``commands``, ``make check-bist``
+   * - N3-10, N3-11
+     - The idle estimates ignored the scan bursts and the ungated branch's
+       length.
+     - minor
+     - The block estimates are replaced by the measured figure.
+     - ``make check-idle-power``
+   * - N3-12
+     - The floor derivation mixed two alignments.
+     - minor
+     - Fixed in the specification: the floor is derived for the worst
+       alignment, 58 bytes with one cycle of margin.
+     - ``staging_overrun`` fires at 56 bytes
+   * - N3-13
+     - The depth figures of the documents disagreed.
+     - minor
+     - Fixed: the sweep on the revised RTL sets 64 bytes.
+     - synthesis record (Sweep on the revised store)
+   * - N3-14
+     - An idle cell no longer reaches the core, so it cannot free an
+       insertion slot.
+     - minor
+     - Fixed in the Interface specification: idle cells free slots by
+       lowering the FIFO's occupancy.
+     - ``oam_flows``
+   * - N3-15
+     - A reset of ``arx`` can cut an event cell, and a reset of ``atx`` a
+       started cell, against two promises of the interface.
+     - minor
+     - Fixed in the Interface specification, which states both exceptions.
+     - ``reset_mid``
+   * - N3-16
+     - The documents disagreed on how an idle cell is staged.
+     - minor
+     - Fixed in the Interface specification: nothing of an idle cell is
+       staged.
+     - ``idle``

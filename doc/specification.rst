@@ -354,8 +354,8 @@ the table: a configuration write to the lookup or context bank waits while a
 cell is within 20 bytes of its tail, because a lookup repeated after such a
 write takes up to 13 cycles. An assertion in ``port_ingress``
 (``staging_overrun``) checks that the writer never overwrites a pair that
-the hand-off still needs, and fires at 56 bytes. The ``back_to_back`` run of
-the testbench runs at the floor with both receive clocks 20 ppm fast and the
+the hand-off still needs, and fires at 56 bytes. The ``store_forward`` run of
+the testbench runs at the floor (``make bench-floor``) with both receive clocks 20 ppm fast and the
 phase of the port clock swept against ``clk``.
 
 The depth is set to the even value from the floor to 106 that brings the
