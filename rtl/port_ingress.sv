@@ -361,7 +361,14 @@ module port_ingress
   // writer stays in reset until then, so nothing overwrites the cell that is
   // still being handed off. The reader leaves reset after the port domain's
   // release has come back.
-  assign writer_rst_n = rst_n && !stop_pending;
+  // In test mode the stop request is a scan register, so the writer's reset
+  // comes from the reset pin alone.
+  reset_mux writer_reset_mux (
+    .functional_rst_n(rst_n && !stop_pending),
+    .test_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(writer_rst_n)
+  );
 
   sync_bit #(
     .STAGES(2)
