@@ -229,157 +229,61 @@ proc clock_root {} {
   return [[[lindex $loads 0] getInst] getName]
 }
 
-# registers and gates behind a clock net, without passing a gate
-proc tree_loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[tree_loads [$output getNet]]
-        }
-      }
-    } else {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-# A root gate that the builder hung below the root net is moved up onto it,
-# and the buffers that it passed go below it instead, so that its branch
-# keeps its latency behind the gate.
-proc lift_root_gate {gate root_net} {
-  set clock_pin [$gate findITerm CLK]
-  set chain {}
-  set net [$clock_pin getNet]
-  while {$net ne $root_net} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      error "clock root: [$gate getName] hangs below [$driver getName], which is no tree buffer"
-    }
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  if {[llength $chain] == 0} {
-    return 0
-  }
-
-  # gate onto the root net
-  set old_net [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $root_net
-
-  # the passed buffers again, in the same order, below the gate
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+# Each root gate with the tree buffers above it and its arrival, and the
+# latency of the registers behind each gate and of the ungated ones.
+proc report_root_gates {gates core_pins} {
   set block [ord::get_db_block]
-  lassign [$gate getLocation] x y
-  set above $gated_net
-  set index 0
-  foreach buffer [lreverse $chain] {
-    set net [odb::dbNet_create $block "[$gated_net getName]_lift_$index"]
-    $net setSigType CLOCK
-    set moved [odb::dbInst_create $block [$buffer getMaster] "[$gate getName]_lift_$index"]
-    [$moved findITerm A] connect $above
-    [$moved findITerm X] connect $net
-    $moved setLocation $x $y
-    $moved setPlacementStatus PLACED
-    set above $net
-    incr index
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $above
-  }
-
-  # the old chain, where it is left without loads
-  set net $old_net
-  while {$net ne $root_net && [input_loads $net] == 0} {
-    set driver [[$net getFirstOutput] getInst]
-    set next [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-  return [llength $chain]
-}
-
-# The root net drives the root gates and one branch for each ungated
-# cluster. Each branch is reported with its registers' latency against that
-# of the gated registers within 150 um of their centre.
-proc report_clock_root {root gates core_pins} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set root_net [[[$block findInst $root] findITerm X] getNet]
   set lines {}
-
-  # latency and place of every core register
-  set latency [dict create]
+  foreach gate $gates {
+    set levels 0
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] isPad]} {
+        break
+      }
+      incr levels
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set pin [sta::find_pin "[$gate getName]/CLK"]
+    lappend lines [format "%s: %d tree cells above it, clock arrival %.3f ns" [$gate getName] $levels \
+      [get_property $pin arrival_max_rise]]
+  }
+  set groups [dict create]
   foreach pin $core_pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+    set group ungated
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] isPad]} {
+        break
+      }
+      if {[regexp {^core\.(rx|tx|cfg)_root_gate\.} [[$driver getInst] getName] -> name]} {
+        set group $name
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        set input [[$driver getInst] findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
     set value [sink_latency $pin]
     if {$value ne ""} {
-      set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
-      dict set latency [get_full_name $pin] [list $value [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      dict lappend groups $group $value
     }
   }
-
-  # ungated branches
-  set branches {}
-  set ungated {}
-  foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal] || [lsearch -exact $gates [$iterm getInst]] >= 0} {
-      continue
+  foreach group {rx tx cfg ungated} {
+    if {![dict exists $groups $group]} {
+      error "clock root: no registers behind $group"
     }
-    set inst [$iterm getInst]
-    set sinks [list $iterm]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set sinks [tree_loads [[$inst findITerm X] getNet]]
-    }
-    set names [lmap sink $sinks {expr {"[[$sink getInst] getName]/[[$sink getMTerm] getName]"}}]
-    lappend branches [list [$inst getName] $names]
-    lappend ungated {*}$names
+    set values [dict get $groups $group]
+    lappend lines [format "%-8s %5d registers, latency %.3f to %.3f ns" $group [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
-  set others [dict remove $latency {*}$ungated]
-  foreach branch $branches {
-    lassign $branch name names
-    set values {}
-    set x 0
-    set y 0
-    foreach sink $names {
-      if {[dict exists $latency $sink]} {
-        lassign [dict get $latency $sink] value sink_x sink_y
-        lappend values $value
-        incr x $sink_x
-        incr y $sink_y
-      }
-    }
-    if {[llength $values] == 0} {
-      lappend lines "branch $name: [llength $names] loads, no register"
-      continue
-    }
-    set x [expr {$x / [llength $values]}]
-    set y [expr {$y / [llength $values]}]
-    set near {}
-    dict for {sink entry} $others {
-      lassign $entry value sink_x sink_y
-      if {abs($sink_x - $x) + abs($sink_y - $y) <= 150 * $dbu} {
-        lappend near $value
-      }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set gated_mean [expr {[llength $near] ? [tcl::mathop::+ {*}$near] / [llength $near] : "none"}]
-    lappend lines [format "branch %s at %.0f %.0f um: %d registers, latency %.3f to %.3f ns, gated registers near it %s" \
-      $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $values] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-      [expr {[llength $near] ? [format "%d at %.3f ns mean against %.3f" [llength $near] $gated_mean $mean] : "none"}]]
-  }
-  lappend lines [format "root net %s: %d root gates, %d ungated branches, %d ungated loads" [$root_net getName] \
-    [llength $gates] [llength $branches] [llength $ungated]]
   return $lines
 }

@@ -24,19 +24,30 @@ if {[info exists ::env(FLOW_TREE_LIMITS)]} {
   set tree_limits $::env(FLOW_TREE_LIMITS)
 }
 puts "tree limits: [expr {[llength $tree_limits] ? $tree_limits : {none}}]"
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# The receive clock pads' falling output is about 0.6 ns slower than their
+# rising one at the slow corner, so the builder is asked for 0.5 ns less
+# latency at the falling-edge capture registers and lockup latches, which it
+# builds as skew. It picks its own cell sizes, because four buffer sizes
+# could not make such steps.
+set fall_pins {}
+foreach clock {frx_clk atx_clk} {
+  foreach pin [all_registers -fall_clock $clock -clock_pins] {
+    lappend fall_pins $pin
+  }
+}
+set_clock_latency -0.5 $fall_pins
+puts "falling-edge capture: [llength $fall_pins] clock pins asked for 0.5 ns less latency"
+clock_tree_synthesis -latency_as_skew -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none {*}$tree_limits
 report_cts -out_file $reports/cts_tree.rpt
 
-# root gates onto the root net
+# root gates
+# The builder hangs each root gate where its branch balances the ungated
+# clusters, with the time behind the gate counted, and the root gates are
+# only checked and reported. Lifting them onto the root net, with the
+# buffers that they passed copied below them, left the core's registers 1.0
+# ns apart against 0.5 ns without it (runs/cts.rst, run C2).
 set gates [root_gates]
-if {[llength $gates] == 3} {
-  set root [clock_root]
-  set root_net [[[[ord::get_db_block] findInst $root] findITerm X] getNet]
-  set lifted [lmap gate $gates {expr {"[$gate getName] lifted by [lift_root_gate $gate $root_net] levels"}}]
-  puts [join $lifted \n]
-}
-
 # transmit leaves
 # The forwarded clocks are timed as if the toggle and launch registers of a
 # port were clocked together, so each port's 22 registers are taken off the
@@ -48,62 +59,6 @@ puts $handle [join $leaves \n]
 close $handle
 puts [join $leaves \n]
 
-# falling-edge capture
-# The receive clock pads' falling output is about 0.6 ns slower than their
-# rising one at the slow corner, so the inverters in front of the
-# falling-edge capture registers, and the lockup latches that open on the
-# falling edge, are hung one buffer higher in their trees, or two where the
-# net one buffer up is full.
-set block [ord::get_db_block]
-set raised {}
-set inverters {}
-foreach clock {frx_clk atx_clk} {
-  foreach pin [all_registers -fall_clock $clock -clock_pins] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-    set net [$iterm getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
-      if {[$driver getName] in $inverters} {
-        continue
-      }
-      lappend inverters [$driver getName]
-      set iterm [$driver findITerm A]
-      set net [$iterm getNet]
-      set driver [[$net getFirstOutput] getInst]
-    }
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      error "falling-edge capture: [get_full_name $pin] hangs from [$driver getName], not a tree buffer"
-    }
-    set target ""
-    for {set level 0} {$level < 2 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {incr level} {
-      set above [[$driver findITerm A] getNet]
-      set loads 0
-      foreach load [$above getITerms] {
-        if {[$load isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads < 8} {
-        set target $above
-        break
-      }
-      set driver [[$above getFirstOutput] getInst]
-    }
-    if {$target ne ""} {
-      $iterm disconnect
-      $iterm connect $target
-      lappend raised "[get_full_name $pin] from [$net getName] to [$target getName]"
-    } else {
-      lappend raised "[get_full_name $pin] stays on [$net getName], the two nets above are full"
-    }
-  }
-}
-set handle [open $reports/cts_falling_capture.txt w]
-puts $handle [join $raised \n]
-close $handle
-puts "falling-edge capture: [llength [lsearch -all -glob $raised {* to *}]] of [llength $raised] sinks hung higher"
-
 # test clock branches
 estimate_parasitics -placement
 set core_pins [core_sinks]
@@ -113,10 +68,10 @@ puts $handle [join $branches \n]
 close $handle
 puts [join $branches \n]
 
-# ungated branches against the gated registers near them
+# root gates and the registers behind them
 if {[llength $gates] == 3} {
   estimate_parasitics -placement
-  set lines [concat $lifted [report_clock_root $root $gates $core_pins]]
+  set lines [report_root_gates $gates $core_pins]
 } else {
   set lines [list "no root gates in this netlist"]
 }

@@ -17,20 +17,10 @@ GRID = 0.005
 # sites and rows meet every 30.24 um (63 sites, 8 rows)
 SITE_AND_ROW = 30.24
 
-# Each receive port's registers (capture, staging and reader) are held in a
-# region at the band's end beside its pads, so that the port's clock tree
-# stays short. Only registers keep their hierarchical names after synthesis,
-# so the region is sized for them at 30% and left open to other cells, and
-# the read multiplexers settle beside their registers instead of walling the
-# region's edge with wires.
-# The atx registers are left free: at the east end of the transmit band the
-# region met the spine opening, the clock root and the handler, and the
-# global route overflowed there at every size tried.
-INGRESS = {"frx": "core.frx_ingress."}
-INGRESS_DENSITY = 0.30
-# The fences stop short of the spine, so that the traffic between the
-# directions and the clock trunk keep a channel through the spine openings.
-INGRESS_CHANNEL = 90.0
+# The ungated registers that belong to no port (timer ticks, counter pulses,
+# resets and the MBIST start) are held in the spine's east opening beside
+# the root gates, so that the ungated branch of the clock tree stays short.
+ROOT_CLUSTER_DEPTH = 150.0
 
 # keep-outs around the macros
 HALO_PIN = 25.0
@@ -89,16 +79,14 @@ def read_lef_sizes(paths):
 
 def read_instances(path):
     counts = {}
-    names = {}
     pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
     skip = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
     text = open(path).read()
-    for master, name in pattern.findall(text):
+    for master, _name in pattern.findall(text):
         if master in skip:
             continue
         counts[master] = counts.get(master, 0) + 1
-        names[name.lstrip("\\")] = master
-    return counts, names
+    return counts
 
 
 def scan_twin(master):
@@ -116,7 +104,7 @@ def main():
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
-    counts, names = read_instances(args.netlist)
+    counts = read_instances(args.netlist)
     unknown = sorted(m for m in counts if m not in sizes)
     if unknown:
         sys.exit("floorplan: no LEF for %s" % ", ".join(unknown))
@@ -236,25 +224,9 @@ def main():
             pad_centres[entry] = position + PAD_WIDTH / 2
             position += PAD_WIDTH + PAD_GAP
 
-    # ingress staging beside its port's pads, at the west and east ends of its band
-    def fenced_area(prefix):
-        area = 0.0
-        for name, master in names.items():
-            if name.startswith(prefix) and classes[master] == "CORE":
-                twin = scan_twin(master)
-                width = sizes[twin][0] if twin else sizes[master][0]
-                area += width * sizes[master][1]
-        if area == 0.0:
-            sys.exit("floorplan: no cells under %s" % prefix)
-        return area * (1.0 + TREE_AND_REPAIR)
-
-    receive_low = upper_back + spine_height + HALO_PIN
-    transmit_low = core_ly + south_height + HALO_PIN
-    fence_height = receive_band - INGRESS_CHANNEL
-    frx_width = snap(fenced_area(INGRESS["frx"]) / (fence_height * INGRESS_DENSITY), SITE_AND_ROW, up=True)
-    ingress = {
-        "frx": (core_lx, receive_low + INGRESS_CHANNEL, core_lx + frx_width, receive_low + receive_band),
-    }
+    # root cluster in the spine's east opening, between the two macro rows
+    root_cluster = (core_ux - ROOT_CLUSTER_DEPTH, lower_back - spine_height,
+                    core_ux, upper_back + spine_height)
 
     north_end = core_lx + row_width(NORTH_ROW) + HALO_SIDE
     clusters = {
@@ -279,10 +251,7 @@ def main():
         for port, box in clusters.items():
             out.write("  {%s %.3f %.3f %.3f %.3f}\n" % ((port,) + tuple(snap(v, GRID) for v in box)))
         out.write("}\n")
-        out.write("set fp_ingress {\n")
-        for port, box in ingress.items():
-            out.write("  {%s %s %.3f %.3f %.3f %.3f}\n" % ((port, INGRESS[port]) + tuple(snap(v, GRID) for v in box)))
-        out.write("}\n")
+        out.write("set fp_root_cluster {%.3f %.3f %.3f %.3f}\n" % tuple(snap(v, GRID) for v in root_cluster))
         out.write("set fp_pads {\n")
         for row, position, kind, entry in pad_plan:
             master = SUPPLY_PADS.get(entry, "-")
@@ -302,7 +271,6 @@ def main():
         "placed utilization at start    %10.1f %%" % ((placed_area + macro_area) / core_side ** 2 * 100),
         "receive band height            %10.1f um" % receive_band,
         "transmit band height           %10.1f um" % transmit_band,
-        "frx ingress region width       %10.1f um" % frx_width,
         "north row opening (east)       %10.1f um" % north_opening,
         "south row opening (west)       %10.1f um" % south_opening,
         "spine openings (each end)      %10.1f um" % spine_opening,

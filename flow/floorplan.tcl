@@ -233,27 +233,27 @@ foreach entry $fp_clusters {
   puts "floorplan: [llength [lsort -unique $members]] cells of $port in their launch cluster"
 }
 
-# ingress regions
-# Every register of a receive port goes into the region at its band's end
-# beside the port's pads; other cells may share it.
-foreach entry $fp_ingress {
-  lassign $entry port prefix x1 y1 x2 y2
-  set region [odb::dbRegion_create $block "${port}_ingress"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-  set group [odb::dbGroup_create $region "${port}_ingress"]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0} {
-      $group addInst $inst
-      incr members
-    }
+# root cluster
+# The registers that the clock pad's net drives, outside the ports' own
+# clusters, go into the region beside the root gates.
+set region [odb::dbRegion_create $block root_cluster]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $fp_root_cluster {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region root_cluster]
+set members 0
+foreach iterm [[[[$block findInst pad_clk] findITerm p2c] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [string match *lgcp* [[$inst getMaster] getName]]
+      || [regexp {^core\.(frx|atx)_ingress\.|^core\.(ftx|arx)_egress\.} [$inst getName]]} {
+    continue
   }
-  if {$members == 0} {
-    error "floorplan: no cells under $prefix"
-  }
-  puts "floorplan: $members cells of $port in their ingress region"
+  $group addInst $inst
+  incr members
 }
+if {$members == 0} {
+  error "floorplan: no ungated registers for the root cluster"
+}
+puts "floorplan: $members ungated registers in the root cluster"
 
 # supply ports on the bond edge of each supply pad
 foreach inst [$block getInsts] {

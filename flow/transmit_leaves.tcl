@@ -32,9 +32,6 @@ proc hang_transmit_cluster {port} {
     error "transmit leaves: $port has [llength [dict get $edges rise]] rising-edge registers, not 11"
   }
 
-  # latency that the tree gave the rising-edge registers
-  set leaf_latency [mean_arrival [lmap sink [dict get $edges rise] {lindex $sink 0}] rise]
-
   # the leaf that holds most rising-edge registers, and the net above it
   set counts [dict create]
   foreach sink [dict get $edges rise] {
@@ -47,25 +44,6 @@ proc hang_transmit_cluster {port} {
   }
   set parent [[$leaf_buffer findITerm A] getNet]
 
-  # The root and its two branch cells add two levels, so the cluster hangs
-  # up to two buffers further up, where the net there has room.
-  for {set level 0} {$level < 2} {incr level} {
-    set driver [[$parent getFirstOutput] getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      break
-    }
-    set above [[$driver findITerm A] getNet]
-    set loads 0
-    foreach iterm [$above getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads >= 8} {
-      break
-    }
-    set parent $above
-  }
   set old_nets {}
   foreach sink $sinks {
     set name [[[lindex $sink 0] getNet] getName]
@@ -159,10 +137,11 @@ proc hang_transmit_cluster {port} {
 
   # The falling-edge registers see the source's falling edge, which reaches
   # the tree later than the rising one, mostly in the clock pad (about
-  # 0.6 ns at the slow corner). The cluster is therefore moved up the tree
-  # until the mean of its two edges' latencies is the leaf's latency, so
-  # that its falling-edge registers stay within the rising ones' spread.
-  # It goes to the buffer net with room whose arrival is nearest.
+  # 0.6 ns at the slow corner). The cluster hangs first from the net above
+  # its leaf and is then moved up the tree until the mean of its two edges'
+  # latencies is the mean latency of the core's registers, so that the
+  # cluster straddles them. It goes to the buffer net with room whose
+  # arrival is nearest.
   estimate_parasitics -placement
   set rising {}
   set falling {}
@@ -173,7 +152,7 @@ proc hang_transmit_cluster {port} {
       lappend falling [lindex $sink 0]
     }
   }
-  set excess [expr {([mean_arrival $rising rise] + [mean_arrival $falling fall]) / 2 - $leaf_latency}]
+  set excess [expr {([mean_arrival $rising rise] + [mean_arrival $falling fall]) / 2 - [core_latency]}]
   set arrival [net_arrival $parent]
   set best $parent
   set best_arrival $arrival
@@ -224,6 +203,16 @@ proc mean_arrival {iterms edge} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise] - $offset}]
   }
   return [expr {$sum / [llength $iterms]}]
+}
+
+# mean rising arrival at the core's own registers
+proc core_latency {} {
+  set sum 0.0
+  set pins [core_sinks]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 # rising arrival at the driver of a clock net
