@@ -415,12 +415,12 @@ In test mode both receive domains are clocked from ``clk`` through
 Clock gating
 ~~~~~~~~~~~~
 
-Three root gates sit right after the clock root, beside the ``clk`` pad's
-entry at the east end of the spine: ``rx_root_gate`` and ``tx_root_gate``
-gate a whole direction each, and ``cfg_root_gate`` gates the configuration
+Three root gates, ``rx_root_gate``, ``tx_root_gate`` and ``cfg_root_gate``,
+are placed beside the clock root at the east end of the spine. ``rx`` and
+``tx`` gate a whole direction each, and ``cfg`` gates the configuration
 handler. Every other clock gate of the core clock hangs below one of them, so
-the trunk from the root to the gates stays short and is the only part of the
-tree that runs while the chip is idle.
+that only the trunk to the root gates and the ungated branch run while the
+chip is idle.
 
 .. list-table::
    :header-rows: 1
@@ -433,101 +433,104 @@ tree that runs while the chip is idle.
        monitor engines, builder, FIFO logic and egress loading, with the
        bank-engine and egress-lane gates below
      - a cell is staged or in flight anywhere between the ingress reader and
-       the egress buffer, the direction's timer scan runs its burst, a hand-off
-       from the other direction or a configuration access to its banks waits,
-       (``rx`` only) a response or alarm event waits until its cell is loaded
-       into the ``arx`` egress buffer, during the table clear and MBIST
+       the egress buffer, the egress holds unsent bytes, the direction's
+       timer scan runs its burst, a hand-off from the other direction or a
+       configuration access to its banks waits, (``rx`` only) a response or
+       alarm event waits until its cell is loaded into the ``arx`` egress
+       buffer, during the table clear and MBIST
    * - ``cfg``
-     - the handler's command and response queues, register file and counters
-     - a configuration cell, a command, a response or an alarm event is
-       pending or being handled
+     - the handler's command and response queues, register file and counters,
+       and the MBIST sequencer behind a gate of its own
+     - a configuration cell, a command, a response, an alarm event or a
+       counter pulse is pending or being handled, and while MBIST runs
 
-Register groups with a load enable (register file, counters, queues, table
-access) have a ``clock_gate`` instance of their own below the root gates, so
-the gating does not depend on synthesis inferring it.
+Register groups with a load enable (counters, settings, queues, table access,
+egress byte choice) have a ``clock_gate`` instance of their own below the
+root gates, so the gating does not depend on synthesis inferring it.
 
 The ungated branch holds only what must run while the chip is idle: the timer
-tick counters and scan starts, the enable logic of the root gates, the pointer
-and reset synchronizers with each ingress port's pointer compare, each egress
-port's launch registers and forwarded-clock divider, and the MBIST start. It
-is limited to 300 flip-flops in a few clusters, each on its own branch from
-the root, balanced to the latency of the gated branches at the cluster, so
-the root net drives the three root gates and those branches and nothing else.
+tick counters and scan starts, the registered counter pulses that open
+``cfg``, the reset synchronizers and port run bits, the pointer and reset
+synchronizers with each ingress port's pointer compare, each egress port's
+launch registers, ready synchronizer and forwarded-clock divider, and the
+MBIST start. It holds 189 flip-flops, against a limit of 300. Those that
+belong to no port are placed in a region in the spine's east opening beside
+the root gates, and the others sit with their port.
 
-In each receive port domain, idle cells are dropped at the header, so while
+The tree builder balances the gated branches against the ungated ones with
+the delay behind each gate counted. It hangs the root gates three to nine
+tree cells below the clock pad, where their clock arrives 1.5 to 2.2 ns
+after it at the slow corner, because the ungated registers at the ports need
+about 4 ns to be reached. Hanging the root gates on the root net instead, with
+the skipped buffers copied below them, left the core's registers 1.0 ns
+apart, against 0.5 ns as built (Clock tree record). The trunk ahead of the
+root gates and the ungated branch draw 1.07 mW while the chip is idle.
+
+In each receive port domain idle cells are dropped at the header, so while
 the chip is idle only the capture registers, the header check and the write
-pointer are clocked. The staging buffer is placed beside its port's pads, to
-keep that domain's tree short.
+pointer are clocked behind the port's own clock. The staging buffer is not
+fenced beside its port's pads: such a region at the west end of the receive
+band pushed the ``rx.pm0`` read-data registers away from the macro, and the
+``frx`` port tree with it drew no less than the ``atx`` tree without one
+(0.38 against 0.36 mW idle), so the port trees span their bands.
 
-Every gate is opened by its test enable in test mode. The gates lengthen the
-tree and tighten skew and fast-corner hold, so the tree is built with its
-gates in place.
+The receive clock pads' falling output is about 0.6 ns slower than their
+rising one at the slow corner. The tree builder is asked for 0.5 ns less
+latency at the falling-edge capture registers and builds the difference as
+skew, and each transmit cluster is hung where the mean of its two edges'
+latencies meets the core's mean latency.
 
-Idle power budget
-~~~~~~~~~~~~~~~~~
+Every gate is opened by its test enable in test mode, and in test mode every
+asynchronous reset, the port writer's included, comes from the reset pin
+alone.
+
+Idle power
+~~~~~~~~~~
 
 Idle standard-cell power, with idle cells only on both receive ports and the
 timers running at the production tick of 1 ms, must be at most 15% of the
-full-load standard-cell power. The table shares that limit out block by block.
-The estimates take 0.040 pJ for each clock cycle of a flip-flop, including
-its share of the tree, and 0.030 pJ for each cycle at a clock gate's input,
-at the typical corner. Flip-flop counts are those expected before synthesis,
-about 6,000 in all. Synthesis gives 8,079 at 54 staged bytes, so the estimates
-are low until the measured figures replace them. Leakage is below 0.05 mW at
-every corner and is left out.
+full-load standard-cell power, measured on the same routed netlist, and the
+design aims at 10%. ``make check-idle-power`` simulates the final netlist in
+the ``workload`` run's load window and in two production ticks of the
+``idle_production`` case, and reads the power at the typical corner with the
+extracted wires. Macros and pads are left out. On the routed layout L10 it
+measures:
 
 .. list-table::
    :header-rows: 1
 
    * - Block
-     - Full load, estimate (mW)
-     - Idle, estimate (mW)
-     - Idle budget (mW)
-   * - ingress ports (2), capture and lane gates running in the port domain
-     - 0.94
-     - 0.33
-     - 0.50
-   * - egress ports (2), divider and launch registers running
-     - 1.11
-     - 0.11
-     - 0.20
-   * - direction pipelines (2), behind the ``rx`` and ``tx`` gates
-     - 11.46
-     - 0.00
-     - 0.10
-   * - bank engines (10), open only for requests
-     - 0.96
-     - 0.06
-     - 0.15
-   * - timer scans (2), tick counters free-running
-     - 0.27
-     - 0.23
-     - 0.35
-   * - configuration handler, registers gated by load
-     - 1.00
-     - 0.19
-     - 0.40
-   * - MBIST sequencer and collars
-     - 0.05
-     - 0.05
-     - 0.10
-   * - clock trunk, resets and synchronizers
+     - Full load (mW)
+     - Idle (mW)
+   * - clock trunk ahead of the root gates and the ungated branch
+     - 1.07
+     - 1.07
+   * - receive port clock trees (``frx``, ``atx``)
+     - 0.67
+     - 0.67
+   * - ingress ports, capture and header check in the port domains
+     - 1.37
+     - 0.53
+   * - timer scans, tick counters running
+     - 0.53
      - 0.21
-     - 0.22
-     - 0.35
-   * - reserve
-     -
-     -
-     - 0.25
-   * - total
-     - 16.0
-     - 1.17 (7.3%)
-     - 2.40 (15%)
+   * - egress ports, divider and launch registers running
+     - 1.39
+     - 0.19
+   * - configuration register file
+     - 0.06
+     - 0.05
+   * - everything behind the root gates and the other cells
+     - 22.10
+     - 0.65
+   * - standard cells
+     - 27.19
+     - 3.37 (12.4%)
 
-The budgets scale with the measured full-load power. Both figures are
-measured on the routed netlist with the activity of the testbench's
-``workload`` and ``idle`` runs, and a block over its budget is named in the
-run record. No such measurement has been made yet.
+The ports run at line rate whatever the traffic, and the trunk and the
+ungated branch run on every core cycle, so together they take three quarters
+of the idle figure. The rest follows traffic: the root gates open only for
+the timer bursts, at most 22 slots in every 1,458.
 
 Resets
 ------

@@ -361,3 +361,79 @@ measured with one corner loaded in the reports, but repair saw both corners
 at once and left the transmit ports to the balance set at placement. The
 receive trees are longer than the plan's. The builder's skew limit is not
 used.
+
+Revised design: root gates and the scan-mode spread
+---------------------------------------------------
+
+Run C1 (on L9's placement) hung each receive clock mux's test input where
+the scan-mode spread of core and port sinks is least. The builder had given
+that input a branch of its own, timed like a register, so in scan capture
+the port domain's tree came on top of the core's latency. The sign-off
+command's skew figure over every mode fell from 0.845 to 0.628 ns (routed,
+slow corner), with functional setup at 0.512 ns.
+
+The revised RTL has three root gates. In L10a the flow lifted each gate
+onto the root net and copied the buffers that it passed below it. The core's
+registers then spread 1.01 ns on placement wires at the clock tree stage,
+against 0.81 ns with the gates left where the builder hung them (both with
+the old falling-edge step). The lift was dropped. The builder balances the
+gated branches against the ungated ones with the time behind each gate
+counted, and hangs the root gates 3 to 9 tree cells below the pad.
+
+The receive ports' falling-edge registers were 0.5 to 1.1 ns later than the
+rest of their domain (frx 1.98 to 3.07 ns, midway latency at the tree
+stage), because rehanging them by hand found full nets. They are now asked
+for 0.5 ns less latency, which the builder makes as skew once it may pick
+its own cell sizes (with four buffer sizes it missed by 0.49 ns). The
+transmit clusters are hung where the mean of their two edges meets the core's
+mean latency, instead of the leaf's. Latency at the tree stage, midway
+between early and late, slow corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - L10a, gates lifted
+     - no lift
+     - no lift, falling edge as skew
+     - and clusters centred
+   * - ``clk``, behind ``rx``, ``tx``, ``cfg``
+     - not split
+     - 3.87 to 4.12
+     - 4.11 to 4.26
+     - 3.77 to 3.92
+   * - ``clk``, ungated
+     - not split
+     - 3.82 to 4.33
+     - 3.87 to 4.57
+     - 3.61 to 4.20
+   * - ``frx_clk``
+     - 1.83 to 2.76 (report)
+     - 1.98 to 3.07
+     - 2.44 to 3.08
+     - 2.40 to 2.99
+   * - ``atx_clk``
+     - 1.66 to 2.26 (report)
+     - 1.92 to 2.66
+     - 2.57 to 2.75
+     - 2.57 to 2.70
+
+On the routed layout L10 ``make check-skew`` gives, both edges together:
+
+::
+
+   domain   corner   both   rise   fall  sinks   latency (ns)
+   clk      slow    0.559  0.393  0.126   6897   3.504 to 4.063
+   frx_clk  slow    0.238  0.238  0.083    755   2.117 to 2.356
+   atx_clk  slow    0.162  0.162  0.085    755   2.349 to 2.511
+   CHECK-SKEW PASS worst spread 0.559 ns within 0.7 ns, 3 domains at 3 corners
+
+and the sign-off command (``--only slack,clocks,electrical``) passes all
+three checks with a skew figure of 0.552 ns over every mode, port skew 0.387
+ns, setup slack 0.498 ns and hold slack 0.022 ns.
+
+Run L10b kept an ``frx`` region beside the pads. Its sign-off timing missed
+setup by 0.595 ns (``tx.sequencer.state`` to the ``tx.ctx`` macro's
+``A_MEN``), and nine ``rx.pm0`` read-data pins drove 77 fF against 64,
+because the region took the rows under the macro's pin edge. L10 drops the
+region.

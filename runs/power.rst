@@ -90,3 +90,47 @@ one always-clocked scan flop at the same activity). With the open timer idle
 is 21.5 mW against 41.1 mW at full load (52.2%), so the verdict is the same.
 The 62 port nets have no metal between pad and port and are extracted with
 connection faults allowed; they feed only pads.
+
+Revised design
+--------------
+
+With the root gates lifted onto the root net (L10a), ``make
+check-idle-power`` measured 4.027 mW idle against 26.774 mW at full load,
+15.04%. The largest idle item was the root net's tree, 1.625 mW in 141
+buffers (16 of them ``buf_16``): the ungated registers were spread over the
+core, so the builder ran an H-tree to every corner. In L10 the ungated
+registers that belong to no port sit beside the root gates:
+
+::
+
+   group                 full load mW    idle mW
+   sequential                  10.443      0.970
+   combinational                2.832      0.230
+   clock network               13.918      2.170
+   standard cells              27.193      3.370
+   CHECK-IDLE-POWER PASS idle 3.370 mW full 27.193 mW ratio 12.39% limit 15%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, idle (mW)
+     - L10a
+     - L10
+   * - root net's tree (trunk and ungated branch)
+     - 1.625
+     - 1.071
+   * - receive port trees
+     - 0.745
+     - 0.669
+   * - ingress ports
+     - 0.542
+     - 0.530
+   * - standard cells
+     - 4.027 (15.04%)
+     - 3.370 (12.39%)
+
+The aim of 10% is not reached. The ports run at line rate with idle cells,
+and the trunk and the ungated branch run on every cycle; these take three
+quarters of the idle figure. Sharing one tick counter between the two
+directions, or hanging the root gates higher with ungated branches of their
+own, would take some of it; neither was tried.

@@ -275,6 +275,86 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - see the sign-off record
      - as L9
+   * - C1
+     - 05:45 (26 Dec)
+     - L9's placement; each receive clock mux's test input hung where the
+       scan-mode spread is least
+     - detailed route
+     - 0.51
+     - 0
+     - 0.17 / 0.06
+     - 0
+     - 0
+     - as L9
+   * - R1
+     - 06:02 (26 Dec)
+     - revised RTL (store in the staging buffer, root gates), 64 staged
+       bytes, core fixed at 1,995.84 um; frx and atx registers fenced at 55%
+       beside their pads
+     - global route
+     - not reported
+     - not reported
+     - not reported
+     - 4
+     - not routed
+     - not reported
+   * - R2
+     - 06:05 (26 Dec)
+     - fences stop 90 um short of the spine
+     - global route
+     - not reported
+     - not reported
+     - not reported
+     - 10
+     - not routed
+     - not reported
+   * - R3
+     - 06:08 (26 Dec)
+     - inclusive regions sized at 30% and 25%
+     - global route
+     - not reported
+     - not reported
+     - not reported
+     - 1 and 216
+     - not routed
+     - not reported
+   * - L10a
+     - 06:13 (26 Dec)
+     - frx region only, root gates lifted onto the root net
+     - detailed route
+     - 0.22
+     - 0
+     - 0.20 / 0.08
+     - 0
+     - 0
+     - not reported
+   * - L10b
+     - 06:28 (26 Dec)
+     - root gates left where the builder hangs them, falling-edge capture as
+       skew, transmit clusters centred on the core
+     - detailed route
+     - 0.35 (-0.60 by the sign-off timing)
+     - 0
+     - 0.15 / 0.06
+     - 0
+     - 0
+     - not reported
+   * - L10
+     - 06:45 (26 Dec)
+     - no frx region; ungated registers in a root cluster beside the root
+       gates; writer reset bypassed in test mode (commit 5d14415)
+     - detailed route
+     - 0.48 (0.498 by the sign-off timing)
+     - 0
+     - 0.08 / 0.05 (0.022 fast by the sign-off timing)
+     - 0
+     - 0
+     - 2,109,713
+
+Runs C1 to L10 are described in ``cts.rst`` (clock tree) and
+``power.rst`` (idle power). R1 to R3 stopped at global route on overflow at
+the east end of the transmit band and at the west spine opening. L10 is the
+layout of the revised design.
 
 The three runs on the fanout trees were first made between 20:00 and 20:09
 and repeated at 20:44 and 20:45 from copies of the flow, so that each row
