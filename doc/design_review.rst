@@ -207,17 +207,18 @@ specification alone, by working concrete cases through it. The findings:
        cells, because ``atx_ready`` falls only with room for fewer than two
        cells, so later user cells wait about 488 cycles.
      - moderate
-     - Open. The latency limit holds with the FIFO empty, but the backlog
-       should drain; lowering ``atx_ready`` while more than two places are
-       held is the proposed fix. No run covers it yet.
+     - Fixed in the design: ``atx_ready`` falls while the transmit FIFO
+       holds more than two places, so the backlog drains to two cells. No
+       run yet sends six inserted cells and measures the drain.
    * - SF-2
      - With ``ftx_ready`` low for 100 slots, the 64-slot release of
        ``atx_ready`` can stay in force, so later inserted cells cost dropped
        user cells.
      - moderate
-     - Open. The restart of the 64-slot count must be stated and tested;
-       ``backpressure`` holds ``ftx_ready`` and ``arx_ready`` for 200 slots
-       but does not follow this sequence.
+     - Fixed in the Interface specification: the 64-slot count starts again
+       once the FIFO holds two cells or fewer. ``backpressure`` holds
+       ``ftx_ready`` and ``arx_ready`` for 200 slots; no run yet follows the
+       restart.
    * - SF-3
      - At full receive load no response can be inserted, and the documents
        both promised one response a command and counted dropped responses.
@@ -244,9 +245,11 @@ specification alone, by working concrete cases through it. The findings:
      - A cell cut by a transmit-port reset never sends its last byte, so it
        might never free its FIFO place.
      - moderate
-     - Open. ``reset_mid`` and ``reset_together`` reset ``ftx`` and ``arx``
-       in mid-cell and then pass traffic, which would show lost places, but
-       no run counts the places afterwards.
+     - Open. A cut cell's FIFO place is freed when its last byte leaves the
+       FIFO, which the egress reads on whether the port is up or not.
+       ``reset_mid`` and ``reset_together`` reset ``ftx`` and ``arx`` in
+       mid-cell and then pass traffic, which would show lost places, but no
+       run counts the places afterwards.
    * - SF-7
      - The 44-byte floor leaves 0.39 cycles of margin, and the latency creeps
        when the receive clock runs 20 ppm fast with no idle cells.
@@ -263,9 +266,13 @@ specification alone, by working concrete cases through it. The findings:
      - An inserted cell and two FPM markers can pass the six-cell check in the
        same cycle.
      - minor
-     - Open. The design gives the last free place to a marker only when the
-       parser does not claim it in the same cycle; inserted cells are not
-       yet counted against markers in that cycle.
+     - Listed. With the store in the staging buffer, the cell that ends a
+       block has taken its place before its markers ask, and a user cell's
+       claim wins over a marker in one cycle. An inserted cell and two
+       markers can still pass the six-cell check together and bring the FIFO
+       from five to eight places, which leaves one for the next user cell, so
+       no user cell is dropped; the six-cell limit is exceeded by two for at
+       most a slot.
    * - SF-10
      - "A cut cell never leaves" contradicted the transmit-port reset, which
        sends a runt.
@@ -276,25 +283,22 @@ specification alone, by working concrete cases through it. The findings:
 Open points
 -----------
 
-Four points of the plan's reviews are still open, besides SF-1, SF-2, SF-6
-and SF-9 above, and are tracked here until they close.
+Two points of the plan's reviews stay open, besides SF-6 above.
 
 - R2-1 leaves the growth of a receive block unbounded. With user cells in
   every slot, no idle cell and six entries in the FIFO, no block can end, and
   after 65,536 cells (about 45 ms) the count wraps and the far end misreports
-  the block. The Interface specification states this limit but does not
-  bound it.
-- R2-2 counts F4 blocks over PTI 0xx cells only. A far end that counts F5 OAM
-  cells in its F4 blocks will disagree whenever F5 OAM cells ride the VP, so
-  both ends must count the same way.
-- R2-3 meets the port windows on the placed design with the full duty
-  allowance, with an ideal core clock and estimated wires. It closes when
-  sign-off on the routed layout meets them at both corners.
-- R2-5 has the capture mode in the constraints and in the sign-off
-  configuration. On the placed design its only hold misses are those at the
-  SRAM inputs that the functional mode shows too (-0.479 ns slow, -0.203 ns
-  fast), which wait for the clock tree. It closes when hold is met in the
-  capture mode on the routed layout.
+  the block. It is listed, not fixed: it needs the ``frx`` line to carry no
+  idle cell for 45 ms while the FIFO stays at six cells, which a framer that
+  adapts the rate with idle cells does not do, and the Interface
+  specification states the limit.
+- R2-2 counts F4 blocks over PTI 0xx cells only. The Interface specification
+  (Block source) now states which cells an F4 block counts and that a far
+  end must leave F5 OAM cells and PTI 11x cells out of its blocks to agree.
+
+R2-3 and R2-5 are closed by the sign-off timing of the routed layout, which
+meets the port windows in every mode at every corner and hold in scan
+capture (run L10, sign-off slack 81 of 81 items).
 
 Review of the revision after the first full pass
 ------------------------------------------------
