@@ -105,6 +105,11 @@ from = ["core.port_run"]
 reason = "port reset from the core, asserted at once and released through the port domain's reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["core.frx_ingress.stop_pending", "core.atx_ingress.stop_pending"]
+reason = "a receive port's writer held in reset from the core until a started hand-off has ended, asserted at once and released through the port domain's reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["core.frx_ingress.port_reset.stage[1]", "core.atx_ingress.port_reset.stage[1]"]
 reason = "release of a receive port's reset, returned to the core through a two-stage synchronizer"
