@@ -19,8 +19,8 @@ judged. ``frx_clk`` and ``atx_clk`` run free with a nominal period of three
 core periods, a start phase of their own, and an offset in parts per million
 that a run can change. Their edges are placed on an absolute time grid, so an
 offset of a few ppm is kept exactly over a long run. Receive data changes half
-way between port clock edges. ``test_mode``, ``scan_en`` and ``scan_in`` are
-held at 0.
+way between port clock edges. ``scan_en`` and ``scan_in`` are held at 0, and
+so is ``test_mode`` except in one chip reset of ``reset_mid``.
 
 Each run reads seven files from ``tests/cases/RUN/``: the two receive-port
 streams, a control stream, two key tables and the expected cells of the two
@@ -31,8 +31,8 @@ stream can also idle until its next byte falls on a rising or a falling
 port clock edge, until ``atx_ready`` is high, or until the first bytes of a
 given response have left ``arx``. The ``atx`` driver starts no cell while
 ``atx_ready`` is low. The control stream applies resets, starts memory BIST,
-holds ``ftx_ready`` and ``arx_ready``, and opens the window in which cell
-rates are measured.
+holds ``ftx_ready`` and ``arx_ready``, sets ``test_mode``, and opens the window
+in which cell rates are measured.
 
 The transmit ports are captured on both edges of their forwarded clocks. A
 byte that changes less than 3.5 ns from a forwarded edge is an error. This
@@ -73,12 +73,17 @@ entry reached its least count, the runt counts stayed within the run's limit
 and no check fired. The last line is ``BENCH PASS`` or ``BENCH FAIL``. Every
 run has a watchdog in core cycles.
 
-Two checks are turned on by a run. With the latency check on, every probe
+Three checks are turned on by a run. With the latency check on, every probe
 cell must leave within ``24.5 + 1.5 x STAGE_BYTES`` core cycles of its first
 byte, measured as for the ``latency_cycles`` figure below, with
 ``STAGE_BYTES`` read from ``oam_pkg``. A command cell can be timed. Its
 response must then start on ``arx`` within the run's response limit, counted
-from the forwarded edge that captures the command's last byte.
+from the forwarded edge that captures the command's last byte. With a restart
+limit on a transmit port, a cell that follows a runt on that port must start
+within the limit of the runt's last byte. The ``reset_together`` run sets 113
+cycles on ``ftx``: the 48-cycle port reset, which starts within a byte time
+of the runt's last byte, and the 64 cycles in which a waiting cell must start
+after the reset (Readings of the specification).
 
 Other checks run all the time: no transmit port sends ``valid`` and
 ``atx_ready`` stays low while ``rst_n`` is low and during memory BIST,
@@ -178,10 +183,13 @@ Runs
        on ``frx`` started in the byte time in which ``atx_ready`` rises after
        ``rst_n``; a cell on ``frx`` started as the ``PORT_RESET`` response
        starts on ``arx``; a cell on ``frx`` paused after 20 bytes across its
-       port's reset and finished with 33 valid bytes after the response
+       port's reset and finished with 33 valid bytes after the response;
+       last, ``rst_n`` for 16 cycles with ``test_mode`` at 1, then a
+       functional chip reset and traffic
      - traffic after each reset, the first cells after each reset arrive,
        the paused cell never leaves, registers back at reset values, tables
-       cleared, ``mbist_done`` and ``mbist_fail``
+       cleared, ``mbist_done`` and ``mbist_fail``; ``atx_ready`` low and no
+       ``valid`` on the transmit ports while ``rst_n`` is low in test mode
      - reset requirements, DR-12
    * - ``reset_min``
      - from a random start; ``rst_n`` at 16 cycles in each of the 45 core
@@ -206,6 +214,14 @@ Runs
      - as ``reset_min``, runts at most one a transmit reset, ``mbist_done``
        cleared by ``mbist_start`` and by ``rst_n``
      - DR-11, DR-12
+   * - ``reset_together`` (end)
+     - ``PORT_RESET`` of ``ftx`` with three cells held back by ``ftx_ready``
+       and more behind the command, ``ftx_ready`` released 0 to 168 cycles
+       after the held cells in 29 steps, so that the reset meets the backlog
+       at a different byte each time
+     - the cell after the cut starts on ``ftx`` within 113 cycles of the
+       runt's last byte, every cell sent after the reset arrives
+     - restart after a transmit-port reset
    * - ``vp_vc``
      - transmit VP 7 with FPM source and CC source over VCs 7/40 and 7/41
        (with PTI 0xx variety), VC 7/50 with CC source whose F5 CC cells fall
@@ -264,9 +280,12 @@ Runs
    * - ``fibre_cut``
      - 512 receive connections with consecutive keys and CC sink, events and
        RDI; a refused 513th key; a CC cell each, then none, with the tick cut
-       from 2,000 to 24 slots; commands during the event storm
-     - one LOC event a connection, at least one RDI cell a connection, every
-       response, ``RSP_DROPS``
+       from 2,000 to 24 slots; 24 transmit connections with CC sink and
+       events, added just before the cut, whose events meet the receive
+       storm at the response queue; commands during the event storm
+     - one LOC event a connection in each direction, so that no event is
+       lost where both directions offer one, at least one RDI cell a
+       receive connection, every response, ``RSP_DROPS``
      - DR-03, R2-4
 
 Figures
@@ -384,39 +403,91 @@ unknown start and the stuck bit is caught in all ten macros.
 Mutation score
 --------------
 
-The sign-off mutant check draws 30 mutants over all modules, of which the
-runs catch 25 (83.3%, against a bar of 85%). Traced through the RTL, none of
-the five survivors changes a pin in a way that the Interface specification
-fixes, so no test from the specification can catch them. The effects below
-come from that reading. Only mutant 1 was also simulated.
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. On the current RTL the runs catch 24 of the 30 (80%, against a
+bar of 85%) and 17 of the 20 (85%, against 70%). Three runs were extended for
+survivors of the draw, and each new check was seen to fail on its mutant:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Effect at the pins
+     - Caught by
    * - 1
-     - a discarded cell's remaining bytes reach the transmit port after a
-       transmit-port reset ends
-     - the port drops them as bytes outside a cell, so the next cell starts
-       later (by 4.5 and 13.5 cycles at two of the eight ``ftx`` cuts of
-       ``reset_together``); the specification fixes no restart time
-   * - 9
-     - a cell dropped at a full FIFO also rewrites word 1 of the slot last
-       stored
-     - that cell is still in its slot, so the word keeps its value; at most a
-       marker write waits one cycle
-   * - 16
-     - a marker takes one more write cycle and writes a zero word past its
-       five
-     - the FPM cell is ready one cycle later, which never delays it at a port
+     - the rest of a cell dropped for a transmit-port reset reaches the port
+       as valid bytes once the reset has ended
+     - ``reset_together``: the port drops those bytes only at its own byte
+       rate, and the next cell starts 114 and 121.5 cycles after the cut in
+       the last two steps of the ``ftx`` restart sweep (limit 113; at most
+       100.5 on the RTL)
+   * - 19
+     - the transmit direction's alarm event is taken whenever the queue is
+       empty, even in the receive direction's turn
+     - ``fibre_cut``: both events are taken and only the transmit one is
+       written, so seven receive LOC events never leave ``arx``
+
+A chip reset with ``test_mode`` at 1 in mid-traffic was added to
+``reset_mid`` for the test-mode reset path. No mutant of the current draw lies
+on that path. On a copy of the RTL in which the ``ftx`` port reset ignores
+``rst_n`` in test mode, the run fails with ``ftx`` sending ``valid`` in reset.
+
+Traced through the RTL, none of the other survivors changes a pin that the
+Interface specification fixes in functional operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no test at the pins catches it
+   * - 2
+     - ``TX_SCAN_OVERRUNS`` adds one in every cycle in which its clock gate
+       is open
+     - in functional operation the gate opens only for an overrun (the sum
+       is the same), a register write (which loads the pulse, not the sum)
+       or reset. Only in test mode, where every gate is open, does the
+       count change, and the chip is reset before functional use, which
+       clears it
+   * - 18
+     - the MBIST march address is no longer cleared when a run starts
+     - the address is zero outside the march anyway, because reset clears it
+       and every march ends by wrapping from 511 to 0
+   * - 21
+     - one byte lane of the ``atx`` staging buffer is clocked on the other
+       edge of ``atx_clk``
+     - the lane loads the same byte half a port period early. The reader sees
+       it only after its pair is counted, and at 64 staged bytes the writer
+       stays at least 6 bytes clear of unread bytes
    * - 23
      - the receive FIFO macro reads in every cycle
-     - no read data is taken in the extra cycles
+     - the FIFO takes read data only in the cycle after a read that it asked
+       for
    * - 24
      - a performance bank macro also reads on a write
-     - the read data register loads only in the cycle after a read
+     - the bank engine loads read data only in the cycle after a read
+   * - 31
+     - a receive FIFO place is marked whole after its first word
+     - the egress reads a cell from one cycle after its first word at a word
+       a cycle at most, and the hand-off writes a word every cycle without a
+       gap, so no word is read before it is written
+   * - 96 (control)
+     - the transmit output register counts as taken while it is empty
+     - this shows only while the register is empty with its start-of-cell
+       flag set, which never occurs, because the second byte of every cell
+       follows the first at once
+   * - 103 (control)
+     - the transmit FIFO offers a user cell whenever its word queue holds a
+       word
+     - the queue holds words only for a user cell at the head, and the
+       egress asks for a cell only when the reader is idle
+   * - 105 (control)
+     - a second slot freed by a dropped reserved or terminated cell is lost
+       when the first has not been used
+     - a test can catch it, but no run has the case. It needs the receive
+       FIFO at eight cells under full load (``arx_ready`` held for a few
+       slots), two reserved cells to free two slots, and then two timed
+       responses, of which the second would wait for the load to end
 
 Readings of the specification
 -----------------------------
@@ -459,6 +530,18 @@ reading below.
    * - end of a ``PORT_RESET`` seen at the pins
      - the first bytes of its response on ``arx``, because the command
        answers only once the reset has ended
+   * - first cell after a transmit-port reset
+     - the cell cut at the pin, the rest of the cell being moved toward the
+       port and any cell started toward it during the reset are lost; a
+       cell that waits when the reset ends starts at the port within 64
+       cycles of that end, because the rest of a dropped cell is discarded
+       at a byte a cycle
+   * - an FPM cell and a user cell that both need the FIFO's last free place
+     - the user cell takes it and the block grows by that cell. No run
+       reaches this case: ``atx_ready`` keeps the transmit FIFO at three
+       cells unless ``ftx`` is held for 64 slots, and ``backpressure``, which
+       does that, has no block source. A test of it would check only that
+       no user cell is lost for the FPM cell
 
 Not covered
 -----------
@@ -480,7 +563,8 @@ Not covered
 - ``LB_DROPS`` (a turnaround at a busy builder) and ``CMD_DROPS`` above zero:
   both depend on pipeline timing that the specification does not fix.
 - ``ADD_REFUSED`` with random keys at the stated capacity of about 374.
-- Scan and test mode (``test_mode`` is 0 in every run), and the output window
-  at real pad delays; the 3.5 ns check only sees zero-delay edges.
+- Scan and test mode, apart from a chip reset with ``test_mode`` at 1 in
+  ``reset_mid``, and the output window at real pad delays; the 3.5 ns check
+  only sees zero-delay edges.
 - A random start state is given only by gate-level simulation; in RTL
   simulation the resets fall at varied points of running traffic.

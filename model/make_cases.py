@@ -12,13 +12,22 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from case_writer import (Case, FRX, ATX, FTX, ARX, MASK_CTX_TICKS, MASK_DATA, C_SLOT_WINDOW, C_FIGURES,
                          C_SET_READY, C_MBIST, C_WAIT_MBIST, C_CHECK_MBIST, C_WINDOW_CHECK, C_CHECK_SKIPS, C_MARK,
                          MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO, C_LATENCY_CHECK, C_RESPONSE_LIMIT,
-                         payload_mask, oam, user)
+                         C_TEST_MODE, C_RESTART_LIMIT, payload_mask, oam, user)
 from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word, oam_cell, user_cell, OAM_AIS, OAM_RDI,
                        OAM_CC, OAM_LB, OAM_FPM, set_index)
 
 CASES = {}
 
 WORKLOAD_CONNECTIONS = 512
+
+# transmit connections of fibre_cut that lose continuity during the receive storm
+TX_CUT_CONNECTIONS = 24
+
+# Core cycles from the last byte of a cell cut by a transmit port reset to the
+# start of the next waiting cell on that port: the 48-cycle reset, the 64
+# cycles allowed after it and a byte time, rounded down to the byte grid.
+RESTART_LIMIT_CYCLES = 113
+RESTART_SWEEP = range(0, 172, 6)
 
 # The receive clocks may run 20 ppm fast, and a stream with no gap is then
 # the fastest that a port can see.
@@ -732,6 +741,12 @@ def fibre_cut():
         run.send(FRX, oam(3, 100 + n, 5, OAM_CC))
     run.sync()
 
+    # transmit connections whose events meet the receive storm at the queue
+    for n in range(TX_CUT_CONNECTIONS):
+        run.conn_add(TX, 4, 100 + n, settings=CC_SINK | EVENTS, tag=0xE0 + n)
+    run.drain_commands()
+    run.sync()
+
     # the cut, with a short tick so the storm comes quickly
     run.reg_write(0x02, 24, tag=0xF0)
     run.wait_cycles(ATX, 10 * 24 * SLOT_CYCLES)
@@ -770,7 +785,7 @@ def reset_mid():
     start(run)
     run.ctl(C_WINDOW_CHECK, 0)
     run.ctl(C_CHECK_MBIST, 0)
-    run.runt_limit = {FTX: 3, ARX: 3}
+    run.runt_limit = {FTX: 4, ARX: 4}
     rx_keys, tx_keys = traffic_keys(run, 40)
     seed = 0x100000
 
@@ -890,6 +905,24 @@ def reset_mid():
     run.burst(FRX, rx_keys, 5, 10, next_seed())
     run.drain_commands()
     run.sync()
+
+    # rst_n in test mode, in the middle of traffic, reaches every reset
+    # directly; a functional reset follows
+    lossy_burst(run, FRX, rx_keys, 8, next_seed())
+    lossy_burst(run, ATX, tx_keys, 8, next_seed())
+    run.wait_cycles("ctl", 4 * SLOT_CYCLES)
+    run.ctl(C_TEST_MODE, 1)
+    run.reset(16)
+    run.ctl(C_TEST_MODE, 0)
+    run.reset(16)
+    run.port_waits_for_control(ATX)
+    run.port_waits_for_control(FRX)
+    run.wait_ready(FRX)
+    run.reg_read(0x01, tag=16)
+    run.burst(ATX, tx_keys, 5, 4, next_seed())
+    run.burst(FRX, rx_keys, 5, 4, next_seed())
+    run.drain_commands()
+    run.sync()
     run.end()
     return run
 
@@ -998,7 +1031,7 @@ def reset_together():
     run = Case("reset_together", 900000)
     start(run)
     run.ctl(C_WINDOW_CHECK, 0)
-    run.runt_limit = {FTX: 20, ARX: 20}
+    run.runt_limit = {FTX: 40, ARX: 20}
     rx_keys, tx_keys = traffic_keys(run, 60)
     seed = 0x300000
 
@@ -1042,6 +1075,7 @@ def reset_together():
     # Hold the ftx cells back with ftx_ready and release them ahead of the
     # command, so that the reset meets a cell in transfer at the pin. Without
     # the backlog the command's own latency lets every cell finish first.
+    run.ctl(C_RESTART_LIMIT, RESTART_LIMIT_CYCLES)
     for step in range(8):
         seed += 0x1000
         run.control_waits_for_port(ATX)
@@ -1067,6 +1101,28 @@ def reset_together():
         run.port_waits_for_port(FRX, ATX)
         run.burst(FRX, rx_keys, 5, 2, seed + 0x180)
         run.sync()
+
+    # ftx reset with cells waiting behind the one cut at the pin
+    # Three cells are held back by ftx_ready and the command follows them.
+    # ftx_ready is released 6 cycles later at each step, so the reset meets
+    # the backlog at a different byte. The cells around the reset may be
+    # lost, and the next waiting cell must start within the restart limit.
+    for step, release in enumerate(RESTART_SWEEP):
+        seed += 0x1000
+        run.control_waits_for_port(ATX)
+        hold_ready(run, 0, 0)
+        run.port_waits_for_control(ATX)
+        lossy_burst(run, ATX, tx_keys, 3, seed)
+        run.control_waits_for_port(ATX)
+        run.wait_cycles("ctl", release)
+        hold_ready(run, 0, 1)
+        run.command([0x09, 0x60 + step, 0x02])
+        lossy_burst(run, ATX, tx_keys, 2, seed + 0x40)
+        run.drain_commands()
+        run.burst(ATX, tx_keys, 5, 2, seed + 0x80)
+        run.wait_cycles(ATX, 300)
+        run.sync()
+    run.ctl(C_RESTART_LIMIT, 0)
 
     # rst_n in the middle of memory BIST ends it without mbist_done
     run.wait_cycles("ctl", 1000)

@@ -47,6 +47,8 @@ module varberga_oam_tb;
   localparam logic [7:0] C_MARK = 8'h12;
   localparam logic [7:0] C_LATENCY_CHECK = 8'h13;
   localparam logic [7:0] C_RESPONSE_LIMIT = 8'h14;
+  localparam logic [7:0] C_TEST_MODE = 8'h15;
+  localparam logic [7:0] C_RESTART_LIMIT = 8'h16;
 
   localparam int FRX = 0;
   localparam int ATX = 1;
@@ -156,6 +158,9 @@ module varberga_oam_tb;
   real latency_limit;
   real command_end [$];
   real response_limit;
+  real restart_limit [2];
+  real restart_max [2];
+  int restart_count [2];
   real response_max;
   int response_count;
   int responses_started;
@@ -494,6 +499,7 @@ module varberga_oam_tb;
   cell_t assembling [2];
   int assembled [2];
   real soc_time [2];
+  real byte_time [2];
   logic stray_ok [2];
 
   task automatic capture_port(input int port);
@@ -523,12 +529,16 @@ module varberga_oam_tb;
                 $realtime - ready_fell[port] > 4.5 * period_ns + 1.0)
               fail($sformatf("%s starts a cell %0.1f ns after its ready fell", port == FTX ? "ftx" : "arx",
                              $realtime - ready_fell[port]));
-            if (assembled[port] > 0) runts[port]++;
+            if (assembled[port] > 0) begin
+              runts[port]++;
+              restarted(port, ($realtime - byte_time[port]) / period_ns);
+            end
             assembled[port] = 0;
             soc_time[port] = $realtime;
             stray_ok[port] = 1'b0;
           end
           if (soc === 1'b1 || assembled[port] > 0) begin
+            byte_time[port] = $realtime;
             assembling[port][assembled[port]] = data;
             assembled[port]++;
             if (port == ARX && assembled[port] == 6 && assembling[port][5][7] && assembling[port][5] != 8'he0 &&
@@ -553,6 +563,15 @@ module varberga_oam_tb;
     if (capture_on && rst_n && window_check && $realtime - last_edge[FTX] < 3.5)
       fail($sformatf("ftx data changed %0.3f ns after an edge", $realtime - last_edge[FTX]));
   end
+
+  // a cell cut by a transmit port reset, and the next cell on that port
+  function automatic void restarted(input int port, input real gap);
+    restart_count[port]++;
+    if (gap > restart_max[port]) restart_max[port] = gap;
+    if (restart_limit[port] > 0.0 && gap > restart_limit[port])
+      fail($sformatf("%s starts a cell %0.1f cycles after the runt's last byte, limit %0.1f",
+                     port == FTX ? "ftx" : "arx", gap, restart_limit[port]));
+  endfunction
 
   always @(negedge ftx_ready) ready_fell[FTX] = $realtime;
   always @(negedge arx_ready) ready_fell[ARX] = $realtime;
@@ -640,6 +659,11 @@ module varberga_oam_tb;
     if (latency_check) begin
       $display("latency: %0d probes, largest %0.2f cycles, limit %0.2f", latency_count, latency_max, latency_limit);
       if (latency_count == 0) fail("latency check on, but no probe was seen");
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (restart_count[port] > 0)
+        $display("%s restarts after a cut: %0d, largest gap %0.1f cycles", port == FTX ? "ftx" : "arx",
+                 restart_count[port], restart_max[port]);
     end
     if (response_count > 0)
       $display("responses timed: %0d, largest delay %0.1f cycles, limit %0.1f", response_count, response_max,
@@ -749,6 +773,8 @@ module varberga_oam_tb;
         C_FIGURES: figures_on = 1'b1;
         C_LATENCY_CHECK: latency_check = record[0];
         C_RESPONSE_LIMIT: response_limit = real'(record[31:0]);
+        C_TEST_MODE: test_mode = record[0];
+        C_RESTART_LIMIT: restart_limit[record[32]] = real'(record[31:0]);
         default: fail($sformatf("bad control record %0d", index - 1));
       endcase
     end
@@ -806,6 +832,10 @@ module varberga_oam_tb;
     latency_count = 0;
     latency_check = 1'b0;
     response_limit = 1.0e9;
+    restart_limit = '{0.0, 0.0};
+    restart_max = '{0.0, 0.0};
+    restart_count = '{0, 0};
+    byte_time = '{0.0, 0.0};
     response_max = 0.0;
     response_count = 0;
     responses_started = 0;
