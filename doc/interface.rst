@@ -580,6 +580,9 @@ Order where requests meet
      - command responses, alarm events
      - two places; events may take only one, so a response always finds room
        unless ``arx`` is held or the receive direction has no free slot
+   * - the FIFO's last free place
+     - an FPM cell at block end, a received user cell's hand-off
+     - the user cell takes the place and the block grows by that cell
    * - a port
      - port reset against a cell in transfer
      - the cell is lost; a receive-port reset never sends a partial cell on, and a
@@ -874,7 +877,7 @@ Resets
        after the port's release has returned through a synchronizer
    * - ``PORT_RESET`` of a transmit port
      - 48 core cycles, generated inside
-     - the port's egress staging and launch; a cell in transfer is cut, so the port sends ``valid`` low and the device sees a runt
+     - the port's egress staging and launch; a cell in transfer is cut, so the port sends ``valid`` low and the device sees a runt; the rest of that cell, and any cell that the chip starts toward the port during the reset, is dropped; a cell that waits when the reset ends starts at the port within 64 core cycles of that end
    * - MBIST
      - about 5,200 core cycles, then the table clear
      - every functional domain held in reset
