@@ -20,7 +20,9 @@ SITE_AND_ROW = 30.24
 # The ungated registers that belong to no port (timer ticks, counter pulses,
 # resets and the MBIST start) are held in the spine's east opening beside
 # the root gates, so that the ungated branch of the clock tree stays short.
-ROOT_CLUSTER_DEPTH = 150.0
+# The region keeps the west part of the opening for the spare groups, which
+# the legalizer moves out of any region.
+ROOT_CLUSTER_DEPTH = 100.0
 
 # keep-outs around the macros
 HALO_PIN = 25.0
@@ -228,6 +230,11 @@ def main():
     root_cluster = (core_ux - ROOT_CLUSTER_DEPTH, lower_back - spine_height,
                     core_ux, upper_back + spine_height)
 
+    # The west opening is kept free of cells for the wires between the bands:
+    # the frx staging registers had spread into it and the global route
+    # overflowed there.
+    west_opening = (core_lx, lower_back - spine_height, spine_x - HALO_SIDE, upper_back + spine_height)
+
     north_end = core_lx + row_width(NORTH_ROW) + HALO_SIDE
     clusters = {
         "ftx": (core_lx, core_ly, south_x - HALO_SIDE, core_ly + CLUSTER_DEPTH),
@@ -252,6 +259,7 @@ def main():
             out.write("  {%s %.3f %.3f %.3f %.3f}\n" % ((port,) + tuple(snap(v, GRID) for v in box)))
         out.write("}\n")
         out.write("set fp_root_cluster {%.3f %.3f %.3f %.3f}\n" % tuple(snap(v, GRID) for v in root_cluster))
+        out.write("set fp_west_opening {%.3f %.3f %.3f %.3f}\n" % tuple(snap(v, GRID) for v in west_opening))
         out.write("set fp_pads {\n")
         for row, position, kind, entry in pad_plan:
             master = SUPPLY_PADS.get(entry, "-")

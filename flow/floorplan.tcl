@@ -233,11 +233,14 @@ foreach entry $fp_clusters {
   puts "floorplan: [llength [lsort -unique $members]] cells of $port in their launch cluster"
 }
 
+# west opening, for wires only
+odb::dbBlockage_create $block {*}[lmap value $fp_west_opening {expr {round($value * $dbu)}}]
+
 # root cluster
 # The registers that the clock pad's net drives, outside the ports' own
 # clusters, go into the region beside the root gates.
 set region [odb::dbRegion_create $block root_cluster]
-$region setRegionType INCLUSIVE
+$region setRegionType EXCLUSIVE
 odb::dbBox_create $region {*}[lmap value $fp_root_cluster {expr {round($value * $dbu)}}]
 set group [odb::dbGroup_create $region root_cluster]
 set members 0

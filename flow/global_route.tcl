@@ -12,10 +12,11 @@ set reports $::env(FLOW_REPORTS)
 # capacity
 # Larger cuts (0.65 on Metal2, 0.5 on Metal3) overflowed at the east end of
 # the spine, where the clock root, the atx lane gates and the traffic
-# between the directions meet.
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
+# between the directions meet. With the root cluster there, 0.2 and 0.15
+# still left two or three edges over by one track (run L11a).
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
 
 # The router finishes even with overflow, so the make rule fails the stage
 # on the last route's overflow.

@@ -1,5 +1,5 @@
 # spare groups
-# The core is cut into 9 x 9 tiles with a group near the centre of each, on
+# The core is cut into 10 x 10 tiles with a group near the centre of each, on
 # the nearest free row where the centre falls on a macro or its keep-out.
 # Inputs are tied low and outputs left open. The logic cells are held against
 # repair, the flip-flop is not, because the tree builder stops on a held
@@ -7,7 +7,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
-set tiles 9
+set tiles 10
 set tile [expr {([$core xMax] - [$core xMin]) / $tiles}]
 set spare_cells {
   flop sg13g2_dfrbp_1
@@ -85,7 +85,11 @@ proc nearest_stretch {stretches centre_x centre_y width} {
     }
     set x [expr {min(max($centre_x - $width / 2.0, $a), $b - $width)}]
     set x [expr {$origin + int(ceil(($x - $origin) / double($step))) * $step}]
+    # a group pressed against the stretch's right end snaps down onto a site
     if {$x + $width > $b} {
+      set x [expr {$origin + int(floor(($b - $width - $origin) / double($step))) * $step}]
+    }
+    if {$x < $a} {
       continue
     }
     set distance [expr {abs($x + $width / 2.0 - $centre_x) + abs(($y1 + $y2) / 2.0 - $centre_y)}]

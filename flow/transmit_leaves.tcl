@@ -137,11 +137,10 @@ proc hang_transmit_cluster {port} {
 
   # The falling-edge registers see the source's falling edge, which reaches
   # the tree later than the rising one, mostly in the clock pad (about
-  # 0.6 ns at the slow corner). The cluster hangs first from the net above
-  # its leaf and is then moved up the tree until the mean of its two edges'
-  # latencies is the mean latency of the core's registers, so that the
-  # cluster straddles them. It goes to the buffer net with room whose
-  # arrival is nearest.
+  # 0.6 ns at the slow corner). A delay cell in front of the rising side
+  # takes up most of that, so that the cluster's two edges no longer bracket
+  # the core's registers by more than the domain's skew allows. Each delay
+  # cell is timed and the one that leaves the two edges nearest is kept.
   estimate_parasitics -placement
   set rising {}
   set falling {}
@@ -152,6 +151,36 @@ proc hang_transmit_cluster {port} {
       lappend falling [lindex $sink 0]
     }
   }
+  set rise_branch [$block findInst "${port}_launch_clock_rise_branch"]
+  set delay_net [odb::dbNet_create $block "${port}_launch_clock_rise_delay"]
+  $delay_net setSigType CLOCK
+  set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] "${port}_launch_clock_rise_delay"]
+  [$delay findITerm A] connect $root_net
+  [$delay findITerm X] connect $delay_net
+  $delay setLocation [expr {$sum_x / 22}] [expr {$sum_y / 22}]
+  $delay setPlacementStatus PLACED
+  [$rise_branch findITerm A] disconnect
+  [$rise_branch findITerm A] connect $delay_net
+  set split_best {}
+  foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    $delay swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set split [expr {[mean_arrival $falling fall] - [mean_arrival $rising rise]}]
+    if {$split_best eq {} || abs($split) < abs([lindex $split_best 1])} {
+      set split_best [list $master $split]
+    }
+  }
+  lassign $split_best master split
+  $delay swapMaster [$db findMaster $master]
+  lappend cells [$delay getName]
+  lappend nets [$delay_net getName]
+
+  # The cluster hangs first from the net above
+  # its leaf and is then moved up the tree until the mean of its two edges'
+  # latencies is the mean latency of the core's registers, so that the
+  # cluster straddles them. It goes to the buffer net with room whose
+  # arrival is nearest.
+  estimate_parasitics -placement
   set excess [expr {([mean_arrival $rising rise] + [mean_arrival $falling fall]) / 2 - [core_latency]}]
   set arrival [net_arrival $parent]
   set best $parent
@@ -189,9 +218,9 @@ proc hang_transmit_cluster {port} {
   }
   set_dont_touch [get_cells $cells]
   set_dont_touch [get_nets $nets]
-  return [format "%s: 22 registers from %d leaves onto %d under %s, fed from %s (fanout %d, %.3f ns earlier against %.3f ns late), %d emptied tree buffers removed" \
+  return [format "%s: 22 registers from %d leaves onto %d under %s, fed from %s (fanout %d, %.3f ns earlier against %.3f ns late), %d emptied tree buffers removed, rising side behind %s with the edges %.3f ns apart" \
     $port [llength $old_nets] $leaf_count [$root getName] [$parent getName] $fanout [expr {$arrival - $best_arrival}] \
-    $excess $removed]
+    $excess $removed $master $split]
 }
 
 # mean latency of clock pins from the core clock's edge, at the latest corner
