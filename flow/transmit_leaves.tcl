@@ -152,7 +152,7 @@ proc hang_transmit_cluster {port} {
     }
   }
   set rise_branch [$block findInst "${port}_launch_clock_rise_branch"]
-  set delay_net [odb::dbNet_create $block "${port}_launch_clock_rise_delay"]
+  set delay_net [odb::dbNet_create $block "${port}_launch_clock_rise_late"]
   $delay_net setSigType CLOCK
   set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] "${port}_launch_clock_rise_delay"]
   [$delay findITerm A] connect $root_net
