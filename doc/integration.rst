@@ -656,7 +656,7 @@ Spare cells
 
 Spare groups make up about 1% of the logic instances (fill, decap, tap,
 antenna, pad and macro cells not counted), and no cell lies farther than
-250 um from a group. The core is divided into 9 x 9 tiles with a group near
+250 um from a group. The core is divided into 10 x 10 tiles with a group near
 the centre of each. A group holds sg13g2_dfrbp_1, sg13g2_mux2_1,
 sg13g2_nand2_1, sg13g2_nor2_1 and sg13g2_a21oi_1, with its inputs on two tie
 cells and the flip-flop's clock tied low.

@@ -955,11 +955,14 @@ so the two macros of the north and south rows take 794.88 + 784.48 =
      - ``ftx`` output cluster
    * - spine, west end
      - (1,995.84 - 1,641.55) / 2 - 10 = 167.1
-     - receive-to-transmit hand-off, MBIST broadcast
+     - receive-to-transmit hand-off, MBIST broadcast; a placement blockage
+       keeps cells out, because the ``frx`` staging registers had spread
+       into it and the global route overflowed there
    * - spine, east end
      - 167.1
      - transmit-to-receive hand-off, configuration handler to the transmit
-       direction, clock trunk
+       direction, clock trunk; the root gates, and in its east 100 um the
+       root cluster of ungated registers
 
 The spine is centred, and both ends have room for the signals that must
 cross. The transmit-to-receive hand-off is a 128-bit build request with its
@@ -1225,14 +1228,16 @@ Spares
 
 Spare groups make up about 1% of the logic instances (decap, fill, tap,
 antenna, pad and macro cells not counted), and no cell may be farther than
-250 um from one. The core is divided into 9 x 9 tiles of 221.76 um with a
+250 um from one. The core is divided into 10 x 10 tiles of 199.58 um with a
 group at the centre of each tile. Where the centre falls on a macro, its
-keep-out or the spine, the group moves to the nearest free stretch of row,
-at least 10 um from any other group. This moves 31 of the 81 groups, the
-seven spine tiles among them, whose groups sit at the spine's edge. Eight
-tiles of 249.48 um would leave no room for a group moved off a macro. A
-group of five cells (sg13g2_dfrbp_1, sg13g2_mux2_1, sg13g2_nand2_1,
-sg13g2_nor2_1, sg13g2_a21oi_1) gives 405 cells. Two tie cells a group hold
+keep-out, the spine or a region, the group moves to the nearest free stretch
+of row, at least 10 um from any other group, and is placed onto its sites
+there even when pressed against the stretch's end. This moves 36 of the 100
+groups, the spine tiles among them, whose groups sit at the spine's edge.
+Nine tiles of 221.76 um left cells 314 um from a group once the root cluster
+took the east opening (run L10). A group of five cells (sg13g2_dfrbp_1,
+sg13g2_mux2_1, sg13g2_nand2_1,
+sg13g2_nor2_1, sg13g2_a21oi_1) gives 500 cells. Two tie cells a group hold
 its inputs, because one would drive more than the fanout limit of eight.
 The flop's clock is tied low, so that the clock tree does not count it.
 Groups go in after the incremental global placement, which would otherwise
