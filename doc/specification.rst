@@ -827,10 +827,15 @@ Floorplan
 Core and die
 ~~~~~~~~~~~~
 
-The core is square, and its size follows from 52% utilization counting
-standard cells and macros over the core. The floorplan script makes the sum
-from the synthesized netlist. The figures below are at 68 staged bytes, the
-depth that the cell count sets.
+The core is square, and its size was set at RTL freeze from 52%
+utilization counting standard cells and macros over the core: 1,995.84 um a
+side (66 x 30.24 um, a whole number of rows and sites) in a die of 2,783 um.
+That outline is now fixed, and the floorplan script holds each new netlist
+to it. It makes the planned utilization from the synthesized netlist with
+the scan and tree allowances, and stops when that figure lies more than 1.5%
+from 52%. On the routed layout ``make check-utilization`` requires 50% to
+54%, counting placed standard cells without fill, decap and spares, and
+macros. The figures below are at 64 staged bytes.
 
 .. list-table::
    :header-rows: 1
@@ -838,23 +843,20 @@ depth that the cell count sets.
    * - Item
      - Area (um2)
    * - standard cells in the synthesized netlist
-     - 651,299
-   * - scan flip-flops, 8,488 registers changed to their scan versions
-     - 123,205
+     - 650,243
+   * - scan flip-flops, 8,390 registers changed to their scan versions
+     - 121,783
    * - clock tree and repair, 15% of the two lines above
-     - 116,176
+     - 115,804
    * - macros
      - 1,175,095
    * - total
-     - 2,065,775
+     - 2,062,925
 
-At 52% the core needs 3,972,644 um2, so its side is 1,993.2 um, and 1,995.84
-um once rounded up to a whole number of rows and sites (66 x 30.24 um). The
-planned utilization is then 51.9% with the allowances, and 48.9% without them
-at the start of placement. The last placement run (run P11 of the run table)
-ends at 50.4% after scan, fanout trees, transmit balance and repair. Each
-100,000 um2 of standard cells moves the side by about 55 um, in steps of
-30.24 um.
+The planned utilization is 51.8% with the allowances, and 48.9% without them
+at the start of placement. Each 100,000 um2 of standard cells moves the
+planned figure by about 2.5%, so a netlist some 60,000 um2 larger or smaller
+than this one would need a new outline.
 
 .. list-table::
    :header-rows: 1
