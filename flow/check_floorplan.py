@@ -17,7 +17,7 @@ SPINE_OPENING = 100.0
 TM2_WIDE = 5.0
 TM2_SPACING = 5.0
 TM2_RUN = 50.0
-SPARE_TILES = 9
+SPARE_TILES = 10
 SPARE_INPUTS = {
     "flop": ("sg13g2_dfrbp_1", ("D", "CLK", "RESET_B")),
     "mux": ("sg13g2_mux2_1", ("A0", "A1", "S")),
