@@ -453,18 +453,18 @@ tick counters and scan starts, the registered counter pulses that open
 ``cfg``, the reset synchronizers and port run bits, the pointer and reset
 synchronizers with each ingress port's pointer compare, each egress port's
 launch registers, ready synchronizer and forwarded-clock divider, and the
-MBIST start. It holds 189 flip-flops, against a limit of 300. Those that
+MBIST start. It holds 188 flip-flops, against a limit of 300. Those that
 belong to no port are placed in a region in the spine's east opening beside
 the root gates, and the others sit with their port.
 
 The tree builder balances the gated branches against the ungated ones with
-the delay behind each gate counted. It hangs the root gates three to nine
-tree cells below the clock pad, where their clock arrives 1.5 to 2.2 ns
+the delay behind each gate counted. It hangs the root gates three to eight
+tree cells below the clock pad, where their clock arrives 1.5 to 2.1 ns
 after it at the slow corner, because the ungated registers at the ports need
-about 4 ns to be reached. Hanging the root gates on the root net instead, with
+about 3.7 ns to be reached. Hanging the root gates on the root net instead, with
 the skipped buffers copied below them, left the core's registers 1.0 ns
 apart, against 0.5 ns as built (Clock tree record). The trunk ahead of the
-root gates and the ungated branch draw 1.07 mW while the chip is idle.
+root gates and the ungated branch draw 1.42 mW while the chip is idle.
 
 In each receive port domain idle cells are dropped at the header, so while
 the chip is idle only the capture registers, the header check and the write
@@ -477,8 +477,11 @@ band pushed the ``rx.pm0`` read-data registers away from the macro, and the
 The receive clock pads' falling output is about 0.6 ns slower than their
 rising one at the slow corner. The tree builder is asked for 0.5 ns less
 latency at the falling-edge capture registers and builds the difference as
-skew, and each transmit cluster is hung where the mean of its two edges'
-latencies meets the core's mean latency.
+skew. Each transmit cluster's rising side sits behind a delay cell that
+brings its two edges within 0.1 ns of each other, and the cluster is hung
+where the mean of its two edges' latencies meets the core's mean latency.
+The release layout (run S5) has the ``clk`` domain within 0.274 ns, both
+edges together, and the sign-off skew figure over every mode is 0.301 ns.
 
 Every gate is opened by its test enable in test mode, and in test mode every
 asynchronous reset, the port writer's included, comes from the reset pin
@@ -493,8 +496,8 @@ full-load standard-cell power, measured on the same routed netlist, and the
 design aims at 10%. ``make check-idle-power`` simulates the final netlist in
 the ``workload`` run's load window and in two production ticks of the
 ``idle_production`` case, and reads the power at the typical corner with the
-extracted wires. Macros and pads are left out. On the routed layout L10 it
-measures:
+extracted wires. Macros and pads are left out. On the release layout (run
+S5) it measures:
 
 .. list-table::
    :header-rows: 1
@@ -503,17 +506,17 @@ measures:
      - Full load (mW)
      - Idle (mW)
    * - clock trunk ahead of the root gates and the ungated branch
-     - 1.07
-     - 1.07
+     - 1.42
+     - 1.42
    * - receive port clock trees (``frx``, ``atx``)
-     - 0.67
-     - 0.67
+     - 0.57
+     - 0.57
    * - ingress ports, capture and header check in the port domains
-     - 1.37
-     - 0.53
+     - 1.36
+     - 0.52
    * - timer scans, tick counters running
      - 0.53
-     - 0.21
+     - 0.20
    * - egress ports, divider and launch registers running
      - 1.39
      - 0.19
@@ -521,11 +524,11 @@ measures:
      - 0.06
      - 0.05
    * - everything behind the root gates and the other cells
-     - 22.10
-     - 0.65
+     - 22.36
+     - 0.68
    * - standard cells
-     - 27.19
-     - 3.37 (12.4%)
+     - 27.68
+     - 3.62 (13.1%)
 
 The ports run at line rate whatever the traffic, and the trunk and the
 ungated branch run on every core cycle, so together they take three quarters

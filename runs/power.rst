@@ -134,3 +134,21 @@ and the trunk and the ungated branch run on every cycle; these take three
 quarters of the idle figure. Sharing one tick counter between the two
 directions, or hanging the root gates higher with ungated branches of their
 own, would take some of it; neither was tried.
+
+Release layout
+--------------
+
+On the release layout L14 (run S5) the check measured 3.623 mW idle against
+27.683 mW at full load, 13.09%. The root net's tree draws 1.417 mW, more
+than in L10 (1.071 mW): the root cluster is 100 um wide there, to leave the
+spare groups room in the opening, and each transmit cluster's rising side
+now runs through a delay cell.
+
+::
+
+   group                 full load mW    idle mW
+   sequential                  10.397      0.947
+   combinational                2.778      0.232
+   clock network               14.508      2.444
+   standard cells              27.683      3.623
+   CHECK-IDLE-POWER PASS idle 3.623 mW full 27.683 mW ratio 13.09% limit 15%

@@ -350,11 +350,54 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - 0
      - 2,109,713
+   * - L11
+     - 07:55 (26 Dec)
+     - spares allowed in the root cluster, west opening blocked, global
+       route cuts 0.15 / 0.1 / 0 on Metal2 / Metal3 / Metal4-5
+     - detailed route
+     - not reported
+     - 0
+     - not reported
+     - 3, 2 and 2 on the tries, then 0
+     - 0
+     - not reported
+   * - L12
+     - 08:05 (26 Dec)
+     - spares on 10 x 10 tiles placed onto their sites, root cluster 100 um
+       wide and exclusive
+     - detailed route
+     - 0.575 (sign-off timing)
+     - 0
+     - 0.071 fast (sign-off timing)
+     - 0
+     - 0
+     - not reported
+   * - L13
+     - 08:13 (26 Dec)
+     - delay cell in front of each transmit cluster's rising side
+     - detailed route
+     - 0.561 (sign-off timing)
+     - 0
+     - 0.053 fast (sign-off timing)
+     - 0
+     - 0
+     - not reported
+   * - L14
+     - 08:56 (26 Dec)
+     - L13's flow with the delayed net renamed; built by make signoff on a
+       clean checkout of db92d10 (run S5)
+     - GDS
+     - 0.561 (sign-off timing)
+     - 0
+     - 0.226 / 0.053 (sign-off timing)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 2,111,207 (cells and macros)
 
-Runs C1 to L10 are described in ``cts.rst`` (clock tree) and
-``power.rst`` (idle power). R1 to R3 stopped at global route on overflow at
-the east end of the transmit band and at the west spine opening. L10 is the
-layout of the revised design.
+Runs C1 to L14 are described in ``cts.rst`` (clock tree) and
+``power.rst`` (idle power); L14 is the release layout, judged by run S5
+(``signoff.rst``). R1 to R3 stopped at global route on overflow at
+the east end of the transmit band and at the west spine opening.
 
 The three runs on the fanout trees were first made between 20:00 and 20:09
 and repeated at 20:44 and 20:45 from copies of the flow, so that each row

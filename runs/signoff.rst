@@ -177,3 +177,95 @@ after the last layout change the figures were recorded again on a clean
 checkout (``--record`` on the checks that give them), so ``signoff.csv``
 holds the revised design's figures. Every other check passed, DRC and LVS
 among them.
+
+Run S5, the release run
+-----------------------
+
+``make signoff THREADS=8`` ran on a clean checkout of commit db92d10 in 65
+minutes: the flow from synthesis to the merged GDS (layout L14), the whole
+sign-off command with eight jobs, and the project's checks on the same
+layout. The clone has no lock folder, so the lock check is not applicable
+there; ``signoff lock`` passes in the working checkout.
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  antenna      1 of 1 items passed, 60 s
+   PASS  bench        17 of 17 items passed, 86 s
+   PASS  placement    3 of 3 items passed, 88 s
+   PASS  crossings    13 of 13 items passed, 118 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  parasitics   3 of 3 items passed, 139 s
+   PASS  electrical   37 of 37 items passed, 142 s
+   PASS  slack        81 of 81 items passed, 147 s
+   PASS  corners      18 of 18 items passed, 148 s
+   PASS  grid         11 of 11 items passed, 179 s
+   PASS  coverage     3 of 3 items passed, 295 s
+   PASS  exceptions   3 of 3 items passed, 345 s
+   PASS  clocks       32 of 32 items passed, 345 s
+   PASS  constrained  33 of 33 items passed, 346 s
+   PASS  sdc          40 of 40 items passed, 405 s
+   PASS  drc          3 of 3 items passed, 1634 s
+   PASS  routing      6 of 6 items passed, 1740 s
+   PASS  macros       15 of 15 items passed, 1826 s
+   PASS  rtl          6 of 6 items passed, 1882 s
+   PASS  gatesim      24 of 24 items passed, 1940 s
+   PASS  power        5 of 5 items passed, 2022 s
+   OPEN  mutants      1 of 2 items passed, 2229 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent); see build/signoff/varberga_oam/mutants/mutants.csv [open: 24 of 30 caught over all modules (80%, bar 85%) and 17 of 20 in control logic (85%, bar 70%); the six survivors cannot be seen at the pins in the functional modes: 2 moves TX_SCAN_OVERRUNS only in cycles that its gate opens, which in functional mode it does for an overrun, a write or a reset alone; 18 drops a clear of the MBIST march address, which is already zero between runs; 21 clocks one atx staging lane on the other port edge, which loads the same byte half a port period early and is read only after its pair is counted; 23 and 24 add macro reads whose data is never taken; 31 marks a FIFO slot whole at its first word, which the word-a-cycle hand-off never lets the egress overtake]
+   PASS  ir           2 of 2 items passed, 2314 s
+   PASS  lvs          23 of 23 items passed, 3059 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN varberga_oam (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+The project's checks, all passing:
+
+::
+
+   bench-assert   12 passed, 0 failed (64 staged bytes, the design's assertions on)
+   bench-floor    12 passed, 0 failed (58 staged bytes)
+   XPROP PASS
+   SCAN PASS
+   CHECK-BIST PASS clean run done after 5695 cycles with mbist_fail 0, stuck bit caught in 10 of 10 macros
+   CHECK-SKEW PASS worst spread 0.274 ns within 0.7 ns, 3 domains at 3 corners
+   CHECK-UTILIZATION PASS utilization 52.73 % (band 50 to 54 %), every cell 92.91 %, core 1995.84 x 1995.84 um
+   CHECK-IDLE-POWER PASS idle 3.623 mW full 27.683 mW ratio 13.09% limit 15%
+   CHECK-DECAP PASS decap 1445204 um2 in 118489 cells is 82.4 % of the free row area 1754447 um2 (limit 60 %)
+   CHECK-SPARES PASS 100 groups, 500 spare cells of 47491 logic instances (1.05 %, band 0.8 to 1.5 %), farthest cell 208.9 um from a group (limit 250 um)
+   CHECK-TOPMETAL2 PASS 0 runs under 5 um, 282 wide lines, closest run over 50 um at 5.000 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (S5)
+     - Value
+   * - setup slack, ``func`` and ``mbist``, slow / typical / fast (ns)
+     - 0.561 / 1.944 / 2.512
+   * - setup slack, ``capture`` / ``shift``, slow (ns)
+     - 1.806 / 10.979
+   * - hold slack, every mode, slow / typical / fast (ns)
+     - 0.226 / 0.134 / 0.053
+   * - clock latency, skew, port skew (ns), clock slew (ps)
+     - 3.510, 0.301, 0.136, 60
+   * - power over the load window (mW): total, macros, pads
+     - 96.3, 11.6, 49.3
+   * - IR drop (%, mV)
+     - 0.225, 2.7
+   * - utilization (%), placed cells, wire length (um)
+     - 53.00, 47,494, 3,984,923
+   * - mutants, all modules / control logic
+     - 80% (24 of 30) / 85% (17 of 20)
+
+The mutant score is the one open item; the six survivors are argued in
+``signoff/pending``. The record check compared the figures with those
+written by ``--record`` on layout L13 and found all 24 within their bounds.
+The kit's extra DRC rules were not run (``decks.extra_rules = false``), and
+the strict antenna deck of the earlier layout was not rerun.

@@ -7,92 +7,97 @@ each direction, and serves 512 F4 and F5 connections a direction: lookup,
 AIS/RDI and continuity checking, loopback, and BIP-16 block monitoring. It is
 one flat chip in IHP SG13G2 at 116.64 MHz: about 32,000 standard cells, ten
 SRAM macros and an 84-pad ring. Configuration arrives in cells on a reserved
-channel; responses and alarm events leave the same way.
+channel; responses and alarm events leave the same way. Cells are stored and
+forwarded in the ingress staging buffers, and three root clock gates stop the
+core while the ports carry idle cells.
 
 ![merged GDS of the routed chip](runs/final.png)
 
-The picture shows the merged GDS of the routed chip (run G3 in
-`runs/runs.rst`): the pad ring with its bond pads and seal ring, the five
-macro bands and the two cell bands. `runs/placed.png` shows an earlier
-placement (run P11).
+The picture is the merged GDS of the release run S5: the pad ring with its
+bond pads and seal ring, the macro rows of the spine, north and south, and
+the two cell bands.
+
+## Release 1.0
+
+Release 1.0 is this commit. `make signoff THREADS=8` ran once on a clean
+checkout of commit db92d10 (run S5, 65 minutes), which builds exactly what
+the release builds: the later commits change documents, run records and the
+CI floorplan check's spare count only. The run ended in `SIGNOFF OPEN`: 28
+checks of the sign-off command pass, DRC and LVS among them, and every
+project check passes. **Release 1.0 is not signed off**: the mutant score,
+80% against 85%, stays open (below and in `signoff/pending`). `make handoff`
+builds the hand-off views from the same database, and `doc/integration.rst`
+is the integrator's reference.
 
 ## Targets and measured figures
 
-The design is **not signed off**. The whole sign-off command ran on the
-final layout (runs S1 on G2, S2 on G3, and S3 through `make signoff` on a
-clean checkout, `runs/signoff.rst`), in every mode
-(`func`, `shift`, `capture`, `mbist`) at every corner, together with the
-project's own checks (`make signoff`). S2 ends in `SIGNOFF OPEN`: 29 checks
-pass, DRC and LVS among them, and only the mutant score is open. Of the
-project's checks, idle power misses by far. What stays open is listed
-below and in `signoff/pending`. The RTL is frozen at commit 8fed006;
-later RTL changes need a reason from a report, a review or a failing test.
-
-Layout figures come from run L9 (flow of commit 97ec98f, RTL of 8fed006)
-and its GDS merges; runs are listed in `runs/runs.rst`.
+Figures are from run S5 (`runs/signoff.rst`) unless the row says otherwise;
+the layout is L14, whose runs are listed in `runs/runs.rst`. Slack is taken
+with extracted wires, 5% OCV and the constraints' uncertainty.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, 0.26 ns uncertainty | WNS >= 0 at 8.573 ns | +0.711 ns slow, +1.844 typical, +2.359 fast (`func` and `mbist`); `capture` +2.837, `shift` +10.659 | S1 | met |
-| Hold, every corner, 50 ps uncertainty | >= 0 | +0.122 ns slow, +0.083 typical, +0.045 fast, every mode; removal met | S1 | met |
-| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, RTL of 8fed006, S1 | met |
-| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 90.11 - 102 = -11.89 | S1 | met |
-| Staging depth (`bench_staged_bytes`) | even, 28 to 106, nearest 32,000 cells, floor 44 | 68 | `runs/synthesis.rst` | met |
-| Size | about 32,000 cells | 31,911 logic cells (33,784 with buffers, ties and pads) | synthesis of 8fed006, S1 | met |
-| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in `func` and `mbist` at every corner (sign-off slack, 81 of 81 items); port skew 0.50 ns | S1 | met |
-| Skew within 0.7 ns a domain | <= 0.7 ns | functional mode, both edges together: `clk` 0.612, `frx_clk` 0.620, `atx_clk` 0.613 ns (slow); the sign-off command's figure over every mode is 0.845 ns, from scan capture, where the receive registers join `clk` | `make check-skew` on L9; S1 | met in `func`; open in the scan modes |
-| Modes | `func`, `shift` (25 MHz, four chains within 5%), `mbist` | all four modes meet setup and hold; chains of 2,122 flops each, 0.00% apart; the scan shift test passes through all four chains of the final netlist | S1, `make check-scan` | met |
-| Floorplan | square core at 52% utilization | core 1,995.84 um square, die 2,783 um square; 52.12% (cells without fill, decap and spares, and macros, over the core), 52.34% by the sign-off command | `make check-utilization`, S1 | met |
-| Pads | 84, sides as planned, one supply pair a side | 84 placed; floorplan check passes | CI floorplan check | met |
-| Static IR drop | <= 1.6% of supply at full-load power | 0.217% (2.6 mV) on VDD at 103.3 mW over the workload's load window | S1 | met |
-| Idle power | idle standard-cell power <= 15% of full load | 15.39 mW idle against 30.79 mW at full load, 49.99% | `make check-idle-power` on L9, `runs/power.rst` | **open** |
-| Decap | >= 60% of the free row area after spares | 86.8% | `make check-decap` on L9 | met |
-| Spares | about 1% of instances, every cell within 250 um of a group | 81 groups, 405 cells, 0.89%; farthest cell 230.7 um | `make check-spares` on L9 | met |
-| Fill and density | density rules on every layer | no density marker in the sign-off DRC; Metal2 37.1% with this fill on the L8 layout (G1 27.1%) | S1, S2, `runs/gds.rst` | met |
-| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the kit's antenna deck made strict (a driver joined only by a higher metal counts no diode), 28 min on G3 | S1, L9, `runs/signoff.rst` | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` on G3 | met |
-| DRC | clean | kit deck, main rules and density: clean on G3 (S2); S1 on G2 found 1,121 Pad.fR markers where the bond pads abutted the pads, mended by 7.5 um exits | S2, S1 | met; extra rules not run at this size |
-| LVS | clean | 23 of 23 items pass | S1, S2 | met |
-| Bench on the RTL | every run passes | 16 of 16 items | S1 | met |
-| Gate simulation | every run on the synthesized and final netlists, random starts | 22 of 22 | S1 | met |
-| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` on L9 | met |
-| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` | met |
-| Equivalence of the final netlist with the RTL | proved | sign-off equivalence and RTL checks pass; the placed netlist is proved in CI | S1, CI | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 85% (17 of 20) | S1 | open for all modules (`signoff/pending`) |
-| Coverage | 90% of lines and branches | passes (3 of 3 items); in CI | S1, CI | met |
-| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 12 of 12 | S1 | met |
+| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.561 ns slow, +1.944 typical, +2.512 fast (`func`, `mbist`); `capture` +1.806, `shift` +10.979 (slow) | S5 | met |
+| Hold, every corner | >= 0 | +0.226 ns slow, +0.134 typical, +0.053 fast, every mode | S5 | met |
+| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S5 | met |
+| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.73 - 96 = 8.73 (largest over the runs; `workload` 103.90) | S5 | met |
+| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 58 (Specification, Functional floor); `make bench-floor` passes at 58 | `runs/synthesis.rst`, S5 | met |
+| Size | about 32,000 cells | 31,980 logic cells (33,698 with buffers, ties and pads) | S5 | met |
+| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items); port skew 0.136 ns | S5 | met |
+| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.274, `frx_clk` 0.142, `atx_clk` 0.177 ns, both edges together (slow); sign-off figure over every mode 0.301 ns | `make check-skew`, S5 | met |
+| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,098, 2,097, 2,097 and 2,098 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S5, `make check-scan` | met |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.73% (own check), 53.00% (sign-off) | `make check-utilization`, S5 | met |
+| Pads | 84, sides as planned, one supply pair a side | 84 placed; pad table in `doc/integration.rst` | CI floorplan check | met |
+| Static IR drop | <= 1.6% at full-load power | 0.225% (2.7 mV) at 96.3 mW | S5 | met |
+| Idle power | idle standard-cell power <= 15% of full load | 3.623 mW against 27.683 mW, 13.09% (the aim of 10% is not reached) | `make check-idle-power` in S5, `runs/power.rst` | met |
+| Decap | >= 60% of the free row area after spares | 82.4% | `make check-decap` in S5 | met |
+| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.05%; farthest cell 208.9 um; map `runs/spare_map.csv` | `make check-spares` in S5 | met |
+| Fill and density | density rules on every layer | no density marker | S5 DRC | met |
+| Antenna | no violation | 0 by the sign-off antenna check and the router's | S5 | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S5 | met |
+| DRC | clean | kit deck, main rules and density: clean | S5 | met; extra rules not run at this size |
+| LVS | clean | 23 of 23 items | S5 | met |
+| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 58 bytes | S5 | met |
+| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S5 | met |
+| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S5, `runs/bist.rst` | met |
+| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S5 | met |
+| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S5, CI | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 85% (17 of 20) | S5 | **open** |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.3% of branches | S5 | met |
+| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 13 of 13 | S5 | met |
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`), the
-reference model and the self-checking testbench, the whole RTL at full size,
-constraints in four modes, synthesis, the flow from floorplan to the merged
-GDS with spares, decap, fill, bond pads and seal ring, and the whole
-sign-off run on that GDS with the project's own checks. The hand-off views
-(GDS, LEF, Liberty and SPEF at three corners, netlist, SDC) are built by
-`make handoff`.
+Closed: the revised design, in which the ingress staging buffer is the store
+of store-and-forward and three root gates (`rx`, `tx`, `cfg`) stop the core
+while idle; its specification, interface and review (`doc/`, findings FP-1,
+FP-2, R3-1 to R3-5 and N3-1 to N3-16); the reference model, the testbench and
+its new runs; the flow to the merged GDS; the whole sign-off run on a clean
+checkout with every project check passing; and the hand-off views.
 
 Open:
 
-- Idle power is 50% of full load against 15%. Most standard-cell power does
-  not follow the traffic: the trunk of the clock tree ahead of the 284 clock
-  gates (5.8 mW), registers of the configuration block, the table access
-  blocks and the command and response queues that are clocked on every
-  cycle, and the ports, which carry idle cells at line rate. A ratio of 15%
-  needs a change to the plan's clock structure (`runs/power.rst`).
-- In the scan modes the receive capture registers run from `clk` through
-  the clock muxes and are up to 0.845 ns apart from the core's sinks.
-- The mutant score (83.3% against 85%); the five survivors are described in
-  `signoff/pending` and the verification plan.
-- The kit's extra DRC rules have not run on the whole chip. The kit's own clamp cells in the pad ring hold Metal1
-  pin shapes off the 5 nm grid (7,516 markers in the kit's full deck, inside
+- Mutants: 24 of 30 caught over all modules (80%, bar 85%). The six
+  survivors change nothing that the pins show in the functional modes (an
+  extra macro read whose data is never taken, an MBIST address already zero,
+  a counter that moves only while its gate is open in test mode, a staging
+  lane loaded half a port period early, a FIFO slot marked whole early that
+  the hand-off never lets the egress overtake); each is argued in
+  `signoff/pending`. Three attempts added tests (restart limit after a cut
+  transmit cell, both directions' events in one storm, a test-mode reset in
+  traffic), which raised the score from 70% to 80%.
+- Idle power meets 15% but not the aim of 10%: the ports run at line rate and
+  the clock trunk and ungated branch run on every cycle (`runs/power.rst`).
+- The kit's extra DRC rules were not run on the whole chip, and the kit's own
+  clamp cells in the pad ring hold Metal1 pin shapes off the 5 nm grid
+  (7,516 markers in the kit's full deck on the earlier layout G3, inside
   cells that the sign-off DRC takes as black boxes).
-- The findings SF-1, SF-2, SF-6 and SF-9 of the review of the
-  store-and-forward change and the open points of the plan's reviews
-  (`doc/design_review.rst`), and the ingress staging buffer, which the
-  store-and-forward pipeline drains at once, so that beyond a few byte pairs
-  its depth adds area and no function. The depth follows the cell count, as
-  the requirements set it.
+- The receive staging buffers are not fenced beside their pads: the region
+  that was tried pushed the `rx.pm0` read-data registers away and its port
+  tree drew no less (`runs/cts.rst`). SF-6 (FIFO places after a
+  transmit-port reset) has no run that counts the places, SF-1 and SF-2 have
+  no run of their own, and the bench sends at most one gap in `valid` a cell
+  (N3-1), as `doc/design_review.rst` lists.
 
 ## Building
 
@@ -107,8 +112,9 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 | `make flow-gds` | the merged GDS with bond pads, seal ring and fill, and its picture |
 | `make flow-picture` | the placed picture |
 | `make tests` | the four-state reset test on the RTL and the scan shift test on the placed netlist |
+| `make bench-assert`, `make bench-floor` | every bench run with the design's assertions on, at 64 staged bytes and at the 58-byte floor |
 | `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares and TopMetal2 spacing |
-| `make handoff` | hand-off views of the final layout in `build/handoff/` |
+| `make handoff` | hand-off views of the final layout in `build/handoff/`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF at three corners |
 | `make cases` | regenerates the bench's stimulus and expected results from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make equivalence-placed` | proves the placed netlist equal to the RTL (in two steps) |
@@ -122,9 +128,8 @@ a link to a cache.
 The sign-off command `signoff` is a required tool: it judges the design, and
 only `SIGNOFF PASS` counts as signed off. Its configuration is
 `signoff/varberga_oam.toml`, which includes the locked limits
-`signoff/varberga_oam.limits.toml`. Open items stand in `signoff/pending`,
-the sign-off command's rows first and the project's own (`own:`) after
-them. The synthesis, layout, simulation and equivalence tools
+`signoff/varberga_oam.limits.toml`. Open items stand in `signoff/pending`; rows
+of the project's own checks take a key without a colon. The synthesis, layout, simulation and equivalence tools
 are named only in `tools/`; `tools/README.rst` gives their versions and the
 steps that each runs.
 
