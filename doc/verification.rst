@@ -34,6 +34,22 @@ given response have left ``arx``. The ``atx`` driver starts no cell while
 holds ``ftx_ready`` and ``arx_ready``, sets ``test_mode``, and opens the window
 in which cell rates are measured.
 
+A cell record can carry one gap, a number of idle byte times before the
+cell and before one of its bytes. A port stream can also turn on drawn gaps.
+From then on every 53-byte cell on that port, user or configuration cell,
+is sent with ``valid`` low for some byte times before some of its bytes,
+until the stream turns the gaps off again. The gaps come from a 32-bit
+xorshift generator (shifts 13, 17 and 5) started from a seed in the stream.
+For each cell it draws the number of gaps, between a least and a most count
+that the stream gives. Each gap then takes one draw ``d``, which places it
+before byte ``d mod 53`` (0 is before the first byte, 52 before the last)
+and gives it ``1 + (d >> 8) mod L`` byte times, where ``L`` is the longest
+gap. Gaps at one byte add up. An odd gap moves every later byte to the
+other edge of the port clock. The case writer runs the same generator and
+steps its time by the gap bytes. The record that turns the gaps off carries
+the writer's total of gap bytes and its last generator value, and the run
+fails when the bench's own differ.
+
 The transmit ports are captured on both edges of their forwarded clocks. A
 byte that changes less than 3.5 ns from a forwarded edge is an error. This
 check is switched off in the reset runs, where the forwarded clock itself may
@@ -75,8 +91,9 @@ run has a watchdog in core cycles.
 
 Three checks are turned on by a run. With the latency check on, every probe
 cell must leave within ``24.5 + 1.5 x STAGE_BYTES`` core cycles of its first
-byte, measured as for the ``latency_cycles`` figure below, with
-``STAGE_BYTES`` read from ``oam_pkg``. A command cell can be timed. Its
+byte (Specification, Functional floor), measured as for the
+``latency_cycles`` figure below, with ``STAGE_BYTES`` read from
+``oam_pkg``. A command cell can be timed. Its
 response must then start on ``arx`` within the run's response limit, counted
 from the forwarded edge that captures the command's last byte. With a restart
 limit on a transmit port, a cell that follows a runt on that port must start
@@ -268,15 +285,19 @@ Runs
      - both receive clocks 20 ppm fast; 48 groups of three back-to-back
        cells on ``frx`` and ``atx``, with a phase step of 5/16 of a core
        period between groups, so that the groups meet every 1/16 of the
-       port period; 60 back-to-back cells; then 18 lone probe cells a port
-       at -20, 0 and +20 ppm, first byte on rising and on falling edges,
-       with ``valid`` low after each; a lone configuration cell on each
-       edge
-     - every cell whole and in order, each probe's latency within
-       ``24.5 + 1.5 x STAGE_BYTES``, each response within two slots;
-       figures
-     - R3-1 (also at the floor depth with ``make bench-floor``), R3-3,
-       R3-2 by latency
+       port period; 60 back-to-back cells; 16 groups of four cells a port
+       with drawn gaps (5 to 20 gaps a cell, 1 to 8 byte times each) and no
+       other idle time, with the same phase steps and a register read in
+       each group on ``atx``; then 18 lone probe cells a port at -20, 0 and
+       +20 ppm, first byte on rising and on falling edges, with ``valid``
+       low after each; 12 lone probe cells a port with drawn gaps at the
+       same rates; a lone configuration cell on each edge, without and
+       with drawn gaps
+     - every cell whole and in order, each probe's latency less its gaps
+       within ``24.5 + 1.5 x STAGE_BYTES``, each response within two slots,
+       the drawn gaps equal to the case writer's; figures
+     - R3-1 and N3-1 (also at the floor depth with ``make bench-floor``),
+       R3-3, R3-2 by latency
    * - ``fibre_cut``
      - 512 receive connections with consecutive keys and CC sink, events and
        RDI; a refused 513th key; a CC cell each, then none, with the tick cut
@@ -301,8 +322,11 @@ mix (user cells, received and built FPM cells) once, because a pipeline that
 first meets an OAM cell takes a one-time step in latency, which a short window
 would report as lost rate. ``latency_cycles`` is the largest time from the
 forwarded edge that captures a probe cell's first byte at ``frx`` or ``atx``
-to the forwarded edge that sends it at ``arx`` or ``ftx``, over 40 probes sent
-into an empty pipeline. ``staged_bytes`` is ``oam_pkg::STAGE_BYTES``.
+to the forwarded edge that sends it at ``arx`` or ``ftx``, over the probes
+sent into an empty pipeline. The time of the byte times with ``valid`` low
+between a probe's first and last byte is taken off, because a cell is
+handed on only once its last byte has crossed. A gap before the first byte
+is not part of the time. ``staged_bytes`` is ``oam_pkg::STAGE_BYTES``.
 
 Two more pairs of figures mark windows for the power measurement.
 ``load_from_ns`` and ``load_to_ns`` (from ``workload``) bound the full-load
