@@ -27,6 +27,8 @@ module varberga_oam_tb;
   localparam logic [7:0] S_ALIGN = 8'h0c;
   localparam logic [7:0] S_WAIT_READY = 8'h0d;
   localparam logic [7:0] S_WAIT_RSP_START = 8'h0e;
+  localparam logic [7:0] S_GAPS_ON = 8'h0f;
+  localparam logic [7:0] S_GAPS_OFF = 8'h10;
 
   // control ops
   localparam logic [7:0] C_END = 8'h00;
@@ -174,6 +176,13 @@ module varberga_oam_tb;
   real marks [4];
   logic [3:0] marked;
   logic mbist_running;
+  logic gaps_on [2];
+  logic [31:0] gap_state [2];
+  int gap_least [2];
+  int gap_most [2];
+  int gap_longest [2];
+  longint gap_total [2];
+  int gap_at [2][53];
 
   function automatic void fail(input string message);
     errors++;
@@ -236,24 +245,65 @@ module varberga_oam_tb;
     return desc;
   endfunction
 
+  // drawn gaps, the same generator as the case writer's
+  function automatic logic [31:0] gap_draw(input int port);
+    logic [31:0] state;
+    state = gap_state[port];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    gap_state[port] = state;
+    return state;
+  endfunction
+
+  function automatic void draw_gaps(input int port);
+    int count;
+    foreach (gap_at[port][n]) gap_at[port][n] = 0;
+    if (!gaps_on[port]) return;
+    count = gap_least[port] + int'(gap_draw(port) % 32'(gap_most[port] - gap_least[port] + 1));
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] draw;
+      int length;
+      draw = gap_draw(port);
+      length = 1 + int'((draw >> 8) % 32'(gap_longest[port]));
+      gap_at[port][int'(draw % 32'd53)] += length;
+      gap_total[port] += longint'(length);
+    end
+  endfunction
+
   task automatic send_cell(input int port, input logic [159:0] record, input logic [127:0] desc, input int length);
     cell_t octets;
     int pre_gap;
     int mid_pos;
     int mid_len;
+    real first_byte;
+    real inner_gaps;
     octets = build(desc);
     pre_gap = int'(record[151:144]);
     mid_pos = int'(record[143:138]);
     mid_len = int'(record[137:132]);
-    repeat (pre_gap) put_byte(port, 1'b0, 1'b0, 8'h00);
+    if (length == 53) draw_gaps(port);
+    else foreach (gap_at[port][n]) gap_at[port][n] = 0;
+    repeat (pre_gap + gap_at[port][0]) put_byte(port, 1'b0, 1'b0, 8'h00);
     if (port == ATX) begin
       while (atx_ready !== 1'b1) put_byte(port, 1'b0, 1'b0, 8'h00);
     end
+    first_byte = 0.0;
+    inner_gaps = 0.0;
     for (int n = 0; n < length; n++) begin
-      if (n == mid_pos && n != 0 && length == 53) repeat (mid_len) put_byte(port, 1'b0, 1'b0, 8'h00);
+      if (n != 0) begin
+        real gap_from;
+        gap_from = $realtime;
+        if (n == mid_pos && length == 53) repeat (mid_len) put_byte(port, 1'b0, 1'b0, 8'h00);
+        repeat (gap_at[port][n]) put_byte(port, 1'b0, 1'b0, 8'h00);
+        inner_gaps += $realtime - gap_from;
+      end
       put_byte(port, 1'b1, n == 0, octets[n]);
-      if (n == 0 && record[128]) probe_in[port].push_back($realtime + port_half_ns[port] / 2.0);
+      if (n == 0) first_byte = $realtime + port_half_ns[port] / 2.0;
     end
+
+    // a probe is timed from its first byte, less the time that valid was low inside it
+    if (record[128]) probe_in[port].push_back(first_byte + inner_gaps);
     if (record[129]) command_end.push_back($realtime + port_half_ns[port] / 2.0);
   endtask
 
@@ -295,6 +345,26 @@ module varberga_oam_tb;
         end
         S_WAIT_READY: while (atx_ready !== 1'b1) put_byte(port, 1'b0, 1'b0, 8'h00);
         S_WAIT_RSP_START: while (responses_started < int'(record[31:0])) put_byte(port, 1'b0, 1'b0, 8'h00);
+        S_GAPS_ON: begin
+          gaps_on[port] = 1'b1;
+          gap_state[port] = record[31:0];
+          gap_least[port] = int'(record[39:32]);
+          gap_most[port] = int'(record[47:40]);
+          gap_longest[port] = int'(record[55:48]);
+          gap_total[port] = 0;
+          if (record[31:0] == '0 || gap_least[port] > gap_most[port] || gap_longest[port] == 0) begin
+            fail($sformatf("bad gap settings in stimulus record %0d on port %0d", index - 1, port));
+            gaps_on[port] = 1'b0;
+          end
+        end
+
+        // the case writer's gap total and last draw, which the bench's gaps must equal
+        S_GAPS_OFF: begin
+          if (!gaps_on[port] || gap_total[port] != longint'(record[31:0]) || gap_state[port] != record[63:32])
+            fail($sformatf("%s gaps differ from the case writer's: %0d gap bytes, last draw %08x, expected %0d, %08x",
+                           port == FRX ? "frx" : "atx", gap_total[port], gap_state[port], record[31:0], record[63:32]));
+          gaps_on[port] = 1'b0;
+        end
         default: begin
           fail($sformatf("bad stimulus record %0d on port %0d", index - 1, port));
           forever put_byte(port, 1'b0, 1'b0, 8'h00);
@@ -857,6 +927,12 @@ module varberga_oam_tb;
     atx_low_cycles = 0;
     mbist_running = 1'b0;
     mbist_cycles = 0;
+    gaps_on = '{1'b0, 1'b0};
+    gap_state = '{32'h0, 32'h0};
+    gap_least = '{0, 0};
+    gap_most = '{0, 0};
+    gap_longest = '{0, 0};
+    gap_total = '{0, 0};
     port_ppb = '{0, 0};
     watchdog_limit = 3000000;
     foreach (captured[k]) captured[k] = '0;
