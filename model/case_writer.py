@@ -12,7 +12,7 @@ ARX = 1
 
 # stimulus ops
 S_END, S_CELL, S_BURST, S_IDLE_BYTES, S_WAIT_RSP, S_WAIT_FLAG, S_SET_FLAG, S_TRUNC, S_WAIT_CYCLES, S_SET_PPM, \
-    S_PHASE, S_STRAY, S_ALIGN, S_WAIT_READY, S_WAIT_RSP_START = range(15)
+    S_PHASE, S_STRAY, S_ALIGN, S_WAIT_READY, S_WAIT_RSP_START, S_GAPS_ON, S_GAPS_OFF = range(17)
 
 # control ops
 C_END, C_WAIT_CYCLES, C_RESET, C_MBIST, C_WAIT_MBIST, C_SET_READY, C_WAIT_FLAG, C_SET_FLAG, C_SLOT_WINDOW, \
@@ -49,6 +49,47 @@ MASK_DATA = payload_mask(3, 4, 5, 6, 7, 8, 9, 10)
 MASK_FPM_COUNTS = payload_mask(1, 2, 3, 4, 5)
 
 
+class GapPattern:
+    """Gaps in valid drawn for each 53-byte cell, exactly as the bench draws them."""
+
+    def __init__(self, seed, least, most, longest):
+        assert 0 < seed <= 0xFFFFFFFF and 1 <= least <= most <= 255 and 1 <= longest <= 255
+        self.state = seed
+        self.least = least
+        self.most = most
+        self.longest = longest
+        self.total = 0
+        self.cells = 0
+        self.first = 0
+        self.last = 0
+        self.odd = 0
+        self.busiest = 0
+
+    def next(self):
+        state = self.state
+        state ^= (state << 13) & 0xFFFFFFFF
+        state ^= state >> 17
+        state ^= (state << 5) & 0xFFFFFFFF
+        self.state = state
+        return state
+
+    def draw(self):
+        """Idle byte times before each byte of the next cell."""
+        gaps = [0] * 53
+        count = self.least + self.next() % (self.most - self.least + 1)
+        for _ in range(count):
+            draw = self.next()
+            length = 1 + (draw >> 8) % self.longest
+            gaps[draw % 53] += length
+            self.total += length
+        self.cells += 1
+        self.first += gaps[0] > 0
+        self.last += gaps[52] > 0
+        self.odd += sum(gaps[1:]) % 2
+        self.busiest = max(self.busiest, sum(1 for gap in gaps if gap))
+        return gaps
+
+
 class Case:
     def __init__(self, name, watchdog_cycles):
         self.name = name
@@ -73,6 +114,7 @@ class Case:
         self.events = {}
         self.event_slack = (0, 0)
         self.runt_limit = {FTX: 0, ARX: 0}
+        self.gaps = {FRX: None, ATX: None}
 
     # time keeping: cell effects wait in a queue and reach the model in time order
     def now(self):
@@ -219,11 +261,31 @@ class Case:
             self.expect_any(port, desc, max(0, count - below), most)
         self.events = {}
 
+    # gaps in valid
+    def gaps_on(self, port, seed, least, most, longest):
+        """Every 53-byte cell on the port from here on gets gaps drawn from seed."""
+        assert self.gaps[port] is None
+        self.gaps[port] = GapPattern(seed, least, most, longest)
+        value = (longest << 48) | (most << 40) | (least << 32) | seed
+        self.stim[port].append(self.stim_op(S_GAPS_ON, desc=value))
+
+    def gaps_off(self, port):
+        gaps = self.gaps[port]
+        assert gaps.total <= 0xFFFFFFFF
+        self.stim[port].append(self.stim_op(S_GAPS_OFF, desc=(gaps.state << 32) | gaps.total))
+        self.gaps[port] = None
+        return gaps
+
+    def gap_bytes(self, port):
+        if self.gaps[port] is None:
+            return 0
+        return sum(self.gaps[port].draw())
+
     # traffic
     def send(self, port, cell, pre_gap=0, mid_pos=0, mid_len=0, probe=0, model=True):
         self.stim[port].append(self.stim_op(S_CELL, desc=cell.desc, pre_gap=pre_gap, mid_pos=mid_pos,
                                              mid_len=mid_len, probe=probe))
-        self.step(port, CELL_CYCLES + BYTE_CYCLES * (pre_gap + mid_len))
+        self.step(port, CELL_CYCLES + BYTE_CYCLES * (pre_gap + mid_len + self.gap_bytes(port)))
         if model:
             cell.probe = probe
             cell.droppable = self.droppable
@@ -231,6 +293,7 @@ class Case:
 
     def truncated(self, port, cell, length):
         """The first bytes of a cell, cut short by the next soc."""
+        assert length < 53
         self.stim[port].append(self.stim_op(S_TRUNC, desc=cell.desc, mid_pos=length))
         self.step(port, length * BYTE_CYCLES)
         header = [(cell.header >> shift) & 0xFF for shift in (24, 16, 8, 0)]
@@ -245,6 +308,7 @@ class Case:
 
     def partial(self, port, cell, length):
         """The first bytes of a cell that a port reset will cut; it is counted in, but is not a runt."""
+        assert length < 53
         self.stim[port].append(self.stim_op(S_TRUNC, desc=cell.desc, mid_pos=length))
         self.step(port, length * BYTE_CYCLES)
         if length >= 4 and (cell.header >> 4) != 0:
@@ -267,7 +331,7 @@ class Case:
         direction = RX if port == FRX else TX
         self.burst_count += 1
         for i in range(count):
-            self.step(port, CELL_CYCLES + BYTE_CYCLES * pre_gap)
+            self.step(port, CELL_CYCLES + BYTE_CYCLES * (pre_gap + self.gap_bytes(port)))
             if model:
                 cell = user_cell(self.keys[port][key_base + i % key_len], (seed_base + i) & 0xFFFFFFFF)
                 cell.burst = (self.burst_count, i, key_base, key_len, seed_base)
@@ -320,7 +384,7 @@ class Case:
         payload = list(payload) + [0x6A] * (11 - len(payload))
         cell = config_cell(payload)
         self.stim[ATX].append(self.stim_op(S_CELL, desc=cell.desc, timed=int(timed)))
-        self.step(ATX, CELL_CYCLES)
+        self.step(ATX, CELL_CYCLES + BYTE_CYCLES * self.gap_bytes(ATX))
         if not model:
             return None
         result = []
@@ -378,6 +442,7 @@ class Case:
         self.chip.tick_start = self.chip.cycles
 
     def end(self, settle_cycles=60000):
+        assert self.gaps == {FRX: None, ATX: None}, "gaps left on"
         self.flush()
         self.flush_built()
         for port, limit in self.runt_limit.items():

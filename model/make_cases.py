@@ -33,6 +33,9 @@ RESTART_SWEEP = range(0, 172, 6)
 # the fastest that a port can see.
 FAST_PPM = -20
 
+# Gaps in valid for store_forward: 5 to 20 gaps a cell of 1 to 8 byte times.
+GAPS = (5, 20, 8)
+
 # A response to a command on an otherwise idle chip must leave arx within two
 # slots of the command's last byte. That is far above the command, builder
 # and egress latency, and far below the 1,458 slots of a production tick.
@@ -225,6 +228,19 @@ def store_forward():
         run.phase(ATX, 8573 * 7 // 16)
     run.burst(FRX, rx_keys, 4, 60, 0x03000000)
     run.burst(ATX, tx_keys, 4, 60, 0x04000000)
+
+    # drawn gaps and no other idle time, the same phase steps, a register read in each atx group
+    run.gaps_on(FRX, 0x6A5C0001, *GAPS)
+    run.gaps_on(ATX, 0x6A5C0002, *GAPS)
+    for group in range(16):
+        run.burst(FRX, rx_keys, 4, 4, 0x07000000 + 0x100 * group)
+        run.burst(ATX, tx_keys, 4, 2, 0x08000000 + 0x100 * group)
+        run.reg_read(0x00, tag=0x50 + group)
+        run.burst(ATX, tx_keys, 4, 2, 0x08000080 + 0x100 * group)
+        run.phase(FRX, 8573 * 5 // 16)
+        run.phase(ATX, 8573 * 7 // 16)
+    gap_cover(run.gaps_off(FRX), 64)
+    gap_cover(run.gaps_off(ATX), 80)
     run.sync()
 
     # lone cells with valid low after each, first byte on a rising or a falling edge
@@ -247,15 +263,50 @@ def store_forward():
     run.set_ppm(ATX, 0)
     run.sync()
 
-    # a lone configuration cell, valid low after it
+    # lone probes with drawn gaps
+    run.gaps_on(FRX, 0x6A5C0003, *GAPS)
+    run.gaps_on(ATX, 0x6A5C0004, *GAPS)
+    for ppm in (FAST_PPM, 0, -FAST_PPM):
+        run.set_ppm(FRX, ppm)
+        run.set_ppm(ATX, -ppm)
+        for probe in range(4):
+            seed += 1
+            run.align(FRX, probe % 2 == 1)
+            run.align(ATX, probe % 2 == 1)
+            run.send(FRX, user_cell(run.keys[FRX][rx_keys + probe], seed), probe=1)
+            run.send(ATX, user_cell(run.keys[ATX][tx_keys + probe], seed + 0x100), probe=1)
+            run.idle_bytes(FRX, 100)
+            run.idle_bytes(ATX, 100)
+            run.phase(FRX, 2731 * (probe + 1))
+            run.phase(ATX, 1979 * (probe + 1))
+    gap_cover(run.gaps_off(FRX), 12)
+    gap_cover(run.gaps_off(ATX), 12)
+    run.set_ppm(FRX, 0)
+    run.set_ppm(ATX, 0)
+    run.sync()
+
+    # a lone configuration cell, valid low after it, then the same with drawn gaps
     for falling in (False, True):
         run.align(ATX, falling)
         run.reg_read(0x00, tag=0x40 + int(falling), timed=True)
         run.drain_commands()
         run.sync()
+    run.gaps_on(ATX, 0x6A5C0005, *GAPS)
+    for falling in (False, True):
+        run.align(ATX, falling)
+        run.reg_read(0x00, tag=0x42 + int(falling), timed=True)
+        run.drain_commands()
+        run.sync()
+    run.gaps_off(ATX)
     run.ctl(C_FIGURES)
     run.end()
     return run
+
+
+def gap_cover(gaps, cells):
+    """The drawn gaps of a section must reach the first and the last byte and both parities."""
+    assert gaps.cells == cells, (gaps.cells, cells)
+    assert gaps.first and gaps.last and 0 < gaps.odd < gaps.cells, vars(gaps)
 
 
 def hold_ready(run, port, value):
