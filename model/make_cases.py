@@ -233,14 +233,14 @@ def store_forward():
     run.gaps_on(FRX, 0x6A5C0001, *GAPS)
     run.gaps_on(ATX, 0x6A5C0002, *GAPS)
     for group in range(16):
-        run.burst(FRX, rx_keys, 4, 4, 0x07000000 + 0x100 * group)
-        run.burst(ATX, tx_keys, 4, 2, 0x08000000 + 0x100 * group)
+        run.burst(FRX, rx_keys, 4, 3, 0x07000000 + 0x100 * group)
+        run.burst(ATX, tx_keys, 4, 1, 0x08000000 + 0x100 * group)
         run.reg_read(0x00, tag=0x50 + group)
-        run.burst(ATX, tx_keys, 4, 2, 0x08000080 + 0x100 * group)
+        run.burst(ATX, tx_keys, 4, 1, 0x08000080 + 0x100 * group)
         run.phase(FRX, 8573 * 5 // 16)
         run.phase(ATX, 8573 * 7 // 16)
-    gap_cover(run.gaps_off(FRX), 64)
-    gap_cover(run.gaps_off(ATX), 80)
+    gap_cover(run.gaps_off(FRX), 48)
+    gap_cover(run.gaps_off(ATX), 48)
     run.sync()
 
     # lone cells with valid low after each, first byte on a rising or a falling edge
