@@ -385,9 +385,10 @@ to N3-16.
      - serious
      - Fixed in the design: the port domain packs valid bytes into full
        pairs, so a cell touches 27 pairs whatever its gaps.
-     - a gap case at 58 bytes with ``staging_overrun``, which fired before
-       the fix and passed after, was run once and is not a bench run; the
-       bench's stimulus allows one gap a cell, so many gaps are not run
+     - ``store_forward`` (5 to 20 drawn gaps a cell on ``frx`` and ``atx``,
+       sustained at 20 ppm fast and in lone cells) with ``staging_overrun``
+       on, at 64 bytes and at 58 bytes in ``make bench-floor``. The ingress
+       from before the fix fails it at both depths
    * - N3-2
      - A cell dropped at a full FIFO had already changed its connections.
      - serious

@@ -34,21 +34,24 @@ given response have left ``arx``. The ``atx`` driver starts no cell while
 holds ``ftx_ready`` and ``arx_ready``, sets ``test_mode``, and opens the window
 in which cell rates are measured.
 
-A cell record can carry one gap, a number of idle byte times before the
-cell and before one of its bytes. A port stream can also turn on drawn gaps.
-From then on every 53-byte cell on that port, user or configuration cell,
-is sent with ``valid`` low for some byte times before some of its bytes,
-until the stream turns the gaps off again. The gaps come from a 32-bit
-xorshift generator (shifts 13, 17 and 5) started from a seed in the stream.
-For each cell it draws the number of gaps, between a least and a most count
-that the stream gives. Each gap then takes one draw ``d``, which places it
-before byte ``d mod 53`` (0 is before the first byte, 52 before the last)
-and gives it ``1 + (d >> 8) mod L`` byte times, where ``L`` is the longest
-gap. Gaps at one byte add up. An odd gap moves every later byte to the
-other edge of the port clock. The case writer runs the same generator and
-steps its time by the gap bytes. The record that turns the gaps off carries
-the writer's total of gap bytes and its last generator value, and the run
-fails when the bench's own differ.
+A cell record can carry idle byte times before the cell and one gap before
+one of its bytes. A port stream can also turn on drawn gaps. From then on
+every 53-byte cell on that port, user or configuration cell, is sent with
+``valid`` low for some byte times before some of its bytes, until the stream
+turns the gaps off again. The gaps come from a 32-bit xorshift generator
+(shifts 13, 17 and 5) started from a seed in the stream, which also gives
+the least count ``A``, the most count ``B`` and the longest gap ``L``. For
+each cell a first draw ``d`` gives ``A + d mod (B - A + 1)`` gaps. Each gap
+then takes one draw ``d``, which places it before byte ``d mod 53`` (0 is
+before the first byte, 52 before the last) and gives it
+``1 + (d >> 8) mod L`` byte times. Gaps at one byte add up. An odd gap
+moves every later byte to the other edge of the port clock. The case writer
+runs the same generator and steps its time by the gap bytes. The record
+that turns the gaps off carries the writer's total of gap bytes and its
+last generator value, and the run fails when the bench's own differ. The
+case writer refuses a section in which no cell has a gap before its first
+byte or before its last byte, or in which the gap bytes inside every cell
+are all odd or all even.
 
 The transmit ports are captured on both edges of their forwarded clocks. A
 byte that changes less than 3.5 ns from a forwarded edge is an error. This
@@ -285,14 +288,14 @@ Runs
      - both receive clocks 20 ppm fast; 48 groups of three back-to-back
        cells on ``frx`` and ``atx``, with a phase step of 5/16 of a core
        period between groups, so that the groups meet every 1/16 of the
-       port period; 60 back-to-back cells; 16 groups of four cells a port
+       port period; 60 back-to-back cells; 16 groups of three cells a port
        with drawn gaps (5 to 20 gaps a cell, 1 to 8 byte times each) and no
-       other idle time, with the same phase steps and a register read in
-       each group on ``atx``; then 18 lone probe cells a port at -20, 0 and
-       +20 ppm, first byte on rising and on falling edges, with ``valid``
-       low after each; 12 lone probe cells a port with drawn gaps at the
-       same rates; a lone configuration cell on each edge, without and
-       with drawn gaps
+       other idle time, with the same phase steps, the middle cell of each
+       ``atx`` group a register read; then 18 lone probe cells a port at
+       -20, 0 and +20 ppm, first byte on rising and on falling edges, with
+       ``valid`` low after each; 12 lone probe cells a port with drawn gaps
+       at the same rates; a lone configuration cell on each edge, without
+       and with drawn gaps
      - every cell whole and in order, each probe's latency less its gaps
        within ``24.5 + 1.5 x STAGE_BYTES``, each response within two slots,
        the drawn gaps equal to the case writer's; figures
@@ -334,6 +337,45 @@ window above. ``idle_from_ns`` and ``idle_to_ns`` (from ``idle``) bound ten
 ticks of idle cells in both directions with the scan running at the 24-slot
 tick and no cell to build, which is more scan activity than the production
 tick of 1 ms gives.
+
+Gaps in valid
+-------------
+
+The drawn gaps of ``store_forward`` give 48 sustained cells a port, of
+which 33 on ``frx`` and 39 on ``atx`` follow the previous cell with no
+gap before their first byte, and 24 lone probes. Gaps fall before the first
+byte of 28 cells and before the last byte of 32 cells, and about half the
+cells have an odd number of gap bytes inside them. The run was taken at
+both depths with the design's assertions on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Result
+   * - 64 bytes
+     - pass, 60 probes, largest latency 104.59 cycles (limit 120.5)
+   * - 58 bytes (``make bench-floor``)
+     - pass, largest latency 104.59 cycles (limit 111.5)
+   * - 56 bytes
+     - ``staging_overrun`` fires on ``atx`` at 13,875 ns, in the groups
+       without gaps. A copy of the run with only the sustained gappy traffic
+       fires it on ``frx`` at 21,154 ns and on ``atx`` at 15,084 ns
+   * - ``port_ingress`` from before the packing fix, at 58 and 64 bytes
+     - the run before the gaps were added passes. This run fires
+       ``staging_overrun`` on ``frx`` at 155,304 ns, 1.8 us into the gappy
+       traffic. At 58 bytes with the assertions off it fails on corrupt
+       cells at ``arx`` and ``ftx``
+
+The 24 gappy probes left 100.28 to 104.23 cycles after their first byte
+once their inner gaps (24 to 154.5 cycles) were taken off, against 100.55 to
+104.59 cycles for the probes without gaps. Counted with their gaps they took
+up to 255.55 cycles, and the latency check fails every one of them. The two
+gappy configuration cells were answered within 25.4 cycles of their last
+byte. With a generator that shifts right by 16 instead of 17, the case
+writer refuses the lone ``frx`` probes, which then have no gap before the
+first byte. With that check taken out it writes a run in which every cell
+still arrives, and which fails only on the five gap checks.
 
 Memory BIST on the final netlist
 --------------------------------
@@ -592,3 +634,6 @@ Not covered
   only sees zero-delay edges.
 - A random start state is given only by gate-level simulation; in RTL
   simulation the resets fall at varied points of running traffic.
+- Drawn gaps run only in ``store_forward``. Gappy cells are not combined
+  with runts, port resets, ``atx_ready`` held low or a full FIFO, and
+  sustained gappy traffic runs only with the receive clocks 20 ppm fast.

@@ -95,9 +95,8 @@ Open:
 - The receive staging buffers are not fenced beside their pads: the region
   that was tried pushed the `rx.pm0` read-data registers away and its port
   tree drew no less (`runs/cts.rst`). SF-6 (FIFO places after a
-  transmit-port reset) has no run that counts the places, SF-1 and SF-2 have
-  no run of their own, and the bench sends at most one gap in `valid` a cell
-  (N3-1), as `doc/design_review.rst` lists.
+  transmit-port reset) has no run that counts the places, and SF-1 and SF-2
+  have no run of their own, as `doc/design_review.rst` lists.
 
 ## Building
 
