@@ -63,7 +63,6 @@ class GapPattern:
         self.first = 0
         self.last = 0
         self.odd = 0
-        self.busiest = 0
 
     def next(self):
         state = self.state
@@ -86,7 +85,6 @@ class GapPattern:
         self.first += gaps[0] > 0
         self.last += gaps[52] > 0
         self.odd += sum(gaps[1:]) % 2
-        self.busiest = max(self.busiest, sum(1 for gap in gaps if gap))
         return gaps
 
 

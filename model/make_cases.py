@@ -206,8 +206,8 @@ def workload():
 
 @case
 def store_forward():
-    """Back-to-back cells at +20 ppm over stepped port clock phases, then lone cells on rising and falling
-    edges, each with its latency checked."""
+    """Back-to-back cells at +20 ppm over stepped port clock phases, without and with drawn gaps in valid, then
+    lone cells on rising and falling edges, without and with drawn gaps, each with its latency checked."""
     run = Case("store_forward", 120000)
     start(run)
     run.ctl(C_LATENCY_CHECK, 1)
