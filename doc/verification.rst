@@ -62,7 +62,8 @@ Expected cells come in three kinds:
 
 An ordered entry can be marked as one that may be lost (cells around a reset,
 user cells at a full transmit FIFO, responses at a held ``arx``). The number
-lost can be held against a counter read in the same run. A transmit-port
+lost can be held against a counter read in the same run, and two counter
+reads of one run can be required to be equal. A transmit-port
 reset is commanded at least one slot after the last cell that must arrive
 whole, because a cell stays in transfer at the transmit pad for about 90
 cycles after its last byte was received. Response fields that
@@ -222,6 +223,16 @@ Runs
      - the cell after the cut starts on ``ftx`` within 113 cycles of the
        runt's last byte, every cell sent after the reset arrives
      - restart after a transmit-port reset
+   * - ``reset_together`` (fills)
+     - the transmit FIFO filled twice, first after the chip reset at the
+       start and again after the ``ftx`` resets above have cut their cells:
+       ``ftx_ready`` held low for 84 slots while 14 user cells are sent on
+       ``atx``, so that ``atx_ready`` rises again after its 64 slots and
+       the cells behind the ninth find the FIFO full
+     - each time the first nine cells leave in order, the cells lost equal
+       ``TX_FIFO_DROPS``, and the second fill loses exactly as many cells as
+       the first
+     - SF-6
    * - ``vp_vc``
      - transmit VP 7 with FPM source and CC source over VCs 7/40 and 7/41
        (with PTI 0xx variety), VC 7/50 with CC source whose F5 CC cells fall
@@ -239,6 +250,15 @@ Runs
      - each FPM cell right behind its block's last user cell; no receive drop
        and no lost user cell with a marker at a FIFO of six
      - DR-05, R2-1
+   * - ``fpm_order`` (end)
+     - ``frx`` at full load with ``arx_ready`` held low for 12 slots, so that
+       the receive FIFO fills; two reserved cells (VPI 0, VCI 31) back to
+       back on ``frx``, then two timed register reads in consecutive ``atx``
+       slots while the full load goes on for 30 more slots
+     - both responses start on ``arx`` within 238 cycles of their command's
+       last byte, the user cells lost at the full FIFO equal
+       ``RX_FIFO_DROPS``, and every cell sent after the hold arrives
+     - freed slots (Cell order)
    * - ``backpressure``
      - ``ftx_ready`` low for 200 slots under ``atx`` traffic and commands;
        then ``arx_ready`` low for 200 slots with six commands sent
@@ -255,6 +275,22 @@ Runs
        against an AIS cell in flight
      - every response exactly
      - DR-03 (folds and refusal), DR-14
+   * - ``commands`` (end)
+     - 512 distinct random keys (114 of them VP keys) added in the receive
+       direction with ``e2e_end`` under fold 0, each followed on ``frx`` by
+       one end-to-end CC cell of the key (F5 for a VC, F4 for a VP) once its
+       response has left; then 16 full sets that refused a key, in which one
+       connection is deleted (way 0 in eight sets, way 1 in the other
+       eight), the refused key is added and takes the freed way, and the
+       deleted key is refused, each followed by a cell of the key and of the
+       set's other key
+     - every response exactly, so every status and connection number;
+       ``ADD_REFUSED`` after the 512 adds and after the re-adds; each cell
+       terminated when its key is in the table and passed unchanged on
+       ``arx`` when it is not. With this seed the first refusal comes at the
+       39th add and 366 keys fit, against about 69 and 374 in the Interface
+       specification (Lookup table)
+     - DR-03 (random keys), freed ways
    * - ``oam_flows``
      - AIS, RDI, loopback, CC and bad-CRC cells on VC and VP flows, ended and
        passing; ``LOOPBACK`` in each direction and its return; a transmit
@@ -481,13 +517,13 @@ Interface specification fixes in functional operation:
        word
      - the queue holds words only for a user cell at the head, and the
        egress asks for a cell only when the reader is idle
-   * - 105 (control)
-     - a second slot freed by a dropped reserved or terminated cell is lost
-       when the first has not been used
-     - a test can catch it, but no run has the case. It needs the receive
-       FIFO at eight cells under full load (``arx_ready`` held for a few
-       slots), two reserved cells to free two slots, and then two timed
-       responses, of which the second would wait for the load to end
+
+Control mutant 105 loses a second slot freed by a dropped reserved or
+terminated cell when the first has not been used. The end of ``fpm_order``
+now has that case: the receive FIFO is full under full load, two reserved
+cells free two slots before any response waits, and both responses are
+timed, so the second would wait for the load to end. The mutant check has not
+been run again on this run.
 
 Readings of the specification
 -----------------------------
@@ -536,6 +572,12 @@ reading below.
        cell that waits when the reset ends starts at the port within 64
        cycles of that end, because the rest of a dropped cell is discarded
        at a byte a cycle
+   * - a slot freed by a dropped reserved or terminated cell
+     - is kept until an inserted cell takes it, while the receive FIFO holds
+       six cells or more, and two freed slots carry two inserted cells. A
+       response that has a freed slot starts on ``arx`` within 238 cycles of
+       its command's last byte, which is the two slots of an idle chip and
+       the 79.5 cycles of the cell in transfer on ``arx``
    * - an FPM cell and a user cell that both need the FIFO's last free place
      - the user cell takes it and the block grows by that cell. No run
        reaches this case: ``atx_ready`` keeps the transmit FIFO at three
@@ -562,7 +604,9 @@ Not covered
   stamps after 256 ticks: no run is long enough.
 - ``LB_DROPS`` (a turnaround at a busy builder) and ``CMD_DROPS`` above zero:
   both depend on pipeline timing that the specification does not fix.
-- ``ADD_REFUSED`` with random keys at the stated capacity of about 374.
+- Random keys in the transmit table, and under folds 1 to 3. Only the
+  receive table is filled past its capacity with random keys, under fold 0
+  (``commands``).
 - Scan and test mode, apart from a chip reset with ``test_mode`` at 1 in
   ``reset_mid``, and the output window at real pad delays; the 3.5 ns check
   only sees zero-delay edges.
