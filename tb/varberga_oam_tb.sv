@@ -49,6 +49,7 @@ module varberga_oam_tb;
   localparam logic [7:0] C_RESPONSE_LIMIT = 8'h14;
   localparam logic [7:0] C_TEST_MODE = 8'h15;
   localparam logic [7:0] C_RESTART_LIMIT = 8'h16;
+  localparam logic [7:0] C_SAME_CAPTURE = 8'h1c;
 
   localparam int FRX = 0;
   localparam int ATX = 1;
@@ -171,6 +172,7 @@ module varberga_oam_tb;
   real slot_result;
   logic figures_on;
   int skip_checks [$];
+  int same_checks [$];
   real marks [4];
   logic [3:0] marked;
   logic mbist_running;
@@ -486,9 +488,21 @@ module varberga_oam_tb;
       code = skip_checks[k];
       port = code & 1;
       g = (code >> 4) & 15;
+      $display("%s group %0d: %0d cells lost, the counter read %0d", port == FTX ? "ftx" : "arx", g,
+               group_skipped[port][g], captured[(code >> 8) & 255]);
       if (captured[(code >> 8) & 255] != 32'(group_skipped[port][g]))
         fail($sformatf("%s group %0d: %0d cells lost, the counter read %0d", port == FTX ? "ftx" : "arx", g,
                        group_skipped[port][g], captured[(code >> 8) & 255]));
+    end
+    foreach (same_checks[k]) begin
+      int first;
+      int second;
+      first = (same_checks[k] >> 8) & 255;
+      second = same_checks[k] & 255;
+      $display("counter reads %0d and %0d: %0d and %0d", first, second, captured[first], captured[second]);
+      if (captured[first] != captured[second])
+        fail($sformatf("counter read %0d gave %0d, read %0d gave %0d", first, captured[first], second,
+                       captured[second]));
     end
   endfunction
 
@@ -766,6 +780,7 @@ module varberga_oam_tb;
         C_WATCHDOG: ;
         C_WINDOW_CHECK: window_check = record[0];
         C_CHECK_SKIPS: skip_checks.push_back(int'(record[15:0]));
+        C_SAME_CAPTURE: same_checks.push_back(int'(record[15:0]));
         C_MARK: begin
           marks[record[1:0]] = $realtime;
           marked[record[1:0]] = 1'b1;
