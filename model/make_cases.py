@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from case_writer import (Case, FRX, ATX, FTX, ARX, MASK_CTX_TICKS, MASK_DATA, C_SLOT_WINDOW, C_FIGURES,
                          C_SET_READY, C_MBIST, C_WAIT_MBIST, C_CHECK_MBIST, C_WINDOW_CHECK, C_CHECK_SKIPS, C_MARK,
                          MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO, C_LATENCY_CHECK, C_RESPONSE_LIMIT,
-                         C_TEST_MODE, C_RESTART_LIMIT, payload_mask, oam, user)
+                         C_TEST_MODE, C_RESTART_LIMIT, C_SAME_CAPTURE, GROUP_STREAM, payload_mask, oam, user)
 from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word, oam_cell, user_cell, OAM_AIS, OAM_RDI,
                        OAM_CC, OAM_LB, OAM_FPM, set_index)
 
@@ -28,6 +28,13 @@ TX_CUT_CONNECTIONS = 24
 # cycles allowed after it and a byte time, rounded down to the byte grid.
 RESTART_LIMIT_CYCLES = 113
 RESTART_SWEEP = range(0, 172, 6)
+
+# A fill of the transmit FIFO with ftx held: nine cells must find a place,
+# and the cells behind them may be dropped. The hold covers the four cells
+# taken before atx_ready falls, its 64 slots low and the other ten cells.
+TX_FIFO_PLACES = 9
+FILL_CELLS = 14
+FILL_HOLD_SLOTS = 84
 
 # The receive clocks may run 20 ppm fast, and a stream with no gap is then
 # the fastest that a port can see.
@@ -778,6 +785,31 @@ def lossy_burst(run, port, base, count, seed):
     run.droppable = False
 
 
+def fill_transmit_fifo(run, keys, seed, group, capture):
+    """ftx held past the 64 slots of atx_ready, so that user cells fill the transmit FIFO and overflow it."""
+    run.reg_write(counter("TX_FIFO_DROPS"), 0, tag=0x70 + capture)
+    run.drain_commands()
+    run.sync()
+    run.wait_cycles("ctl", 4 * SLOT_CYCLES)
+    hold_ready(run, 0, 0)
+    run.port_waits_for_control(ATX)
+    run.group = group
+    run.burst(ATX, keys, 5, TX_FIFO_PLACES, seed)
+    lossy_burst(run, ATX, keys, FILL_CELLS - TX_FIFO_PLACES, seed + TX_FIFO_PLACES)
+    run.wait_cycles("ctl", FILL_HOLD_SLOTS * SLOT_CYCLES)
+    hold_ready(run, 0, 1)
+    run.port_waits_for_control(ATX)
+
+    # a last cell behind the drained FIFO closes the group, so the lost ones are counted at once
+    run.wait_cycles(ATX, (TX_FIFO_PLACES + 3) * SLOT_CYCLES)
+    run.burst(ATX, keys, 5, 1, seed + FILL_CELLS)
+    run.group = GROUP_STREAM
+    run.reg_read(counter("TX_FIFO_DROPS"), tag=0x78 + capture, capture=capture, mask=MASK_DATA)
+    run.drain_commands()
+    run.sync()
+    run.ctl(C_CHECK_SKIPS, (capture << 8) | (group << 4) | FTX)
+
+
 @case
 def reset_mid():
     """Each reset alone in the middle of traffic, with an access as soon as it has ended."""
@@ -1035,6 +1067,9 @@ def reset_together():
     rx_keys, tx_keys = traffic_keys(run, 60)
     seed = 0x300000
 
+    # a full transmit FIFO before any port reset, as the reference
+    fill_transmit_fifo(run, tx_keys, 0x3F0000, 4, 1)
+
     # every port at once
     run.burst(FRX, rx_keys, 5, 6, seed)
     run.burst(ATX, tx_keys, 5, 3, seed + 0x40)
@@ -1123,6 +1158,10 @@ def reset_together():
         run.wait_cycles(ATX, 300)
         run.sync()
     run.ctl(C_RESTART_LIMIT, 0)
+
+    # every place that a cut cell held has come back
+    fill_transmit_fifo(run, tx_keys, 0x3F1000, 5, 2)
+    run.ctl(C_SAME_CAPTURE, (1 << 8) | 2)
 
     # rst_n in the middle of memory BIST ends it without mbist_done
     run.wait_cycles("ctl", 1000)
