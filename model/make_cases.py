@@ -45,6 +45,11 @@ FAST_PPM = -20
 # and egress latency, and far below the 1,458 slots of a production tick.
 RESPONSE_LIMIT_CYCLES = 159
 
+# A response that takes a slot freed by a dropped cell under full receive
+# load waits at most for the cell in transfer on arx, one slot on top of the
+# limit of an idle chip.
+RESPONSE_LOADED_LIMIT_CYCLES = 238
+
 # context settings
 CC_SOURCE = 0x01
 CC_SINK = 0x02
@@ -670,6 +675,39 @@ def fpm_order():
     run.conn_command(0x06, RX, rx_full, tag=3, mask=payload_mask(4, 5, 6, 7, 8, 9, 10))
     read_counters(run, ["RX_FIFO_DROPS", "TX_FIFO_DROPS"])
     run.drain_commands()
+    run.sync()
+
+    # a full receive FIFO under full load; two reserved cells free two slots
+    # before any response waits, and both responses must take them
+    run.ctl(C_RESPONSE_LIMIT, RESPONSE_LOADED_LIMIT_CYCLES)
+    run.reg_write(counter("RX_FIFO_DROPS"), 0, tag=0xB0)
+    run.drain_commands()
+    run.sync()
+    load_key = run.add_keys(FRX, [header_word(23, 230 + n) for n in range(3)])
+    run.group = 4
+    run.burst(FRX, load_key, 3, 6, 0xA000)
+    run.control_waits_for_port(FRX)
+    hold_ready(run, 1, 0)
+    run.droppable = True
+    run.burst(FRX, load_key, 3, 16, 0xA100)
+    run.droppable = False
+    run.wait_cycles("ctl", 12 * SLOT_CYCLES)
+    hold_ready(run, 1, 1)
+    run.burst(FRX, load_key, 3, 8, 0xA200)
+    run.send(FRX, oam(0, 31, 0, 0x02, [0xB8, 0x00]))
+    run.send(FRX, oam(0, 31, 0, 0x02, [0xB9, 0x00]))
+    run.port_waits_for_port(ATX, FRX)
+    run.reg_read(0x00, tag=0xB1, wait=False, timed=True)
+    run.reg_read(0x00, tag=0xB2, wait=False, timed=True)
+    run.burst(FRX, load_key, 3, 30, 0xA300)
+    run.group = GROUP_STREAM
+    run.burst(FRX, idle_key, 1, 4, 0x6400)
+    run.drain_commands()
+    run.sync()
+    run.reg_read(counter("RX_FIFO_DROPS"), tag=0xB3, capture=1, mask=MASK_DATA)
+    run.reg_read(counter("RX_RESERVED_DROPS"), tag=0xB4)
+    run.drain_commands()
+    run.ctl(C_CHECK_SKIPS, (1 << 8) | (4 << 4) | ARX)
     run.end()
     return run
 
