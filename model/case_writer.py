@@ -304,6 +304,11 @@ class Case:
         """Idle until atx_ready is high."""
         self.stim[port].append(self.stim_op(S_WAIT_READY))
 
+    def wait_response(self, port, count):
+        """Idle until count responses have left arx."""
+        self.stim[port].append(self.stim_op(S_WAIT_RSP, count))
+        self.time[port] = max(self.time[port], self.response_times[count - 1])
+
     def wait_response_start(self, port, count):
         """Idle until the first bytes of response number count have left arx."""
         self.stim[port].append(self.stim_op(S_WAIT_RSP_START, count))

@@ -20,6 +20,11 @@ CASES = {}
 
 WORKLOAD_CONNECTIONS = 512
 
+# random keys added to one direction's table, past the point where about 374
+# fit, and the sets given a delete and re-add afterwards
+RANDOM_KEYS = 512
+REUSED_SETS = 16
+
 # transmit connections of fibre_cut that lose continuity during the receive storm
 TX_CUT_CONNECTIONS = 24
 
@@ -469,6 +474,39 @@ def colliding_keys(hash_sel, count, seed):
     return keys
 
 
+def random_keys(count, seed, taken):
+    """Distinct VC and VP keys (vp, vpi, vci), one in four a VP, none equal to a key in taken."""
+    rng = random.Random(seed)
+    keys = []
+    seen = set(taken)
+    while len(keys) < count:
+        if rng.randrange(4) == 0:
+            key = (1, rng.randrange(1, 4096), 0)
+        else:
+            key = (0, rng.randrange(1, 4096), rng.randrange(32, 65536))
+        if key not in seen:
+            seen.add(key)
+            keys.append(key)
+    return keys
+
+
+def lookup_cell(key):
+    """An end-to-end CC cell of a key: F4 for a VP, F5 for a VC."""
+    vp, vpi, vci = key
+    if vp:
+        return oam(vpi, 4, 0, OAM_CC)
+    return oam(vpi, vci, 5, OAM_CC)
+
+
+def add_and_look_up(run, key, tag):
+    """CONN_ADD of a key that ends end-to-end flows, then one cell of the key on frx once the response has left."""
+    vp, vpi, vci = key
+    conn = run.conn_add(RX, vpi, vci, vp=vp, settings=E2E_END, tag=tag)
+    run.wait_response(FRX, run.responses)
+    run.send(FRX, lookup_cell(key))
+    return conn
+
+
 @case
 def commands():
     """Every command and register, the four folds, refusals, and table changes against a cell in flight."""
@@ -557,6 +595,38 @@ def commands():
         run.conn_command(0x05, RX, victim, tag=0x53, mask=MASK_CTX_TICKS)
         run.drain_commands()
         run.sync()
+
+    # random keys past the table's capacity; each key's cell is terminated
+    # only when its add was taken
+    run.reg_write(counter("ADD_REFUSED"), 0, tag=0x5F)
+    keys = random_keys(RANDOM_KEYS, 17, [(0, 12, 120), (0, 12, 121), (0, 13, 130)])
+    placed = {}
+    refused = []
+    for n, key in enumerate(keys):
+        conn = add_and_look_up(run, key, n & 0xFF)
+        if conn is None:
+            refused.append(key)
+        else:
+            placed[conn] = key
+    run.reg_read(counter("ADD_REFUSED"), tag=0x60)
+
+    # one way of a full set deleted, a refused key of that set added in its
+    # place and the deleted key refused in turn
+    reused = []
+    for key in refused:
+        base = set_index(0, key[0], key[1], key[2]) << 1
+        if base in placed and base + 1 in placed and base not in [entry[0] for entry in reused]:
+            reused.append((base, key))
+    for number, (base, key) in enumerate(reused[:REUSED_SETS]):
+        way = base + number % 2
+        deleted = placed[way]
+        run.conn_command(0x04, RX, way, tag=0x61)
+        assert add_and_look_up(run, key, 0x62) == way
+        assert add_and_look_up(run, deleted, 0x63) is None
+        run.send(FRX, lookup_cell(placed[base + 1 - number % 2]))
+    run.reg_read(counter("ADD_REFUSED"), tag=0x64)
+    run.drain_commands()
+    run.sync()
     read_counters(run, ["ADD_REFUSED", "CMD_DROPS", "RSP_DROPS", "RX_CELLS_IN", "TX_CELLS_IN"])
     run.command([0x09, 0x60, 0x00])
     run.drain_commands()
