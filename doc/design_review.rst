@@ -245,11 +245,13 @@ specification alone, by working concrete cases through it. The findings:
      - A cell cut by a transmit-port reset never sends its last byte, so it
        might never free its FIFO place.
      - moderate
-     - Open. A cut cell's FIFO place is freed when its last byte leaves the
-       FIFO, which the egress reads on whether the port is up or not.
-       ``reset_mid`` and ``reset_together`` reset ``ftx`` and ``arx`` in
-       mid-cell and then pass traffic, which would show lost places, but no
-       run counts the places afterwards.
+     - Already handled by the design. A cut cell's FIFO place is freed when
+       its last byte leaves the FIFO, which the egress reads on whether the
+       port is up or not. ``reset_together`` fills the transmit FIFO with
+       ``ftx`` held, once before any port reset and once after its ``ftx``
+       resets have cut cells at the pin. Both fills pass 10 of their 14 cells,
+       one more than the nine places, and count the other 4 in
+       ``TX_FIFO_DROPS``, so every place came back.
    * - SF-7
      - The 44-byte floor leaves 0.39 cycles of margin, and the latency creeps
        when the receive clock runs 20 ppm fast with no idle cells.
@@ -283,7 +285,7 @@ specification alone, by working concrete cases through it. The findings:
 Open points
 -----------
 
-Two points of the plan's reviews stay open, besides SF-6 above.
+Two points of the plan's reviews stay open.
 
 - R2-1 leaves the growth of a receive block unbounded. With user cells in
   every slot, no idle cell and six entries in the FIFO, no block can end, and
