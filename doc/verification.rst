@@ -228,7 +228,7 @@ Runs
        start and again after the ``ftx`` resets above have cut their cells:
        ``ftx_ready`` held low for 84 slots while 14 user cells are sent on
        ``atx``, so that ``atx_ready`` rises again after its 64 slots and
-       the cells behind the ninth find the FIFO full
+       the FIFO overflows
      - each time the first nine cells leave in order, the cells lost equal
        ``TX_FIFO_DROPS``, and the second fill loses exactly as many cells as
        the first
@@ -522,8 +522,8 @@ Control mutant 105 loses a second slot freed by a dropped reserved or
 terminated cell when the first has not been used. The end of ``fpm_order``
 now has that case: the receive FIFO is full under full load, two reserved
 cells free two slots before any response waits, and both responses are
-timed, so the second would wait for the load to end. The mutant check has not
-been run again on this run.
+timed, so the second would wait for the load to end. The sign-off mutant
+check has not yet been run with this case.
 
 Readings of the specification
 -----------------------------
@@ -573,17 +573,19 @@ reading below.
        cycles of that end, because the rest of a dropped cell is discarded
        at a byte a cycle
    * - a slot freed by a dropped reserved or terminated cell
-     - is kept until an inserted cell takes it, while the receive FIFO holds
-       six cells or more, and two freed slots carry two inserted cells. A
-       response that has a freed slot starts on ``arx`` within 238 cycles of
-       its command's last byte, which is the two slots of an idle chip and
-       the 79.5 cycles of the cell in transfer on ``arx``
+     - is kept until an inserted cell takes it, so two slots freed before
+       any inserted cell waits still carry two inserted cells while the
+       receive FIFO holds six cells or more. A response that has a freed
+       slot starts on ``arx`` within 238 cycles of its command's last byte,
+       which is the two slots of an idle chip and the 79.5 cycles of the
+       cell in transfer on ``arx``
    * - an FPM cell and a user cell that both need the FIFO's last free place
      - the user cell takes it and the block grows by that cell. No run
        reaches this case: ``atx_ready`` keeps the transmit FIFO at three
-       cells unless ``ftx`` is held for 64 slots, and ``backpressure``, which
-       does that, has no block source. A test of it would check only that
-       no user cell is lost for the FPM cell
+       cells unless ``ftx`` is held for 64 slots, and ``backpressure`` and
+       the fills of ``reset_together``, which do that, have no block
+       source. A test of it would check only that no user cell is lost for
+       the FPM cell
 
 Not covered
 -----------

@@ -509,7 +509,8 @@ def add_and_look_up(run, key, tag):
 
 @case
 def commands():
-    """Every command and register, the four folds, refusals, and table changes against a cell in flight."""
+    """Every command and register, the four folds, refusals, table changes against a cell in flight, and random
+    keys past the table's capacity."""
     run = Case("commands", 600000)
     start(run)
     for address, tag in ((0x00, 1), (0x01, 2), (0x02, 3), (0x03, 4), (0x05, 5), (0x1D, 6), (0x24, 7)):
@@ -696,7 +697,8 @@ def vp_vc():
 
 @case
 def fpm_order():
-    """FPM cells behind their block's last user cell with a part-full FIFO, and a marker at a full receive FIFO."""
+    """FPM cells behind their block's last user cell with a part-full FIFO, a marker at a full receive FIFO, and
+    responses in slots freed by reserved cells at a full receive FIFO."""
     run = Case("fpm_order", 700000)
     start(run)
     tx_source = run.conn_add(TX, 20, 200, pm=PM_SOURCE)
@@ -1167,7 +1169,8 @@ def reset_min():
 
 @case
 def reset_together():
-    """Resets that meet: all four ports at once, rst_n during a port reset or MBIST, transmit resets swept."""
+    """Resets that meet: all four ports at once, rst_n during a port reset or MBIST, transmit resets swept, and
+    the transmit FIFO filled before and after them."""
     run = Case("reset_together", 900000)
     start(run)
     run.ctl(C_WINDOW_CHECK, 0)
