@@ -12,13 +12,18 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from case_writer import (Case, FRX, ATX, FTX, ARX, MASK_CTX_TICKS, MASK_DATA, C_SLOT_WINDOW, C_FIGURES,
                          C_SET_READY, C_MBIST, C_WAIT_MBIST, C_CHECK_MBIST, C_WINDOW_CHECK, C_CHECK_SKIPS, C_MARK,
                          MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO, C_LATENCY_CHECK, C_RESPONSE_LIMIT,
-                         C_TEST_MODE, C_RESTART_LIMIT, payload_mask, oam, user)
+                         C_TEST_MODE, C_RESTART_LIMIT, C_SAME_CAPTURE, GROUP_STREAM, payload_mask, oam, user)
 from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word, oam_cell, user_cell, OAM_AIS, OAM_RDI,
                        OAM_CC, OAM_LB, OAM_FPM, set_index)
 
 CASES = {}
 
 WORKLOAD_CONNECTIONS = 512
+
+# random keys added to one direction's table, past the point where about 374
+# fit, and the sets given a delete and re-add afterwards
+RANDOM_KEYS = 512
+REUSED_SETS = 16
 
 # transmit connections of fibre_cut that lose continuity during the receive storm
 TX_CUT_CONNECTIONS = 24
@@ -28,6 +33,13 @@ TX_CUT_CONNECTIONS = 24
 # cycles allowed after it and a byte time, rounded down to the byte grid.
 RESTART_LIMIT_CYCLES = 113
 RESTART_SWEEP = range(0, 172, 6)
+
+# A fill of the transmit FIFO with ftx held: nine cells must find a place,
+# and the cells behind them may be dropped. The hold covers the four cells
+# taken before atx_ready falls, its 64 slots low and the other ten cells.
+TX_FIFO_PLACES = 9
+FILL_CELLS = 14
+FILL_HOLD_SLOTS = 84
 
 # The receive clocks may run 20 ppm fast, and a stream with no gap is then
 # the fastest that a port can see.
@@ -40,6 +52,11 @@ GAPS = (5, 20, 8)
 # slots of the command's last byte. That is far above the command, builder
 # and egress latency, and far below the 1,458 slots of a production tick.
 RESPONSE_LIMIT_CYCLES = 159
+
+# A response that takes a slot freed by a dropped cell under full receive
+# load waits at most for the cell in transfer on arx, one slot on top of the
+# limit of an idle chip.
+RESPONSE_LOADED_LIMIT_CYCLES = 238
 
 # context settings
 CC_SOURCE = 0x01
@@ -508,9 +525,43 @@ def colliding_keys(hash_sel, count, seed):
     return keys
 
 
+def random_keys(count, seed, taken):
+    """Distinct VC and VP keys (vp, vpi, vci), one in four a VP, none equal to a key in taken."""
+    rng = random.Random(seed)
+    keys = []
+    seen = set(taken)
+    while len(keys) < count:
+        if rng.randrange(4) == 0:
+            key = (1, rng.randrange(1, 4096), 0)
+        else:
+            key = (0, rng.randrange(1, 4096), rng.randrange(32, 65536))
+        if key not in seen:
+            seen.add(key)
+            keys.append(key)
+    return keys
+
+
+def lookup_cell(key):
+    """An end-to-end CC cell of a key: F4 for a VP, F5 for a VC."""
+    vp, vpi, vci = key
+    if vp:
+        return oam(vpi, 4, 0, OAM_CC)
+    return oam(vpi, vci, 5, OAM_CC)
+
+
+def add_and_look_up(run, key, tag):
+    """CONN_ADD of a key that ends end-to-end flows, then one cell of the key on frx once the response has left."""
+    vp, vpi, vci = key
+    conn = run.conn_add(RX, vpi, vci, vp=vp, settings=E2E_END, tag=tag)
+    run.wait_response(FRX, run.responses)
+    run.send(FRX, lookup_cell(key))
+    return conn
+
+
 @case
 def commands():
-    """Every command and register, the four folds, refusals, and table changes against a cell in flight."""
+    """Every command and register, the four folds, refusals, table changes against a cell in flight, and random
+    keys past the table's capacity."""
     run = Case("commands", 600000)
     start(run)
     for address, tag in ((0x00, 1), (0x01, 2), (0x02, 3), (0x03, 4), (0x05, 5), (0x1D, 6), (0x24, 7)):
@@ -596,6 +647,38 @@ def commands():
         run.conn_command(0x05, RX, victim, tag=0x53, mask=MASK_CTX_TICKS)
         run.drain_commands()
         run.sync()
+
+    # random keys past the table's capacity; each key's cell is terminated
+    # only when its add was taken
+    run.reg_write(counter("ADD_REFUSED"), 0, tag=0x5F)
+    keys = random_keys(RANDOM_KEYS, 17, [(0, 12, 120), (0, 12, 121), (0, 13, 130)])
+    placed = {}
+    refused = []
+    for n, key in enumerate(keys):
+        conn = add_and_look_up(run, key, n & 0xFF)
+        if conn is None:
+            refused.append(key)
+        else:
+            placed[conn] = key
+    run.reg_read(counter("ADD_REFUSED"), tag=0x60)
+
+    # one way of a full set deleted, a refused key of that set added in its
+    # place and the deleted key refused in turn
+    reused = []
+    for key in refused:
+        base = set_index(0, key[0], key[1], key[2]) << 1
+        if base in placed and base + 1 in placed and base not in [entry[0] for entry in reused]:
+            reused.append((base, key))
+    for number, (base, key) in enumerate(reused[:REUSED_SETS]):
+        way = base + number % 2
+        deleted = placed[way]
+        run.conn_command(0x04, RX, way, tag=0x61)
+        assert add_and_look_up(run, key, 0x62) == way
+        assert add_and_look_up(run, deleted, 0x63) is None
+        run.send(FRX, lookup_cell(placed[base + 1 - number % 2]))
+    run.reg_read(counter("ADD_REFUSED"), tag=0x64)
+    run.drain_commands()
+    run.sync()
     read_counters(run, ["ADD_REFUSED", "CMD_DROPS", "RSP_DROPS", "RX_CELLS_IN", "TX_CELLS_IN"])
     run.command([0x09, 0x60, 0x00])
     run.drain_commands()
@@ -665,7 +748,8 @@ def vp_vc():
 
 @case
 def fpm_order():
-    """FPM cells behind their block's last user cell with a part-full FIFO, and a marker at a full receive FIFO."""
+    """FPM cells behind their block's last user cell with a part-full FIFO, a marker at a full receive FIFO, and
+    responses in slots freed by reserved cells at a full receive FIFO."""
     run = Case("fpm_order", 700000)
     start(run)
     tx_source = run.conn_add(TX, 20, 200, pm=PM_SOURCE)
@@ -714,6 +798,39 @@ def fpm_order():
     run.conn_command(0x06, RX, rx_full, tag=3, mask=payload_mask(4, 5, 6, 7, 8, 9, 10))
     read_counters(run, ["RX_FIFO_DROPS", "TX_FIFO_DROPS"])
     run.drain_commands()
+    run.sync()
+
+    # a full receive FIFO under full load; two reserved cells free two slots
+    # before any response waits, and both responses must take them
+    run.ctl(C_RESPONSE_LIMIT, RESPONSE_LOADED_LIMIT_CYCLES)
+    run.reg_write(counter("RX_FIFO_DROPS"), 0, tag=0xB0)
+    run.drain_commands()
+    run.sync()
+    load_key = run.add_keys(FRX, [header_word(23, 230 + n) for n in range(3)])
+    run.group = 4
+    run.burst(FRX, load_key, 3, 6, 0xA000)
+    run.control_waits_for_port(FRX)
+    hold_ready(run, 1, 0)
+    run.droppable = True
+    run.burst(FRX, load_key, 3, 16, 0xA100)
+    run.droppable = False
+    run.wait_cycles("ctl", 12 * SLOT_CYCLES)
+    hold_ready(run, 1, 1)
+    run.burst(FRX, load_key, 3, 8, 0xA200)
+    run.send(FRX, oam(0, 31, 0, 0x02, [0xB8, 0x00]))
+    run.send(FRX, oam(0, 31, 0, 0x02, [0xB9, 0x00]))
+    run.port_waits_for_port(ATX, FRX)
+    run.reg_read(0x00, tag=0xB1, wait=False, timed=True)
+    run.reg_read(0x00, tag=0xB2, wait=False, timed=True)
+    run.burst(FRX, load_key, 3, 30, 0xA300)
+    run.group = GROUP_STREAM
+    run.burst(FRX, idle_key, 1, 4, 0x6400)
+    run.drain_commands()
+    run.sync()
+    run.reg_read(counter("RX_FIFO_DROPS"), tag=0xB3, capture=1, mask=MASK_DATA)
+    run.reg_read(counter("RX_RESERVED_DROPS"), tag=0xB4)
+    run.drain_commands()
+    run.ctl(C_CHECK_SKIPS, (1 << 8) | (4 << 4) | ARX)
     run.end()
     return run
 
@@ -827,6 +944,31 @@ def lossy_burst(run, port, base, count, seed):
     run.droppable = True
     run.burst(port, base, 5, count, seed)
     run.droppable = False
+
+
+def fill_transmit_fifo(run, keys, seed, group, capture):
+    """ftx held past the 64 slots of atx_ready, so that user cells fill the transmit FIFO and overflow it."""
+    run.reg_write(counter("TX_FIFO_DROPS"), 0, tag=0x70 + capture)
+    run.drain_commands()
+    run.sync()
+    run.wait_cycles("ctl", 4 * SLOT_CYCLES)
+    hold_ready(run, 0, 0)
+    run.port_waits_for_control(ATX)
+    run.group = group
+    run.burst(ATX, keys, 5, TX_FIFO_PLACES, seed)
+    lossy_burst(run, ATX, keys, FILL_CELLS - TX_FIFO_PLACES, seed + TX_FIFO_PLACES)
+    run.wait_cycles("ctl", FILL_HOLD_SLOTS * SLOT_CYCLES)
+    hold_ready(run, 0, 1)
+    run.port_waits_for_control(ATX)
+
+    # a last cell behind the drained FIFO closes the group, so the lost ones are counted at once
+    run.wait_cycles(ATX, (TX_FIFO_PLACES + 3) * SLOT_CYCLES)
+    run.burst(ATX, keys, 5, 1, seed + FILL_CELLS)
+    run.group = GROUP_STREAM
+    run.reg_read(counter("TX_FIFO_DROPS"), tag=0x78 + capture, capture=capture, mask=MASK_DATA)
+    run.drain_commands()
+    run.sync()
+    run.ctl(C_CHECK_SKIPS, (capture << 8) | (group << 4) | FTX)
 
 
 @case
@@ -1078,13 +1220,17 @@ def reset_min():
 
 @case
 def reset_together():
-    """Resets that meet: all four ports at once, rst_n during a port reset or MBIST, transmit resets swept."""
+    """Resets that meet: all four ports at once, rst_n during a port reset or MBIST, transmit resets swept, and
+    the transmit FIFO filled before and after them."""
     run = Case("reset_together", 900000)
     start(run)
     run.ctl(C_WINDOW_CHECK, 0)
     run.runt_limit = {FTX: 40, ARX: 20}
     rx_keys, tx_keys = traffic_keys(run, 60)
     seed = 0x300000
+
+    # a full transmit FIFO before any port reset, as the reference
+    fill_transmit_fifo(run, tx_keys, 0x3F0000, 4, 1)
 
     # every port at once
     run.burst(FRX, rx_keys, 5, 6, seed)
@@ -1174,6 +1320,10 @@ def reset_together():
         run.wait_cycles(ATX, 300)
         run.sync()
     run.ctl(C_RESTART_LIMIT, 0)
+
+    # every place that a cut cell held has come back
+    fill_transmit_fifo(run, tx_keys, 0x3F1000, 5, 2)
+    run.ctl(C_SAME_CAPTURE, (1 << 8) | 2)
 
     # rst_n in the middle of memory BIST ends it without mbist_done
     run.wait_cycles("ctl", 1000)
