@@ -153,6 +153,22 @@ cell that then finds the FIFO full is dropped and counted in
 cells or fewer. This keeps
 configuration cells flowing while ``ftx`` is held.
 
+The FIFO has nine places. A cell that has left the FIFO for the ``ftx`` port
+holds no place while it waits there for ``ftx_ready``. With ``ftx`` held from
+an empty FIFO, ``atx_ready`` therefore falls once four cells have been
+received, and ten user cells, or nine and a queued FPM cell, are kept before
+cells are dropped.
+
+The rule above bounds the backlog of user cells. When a user cell starts on
+``atx`` with ``atx_ready`` high, the FIFO holds at most two cells, and the cell
+before it may still be on its way in. ``ftx`` sends a cell in each slot while
+the new cell is received, so once it is whole at most three slots of cells
+stand ahead of it. With no inserted cell waiting, its first byte leaves
+``ftx`` within the user-cell latency limit of the specification (Staging
+buffers and STAGE_BYTES) plus three slots (238.5 core cycles), measured from
+its first byte on ``atx``. At 64 staged bytes that is 359 core cycles. Each
+inserted cell that goes ahead of it adds a slot.
+
 ``frx`` cannot be held. A user cell takes its FIFO place once it has been
 received whole, and a receive user cell that then finds the FIFO full is
 dropped and counted in ``RX_FIFO_DROPS``. The context and performance updates

@@ -62,7 +62,11 @@ Expected cells come in three kinds:
 
 An ordered entry can be marked as one that may be lost (cells around a reset,
 user cells at a full transmit FIFO, responses at a held ``arx``). The number
-lost can be held against a counter read in the same run. A transmit-port
+lost can be held against a counter read in the same run, together with any
+cells that the run sends into a full FIFO and leaves out of the expected
+files. The passed cells around the transmit FIFO holds at the end of
+``backpressure`` form an ordered group of their own, so that their losses are
+counted apart from those of the earlier hold. A transmit-port
 reset is commanded at least one slot after the last cell that must arrive
 whole, because a cell stays in transfer at the transmit pad for about 90
 cycles after its last byte was received. Response fields that
@@ -73,7 +77,7 @@ entry reached its least count, the runt counts stayed within the run's limit
 and no check fired. The last line is ``BENCH PASS`` or ``BENCH FAIL``. Every
 run has a watchdog in core cycles.
 
-Three checks are turned on by a run. With the latency check on, every probe
+Several checks are turned on by a run. With the latency check on, every probe
 cell must leave within ``24.5 + 1.5 x STAGE_BYTES`` core cycles of its first
 byte, measured as for the ``latency_cycles`` figure below, with
 ``STAGE_BYTES`` read from ``oam_pkg``. A command cell can be timed. Its
@@ -84,6 +88,20 @@ within the limit of the runt's last byte. The ``reset_together`` run sets 113
 cycles on ``ftx``: the 48-cycle port reset, which starts within a byte time
 of the runt's last byte, and the 64 cycles in which a waiting cell must start
 after the reset (Readings of the specification).
+
+A run can set a backlog limit of a number of slots. Every probe cell sent
+after that must leave within the latency limit plus that many slots of 79.5
+cycles, and the bench prints these latencies in the order of the probes. They
+are kept out of the ``latency_cycles`` figure. A run can also open a window on
+``atx_ready`` and close it with a least length, which the longest span of
+``atx_ready`` low inside the window must reach.
+
+An FPM monitor follows one transmit block source on ``ftx`` from before its
+first cell. It counts the connection's user cells with PTI 0xx that leave
+``ftx`` and adds their payloads to a BIP-16. Each FPM cell of the connection
+must carry the next MCSN, a TUC advanced by exactly that count since the
+previous FPM cell, and that BIP-16. At the end of the run fewer cells than a
+block may be left over, so that an FPM cell that never leaves is caught.
 
 Other checks run all the time: no transmit port sends ``valid`` and
 ``atx_ready`` stays low while ``rst_n`` is low and during memory BIST,
@@ -103,8 +121,9 @@ performance banks. Time is counted in core cycles. A tick lasts ``TICK_SLOTS``
 times 80 cycles, and the timer scan runs at the start of each tick over every
 provisioned connection. The model has no FIFO, builder or queue occupancy, so
 cells whose number or place depends on them (CC and RDI cells, events in a
-storm, FPM cells in a receive block that grows at a full FIFO) are checked by
-count ranges, not by position.
+storm, FPM cells of a block that grows at a full FIFO) are checked by count
+ranges, not by position. Transmit FPM cells of that kind are checked in full
+by the FPM monitor.
 
 ``model/make_cases.py`` builds each run through ``model/case_writer.py``: it
 writes the stimulus streams and feeds the same cells, at their estimated
@@ -236,17 +255,35 @@ Runs
    * - ``fpm_order``
      - block ends while ``ftx_ready`` or ``arx_ready`` holds cells in the
        FIFO; a receive source at full load with ten responses inserted
-     - each FPM cell right behind its block's last user cell; no receive drop
-       and no lost user cell with a marker at a FIFO of six
+     - each FPM cell right behind its block's last user cell, and an FPM
+       monitor on the transmit source; no receive drop and no lost user cell
+       with a marker at a FIFO of six
      - DR-05, R2-1
    * - ``backpressure``
      - ``ftx_ready`` low for 200 slots under ``atx`` traffic and commands;
-       then ``arx_ready`` low for 200 slots with six commands sent
+       then ``arx_ready`` low for 200 slots with six commands sent, while
+       two transmit block sources get their first 120 cells (PTI 000, 010
+       and 111)
      - ``atx_ready`` low at most 64 slots, responses during the hold,
        ``TX_FIFO_DROPS`` equal to the user cells lost, two responses kept and
        ``RSP_DROPS`` equal to those lost, transmit traffic through the
        ``arx`` hold
      - DR-13
+   * - ``backpressure`` (end)
+     - six loopback cells back to back on ``frx``, turned around into
+       ``ftx`` against full-rate ``atx`` traffic; ``ftx_ready`` low for 100
+       slots from an empty FIFO, with a watched connection's user cells sent
+       once the port and the nine places are full (a block end in the eighth
+       place among them); a 40-slot hold after the FIFO has drained; a block
+       end in the ninth place of a held FIFO
+     - 24 user cells after the turnarounds within the latency limit plus
+       three slots; the watched connection's context entry (AIS still set)
+       and both performance entries, read while the FIFO is full, as if its
+       dropped cells had never been sent; ``atx_ready`` low for at least 37
+       slots of the 40-slot hold with every user cell kept; FPM monitors on
+       both sources; ``TX_FIFO_DROPS`` equal to the cells lost in the holds
+       and the watched cells; ``LB_DROPS`` zero
+     - SF-1, SF-2, N3-2, last free place (Readings of the specification)
    * - ``commands``
      - every opcode and register, bad opcodes, registers and arguments; the
        four hash folds with two keys of one set, a third refused and a
@@ -536,12 +573,21 @@ reading below.
        cell that waits when the reset ends starts at the port within 64
        cycles of that end, because the rest of a dropped cell is discarded
        at a byte a cycle
-   * - an FPM cell and a user cell that both need the FIFO's last free place
-     - the user cell takes it and the block grows by that cell. No run
-       reaches this case: ``atx_ready`` keeps the transmit FIFO at three
-       cells unless ``ftx`` is held for 64 slots, and ``backpressure``, which
-       does that, has no block source. A test of it would check only that
-       no user cell is lost for the FPM cell
+   * - an FPM cell and a user cell that both need the transmit FIFO's last
+       free place
+     - the user cell takes it and the block grows by that cell. The end of
+       ``backpressure`` holds ``ftx`` until ``atx_ready`` has risen again with
+       three places held, and ends a block with the fifth and with the sixth
+       cell after that, so in the eighth and in the ninth place. In the
+       eighth, the FPM cell takes the last place a slot before the next user
+       cell arrives, and that cell is dropped and counted. In the ninth, the
+       block's last cell takes the last place, the FPM cell finds none, and
+       the block grows until the first cell kept after the hold (129 cells).
+       A request for the last place in the same cycle as a hand-off is not
+       reached, because ``atx`` cells are handed off a slot apart and an FPM
+       cell asks for its place right after its block's last cell has taken
+       one. The FPM monitors show that every block covers exactly the cells
+       that left before its FPM cell
 
 Not covered
 -----------
@@ -558,6 +604,12 @@ Not covered
 - DR-07, R2-3 and R2-5, which are questions of layout timing. They are
   covered by the placed timing in the Placement timing record and, later, by
   sign-off on the routed layout.
+- An FPM cell at block end and a user cell's hand-off that ask for the
+  transmit FIFO's last free place in the same cycle (Readings of the
+  specification).
+- Six inserted transmit cells strictly in a row. The six loopback
+  turnarounds of ``backpressure`` take six of seven consecutive ``ftx``
+  slots, with one user cell among them.
 - Counter saturation at 65,535, block counts past 65,535 and the wrap of tick
   stamps after 256 ticks: no run is long enough.
 - ``LB_DROPS`` (a turnaround at a busy builder) and ``CMD_DROPS`` above zero:
