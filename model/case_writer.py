@@ -24,6 +24,9 @@ C_LATENCY_CHECK = 0x13
 C_RESPONSE_LIMIT = 0x14
 C_TEST_MODE = 0x15
 C_RESTART_LIMIT = 0x16
+C_BACKLOG_LIMIT = 0x17
+C_READY_SPAN = 0x18
+C_FPM_MONITOR = 0x19
 MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO = range(4)
 
 KIND_BURST = 0x10
@@ -32,6 +35,7 @@ END_FLAGS = (4094, 4095)
 
 GROUP_STREAM = 1
 GROUP_RESPONSE = 2
+GROUP_HOLD = 4
 
 BYTE_CYCLES = 1.5
 CELL_CYCLES = 53 * BYTE_CYCLES
@@ -62,6 +66,7 @@ class Case:
         self.response_times = []
         self.next_flag = 0
         self.droppable = False
+        self.stream_group = GROUP_STREAM
         self.loose_fpm = False
         self.fpm_groups = {}
         self.pending = []
@@ -176,18 +181,19 @@ class Case:
         """A passed cell; runs of one burst are packed into burst entries."""
         tag = getattr(cell, "burst", None)
         droppable = getattr(cell, "droppable", False)
+        group = getattr(cell, "group", GROUP_STREAM)
         if tag is None:
             self.open_burst[port] = None
-            self.expect(port, cell.desc, GROUP_STREAM, droppable=droppable, probe=getattr(cell, "probe", 0))
+            self.expect(port, cell.desc, group, droppable=droppable, probe=getattr(cell, "probe", 0))
             return
         burst_id, element, key_base, key_len, seed_base = tag
         entry = self.open_burst[port]
         if entry is not None and entry["id"] == burst_id and entry["start"] + entry["count"] == element and \
-                entry["droppable"] == droppable:
+                entry["droppable"] == droppable and entry["group"] == group:
             entry["count"] += 1
             return
         entry = {"id": burst_id, "start": element, "count": 1, "key_base": key_base, "key_len": key_len,
-                 "seed_base": seed_base, "droppable": droppable}
+                 "seed_base": seed_base, "droppable": droppable, "group": group}
         self.open_burst[port] = entry
         self.expected[port].append(entry)
 
@@ -227,6 +233,7 @@ class Case:
         if model:
             cell.probe = probe
             cell.droppable = self.droppable
+            cell.group = self.stream_group
             self.schedule(self.time[port], lambda: self.chip.receive(RX if port == FRX else TX, cell))
 
     def truncated(self, port, cell, length):
@@ -272,6 +279,7 @@ class Case:
                 cell = user_cell(self.keys[port][key_base + i % key_len], (seed_base + i) & 0xFFFFFFFF)
                 cell.burst = (self.burst_count, i, key_base, key_len, seed_base)
                 cell.droppable = self.droppable
+                cell.group = self.stream_group
                 self.schedule(self.time[port], lambda cell=cell: self.chip.receive(direction, cell))
 
     def idle_bytes(self, port, count):
@@ -411,7 +419,7 @@ class Case:
                 if isinstance(entry, dict):
                     desc = (KIND_BURST << 120) | (entry["count"] << 100) | (entry["start"] << 80) | \
                         (entry["key_base"] << 68) | (entry["key_len"] << 56) | (entry["seed_base"] << 24)
-                    ctrl = GROUP_STREAM | (int(entry["droppable"]) << 4)
+                    ctrl = entry["group"] | (int(entry["droppable"]) << 4)
                     entry = (ctrl << 256) | (desc << 128)
                 words.append(entry)
             return words + [end_entry]

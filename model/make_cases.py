@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from case_writer import (Case, FRX, ATX, FTX, ARX, MASK_CTX_TICKS, MASK_DATA, C_SLOT_WINDOW, C_FIGURES,
                          C_SET_READY, C_MBIST, C_WAIT_MBIST, C_CHECK_MBIST, C_WINDOW_CHECK, C_CHECK_SKIPS, C_MARK,
                          MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO, C_LATENCY_CHECK, C_RESPONSE_LIMIT,
-                         C_TEST_MODE, C_RESTART_LIMIT, payload_mask, oam, user)
+                         C_TEST_MODE, C_RESTART_LIMIT, C_BACKLOG_LIMIT, C_READY_SPAN, C_FPM_MONITOR, GROUP_STREAM,
+                         GROUP_HOLD, payload_mask, oam, user)
 from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word, oam_cell, user_cell, OAM_AIS, OAM_RDI,
                        OAM_CC, OAM_LB, OAM_FPM, set_index)
 
@@ -28,6 +29,22 @@ TX_CUT_CONNECTIONS = 24
 # cycles allowed after it and a byte time, rounded down to the byte grid.
 RESTART_LIMIT_CYCLES = 113
 RESTART_SWEEP = range(0, 172, 6)
+
+# Slots by which a user cell may leave ftx later than through an empty FIFO
+# while atx_ready holds the backlog, for two held cells and the cell before it.
+BACKLOG_SLOTS = 3
+
+# The second hold of ftx in backpressure lasts 40 slots. With the 64-slot
+# count started again, atx_ready stays low through it, less the three slots
+# in which the FIFO fills.
+SECOND_HOLD_SLOTS = 40
+READY_SPAN_CYCLES = (SECOND_HOLD_SLOTS - 3) * SLOT_CYCLES
+
+# Block ends of the transmit sweep, counted in user cells after atx_ready
+# rises in a hold of ftx with three places taken, so in the eighth and in the
+# ninth (last) place.
+SWEEP_BLOCK_ENDS = (5, 6)
+SWEEP_HOLD_SLOTS = 82
 
 # The receive clocks may run 20 ppm fast, and a stream with no gap is then
 # the fastest that a port can see.
@@ -622,6 +639,7 @@ def fpm_order():
     rx_full = run.conn_add(RX, 22, 220, pm=PM_SOURCE)
     run.drain_commands()
     run.sync()
+    fpm_monitor(run, 0, 20, 200)
     tx_key = run.add_keys(ATX, [header_word(20, 200), header_word(20, 201)])
     rx_key = run.add_keys(FRX, [header_word(21, 210), header_word(21, 211), header_word(22, 220)])
     idle_key = run.add_keys(FRX, [0])
@@ -699,6 +717,15 @@ def backpressure():
     run.drain_commands()
     run.sync()
 
+    # block sources for the sweep at the end, with an FPM monitor each
+    sweep = [run.conn_add(TX, 35, 351 + n, pm=PM_SOURCE, tag=0x48 + n) for n in range(len(SWEEP_BLOCK_ENDS))]
+    run.drain_commands()
+    run.sync()
+    for n in range(len(sweep)):
+        fpm_monitor(run, n, 35, 351 + n)
+    sweep_keys = run.add_keys(ATX, [header_word(35, 351), header_word(35, 352), header_word(35, 351, 2),
+                                    header_word(35, 352), header_word(35, 351), header_word(35, 352, 7)])
+
     # arx held: two responses wait, the rest are dropped and counted; transmit traffic keeps flowing
     hold_ready(run, 1, 0)
     run.port_waits_for_control(ATX)
@@ -707,6 +734,9 @@ def backpressure():
         run.burst(ATX, tx_keys, 4, 12, 0x4000 + 0x100 * n)
     run.burst(FRX, idle_key, 1, 150, 0x5000)
     run.control_waits_for_port(ATX)
+
+    # first cells of the sweep sources, PTI 111 among them
+    run.burst(ATX, sweep_keys, 6, 120, 0x4800)
     run.wait_cycles("ctl", 200 * SLOT_CYCLES - 80 * SLOT_CYCLES)
     hold_ready(run, 1, 1)
     run.port_waits_for_control(ATX)
@@ -718,8 +748,124 @@ def backpressure():
     run.drain_commands()
     run.ctl(C_CHECK_SKIPS, (1 << 8) | (1 << 4) | 0)
     run.ctl(C_CHECK_SKIPS, (2 << 8) | (2 << 4) | 1)
+    run.sync()
+    victims = transmit_holds(run, sweep, sweep_keys)
+    run.ctl(C_CHECK_SKIPS, (victims << 16) | (3 << 8) | (GROUP_HOLD << 4) | FTX)
     run.end()
     return run
+
+
+def fpm_monitor(run, index, vpi, vci, size=0):
+    run.ctl(C_FPM_MONITOR, (index << 40) | (size << 32) | (vpi << 16) | vci)
+
+
+def hold_with_three(run, key, seed):
+    """ftx held from an empty FIFO, then four cells and a slot of idle, so that atx_ready is low before the
+    next cell. The first cell waits at the port and three hold places."""
+    run.control_waits_for_port(ATX)
+    hold_ready(run, 0, 0)
+    run.port_waits_for_control(ATX)
+    run.burst(ATX, key, 1, 4, seed)
+    run.idle_bytes(ATX, 53)
+    run.step(ATX, 64 * SLOT_CYCLES)
+
+
+def transmit_holds(run, sweep, sweep_keys):
+    """Six inserted cells against full-rate atx, then holds of ftx of 100 slots with certain drops, of 40 slots
+    that may drop none, and of 82 slots with a block end in the last place."""
+    run.stream_group = GROUP_HOLD
+    run.loose_fpm = True
+    run.reg_write(counter("TX_FIFO_DROPS"), 0, tag=0x70)
+    watched = run.conn_add(TX, 35, 350, pm=PM_SOURCE, tag=0x71)
+    run.conn_add(RX, 36, 360, settings=E2E_END | LB_END, tag=0x72)
+    run.drain_commands()
+    run.sync()
+    filler_key = run.add_keys(ATX, [header_word(30, 320)])
+    watched_key = run.add_keys(ATX, [header_word(35, 350)])
+    blocks = run.chip.directions[TX].blocks
+
+    # watched connection, with an open block and AIS that a counted user cell would clear
+    run.burst(ATX, watched_key, 1, 20, 0x7000)
+    run.send(ATX, oam(35, 350, 5, OAM_AIS))
+    run.idle_bytes(ATX, 3 * 53)
+    run.sync()
+
+    # six loopback turnarounds into ftx against atx at full rate, then the backlog drains
+    run.ctl(C_BACKLOG_LIMIT, BACKLOG_SLOTS)
+    run.port_waits_for_control(ATX)
+    run.idle_bytes(FRX, 80)
+    for n in range(6):
+        run.send(FRX, oam(36, 360, 5, OAM_LB, [1, 0x5A, n]))
+    drained = run.time[FRX] + 3 * SLOT_CYCLES
+    probes = 0
+    seed = 0x7600
+    while probes < 24:
+        probe = int(run.time[ATX] >= drained)
+        run.send(ATX, user(35, 351 + seed % 2, seed), probe=probe)
+        probes += probe
+        seed += 1
+    run.sync()
+
+    # first hold of 100 slots, the block end in the eighth place
+    run.flush(run.time[ATX])
+    run.burst(ATX, sweep_keys, 1, 128 - 4 - SWEEP_BLOCK_ENDS[0] - blocks[sweep[0]].count, 0x7100)
+    run.idle_bytes(ATX, 10 * 53)
+    hold_with_three(run, sweep_keys, 0x7180)
+    run.burst(ATX, sweep_keys, 1, SWEEP_BLOCK_ENDS[0], 0x7200)
+    run.droppable = True
+    run.burst(ATX, sweep_keys, 1, 1, 0x7280)
+    run.droppable = False
+
+    # The port and the nine places are now full until the hold ends, so these
+    # cells are certainly dropped. The model never sees them.
+    victims = 4
+    for n in range(victims):
+        run.send(ATX, user(35, 350, 0x7300 + n), model=False)
+    run.conn_command(0x05, TX, watched, tag=0x73, mask=MASK_CTX_TICKS)
+    run.conn_command(0x06, TX, watched, tag=0x74)
+    run.conn_command(0x06, TX | 2, watched, tag=0x75)
+    run.wait_cycles("ctl", 100 * SLOT_CYCLES)
+    hold_ready(run, 0, 1)
+    run.port_waits_for_control(ATX)
+    run.idle_bytes(ATX, 10 * 53)
+
+    # second hold once the FIFO has drained, with no cell dropped
+    run.burst(ATX, sweep_keys + 1, 1, 8, 0x7400)
+    run.control_waits_for_port(ATX)
+    run.ctl(C_READY_SPAN, 1 << 32)
+    hold_ready(run, 0, 0)
+    run.port_waits_for_control(ATX)
+    run.burst(ATX, sweep_keys + 1, 1, 16, 0x7500)
+    run.step(ATX, (SECOND_HOLD_SLOTS - 3) * SLOT_CYCLES)
+    run.wait_cycles("ctl", SECOND_HOLD_SLOTS * SLOT_CYCLES)
+    hold_ready(run, 0, 1)
+    run.wait_cycles("ctl", 12 * SLOT_CYCLES)
+    run.ctl(C_READY_SPAN, READY_SPAN_CYCLES)
+    run.idle_bytes(ATX, 10 * 53)
+
+    # third hold, the block end in the ninth place
+    run.flush(run.time[ATX])
+    run.burst(ATX, sweep_keys + 1, 1, 128 - SWEEP_BLOCK_ENDS[1] - blocks[sweep[1]].count, 0x7800)
+    run.idle_bytes(ATX, 10 * 53)
+    hold_with_three(run, filler_key, 0x7880)
+    run.burst(ATX, sweep_keys + 1, 1, SWEEP_BLOCK_ENDS[1], 0x7900)
+    run.droppable = True
+    run.burst(ATX, sweep_keys + 1, 1, 3, 0x7980)
+    run.droppable = False
+    run.wait_cycles("ctl", SWEEP_HOLD_SLOTS * SLOT_CYCLES)
+    hold_ready(run, 0, 1)
+    run.port_waits_for_control(ATX)
+
+    # once the FIFO has drained, the next cell ends the block
+    run.idle_bytes(ATX, 10 * 53)
+    run.burst(ATX, sweep_keys + 1, 1, 2, 0x79C0)
+    run.sync()
+    run.reg_read(counter("LB_DROPS"), tag=0x76)
+    run.reg_read(counter("TX_FIFO_DROPS"), tag=0x77, capture=3, mask=MASK_DATA)
+    run.drain_commands()
+    run.stream_group = GROUP_STREAM
+    run.loose_fpm = False
+    return victims
 
 
 @case
