@@ -10,6 +10,7 @@ module varberga_oam_tb;
   localparam int KEY_DEPTH = 4096;
   localparam int GROUPS = 8;
   localparam int ERROR_LIMIT = 20;
+  localparam int MONITORS = 4;
 
   // stimulus ops
   localparam logic [7:0] S_END = 8'h00;
@@ -49,6 +50,9 @@ module varberga_oam_tb;
   localparam logic [7:0] C_RESPONSE_LIMIT = 8'h14;
   localparam logic [7:0] C_TEST_MODE = 8'h15;
   localparam logic [7:0] C_RESTART_LIMIT = 8'h16;
+  localparam logic [7:0] C_BACKLOG_LIMIT = 8'h17;
+  localparam logic [7:0] C_READY_SPAN = 8'h18;
+  localparam logic [7:0] C_FPM_MONITOR = 8'h19;
 
   localparam int FRX = 0;
   localparam int ATX = 1;
@@ -152,6 +156,12 @@ module varberga_oam_tb;
   int responses_seen;
   int events_seen;
   real probe_in [2][$];
+  int probe_slots [2][$];
+  int backlog_slots;
+  logic backlog_armed;
+  real backlog_max;
+  int backlog_count;
+  string backlog_list;
   real latency_max;
   int latency_count;
   logic latency_check;
@@ -252,7 +262,10 @@ module varberga_oam_tb;
     for (int n = 0; n < length; n++) begin
       if (n == mid_pos && n != 0 && length == 53) repeat (mid_len) put_byte(port, 1'b0, 1'b0, 8'h00);
       put_byte(port, 1'b1, n == 0, octets[n]);
-      if (n == 0 && record[128]) probe_in[port].push_back($realtime + port_half_ns[port] / 2.0);
+      if (n == 0 && record[128]) begin
+        probe_in[port].push_back($realtime + port_half_ns[port] / 2.0);
+        probe_slots[port].push_back(backlog_slots);
+      end
     end
     if (record[129]) command_end.push_back($realtime + port_half_ns[port] / 2.0);
   endtask
@@ -346,12 +359,25 @@ module varberga_oam_tb;
         fail($sformatf("probe cell on port %0d with no probe sent", port));
       end else begin
         real latency;
+        int slots;
         latency = (when - probe_in[direction].pop_front()) / period_ns;
-        latency_count++;
-        if (latency > latency_max) latency_max = latency;
-        if (latency_check && latency > latency_limit)
-          fail($sformatf("%s cell latency %0.2f cycles, limit %0.2f: %s", port == FTX ? "ftx" : "arx", latency,
-                         latency_limit, describe(seen)));
+        slots = probe_slots[direction].pop_front();
+        if (slots > 0) begin
+          real limit;
+          limit = latency_limit + 79.5 * real'(slots);
+          backlog_count++;
+          if (latency > backlog_max) backlog_max = latency;
+          backlog_list = $sformatf("%s %0.1f", backlog_list, latency);
+          if (latency > limit)
+            fail($sformatf("%s cell latency %0.2f cycles behind a backlog, limit %0.2f: %s",
+                           port == FTX ? "ftx" : "arx", latency, limit, describe(seen)));
+        end else begin
+          latency_count++;
+          if (latency > latency_max) latency_max = latency;
+          if (latency_check && latency > latency_limit)
+            fail($sformatf("%s cell latency %0.2f cycles, limit %0.2f: %s", port == FTX ? "ftx" : "arx", latency,
+                           latency_limit, describe(seen)));
+        end
       end
     end
     if (entry[262]) begin
@@ -483,12 +509,67 @@ module varberga_oam_tb;
       int code;
       int port;
       int g;
+      int known;
       code = skip_checks[k];
       port = code & 1;
       g = (code >> 4) & 15;
-      if (captured[(code >> 8) & 255] != 32'(group_skipped[port][g]))
-        fail($sformatf("%s group %0d: %0d cells lost, the counter read %0d", port == FTX ? "ftx" : "arx", g,
-                       group_skipped[port][g], captured[(code >> 8) & 255]));
+      // cells left out of the expected files because they are certainly dropped
+      known = (code >> 16) & 16'hffff;
+      if (captured[(code >> 8) & 255] != 32'(group_skipped[port][g] + known))
+        fail($sformatf("%s group %0d: %0d cells lost and %0d known drops, the counter read %0d",
+                       port == FTX ? "ftx" : "arx", g, group_skipped[port][g], known, captured[(code >> 8) & 255]));
+    end
+  endfunction
+
+  // fpm cells on ftx against the user cells of their connection that left before them
+  logic [27:0] monitor_key [MONITORS];
+  logic monitor_on [MONITORS];
+  int monitor_block [MONITORS];
+  int monitor_cells [MONITORS];
+  logic [15:0] monitor_bip [MONITORS];
+  logic [15:0] monitor_tuc [MONITORS];
+  logic [7:0] monitor_mcsn [MONITORS];
+  int monitor_fpm [MONITORS];
+  string monitor_sizes [MONITORS];
+
+  function automatic void fpm_monitor(input cell_t octets, input logic [127:0] seen);
+    logic [31:0] header;
+    header = {octets[0], octets[1], octets[2], octets[3]};
+    for (int m = 0; m < MONITORS; m++) begin
+      if (monitor_on[m] && header[31:4] == monitor_key[m]) begin
+        if (!header[3] && seen[127:120] == KIND_USER) begin
+          monitor_cells[m]++;
+          for (int k = 0; k < 24; k++) monitor_bip[m] = monitor_bip[m] ^ {octets[5 + 2 * k], octets[6 + 2 * k]};
+        end else if (header[3:1] == 3'b101 && seen[127:120] == KIND_OAM && octets[5] == 8'h20) begin
+          logic [15:0] tuc;
+          logic [15:0] bip;
+          tuc = {octets[7], octets[8]};
+          bip = {octets[9], octets[10]};
+          if (octets[6] != monitor_mcsn[m] || tuc - monitor_tuc[m] != 16'(monitor_cells[m]) ||
+              bip != monitor_bip[m])
+            fail($sformatf("fpm %0d/%0d: mcsn %0d tuc %0d bip %04x, expected mcsn %0d tuc %0d bip %04x from %0d cells",
+                           header[31:20], header[19:4], octets[6], tuc, bip, monitor_mcsn[m],
+                           16'(monitor_tuc[m] + 16'(monitor_cells[m])), monitor_bip[m], monitor_cells[m]));
+          monitor_fpm[m]++;
+          monitor_sizes[m] = $sformatf("%s %0d", monitor_sizes[m], 16'(tuc - monitor_tuc[m]));
+          monitor_tuc[m] = tuc;
+          monitor_mcsn[m] = octets[6] + 8'd1;
+          monitor_cells[m] = 0;
+          monitor_bip[m] = '0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void monitor_report();
+    for (int m = 0; m < MONITORS; m++) begin
+      if (monitor_on[m]) begin
+        $display("fpm %0d/%0d: %0d fpm cells, blocks of%s cells, %0d cells since the last", monitor_key[m][27:16],
+                 monitor_key[m][15:0], monitor_fpm[m], monitor_sizes[m], monitor_cells[m]);
+        if (monitor_cells[m] >= monitor_block[m])
+          fail($sformatf("fpm %0d/%0d: %0d user cells left after the last fpm cell, a block is %0d",
+                         monitor_key[m][27:16], monitor_key[m][15:0], monitor_cells[m], monitor_block[m]));
+      end
     end
   endfunction
 
@@ -586,6 +667,7 @@ module varberga_oam_tb;
     logic [127:0] seen;
     seen = decode(octets);
     cells_seen[port]++;
+    if (port == FTX) fpm_monitor(octets, seen);
     if (seen[127:120] == KIND_RAW && errors < ERROR_LIMIT) begin
       string text;
       text = "";
@@ -617,6 +699,8 @@ module varberga_oam_tb;
   // ports quiet while the chip is in reset
   int reset_cycles;
   longint atx_low_cycles;
+  logic span_window;
+  longint span_longest;
   longint mbist_cycles;
   always @(posedge clk) begin
     if (!rst_n) reset_cycles <= reset_cycles + 1;
@@ -635,6 +719,8 @@ module varberga_oam_tb;
     else atx_low_cycles <= 0;
     if (atx_low_cycles == 5088 + 600) fail("atx_ready low for more than 64 slots");
   end
+
+  always @(posedge clk) if (span_window && atx_low_cycles > span_longest) span_longest = atx_low_cycles;
 
   task automatic wait_cycles(input longint count);
     longint stop_at;
@@ -665,6 +751,11 @@ module varberga_oam_tb;
         $display("%s restarts after a cut: %0d, largest gap %0.1f cycles", port == FTX ? "ftx" : "arx",
                  restart_count[port], restart_max[port]);
     end
+    if (backlog_count > 0)
+      $display("backlog probes: %0d, largest %0.2f cycles, limit %0.2f; in order:%s", backlog_count, backlog_max,
+               latency_limit + 79.5 * real'(backlog_slots), backlog_list);
+    if (backlog_armed && backlog_count == 0) fail("backlog limit set, but no probe was seen");
+    monitor_report();
     if (response_count > 0)
       $display("responses timed: %0d, largest delay %0.1f cycles, limit %0.1f", response_count, response_max,
                response_limit);
@@ -765,7 +856,7 @@ module varberga_oam_tb;
         C_RUNT_LIMIT: runt_limit[record[0]] = int'(record[31:16]);
         C_WATCHDOG: ;
         C_WINDOW_CHECK: window_check = record[0];
-        C_CHECK_SKIPS: skip_checks.push_back(int'(record[15:0]));
+        C_CHECK_SKIPS: skip_checks.push_back(int'(record[31:0]));
         C_MARK: begin
           marks[record[1:0]] = $realtime;
           marked[record[1:0]] = 1'b1;
@@ -775,6 +866,37 @@ module varberga_oam_tb;
         C_RESPONSE_LIMIT: response_limit = real'(record[31:0]);
         C_TEST_MODE: test_mode = record[0];
         C_RESTART_LIMIT: restart_limit[record[32]] = real'(record[31:0]);
+        C_BACKLOG_LIMIT: begin
+          backlog_slots = int'(record[7:0]);
+          if (backlog_slots > 0) backlog_armed = 1'b1;
+        end
+
+        // longest atx_ready low span between opening and closing
+        C_READY_SPAN: begin
+          if (record[32]) begin
+            span_window = 1'b1;
+            span_longest = 0;
+          end else begin
+            span_window = 1'b0;
+            $display("atx_ready low span: longest %0d cycles, least %0d", span_longest, record[31:0]);
+            if (span_longest < longint'(record[31:0]))
+              fail($sformatf("atx_ready low for %0d cycles at most, expected at least %0d", span_longest,
+                             record[31:0]));
+          end
+        end
+        C_FPM_MONITOR: begin
+          int m;
+          m = int'(record[41:40]);
+          monitor_on[m] = 1'b1;
+          monitor_key[m] = record[27:0];
+          monitor_block[m] = 128 << record[33:32];
+          monitor_cells[m] = 0;
+          monitor_bip[m] = '0;
+          monitor_tuc[m] = '0;
+          monitor_mcsn[m] = '0;
+          monitor_fpm[m] = 0;
+          monitor_sizes[m] = "";
+        end
         default: fail($sformatf("bad control record %0d", index - 1));
       endcase
     end
@@ -831,6 +953,14 @@ module varberga_oam_tb;
     latency_max = 0.0;
     latency_count = 0;
     latency_check = 1'b0;
+    backlog_slots = 0;
+    backlog_armed = 1'b0;
+    backlog_max = 0.0;
+    backlog_count = 0;
+    backlog_list = "";
+    span_window = 1'b0;
+    span_longest = 0;
+    foreach (monitor_on[m]) monitor_on[m] = 1'b0;
     response_limit = 1.0e9;
     restart_limit = '{0.0, 0.0};
     restart_max = '{0.0, 0.0};
