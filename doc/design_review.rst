@@ -208,8 +208,13 @@ specification alone, by working concrete cases through it. The findings:
        cells, so later user cells wait about 488 cycles.
      - moderate
      - Fixed in the design: ``atx_ready`` falls while the transmit FIFO
-       holds more than two places, so the backlog drains to two cells. No
-       run yet sends six inserted cells and measures the drain.
+       holds more than two places, so the backlog drains to two cells. The
+       Interface specification (Flow control) bounds the wait at three slots
+       above the latency limit, 359 cycles at 64 bytes. In ``backpressure``
+       the user cells that follow six loopback turnarounds leave ``ftx``
+       255.6 cycles after their first byte on ``atx``, a standing backlog of
+       two cells. A copy of the design in which ``atx_ready`` falls only at
+       eight places gives 578.1 cycles and fails the run.
    * - SF-2
      - With ``ftx_ready`` low for 100 slots, the 64-slot release of
        ``atx_ready`` can stay in force, so later inserted cells cost dropped
@@ -217,8 +222,13 @@ specification alone, by working concrete cases through it. The findings:
      - moderate
      - Fixed in the Interface specification: the 64-slot count starts again
        once the FIFO holds two cells or fewer. ``backpressure`` holds
-       ``ftx_ready`` and ``arx_ready`` for 200 slots; no run yet follows the
-       restart.
+       ``ftx_ready`` for 100 slots, in which ``atx_ready`` rises after 64
+       slots and cells are dropped, and once the FIFO has drained holds it
+       for 40 slots more. ``atx_ready`` then stays low for 3,087 cycles and
+       no user cell is lost, and ``TX_FIFO_DROPS`` counts only the cells
+       lost in the longer holds. A copy of the design whose count does not
+       start again keeps ``atx_ready`` high through the 40-slot hold and
+       fails the run.
    * - SF-3
      - At full receive load no response can be inserted, and the documents
        both promised one response a command and counted dropped responses.
@@ -394,8 +404,10 @@ to N3-16.
      - Already handled by the design: the FIFO place is taken at the tail and
        the context and performance updates of a user cell follow it. The
        Interface specification now says so, for runts and cut cells too.
-     - ``backpressure`` drops and counts cells; no run yet reads a dropped
-       cell's connection afterwards
+     - ``backpressure``: four cells of a watched connection sent into a
+       full transmit FIFO are dropped and counted, and its context entry
+       (AIS still set) and both performance entries read back as if the
+       cells had never been sent
    * - N3-3
      - Counters below the ``cfg`` gate lost events while the gate was closed.
      - serious
