@@ -576,9 +576,10 @@ reading below.
    * - an FPM cell and a user cell that both need the transmit FIFO's last
        free place
      - the user cell takes it and the block grows by that cell. The end of
-       ``backpressure`` holds ``ftx`` until ``atx_ready`` has risen again with
-       three places held, and ends a block with the fifth and with the sixth
-       cell after that, so in the eighth and in the ninth place. In the
+       ``backpressure`` holds ``ftx`` twice until ``atx_ready`` has risen again
+       with three places held, and ends a block with the fifth cell after
+       that in one hold and with the sixth in the other, so in the eighth and
+       in the ninth place. In the
        eighth, the FPM cell takes the last place a slot before the next user
        cell arrives, and that cell is dropped and counted. In the ninth, the
        block's last cell takes the last place, the FPM cell finds none, and
