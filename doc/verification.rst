@@ -4,6 +4,9 @@ Verification
 The chip is verified at its pins by one self-checking testbench,
 ``varberga_oam_tb``, against expected results from a cell-level reference
 model. Both were written from the Interface specification, without the RTL.
+Later cases were written the same way. The RTL was read only to explain a
+run that failed and to build changed copies of it, outside the checkout,
+that a new check had to catch.
 The bench drives the four cell ports, the ready inputs, ``rst_n`` and
 ``mbist_start`` exactly as a framer and an ATM layer device would, and checks
 every cell that leaves ``ftx`` and ``arx``.
@@ -74,6 +77,10 @@ Expected cells come in three kinds:
    * - ordered group 2
      - in order
      - command responses
+   * - ordered groups 4 and 5
+     - in order
+     - passed cells around the transmit FIFO holds of ``backpressure`` and
+       the fills of ``reset_together``, whose losses are counted apart
    * - unordered
      - any time, between a least and a most count
      - CC, AIS, RDI and loopback cells, alarm events, FPM cells whose block
@@ -81,9 +88,10 @@ Expected cells come in three kinds:
 
 An ordered entry can be marked as one that may be lost (cells around a reset,
 user cells at a full transmit FIFO, responses at a held ``arx``). The number
-lost can be held against a counter read in the same run, and two counter
-reads of one run can be required to be equal. A transmit-port
-reset is commanded at least one slot after the last cell that must arrive
+lost can be held against a counter read in the same run, together with any
+cells that the run sends into a full FIFO and leaves out of the expected
+files, and two counter reads of one run can be required to be equal. A
+transmit-port reset is commanded at least one slot after the last cell that must arrive
 whole, because a cell stays in transfer at the transmit pad for about 90
 cycles after its last byte was received. Response fields that
 depend on timing (the tick stamps of a context entry, counters read while
@@ -93,7 +101,7 @@ entry reached its least count, the runt counts stayed within the run's limit
 and no check fired. The last line is ``BENCH PASS`` or ``BENCH FAIL``. Every
 run has a watchdog in core cycles.
 
-Three checks are turned on by a run. With the latency check on, every probe
+Several checks are turned on by a run. With the latency check on, every probe
 cell must leave within ``24.5 + 1.5 x STAGE_BYTES`` core cycles of its first
 byte (Specification, Functional floor), measured as for the
 ``latency_cycles`` figure below, with ``STAGE_BYTES`` read from
@@ -105,6 +113,20 @@ within the limit of the runt's last byte. The ``reset_together`` run sets 113
 cycles on ``ftx``: the 48-cycle port reset, which starts within a byte time
 of the runt's last byte, and the 64 cycles in which a waiting cell must start
 after the reset (Readings of the specification).
+
+A run can set a backlog limit of a number of slots. Every probe cell sent
+after that must leave within the latency limit plus that many slots of 79.5
+cycles, and the bench prints these latencies in the order of the probes. They
+are kept out of the ``latency_cycles`` figure. A run can also open a window on
+``atx_ready`` and close it with a least length, which the longest span of
+``atx_ready`` low inside the window must reach.
+
+An FPM monitor follows one transmit block source on ``ftx`` from before its
+first cell. It counts the connection's user cells with PTI 0xx that leave
+``ftx`` and adds their payloads to a BIP-16. Each FPM cell of the connection
+must carry the next MCSN, a TUC advanced by exactly that count since the
+previous FPM cell, and that BIP-16. At the end of the run fewer cells than a
+block may be left over, so that an FPM cell that never leaves is caught.
 
 Other checks run all the time: no transmit port sends ``valid`` and
 ``atx_ready`` stays low while ``rst_n`` is low and during memory BIST,
@@ -124,8 +146,9 @@ performance banks. Time is counted in core cycles. A tick lasts ``TICK_SLOTS``
 times 80 cycles, and the timer scan runs at the start of each tick over every
 provisioned connection. The model has no FIFO, builder or queue occupancy, so
 cells whose number or place depends on them (CC and RDI cells, events in a
-storm, FPM cells in a receive block that grows at a full FIFO) are checked by
-count ranges, not by position.
+storm, FPM cells of a block that grows at a full FIFO) are checked by count
+ranges, not by position. Transmit FPM cells of that kind are checked in full
+by the FPM monitor.
 
 ``model/make_cases.py`` builds each run through ``model/case_writer.py``: it
 writes the stimulus streams and feeds the same cells, at their estimated
@@ -154,8 +177,8 @@ command line. Its options are listed below.
    * - ``--no-build``
      - run the bench already built in the folder
 
-``make bench-floor`` (``tb/bench.mk``) runs ``store_forward`` and
-``reset_min`` with ``STAGE_BYTES`` at ``BENCH_FLOOR_BYTES``, the functional
+``make bench-floor`` (``tb/bench.mk``) runs every run, or those named in
+``BENCH_FLOOR_RUNS``, with ``STAGE_BYTES`` at ``BENCH_FLOOR_BYTES``, the functional
 floor of the specification (Staging buffers and STAGE_BYTES), which is 58
 bytes. ``make bench-random`` runs every run from a random start with
 ``BENCH_SEED``. The ``reset_min`` and ``reset_together`` runs of
@@ -249,7 +272,9 @@ Runs
        ``ftx_ready`` held low for 84 slots while 14 user cells are sent on
        ``atx``, so that ``atx_ready`` rises again after its 64 slots and
        the FIFO overflows
-     - each time the first nine cells leave in order, the cells lost equal
+     - each time the first ten cells (one at the port and nine in the
+       FIFO's places, Interface specification, Flow control) leave in
+       order, the cells lost equal
        ``TX_FIFO_DROPS``, and the second fill loses exactly as many cells as
        the first
      - SF-6
@@ -267,8 +292,9 @@ Runs
    * - ``fpm_order``
      - block ends while ``ftx_ready`` or ``arx_ready`` holds cells in the
        FIFO; a receive source at full load with ten responses inserted
-     - each FPM cell right behind its block's last user cell; no receive drop
-       and no lost user cell with a marker at a FIFO of six
+     - each FPM cell right behind its block's last user cell, and an FPM
+       monitor on the transmit source; no receive drop and no lost user cell
+       with a marker at a FIFO of six
      - DR-05, R2-1
    * - ``fpm_order`` (end)
      - ``frx`` at full load with ``arx_ready`` held low for 12 slots, so that
@@ -281,12 +307,29 @@ Runs
      - freed slots (Cell order)
    * - ``backpressure``
      - ``ftx_ready`` low for 200 slots under ``atx`` traffic and commands;
-       then ``arx_ready`` low for 200 slots with six commands sent
+       then ``arx_ready`` low for 200 slots with six commands sent, while
+       two transmit block sources get their first 120 cells (PTI 000, 010
+       and 111)
      - ``atx_ready`` low at most 64 slots, responses during the hold,
        ``TX_FIFO_DROPS`` equal to the user cells lost, two responses kept and
        ``RSP_DROPS`` equal to those lost, transmit traffic through the
        ``arx`` hold
      - DR-13
+   * - ``backpressure`` (end)
+     - six loopback cells back to back on ``frx``, turned around into
+       ``ftx`` against full-rate ``atx`` traffic; ``ftx_ready`` low for 100
+       slots from an empty FIFO, with a watched connection's user cells sent
+       once the port and the nine places are full (a block end in the eighth
+       place among them); a 40-slot hold after the FIFO has drained; a block
+       end in the ninth place of a held FIFO
+     - 24 user cells after the turnarounds within the latency limit plus
+       three slots; the watched connection's context entry (AIS still set)
+       and both performance entries, read while the FIFO is full, as if its
+       dropped cells had never been sent; ``atx_ready`` low for at least 37
+       slots of the 40-slot hold with every user cell kept; FPM monitors on
+       both sources; ``TX_FIFO_DROPS`` equal to the cells lost in the holds
+       and the watched cells; ``LB_DROPS`` zero
+     - SF-1, SF-2, N3-2, last free place (Readings of the specification)
    * - ``commands``
      - every opcode and register, bad opcodes, registers and arguments; the
        four hash folds with two keys of one set, a third refused and a
@@ -406,7 +449,8 @@ both depths with the design's assertions on.
 The 24 gappy probes left 100.28 to 104.23 cycles after their first byte
 once their inner gaps (24 to 154.5 cycles) were taken off, against 100.55 to
 104.59 cycles for the probes without gaps. Counted with their gaps they took
-up to 255.55 cycles, and the latency check fails every one of them. The two
+up to 255.55 cycles, and a copy of the bench without the subtraction failed
+every one of them. The two
 gappy configuration cells were answered within 25.4 cycles of their last
 byte. With a generator that shifts right by 16 instead of 17, the case
 writer refuses the lone ``frx`` probes, which then have no gap before the
@@ -645,13 +689,22 @@ reading below.
        slot starts on ``arx`` within 238 cycles of its command's last byte,
        which is the two slots of an idle chip and the 79.5 cycles of the
        cell in transfer on ``arx``
-   * - an FPM cell and a user cell that both need the FIFO's last free place
-     - the user cell takes it and the block grows by that cell. No run
-       reaches this case: ``atx_ready`` keeps the transmit FIFO at three
-       cells unless ``ftx`` is held for 64 slots, and ``backpressure`` and
-       the fills of ``reset_together``, which do that, have no block
-       source. A test of it would check only that no user cell is lost for
-       the FPM cell
+   * - an FPM cell and a user cell that both need the transmit FIFO's last
+       free place
+     - the user cell takes it and the block grows by that cell. The end of
+       ``backpressure`` holds ``ftx`` twice until ``atx_ready`` has risen again
+       with three places held, and ends a block with the fifth cell after
+       that in one hold and with the sixth in the other, so in the eighth and
+       in the ninth place. In the
+       eighth, the FPM cell takes the last place a slot before the next user
+       cell arrives, and that cell is dropped and counted. In the ninth, the
+       block's last cell takes the last place, the FPM cell finds none, and
+       the block grows until the first cell kept after the hold (129 cells).
+       A request for the last place in the same cycle as a hand-off is not
+       reached, because ``atx`` cells are handed off a slot apart and an FPM
+       cell asks for its place right after its block's last cell has taken
+       one. The FPM monitors show that every block covers exactly the cells
+       that left before its FPM cell
 
 Not covered
 -----------
@@ -668,6 +721,12 @@ Not covered
 - DR-07, R2-3 and R2-5, which are questions of layout timing. They are
   covered by the placed timing in the Placement timing record and, later, by
   sign-off on the routed layout.
+- An FPM cell at block end and a user cell's hand-off that ask for the
+  transmit FIFO's last free place in the same cycle (Readings of the
+  specification).
+- Six inserted transmit cells strictly in a row. The six loopback
+  turnarounds of ``backpressure`` take six of seven consecutive ``ftx``
+  slots, with one user cell among them.
 - Counter saturation at 65,535, block counts past 65,535 and the wrap of tick
   stamps after 256 ticks: no run is long enough.
 - ``LB_DROPS`` (a turnaround at a busy builder) and ``CMD_DROPS`` above zero:
