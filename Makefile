@@ -63,7 +63,7 @@ flow-final: flow-droute flow-gds
 # command, then the project's own checks on the same layout. Every part
 # runs, and the target fails if any part failed.
 SIGNOFF_CHECKS := bench-assert bench-floor test-xprop check-scan check-bist check-skew check-utilization check-idle-power \
-	check-decap check-spares check-topmetal2
+	check-decap check-spares check-topmetal2 check-antenna-strict
 
 signoff: flow-final
 	status=0; \
