@@ -550,9 +550,12 @@ Mutation score
 --------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. On the current RTL the runs catch 24 of the 30 (80%, against a
-bar of 85%) and 17 of the 20 (85%, against 70%). Three runs were extended for
-survivors of the draw, and each new check was seen to fail on its mutant:
+control logic. With the runs of release 1.1 it catches 24 of the 30 (80%,
+against a bar of 85%) and 18 of the 20 (90%, against 70%), in a run of the
+sign-off command's bench, coverage and mutant checks on the merged runs
+(7.5 minutes with eight cores). Four runs were extended for survivors of the
+draw, and each new check was seen to fail on its mutant or on a changed copy
+of the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -572,51 +575,63 @@ survivors of the draw, and each new check was seen to fail on its mutant:
        empty, even in the receive direction's turn
      - ``fibre_cut``: both events are taken and only the transmit one is
        written, so seven receive LOC events never leave ``arx``
+   * - 105 (control)
+     - a second slot freed by a dropped reserved or terminated cell is lost
+       when the first has not been used
+     - ``fpm_order``: two reserved cells free two slots at a full receive
+       FIFO under full load, and the second of two timed responses would
+       wait for the load to end (limit 238 cycles). A changed copy of the
+       RTL that keeps one freed slot gave 2,553.6 cycles
 
 A chip reset with ``test_mode`` at 1 in mid-traffic was added to
 ``reset_mid`` for the test-mode reset path. No mutant of the current draw lies
 on that path. On a copy of the RTL in which the ``ftx`` port reset ignores
 ``rst_n`` in test mode, the run fails with ``ftx`` sending ``valid`` in reset.
 
-Traced through the RTL, none of the other survivors changes a pin that the
-Interface specification fixes in functional operation:
+Read in the RTL, none of the other survivors changes a pin in the functional
+modes:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Change
-     - Why no test at the pins catches it
+     - Line and change
+     - Why no pin shows it
    * - 2
-     - ``TX_SCAN_OVERRUNS`` adds one in every cycle in which its clock gate
-       is open
-     - in functional operation the gate opens only for an overrun (the sum
-       is the same), a register write (which loads the pulse, not the sum)
-       or reset. Only in test mode, where every gate is open, does the
-       count change, and the chip is reset before functional use, which
-       clears it
+     - ``config_register_file.sv`` line 93: the sum of ``TX_SCAN_OVERRUNS``
+       adds one whatever its pulse
+     - the counter loads the sum only when its clock gate opens. In the
+       functional modes that is for an overrun (the sum is the same), a
+       clearing write (which loads the pulse) or reset (which clears it).
+       Only while ``test_mode`` holds the gate open, in scan capture, does
+       the count change, and no RTL run does that
    * - 18
-     - the MBIST march address is no longer cleared when a run starts
-     - the address is zero outside the march anyway, because reset clears it
-       and every march ends by wrapping from 511 to 0
+     - ``mbist_sequencer.sv`` line 148: the ``ENABLE_ON`` state no longer
+       clears the march address
+     - the address is zero there already, because reset clears it and
+       every march ends by wrapping from 511 to 0
    * - 21
-     - one byte lane of the ``atx`` staging buffer is clocked on the other
-       edge of ``atx_clk``
-     - the lane loads the same byte half a port period early. The reader sees
-       it only after its pair is counted, and at 64 staged bytes the writer
-       stays at least 6 bytes clear of unread bytes
+     - ``clock_gate.sv`` line 8: the second-lane gate of pair 3 in the
+       ``atx`` staging buffer runs on the inverted port clock
+     - the lane loads on the falling edge the pair that the port cycle has
+       held since the rising edge before, which is stable across both
+       edges, and the reader sees it only after the write pointer that the
+       next rising edge moves
    * - 23
-     - the receive FIFO macro reads in every cycle
-     - the FIFO takes read data only in the cycle after a read that it asked
-       for
+     - ``sram_256x16.sv`` line 29: the receive FIFO macro reads in every
+       cycle
+     - the FIFO takes read data only in the cycle after a read that it
+       asked for, when the output is that read's
    * - 24
-     - a performance bank macro also reads on a write
-     - the bank engine loads read data only in the cycle after a read
+     - ``sram_512x64.sv`` line 28: a performance bank macro also reads on a
+       write
+     - the bank engine loads read data only in the cycle after a read grant
    * - 31
-     - a receive FIFO place is marked whole after its first word
-     - the egress reads a cell from one cycle after its first word at a word
-       a cycle at most, and the hand-off writes a word every cycle without a
-       gap, so no word is read before it is written
+     - ``user_fifo.sv`` line 243: a receive FIFO place is marked whole after
+       its first word
+     - the egress reads a place from one cycle after its first word at one
+       word a cycle at most, and the hand-off writes a word in every cycle
+       without a gap, so no word is read before it is written
    * - 96 (control)
      - the transmit output register counts as taken while it is empty
      - this shows only while the register is empty with its start-of-cell
@@ -627,13 +642,6 @@ Interface specification fixes in functional operation:
        word
      - the queue holds words only for a user cell at the head, and the
        egress asks for a cell only when the reader is idle
-
-Control mutant 105 loses a second slot freed by a dropped reserved or
-terminated cell when the first has not been used. The end of ``fpm_order``
-now has that case: the receive FIFO is full under full load, two reserved
-cells free two slots before any response waits, and both responses are
-timed, so the second would wait for the load to end. The sign-off mutant
-check has not yet been run with this case.
 
 Readings of the specification
 -----------------------------
