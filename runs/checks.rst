@@ -50,6 +50,29 @@ checks are not listed here.
        marker after 2,121 cycles instead of 2,122 and 46 bits wrong on the
        bypass; the trace stops at the cut (chain 1 "reaches nothing"); exit 1
        on the length mismatch; SCAN FAIL for the missing latency
+   * - bench checks added for release 1.1 (``tb/``)
+     - drawn gaps from a case writer whose generator shifts by 16 instead of
+       17; a gaps record with seed 0; the probe latency taken without its
+       gaps; a backlog limit of one slot, and a changed RTL copy in which
+       ``atx_ready`` falls only at eight places; a least ``atx_ready`` low
+       span of 3,600 cycles, and a changed RTL copy whose 64-slot count never
+       starts again; changed RTL copies with the FPM BIP-16 off by one bit and
+       with the FPM cell lost at a full FIFO; a known-drop count of 3 for 4;
+       two unequal counter reads, and a changed RTL copy that leaks the FIFO
+       place of a discarded cell; a changed RTL copy that keeps one freed
+       receive slot
+     - BENCH FAIL on each (five gap-check errors; "bad gap settings";
+       255.55 cycles against 120.5; 255.6 against 200 and 578.1 against 359;
+       a span of 3,087 and of 0; FPM errors in ``backpressure`` and
+       ``fpm_order`` and the end-of-run check; a response 2,553.6 cycles
+       after its command against 238)
+   * - strict antenna deck (``make check-antenna-strict``)
+     - a probe layout from ``checks/antenna_probe.py``: two gates under a
+       20 by 20 um Metal1 plate, one with no diode and one whose diode joins
+       the net only through Metal2
+     - CHECK-ANTENNA-STRICT FAIL with 14 markers (rule Ant.b at Metal1 to
+       TopMetal2, both gates); the kit's own deck flags only the gate
+       without a diode
    * - global-route overflow check (``make flow-groute``)
      - the logs of runs L2 and L4 (overflow 15 and 1 tracks), and an empty
        log

@@ -269,3 +269,94 @@ The mutant score is the one open item; the six survivors are argued in
 written by ``--record`` on layout L13 and found all 24 within their bounds.
 The kit's extra DRC rules were not run (``decks.extra_rules = false``), and
 the strict antenna deck of the earlier layout was not rerun.
+
+Run S6, the release run of release 1.1
+--------------------------------------
+
+``make signoff THREADS=8`` ran on a clean checkout of commit 85c0e60 in 104
+minutes. The commit holds the bench runs added for release 1.1, the revised
+pending list and the strict antenna check, with the RTL and the flow of
+release 1.0. The flow built the routed layout L14 again, and its DEF came
+out byte for byte the same as S5's. The sign-off command ended as S5 did:
+
+::
+
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
+   PASS  bench        17 of 17 items passed, 105 s
+           note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        81 of 81 items passed, 229 s
+   PASS  coverage     3 of 3 items passed, 246 s
+   PASS  drc          3 of 3 items passed, 2130 s
+   PASS  gatesim      24 of 24 items passed, 2352 s
+   OPEN  mutants      1 of 2 items passed, 2623 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   PASS  lvs          23 of 23 items passed, 3345 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN varberga_oam (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+The 20 checks not shown passed as in S5. The lock check has nothing to
+compare beside a clone; ``signoff lock`` passes in the working checkout.
+Every timing, power and layout figure equals S5's (setup slack 0.561 ns,
+hold slack 0.053 ns, 96.3 mW, IR drop 0.225%, wire length 3,984,923 um).
+These moved with the new bench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5
+     - S6
+   * - largest probe latency over the runs (cycles)
+     - 104.73
+     - 104.59 (``store_forward``, gappy probes less their gaps)
+   * - bench run time by the sign-off command's count (s)
+     - 39.6
+     - 57
+   * - coverage, lines / branches
+     - 97.4% / 97.3%
+     - 98.1% / 97.8%
+   * - mutants, all modules / control logic
+     - 80% (24 of 30) / 85% (17 of 20)
+     - 80% (24 of 30) / 90% (18 of 20)
+
+Control mutant 105 is caught by ``fpm_order``. The six survivors of the draw
+over all modules are those of S5, and ``signoff/pending`` gives each one's
+RTL line and why no pin shows it. The project's checks all passed:
+
+::
+
+   bench-assert   12 passed, 0 failed (64 staged bytes, the design's assertions on)
+   bench-floor    12 passed, 0 failed (58 staged bytes)
+   XPROP PASS
+   SCAN PASS
+   CHECK-BIST PASS clean run done after 5695 cycles with mbist_fail 0, stuck bit caught in 10 of 10 macros
+   CHECK-SKEW PASS worst spread 0.274 ns within 0.7 ns, 3 domains at 3 corners
+   CHECK-UTILIZATION PASS utilization 52.73 % (band 50 to 54 %), every cell 92.91 %, core 1995.84 x 1995.84 um
+   CHECK-IDLE-POWER PASS idle 3.623 mW full 27.683 mW ratio 13.09% limit 15%
+   CHECK-DECAP PASS decap 1445204 um2 in 118489 cells is 82.4 % of the free row area 1754447 um2 (limit 60 %)
+   CHECK-SPARES PASS 100 groups, 500 spare cells of 47491 logic instances (1.05 %, band 0.8 to 1.5 %), farthest cell 208.9 um from a group (limit 250 um)
+   CHECK-TOPMETAL2 PASS 0 runs under 5 um, 282 wide lines, closest run over 50 um at 5.000 um
+   CHECK-ANTENNA-STRICT PASS 0 markers in build/flow/6_final.gds
+
+The strict antenna check is ``make check-antenna-strict``, which writes the
+stricter copy of the kit's deck described above and fails on any marker.
+Before S6 it ran by hand on S5's GDS of the same layout (30 min 44 s, no
+marker), and on the probe layout of ``checks/antenna_probe.py`` it fails
+(``runs/checks.rst``). ``signoff run --release`` was not run, because the
+verdict is not PASS.
+
+The kit's full deck
+-------------------
+
+The kit's own DRC script ran on S5's GDS of L14 with four parts and without
+density (the sign-off DRC checks density): ``run_drc.py --mp=4
+--no_density``. The 37 rule tables other than the extra rules finished in
+47 minutes and found only rule ``metal1_pin_Offgrid``, 7,516 markers. Each
+lies inside one of the kit's own cells: 7,168 in the eight single-port SRAM
+macros (1,024 in each 512x64 and 512 in each 512x32 macro, of which 152
+also touch a via stack of the grid over them) and 348 in the
+``sg13g2_IOPadOut30mA`` pads. The two-port FIFO macros and the standard
+cells have none, and none lies in the project's own shapes. The sign-off DRC
+takes these cells as black boxes.
+The extra rules run in one more process, which had not finished after two
+hours on 15 threads and 18 GB, beside run S6, so they stay unchecked.
