@@ -356,7 +356,29 @@ lies inside one of the kit's own cells: 7,168 in the eight single-port SRAM
 macros (1,024 in each 512x64 and 512 in each 512x32 macro, of which 152
 also touch a via stack of the grid over them) and 348 in the
 ``sg13g2_IOPadOut30mA`` pads. The two-port FIFO macros and the standard
-cells have none, and none lies in the project's own shapes. The sign-off DRC
-takes these cells as black boxes.
-The extra rules run in one more process, which had not finished after two
-hours on 15 threads and 18 GB, beside run S6, so they stay unchecked.
+cells have none, and none of them lies in the project's own shapes. The
+sign-off DRC takes these cells as black boxes.
+
+The extra rules ran in one more process and finished after 3 hours 46
+minutes (up to 18 GB). They found two more rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Where
+   * - ``Pad.kR`` (recommended): no TopVia2 under a pad opening
+     - 12,096
+     - 144 in each of the 84 bond pads. The GDS stage flattens the
+       platform's ``bondpad_70x70`` into the top cell, and that cell holds
+       144 TopVia2 cuts under its passivation opening
+   * - ``M2.c1``: Metal2 end-cap enclosure of Via1
+     - 5
+     - inside the kit's cell ``RM_IHPSG13_2P_ROWDEC6``, the row decoder of
+       the two-port FIFO macros
+
+``Pad.kR`` is a recommendation against damage to the cuts in packaging. A
+bond pad with its TopVia2 cuts outside the opening would clear it; the
+layout has not been changed for it, so it stays open. ``M2.c1`` lies in the
+kit's own macro layout.

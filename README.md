@@ -82,7 +82,7 @@ wires, 5% OCV and the constraints' uncertainty.
 | Fill and density | density rules on every layer | no density marker | S6 DRC | met |
 | Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S6, `make check-antenna-strict` in S6 | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S6 | met |
-| DRC | clean | kit deck, main rules and density: clean | S6 | met; extra rules not run at this size |
+| DRC | clean | kit deck, main rules and density: clean | S6 | met; the extra rules, run by hand, break the recommended rule `Pad.kR` at the bond pads (open) |
 | LVS | clean | 23 of 23 items | S6 | met |
 | Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 58 bytes; the runs take 57 s (guide 40 s) | S6 | met |
 | Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S6 | met |
@@ -116,11 +116,15 @@ Open:
   105 and none of the six.
 - Idle power meets 15% but not the aim of 10%: the ports run at line rate and
   the clock trunk and ungated branch run on every cycle (`runs/power.rst`).
-- The kit's extra DRC rules have not finished on the whole chip. The kit's
-  full deck without them ran on the GDS of L14 and found only 7,516
-  off-grid Metal1 pin shapes, all inside the kit's own SRAM macros and
-  30 mA output pads, which the sign-off DRC takes as black boxes
-  (`runs/signoff.rst`).
+- The kit's full DRC deck with its extra rules, which the sign-off DRC
+  leaves out at this size, ran on the GDS of L14 (`runs/signoff.rst`). It
+  breaks the recommended rule `Pad.kR` 12,096 times: each of the 84 bond
+  pads, taken from the platform's `bondpad_70x70`, holds 144 TopVia2 cuts
+  under its opening. A bond pad without them would clear it, and the layout
+  has not been changed. The other markers lie inside the kit's own cells
+  (7,516 off-grid Metal1 pin shapes in the SRAM macros and 30 mA pads, 5
+  `M2.c1` in the two-port macros' row decoder), which the sign-off DRC takes
+  as black boxes.
 - The receive staging buffers are not fenced beside their pads: the region
   that was tried pushed the `rx.pm0` read-data registers away and its port
   tree drew no less (`runs/cts.rst`).
