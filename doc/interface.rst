@@ -940,6 +940,11 @@ In test mode both receive domains run from ``clk``, the reset synchronizers
 are bypassed so that ``rst_n`` drives every reset directly, and every clock
 gate is open. ``rst_n`` must be held high during scan shift and capture.
 
+A clock gate only saves power. A register that no event loads keeps its value
+when its gate is open, so capture clocks given to an idle chip leave its
+settings and counters unchanged, and they can be read once ``test_mode`` is
+back at 0.
+
 Memory BIST starts on a rising edge of ``mbist_start``. The chip holds every
 functional domain in reset, waits until every bank engine is idle, runs March
 C- on all ten memories at speed, and then clears the tables. ``mbist_done``

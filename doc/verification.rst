@@ -23,7 +23,8 @@ core periods, a start phase of their own, and an offset in parts per million
 that a run can change. Their edges are placed on an absolute time grid, so an
 offset of a few ppm is kept exactly over a long run. Receive data changes half
 way between port clock edges. ``scan_en`` and ``scan_in`` are held at 0, and
-so is ``test_mode`` except in one chip reset of ``reset_mid``.
+so is ``test_mode`` except in two places of ``reset_mid``: eight capture
+clocks on the idle chip and one chip reset.
 
 Each run reads seven files from ``tests/cases/RUN/``: the two receive-port
 streams, a control stream, two key tables and the expected cells of the two
@@ -228,12 +229,15 @@ Runs
        ``rst_n``; a cell on ``frx`` started as the ``PORT_RESET`` response
        starts on ``arx``; a cell on ``frx`` paused after 20 bytes across its
        port's reset and finished with 33 valid bytes after the response;
+       ``test_mode`` at 1 for eight cycles on the idle chip after the BIST
+       traffic, then both settings and the 13 event counters read back;
        last, ``rst_n`` for 16 cycles with ``test_mode`` at 1, then a
        functional chip reset and traffic
      - traffic after each reset, the first cells after each reset arrive,
        the paused cell never leaves, registers back at reset values, tables
-       cleared, ``mbist_done`` and ``mbist_fail``; ``atx_ready`` low and no
-       ``valid`` on the transmit ports while ``rst_n`` is low in test mode
+       cleared, ``mbist_done`` and ``mbist_fail``; settings and counters
+       unchanged by the capture clocks; ``atx_ready`` low and no ``valid``
+       on the transmit ports while ``rst_n`` is low in test mode
      - reset requirements, DR-12
    * - ``reset_min``
      - from a random start; ``rst_n`` at 16 cycles in each of the 45 core
@@ -550,12 +554,11 @@ Mutation score
 --------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. With the runs of release 1.1 it catches 24 of the 30 (80%,
+control logic. With the runs of release 1.2 it catches 25 of the 30 (83.3%,
 against a bar of 85%) and 18 of the 20 (90%, against 70%), in a run of the
-sign-off command's bench, coverage and mutant checks on the merged runs
-(7.5 minutes with eight cores). Four runs were extended for survivors of the
-draw, and each new check was seen to fail on its mutant or on a changed copy
-of the RTL:
+sign-off command's mutant check alone (7 minutes with eight cores). Four
+runs were extended for survivors of the draw, and each new check was seen
+to fail on its mutant or on a changed copy of the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +573,10 @@ of the RTL:
        rate, and the next cell starts 114 and 121.5 cycles after the cut in
        the last two steps of the ``ftx`` restart sweep (limit 113; at most
        100.5 on the RTL)
+   * - 2
+     - the sum of ``TX_SCAN_OVERRUNS`` adds one whatever its event
+     - ``reset_mid``: after eight capture clocks on the idle chip the
+       counter reads 8, where every counter must read as before
    * - 19
      - the transmit direction's alarm event is taken whenever the queue is
        empty, even in the receive direction's turn
@@ -588,8 +595,11 @@ A chip reset with ``test_mode`` at 1 in mid-traffic was added to
 on that path. On a copy of the RTL in which the ``ftx`` port reset ignores
 ``rst_n`` in test mode, the run fails with ``ftx`` sending ``valid`` in reset.
 
-Read in the RTL, none of the other survivors changes a pin in the functional
-modes:
+The command replaces a survivor that its proof shows to change no output,
+or to change only a memory's pins while idle or reads that no output uses.
+On this design none of those proofs ends within the command's CPU limits of
+20 and 21 s, which do not grow with its ``patience`` setting. Read in the
+RTL, none of the other survivors changes a pin in the functional modes:
 
 .. list-table::
    :header-rows: 1
@@ -597,14 +607,6 @@ modes:
    * - Mutant
      - Line and change
      - Why no pin shows it
-   * - 2
-     - ``config_register_file.sv`` line 93: the sum of ``TX_SCAN_OVERRUNS``
-       adds one whatever its pulse
-     - the counter loads the sum only when its clock gate opens. In the
-       functional modes that is for an overrun (the sum is the same), a
-       clearing write (which loads the pulse) or reset (which clears it).
-       Only while ``test_mode`` holds the gate open, in scan capture, does
-       the count change, and no RTL run does that
    * - 18
      - ``mbist_sequencer.sv`` line 148: the ``ENABLE_ON`` state no longer
        clears the march address
@@ -742,9 +744,9 @@ Not covered
 - Random keys in the transmit table, and under folds 1 to 3. Only the
   receive table is filled past its capacity with random keys, under fold 0
   (``commands``).
-- Scan and test mode, apart from a chip reset with ``test_mode`` at 1 in
-  ``reset_mid``, and the output window at real pad delays; the 3.5 ns check
-  only sees zero-delay edges.
+- Scan and test mode, apart from eight capture clocks on the idle chip and
+  a chip reset with ``test_mode`` at 1 in ``reset_mid``, and the output
+  window at real pad delays; the 3.5 ns check only sees zero-delay edges.
 - A random start state is given only by gate-level simulation; in RTL
   simulation the resets fall at varied points of running traffic.
 - Drawn gaps run only in ``store_forward``. Gappy cells are not combined

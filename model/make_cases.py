@@ -1246,6 +1246,22 @@ def reset_mid():
     run.drain_commands()
     run.sync()
 
+    # capture clocks on the idle chip
+    # Every clock gate is open in test mode, and a counter without an event
+    # loads its own value, so the settings and counters read the same
+    # afterwards. The cell counters are left out, because the cells lost
+    # around memory BIST leave them unknown to the model.
+    run.wait_cycles("ctl", 4 * SLOT_CYCLES)
+    run.ctl(C_TEST_MODE, 1)
+    run.wait_cycles("ctl", 8)
+    run.ctl(C_TEST_MODE, 0)
+    run.wait_cycles("ctl", 8)
+    run.port_waits_for_control(ATX)
+    for address in [0x01, 0x02] + list(range(counter("RX_FIFO_DROPS"), counter("LB_DROPS") + 1)):
+        run.reg_read(address, tag=17)
+    run.drain_commands()
+    run.sync()
+
     # rst_n in test mode, in the middle of traffic, reaches every reset
     # directly; a functional reset follows
     lossy_burst(run, FRX, rx_keys, 8, next_seed())
