@@ -345,6 +345,76 @@ marker), and on the probe layout of ``checks/antenna_probe.py`` it fails
 (``runs/checks.rst``). ``signoff run --release`` was not run, because the
 verdict is not PASS.
 
+Run S7, the release run of release 1.2
+--------------------------------------
+
+``make signoff THREADS=8`` ran on a clean checkout of commit a07fa23 in
+126 minutes, with the locked limits beside the checkout. For part of that
+time it shared the machine with a run of the gate simulation check and a
+CI run. The commit
+holds the capture clocks added to ``reset_mid`` and the pending list with
+its ``tool:`` row, with the RTL and the flow of release 1.0. The flow built
+layout L14 again, and its DEF came out byte for byte the same as S5's and
+S6's. The sign-off command ended:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 59 s
+           note: the runs took 55 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 269 s
+   PASS  drc          3 of 3 items passed, 1788 s
+   PASS  gatesim      24 of 24 items passed, 2283 s
+   OPEN  mutants      1 of 2 items passed, 2552 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  lvs          23 of 23 items passed, 4475 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN varberga_oam (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The 21 checks not shown passed as in S6. Of the 132 figures in the
+report, only these differ from S6's, so ``signoff.csv`` was not renewed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S6
+     - S7
+   * - coverage, lines / branches
+     - 98.1% / 97.8%
+     - 98.2% / 97.9%
+   * - mutants over all modules
+     - 80% (24 of 30)
+     - 83.3% (25 of 30)
+   * - RTL simulation time of the ``rtl`` check (s)
+     - 49.9
+     - 54.5
+
+Every timing, power and layout figure equals S6's (setup slack 0.561 ns,
+hold slack 0.053 ns, 96.3 mW, IR drop 0.225%, wire length 3,984,923 um).
+The survivors are 18, 21, 23, 24 and 31 over all modules and 96 and 103 in
+control logic. Their proofs ended as in S6 and M1: ``pdr`` at frames 2, 13
+and 20 for 18, 23 and 24 when the CPU limit came, no output for 31 and the
+``dprove`` runs, and a difference in the first cycle for 21. The project's
+checks all passed:
+
+::
+
+   bench-assert   12 passed, 0 failed (64 staged bytes, the design's assertions on)
+   bench-floor    12 passed, 0 failed (58 staged bytes)
+   XPROP PASS
+   SCAN PASS
+   CHECK-BIST PASS clean run done after 5695 cycles with mbist_fail 0, stuck bit caught in 10 of 10 macros
+   CHECK-SKEW PASS worst spread 0.274 ns within 0.7 ns, 3 domains at 3 corners
+   CHECK-UTILIZATION PASS utilization 52.73 % (band 50 to 54 %), every cell 92.91 %, core 1995.84 x 1995.84 um
+   CHECK-IDLE-POWER PASS idle 3.623 mW full 27.683 mW ratio 13.09% limit 15%
+   CHECK-DECAP PASS decap 1445204 um2 in 118489 cells is 82.4 % of the free row area 1754447 um2 (limit 60 %)
+   CHECK-SPARES PASS 100 groups, 500 spare cells of 47491 logic instances (1.05 %, band 0.8 to 1.5 %), farthest cell 208.9 um from a group (limit 250 um)
+   CHECK-TOPMETAL2 PASS 0 runs under 5 um, 282 wide lines, closest run over 50 um at 5.000 um
+   CHECK-ANTENNA-STRICT PASS 0 markers in build/flow/6_final.gds
+
+``signoff run --release`` was not run, because the verdict is not PASS.
+
 Mutant survivors of S6
 ----------------------
 

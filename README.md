@@ -13,85 +13,88 @@ core while the ports carry idle cells.
 
 ![merged GDS of the routed chip](runs/final.png)
 
-The picture is the merged GDS of run S5, whose routed layout run S6 built
-again byte for byte: the pad ring with its bond pads and seal ring, the
+The picture is the merged GDS of run S5, whose routed layout runs S6 and S7
+built again byte for byte: the pad ring with its bond pads and seal ring, the
 macro rows of the spine, north and south, and the two cell bands.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is this commit. `make signoff THREADS=8` ran once on a clean
-checkout of commit 85c0e60 (run S6, 104 minutes), which builds exactly
-what the release builds: the later commits change documents and run records
-only. The RTL and the flow are those of release 1.0, and the routed layout
-L14 came out byte for byte the same. The run ended in `SIGNOFF OPEN`: 28
-checks of the sign-off command pass, DRC and LVS among them, and every
-project check passes. **Release 1.1 is not signed off**: the mutant score,
-80% against 85%, stays open (below and in `signoff/pending`), so `signoff
-run --release` was not run. `make handoff` builds the hand-off views from
-the same database, and `doc/integration.rst` is the integrator's reference.
+Release 1.2 is this commit. `make signoff THREADS=8` ran once on a clean
+checkout of commit a07fa23, with the locked limits beside it (run S7,
+126 minutes). That commit builds exactly what the release builds: the
+later commits change documents and run records only. The RTL and the flow
+are those of release 1.0, and the routed layout L14 came out byte for byte
+the same. The run ended in `SIGNOFF OPEN`: 29 checks of the sign-off
+command pass, lock, DRC and LVS among them, and every project check passes.
+**Release 1.2 is not signed off**: the mutant score over all modules, 83.3%
+(25 of 30) against 85%, stays open, so `signoff run --release` was not run.
 
-Changes since release 1.0:
+Three attempts were made on that score. Releases 1.0 and 1.1 added runs
+for the survivors of the draw, which raised the score over all modules
+from 70% to 80% and caught mutant 105 in control logic. Release 1.2 caught
+mutant 2 with capture clocks in `reset_mid`, and gave the sign-off
+command's proofs more time with `patience = 10`. That setting changed no
+time-out of the mutant check: its proofs still stop at CPU limits of 20
+and 21 s, although the command's help says that the setting multiplies
+every tool's time-out, so the row in `signoff/pending` starts with
+`tool:`. Read in the RTL, the five survivors (18, 21, 23, 24 and 31)
+change no pin in the functional modes, so no test can show them. Four of
+them (18, 23, 24, 31) are of the kinds that the command replaces once its
+proof ends, but none of those proofs ends within the limits on this
+design. Each survivor's line, change and reason stand in `signoff/pending`
+and the verification plan, and what the command decided for each stands
+in `runs/signoff.rst`.
 
-- Bench runs for the review findings that had none (`doc/verification.rst`,
-  `doc/design_review.rst`): many drawn gaps in `valid` in `store_forward`
-  (N3-1), the transmit backlog after six loopback turnarounds and the
-  restart of the 64-slot count of `atx_ready` in `backpressure` (SF-1,
-  SF-2), a dropped cell's connection read back unchanged (N3-2), the
-  transmit FIFO filled to its capacity before and after `ftx` resets in
-  `reset_together` (SF-6), two freed receive slots at a full FIFO in
-  `fpm_order`, FPM monitors and the FIFO's last free place, and 512 random
-  keys past the lookup table's capacity in `commands`. Every run passes;
-  none needed a change of the RTL.
-- Interface specification (Flow control): ten user cells are kept at a
-  held `ftx` (nine FIFO places and the cell waiting at the port), and the
-  backlog after inserted cells is bounded at three slots above the latency
-  limit.
-- Mutants: control mutant 105 is caught (18 of 20 in control logic); each
-  survivor of the draw over all modules is argued line by line in
-  `signoff/pending`.
-- `make check-antenna-strict`, a strict copy of the kit's antenna deck, runs
-  in `make signoff` and passes on L14.
-- The bench runs take 57 s by the sign-off command's count (39.6 s at
-  release 1.0, against its guide of 40 s). No run was shortened.
+Changes since release 1.1:
+
+- `reset_mid` gives the idle chip eight capture clocks in test mode and
+  then reads both settings and the 13 event counters, which must be
+  unchanged. This catches mutant 2.
+- Interface specification (Test modes): a clock gate only saves power, so
+  capture clocks on an idle chip leave settings and counters unchanged.
+- `runs/signoff.rst` records what the mutant check decided for each
+  survivor of S6 and the runs M1 (`patience = 10`) and M2.
+- The bench runs take 55 s by the sign-off command's count (57 s at
+  release 1.1, guide 40 s).
 
 ## Targets and measured figures
 
-Figures are from run S6 (`runs/signoff.rst`) unless the row says otherwise.
-On the same layout, L14 (`runs/runs.rst`), S6 repeated every layout,
-timing, power and project-check figure of run S5; the bench, coverage and
-mutant figures moved with the new runs. Slack is taken with extracted
-wires, 5% OCV and the constraints' uncertainty.
+Figures are from run S7 (`runs/signoff.rst`) unless the row says otherwise.
+On the same layout, L14 (`runs/runs.rst`), S7 repeated every layout,
+timing, power and project-check figure of runs S5 and S6; the coverage and
+mutant figures moved with the new reads in `reset_mid`. Slack is taken with
+extracted wires, 5% OCV and the constraints' uncertainty.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.561 ns slow, +1.944 typical, +2.512 fast (`func`, `mbist`); `capture` +1.806, `shift` +10.979 (slow) | S6 | met |
-| Hold, every corner | >= 0 | +0.226 ns slow, +0.134 typical, +0.053 fast, every mode | S6 | met |
-| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S6 | met |
-| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 96 = 8.59 (largest over the runs, `store_forward`; `workload` 103.90) | S6 | met |
-| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 58 (Specification, Functional floor); `make bench-floor` passes at 58 | `runs/synthesis.rst`, S6 | met |
-| Size | about 32,000 cells | 31,980 logic cells (33,698 with buffers, ties and pads) | S6 | met |
-| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items); port skew 0.136 ns | S6 | met |
-| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.274, `frx_clk` 0.142, `atx_clk` 0.177 ns, both edges together (slow); sign-off figure over every mode 0.301 ns | `make check-skew`, S6 | met |
-| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,098, 2,097, 2,097 and 2,098 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S6, `make check-scan` | met |
-| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.73% (own check), 53.00% (sign-off) | `make check-utilization`, S6 | met |
+| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.561 ns slow, +1.944 typical, +2.512 fast (`func`, `mbist`); `capture` +1.806, `shift` +10.979 (slow) | S7 | met |
+| Hold, every corner | >= 0 | +0.226 ns slow, +0.134 typical, +0.053 fast, every mode | S7 | met |
+| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S7 | met |
+| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 96 = 8.59 (largest over the runs, `store_forward`; `workload` 103.90) | S7 | met |
+| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 58 (Specification, Functional floor); `make bench-floor` passes at 58 | `runs/synthesis.rst`, S7 | met |
+| Size | about 32,000 cells | 31,980 logic cells (33,698 with buffers, ties and pads) | S7 | met |
+| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items); port skew 0.136 ns | S7 | met |
+| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.274, `frx_clk` 0.142, `atx_clk` 0.177 ns, both edges together (slow); sign-off figure over every mode 0.301 ns | `make check-skew`, S7 | met |
+| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,098, 2,097, 2,097 and 2,098 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S7, `make check-scan` | met |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.73% (own check), 53.00% (sign-off) | `make check-utilization`, S7 | met |
 | Pads | 84, sides as planned, one supply pair a side | 84 placed; pad table in `doc/integration.rst` | CI floorplan check | met |
-| Static IR drop | <= 1.6% at full-load power | 0.225% (2.7 mV) at 96.3 mW | S6 | met |
-| Idle power | idle standard-cell power <= 15% of full load | 3.623 mW against 27.683 mW, 13.09% (the aim of 10% is not reached) | `make check-idle-power` in S6, `runs/power.rst` | met |
-| Decap | >= 60% of the free row area after spares | 82.4% | `make check-decap` in S6 | met |
-| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.05%; farthest cell 208.9 um; map `runs/spare_map.csv` | `make check-spares` in S6 | met |
-| Fill and density | density rules on every layer | no density marker | S6 DRC | met |
-| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S6, `make check-antenna-strict` in S6 | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S6 | met |
-| DRC | clean | kit deck, main rules and density: clean | S6 | met; the extra rules, run by hand, break the recommended rule `Pad.kR` at the bond pads (open) |
-| LVS | clean | 23 of 23 items | S6 | met |
-| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 58 bytes; the runs take 57 s (guide 40 s) | S6 | met |
-| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S6 | met |
-| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S6, `runs/bist.rst` | met |
-| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S6 | met |
-| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S6, CI | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 90% (18 of 20) | S6 | **open** |
-| Coverage | 90% of lines and branches | 98.1% of lines, 97.8% of branches | S6 | met |
-| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 13 of 13 | S6 | met |
+| Static IR drop | <= 1.6% at full-load power | 0.225% (2.7 mV) at 96.3 mW | S7 | met |
+| Idle power | idle standard-cell power <= 15% of full load | 3.623 mW against 27.683 mW, 13.09% (the aim of 10% is not reached) | `make check-idle-power` in S7, `runs/power.rst` | met |
+| Decap | >= 60% of the free row area after spares | 82.4% | `make check-decap` in S7 | met |
+| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.05%; farthest cell 208.9 um; map `runs/spare_map.csv` | `make check-spares` in S7 | met |
+| Fill and density | density rules on every layer | no density marker | S7 DRC | met |
+| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S7, `make check-antenna-strict` in S7 | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S7 | met |
+| DRC | clean | kit deck, main rules and density: clean | S7 | met; the extra rules, run by hand, break the recommended rule `Pad.kR` at the bond pads (open) |
+| LVS | clean | 23 of 23 items | S7 | met |
+| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 58 bytes; the runs take 55 s (guide 40 s) | S7 | met |
+| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S7 | met |
+| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S7, `runs/bist.rst` | met |
+| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S7 | met |
+| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S7, CI | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 90% (18 of 20); the command's proofs stop at fixed CPU limits (`tool:` row in `signoff/pending`) | S7, `runs/signoff.rst` | **open** |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.9% of branches | S7 | met |
+| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 13 of 13 | S7 | met |
 
 ## Status
 
@@ -105,15 +108,16 @@ clean checkout with every project check passing; and the hand-off views.
 
 Open:
 
-- Mutants: 24 of 30 caught over all modules (80%, bar 85%); control logic
-  passes with 18 of 20. The six survivors change nothing that the pins show
-  in the functional modes (an extra macro read whose data is never taken,
-  an MBIST address already zero, a counter that moves only while test mode
-  holds its gate open, a staging lane loaded half a port period early from a
-  stable pair, a FIFO place marked whole early that the hand-off never lets
-  the egress overtake); each is argued from its RTL line in
-  `signoff/pending`. The runs added for release 1.1 caught control mutant
-  105 and none of the six.
+- Mutants: 25 of 30 caught over all modules (83.3%, bar 85%); control logic
+  passes with 18 of 20. The five survivors change nothing that the pins
+  show in the functional modes (an extra macro read whose data is never
+  taken, a macro read during a write whose data is never taken, an MBIST
+  address already zero, a staging lane loaded half a port period early from
+  a stable pair, a FIFO place marked whole early that the hand-off never
+  lets the egress overtake); each is argued from its RTL line in
+  `signoff/pending`. The sign-off command's proofs, which would replace
+  four of them, stop at CPU limits of 20 and 21 s that its `patience`
+  setting did not raise, against its own help (`tool:` in the row).
 - Idle power meets 15% but not the aim of 10%: the ports run at line rate and
   the clock trunk and ungated branch run on every cycle (`runs/power.rst`).
 - The kit's full DRC deck with its extra rules, which the sign-off DRC
@@ -128,7 +132,7 @@ Open:
 - The receive staging buffers are not fenced beside their pads: the region
   that was tried pushed the `rx.pm0` read-data registers away and its port
   tree drew no less (`runs/cts.rst`).
-- The bench runs take 57 s against the sign-off command's guide of 40 s,
+- The bench runs take 55 s against the sign-off command's guide of 40 s,
   which slows the gate simulation and mutant checks; no run was shortened.
 - Cases that no run reaches are listed in `doc/verification.rst` (Not
   covered): among them an FPM cell and a user cell that ask for the
