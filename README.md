@@ -28,6 +28,8 @@ the same. The run ended in `SIGNOFF OPEN`: 29 checks of the sign-off
 command pass, lock, DRC and LVS among them, and every project check passes.
 **Release 1.2 is not signed off**: the mutant score over all modules, 83.3%
 (25 of 30) against 85%, stays open, so `signoff run --release` was not run.
+`make handoff` builds the hand-off views from the same database, and
+`doc/integration.rst` is the integrator's reference.
 
 Three attempts were made on that score. Releases 1.0 and 1.1 added runs
 for the survivors of the draw, which raised the score over all modules
