@@ -10,7 +10,12 @@ STA ?= sta -no_splash -exit
 KLAYOUT ?= klayout
 
 # skew limits of laypnr's clock tree builder
-PNR_TREE_LIMITS ?= -max_skew 0.2 -may_skew 0.1
+# At 0.2 ns the builder held 375 ps back for routing and padded the branches
+# with chains of buffers (CTS-0911 named about 0.42 ns as the limit that
+# leaves room). With 0.45 ns the tree took 2,000 cells in place of 2,600 and
+# the routed skew stayed within 0.33 ns of the 0.7 ns per domain
+# (runs/cts.rst, runs T1 and T2).
+PNR_TREE_LIMITS ?= -max_skew 0.45 -may_skew 0.1
 
 # laypnr reads no Python, so odb scripts in Python run in OpenROAD on a DEF
 PNR_PY ?= openroad -python -threads $(THREADS) -no_splash -exit
