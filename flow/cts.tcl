@@ -37,8 +37,16 @@ foreach clock {frx_clk atx_clk} {
 }
 set_clock_latency -0.5 $fall_pins
 puts "falling-edge capture: [llength $fall_pins] clock pins asked for 0.5 ns less latency"
+# Power: the tree of layout L14 drew 14.5 mW at full load, over half of the
+# standard cells' power. Its buffers' own power outweighed the switching of
+# its wires (7.8 against 5.9 mW), in 500 buf_8 and 280 buf_16 inside the tree
+# and leaves that drove 4.4 registers on average (runs/cts.rst). The builder
+# sized every cell for a slew of 92.5 ps at the registers, against the
+# sign-off limit of 150 ps at the typical corner, where the tree gave 60 ps.
+# The leaves now aim at 150 ps at the slow corner, which is about 100 ps at
+# the typical one, and a leaf may gather its eight registers from 150 um.
 clock_tree_synthesis -latency_as_skew -root_buf sg13g2_buf_16 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 80 -apply_ndr none {*}$tree_limits
+  -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_slew 0.15 -apply_ndr none {*}$tree_limits
 report_cts -out_file $reports/cts_tree.rpt
 
 # root gates
