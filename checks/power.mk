@@ -36,3 +36,21 @@ check-idle-power:
 
 	$(PYTHON) checks/idle_power.py judge --load $(POWER_BUILD)/load_power.txt --idle $(POWER_BUILD)/idle_power.txt \
 	  --report $(POWER_BUILD)/idle_power_report.txt
+
+# The clock trees of the final layout level by level, with the wires that
+# the skew check extracted and the cell power of the idle-power check. This
+# is a reading for runs/cts.rst and judges nothing.
+CLOCK_REPORT_BUILD ?= build/checks/clock_tree
+
+.PHONY: report-clock-tree
+report-clock-tree:
+	@for file in $(FINAL_ODB) $(SKEW_BUILD)/final.spef $(POWER_BUILD)/load_power.txt.cells $(POWER_BUILD)/idle_power.txt.cells; do \
+	  test -f $$file || { echo "REPORT-CLOCK-TREE FAIL missing $$file (run check-skew and check-idle-power first)"; exit 1; }; done
+	mkdir -p $(CLOCK_REPORT_BUILD)
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_LIBS="$(LIB_SLOW)" REPORT_DB=$(FINAL_ODB) \
+	  REPORT_SPEF=$(SKEW_BUILD)/final.spef REPORT_SDC=constraints/func.sdc REPORT_OUT=$(CLOCK_REPORT_BUILD)/clock_tree.txt \
+	  REPORT_CELLS=$(CLOCK_REPORT_BUILD)/clock_cells.tsv REPORT_LOAD_CELLS=$(POWER_BUILD)/load_power.txt.cells \
+	  REPORT_IDLE_CELLS=$(POWER_BUILD)/idle_power.txt.cells $(PNR) checks/clock_report.tcl > $(CLOCK_REPORT_BUILD)/clock_tree.log 2>&1 \
+	  || { tail -5 $(CLOCK_REPORT_BUILD)/clock_tree.log; exit 1; }
+	grep -q 'CLOCK-REPORT written' $(CLOCK_REPORT_BUILD)/clock_tree.log || { tail -5 $(CLOCK_REPORT_BUILD)/clock_tree.log; exit 1; }
+	cat $(CLOCK_REPORT_BUILD)/clock_tree.txt
