@@ -27,3 +27,4 @@ test-scan: tests/scan/scan_shift_tb.sv tests/scan/scan_chains.py tools/sim.mk fl
 	  --plusargs $(TESTS_BUILD)/scan/chains.f
 	$(call sim_run,scan_shift_tb,$(SIM_CELLS) $(SCAN_NETLIST) $< -f $(TESTS_BUILD)/scan/chains.f,$(TESTS_BUILD)/scan/scan.log)
 	grep -qx 'SCAN PASS' $(TESTS_BUILD)/scan/scan.log
+include tests/mutant21/mutant21.mk
