@@ -599,7 +599,8 @@ The command replaces a survivor that its proof shows to change no output,
 or to change only a memory's pins while idle or reads that no output uses.
 On this design none of those proofs ends within the command's CPU limits of
 20 and 21 s, which do not grow with its ``patience`` setting. Read in the
-RTL, none of the other survivors changes a pin in the functional modes:
+RTL, every other survivor but 21 changes no pin in the functional modes.
+Survivor 21 does, and the chip bench misses it:
 
 .. list-table::
    :header-rows: 1
@@ -615,10 +616,8 @@ RTL, none of the other survivors changes a pin in the functional modes:
    * - 21
      - ``clock_gate.sv`` line 8: the second-lane gate of pair 3 in the
        ``atx`` staging buffer runs on the inverted port clock
-     - the lane loads on the falling edge the pair that the port cycle has
-       held since the rising edge before, which is stable across both
-       edges, and the reader sees it only after the write pointer that the
-       next rising edge moves
+     - shown by ``make test-mutant21`` (see below); the chip bench never
+       sends the byte arrangement that it needs
    * - 23
      - ``sram_256x16.sv`` line 29: the receive FIFO macro reads in every
        cycle
@@ -644,6 +643,32 @@ RTL, none of the other survivors changes a pin in the functional modes:
        word
      - the queue holds words only for a user cell at the head, and the
        egress asks for a cell only when the reader is idle
+
+The pair that leaves the pre-stage is not stable across both port edges.
+``leaving`` is taken out of staging by ``idle_seen``, and its second term
+reads the falling-edge capture registers, which hold the byte of the
+falling edge before until the falling edge of the present cycle. When byte 1
+of a cell with a zero header and a non-zero fourth byte (GFC 0, VPI 0, VCI 1
+to 15) lands on a falling edge, the next rising edge carries no byte, and
+bytes 2, 3 and 4 follow on falling, rising and falling edges, the first half
+of the cycle of byte 4 takes byte 2 for a fourth zero header byte. That half
+flags the cell as idle and drops byte 1 from the pair that is leaving. The
+second half writes byte 1 with the last byte of the cell before it. When
+that pair goes to write slot 3, the mutated lane, which loads at the falling
+edge with the first half's enable, keeps the byte of an earlier lap. Byte 1
+then reaches the reader without its start-of-cell flag, and the cell is
+lost. The same happens with bytes 1, 2 and 3 on falling, rising and falling
+edges and an empty byte time before byte 4.
+
+``make test-mutant21`` (``tests/mutant21/``) runs ``port_ingress`` beside a
+copy with this mutation and compares every cell that each hands on. It
+passes only when the unchanged copy hands on all 744 non-idle cells and the
+copy differs. The run lost 2 cells on the copy, both at write slot 3, and
+fails with the mutation switched off. Because the chip bench is locked, the
+case stays a listed finding: the chip bench draws gaps in valid on both
+port edges, and in the sign-off runs none of its draws put such a cell at
+write slot 3 of ``atx``. Mutant 21 therefore counts as a miss of the bench,
+not as an unobservable change.
 
 Readings of the specification
 -----------------------------
