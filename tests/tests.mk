@@ -4,7 +4,7 @@ TESTS_BUILD := build/tests
 
 .PHONY: tests test-xprop test-scan
 
-tests: test-xprop test-scan
+tests: test-xprop test-scan test-mutant21
 
 # no output unknown after a reset of minimum length
 XPROP_RTL_FILES ?= $(RTL_FILES)
