@@ -437,3 +437,320 @@ setup by 0.595 ns (``tx.sequencer.state`` to the ``tx.ctx`` macro's
 ``A_MEN``), and nine ``rx.pm0`` read-data pins drove 77 fF against 64,
 because the region took the rows under the macro's pin edge. L10 drops the
 region.
+
+Release 1.3: the tree read and rebuilt for power
+------------------------------------------------
+
+The clock network of layout L14 drew 14.508 mW of the 27.683 mW of
+standard-cell power at full load and 2.444 of the 3.623 mW while idle
+(``power.rst``). Run A1 read its trees: ``checks/clock_report.tcl``, now
+``make report-clock-tree``, on the routed database of run S7 with S7's
+extracted wires (slow corner, no derates) and S7's per-cell power reports of
+``make check-idle-power`` (typical corner). Each cell of the network gets its
+level below the pad, its fanout, wire and capacitance, the arrival of the
+rising source edge at its output, and its power in both windows.
+
+Tree of L14
+~~~~~~~~~~~
+
+``clk`` reached its sinks through 2,607 cells (2,395 buffers, 191 clock
+gates, 18 inverters, 2 delay cells) in 23 levels, with 249.8 mm of wire and
+69.5 pF. Levels, from the report of A1 (the cell sizes of each level are in
+the report):
+
+::
+
+   level cells fanout  sinks    wire um    cap pF      arrival ns  load mW  idle mW
+       0     1   1.00      0     1072.8     0.104  0.469 to 0.469    0.024    0.024
+       1     1   1.00      0      602.4     0.083  0.699 to 0.699    0.031    0.031
+       2     1   1.00      0      643.6     0.106  0.846 to 0.846    0.035    0.035
+       3     1   2.00      0       36.2     0.027  0.984 to 0.984    0.021    0.021
+       4     2   1.50      0       87.7     0.052  1.085 to 1.187    0.029    0.024
+       5     3   1.33      0     1189.6     0.222  1.196 to 1.360    0.075    0.030
+       6     4   2.00      0     2555.1     0.383  1.316 to 1.568    0.119    0.036
+       7     8   1.25      0     1576.3     0.310  1.433 to 1.763    0.117    0.057
+       8    10   1.40      0     1384.0     0.329  1.581 to 1.945    0.157    0.067
+       9    14   1.36      1     3043.0     0.576  1.707 to 2.122    0.248    0.102
+      10    18   1.11      1     3522.2     0.651  1.834 to 2.269    0.300    0.032
+      11    19   1.11      0     2217.5     0.550  1.968 to 2.426    0.240    0.036
+      12    21   1.62      0     8902.2     1.442  2.065 to 2.578    0.452    0.082
+      13    34   1.24      0     5402.1     1.092  2.170 to 2.733    0.419    0.078
+      14    42   1.43      0     6328.7     1.418  2.286 to 2.876    0.503    0.086
+      15    60   1.48      0    14292.4     2.612  2.419 to 3.082    0.707    0.110
+      16    89   2.09     22    14654.7     3.049  2.540 to 3.249    0.898    0.117
+      17   164   2.48     79    16986.7     4.467  2.670 to 3.421    1.422    0.132
+      18   327   4.05    950    28970.2     9.455  2.799 to 3.487    2.404    0.122
+      19   375   2.96    357    34218.0    10.020  2.900 to 3.412    1.244    0.154
+      20   753   4.44   2787    60372.9    18.300  3.041 to 3.411    2.389    0.236
+      21   559   4.23   2266    35377.0    12.005  3.129 to 3.432    0.973    0.054
+      22   101   4.43    447     6402.1     2.226  3.314 to 3.419    0.639    0.005
+
+The pad drove 1,073 um of wire to the first ``buf_16``, and three
+``buf_16`` on 2.3 mm of wire carried the edge to the east end of the spine,
+where the root gates stand: ``rx`` at level 4 (1.19 ns), ``tx`` at level 5
+(1.28 ns), ``cfg`` behind eight tree cells (2.12 ns at the tree stage). Below
+the gates, levels 5 to 17 had a mean fanout of 1.1 to 2.5: chains of
+repeaters on wires of 0.3 to 1.6 mm and of balancing buffers. One such chain
+of five buffers (``buf_4``, ``buf_1``, ``buf_16``, ``buf_4``, ``buf_4``) stood
+within 15 um at the east end, in front of the receive FIFO's BIST collar,
+after the ``rx`` branch to it had run 0.5 mm west and back. Leaves drove 4.4 registers on average against the limit of 8. The
+two delay cells sit on the rising sides of the transmit launch clusters
+(0.011 mW together).
+
+By power, the buffers' own power outweighed the switching of the network's
+capacitance: 7.76 mW internal against 5.92 mW switching at full load. Inside
+the tree stood 501 ``buf_8`` and 283 ``buf_16`` (7.2 mW between them, load
+included); the 1,428 leaves were 618 ``buf_4``, 566 ``buf_2``, 137 ``buf_8``,
+104 ``buf_1`` and 3 ``buf_16``. The builder sized every cell for the slew
+that it takes from the libraries, 92.5 ps at the registers (slow corner),
+while the sign-off limit is 150 ps at the typical corner, where the tree gave
+60 ps. Its skew limit of 0.2 ns left it 375 ps short of its routing reserve,
+and it named about 0.42 ns as the limit that leaves room.
+
+Branches at full load and idle (A1): ``rx`` 1,132 cells, 98.5 mm, 6.486 /
+0.047 mW; ``tx`` 1,023 cells, 98.8 mm, 5.345 / 0.041 mW; ``cfg`` 324 cells,
+31.1 mm, 0.032 / 0.002 mW; the ungated branch 128 cells, 21.4 mm, 1.582 mW
+in both windows. The ungated branch is the trunk from the pad to the root
+gates, the root cluster (97 registers, 14 leaves in the 100 um wide
+opening, about 0.2 mW with the buffers that feed them), the two transmit
+launch clusters (22 registers each on both edges, about 0.1 mW each with
+their cells) and the reader-side registers of both ingress ports, and it
+was balanced to the gated branches at 3.3 to 3.4 ns. The receive trees were
+``frx_clk`` 411 cells, 28.2 mm, 0.333 / 0.308 mW, and ``atx_clk`` 407 cells,
+29.9 mm, 0.348 / 0.327 mW, each with a ``buf_16`` behind most of its 64 lane
+gates. Beside these, the idle window's largest items (``power.rst``,
+Release layout) were the ungated branch (1.417 mW by the check's grouping),
+the two port trees (0.287 and 0.278 mW), the ingress ports (0.52 mW) and
+the two timer scans (0.2 mW).
+
+Changes
+~~~~~~~
+
+Three settings of the builder changed, each for a cause found above:
+
+- The leaves aim at 150 ps of slew at the slow corner (``-max_slew 0.15``),
+  about 100 ps at the typical corner, so the builder no longer sizes the
+  whole tree for 92.5 ps.
+- A leaf may gather its eight registers from 150 um (``-sink_clustering_max_diameter
+  150``, was 80), so fewer leaves drive more registers each.
+- The skew limit is 0.45 ns (``-max_skew``, was 0.2), the builder's own
+  figure for a limit that leaves its routing reserve room, so it stops
+  padding branches with chains. The per-domain limit of 0.7 ns is checked on
+  the routed layout as before.
+
+Runs K1 to K13 start from the placement of L14 and stop at the tree stage
+or run through detailed routing, the skew check and the idle-power check.
+K3 to K13 ran from copies of the flow whose extra steps are not in the
+repository.
+Latency is the builder's own range at the tree stage, and the largest
+rising-edge latency of ``make check-skew`` (slow corner) on routed runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against L14
+     - Stage
+     - Tree cells (builder)
+     - Latency (ns)
+     - Clock network, full load (mW)
+     - Idle share
+   * - L14
+     - none
+     - routed
+     - 3,064
+     - 3.56 to 4.12; 3.555
+     - 14.508
+     - 13.09%
+   * - K1
+     - slew aim 150 ps, leaves from 150 um
+     - routed
+     - 2,402
+     - 3.15 to 3.70; 3.282
+     - 12.065
+     - 13.15%
+   * - K2
+     - K1 and skew limit 0.45 ns
+     - routed
+     - 2,374
+     - 3.25 to 3.66; 3.310
+     - 9.630
+     - 12.14%
+   * - K3
+     - K2, root gates moved to the mean place of their registers
+     - tree
+     - 2,373
+     - 3.05 to 3.62
+     - not measured
+     - not measured
+   * - K4
+     - K3, clock nets on Metal4 and Metal5 and estimated so
+     - routed
+     - 2,423
+     - 2.81 to 3.39; 3.300
+     - 9.861
+     - 12.17%
+   * - K5
+     - K2, clock nets on Metal4 and Metal5
+     - global route
+     - 2,451
+     - 3.11 to 3.64
+     - not measured
+     - not measured
+   * - K6
+     - K2, root gates under the clock pad
+     - tree
+     - 2,397
+     - 3.07 to 3.61
+     - not measured
+     - not measured
+   * - K7
+     - K2, a held ``buf_16`` beside the clock pad as the root
+     - tree
+     - 2,414
+     - 3.28 to 3.80
+     - not measured
+     - not measured
+   * - K8
+     - K6 with the root gates fixed in place
+     - tree
+     - 2,445
+     - 3.25 to 3.82
+     - not measured
+     - not measured
+   * - K9
+     - K2, every clock gate moved to the mean place of its registers
+     - tree
+     - 2,426
+     - 3.34 to 3.79
+     - not measured
+     - not measured
+   * - K10
+     - K9 with the root gates fixed under the clock pad
+     - tree
+     - 2,463
+     - 3.21 to 3.71
+     - not measured
+     - not measured
+   * - K11
+     - K9 with the root gates fixed at the spine
+     - tree
+     - 2,414
+     - 3.16 to 3.69
+     - not measured
+     - not measured
+   * - K12
+     - K2, ``frx`` registers in a region at the west end of the receive
+       band, clear of the rows under ``rx.pm0``'s pins
+     - routed
+     - 2,475
+     - 3.09 to 3.67; 3.409
+     - 9.706
+     - 12.39%
+   * - K13
+     - K2 with no skew limit at all
+     - tree
+     - 2,347
+     - 2.88 to 3.37
+     - not measured
+     - not measured
+
+K2 is the release layout L15, which ``make flow-droute`` rebuilt byte for
+byte at eight threads. K1 against K2 shows that the slew aim mostly removed
+the large cells, and the skew limit the padding: the clock network fell by
+2.4 mW with the first and by another 2.4 mW with the second. K5 left the
+hold repair at global route 0.16 ns short, and was not routed. K7 stopped
+at the transmit-leaf step, whose nets the held root buffer had made
+untouchable. K12's fenced port tree drew more, not less: ``frx_clk`` took
+466 cells and 68.2 mm of wire against 359 cells and 27.6 mm in K2, and
+0.237 mW idle against 0.217 mW. Its cause was not read further.
+
+The latency did not follow the root gates. The builder moved every gate
+that was only placed: the root gates of K6 ended 0.6 to 1.2 mm from the pad,
+and of the 316 lower gates that K9 and K11 moved to the mean place of their
+registers, half ended within 5 um and nine in ten within 16 um of their
+places in K2.
+Fixed under the pad (K8), the ``tx`` gate was reached at 1.22 ns, but its
+branch then took 2.1 to 2.3 ns to the transmit band. Even with no skew limit (K13) the
+gated branches arrive at 3.1 to 3.3 ns at the tree stage, so the depth
+is in the tree's structure and not in its balance: the builder's first
+buffers stand 0.7 to 1 mm from the pad (0.47 ns at the pad, 0.7 ns at the
+first buffer), and the tree below the gates takes 12 to 14 levels of
+repeaters and clusters. A trunk built by hand, with the builder working only
+below its taps, was not tried: the builder then leaves the branches behind
+clock gates unbalanced against each other (the sign-off command's help,
+closing), and its balance across gates is what now holds the core within
+0.32 ns.
+
+Tree of L15
+~~~~~~~~~~~
+
+``make report-clock-tree`` on the routed L15 of ``make flow-droute`` (run
+A2), with the wires and power of the checks on the same database:
+
+::
+
+   level cells fanout  sinks    wire um    cap pF      arrival ns  load mW  idle mW
+       0     1   1.00      0     1024.7     0.101  0.466 to 0.466    0.023    0.023
+       1     1   1.00      0     1032.9     0.129  0.700 to 0.700    0.039    0.039
+       2     1   2.00      0       11.9     0.011  0.895 to 0.895    0.006    0.006
+       3     2   1.00      0       27.5     0.039  1.042 to 1.100    0.014    0.010
+       4     2   2.00      0      963.0     0.181  1.172 to 1.263    0.063    0.033
+       5     4   1.50      0      987.0     0.181  1.281 to 1.414    0.077    0.060
+       6     6   1.50      1     4247.1     0.648  1.461 to 1.589    0.156    0.060
+       7     8   1.12      1     4649.2     0.679  1.631 to 1.801    0.193    0.033
+       8     8   1.38      0     1673.7     0.324  1.772 to 1.968    0.084    0.007
+       9    11   1.45      0     4368.0     0.701  1.958 to 2.112    0.165    0.052
+      10    16   1.56      0     6020.2     1.024  2.123 to 2.292    0.267    0.060
+      11    25   2.04      0    11008.6     1.689  2.215 to 2.498    0.466    0.073
+      12    51   1.76      0    11245.1     2.090  2.357 to 2.724    0.556    0.077
+      13    90   2.73      0    23076.3     4.374  2.466 to 2.939    0.821    0.148
+      14   246   3.03    197    31062.0     7.859  2.601 to 3.131    1.201    0.258
+      15   549   4.70   1808    58893.0    16.196  2.751 to 3.213    2.025    0.075
+      16   775   5.55   4105    65722.2    21.536  2.927 to 3.246    2.357    0.012
+      17   200   3.92    781    12852.3     4.000  3.049 to 3.169    0.234    0.003
+      18     4   4.25     17      184.5     0.077  3.158 to 3.216    0.027    0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L14 (A1)
+     - L15 (A2)
+   * - ``clk`` cells (buffers, gates)
+     - 2,607 (2,395, 191)
+     - 2,000 (1,798, 191)
+   * - levels
+     - 23
+     - 19
+   * - leaves, registers a leaf
+     - 1,428, 4.4
+     - 1,230, 5.5
+   * - ``buf_8`` and ``buf_16`` inside the tree
+     - 501 and 283
+     - 202 and 214
+   * - wire, capacitance
+     - 249.8 mm, 69.5 pF
+     - 239.0 mm, 61.8 pF
+   * - internal and switching power at full load
+     - 7.76 and 5.92 mW
+     - 3.92 and 5.09 mW
+   * - ungated branch
+     - 128 cells, 21.4 mm, 1.582 mW
+     - 84 cells, 18.7 mm, 0.966 mW
+   * - ``frx_clk``, ``atx_clk`` cells
+     - 411, 407
+     - 359, 363
+   * - hold cells in the netlist
+     - 2,812
+     - 2,235
+   * - largest rising latency of ``clk``, slow
+     - 3.555 ns
+     - 3.310 ns
+   * - skew ``clk``, ``frx_clk``, ``atx_clk``, slow
+     - 0.274, 0.142, 0.177 ns
+     - 0.322, 0.256, 0.257 ns
+
+On L15 the sign-off command's ``slack``, ``electrical`` and ``clocks``
+checks passed (81, 37 and 32 items), with setup slack 0.584 ns and hold
+slack 0.052 ns. The latency aim of 2.8 ns is missed by 0.51 ns.

@@ -152,3 +152,64 @@ now runs through a delay cell.
    clock network               14.508      2.444
    standard cells              27.683      3.623
    CHECK-IDLE-POWER PASS idle 3.623 mW full 27.683 mW ratio 13.09% limit 15%
+
+Release 1.3: power recovery in the clock network
+------------------------------------------------
+
+The tree of L14 was read level by level (``cts.rst``, Release 1.3) and
+rebuilt with three changed settings of the builder: a slew aim of 150 ps at
+the slow corner, leaves that gather registers from 150 um, and a skew limit
+of 0.45 ns. ``make check-idle-power`` on the routed layout L15 (run A2, the
+database that ``make flow-droute`` builds from the release commit):
+
+::
+
+   group                 full load mW    idle mW
+   sequential                  10.304      0.941
+   combinational                2.787      0.219
+   clock network                9.630      1.598
+   standard cells              22.721      2.758
+   CHECK-IDLE-POWER PASS idle 2.758 mW full 22.721 mW ratio 12.14% limit 15%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L14 (S7)
+     - L15 (A2)
+   * - clock network, full load
+     - 14.508 mW
+     - 9.630 mW (aim at most 11.6)
+   * - standard cells, full load
+     - 27.683 mW
+     - 22.721 mW
+   * - clock network, idle
+     - 2.444 mW
+     - 1.598 mW
+   * - standard cells, idle
+     - 3.623 mW
+     - 2.758 mW
+   * - idle share of full load
+     - 13.09%
+     - 12.14% (aim 10%, limit 15%)
+
+The largest idle items of L15 are the ungated branch of the core clock
+(0.808 mW by the check's grouping, 0.966 mW with its leaves in the tree
+report), the two receive port trees (0.176 and 0.171 mW), the two ingress
+ports' logic (0.264 and 0.251 mW), the cells without a module, mostly hold
+cells and decap (0.458 mW), and the two timer scans (0.1 mW each).
+
+The aim of 10% is missed. With the full load at 22.7 mW, idle power would
+have to fall to 2.27 mW, 0.49 mW below L15. Three routed attempts were
+measured: the builder's settings (K2, 12.14%, the release), root gates at
+the mean place of their registers with the clock nets on Metal4 and Metal5
+(K4, 12.17%), and the ``frx`` registers fenced at their pads clear of
+``rx.pm0``'s pin rows (K12, 12.39%). Root gates moved toward the pad (K6,
+K8, K10) did not shorten the tree at the tree stage and were not routed.
+The largest idle item, the ungated branch, reaches the root cluster at the
+east end of the spine, the transmit launch clusters in the north-east and
+south-west corners and the reader side of both ingress ports at the west
+and east ends, and the builder balances it to the gated branches at about
+3 ns. What limits the figure is work that runs on every cycle by design:
+the ports carry idle cells at line rate, the ungated registers and their
+branch serve both directions, and the timer scans keep their tick.

@@ -393,6 +393,151 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - 0 (sign-off DRC clean)
      - 2,111,207 (cells and macros)
+   * - K1
+     - 20:37 (26 Dec)
+     - slew aim 150 ps and leaves from 150 um, from the placement of L14
+     - detailed route
+     - 0.66
+     - 0
+     - 0.08 (both corners)
+     - 0
+     - 0
+     - 2,097,467
+   * - K2
+     - 20:37 (26 Dec)
+     - K1 and the tree builder's skew limit at 0.45 ns
+     - detailed route
+     - 0.52
+     - 0
+     - 0.06 (both corners)
+     - 0
+     - 0
+     - 2,089,967
+   * - K3
+     - 20:43 (26 Dec)
+     - K2, root gates at the mean place of their registers
+     - clock tree
+     - 0.51
+     - 0
+     - 0.08 (both corners)
+     - not routed
+     - not routed
+     - 2,074,664
+   * - K4
+     - 20:46 (26 Dec)
+     - K3, clock nets on Metal4 and Metal5
+     - detailed route
+     - 0.60
+     - 0
+     - 0.04 (both corners)
+     - 0
+     - 0
+     - 2,086,802
+   * - K5
+     - 20:49 (26 Dec)
+     - K2, clock nets on Metal4 and Metal5
+     - global route
+     - 0.27
+     - 0
+     - -0.16 (both corners)
+     - 0
+     - not routed
+     - 2,094,056
+   * - K6
+     - 20:51 (26 Dec)
+     - K2, root gates under the clock pad
+     - clock tree
+     - 0.51
+     - 0
+     - 0.06 (both corners)
+     - not routed
+     - not routed
+     - 2,074,550
+   * - K7
+     - 20:52 (26 Dec)
+     - K2, a held root buffer beside the clock pad; stopped in the transmit-leaf step
+     - clock tree
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not routed
+     - not reported
+   * - K8
+     - 20:57 (26 Dec)
+     - K6 with the root gates fixed
+     - clock tree
+     - 0.53
+     - 0
+     - -0.02 (both corners)
+     - not routed
+     - not routed
+     - 2,075,079
+   * - K9
+     - 21:00 (26 Dec)
+     - K2, every clock gate at the mean place of its registers
+     - clock tree
+     - 0.52
+     - 0
+     - -0.12 (both corners)
+     - not routed
+     - not routed
+     - 2,075,059
+   * - K10
+     - 21:01 (26 Dec)
+     - K9, root gates fixed under the clock pad
+     - clock tree
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not routed
+     - not reported
+   * - K11
+     - 21:01 (26 Dec)
+     - K9, root gates fixed at the spine
+     - clock tree
+     - 0.50
+     - 0
+     - -0.03 (both corners)
+     - not routed
+     - not routed
+     - 2,075,150
+   * - K12
+     - 21:04 (26 Dec)
+     - K2, frx registers fenced at the west end of the receive band, clear of the rows under rx.pm0
+     - detailed route
+     - 0.54
+     - 0
+     - 0.02 (both corners)
+     - 0
+     - 0
+     - 2,084,979
+   * - K13
+     - 21:11 (26 Dec)
+     - K2 with no skew limit
+     - clock tree
+     - 0.51
+     - 0
+     - -0.01 (both corners)
+     - not routed
+     - not routed
+     - 2,071,436
+   * - L15
+     - 21:10 (26 Dec)
+     - K2 built by make signoff on a clean checkout of 1cfe1aa (run S8)
+     - GDS
+     - 0.584 (sign-off timing, L15 of make flow-droute)
+     - 0
+     - 0.052 fast (sign-off timing, L15 of make flow-droute)
+     - 0
+     - 0
+     - 2,089,967
+
+Runs K1 to K13 start from the placement of L14 and change only the clock
+tree stage; their figures are those of the flow's own session with both
+corners, after repair at the stage named, and ``cts.rst`` (Release 1.3)
+describes them. L15 is the release layout of release 1.3.
 
 Runs C1 to L14 are described in ``cts.rst`` (clock tree) and
 ``power.rst`` (idle power); L14 is the release layout, judged by run S5
