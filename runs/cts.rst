@@ -538,9 +538,9 @@ Three settings of the builder changed, each for a cause found above:
   padding branches with chains. The per-domain limit of 0.7 ns is checked on
   the routed layout as before.
 
-Runs K1 to K13 start from the placement of L14 and stop at the tree stage
+Runs K1 to K14 start from the placement of L14 and stop at the tree stage
 or run through detailed routing, the skew check and the idle-power check.
-K3 to K13 ran from copies of the flow whose extra steps are not in the
+K3 to K14 ran from copies of the flow whose extra steps are not in the
 repository.
 Latency is the builder's own range at the tree stage, and the largest
 rising-edge latency of ``make check-skew`` (slow corner) on routed runs.
@@ -654,6 +654,13 @@ rising-edge latency of ``make check-skew`` (slow corner) on routed runs.
      - 2.88 to 3.37
      - not measured
      - not measured
+   * - K14
+     - K2 with every clock net given to the builder
+     - tree
+     - not counted
+     - not measured; the root net's tree alone 1.41 ns of skew by the builder
+     - not measured
+     - not measured
 
 K2 is the release layout L15, which ``make flow-droute`` rebuilt byte for
 byte at eight threads. K1 against K2 shows that the slew aim mostly removed
@@ -677,10 +684,12 @@ is in the tree's structure and not in its balance: the builder's first
 buffers stand 0.7 to 1 mm from the pad (0.47 ns at the pad, 0.7 ns at the
 first buffer), and the tree below the gates takes 12 to 14 levels of
 repeaters and clusters. A trunk built by hand, with the builder working only
-below its taps, was not tried: the builder then leaves the branches behind
-clock gates unbalanced against each other (the sign-off command's help,
-closing), and its balance across gates is what now holds the core within
-0.32 ns.
+below its taps, was not tried: given its nets, the builder builds each one
+apart and leaves the branches behind clock gates unbalanced against each
+other. In K14 it was given all 324 clock nets of K2 (the pads' nets, the mux
+outputs and every gate's output) and built each apart, and the root net's
+tree alone spread 1.4 ns. The builder's balance across gates is what now
+holds the core within 0.32 ns.
 
 Tree of L15
 ~~~~~~~~~~~

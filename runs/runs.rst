@@ -523,6 +523,16 @@ Runs from P2 on use the RTL of commit a559456.
      - not routed
      - not routed
      - 2,071,436
+   * - K14
+     - 21:14 (26 Dec)
+     - K2 with all 324 clock nets given to the builder, which built each apart
+     - clock tree
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not routed
+     - not reported
    * - L15
      - 21:10 (26 Dec)
      - K2 built by make signoff on a clean checkout of 1cfe1aa (run S8)
@@ -534,7 +544,7 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - 2,089,967
 
-Runs K1 to K13 start from the placement of L14 and change only the clock
+Runs K1 to K14 start from the placement of L14 and change only the clock
 tree stage; their figures are those of the flow's own session with both
 corners, after repair at the stage named, and ``cts.rst`` (Release 1.3)
 describes them. L15 is the release layout of release 1.3.
