@@ -120,3 +120,13 @@ with the same cycle count and verdicts:
 ::
 
    CHECK-BIST PASS clean run done after 5695 cycles with mbist_fail 0, stuck bit caught in 10 of 10 macros
+
+Run B3, release 1.3 netlist
+---------------------------
+
+``make check-bist`` ran in run S8 on the release netlist of layout L15, whose
+clock tree differs from L14's, with the same cycle count and verdicts:
+
+::
+
+   CHECK-BIST PASS clean run done after 5695 cycles with mbist_fail 0, stuck bit caught in 10 of 10 macros

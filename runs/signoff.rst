@@ -549,3 +549,95 @@ minutes (up to 18 GB). They found two more rules:
 bond pad with its TopVia2 cuts outside the opening would clear it; the
 layout has not been changed for it, so it stays open. ``M2.c1`` lies in the
 kit's own macro layout.
+
+Run S8, release 1.3
+-------------------
+
+``make signoff THREADS=8`` ran on a clean checkout of commit 1cfe1aa with the
+locked limits beside it, in 101 minutes. It built layout L15, byte for byte
+the routed DEF of ``make flow-droute`` in the working checkout (K2 in
+``cts.rst``), and judged it. The clock tree's new settings are the only
+change that reaches the layout.
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        17 of 17 items passed, 94 s
+   PASS  coverage     3 of 3 items passed, 238 s
+   PASS  electrical   37 of 37 items passed, 280 s
+   PASS  slack        81 of 81 items passed, 336 s
+   PASS  corners      18 of 18 items passed, 338 s
+   PASS  clocks       32 of 32 items passed, 713 s
+   PASS  power        5 of 5 items passed, 2101 s
+   PASS  drc          3 of 3 items passed, 2110 s
+   PASS  routing      6 of 6 items passed, 2291 s
+   PASS  gatesim      24 of 24 items passed, 2591 s
+   PASS  ir           2 of 2 items passed, 2721 s
+   OPEN  mutants      1 of 2 items passed, 2862 s
+   PASS  lvs          23 of 23 items passed, 3469 s
+   FAIL  record       22 of 24 items passed, 0 s
+           fail cell_area_um2: 9.1488e+05, recorded as 9.3611e+05 (within 1.87e+04)
+           fail power_mw: 91.293, recorded as 96.309 (within 1.93)
+   SIGNOFF FAIL varberga_oam (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The other passing checks (design, size, structure, placement, antenna,
+crossings, parasitics, grid, equiv, exceptions, constrained, sdc, macros,
+rtl, goals) are as in S7. The record failed on the two figures that the new
+tree was made to move: standard-cell area fell by 21,235 um2 with the
+smaller and fewer clock and hold cells, and power at full load by 5.0 mW.
+Run R8, ``signoff run --record`` on the checks that give the figures
+(design, size, placement, bench, slack, constrained, sdc, exceptions,
+routing, power, goals; 15 minutes), wrote them to ``signoff.csv``: cell
+area 914,877 um2, power 91.293 mW, setup slack 0.584 ns, hold slack 0.052
+ns, wire length 3,964,990 um and the latency over staging 8.59 cycles
+(8.73 was the figure of L13). Run R9, the same checks with ``record`` and
+the renewed file, passed it (23 of 23 items, 19 minutes).
+
+The mutant check gave the figures of S7 (25 of 30, 83.3%; 18 of 20 in
+control logic) with the same survivors. The bench runs took 59 s by the
+command's count, while trials K13 and K14 shared the machine. Figures of
+S8 against S7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S7 (L14)
+     - S8 (L15)
+   * - setup slack, slow / typical / fast (``func``)
+     - 0.561 / 1.944 / 2.512 ns
+     - 0.584 / 1.954 / 2.561 ns
+   * - hold slack, slow / typical / fast
+     - 0.226 / 0.134 / 0.053 ns
+     - 0.233 / 0.143 / 0.052 ns
+   * - clock latency, skew and slew (sign-off figures)
+     - 3.510 ns, 0.301 ns, 59.8 ps
+     - 3.278 ns, 0.368 ns, 92.3 ps
+   * - port skew
+     - 0.136 ns
+     - 0.173 ns
+   * - power over the full-load window, clock part
+     - 96.309 mW, not recorded
+     - 91.293 mW, 9.399 mW
+   * - IR drop
+     - 0.225% (2.7 mV)
+     - 0.196% (2.35 mV)
+
+Every project check of ``make signoff`` passed on the same layout:
+
+::
+
+   CHECK-BIST PASS clean run done after 5695 cycles with mbist_fail 0, stuck bit caught in 10 of 10 macros
+   CHECK-SKEW PASS worst spread 0.322 ns within 0.7 ns, 3 domains at 3 corners
+   CHECK-UTILIZATION PASS utilization 52.19 % (band 50 to 54 %), every cell 92.91 %, core 1995.84 x 1995.84 um
+   CHECK-IDLE-POWER PASS idle 2.758 mW full 22.721 mW ratio 12.14% limit 15% idle window 233280 cycles full window 122112 cycles corner sg13g2_stdcell_typ_1p20V_25C
+   CHECK-DECAP PASS decap 1469450 um2 in 120383 cells is 82.8 % of the free row area 1775683 um2 (limit 60 %); rows 2690559 um2, other cells 914877 um2, fill 141418 um2
+   CHECK-SPARES PASS 100 groups, 500 spare cells of 46806 logic instances (1.07 %, band 0.8 to 1.5 %), farthest cell 209.0 um from a group (limit 250 um), group spread 19.7 um
+   CHECK-TOPMETAL2 PASS 0 runs under 5 um, 282 wide lines, closest run over 50 um at 5.000 um
+   CHECK-ANTENNA-STRICT PASS 0 markers in build/flow/6_final.gds, deck build/flow/antenna_strict/antenna_strict.drc
+
+with ``XPROP PASS``, ``SCAN PASS`` and every run of ``make bench-assert``
+and ``make bench-floor``. ``make handoff`` then wrote the views from the same
+database in 19 s, and the pad table check passed (84 pads as generated).
+The spare map (``spare_map.csv``) and the picture (``final.png``) are S8's.
+``signoff run --release`` was not run, because the verdict is not PASS.

@@ -13,13 +13,76 @@ core while the ports carry idle cells.
 
 ![merged GDS of the routed chip](runs/final.png)
 
-The picture is the merged GDS of run S5, whose routed layout runs S6 and S7
-built again byte for byte: the pad ring with its bond pads and seal ring, the
-macro rows of the spine, north and south, and the two cell bands.
+The picture is the merged GDS of run S8 (layout L15): the pad ring with its
+bond pads and seal ring, the macro rows of the spine, north and south, and
+the two cell bands.
+
+## Release 1.3
+
+Release 1.3 is this commit. It recovers power in the clock network. The
+RTL, the constraints and the floorplan are those of release 1.2; three
+settings of the clock tree builder changed, and the routed layout is L15.
+`make signoff THREADS=8` ran once on a clean checkout of commit 1cfe1aa,
+with the locked limits beside it (run S8, `runs/signoff.rst`). That commit
+builds exactly what the release builds: the later commits change documents,
+run records and `runs/signoff.csv` only. S8 ended in `SIGNOFF FAIL` with 28
+checks passing, DRC, LVS and lock among them, and every project check
+passing. The record check failed on the two figures that the new tree moved
+(standard-cell area 914,877 against 936,110 um2, power 91.3 against 96.3
+mW), and those figures were then recorded again with `--record` (run R8).
+The mutant score stays open under its `tool:` row, so **release 1.3 is not
+signed off** and `signoff run --release` was not run.
+
+| Target of this release | L14 (S7) | L15 (S8) | Run | State |
+|---|---|---|---|---|
+| Clock network at full load, at most 11.6 mW | 14.508 mW | 9.630 mW | `make check-idle-power` in S8 | met |
+| Standard cells at full load, below 27.683 mW | 27.683 mW | 22.721 mW | `make check-idle-power` in S8 | met |
+| Idle standard-cell power, aim 10% of full load (limit 15%) | 3.623 mW, 13.09% | 2.758 mW, 12.14% | `make check-idle-power` in S8 | aim missed, limit met |
+| Largest rising latency of `clk`, slow corner, at most 2.8 ns | 3.555 ns | 3.310 ns | `make check-skew` in S8 | missed |
+| Skew within 0.7 ns a domain, every corner | 0.274 ns (worst) | 0.322 ns (worst) | `make check-skew` in S8 | met |
+| Every sign-off and project check as at release 1.2 | 29 passed, mutants open | 28 passed, mutants open; the record failed on the two figures that moved and passes on the renewed ones | S8, R8, R9 | met |
+
+What changed in the tree, and why (`runs/cts.rst`, Release 1.3):
+
+- The leaves aim at 150 ps of slew at the slow corner, about 100 ps at the
+  typical one. The builder had sized the whole tree for 92.5 ps against the
+  sign-off limit of 150 ps at typical, so the buffers' own power (7.8 mW)
+  outweighed the switching of the network (5.9 mW). The tree now holds 202
+  `buf_8` and 214 `buf_16` inside it, against 501 and 283.
+- A leaf gathers its eight registers from 150 um, not 80 um: 1,230 leaves
+  drive 5.5 registers each, against 1,428 driving 4.4.
+- The builder's skew limit is 0.45 ns, its own figure for a limit that
+  leaves its routing reserve room. At 0.2 ns it padded branches with chains
+  of buffers. `clk` now takes 2,000 cells in 19 levels, against 2,607 in 23,
+  with 239 mm of wire against 250 mm, and 2,235 hold cells against 2,812.
+
+Two targets are missed after the attempts that `runs/cts.rst` and
+`runs/power.rst` list (runs K1 to K14). The latency stays at 3.3 ns,
+because the builder's tree needs 3.1 ns for the gated branches even with no
+skew limit: its first buffers stand 0.7 to 1 mm from the pad, and below
+the root gates it takes 12 to 14 levels. Root gates placed at their
+registers, under the pad or fixed, clock nets on Metal4 and Metal5, and
+every gate at its registers did not bring the largest latency under 3.3 ns.
+Idle power stays at 12.14%: of its 2.76 mW, the ungated branch of the core
+clock (0.97 mW with its leaves), the receive port trees, the ingress ports
+and the timer scans run on every cycle by design. A fenced `frx` region,
+clear of `rx.pm0`'s pin rows, made the port tree longer (12.39%).
+
+Also in this release:
+
+- Survivor 21 of the mutant check was argued wrongly: the staged pair is
+  not stable across both port edges, because `idle_seen` reads the
+  falling-edge capture registers. `make test-mutant21` runs the ingress
+  unit beside a copy with the mutation and shows it losing a cell with a
+  zero header whose byte 1 lands on a falling edge before an empty byte
+  time, at write slot 3. The locked bench did not draw that case in the
+  sign-off runs, so the survivor stays as a listed miss of the bench (`signoff/pending`,
+  `doc/verification.rst`).
+- `make report-clock-tree` reads the final layout's trees level by level.
 
 ## Release 1.2
 
-Release 1.2 is this commit. `make signoff THREADS=8` ran once on a clean
+Release 1.2 is commit b9c1fd4. `make signoff THREADS=8` ran once on a clean
 checkout of commit a07fa23, with the locked limits beside it (run S7,
 126 minutes). That commit builds exactly what the release builds: the
 later commits change documents and run records only. The RTL and the flow
@@ -40,7 +103,8 @@ time-out of the mutant check: its proofs still stop at CPU limits of 20
 and 21 s, although the command's help says that the setting multiplies
 every tool's time-out, so the row in `signoff/pending` starts with
 `tool:`. Read in the RTL, the five survivors (18, 21, 23, 24 and 31)
-change no pin in the functional modes, so no test can show them. Four of
+were taken to change no pin in the functional modes; for 21 that reading
+was wrong, as release 1.3 shows. Four of
 them (18, 23, 24, 31) are of the kinds that the command replaces once its
 proof ends, but none of those proofs ends within the limits on this
 design. Each survivor's line, change and reason stand in `signoff/pending`
@@ -61,42 +125,43 @@ Changes since release 1.1:
 
 ## Targets and measured figures
 
-Figures are from run S7 (`runs/signoff.rst`) unless the row says otherwise.
-On the same layout, L14 (`runs/runs.rst`), S7 repeated every layout,
-timing, power and project-check figure of runs S5 and S6; the coverage and
-mutant figures moved with the new reads in `reset_mid`. Slack is taken with
+Figures are from run S8 (`runs/signoff.rst`) on layout L15
+(`runs/runs.rst`) unless the row says otherwise. Slack is taken with
 extracted wires, 5% OCV and the constraints' uncertainty.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.561 ns slow, +1.944 typical, +2.512 fast (`func`, `mbist`); `capture` +1.806, `shift` +10.979 (slow) | S7 | met |
-| Hold, every corner | >= 0 | +0.226 ns slow, +0.134 typical, +0.053 fast, every mode | S7 | met |
-| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S7 | met |
-| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 96 = 8.59 (largest over the runs, `store_forward`; `workload` 103.90) | S7 | met |
-| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 58 (Specification, Functional floor); `make bench-floor` passes at 58 | `runs/synthesis.rst`, S7 | met |
-| Size | about 32,000 cells | 31,980 logic cells (33,698 with buffers, ties and pads) | S7 | met |
-| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items); port skew 0.136 ns | S7 | met |
-| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.274, `frx_clk` 0.142, `atx_clk` 0.177 ns, both edges together (slow); sign-off figure over every mode 0.301 ns | `make check-skew`, S7 | met |
-| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,098, 2,097, 2,097 and 2,098 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S7, `make check-scan` | met |
-| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.73% (own check), 53.00% (sign-off) | `make check-utilization`, S7 | met |
+| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.584 ns slow, +1.954 typical, +2.561 fast (`func`, `mbist`); `capture` +2.474, `shift` +10.672 (slow) | S8 | met |
+| Hold, every corner | >= 0 | +0.233 ns slow, +0.143 typical, +0.052 fast, every mode | S8 | met |
+| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S8 | met |
+| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 96 = 8.59 (largest over the runs, `store_forward`; `workload` 103.90) | S8 | met |
+| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 58 (Specification, Functional floor); `make bench-floor` passes at 58 | `runs/synthesis.rst`, S8 | met |
+| Size | about 32,000 cells | 31,980 logic cells (33,698 with buffers, ties and pads) | S8 | met |
+| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items); port skew 0.173 ns | S8 | met |
+| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.322, `frx_clk` 0.256, `atx_clk` 0.257 ns, both edges together (slow); sign-off figure over every mode 0.368 ns | `make check-skew` in S8, S8 | met |
+| Clock network power (release 1.3) | at most 11.6 mW at full load | 9.630 mW (14.508 on L14) | `make check-idle-power` in S8 | met |
+| Clock latency (release 1.3) | largest rising latency of `clk` at most 2.8 ns, slow | 3.310 ns (3.555 on L14); sign-off figure 3.278 ns | `make check-skew` in S8, S8 | **missed** |
+| Clock slew at the registers | at most 150 ps, typical | 92.3 ps | S8 | met |
+| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,098, 2,097, 2,097 and 2,098 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S8, `make check-scan` in S8 | met |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.19% (own check) | `make check-utilization` in S8, S8 | met |
 | Pads | 84, sides as planned, one supply pair a side | 84 placed; pad table in `doc/integration.rst` | CI floorplan check | met |
-| Static IR drop | <= 1.6% at full-load power | 0.225% (2.7 mV) at 96.3 mW | S7 | met |
-| Idle power | idle standard-cell power <= 15% of full load | 3.623 mW against 27.683 mW, 13.09% (the aim of 10% is not reached) | `make check-idle-power` in S7, `runs/power.rst` | met |
-| Decap | >= 60% of the free row area after spares | 82.4% | `make check-decap` in S7 | met |
-| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.05%; farthest cell 208.9 um; map `runs/spare_map.csv` | `make check-spares` in S7 | met |
-| Fill and density | density rules on every layer | no density marker | S7 DRC | met |
+| Static IR drop | <= 1.6% at full-load power | 0.196% (2.35 mV) at 91.3 mW | S8 | met |
+| Idle power | idle standard-cell power <= 15% of full load | 2.758 mW against 22.721 mW, 12.14% (the aim of 10% is not reached) | `make check-idle-power` in S8, `runs/power.rst` | met |
+| Decap | >= 60% of the free row area after spares | 82.8% | `make check-decap` in S8 | met |
+| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.07%; farthest cell 209.0 um; map `runs/spare_map.csv` | `make check-spares` in S8 | met |
+| Fill and density | density rules on every layer | no density marker | S8 DRC | met |
 | Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S7, `make check-antenna-strict` in S7 | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S7 | met |
-| DRC | clean | kit deck, main rules and density: clean | S7 | met; the extra rules, run by hand, break the recommended rule `Pad.kR` at the bond pads (open) |
-| LVS | clean | 23 of 23 items | S7 | met |
-| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 58 bytes; the runs take 55 s (guide 40 s) | S7 | met |
-| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S7 | met |
-| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S7, `runs/bist.rst` | met |
-| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S7 | met |
-| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S7, CI | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 90% (18 of 20); the command's proofs stop at fixed CPU limits (`tool:` row in `signoff/pending`) | S7, `runs/signoff.rst` | **open** |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.9% of branches | S7 | met |
-| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 13 of 13 | S7 | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S8 | met |
+| DRC | clean | kit deck, main rules and density: clean | S8 | met; the extra rules, run by hand on L14, break the recommended rule `Pad.kR` at the bond pads (open) |
+| LVS | clean | 23 of 23 items | S8 | met |
+| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 58 bytes; the runs took 59 s in S8, where other runs shared the machine (55 s in S7, guide 40 s) | S8 | met |
+| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S8 | met |
+| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S8, `runs/bist.rst` | met |
+| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S8 | met |
+| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S8, CI | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30) and 90% (18 of 20); the command's proofs stop at fixed CPU limits (`tool:` row in `signoff/pending`); survivor 21 is a miss of the locked bench, shown by `make test-mutant21` | S8, `runs/signoff.rst` | **open** |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.9% of branches | S8 | met |
+| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 13 of 13 | S8 | met |
 
 ## Status
 
@@ -106,24 +171,36 @@ while idle; its specification, interface and review (`doc/`, findings FP-1,
 FP-2, R3-1 to R3-5 and N3-1 to N3-16); the reference model and the
 testbench, with a run for every review finding that had none (N3-1, N3-2,
 SF-1, SF-2, SF-6); the flow to the merged GDS; the whole sign-off run on a
-clean checkout with every project check passing; and the hand-off views.
+clean checkout with every project check passing; the hand-off views; and,
+in release 1.3, the clock network's power at full load (9.630 mW against the
+aim of 11.6 mW).
 
 Open:
 
 - Mutants: 25 of 30 caught over all modules (83.3%, bar 85%); control logic
-  passes with 18 of 20. The five survivors change nothing that the pins
-  show in the functional modes (an extra macro read whose data is never
-  taken, a macro read during a write whose data is never taken, an MBIST
-  address already zero, a staging lane loaded half a port period early from
-  a stable pair, a FIFO place marked whole early that the hand-off never
+  passes with 18 of 20. Four survivors change nothing that the pins show in
+  the functional modes (an extra macro read whose data is never taken, a
+  macro read during a write whose data is never taken, an MBIST address
+  already zero, a FIFO place marked whole early that the hand-off never
   lets the egress overtake); each is argued from its RTL line in
   `signoff/pending`. The sign-off command's proofs, which would replace
-  four of them, stop at CPU limits of 20 and 21 s that its `patience`
-  setting did not raise, against its own help (`tool:` in the row).
-- Idle power meets 15% but not the aim of 10%: the ports run at line rate and
-  the clock trunk and ungated branch run on every cycle (`runs/power.rst`).
+  them, stop at CPU limits of 20 and 21 s that its `patience` setting did
+  not raise, against its own help (`tool:` in the row). Survivor 21 does
+  change the pins: it loses a cell whose byte 1 lands on a falling edge
+  before an empty byte time, at one staging slot, which `make test-mutant21`
+  shows at the ingress unit and the locked bench does not send. It is a
+  listed miss of the bench.
+- Clock latency misses the release 1.3 aim: 3.310 ns against 2.8 ns. The
+  builder's tree needs about 3.1 ns for the gated branches however its
+  settings, the root gates and the routing layers were set (runs K1 to K14,
+  `runs/cts.rst`); a trunk built by hand was not tried, because the builder
+  then leaves the gated branches unbalanced.
+- Idle power meets 15% but not the aim of 10% (12.14%): the ungated branch
+  of the core clock, the receive port trees, the ingress ports and the timer
+  scans run on every cycle (`runs/power.rst`).
 - The kit's full DRC deck with its extra rules, which the sign-off DRC
-  leaves out at this size, ran on the GDS of L14 (`runs/signoff.rst`). It
+  leaves out at this size, ran on the GDS of L14 (`runs/signoff.rst`) and
+  was not run again on L15, whose pad ring and bond pads are the same. It
   breaks the recommended rule `Pad.kR` 12,096 times: each of the 84 bond
   pads, taken from the platform's `bondpad_70x70`, holds 144 TopVia2 cuts
   under its opening. A bond pad without them would clear it, and the layout
@@ -132,10 +209,12 @@ Open:
   `M2.c1` in the two-port macros' row decoder), which the sign-off DRC takes
   as black boxes.
 - The receive staging buffers are not fenced beside their pads: the region
-  that was tried pushed the `rx.pm0` read-data registers away and its port
-  tree drew no less (`runs/cts.rst`).
-- The bench runs take 55 s against the sign-off command's guide of 40 s,
-  which slows the gate simulation and mutant checks; no run was shortened.
+  tried in release 1.0 pushed the `rx.pm0` read-data registers away, and
+  the one of release 1.3 (K12), clear of those rows, made the `frx` tree
+  longer (`runs/cts.rst`).
+- The bench runs take 55 to 59 s against the sign-off command's guide of 40
+  s, which slows the gate simulation and mutant checks; no run was
+  shortened.
 - Cases that no run reaches are listed in `doc/verification.rst` (Not
   covered): among them an FPM cell and a user cell that ask for the
   transmit FIFO's last free place in the same cycle, six inserted transmit
@@ -154,9 +233,10 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 | `make flow-cts`, `make flow-groute`, `make flow-droute` | clock tree, global route, detailed route with decap and fill |
 | `make flow-gds` | the merged GDS with bond pads, seal ring and fill, and its picture |
 | `make flow-picture` | the placed picture |
-| `make tests` | the four-state reset test on the RTL and the scan shift test on the placed netlist |
+| `make tests` | the four-state reset test on the RTL, the scan shift test on the placed netlist and `make test-mutant21` (mutant 21 shown at the ingress unit) |
 | `make bench-assert`, `make bench-floor` | every bench run with the design's assertions on, at 64 staged bytes and at the 58-byte floor |
 | `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares, TopMetal2 spacing and the strict antenna deck |
+| `make report-clock-tree` | the final layout's clock trees level by level, after `make check-skew` and `make check-idle-power` |
 | `make handoff` | hand-off views of the final layout in `build/handoff/`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF at three corners |
 | `make cases` | regenerates the bench's stimulus and expected results from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
