@@ -616,8 +616,8 @@ S8 against S7:
    * - port skew
      - 0.136 ns
      - 0.173 ns
-   * - power over the full-load window, clock part
-     - 96.309 mW, not recorded
+   * - power over the full-load window, of it the clock network
+     - 96.309 mW, 14.266 mW
      - 91.293 mW, 9.399 mW
    * - IR drop
      - 0.225% (2.7 mV)
