@@ -57,12 +57,13 @@ What changed in the tree, and why (`runs/cts.rst`, Release 1.3):
   with 239 mm of wire against 250 mm, and 2,235 hold cells against 2,812.
 
 Two targets are missed after the attempts that `runs/cts.rst` and
-`runs/power.rst` list (runs K1 to K14). The latency stays at 3.3 ns,
-because the builder's tree needs 3.1 ns for the gated branches even with no
-skew limit: its first buffers stand 0.7 to 1 mm from the pad, and below
-the root gates it takes 12 to 14 levels. Root gates placed at their
-registers, under the pad or fixed, clock nets on Metal4 and Metal5, and
-every gate at its registers did not bring the largest latency under 3.3 ns.
+`runs/power.rst` list (runs K1 to K14). The latency stays at 3.31 ns, and
+every routed trial gave 3.28 to 3.41 ns: the builder's tree needs about
+3.1 ns for the gated branches at the tree stage even with no skew limit.
+Its first buffers stand 0.7 to 1 mm from the pad, and below the root gates
+it takes 12 to 14 levels. Root gates placed at their registers, under the
+pad or fixed there, clock nets on Metal4 and Metal5, and every gate at its
+registers did not shorten it.
 Idle power stays at 12.14%: of its 2.76 mW, the ungated branch of the core
 clock (0.97 mW with its leaves), the receive port trees, the ingress ports
 and the timer scans run on every cycle by design. A fenced `frx` region,
@@ -76,8 +77,8 @@ Also in this release:
   unit beside a copy with the mutation and shows it losing a cell with a
   zero header whose byte 1 lands on a falling edge before an empty byte
   time, at write slot 3. The locked bench did not draw that case in the
-  sign-off runs, so the survivor stays as a listed miss of the bench (`signoff/pending`,
-  `doc/verification.rst`).
+  sign-off runs, so the survivor stays as a listed miss of the bench
+  (`signoff/pending`, `doc/verification.rst`).
 - `make report-clock-tree` reads the final layout's trees level by level.
 
 ## Release 1.2
