@@ -777,3 +777,9 @@ Not covered
 - Drawn gaps run only in ``store_forward``. Gappy cells are not combined
   with runts, port resets, ``atx_ready`` held low or a full FIFO, and
   sustained gappy traffic runs only with the receive clocks 20 ppm fast.
+- A cell with bytes 1 to 3 zero and a non-zero fourth byte (VPI 0, VCI 1 to
+  15) whose byte 1 lands on a falling port edge before an empty byte time,
+  at a chosen staging slot. The chip bench draws gaps at random and did not
+  produce it at write slot 3 of ``atx`` in the sign-off runs, so mutant 21
+  survives there. ``make test-mutant21`` sends it to the ingress unit alone
+  (Mutation score).
