@@ -554,9 +554,10 @@ Mutation score
 --------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. With the runs of release 1.2 it catches 25 of the 30 (83.3%,
-against a bar of 85%) and 18 of the 20 (90%, against 70%), in a run of the
-sign-off command's mutant check alone (7 minutes with eight cores). Four
+control logic. With the runs of releases 1.2 and 1.3 it catches 25 of the
+30 (83.3%, against a bar of 85%) and 18 of the 20 (90%, against 70%), in a
+run of the sign-off command's mutant check alone (7 minutes with eight
+cores) and in the release runs S7 and S8. Four
 runs were extended for survivors of the draw, and each new check was seen
 to fail on its mutant or on a changed copy of the RTL:
 
