@@ -639,5 +639,7 @@ Every project check of ``make signoff`` passed on the same layout:
 with ``XPROP PASS``, ``SCAN PASS`` and every run of ``make bench-assert``
 and ``make bench-floor``. ``make handoff`` then wrote the views from the same
 database in 19 s, and the pad table check passed (84 pads as generated).
+Its ``layout.sha256`` gives the routed DEF as 0e8e5c92...c8f7721c and the
+merged GDS as 6226bcca...e9556883664d.
 The spare map (``spare_map.csv``) and the picture (``final.png``) are S8's.
 ``signoff run --release`` was not run, because the verdict is not PASS.
