@@ -14,7 +14,7 @@ KLAYOUT ?= klayout
 # with chains of buffers (CTS-0911 named about 0.42 ns as the limit that
 # leaves room). With 0.45 ns the tree took 2,000 cells in place of 2,600 and
 # the routed skew stayed within 0.33 ns of the 0.7 ns per domain
-# (runs/cts.rst, runs T1 and T2).
+# (runs/cts.rst, runs K1 and K2, tree reports A1 and A2).
 PNR_TREE_LIMITS ?= -max_skew 0.45 -may_skew 0.1
 
 # laypnr reads no Python, so odb scripts in Python run in OpenROAD on a DEF
