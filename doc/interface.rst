@@ -242,6 +242,38 @@ Only user cells with PTI 0xx count in performance-monitoring blocks. Cells
 with PTI 110 and 111 pass as user cells, refresh continuity, and are not
 counted in blocks.
 
+Cells on VP 0
+~~~~~~~~~~~~~
+
+VP 0 is a VP like any other, except that VCI 0 is the idle cell and VCI 31
+is the configuration channel on ``atx`` and reserved on ``frx``. It carries
+the usual low VCIs of a user-network interface, among them meta-signalling
+(VCI 1), broadcast (VCI 2), F4 OAM (VCI 3 and 4) and signalling (VCI 5).
+Cells with VCI 1 to 15 are classed by the table above in both directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell on VPI 0
+     - Handling, ``frx`` to ``arx`` and ``atx`` to ``ftx``
+   * - VCI 3 or 4
+     - F4 OAM of VP 0: processed on the VP 0 connection, terminated when it
+       ends the flow, passed otherwise or when VP 0 is not provisioned
+   * - VCI 1, 2 or 5 to 15, PTI 100 or 101
+     - F5 OAM of that VC: processed on the VC's connection, terminated when it
+       ends the flow, passed otherwise
+   * - VCI 1, 2 or 5 to 15, PTI 0xx
+     - user cell: passed, and counted in the blocks of its VC connection and
+       of the VP 0 connection, each where provisioned
+   * - VCI 1, 2 or 5 to 15, PTI 11x
+     - user cell: passed, refreshes continuity, counted in no block
+
+Configuration cells on ``atx`` and reserved cells on ``frx`` are not user
+cells, so they are counted in no block of VP 0. Bytes 0 to 2 of these
+headers are zero, as in an idle cell, and only byte 3 (``VCI[3:0]``) tells
+them apart. The class is taken from all four header bytes, whatever gaps in
+``valid`` lie between them and whichever port clock edge carries each byte.
+
 OAM cell payload
 ~~~~~~~~~~~~~~~~
 

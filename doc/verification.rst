@@ -384,6 +384,20 @@ Runs
        the drawn gaps equal to the case writer's; figures
      - R3-1 and N3-1 (also at the floor depth with ``make bench-floor``),
        R3-3, R3-2 by latency
+   * - ``store_forward`` (end)
+     - VP 0 and VC 0/5 provisioned in both directions with block sinks and
+       end-to-end flows ending there; on ``frx`` and ``atx``, two bursts a port
+       of 96 back-to-back cells with byte 1 on a falling edge and an empty
+       byte time before byte 2 or before byte 4, most of them on VPI 0 with
+       VCI 1 to 15 (user cells with every PTI, F4 and F5 CC cells, F4 and F5
+       FPM cells), mixed with cells of other connections; idle cells with
+       a gap before byte 4 between signalling cells; a reserved cell on
+       ``frx`` and a command on ``atx`` between the bursts
+     - every passed cell in order, the F4 and F5 blocks of VP 0 and VC 0/5
+       and of a third connection checked with nothing lost, misinserted or
+       errored, both banks and the context of every connection read back,
+       ``RX_RESERVED_DROPS``
+     - Cells on VP 0, sign-off mutant 21
    * - ``fibre_cut``
      - 512 receive connections with consecutive keys and CC sink, events and
        RDI; a refused 513th key; a CC cell each, then none, with the tick cut

@@ -334,8 +334,124 @@ def store_forward():
         run.sync()
     run.gaps_off(ATX)
     run.ctl(C_FIGURES)
+
+    vp0_header_gaps(run)
     run.end()
     return run
+
+
+# Cells on VPI 0 with VCI 1 to 15 have header bytes 1 to 3 at zero, the
+# leading bytes of an idle cell. Each burst sends them with byte 1 on a
+# falling port edge and one empty byte time before byte 2 or before byte 4,
+# back to back, so that the staging buffer packs byte 1 of every second cell
+# with the last byte of the cell before it. A burst starts after idle time, so
+# its first cell opens a pair, and cell p of the burst then starts at byte
+# 53 p of the buffer, counted from that pair. Zero-header cells at every
+# position modulo 64 start at both lanes of all 32 pairs of a 64-byte buffer,
+# whatever pair the burst starts at.
+VP0_BURST_CELLS = 96
+VP0_MIXED_CELLS = 32
+VP0_GAPS = (("byte 2", 1), ("byte 4", 3))
+
+
+def vp0_cells(direction, seed):
+    """Zero-header cells of every class, in the order that a burst uses them."""
+    cells = [user(0, 5, seed), user(0, 1, seed + 1), user(0, 2, seed + 2, clp=1), oam(0, 4, 0, OAM_CC),
+             user(0, 5, seed + 3, pti=1), oam(0, 5, 5, OAM_CC), user(0, 6 + seed % 10, seed + 4),
+             oam(0, 3, 0, OAM_CC), user(0, 5, seed + 5, pti=6), oam(0, 7, 4, OAM_CC),
+             user(0, 15, seed + 6, pti=2), user(0, 9, seed + 7, pti=3, clp=1)]
+    return cells
+
+
+def vp0_burst(run, port, gap_index, seed, blocks, vp_conn, vc_conn, others):
+    """One burst on one port; the last cells are FPM cells that check the VP 0 and VC 0/5 blocks."""
+    direction = RX if port == FRX else TX
+    zero = vp0_cells(direction, seed)
+    plan = []
+    for position in range(VP0_BURST_CELLS - 2):
+        if position < VP0_MIXED_CELLS and position % 3 == 1:
+            plan.append(others[position % len(others)])
+        else:
+            plan.append(zero[position % len(zero)])
+    zero_positions = {position % 64 for position, cell in enumerate(plan) if (cell.header >> 8) == 0}
+    zero_positions |= {(VP0_BURST_CELLS - 2) % 64, (VP0_BURST_CELLS - 1) % 64}
+    assert zero_positions == set(range(64)), sorted(set(range(64)) - zero_positions)
+
+    run.align(port, True)
+    for cell in plan:
+        run.send(port, cell, mid_pos=gap_index, mid_len=1)
+    run.flush(run.time[port])
+    vp_block = blocks[vp_conn]
+    vc_block = blocks[vc_conn]
+    vp_tuc = (vp_block.tuc + vp_block.count) & 0xFFFF
+    vc_tuc = (vc_block.tuc + vc_block.count) & 0xFFFF
+    run.send(port, fpm(0, 0, vp_block.mcsn + 1, vp_tuc, vp_block.bip, vp=True), mid_pos=gap_index, mid_len=1)
+    run.send(port, fpm(0, 5, vc_block.mcsn + 1, vc_tuc, vc_block.bip), mid_pos=gap_index, mid_len=1)
+
+
+def vp0_header_gaps(run):
+    """VP 0 and its signalling VC provisioned in both directions, terminating end-to-end flows and checking
+    blocks, then zero-header cells of every class in bursts on frx and atx, mixed with cells of other
+    connections and with idle cells."""
+    run.sync()
+    conns = {}
+    for direction in (RX, TX):
+        vp_conn = run.conn_add(direction, 0, vp=1, settings=CC_SINK | E2E_END, pm=PM_SINK)
+        vc_conn = run.conn_add(direction, 0, 5, settings=E2E_END, pm=PM_SINK)
+        other = run.conn_add(direction, 72 + direction, 720, pm=PM_SINK)
+        assert None not in (vp_conn, vc_conn, other)
+        conns[direction] = (vp_conn, vc_conn, other)
+    run.drain_commands()
+    run.sync()
+
+    # the first FPM cell of each block primes its sink
+    for port, direction in ((FRX, RX), (ATX, TX)):
+        blocks = run.chip.directions[direction].blocks
+        vp_conn, vc_conn, other = conns[direction]
+        run.send(port, fpm(0, 0, 0, 0x1000, 0, vp=True))
+        run.send(port, fpm(0, 5, 0, 0x2000, 0))
+        run.send(port, fpm(72 + direction, 720, 0, 0x3000, 0))
+        run.idle_bytes(port, 20)
+
+    # neither a reserved cell on frx nor a command on atx is counted on VP 0
+    for number, (name, gap_index) in enumerate(VP0_GAPS):
+        run.send(FRX, user(0, 31, 0x0B0F0000 + number))
+        run.idle_bytes(FRX, 20)
+        run.reg_read(0x00, tag=0x58 + number)
+        for port, direction in ((FRX, RX), (ATX, TX)):
+            blocks = run.chip.directions[direction].blocks
+            vp_conn, vc_conn, other = conns[direction]
+            seed = 0x0B000000 + 0x10000 * number + 0x1000 * port
+            others = [user(72 + direction, 720, seed + 0x800 + n) for n in range(3)] + \
+                [user(70 + direction, 700 + 10 * direction + n, seed + 0x900 + n) for n in range(3)]
+            run.idle_cells(port, 1)
+            vp0_burst(run, port, gap_index, seed, blocks, vp_conn, vc_conn, others)
+
+            # idle cells with a gap before byte 4 between zero-header cells
+            run.idle_bytes(port, 6)
+            run.align(port, True)
+            for entry in range(8):
+                run.send(port, user(0, 5, seed + 0x400 + entry), mid_pos=gap_index, mid_len=1)
+                run.send(port, user_cell(header_word(0, 0, clp=1), 0x1D1E0100 + entry), mid_pos=3, mid_len=1)
+            run.idle_bytes(port, 6)
+        run.sync()
+
+    # the other connection's block, then every block and context read back
+    for port, direction in ((FRX, RX), (ATX, TX)):
+        blocks = run.chip.directions[direction].blocks
+        vp_conn, vc_conn, other = conns[direction]
+        run.flush(run.time[port])
+        block = blocks[other]
+        run.send(port, fpm(72 + direction, 720, block.mcsn + 1, (block.tuc + block.count) & 0xFFFF, block.bip))
+    run.sync()
+    for direction in (RX, TX):
+        for number, conn in enumerate(conns[direction]):
+            run.conn_command(0x06, direction, conn, tag=0x60 + 8 * direction + number)
+            run.conn_command(0x06, direction | 2, conn, tag=0x64 + 8 * direction + number)
+            run.conn_command(0x05, direction, conn, tag=0x70 + 8 * direction + number, mask=MASK_CTX_TICKS)
+    run.reg_read(counter("RX_RESERVED_DROPS"), tag=0x7F)
+    run.drain_commands()
+    run.sync()
 
 
 def gap_cover(gaps, cells):
