@@ -4,7 +4,7 @@ TESTS_BUILD := build/tests
 
 .PHONY: tests test-xprop test-scan
 
-tests: test-xprop test-scan test-mutant21
+tests: test-xprop test-scan test-mutant21 test-mutant21-chip test-mutant18 test-mutant23 test-mutant24 test-mutant31
 
 # no output unknown after a reset of minimum length
 XPROP_RTL_FILES ?= $(RTL_FILES)
@@ -28,3 +28,7 @@ test-scan: tests/scan/scan_shift_tb.sv tests/scan/scan_chains.py tools/sim.mk fl
 	$(call sim_run,scan_shift_tb,$(SIM_CELLS) $(SCAN_NETLIST) $< -f $(TESTS_BUILD)/scan/chains.f,$(TESTS_BUILD)/scan/scan.log)
 	grep -qx 'SCAN PASS' $(TESTS_BUILD)/scan/scan.log
 include tests/mutant21/mutant21.mk
+include tests/mutant18/mutant18.mk
+include tests/mutant23/mutant23.mk
+include tests/mutant24/mutant24.mk
+include tests/mutant31/mutant31.mk

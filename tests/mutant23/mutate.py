@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+PLAIN_PIN = "    .B_MEN(read_enable),\n"
+MUTATED_PIN = "    .B_MEN(1'b1),\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("output")
+    parser.add_argument("--module", default="sram_256x16_mutant23")
+    parser.add_argument("--plain", action="store_true",
+                        help="rename only, so that both copies must agree")
+    args = parser.parse_args()
+
+    text = open(args.source).read()
+
+    text, renamed = re.subn(r"^module sram_256x16\b", f"module {args.module}", text, flags=re.M)
+    if renamed != 1:
+        sys.exit(f"mutate: module header not found in {args.source}")
+
+    if text.count(PLAIN_PIN) != 1:
+        sys.exit(f"mutate: read port enable B_MEN not found exactly once in {args.source}")
+
+    # port b of the macro reads in every cycle
+    if not args.plain:
+        text = text.replace(PLAIN_PIN, MUTATED_PIN)
+
+    with open(args.output, "w") as output:
+        output.write(text)
+
+
+if __name__ == "__main__":
+    main()
