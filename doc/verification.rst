@@ -475,6 +475,64 @@ writer refuses the lone ``frx`` probes, which then have no gap before the
 first byte. With that check taken out it writes a run in which every cell
 still arrives, and which fails only on the five gap checks.
 
+Cells on VP 0
+-------------
+
+Bytes 0 to 2 of a cell on VPI 0 with VCI 1 to 15 are zero, as in an idle
+cell, and the ingress must wait for byte 3 before it drops anything. The end
+of ``store_forward`` provisions VP 0 (continuity sink, end-to-end flow
+ended, block sink), VC 0/5 (end-to-end flow ended, block sink) and one more
+VC in each direction, primes each block sink with an FPM cell, and then
+sends two bursts a port, on ``frx`` and ``atx`` at once. In the first burst
+every cell has one empty byte time before byte 2, in the second before byte
+4, and byte 1 of every cell falls on a falling port edge. Each burst holds 96
+cells back to back, so that byte 1 of every second cell shares a staging pair
+with the last byte of the cell before it. Its first 32 cells mix cells of
+the other VC and of unprovisioned VCs with zero-header cells. The remaining
+64 are all zero-header cells: user cells on VCI 1, 2, 5, 9, 15 and one
+more VCI from 6 to 15 a burst, with PTI 0, 1, 2, 3 and 6 and CLP 0 and 1, F4 CC cells on VCI 3 (passed) and VCI 4
+(terminated), F5 CC cells of VC 0/5 (terminated) and of VC 0/7 (passed), and
+last the FPM cells that end the blocks of VP 0 and VC 0/5 (terminated).
+Sixteen more cells follow each burst: signalling cells and idle cells
+(header 00 00 00 01) alternating, the idle cells with an empty byte time
+before byte 4. Between the bursts a reserved cell arrives on ``frx`` and a
+command on ``atx``, and neither may be counted in the blocks of VP 0.
+
+The staging buffer packs the valid bytes into pairs (Specification, Ingress
+store), so cell *p* of a burst starts 53 *p* bytes after the burst's first
+byte. Because 53 and 64 have no common factor, zero-header cells at 64
+consecutive positions start at every byte of a 64-byte buffer, and so at
+both lanes of all 32 pairs, whatever pair the burst starts at. The case
+writer refuses a burst in which that does not hold. The same 64 positions
+cover every byte of the 58-byte buffer of ``make bench-floor``.
+
+The run checks every passed cell in order on ``ftx`` and ``arx``, the block
+results of VP 0 and VC 0/5 (two blocks each) and of the other VC (one
+block), with nothing lost, misinserted or errored, both banks and the context of all
+six connections, and ``RX_RESERVED_DROPS``. ``store_forward`` passes at 64
+and at 58 bytes with the design's assertions on, and took 6.8 s against
+4.5 s before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``store_forward``
+   * - unchanged
+     - passes
+   * - mutant 21 (pair 3, second lane on the inverted port clock) in ``atx``,
+       ``make test-mutant21-chip``
+     - fails: zero-header cells of the ``atx`` bursts are lost and the cells
+       behind them arrive out of order on ``ftx``
+   * - the same in ``frx``
+     - fails on ``arx`` in the same way
+   * - the same lane of each of the 32 pairs, in ``atx`` and in ``frx``,
+       ``make test-mutant21-pairs``
+     - fails at every one of the 64. The first error falls between cycles
+       40,007 and 58,833, inside the new part of the run (the run before
+       it ended at cycle 39,917). In two of them it is a block read back,
+       and no passed cell is missing
+
 Memory BIST on the final netlist
 --------------------------------
 
@@ -568,10 +626,11 @@ Mutation score
 --------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. With the runs of releases 1.2 and 1.3 it catches 25 of the
-30 (83.3%, against a bar of 85%) and 18 of the 20 (90%, against 70%), in a
-run of the sign-off command's mutant check alone (7 minutes with eight
-cores) and in the release runs S7 and S8. Four
+control logic. With the runs of release 1.4 it catches 26 of the 30 (86.7%,
+against a bar of 85%) and 18 of the 20 (90%, against 70%), in run M3 of the
+sign-off command's design, bench, coverage and mutant checks (8 minutes
+with eight cores). The runs of releases 1.2 and 1.3 caught 25 of the 30
+(83.3%) in the release runs S7 and S8. Five
 runs were extended for survivors of the draw, and each new check was seen
 to fail on its mutant or on a changed copy of the RTL:
 
@@ -597,6 +656,12 @@ to fail on its mutant or on a changed copy of the RTL:
        empty, even in the receive direction's turn
      - ``fibre_cut``: both events are taken and only the transmit one is
        written, so seven receive LOC events never leave ``arx``
+   * - 21
+     - one staging lane of ``atx`` loads on the falling port edge
+     - ``store_forward``: zero-header cells whose byte 1 falls on a falling
+       edge before an empty byte time, at every staging position (Cells on
+       VP 0). ``make test-mutant21-chip`` shows the run failing with the
+       mutation in ``atx`` or in ``frx``
    * - 105 (control)
      - a second slot freed by a dropped reserved or terminated cell is lost
        when the first has not been used
@@ -614,8 +679,13 @@ The command replaces a survivor that its proof shows to change no output,
 or to change only a memory's pins while idle or reads that no output uses.
 On this design none of those proofs ends within the command's CPU limits of
 20 and 21 s, which do not grow with its ``patience`` setting. Read in the
-RTL, every other survivor but 21 changes no pin in the functional modes.
-Survivor 21 does, and the chip bench misses it:
+RTL, the survivors change no pin in the functional modes. That reading was
+wrong for mutant 21 up to release 1.3, so each of the others now has an own
+check that runs its unit beside a copy with the mutation and compares every
+output in every cycle (``tests/README.rst``). Each check drives the unit at
+the point where its reason could fail, counts those cases, and is seen to
+fail with the mutation off or on a bad input. These are simulations of the
+drawn cases, not proofs.
 
 .. list-table::
    :header-rows: 1
@@ -627,27 +697,34 @@ Survivor 21 does, and the chip bench misses it:
      - ``mbist_sequencer.sv`` line 148: the ``ENABLE_ON`` state no longer
        clears the march address
      - the address is zero there already, because reset clears it and
-       every march ends by wrapping from 511 to 0
-   * - 21
-     - ``clock_gate.sv`` line 8: the second-lane gate of pair 3 in the
-       ``atx`` staging buffer runs on the inverted port clock
-     - shown by ``make test-mutant21`` (see below); the chip bench never
-       sends the byte arrangement that it needs
+       every march ends by wrapping from 511 to 0. ``make test-mutant18``:
+       96 march starts, 66 of them after a march cut by ``rst_n`` in each
+       state, and ``test_mode`` changed mid-march; every output equal in
+       376,527 cycles. Only a scan load left without a reset could start a
+       march elsewhere
    * - 23
      - ``sram_256x16.sv`` line 29: the receive FIFO macro reads in every
        cycle
      - the FIFO takes read data only in the cycle after a read that it
-       asked for, when the output is that read's
+       asked for, when the output is that read's. ``make test-mutant23``:
+       read data differs in 14,334 cycles and in none of the 10,728 in
+       which the FIFO loads it; a functional read during memory BIST would
+       show it, and the BIST hold keeps the FIFO in reset then
    * - 24
      - ``sram_512x64.sv`` line 28: a performance bank macro also reads on a
        write
-     - the bank engine loads read data only in the cycle after a read grant
+     - the bank engine loads read data only in the cycle after a read
+       grant, and a read grant never writes. ``make test-mutant24``: read
+       data differs in 11,784 cycles and in none of the 9,398 loads
    * - 31
      - ``user_fifo.sv`` line 243: a receive FIFO place is marked whole after
        its first word
      - the egress reads a place from one cycle after its first word at one
        word a cycle at most, and the hand-off writes a word in every cycle
-       without a gap, so no word is read before it is written
+       without a gap, so no word is read before it is written.
+       ``make test-mutant31``: 596 cells, 172 reads of word 0 in the cycle
+       after its write, every output equal; hand-offs that pause, which the
+       ingress never makes, do differ
    * - 96 (control)
      - the transmit output register counts as taken while it is empty
      - this shows only while the register is empty with its start-of-cell
@@ -659,11 +736,14 @@ Survivor 21 does, and the chip bench misses it:
      - the queue holds words only for a user cell at the head, and the
        egress asks for a cell only when the reader is idle
 
+Mutant 21 (``clock_gate.sv`` line 8, the second-lane gate of pair 3 in the
+``atx`` staging buffer on the inverted port clock) survived up to release
+1.3 because the chip bench did not send the byte arrangement that shows it.
 The pair that leaves the pre-stage is not stable across both port edges.
 ``leaving`` is taken out of staging by ``idle_seen``, and its second term
 reads the falling-edge capture registers, which hold the byte of the
 falling edge before until the falling edge of the present cycle. When byte 1
-of a cell with a zero header and a non-zero fourth byte (GFC 0, VPI 0, VCI 1
+of a cell with a zero header and a non-zero fourth byte (VPI 0, VCI 1
 to 15) lands on a falling edge, the next rising edge carries no byte, and
 bytes 2, 3 and 4 follow on falling, rising and falling edges, the first half
 of the cycle of byte 4 takes byte 2 for a fourth zero header byte. That half
@@ -679,11 +759,11 @@ edges and an empty byte time before byte 4.
 copy with this mutation and compares every cell that each hands on. It
 passes only when the unchanged copy hands on all 744 non-idle cells and the
 copy differs. The run lost 2 cells on the copy, both at write slot 3, and
-fails with the mutation switched off. Because the chip bench is locked, the
-case stays a listed finding: the chip bench draws gaps in valid on both
-port edges, and in the sign-off runs none of its draws put such a cell at
-write slot 3 of ``atx``. Mutant 21 therefore counts as a miss of the bench,
-not as an unobservable change.
+fails with the mutation switched off. The chip bench drew gaps in valid on
+both port edges, and in the sign-off runs up to S8 none of its draws put
+such a cell at write slot 3 of ``atx``. ``store_forward`` now sends the
+arrangement deterministically at every staging position of both receive
+ports (Cells on VP 0), and the sign-off command catches mutant 21 there.
 
 Readings of the specification
 -----------------------------
@@ -755,6 +835,10 @@ reading below.
        cell asks for its place right after its block's last cell has taken
        one. The FPM monitors show that every block covers exactly the cells
        that left before its FPM cell
+   * - configuration cells on ``atx`` and reserved cells on ``frx``, with
+       VP 0 provisioned
+     - are counted in no block of VP 0, as the cell classes state, and also
+       refresh no continuity of VP 0, which the specification does not say
 
 Not covered
 -----------
@@ -792,9 +876,10 @@ Not covered
 - Drawn gaps run only in ``store_forward``. Gappy cells are not combined
   with runts, port resets, ``atx_ready`` held low or a full FIFO, and
   sustained gappy traffic runs only with the receive clocks 20 ppm fast.
-- A cell with bytes 1 to 3 zero and a non-zero fourth byte (VPI 0, VCI 1 to
-  15) whose byte 1 lands on a falling port edge before an empty byte time,
-  at a chosen staging slot. The chip bench draws gaps at random and did not
-  produce it at write slot 3 of ``atx`` in the sign-off runs, so mutant 21
-  survives there. ``make test-mutant21`` sends it to the ingress unit alone
-  (Mutation score).
+- Cells on VP 0 are sent with one empty byte time before byte 2 or before
+  byte 4 and byte 1 on a falling edge only (Cells on VP 0). Longer gaps,
+  gaps before byte 3, and the same cells with the receive clocks off their
+  nominal rate or next to port resets are not sent. The continuity of VP 0
+  is never judged by a tick in that part of the run, so that a configuration
+  or reserved cell refreshes no continuity of VP 0 is a reading that no run
+  checks.
