@@ -643,3 +643,197 @@ Its ``layout.sha256`` gives the routed DEF as 0e8e5c92...c8f7721c and the
 merged GDS as 6226bcca...e9556883664d.
 The spare map (``spare_map.csv``) and the picture (``final.png``) are S8's.
 ``signoff run --release`` was not run, because the verdict is not PASS.
+
+Release 1.4
+-----------
+
+Run M3 ran ``signoff run signoff/varberga_oam.toml --only
+design,bench,coverage,mutants -j 8`` with its own ``--out`` on commit
+b604031, the first with the zero-header bursts at the end of
+``store_forward`` (8 minutes). The RTL is unchanged, so the command drew
+the same mutants as in S8:
+
+::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 51 s
+           note: the runs took 66 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 57 s
+   PASS  mutants      2 of 2 items passed, 479 s
+           note: survivor 18 (all): rtl/mbist_sequencer.sv:148: ...
+           note: survivor 23 (all): rtl/sram_256x16.sv:29: ...
+           note: survivor 24 (all): rtl/sram_512x64.sv:28: ...
+           note: survivor 31 (all): rtl/user_fifo.sv:243: ...
+           note: survivor 96 (control): rtl/egress_select.sv:109: ...
+           note: survivor 103 (control): rtl/user_fifo.sv:167: ...
+           note: nothing fails under the pending row varberga_oam:mutants:all in signoff 1.6d: remove the row if its fault is mended
+
+Each survivor of S8, and what decided it in M3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - S8
+     - M3 and S9
+     - Own check
+   * - 18
+     - survived
+     - survived
+     - ``make test-mutant18``: outputs equal in 376,527 cycles over 96
+       march starts, 66 after a march cut by a reset
+   * - 21
+     - survived
+     - caught, ``test=store_forward``
+     - ``make test-mutant21`` (unit), ``make test-mutant21-chip`` (chip
+       bench fails with the mutation in ``atx`` and in ``frx``)
+   * - 23
+     - survived
+     - survived
+     - ``make test-mutant23``: read data differs in 14,334 cycles, in none
+       of the 10,728 loads
+   * - 24
+     - survived
+     - survived
+     - ``make test-mutant24``: read data differs in 11,784 cycles, in none
+       of the 9,398 loads
+   * - 31
+     - survived
+     - survived
+     - ``make test-mutant31``: 596 cells, every output equal; only pausing
+       hand-offs, which the ingress never makes, differ
+   * - 96 and 103 (control)
+     - survived
+     - survived
+     - none; argued in the verification plan (Mutation score)
+
+Every verdict of M3, from its ``mutants.csv`` (the run named is the one
+that failed first; a hang counts as caught). S9 gave the same verdicts;
+mutants 7, 30 and 93 were first failed there by another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Verdict
+     - Mutants
+   * - all
+     - caught
+     - 1 (``reset_together``); 2, 5, 22, 26, 27 (``reset_mid``); 3, 4, 7,
+       9, 14, 30 (``vp_vc``); 11 (``idle``); 19 (``fibre_cut``); 21
+       (``store_forward``)
+   * - all
+     - hung
+     - 0, 8, 10, 12, 13, 16, 17, 20, 25, 28, 29 (``reset_mid``)
+   * - all
+     - proved equivalent and replaced
+     - 6, 15
+   * - all
+     - survived
+     - 18, 23, 24, 31
+   * - control
+     - caught
+     - 92, 98, 101, 106 (``reset_mid``); 93, 109 (``oam_flows``); 94
+       (``vp_vc``); 95, 108 (``backpressure``); 99, 100 (``commands``); 105
+       (``fpm_order``)
+   * - control
+     - hung
+     - 90, 91, 97, 102, 104, 107 (``reset_mid``)
+   * - control
+     - survived
+     - 96, 103
+
+Scores: 26 of 30 over all modules (86.7%, bar 85%) and 18 of 20 in control
+logic (90%, bar 70%). Before M3, ``make test-mutant21-pairs`` ran the chip
+bench's ``store_forward`` 64 times with the mutated lane at each pair of
+``atx`` and of ``frx`` (4 builds at a time, 20 minutes), and each run
+failed. The first error came between cycles 40,007 and 58,833, after the
+part of the run that S8 knew (which ended at cycle 39,917).
+
+Run S9, release 1.4
+-------------------
+
+``make signoff THREADS=8`` ran on a clean checkout of commit 455ae9a with
+the locked limits beside it, in 121 minutes, while CI ran on the same
+commit for its first 19 minutes and the kit's full DRC deck (run D2) ran
+throughout. The RTL and the flow are those of S8, and the routed DEF came
+out byte for byte the same (0e8e5c92...c8f7721c). The merged GDS has the
+same size and differs from S8's only in the dates of its 403 library and
+structure records: with those dates left out, both hash to e5da3118...e08bd.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 112 s
+           note: the runs took 70 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 298 s
+   PASS  electrical   37 of 37 items passed, 367 s
+   PASS  slack        81 of 81 items passed, 415 s
+   PASS  clocks       32 of 32 items passed, 777 s
+   PASS  routing      6 of 6 items passed, 1334 s
+   PASS  power        5 of 5 items passed, 2003 s
+   PASS  gatesim      24 of 24 items passed, 2736 s
+   PASS  drc          3 of 3 items passed, 2756 s
+   PASS  ir           2 of 2 items passed, 2756 s
+   PASS  mutants      2 of 2 items passed, 2982 s
+           note: nothing fails under the pending row varberga_oam:mutants:all in signoff 1.6d: remove the row if its fault is mended
+   PASS  lvs          23 of 23 items passed, 3798 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS varberga_oam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The other passing checks (size, structure, placement, antenna, crossings,
+equiv, grid, parasitics, corners, exceptions, constrained, sdc, macros,
+rtl, goals) are as in S8, and every figure of the record equals S8's. The
+mutant check drew the mutants of M3 and gave the same verdicts (26 of 30,
+18 of 20). The bench runs took 70 s by the command's count; on a quiet
+machine, one build of the bench ran all twelve runs with the case files of
+release 1.3 in 138.2 s and with those of release 1.4 in 140.8 s of
+simulation (``store_forward`` 4.4 and 7.1 s, the design's assertions on).
+
+Every project check of ``make signoff`` passed on the same layout, with the
+figures of S8:
+
+::
+
+   CHECK-BIST PASS clean run done after 5695 cycles with mbist_fail 0, stuck bit caught in 10 of 10 macros
+   CHECK-SKEW PASS worst spread 0.322 ns within 0.7 ns, 3 domains at 3 corners
+   CHECK-UTILIZATION PASS utilization 52.19 % (band 50 to 54 %), every cell 92.91 %, core 1995.84 x 1995.84 um
+   CHECK-IDLE-POWER PASS idle 2.758 mW full 22.721 mW ratio 12.14% limit 15% idle window 233280 cycles full window 122112 cycles corner sg13g2_stdcell_typ_1p20V_25C
+   CHECK-DECAP PASS decap 1469450 um2 in 120383 cells is 82.8 % of the free row area 1775683 um2 (limit 60 %); rows 2690559 um2, other cells 914877 um2, fill 141418 um2
+   CHECK-SPARES PASS 100 groups, 500 spare cells of 46806 logic instances (1.07 %, band 0.8 to 1.5 %), farthest cell 209.0 um from a group (limit 250 um), group spread 19.7 um
+   CHECK-TOPMETAL2 PASS 0 runs under 5 um, 282 wide lines, closest run over 50 um at 5.000 um
+   CHECK-ANTENNA-STRICT PASS 0 markers in build/flow/6_final.gds, deck build/flow/antenna_strict/antenna_strict.drc
+
+with ``XPROP PASS``, ``SCAN PASS`` and every run of ``make bench-assert``
+(12 of 12) and ``make bench-floor`` (12 of 12 at 58 bytes). The BIST run's
+bench did not change, so the memory BIST figures stand. ``make handoff``
+was not run again: the hand-off views, the spare map, the pad table and
+the picture are S8's, made from the same layout.
+
+Run RL1, release 1.4
+--------------------
+
+After S9 the mutant row left ``signoff/pending``, because its check had
+passed and the command asked for the row to go (commit d68b398, which
+changes only that file). ``signoff run signoff/varberga_oam.toml --release
+-j 8`` with its own ``--out`` then ran on the same checkout, updated to
+that commit, with S9's build (67 minutes, with run D2 on the machine):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 65 s
+           note: the runs took 65 s in all; over 40 s makes gatesim and mutants slow
+   PASS  drc          3 of 3 items passed, 2468 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  gatesim      24 of 24 items passed, 2730 s
+   PASS  mutants      2 of 2 items passed, 2969 s
+   PASS  lvs          23 of 23 items passed, 4026 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS varberga_oam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``report.json`` gives the verdict PASS with ``release`` true and no
+check left out. Every check passed as in S9. The project's own rows in
+``signoff/pending`` have keys without a colon, and the command read them
+without a complaint.
