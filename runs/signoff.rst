@@ -837,3 +837,28 @@ Its ``report.json`` gives the verdict PASS with ``release`` true and no
 check left out. Every check passed as in S9. The project's own rows in
 ``signoff/pending`` have keys without a colon, and the command read them
 without a complaint.
+
+Run D2, the kit's full deck on L15
+----------------------------------
+
+The kit's DRC script ran on S8's GDS of L15, which equals S9's but for its
+dates, as on L14: ``run_drc.py --mp=4 --no_density``, with the niceness
+raised, in 4 hours 18 minutes while S9, CI and RL1 shared the machine. Its
+log ends with ``Number of DRC errors for maximum rule set: 12101``, and the
+merged report holds three rules, each with the same count and the same
+marker places as on L14 (run on S5's GDS, above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+   * - ``metal1_pin_Offgrid``
+     - 7,516
+   * - ``Pad.kR`` (recommended)
+     - 12,096
+   * - ``M2.c1``
+     - 5
+
+``Pad.kR`` stays open at the bond pads. The other two lie inside the kit's
+own SRAM macros and pads.

@@ -70,9 +70,12 @@ What changed:
   its unit's protocol, so none is a hole in the chip bench; each check is
   seen to fail with the mutation off or on a bad input. These are
   simulations of the drawn cases, not proofs.
-- The kit's full DRC deck with its extra rules runs on the GDS of L15 (run
-  D2, `run_drc.py --mp=4 --no_density`); it had not finished at this
-  commit, and its result is recorded when it ends.
+- The kit's full DRC deck with its extra rules ran on the GDS of L15 (run
+  D2, `run_drc.py --mp=4 --no_density`, 4 hours 18 minutes with other runs
+  on the machine). It found what it found on L14, marker for marker:
+  `Pad.kR` 12,096 times at the bond pads (open, below), 7,516 off-grid
+  Metal1 pin shapes inside the SRAM macros and 30 mA pads, and 5 `M2.c1`
+  inside the two-port macros' row decoder.
 - `signoff/pending` holds the open items below as the project's own rows.
 
 ## Release 1.3
@@ -255,9 +258,9 @@ Open (`signoff/pending`, one row each):
   bond pads. On L14 it broke `Pad.kR` 12,096 times: each of the 84 bond
   pads, taken from the platform's `bondpad_70x70`, holds 144 TopVia2 cuts
   under its opening. A bond pad without them would clear it, and the
-  layout has not been changed. The other markers lay inside the kit's own
-  cells, which the sign-off DRC takes as black boxes. Run D2 repeats the
-  deck on L15.
+  layout has not been changed. Run D2 found the same markers on L15. The
+  other markers lie inside the kit's own cells, which the sign-off DRC
+  takes as black boxes.
 - The bench runs take 65 to 70 s by the sign-off command's count, with
   other runs on the machine, against its guide of 40 s (59 s in S8); the
   zero-header bursts of release 1.4 add 2.3 to 2.7 s. No run was shortened.
