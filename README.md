@@ -77,6 +77,12 @@ What changed:
   Metal1 pin shapes inside the SRAM macros and 30 mA pads, and 5 `M2.c1`
   inside the two-port macros' row decoder.
 - `signoff/pending` holds the open items below as the project's own rows.
+- The skew-limit comment in `tools/tools.mk` cites runs K1 and K2 and tree
+  reports A1 and A2, the records that exist.
+
+The hand-off views, the spare map, the pad table and the picture are
+those of S8, made from the same layout. The memory BIST run on the final
+netlist passed again in S9; its bench did not change.
 
 ## Release 1.3
 
