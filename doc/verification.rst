@@ -629,7 +629,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic. With the runs of release 1.4 it catches 26 of the 30 (86.7%,
 against a bar of 85%) and 18 of the 20 (90%, against 70%), in run M3 of the
 sign-off command's design, bench, coverage and mutant checks (8 minutes
-with eight cores). The runs of releases 1.2 and 1.3 caught 25 of the 30
+with eight cores) and in the release runs S9 and RL1. The runs of releases 1.2 and 1.3 caught 25 of the 30
 (83.3%) in the release runs S7 and S8. Five
 runs were extended for survivors of the draw, and each new check was seen
 to fail on its mutant or on a changed copy of the RTL:
