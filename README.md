@@ -80,6 +80,9 @@ What changed:
 - The skew-limit comment in `tools/tools.mk` cites runs K1 and K2 and tree
   reports A1 and A2, the records that exist.
 
+CI (`bash .ci/run` with an empty home) passed on clean checkouts of
+455ae9a (19 minutes) and 1292b9c (17 minutes); the later commits change
+documents, run records and the wording of rows in `signoff/pending`.
 The hand-off views, the spare map, the pad table and the picture are
 those of S8, made from the same layout. The memory BIST run on the final
 netlist passed again in S9; its bench did not change.
