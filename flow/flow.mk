@@ -170,7 +170,7 @@ $(FLOW_BUILD)/6_final.gds: private THREADS = 8
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_droute.def $(FLOW_DIR)/gds.py
 	PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_DIR)/libs.tech/klayout QT_QPA_PLATFORM=offscreen \
 		GDS_DEF=$(FLOW_BUILD)/5_droute.def GDS_OUT=$@ GDS_PNG=$(FLOW_BUILD)/6_final.png GDS_THREADS=$(THREADS) \
-		GDS_FILES="$(FLOW_GDS_CELLS)" GDS_BONDPAD=$(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+		GDS_FILES="$(FLOW_GDS_CELLS)" \
 		LEF_FILES="$(LEF_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(KLAYOUT) -n sg13g2 -zz -r $(FLOW_DIR)/gds.py > $(FLOW_BUILD)/6_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/6_gds.log; rm -f $@; exit 1; }

@@ -40,7 +40,6 @@ out_png = setting("GDS_PNG")
 platform_dir = setting("PLATFORM_DIR")
 lef_files = existing([os.path.abspath(p) for p in setting("LEF_FILES").split()])
 cell_gds = existing([os.path.abspath(p) for p in setting("GDS_FILES").split()])
-bondpad_gds = existing([setting("GDS_BONDPAD")])[0]
 tile_um = float(os.environ.get("GDS_TILE", "200"))
 
 # stream the routed def
@@ -93,15 +92,10 @@ def insert_flat(cell_index, trans):
 
 
 # bond pads, outside each pad cell's outer edge
-# The bond pad is flattened into the top cell, so that the GDS holds no
-# instance that the database lacks. It stands off the pad cell by an exit of
-# TopMetal2 at least 7 um long (rule Pad.fR), so that no shorter metal of the
-# pad cell leaves its edge, and the lower metals of its stack touch nothing.
-bond = db.Layout()
-bond.read(bondpad_gds)
-bond_top = bond.cell("bondpad_70x70")
-bond_index = layout.add_cell("bondpad_70x70")
-layout.cell(bond_index).copy_tree(bond_top)
+# The bond pad is drawn in the top cell, so that the GDS holds no instance
+# that the database lacks. It stands off the pad cell by an exit of TopMetal2
+# at least 7 um long (rule Pad.fR), so that no shorter metal of the pad cell
+# leaves its edge, and the lower metals of its stack touch nothing.
 bond_size = round(70.0 / dbu)
 bond_exit = round(7.5 / dbu)
 topmetal2 = layout.layer(134, 0)
@@ -127,12 +121,44 @@ for inst in top.each_inst():
             db.Box(box.right, y, x, y + bond_size)
     bondpads.append(db.Box(x, y, x + bond_size, y + bond_size))
     exits.append(exit_box)
+
+# plates from Metal2 to TopMetal2 under the whole pad, and dfpad
+# The plates below TopMetal2 stay, because they hold Metal2 above its
+# minimum global density. Every cut of the stack stands in one ring outside
+# the passivation opening, since cuts under the opening can crack in bonding
+# (rule Pad.kR for TopVia2).
+plate_layers = [(10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0), (41, 0)]
+opening_inset = round(3.0 / dbu)
+ring_inset = round(1.95 / dbu)
+ring_steps = 33
+cut_sizes = {(29, 0): 0.19, (49, 0): 0.19, (66, 0): 0.19, (125, 0): 0.42, (133, 0): 0.9}
+
+grid = round(0.005 / dbu)
+ring_span = bond_size - 2 * ring_inset
+along = [ring_inset + round(ring_span * step / ring_steps / grid) * grid for step in range(ring_steps + 1)]
+far = bond_size - ring_inset
+ring_centres = sorted({(a, ring_inset) for a in along} | {(a, far) for a in along}
+                      | {(ring_inset, a) for a in along} | {(far, a) for a in along})
+
+bond_index = layout.add_cell("bond_pad")
+bond_cell = layout.cell(bond_index)
+for number, datatype in plate_layers:
+    bond_cell.shapes(layout.layer(number, datatype)).insert(db.Box(0, 0, bond_size, bond_size))
+bond_cell.shapes(layout.layer(9, 0)).insert(
+    db.Box(opening_inset, opening_inset, bond_size - opening_inset, bond_size - opening_inset))
+for (number, datatype), size in cut_sizes.items():
+    half = round(size / 2 / dbu)
+    shapes = bond_cell.shapes(layout.layer(number, datatype))
+    for x, y in ring_centres:
+        shapes.insert(db.Box(x - half, y - half, x + half, y + half))
+
 for box in bondpads:
     insert_flat(bond_index, db.Trans(db.Vector(box.left, box.bottom)))
 for box in exits:
     top.shapes(topmetal2).insert(box)
-layout.delete_cell_rec(bond_index)
-log(f"{len(bondpads)} bond pads, each {bond_exit * dbu:g} um off its pad cell")
+layout.delete_cell(bond_index)
+log(f"{len(bondpads)} bond pads, each {bond_exit * dbu:g} um off its pad cell, "
+    f"opening {(bond_size - 2 * opening_inset) * dbu:g} um, {len(ring_centres)} cuts a via layer")
 
 # seal ring at the die's edge
 library = pya.Library.library_by_name("SG13_dev")
