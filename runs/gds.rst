@@ -36,7 +36,7 @@ for them. Nothing else is put above or around the top cell
      - kit SRAM library
      - 10 (2 x 512x32, 6 x 512x64, 2 x 256x16)
    * - Bond pads (70 x 70 um)
-     - platform ``bondpad_70x70``
+     - drawn by the script (platform ``bondpad_70x70`` up to release 1.4)
      - 84
    * - Seal ring
      - kit ``sealring`` PCell
@@ -226,3 +226,86 @@ a release). A script of the GDS stage's own found no fill piece under
 overlap slightly on Metal3 and Metal4. The strict antenna deck has not run.
 Routing blockages in the DEF have no layer in the map and are dropped, as
 intended for a mask layout.
+
+Release 1.5: the project's bond pad
+-----------------------------------
+
+Up to release 1.4 the stage copied the platform's ``bondpad_70x70`` flat
+into the top cell. The kit's full deck (run D2, ``signoff.rst``) then found
+the recommended rule Pad.kR broken 12,096 times, by the 144 TopVia2 cuts
+under the opening of each pad. From commit eb7a5d4 the stage draws the bond
+pad itself on the same box and exit: plates of Metal2 to TopMetal2 and
+dfpad over the whole 70 um box, a 64.0 um opening 3.0 um inside its edge,
+and one ring of 132 stacked cuts a via layer, Via2 to TopVia2, centred
+1.95 um inside the edge. The integration notes (Pad ring, Bond pad) give the
+reasons. Run G4 made the GDS from L15's routed DEF in the working build
+(3 min 21 s):
+
+::
+
+   [   32.8 s] 84 bond pads, each 7.5 um off its pad cell, opening 64 um, 132 cuts a via layer
+   [  180.5 s] fill in 196 tiles of 200 um on 8 workers: 1/22 24792, 5/22 20506, 8/22 58448, 10/22 171806, 30/22 149314, 50/22 165217, 67/22 201480, 126/22 8815, 134/22 3891
+   [  182.3 s] wrote build/flow/6_final.gds (169.5 MB)
+
+The fill counts are S9's, because the bond-pad boxes and the fill's
+keep-out around them did not move. The GDS is 59 MB smaller, since the
+platform pad held 11,667 cuts and the new one holds 660.
+
+Comparison with release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-gds-xor GDS_BEFORE=...`` (``checks/gds_xor.py``) compares two
+merged GDS files. Every cell below the top (401 here) must have the same
+shapes, texts and instances, the top the same 682,921 instances, and the
+top's own shapes may differ only on the layers of the bond pad's design
+(Passiv and Via2 to TopVia2) and only inside the 84 dfpad boxes of the
+earlier file. Dates play no part. Run X1 compared S9's GDS of release 1.4
+with G4's (41 s):
+
+::
+
+   layer    before     after  xor   xor um2  result
+      9/0          92        92      84     18797.15  differs inside the boxes
+     10/0      237227    237227       0         0.00  same
+     29/0      292412     11096  303492     10956.06  differs inside the boxes
+     41/0          84        84       0         0.00  same
+     49/0      302408     11096  313488     11316.92  differs inside the boxes
+     66/0      292412     11096  303492     10956.06  differs inside the boxes
+    125/0       80732     11096   91812     16195.64  differs inside the boxes
+    126/0         178       178       0         0.00  same
+    133/0       12104     11096   23184     18779.04  differs inside the boxes
+    134/0         388       388       0         0.00  same
+   gds_xor: PASS
+
+Of the 58 layers in the two files, the six above that differ are the
+expected ones, and the other 52 are the same, Metal2 to TopMetal2, dfpad
+and every fill layer among them. The Passiv difference is 84 frames of
+223.78 um2, the area between the old opening (65.725 um) and the new one.
+The eight seal-ring shapes on Passiv and on each cut layer are unchanged.
+
+Run X2 (``make check-gds-xor-moved``) moved the Metal2 wire nearest the die
+centre by 1 um in a copy of G4's GDS and compared the two. The comparison
+failed as it must:
+
+::
+
+   moved (1390460,1585960;1390670,1586160) on 10/0 by 1.0 um in x
+   problem: layer 10/0 differs but is not allowed to
+   problem: layer 10/0: 2 differences outside the boxes, first at 1391165,1586060
+   gds_xor: FAIL
+
+The position in X2's message is in database units; the script prints
+micrometres since.
+
+Kit deck on a corner of the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the full deck on the whole chip, run D4 ran the kit's whole script
+(``run_drc.py --mp=2 --no_density``, extra rules included, 8 minutes) on the
+south-west 700 um square of G4's GDS and of S9's, cut out with the same
+clip. Both clips hold eight bond pads whole and two cut at the clip's edge.
+Pad.kR fell from 1,272 markers (144 in each whole pad) to none. Every marker that only the new
+clip has lies on the clip's edge, where it cuts the ring of cuts of the two
+cut pads (4 each of V2.a, V3.a, V4.a, TV1.a, TV2.a, with their enclosure
+rules, and 4 of Pad.gR), and the two Pad.aR markers of each clip are the
+openings cut to under 30 um by that edge. No other marker changed.

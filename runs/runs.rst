@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every layout run that decided something, on 25 and 26 December 2026, named P1
+Every layout run that decided something, from 25 to 27 December 2026, named P1
 onward in the order in which they were made. Placement runs stop after
 detailed placement, so no DRC count exists yet. WNS and TNS are the
 functional mode's setup side (recovery included) at the slow corner, hold is
@@ -543,11 +543,24 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - 0
      - 2,089,967
+   * - G4
+     - 06:31 (27 Dec)
+     - GDS merge of L15 with the project's own bond pad (commit eb7a5d4),
+       every cut outside the opening
+     - GDS
+     - as L15
+     - as L15
+     - as L15
+     - 0
+     - Pad.kR 0 on a 700 um corner (run D4); full deck in ``signoff.rst``
+     - as L15
 
 Runs K1 to K14 start from the placement of L14 and change only the clock
 tree stage; their figures are those of the flow's own session with both
 corners, after repair at the stage named, and ``cts.rst`` (Release 1.3)
-describes them. L15 is the release layout of release 1.3.
+describes them. L15 is the release layout of releases 1.3 and 1.4. G4 is
+the same routed layout with the bond pad of release 1.5, whose record is
+``gds.rst``.
 
 Runs C1 to L14 are described in ``cts.rst`` (clock tree) and
 ``power.rst`` (idle power); L14 is the release layout, judged by run S5
