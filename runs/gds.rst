@@ -291,11 +291,8 @@ failed as it must:
 
    moved (1390460,1585960;1390670,1586160) on 10/0 by 1.0 um in x
    problem: layer 10/0 differs but is not allowed to
-   problem: layer 10/0: 2 differences outside the boxes, first at 1391165,1586060
+   problem: layer 10/0: 2 differences outside the boxes, first at 1391.165,1586.06 um
    gds_xor: FAIL
-
-The position in X2's message is in database units; the script prints
-micrometres since.
 
 Kit deck on a corner of the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
