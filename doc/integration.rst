@@ -9,9 +9,12 @@ functions, cell formats, commands and registers are given in the Interface
 specification. These notes give what the package, board, tester and host
 need beyond that.
 
-Figures name the run that made them. The release layout is L15, built and
-judged by run S8 (``make signoff`` on a clean checkout, ``runs/signoff.rst``).
-It differs from layout L14 of runs S5 to S7 only in its clock tree.
+Figures name the run that made them. The routed layout is L15, built and
+judged by run S8 (``make signoff`` on a clean checkout, ``runs/signoff.rst``)
+and again by S9 and S10. It differs from layout L14 of runs S5 to S7 only in
+its clock tree. The GDS of release 1.5 (run S10) holds L15 with the bond
+pads described under Pad ring, and differs from the GDS of release 1.4
+only there.
 Runs L9, G3 and S1 to S3 are the layout before the revision of the clock
 gating and the ingress store, and are named only where a figure has not
 been measured again. Figures that rest on the typical corner alone are

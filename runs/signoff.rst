@@ -862,3 +862,72 @@ marker places as on L14 (run on S5's GDS, above):
 
 ``Pad.kR`` stays open at the bond pads. The other two lie inside the kit's
 own SRAM macros and pads.
+
+Release 1.5
+-----------
+
+Release 1.5 draws the project's own bond pad in the GDS merge (``gds.rst``,
+Release 1.5). Nothing before the merge changed, and no recorded figure
+depends on the bond pads, so ``runs/signoff.csv`` was not renewed.
+
+Run S10, release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` ran on a clean checkout of commit 6785496 with
+the locked files beside it, in 108 minutes, while the kit's full deck (run
+D3) ran throughout. The routed DEF came out byte for byte L15's
+(0e8e5c92...c8f7721c). The merged GDS equals G4's but for the dates of its
+403 library and structure records: with those left out, both hash to
+5ef59a86...3da7b9.
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        17 of 17 items passed, 439 s
+           note: the runs took 66 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 207 s
+   PASS  electrical   37 of 37 items passed, 568 s
+   PASS  slack        81 of 81 items passed, 584 s
+   PASS  power        5 of 5 items passed, 1528 s
+   PASS  clocks       32 of 32 items passed, 1535 s
+   PASS  ir           2 of 2 items passed, 2058 s
+   PASS  routing      6 of 6 items passed, 2138 s
+   PASS  drc          3 of 3 items passed, 2578 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  gatesim      24 of 24 items passed, 2676 s
+   PASS  mutants      2 of 2 items passed, 2907 s
+   PASS  lvs          23 of 23 items passed, 3507 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS varberga_oam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock check now holds three items, since the locked files include the
+bench and its cases. The other passing checks are as in S9, every figure
+of the record equals S9's, and the mutant check gave S9's verdicts (26 of
+30, 18 of 20, survivors 18, 23, 24, 31, 96 and 103). DRC and LVS pass on
+the GDS with the new bond pads.
+
+Every project check of ``make signoff`` passed on the same layout, with the
+figures of S9:
+
+::
+
+   CHECK-BIST PASS clean run done after 5695 cycles with mbist_fail 0, stuck bit caught in 10 of 10 macros
+   CHECK-SKEW PASS worst spread 0.322 ns within 0.7 ns, 3 domains at 3 corners
+   CHECK-UTILIZATION PASS utilization 52.19 % (band 50 to 54 %), every cell 92.91 %, core 1995.84 x 1995.84 um
+   CHECK-IDLE-POWER PASS idle 2.758 mW full 22.721 mW ratio 12.14% limit 15% idle window 233280 cycles full window 122112 cycles corner sg13g2_stdcell_typ_1p20V_25C
+   CHECK-DECAP PASS decap 1469450 um2 in 120383 cells is 82.8 % of the free row area 1775683 um2 (limit 60 %); rows 2690559 um2, other cells 914877 um2, fill 141418 um2
+   CHECK-SPARES PASS 100 groups, 500 spare cells of 46806 logic instances (1.07 %, band 0.8 to 1.5 %), farthest cell 209.0 um from a group (limit 250 um), group spread 19.7 um
+   CHECK-TOPMETAL2 PASS 0 runs under 5 um, 282 wide lines, closest run over 50 um at 5.000 um
+   CHECK-ANTENNA-STRICT PASS 0 markers in build/flow/6_final.gds, deck build/flow/antenna_strict/antenna_strict.drc
+
+with ``XPROP PASS``, ``SCAN PASS`` and every run of ``make bench-assert``
+(12 of 12) and ``make bench-floor`` (12 of 12 at 58 bytes). The strict
+antenna deck reads the new bond pads and finds nothing. ``make handoff`` then
+wrote the views from S10's build in 25 s, and the pad table check passed.
+Its ``layout.sha256`` gives the routed DEF as 0e8e5c92...c8f7721c and the
+merged GDS as 6633025d...5bc06ccbc3. The picture (``final.png``) is S10's.
+The spare map is unchanged, since it comes from the routed database.
+
+Run X3 (``make check-gds-xor``) compared S9's GDS with S10's and passed with
+the table of X1 (``gds.rst``): only Passiv and the cuts Via2 to TopVia2
+differ, every difference inside the 84 bond-pad boxes.
