@@ -931,3 +931,27 @@ The spare map is unchanged, since it comes from the routed database.
 Run X3 (``make check-gds-xor``) compared S9's GDS with S10's and passed with
 the table of X1 (``gds.rst``): only Passiv and the cuts Via2 to TopVia2
 differ, every difference inside the 84 bond-pad boxes.
+
+Run RL2, release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/varberga_oam.toml --release -j 8`` with its own
+``--out`` then ran on the same checkout and build as S10, with the
+``drc-pad-kr`` row still in ``signoff/pending`` (46 minutes, with run D3 on
+the machine):
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        17 of 17 items passed, 88 s
+           note: the runs took 72 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 2530 s
+   PASS  lvs          23 of 23 items passed, 2660 s
+   PASS  drc          3 of 3 items passed, 2730 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 2772 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS varberga_oam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``report.json`` gives the verdict PASS with ``release`` true and no
+check left out. Every check passed as in S10.
