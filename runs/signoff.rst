@@ -955,3 +955,41 @@ the machine):
 
 Its ``report.json`` gives the verdict PASS with ``release`` true and no
 check left out. Every check passed as in S10.
+
+Run D3, the kit's full deck on release 1.5's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's DRC script ran as in D2 (``run_drc.py --mp=4 --no_density``,
+extra rules included, niceness raised) on G4's GDS, which equals S10's but
+for its dates, in 4 hours 18 minutes while S10, RL2 and CI shared the
+machine. Its log ends with:
+
+::
+
+   Number of DRC errors for maximum rule set: 5
+   Violated rules are : {'metal1_pin_Offgrid', 'M2.c1'}
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - D2 (release 1.4)
+     - D3 (release 1.5)
+   * - ``Pad.kR`` (recommended)
+     - 12,096
+     - 0
+   * - ``metal1_pin_Offgrid``
+     - 7,516
+     - 7,516
+   * - ``M2.c1``
+     - 5
+     - 5
+
+The merged reports of D2 and D3 were compared marker by marker: the only
+difference is the 12,096 ``Pad.kR`` markers, which D3 does not have. D3
+has no marker of a rule that D2 did not have, and no Pad rule (``Pad.aR``,
+``Pad.bR``, ``Pad.d``, ``Pad.dR``, ``Pad.d1R``, ``Pad.fR``, ``Pad.gR``,
+``Pad.jR``) fires. The markers of ``metal1_pin_Offgrid`` and ``M2.c1`` lie
+at D2's places, inside the kit's own SRAM macros and pads, which the
+sign-off DRC takes as black boxes. With this result the ``drc-pad-kr`` row
+left ``signoff/pending``.
