@@ -987,7 +987,7 @@ machine. Its log ends with:
 
 The merged reports of D2 and D3 were compared marker by marker: the only
 difference is the 12,096 ``Pad.kR`` markers, which D3 does not have. D3
-has no marker of a rule that D2 did not have, and no Pad rule (``Pad.aR``,
+has no marker of a rule that D2 did not have, and no Pad rule (``Pad.a1``, ``Pad.aR``,
 ``Pad.bR``, ``Pad.d``, ``Pad.dR``, ``Pad.d1R``, ``Pad.fR``, ``Pad.gR``,
 ``Pad.jR``) fires. The markers of ``metal1_pin_Offgrid`` and ``M2.c1`` lie
 at D2's places, inside the kit's own SRAM macros and pads, which the
