@@ -13,9 +13,69 @@ core while the ports carry idle cells.
 
 ![merged GDS of the routed chip](runs/final.png)
 
-The picture is the merged GDS of run S8 (layout L15): the pad ring with its
-bond pads and seal ring, the macro rows of the spine, north and south, and
-the two cell bands.
+The picture is the merged GDS of run S10 (layout L15 with the bond pads of
+release 1.5): the pad ring with its bond pads and seal ring, the macro rows
+of the spine, north and south, and the two cell bands.
+
+## Release 1.5
+
+Release 1.5 replaces the platform's bond pad with the project's own, so
+that the pads meet the kit's recommended pad rules for assembly. The
+platform's `bondpad_70x70` held 144 TopVia2 cuts under the passivation
+opening of each of the 84 pads, and the kit's full deck flagged all 12,096
+under its rule `Pad.kR` (run D2). The GDS merge (`flow/gds.py`) now draws
+each bond pad on the same 70 um box, centre and TopMetal2 exit:
+
+- TopMetal2 and dfpad over the whole box, and a 64.0 um opening 3.0 um
+  inside its edge (65.7 um before).
+- Plates of Metal2 to TopMetal1 under the whole box, the opening included,
+  as before. Without them Metal2 would fall to about 31.6% of the die,
+  under the kit's minimum global density of 35%.
+- One ring of 132 stacked cuts a via layer, Via2 to TopVia2, 1.95 um inside
+  the edge. No cut stands under the opening, TopVia2 stands 1.5 um inside
+  TopMetal1 and Metal5 (`Pad.gR` asks 1.4 um), and every plate stays on the
+  pad's net.
+
+The integration notes (Pad ring, Bond pad) give the design and its reasons.
+Nothing before the GDS merge changed: the routed DEF is byte for byte L15's.
+
+| Item | Release 1.4 | Release 1.5 | Run |
+|---|---|---|---|
+| `Pad.kR`, kit's full deck with extra rules | 12,096 | 0 | D2, D3 |
+| Other markers of the full deck | `metal1_pin_Offgrid` 7,516, `M2.c1` 5, inside the kit's cells | the same markers at the same places; no rule that D2 did not have | D2, D3 |
+| GDS against release 1.4, layer by layer | | only Passiv and Via2 to TopVia2 differ, all inside the 84 bond-pad boxes; the other 52 layers, every cell and every instance are the same | X1, X3 |
+| Sign-off verdict | `SIGNOFF PASS`, and with `--release` | `SIGNOFF PASS` (S10), and with `--release` (RL2) | S10, RL2 |
+
+The kit's full deck ran on the new GDS as D2 ran on the old one (run D3,
+`run_drc.py --mp=4 --no_density`, 4 hours 18 minutes): `Pad.kR` is gone,
+no Pad rule fires, and the two rules left lie inside the kit's own SRAM
+macros and pads, which the sign-off DRC takes as black boxes. The
+`drc-pad-kr` row then left `signoff/pending`.
+
+The comparison is `make check-gds-xor GDS_BEFORE=...` (`checks/gds_xor.py`).
+Run X3 compared S9's GDS of release 1.4 with S10's: Passiv differs in 84
+frames (the narrower openings) and each cut layer only in the pads' cuts,
+all inside the dfpad boxes, and it passes. `make check-gds-xor-moved` moves
+one core Metal2 wire by 1 um in a copy, and the comparison fails on it
+(run X2). The kit's whole DRC script ran on a 700 um corner of both GDS
+files first (run D4): `Pad.kR` fell from 1,272 to none, and no other
+marker changed away from the clip's edge.
+
+`make signoff THREADS=8` ran once on a clean checkout of commit 6785496
+with the locked files beside it (run S10, 108 minutes). **S10 ended in
+`SIGNOFF PASS`**: all 30 checks of the sign-off command that apply pass,
+DRC and LVS on the new GDS among them, and every project check of `make
+signoff` passes with the figures of S9. `signoff run --release` then ran
+on the same checkout and build, with the `drc-pad-kr` row still listed
+(run RL2, 46 minutes). **RL2 ended in `SIGNOFF PASS` with the release bars
+applied, so release 1.5 is signed off.** The row left after D3, in commit
+69ffe2b, which changes only `signoff/pending`. The later commits change
+documents and run records. CI (`bash .ci/run` with an empty home) passed
+on a clean checkout of 1720efc in 19 minutes.
+
+The picture, the hand-off views and their checksums come from S10's
+build (`make handoff`). The spare map that S10 wrote equals the committed
+`runs/spare_map.csv` byte for byte, and the pad table check passed.
 
 ## Release 1.4
 
@@ -196,44 +256,45 @@ Changes since release 1.1:
 
 ## Targets and measured figures
 
-Figures are from run S9 (`runs/signoff.rst`), the release run of release
-1.4, on layout L15 (`runs/runs.rst`) unless the row says otherwise. S9
-rebuilt L15 and gave every layout figure of S8 again. Slack is taken with
+Figures are from run S10 (`runs/signoff.rst`), the release run of release
+1.5, on layout L15 with the bond pads of release 1.5 (`runs/runs.rst`,
+G4) unless the row says otherwise. S10 rebuilt L15 and gave every figure
+of S9 and S8 again. Slack is taken with
 extracted wires, 5% OCV and the constraints' uncertainty.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.584 ns slow, +1.954 typical, +2.561 fast (`func`, `mbist`); `capture` +2.474, `shift` +10.672 (slow) | S9 | met |
-| Hold, every corner | >= 0 | +0.233 ns slow, +0.143 typical, +0.052 fast, every mode | S9 | met |
-| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S9 | met |
-| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 96 = 8.59 (largest over the runs, `store_forward`; `workload` 103.90) | S9 | met |
-| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 58 (Specification, Functional floor); `make bench-floor` passes at 58 | `runs/synthesis.rst`, S9 | met |
-| Size | about 32,000 cells | 31,980 logic cells (33,698 with buffers, ties and pads) | S9 | met |
-| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items); port skew 0.173 ns | S9 | met |
-| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.322, `frx_clk` 0.256, `atx_clk` 0.257 ns, both edges together (slow); sign-off figure over every mode 0.368 ns | `make check-skew` in S9, S9 | met |
-| Clock network power (release 1.3) | at most 11.6 mW at full load | 9.630 mW (14.508 on L14) | `make check-idle-power` in S9 | met |
-| Clock latency (release 1.3) | largest rising latency of `clk` at most 2.8 ns, slow | 3.310 ns (3.555 on L14); sign-off figure 3.278 ns | `make check-skew` in S9, S9 | **missed** |
-| Clock slew at the registers | at most 150 ps, typical | 92.3 ps | S9 | met |
-| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,098, 2,097, 2,097 and 2,098 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S9, `make check-scan` in S9 | met |
-| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.19% (own check) | `make check-utilization` in S9, S9 | met |
+| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.584 ns slow, +1.954 typical, +2.561 fast (`func`, `mbist`); `capture` +2.474, `shift` +10.672 (slow) | S10 | met |
+| Hold, every corner | >= 0 | +0.233 ns slow, +0.143 typical, +0.052 fast, every mode | S10 | met |
+| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S10 | met |
+| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 96 = 8.59 (largest over the runs, `store_forward`; `workload` 103.90) | S10 | met |
+| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 58 (Specification, Functional floor); `make bench-floor` passes at 58 | `runs/synthesis.rst`, S10 | met |
+| Size | about 32,000 cells | 31,980 logic cells (33,698 with buffers, ties and pads) | S10 | met |
+| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items); port skew 0.173 ns | S10 | met |
+| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.322, `frx_clk` 0.256, `atx_clk` 0.257 ns, both edges together (slow); sign-off figure over every mode 0.368 ns | `make check-skew` in S10, S10 | met |
+| Clock network power (release 1.3) | at most 11.6 mW at full load | 9.630 mW (14.508 on L14) | `make check-idle-power` in S10 | met |
+| Clock latency (release 1.3) | largest rising latency of `clk` at most 2.8 ns, slow | 3.310 ns (3.555 on L14); sign-off figure 3.278 ns | `make check-skew` in S10, S10 | **missed** |
+| Clock slew at the registers | at most 150 ps, typical | 92.3 ps | S10 | met |
+| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,098, 2,097, 2,097 and 2,098 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S10, `make check-scan` in S10 | met |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.19% (own check) | `make check-utilization` in S10, S10 | met |
 | Pads | 84, sides as planned, one supply pair a side | 84 placed; pad table in `doc/integration.rst` | CI floorplan check | met |
-| Static IR drop | <= 1.6% at full-load power | 0.196% (2.35 mV) at 91.3 mW | S9 | met |
-| Idle power | idle standard-cell power <= 15% of full load | 2.758 mW against 22.721 mW, 12.14% (the aim of 10% is not reached) | `make check-idle-power` in S9, `runs/power.rst` | met |
-| Decap | >= 60% of the free row area after spares | 82.8% | `make check-decap` in S9 | met |
-| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.07%; farthest cell 209.0 um; map `runs/spare_map.csv` | `make check-spares` in S9 | met |
-| Fill and density | density rules on every layer | no density marker | S9 DRC | met |
-| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S9, `make check-antenna-strict` in S9 | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S9 | met |
-| DRC | clean | kit deck, main rules and density: clean | S9 | met; the extra rules, run by hand (D2 on L15), break the recommended rule `Pad.kR` at the bond pads (open) |
-| LVS | clean | 23 of 23 items | S9 | met |
-| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 58 bytes; the runs took 70 s in S9, 65 s in RL1 and 66 s in M3, where other runs shared the machine (59 s in S9, 55 s in S7, guide 40 s) | S9, M3 | met; time over the guide (open) |
-| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S9 | met |
-| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S9, `runs/bist.rst` | met |
-| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S9 | met |
-| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S9, CI | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 90% (18 of 20); mutant 21 caught by `store_forward`; survivors 18, 23, 24 and 31 each have an own check (`tests/README.rst`) | S9, M3, `runs/signoff.rst` | met |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.9% of branches | S9 | met |
-| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 13 of 13 | S9 | met |
+| Static IR drop | <= 1.6% at full-load power | 0.196% (2.35 mV) at 91.3 mW | S10 | met |
+| Idle power | idle standard-cell power <= 15% of full load | 2.758 mW against 22.721 mW, 12.14% (the aim of 10% is not reached) | `make check-idle-power` in S10, `runs/power.rst` | met |
+| Decap | >= 60% of the free row area after spares | 82.8% | `make check-decap` in S10 | met |
+| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.07%; farthest cell 209.0 um; map `runs/spare_map.csv` | `make check-spares` in S10 | met |
+| Fill and density | density rules on every layer | no density marker | S10 DRC | met |
+| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S10, `make check-antenna-strict` in S10 | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S10 | met |
+| DRC | clean | kit deck, main rules and density: clean | S10 | met; the full deck with its extra rules, run by hand on the same GDS (D3), finds nothing in the project's own shapes (`Pad.kR` 12,096 in D2, 0 now) |
+| LVS | clean | 23 of 23 items | S10 | met |
+| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 58 bytes; the runs took 66 s in S10, 70 s in S9, 65 s in RL1 and 66 s in M3, where other runs shared the machine (59 s in S8, 55 s in S7, guide 40 s) | S10, M3 | met; time over the guide (open) |
+| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S10 | met |
+| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S10, `runs/bist.rst` | met |
+| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S10 | met |
+| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S10, CI | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 90% (18 of 20); mutant 21 caught by `store_forward`; survivors 18, 23, 24 and 31 each have an own check (`tests/README.rst`) | S10, M3, `runs/signoff.rst` | met |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.9% of branches | S10 | met |
+| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 13 of 13 | S10 | met |
 
 ## Status
 
@@ -244,8 +305,10 @@ FP-2, R3-1 to R3-5 and N3-1 to N3-16); the reference model and the
 testbench, with a run for every review finding that had none (N3-1, N3-2,
 SF-1, SF-2, SF-6); the flow to the merged GDS; the hand-off views; in
 release 1.3, the clock network's power at full load (9.630 mW against the
-aim of 11.6 mW); and in release 1.4, the mutant score (26 of 30) and the
-whole sign-off, `SIGNOFF PASS` in run S9.
+aim of 11.6 mW); in release 1.4, the mutant score (26 of 30) and the
+whole sign-off, `SIGNOFF PASS` in run S9; and in release 1.5, bond pads
+without TopVia2 under the opening (`Pad.kR` 0 in run D3), signed off in
+runs S10 and RL2.
 
 Open (`signoff/pending`, one row each):
 
@@ -262,15 +325,7 @@ Open (`signoff/pending`, one row each):
 - Idle power meets 15% but not the aim of 10% (12.14%): the ungated branch
   of the core clock, the receive port trees, the ingress ports and the timer
   scans run on every cycle (`runs/power.rst`).
-- The kit's full DRC deck with its extra rules, which the sign-off DRC
-  leaves out at this size, breaks the recommended rule `Pad.kR` at the
-  bond pads. On L14 it broke `Pad.kR` 12,096 times: each of the 84 bond
-  pads, taken from the platform's `bondpad_70x70`, holds 144 TopVia2 cuts
-  under its opening. A bond pad without them would clear it, and the
-  layout has not been changed. Run D2 found the same markers on L15. The
-  other markers lie inside the kit's own cells, which the sign-off DRC
-  takes as black boxes.
-- The bench runs take 65 to 70 s by the sign-off command's count, with
+- The bench runs take 65 to 72 s by the sign-off command's count, with
   other runs on the machine, against its guide of 40 s (59 s in S8); the
   zero-header bursts of release 1.4 add 2.3 to 2.7 s. No run was shortened.
 - The receive staging buffers are not fenced beside their pads: the region
@@ -284,6 +339,11 @@ Open (`signoff/pending`, one row each):
   folds 1 to 3, drawn gaps together with resets or a full FIFO, and cells
   on VP 0 with other gap arrangements.
 
+The kit's full deck with its extra rules, which the sign-off DRC leaves out
+at this size, still finds 7,516 off-grid Metal1 pin shapes and 5 `M2.c1`
+markers inside the kit's own SRAM macros and pads (runs D2 and D3). They
+are the kit's layouts, which the project does not change.
+
 ## Building
 
 The whole build runs from this checkout with the installed tools and the
@@ -296,6 +356,7 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 | `make flow-cts`, `make flow-groute`, `make flow-droute` | clock tree, global route, detailed route with decap and fill |
 | `make flow-gds` | the merged GDS with bond pads, seal ring and fill, and its picture |
 | `make flow-picture` | the placed picture |
+| `make check-gds-xor GDS_BEFORE=FILE` | compares the merged GDS with an earlier one cell by cell and layer by layer; differences may lie only on Passiv and the cuts Via2 to TopVia2, inside the 84 bond-pad boxes (`make check-gds-xor-moved` shows it failing on a moved wire) |
 | `make tests` | the four-state reset test on the RTL, the scan shift test on the placed netlist and the mutant tests (`tests/README.rst`): mutant 21 at the ingress unit and in the chip bench, and the own checks of survivors 18, 23, 24 and 31 |
 | `make bench-assert`, `make bench-floor` | every bench run with the design's assertions on, at 64 staged bytes and at the 58-byte floor |
 | `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares, TopMetal2 spacing and the strict antenna deck |
