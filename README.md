@@ -68,9 +68,9 @@ DRC and LVS on the new GDS among them, and every project check of `make
 signoff` passes with the figures of S9. `signoff run --release` then ran
 on the same checkout and build, with the `drc-pad-kr` row still listed
 (run RL2, 46 minutes). **RL2 ended in `SIGNOFF PASS` with the release bars
-applied, so release 1.5 is signed off.** The row left after D3, in commit
-69ffe2b, which changes only `signoff/pending`. The later commits change
-documents and run records. CI (`bash .ci/run` with an empty home) passed
+applied, so release 1.5 is signed off.** The row left after D3 (commit
+69ffe2b). The later commits change documents, run records and the wording
+of a row in `signoff/pending`. CI (`bash .ci/run` with an empty home) passed
 on a clean checkout of 1720efc in 19 minutes.
 
 The picture, the hand-off views and their checksums come from S10's
