@@ -71,7 +71,7 @@ on the same checkout and build, with the `drc-pad-kr` row still listed
 applied, so release 1.5 is signed off.** The row left after D3 (commit
 69ffe2b). The later commits change documents, run records and the wording
 of a row in `signoff/pending`. CI (`bash .ci/run` with an empty home) passed
-on a clean checkout of 1720efc in 19 minutes.
+on clean checkouts of 1720efc (19 minutes) and 2260916 (18 minutes).
 
 The picture, the hand-off views and their checksums come from S10's
 build (`make handoff`). The spare map that S10 wrote equals the committed
