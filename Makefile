@@ -35,6 +35,9 @@ include tb/bench.mk
 # the project's own sign-off checks on the final layout
 -include $(sort $(wildcard checks/*.mk))
 
+# engineering change orders on the signed-off layout
+include eco/eco.mk
+
 # the layout starts from this checkout's synthesis
 $(FLOW_BUILD)/1_floorplan.sum: $(SYNTH_NETLIST)
 
