@@ -6,7 +6,8 @@ work. Each finding came with a failing case, and the plan was fixed as the
 table states. A second review of the plan gave five more cases, numbered R2-1
 to R2-5, which were then checked against the Interface specification. Bench
 runs are named as in Verification (Runs). Timing, power and floorplan
-checks are named by what they measure, and run records by their titles.
+checks are named by what they measure, and run records by their titles. The reviews of later changes follow in parts of
+their own, the last for ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -502,3 +503,94 @@ to N3-16.
      - Fixed in the Interface specification: nothing of an idle cell is
        staged.
      - ``idle``
+
+Review of ECO 1
+---------------
+
+ECO 1 makes layout revision 2 (Specification, Layout revisions), a change of
+function after sign-off on the spare cells of L15. Its plan was reviewed from
+the requirements and the plan alone by working concrete cases through it. The
+findings were checked against the plan and the RTL facts that it states, and
+the plan was fixed as the table states. The bench runs named here belong to the ECO 1 bench, which runs the
+patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1-1
+     - The stamp, taken when the response queue takes an event, was meant to
+       time and order changes of state. The queue takes an event only when
+       it is empty, so stamps can only follow arrival order. A ``tx`` LOC of
+       tick 38 and an ``rx`` AIS of tick 40 that wait behind a response
+       until tick 45 are both stamped 45 or 46.
+     - serious
+     - Fixed in the specification. Byte 5 is the tick of report, an upper
+       bound on the tick of the change that any wait for ``arx`` leaves
+       true, and no order beyond arrival is claimed. A stamp at the change
+       would need a context field, and no bit of the 64-bit entry is free,
+       so no metal-only change can give one.
+     - ``stamp_held`` (queue held by responses across a tick boundary, and
+       ``arx_ready`` held low), and the report window checked on every event
+       cell of every run of the ECO 1 bench
+   * - E1-2
+     - A select between the two directions' ticks always gives the receive
+       tick, because both timer scans leave the one functional reset and
+       count the same ``TICK_SLOTS``. Its eight selects and eight long wires
+       through an opening would serve no function and leave a mutant that no
+       test can kill.
+     - moderate
+     - Fixed in the specification and the patch. The Interface specification
+       states that one count serves both directions, and the stamp is taken
+       from the receive scan alone.
+     - ``stamp_both_directions`` (events of both directions offered in one
+       cycle, away from a tick boundary, carry the same stamp)
+   * - E1-3
+     - Sixteen selects need sixteen ``mux2_1`` spares, one a group, and only
+       about six groups lie within 250 um of the east end of the spine. Ten
+       selects would sit 400 to 800 um away, and a select net spread over
+       eight groups would drive about 1.5 mm of wire (0.3 pF) from a cell
+       sized for a local load.
+     - serious
+     - Fixed in the plan. With one tick each bit takes one select, a group
+       takes at most two bits, and before routing the ECO script lists the
+       new nets of each chosen group with length, load and slow-corner slew
+       against the limits of the constraints.
+     - the "ECO 1" run record (chosen spare groups, new nets' length, load and
+       slow-corner slew against the constraints' limits), and the electrical
+       and timing checks of the ECO 1 sign-off configuration
+   * - E1-4
+     - The frozen table and the GDS comparison judge ECO 1 against the same
+       rebuild of L15. A rebuild one site off release 1.5, from a new tool
+       version or another thread count, passes both, while the new metal
+       masks no longer fit the base layers already made.
+     - serious
+     - Fixed in the flow. Fingerprints of release 1.5 (the routed DEF's
+       checksum and a digest of the merged GDS by cell and layer, without
+       dates) are committed with the ECO. ``make signoff`` holds the rebuild
+       to them before ECO 1 is built, and holds ECO 1's GDS to the digest on
+       every layer that the ECO does not name.
+     - ``make check-release-1.5`` in ``make signoff`` (routed DEF checksum and
+       date-free GDS digest of release 1.5), seen to fail on changed copies
+       by ``make check-release-1.5-changed``, and ``make check-eco-digest`` on
+       the GDS of ECO 1
+   * - E1-5
+     - The stamp was defined by an internal take cycle, which moves with
+       queue occupancy, turns and the scan's position. At ``TICK_SLOTS`` 24 a
+       model three cycles off disagrees on about one event in 300 near a tick
+       boundary, and a bench that accepts any stamp checks nothing.
+     - moderate
+     - Fixed in the specification. The Interface specification gives a
+       window that the pins show, from the tick of the first scan pass that
+       can see the change to the tick in which the event cell's first byte
+       leaves ``arx`` (modulo 256), and the cycle in which tick 0 starts
+       after the functional reset. The model keeps the tick exactly.
+     - ``stamp_tick_edges`` (a take in the last and in the first cycle of a
+       tick, and a response pushed in the take cycle), ``stamp_wrap`` (the
+       wrap past 255 at ``TICK_SLOTS`` 24), ``stamp_after_reset`` (the tick
+       after a chip reset and after MBIST), and the model's exact tick

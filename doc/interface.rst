@@ -7,7 +7,8 @@ ATM layer device. The receive direction takes cells from framer receive
 from ATM-layer transmit (``atx``) to framer transmit (``ftx``). This document
 gives everything that can be seen at the pins: the cell ports, the cell
 formats, the configuration commands, the registers, the resets and the test
-modes. All numbers that verification needs are given here once.
+modes. All numbers that verification needs are given here once. The document
+describes layout revision 2, which ``ID`` reports (Registers).
 
 Pins
 ----
@@ -571,11 +572,12 @@ received FPM cells.
 Timer scan
 ~~~~~~~~~~
 
-Each direction counts ticks of ``TICK_SLOTS`` times 80 core cycles. At the
-start of each tick its timer scan visits every provisioned connection once,
-starting at the first connection whose request was refused in the previous
-scan. A scan that has not finished when the next tick starts is counted in
-``RX_SCAN_OVERRUNS`` or ``TX_SCAN_OVERRUNS`` and finishes first. At tick T it:
+Each direction counts ticks of ``TICK_SLOTS`` times 80 core cycles, as given
+under Tick count. At the start of each tick its timer scan visits every
+provisioned connection once, starting at the first connection whose request
+was refused in the previous scan. A scan that has not finished when the next
+tick starts is counted in ``RX_SCAN_OVERRUNS`` or ``TX_SCAN_OVERRUNS`` and
+finishes first. At tick T it:
 
 - declares LOC with ``cc_sink`` when T - ``rx_tick`` is 3 or more;
 - clears ``ais`` when T - ``ais_tick`` is 3 or more, and ``rdi`` likewise;
@@ -590,6 +592,53 @@ full. A refused CC or RDI request is tried again at the next tick; a scan
 after one with no refusal starts at connection 0. Tick differences
 are modulo 256, and the scan keeps every stamp within 8 ticks of T. LOC is
 cleared by the next user or CC cell.
+
+Tick count
+~~~~~~~~~~
+
+The tick count is 8 bits wide and wraps from 255 to 0. Both directions count
+on the ungated core clock from the same functional reset and with the same
+``TICK_SLOTS``, so their counts are equal in every cycle and one count serves
+both directions. A tick is a whole number of 80-cycle slots, and the slots
+are counted from the end of the functional reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Tick 0 starts with
+   * - ``rst_n`` rises, ``test_mode`` at 0
+     - edge 3, where edge 1 is the first rising edge of ``clk`` at which the
+       reset synchronizer sees ``rst_n`` high
+   * - an MBIST run
+     - the rising edge of ``clk`` 522 core cycles before the edge that raises
+       ``mbist_done``
+
+The reset synchronizer has two stages, so the chip reset ends at edge 2. The
+functional reset, which MBIST also holds, is released by one more register at
+edge 3, and the count first advances at edge 4. With ``TICK_SLOTS`` at N
+throughout, tick k starts at edge 3 + 80 x N x k and its count is k modulo
+256. At the reset value of 1,458, tick 1 starts at edge 116,643. Because
+``rst_n`` is asynchronous, a rise within the synchronizer's recovery time
+before an edge may be seen at that edge or at the next one.
+
+A chip reset and an MBIST run both reset the configuration handler and both
+directions, so the count restarts at 0 as after the functional reset. After
+MBIST the functional reset ends before the table clear, and ``mbist_done``
+rises once the clear is over. A ``PORT_RESET`` leaves the count alone.
+
+A ``TICK_SLOTS`` write moves no slot boundary. A tick ends with the first of
+its slots whose number, counted from 1, is at least the value of
+``TICK_SLOTS`` held in that slot's second-last cycle. A new value at or below
+the number of the slot in progress therefore ends the tick with that slot, or
+with the next one if the write falls in the slot's last cycle. A greater new
+value makes the tick in progress last that many slots, and every later tick
+lasts the new value times 80 cycles. The pins place the write only between the command's
+last byte on ``atx`` and its response's first byte on ``arx``. If the new
+value is greater than the number of the slot in progress when that first byte
+leaves, the tick in progress ends exactly after the new number of slots.
+Otherwise the pins place its end only at one of the slot boundaries from the
+command's last byte to one slot after the response's first byte.
 
 Cell order
 ~~~~~~~~~~
@@ -758,7 +807,8 @@ Alarm events
 
 An alarm event is a cell like a response, with byte 0 0xE0, byte 1 0, byte 2
 the direction (bit 4) and the event code (bits 3:0), bytes 3 and 4 the
-connection number, bytes 5 to 10 zero and 0x6A fill from byte 11.
+connection number, byte 5 the tick of report, bytes 6 to 10 zero and 0x6A
+fill from byte 11.
 
 .. list-table::
    :header-rows: 1
@@ -773,6 +823,27 @@ connection number, bytes 5 to 10 zero and 0x6A fill from byte 11.
      - LOC declared, cleared
    * - 7
      - loopback returned
+
+The tick of report is the tick count (Tick count) in the cycle in which the
+response queue takes the event. One count serves both directions, so events
+of both directions taken in one tick carry the same value.
+
+At the pins the tick of report lies, modulo 256, between the tick of the
+first scan pass that can see the change of state and the tick in which the
+event cell's first byte leaves ``arx``. A scan pass belongs to the tick in
+which it starts, and it sees a change when it reads the connection's context
+after the change was written. A state that the scan changes itself (LOC
+declared, AIS or RDI cleared) is seen by the pass that changes it. Between the
+two ends the event can wait for a free place in the queue, for its turn
+against the other direction, and for the receive builder and ``arx_ready``.
+The window holds while its two ends lie fewer than 256 ticks apart.
+
+A host can therefore conclude that the change of state happened no later than
+the tick of report, and that a change seen by a scan pass is reported in that
+pass's tick or later. The tick of report is not the tick of the change itself.
+It orders events no further than their arrival order, which the queue keeps
+anyway. After a wait of 256 ticks or more (256 ms at the reset value of
+``TICK_SLOTS``, 4.2 ms at 24 slots) the value is ambiguous.
 
 Registers
 ---------
@@ -791,8 +862,8 @@ are cleared by any ``REG_WRITE`` to them.
    * - 0x00
      - ``ID``
      - read
-     - 0x4F414D01
-     - device identifier
+     - 0x4F414D02
+     - device identifier; bits 7:0: layout revision
    * - 0x01
      - ``HASH_SEL``
      - read, write
@@ -900,6 +971,12 @@ counter whatever the value; an event counted in the same cycle is kept.
 Counts show two cycles after the event. Every register returns to its reset
 value after a chip reset and after an MBIST run, because both reset the
 configuration handler.
+
+The low byte of ``ID`` is the layout revision, which is raised with every
+change of function. It is 2 for layout revision 2. Layout revision 1, the
+layout of release 1.5, reads 0x4F414D01 and sends byte 5 of every alarm event
+as zero. A host tells the two layouts apart by a ``REG_READ`` of ``ID``, and
+takes byte 5 as the tick of report only where the revision reads 2.
 
 Resets
 ------
