@@ -23,3 +23,52 @@ eco1-bench: eco1-source
 # the ECO's bench on the base rtl, where each new check must fail
 eco1-base-source:
 	$(PYTHON) eco/copy.py --patches $(ECO1_PATCHES) --out $(ECO1_BUILD)_base --skip rtl.patch
+
+# the ECO stage on L15's routed database
+ECO1_FLOW := $(ECO1_BUILD)/flow
+ECO1_BASE := $(FLOW_BUILD)/5_droute
+ECO1_SYNTH := $(ECO1_BUILD)/synth/$(TOP).v
+
+# Scan is stitched in the layout only, so its enable is held and the chain
+# tails are left out of the comparison.
+ECO1_PATCH_ARGS := --hold pad_scan_en/p2c=0 --ignore 'pad_scan_out_*'
+
+$(ECO1_FLOW)/eco_plan.sum: FORCE
+	@mkdir -p $(ECO1_FLOW)/reports
+	@sha256sum $(ECO1_BASE).v $(ECO1_BASE).def $(ECO1_SYNTH) flow/eco_patch.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The base must be release 1.5's layout, or the new masks would not fit the
+# base layers already made.
+$(ECO1_FLOW)/eco_plan.tcl: $(ECO1_FLOW)/eco_plan.sum
+	$(MAKE) --no-print-directory check-release-1.5
+	$(PYTHON) flow/eco_patch.py --layout $(ECO1_BASE).v --changed $(ECO1_SYNTH) --def $(ECO1_BASE).def \
+	  --lib $(LIB_SLOW) $(ECO1_PATCH_ARGS) --tcl $@.new --report $(ECO1_FLOW)/reports/eco_plan.tsv \
+	  > $(ECO1_FLOW)/eco_plan.log 2>&1 || { tail -20 $(ECO1_FLOW)/eco_plan.log; exit 1; }
+	mv $@.new $@
+	cat $(ECO1_FLOW)/eco_plan.log
+
+$(ECO1_FLOW)/5_droute.sum: $(ECO1_FLOW)/eco_plan.tcl FORCE
+	@sha256sum $(ECO1_FLOW)/eco_plan.tcl $(ECO1_BASE).def $(FLOW_SDC_FILES) flow/setup.tcl flow/late_setup.tcl \
+	  flow/eco_route.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_FLOW)/5_droute.odb: private THREADS = 8
+$(ECO1_FLOW)/5_droute.odb: $(ECO1_FLOW)/5_droute.sum
+	$(FLOW_LATE_ENV) FLOW_REPORTS=$(ECO1_FLOW)/reports ECO_REPORTS=$(ECO1_FLOW)/reports ECO_BASE=$(ECO1_BASE) \
+	  ECO_PLAN=$(ECO1_FLOW)/eco_plan.tcl ECO_OUT=$(ECO1_FLOW)/5_droute \
+	  $(PNR) flow/eco_route.tcl > $(ECO1_FLOW)/5_droute.log 2>&1 || { tail -20 $(ECO1_FLOW)/5_droute.log; exit 1; }
+	grep -h 'Number of violations' $(ECO1_FLOW)/5_droute.log | tail -1 | sed 's/.*= *\([0-9]*\).*/router violations \1/' \
+	  >> $(ECO1_FLOW)/reports/eco_checks.txt
+	cat $(ECO1_FLOW)/reports/eco_checks.txt
+	$(FLOW_ROUTE_CHECK) $(ECO1_FLOW)/reports/eco_checks.txt || { rm -f $@; exit 1; }
+
+.PHONY: eco1-plan eco1-route eco1-gds
+eco1-plan: eco1-synth
+	$(MAKE) --no-print-directory $(ECO1_FLOW)/eco_plan.tcl
+
+eco1-route: eco1-plan
+	$(MAKE) --no-print-directory $(ECO1_FLOW)/5_droute.odb
+
+eco1-gds: eco1-route
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) $(ECO1_FLOW)/6_final.gds
