@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--share", nargs=2, type=float, default=(0.8, 1.5), help="band of spare cells in %% of logic")
     parser.add_argument("--distance", type=float, default=250.0, help="um from any cell to its nearest group")
+    parser.add_argument("--allow-used", action="store_true", help="an ECO layout: fully wired spare cells count as used")
     args = parser.parse_args()
 
     for path in [args.def_file] + args.lef:
@@ -130,19 +131,27 @@ def main():
             else:
                 spare_names.append(members[role])
 
-    # inputs tied, outputs open
+    # free cells have every input tied and the output open; after an ECO a
+    # used cell drives a net and may keep some inputs tied
+    used = set()
     for name in spare_names:
         master = masters[cells[name][0]]
+        untied = []
         for pin in master["inputs"]:
             net = net_of.get((name, pin))
             tied = net is not None and any(
                 cells.get(inst, ("",))[0].startswith("sg13g2_tie") for inst, _pin in net_pins[net] if inst != name)
             if not tied:
-                problems.append("%s/%s is not tied" % (name, pin))
-        for pin in master["outputs"]:
-            net = net_of.get((name, pin))
-            if net is not None and len(net_pins[net]) > 1:
-                problems.append("%s/%s drives %s" % (name, pin, net))
+                untied.append(pin)
+        driving = [pin for pin in master["outputs"]
+                   if net_of.get((name, pin)) is not None and len(net_pins[net_of[(name, pin)]]) > 1]
+        if not untied and not driving:
+            continue
+        if args.allow_used and driving and all(net_of.get((name, pin)) is not None for pin in master["inputs"]):
+            used.add(name)
+            continue
+        problems += ["%s/%s is not tied" % (name, pin) for pin in untied]
+        problems += ["%s/%s drives %s" % (name, pin, net_of[(name, pin)]) for pin in driving]
 
     # share of the logic instances
     logic = [n for n, c in cells.items()
@@ -155,6 +164,8 @@ def main():
     centres = []
     for key, members in sorted(groups.items()):
         points = [(cells[n][1] + cells[n][3] / 2, cells[n][2] + cells[n][4] / 2) for r, n in members.items() if r in ROLES]
+        if all(n in used for r, n in members.items() if r in ROLES):
+            continue
         if points:
             centres.append((key, sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
     spread = max(abs(cells[n][1] + cells[n][3] / 2 - cx) + abs(cells[n][2] + cells[n][4] / 2 - cy)
@@ -178,17 +189,20 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.map)), exist_ok=True)
     with open(args.map, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["group", "tile_column", "tile_row", "cell", "master", "role", "x_um", "y_um"])
+        writer.writerow(["group", "tile_column", "tile_row", "cell", "master", "role", "x_um", "y_um", "state"])
         for key, members in sorted(groups.items()):
             for role in list(ROLES) + sorted(r for r in members if r not in ROLES):
                 if role in members:
                     name = members[role]
                     writer.writerow(["spare_x%d_y%d" % key, key[0], key[1], name, cells[name][0],
-                                     role if role in ROLES else "tie", "%.2f" % cells[name][1], "%.2f" % cells[name][2]])
+                                     role if role in ROLES else "tie", "%.2f" % cells[name][1], "%.2f" % cells[name][2],
+                                     "used" if name in used else "free"])
 
     summary = ("%d groups, %d spare cells of %d logic instances (%.2f %%, band %.1f to %.1f %%), "
                "farthest cell %.1f um from a group (limit %.0f um), group spread %.1f um") % (
         len(groups), len(spare_names), len(logic), share, args.share[0], args.share[1], worst[0], args.distance, spread)
+    summary += ", %d cells used in %d groups, distance over the %d groups with a free cell" % (
+        len(used), len({GROUP.match(n).group(1, 2) for n in used}), len(centres))
     lines = ["layout: %s" % args.def_file, "map: %s" % args.map, summary,
              "farthest cell: %s, nearest group spare_x%d_y%d" % (worst[1], worst[2][0], worst[2][1])]
     lines += ["problem: %s" % p for p in problems[:50]]

@@ -72,3 +72,36 @@ eco1-route: eco1-plan
 
 eco1-gds: eco1-route
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) $(ECO1_FLOW)/6_final.gds
+
+# the project's own checks on ECO 1's layout, as on L15's: the copy's bench,
+# the copy's rtl for the unknown-state check, and the ECO's final netlist,
+# database and GDS for the rest
+ECO1_L15_FLOW := $(FLOW_BUILD)
+ECO1_CHECK_VARS = FLOW_BUILD=$(ECO1_FLOW) FINAL_PLAN=$(ECO1_L15_FLOW)/floorplan_plan.tcl \
+	CHECKS_BUILD=$(ECO1_BUILD)/checks POWER_BUILD=$(ECO1_BUILD)/checks/power BIST_BUILD=$(ECO1_BUILD)/checks/bist \
+	SPARES_ARGS=--allow-used
+ECO1_LAYOUT_CHECKS := check-bist check-skew check-utilization check-idle-power check-decap check-spares \
+	check-topmetal2 check-antenna-strict
+ECO1_LAYERS := 8/0 8/22 19/0 10/0 10/22 29/0 30/0 30/22 49/0 50/0 50/22 66/0 67/0 67/22
+
+.PHONY: eco1-checks eco1-bench-assert eco1-bench-floor eco1-xprop eco1-scan eco1-digest
+
+eco1-bench-assert: eco1-source
+	$(PYTHON) $(ECO1_SRC)/tb/run_bench.py --build $(ECO1_BUILD)/bench_assert
+
+eco1-bench-floor: eco1-source
+	$(PYTHON) $(ECO1_SRC)/tb/run_bench.py --build $(ECO1_BUILD)/bench_floor --stage-bytes $(BENCH_FLOOR_BYTES)
+
+eco1-xprop: eco1-source
+	$(MAKE) --no-print-directory test-xprop TESTS_BUILD=$(ECO1_BUILD)/tests XPROP_RTL_FILES="$(ECO1_RTL_FILES)"
+
+eco1-scan:
+	$(MAKE) --no-print-directory test-scan TESTS_BUILD=$(ECO1_BUILD)/tests SCAN_NETLIST=$(ECO1_FLOW)/5_droute.v \
+	  SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.txt
+
+# every layer that the ECO leaves is release 1.5's, cell by cell
+eco1-digest:
+	$(MAKE) --no-print-directory check-eco-digest ECO_GDS=$(ECO1_FLOW)/6_final.gds ECO_LAYERS="$(ECO1_LAYERS)"
+
+eco1-checks: eco1-bench-assert eco1-bench-floor eco1-xprop eco1-scan eco1-digest
+	$(MAKE) --no-print-directory -k $(ECO1_CHECK_VARS) $(ECO1_LAYOUT_CHECKS)

@@ -38,16 +38,28 @@ if {[cell_masters $block] ne $cells_before} {
   error "eco: a cell was added, removed, moved, resized or given another master"
 }
 
-# every new or touched net against the limits at the slow corner, before
-# detailed routing
-estimate_parasitics -global_routing
-report_wire_length -net $eco_nets -global_route -summary > $reports/eco_global_length.txt
-set handle [open $reports/eco_nets_global.txt w]
-foreach name $eco_nets {
-  puts $handle "## $name"
-  puts $handle [report_net -digits 4 [get_nets $name]]
+# length, load and worst slew of each touched net at the slow corner
+proc report_eco_nets {names file} {
+  set handle [open $file w]
+  puts $handle "net\tdriver\tloads\tpin_cap_pf\twire_cap_pf\tworst_slew_ns"
+  foreach name $names {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set slew 0.0
+    foreach pin [concat $driver $loads] {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    puts $handle [format "%s\t%s\t%d\t%.4f\t%.4f\t%.3f" [get_full_name $net] [get_full_name $driver] [llength $loads] \
+      [get_property $net pin_capacitance] [get_property $net wire_capacitance] $slew]
+  }
+  close $handle
 }
-close $handle
+
+# every touched net against the limits before detailed routing
+estimate_parasitics -global_routing
+report_wire_length -net $eco_nets -global_route -file $reports/eco_length_global.txt
+report_eco_nets $eco_nets $reports/eco_nets_global.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_global.txt
 report_checks -path_delay max -group_path_count 5 -through [get_nets $eco_nets] -format full_clock_expanded \
   > $reports/eco_paths_global.txt
@@ -58,6 +70,10 @@ detailed_route -output_drc $reports/eco_droute_drc.rpt -bottom_routing_layer Met
 if {[cell_masters $block] ne $cells_before} {
   error "eco: detailed routing added, removed, moved or resized a cell"
 }
+report_wire_length -net $eco_nets -detailed_route -file $reports/eco_length_routed.txt
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+report_eco_nets $eco_nets $reports/eco_nets_routed.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_routed.txt
 set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
 set handle [open $reports/eco_checks.txt w]
 puts $handle "antenna violations $antenna_count"
