@@ -41,7 +41,7 @@ include eco/eco.mk
 # the layout starts from this checkout's synthesis
 $(FLOW_BUILD)/1_floorplan.sum: $(SYNTH_NETLIST)
 
-.PHONY: handoff signoff-checks check-scan flow-final tools-present synth equivalence equivalence-placed cases bench signoff early ci ci-bench ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: handoff signoff-checks check-scan flow-final ci-eco1-bench tools-present synth equivalence equivalence-placed cases bench signoff early ci ci-bench ci-place ci-equivalence ci-early ci-floorplan
 
 synth: $(SYNTH_NETLIST)
 
@@ -68,10 +68,19 @@ flow-final: flow-droute flow-gds
 SIGNOFF_CHECKS := bench-assert bench-floor test-xprop check-scan check-bist check-skew check-utilization check-idle-power \
 	check-decap check-spares check-topmetal2 check-antenna-strict
 
+# ECO 1 is then built on L15 only if L15 is release 1.5's layout, and is
+# signed off with its own configuration and checked the same way.
 signoff: flow-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
+	if $(MAKE) check-release-1.5; then \
+	  $(MAKE) eco1-gds || status=1; \
+	  signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) -k eco1-checks || status=1; \
+	else \
+	  echo "signoff: ECO 1 not built, because the rebuilt layout is not release 1.5's"; status=1; \
+	fi; \
 	exit $$status
 
 signoff-checks: $(SIGNOFF_CHECKS)
@@ -79,7 +88,20 @@ signoff-checks: $(SIGNOFF_CHECKS)
 # hand-off views of the final layout, from the database that sign-off
 # judges: GDS, LEF, netlist and the SDC of each mode in one session, Liberty
 # and SPEF one corner a session
-HANDOFF_DIR ?= build/handoff
+# Release 1.6 hands off ECO 1's layout; RELEASE=1.5 gives L15's views.
+RELEASE ?= 1.6
+ifeq ($(RELEASE),1.5)
+HANDOFF_FLOW := $(FLOW_BUILD)
+else ifeq ($(RELEASE),1.6)
+HANDOFF_FLOW := $(ECO1_FLOW)
+else
+$(error RELEASE is 1.5 or 1.6, not $(RELEASE))
+endif
+HANDOFF_ODB := $(HANDOFF_FLOW)/5_droute.odb
+HANDOFF_DEF := $(HANDOFF_FLOW)/5_droute.def
+HANDOFF_NETLIST := $(HANDOFF_FLOW)/5_droute.v
+HANDOFF_GDS := $(HANDOFF_FLOW)/6_final.gds
+HANDOFF_DIR ?= build/handoff/$(RELEASE)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_LIBS_common = $(LIB_SLOW)
@@ -91,12 +113,12 @@ HANDOFF_COMMON := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_BY_CORNER := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_COMMON) $(HANDOFF_BY_CORNER)
-HANDOFF_INPUTS := $(FINAL_ODB) flow/handoff.tcl flow/setup.tcl flow/late_setup.tcl $(SDC_FILES)
+HANDOFF_INPUTS := $(HANDOFF_ODB) flow/handoff.tcl flow/setup.tcl flow/late_setup.tcl $(SDC_FILES)
 
 # $(call handoff_session,CORNER,VIEWS)
 define handoff_session
 mkdir -p $(HANDOFF_DIR)
-FLOW_DIR=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(basename $(FINAL_ODB)) \
+FLOW_DIR=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(basename $(HANDOFF_ODB)) \
 HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_MODES="$(HANDOFF_MODES)" \
 HANDOFF_SDC_DIR=$(dir $(FLOW_SDC)) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).log 2>&1 \
   || { tail -20 $(HANDOFF_DIR)/$(1).log; rm -f $(2); exit 1; }
@@ -107,20 +129,20 @@ endef
 
 handoff: check-pad-table $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > views.sha256
-	sha256sum $(FINAL_DEF) $(FINAL_GDS) > $(HANDOFF_DIR)/layout.sha256
+	sha256sum $(HANDOFF_DEF) $(HANDOFF_GDS) > $(HANDOFF_DIR)/layout.sha256
 	ls -l $(HANDOFF_VIEWS)
 
 # The hand-off netlist must be the flow's final netlist, which the BIST
 # simulation reads, so a difference stops the hand-off.
 $(HANDOFF_COMMON) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,common,$(HANDOFF_COMMON))
-	cmp -s $(HANDOFF_DIR)/$(TOP).v $(FINAL_NETLIST) \
-	  || { echo "handoff: $(HANDOFF_DIR)/$(TOP).v differs from $(FINAL_NETLIST)"; rm -f $(HANDOFF_COMMON); exit 1; }
+	cmp -s $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_NETLIST) \
+	  || { echo "handoff: $(HANDOFF_DIR)/$(TOP).v differs from $(HANDOFF_NETLIST)"; rm -f $(HANDOFF_COMMON); exit 1; }
 
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_session,$*,$(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/$(TOP)_$*.spef)
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -142,10 +164,14 @@ early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # what CI runs
-ci: ci-bench bench-assert bench-floor ci-place ci-equivalence ci-early ci-floorplan tests
+ci: ci-bench ci-eco1-bench bench-assert bench-floor ci-place ci-equivalence ci-early ci-floorplan tests
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+
+# layout revision 2's patched copy, its bench and the lock
+ci-eco1-bench: eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS)
 
 # the placed design must be fully constrained, legal and supplied
 ci-place: flow-place

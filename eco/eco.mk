@@ -63,8 +63,15 @@ $(ECO1_FLOW)/5_droute.odb: $(ECO1_FLOW)/5_droute.sum
 	cat $(ECO1_FLOW)/reports/eco_checks.txt
 	$(FLOW_ROUTE_CHECK) $(ECO1_FLOW)/reports/eco_checks.txt || { rm -f $@; exit 1; }
 
-.PHONY: eco1-plan eco1-route eco1-gds
-eco1-plan: eco1-synth
+# the netlist comparison proves with z3, the one package beyond Python's own
+Z3_VERSION := 5.5.0.0
+
+.PHONY: eco1-plan eco1-route eco1-gds eco-python
+eco-python:
+	$(PYTHON) -c 'import z3' 2> /dev/null || $(PYTHON) -m pip install --quiet z3-solver==$(Z3_VERSION)
+	$(PYTHON) -c 'import z3; print("z3", z3.get_version_string())'
+
+eco1-plan: eco1-synth eco-python
 	$(MAKE) --no-print-directory $(ECO1_FLOW)/eco_plan.tcl
 
 eco1-route: eco1-plan
@@ -96,8 +103,7 @@ eco1-xprop: eco1-source
 	$(MAKE) --no-print-directory test-xprop TESTS_BUILD=$(ECO1_BUILD)/tests XPROP_RTL_FILES="$(ECO1_RTL_FILES)"
 
 eco1-scan:
-	$(MAKE) --no-print-directory test-scan TESTS_BUILD=$(ECO1_BUILD)/tests SCAN_NETLIST=$(ECO1_FLOW)/5_droute.v \
-	  SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.txt
+	$(MAKE) --no-print-directory test-scan TESTS_BUILD=$(ECO1_BUILD)/tests SCAN_NETLIST=$(ECO1_FLOW)/5_droute.v
 
 # every layer that the ECO leaves is release 1.5's, cell by cell
 eco1-digest:
