@@ -883,3 +883,269 @@ Not covered
   is never judged by a tick in that part of the run, so that a configuration
   or reserved cell refreshes no continuity of VP 0 is a reading that no run
   checks.
+
+Layout revision 2
+-----------------
+
+Layout revision 2 reads 0x4F414D02 from ``ID`` and carries the tick of
+report in byte 5 of every alarm event (Interface specification, Alarm
+events, Tick count and Registers). Its model, bench and runs are patches in
+``eco/eco1`` beside the RTL patch, and the frozen model, bench and cases stay
+as they are. ``make eco1-source`` applies every patch to a copy under
+``build/eco1/src`` and writes the copy's cases with its own model. ``make
+eco1-base-source`` applies them without the RTL patch, which gives the bench
+of revision 2 on the RTL of revision 1, where each new check must fail.
+
+The model reads ``ID`` as 0x4F414D02 and leaves byte 5 of each event open in
+its expected cell. For each event it also names the cells from whose last
+byte the report window opens (``events.hex`` beside the other run files).
+Whole cells are numbered on each port in the order sent, by the case writer
+and by the bench alike.
+
+Tick count at the pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps the tick count from what it drives and sees. Each chip reset
+or memory BIST run begins an epoch, whose tick 0 starts as below, and the
+slots are counted from that start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the pins
+     - Tick 0 starts
+   * - ``rst_n`` rises with ``test_mode`` at 0
+     - with the third rising edge of ``clk``, counting the first at or after
+       the rise; a rise within 1 ns before an edge gives two readings
+   * - ``mbist_done`` rises
+     - 522 cycles before the edge that raised it
+   * - ``rst_n`` rises with ``test_mode`` at 1, or ``mbist_start`` rises
+     - not known until the next of the above
+
+The bench reads every configuration cell that it sends on ``atx`` and matches
+each response on ``arx`` to the oldest command of its opcode and tag, so
+that commands before it count as dropped. A ``TICK_SLOTS`` write is held
+from some cycle between the command's last byte and the response's first
+byte. Only the second-last cycle of each slot decides where a tick ends, so
+the write splits each reading of the epoch into one for each such cycle in
+that span that ends the tick in progress elsewhere. Where the new value is
+above the slot in progress, one reading remains. A write whose response
+never comes leaves the count unknown from its last byte, and an epoch keeps
+at most 64 readings.
+
+Report window
+~~~~~~~~~~~~~
+
+For every event cell the bench checks that bytes 6 to 10 are zero and that
+byte 5 equals, modulo 256, a tick between the window's two ends. The upper
+end is the tick of the core cycle in which the cell's first byte appears at
+the ``arx`` pins, which the bench knows exactly. The lower end comes from the
+model's causes. The expected cell leaves only byte 5 open, and a cell is
+decoded as a built cell only when the CRC-10 over the bytes received, byte 5
+among them, is good, so a stamp that the CRC-10 does not cover is an
+unexpected cell. Every event of an epoch must fit one reading of the tick
+count, a window must be shorter than 256 ticks, and stamps may not go back
+along ``arx``, because the response queue passes events in the order in
+which it took them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Window opens at the tick of the last byte of
+   * - AIS declared
+     - the AIS cell that set the state
+   * - AIS cleared
+     - the last AIS cell, plus 3 ticks, or the first user or CC cell after
+       it, whichever is earlier
+   * - RDI declared
+     - the RDI cell that set the state
+   * - RDI cleared
+     - the last RDI cell, plus 3 ticks
+   * - LOC declared
+     - the last user or CC cell of the connection, or its ``CONN_ADD``, plus
+       3 ticks
+   * - LOC cleared
+     - the first user or CC cell after the LOC
+   * - loopback returned
+     - the returned loopback cell
+
+The pins show the last byte of a cause, not the cycle in which the context
+is written or in which a scan pass reads it, so every lower end is taken
+conservatively and can lie up to two ticks below the exact one. Where a
+state changed more than once before its report, the window opens at the
+first change. A scan pass that has overrun its tick can see a change before
+the window opens, but no event is taken before its change, so the stamp is
+never below the lower end.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``stamp_tick_edges``
+     - ``TICK_SLOTS`` 25; 15 steps, one a tick: a loopback of connection 480
+       returns, ``arx_ready`` falls 1,000 cycles into the tick with four
+       register reads sent, so that the event waits from the connection's
+       scan visit about 1,450 cycles in, and ``arx_ready`` rises about 146
+       cycles before the next tick start; then 9 steps in which a register
+       read's first byte is captured 93 to 85 cycles before a tick start,
+       one cycle later each step, against the event of connection 0 taken
+       at its scan visit
+     - every window; one latency from take to first byte over the sweep,
+       with takes in the last and in the first cycle of a tick; a step whose
+       response leaves ahead of the event followed by one whose event leaves
+       first
+     - E1-5
+   * - ``stamp_after_reset``
+     - 12 chip resets and 3 memory BIST runs, each followed within tick 0 by
+       ``TICK_SLOTS`` 24, 25 or 26, connections 0 and 480 and a loopback of
+       each returned; connection 0's event is taken at its scan visit in
+       tick 1, connection 480's waits at a held ``arx`` and is taken next to
+       the start of tick 2
+     - every window, so stamps 1 and 2 after each reset; one latency from
+       take to first byte over the chip resets and the BIST runs together,
+       with takes in the last and in the first cycle of a tick
+     - E1-5
+   * - ``stamp_both_directions``
+     - connection 480 in both directions with a loopback returned in each;
+       two rounds taken at the scan visits, then four in which both events
+       wait behind a full queue until ``arx_ready`` rises 415 to 460 cycles
+       before a tick start, so that both directions offer an event in the
+       cycle in which the queue frees
+     - every window; six pairs of the two directions' events taken in one
+       tick, each pair with one stamp
+     - E1-2
+   * - ``stamp_held``
+     - ``arx_ready`` low with five register reads sent, one more than the
+       port, the builder and the queue keep; meanwhile a transmit LOC and,
+       a tick later, a receive AIS; ``arx_ready`` rises three ticks after
+       the AIS; later the AIS clears, a CC cell clears the LOC and the LOC
+       returns; last, a loopback event offered while ten back-to-back
+       register reads hold the queue across a tick start
+     - every window, up to five ticks wide; stamps that do not go back along
+       ``arx``; the response lost at the held queue equal to ``RSP_DROPS``
+     - E1-1
+   * - ``stamp_wrap``
+     - ``TICK_SLOTS`` 24 for 256 ticks; loopback events taken at their scan
+       visits in ticks 252 to 255, then two held in tick 255 and released
+       146 cycles before tick 256 starts
+     - every window, across the wrap; an event of tick 255 followed on
+       ``arx`` by one of tick 256, stamp 0
+     - wrap of the stamp
+
+Every run reads ``ID``, and every response to it must carry 0x4F414D02. The
+sign-off command takes twelve runs at most, and release 1.5 has twelve, so
+each new run follows a base run in one plusargs entry (``+test=commands
++then=stamp_tick_edges``). The bench finishes the first run's checks and then
+starts the second from its own files and its own chip reset. The base runs
+that carry them end with no cell in flight: ``commands``, ``reset_mid``,
+``fpm_order``, ``backpressure`` and ``store_forward``. ``tb/run_bench.py``
+still runs any case alone by its name.
+
+What the bench forces and what it sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The take happens inside the chip. The bench forces only what it drives: a
+chip reset released 4 ns after a clock edge, so that edge 1 is certain,
+``TICK_SLOTS`` values above the slot in progress, so that each tick end is
+exact, the first byte of a command captured 3 ns after a chosen core edge
+counted from a tick start, by moving the ``atx`` clock, and ``arx_ready``
+changed 0.3 of a cycle after a chosen edge. It sees the stamp, which names
+the tick of the take, the cycle in which each first byte leaves ``arx``, and
+the order of the cells.
+
+A take in the last or the first cycle of a tick is shown by a sweep in which
+the same four responses stand ahead of the event each time, so that its first
+byte leaves a fixed number of cycles D after the take. An event whose stamp
+names the tick of its first byte bounds D from above by that byte's cycle
+within the tick, and one whose stamp names the tick before bounds D from
+below by that cycle plus one. Where the bounds meet, the events at D - 1 were
+taken in the last cycle of a tick and those at D in the first. The
+specification does not fix the drain, which changes with the port depth, so
+the bench moves each release by the stamps that it has seen: an event taken in the tick of its first byte moves the next
+release 2 cycles earlier, one taken in the tick before moves it 2 cycles
+later, and after the first turn the step is 1 cycle. Successive tick starts
+of 25 or 26 slots meet ``arx_clk`` at each of its phases. The run prints D
+and the two counts, and fails where the bounds cross or a count is zero.
+Because one D must fit every step of a run, a tick 0 that starts a cycle off
+after a chip reset or after memory BIST shows in ``stamp_after_reset`` as
+crossing bounds.
+
+A response pushed in the cycle of a take is shown by the second part of
+``stamp_tick_edges``. The queue takes no event in a cycle in which a response
+is pushed, and the command moves one cycle a step while the take stays at the
+scan visit, so where the response leaves first in one step and the event in
+the next, the first step's response was pushed in the take cycle.
+
+Results
+~~~~~~~
+
+These runs were made with ``tb/run_bench.py`` of each copy on a shared
+machine with four threads, so the times are a guide only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Result
+     - Simulation time
+   * - revision 2
+     - every plusargs entry of the copy's ``design.json``
+     - 12 of 12 pass
+     - 217 s, of which ``backpressure`` with ``stamp_wrap`` 68 s
+   * - revision 2
+     - the five new runs alone
+     - 5 pass; D is 177 cycles in ``stamp_tick_edges`` and
+       ``stamp_after_reset``
+     - 61 s
+   * - revision 2, ``STAGE_BYTES`` 58
+     - the five new runs alone
+     - 5 pass; D is 168 cycles
+     - 65 s
+   * - revision 1
+     - every plusargs entry
+     - 2 of 12 pass (``workload`` and ``reset_min`` read no ``ID`` and see no
+       event); the others fail on ``ID`` or on a stamp outside its window
+     - 141 s
+   * - revision 1
+     - the five new runs alone
+     - 5 fail on ``ID``; with the model's ``ID`` set back to 0x4F414D01 they
+       fail on stamps outside their windows, sweep events taken more than a
+       tick before their first byte, no pair of one tick and no wrap
+     - 61 s
+
+The checks that revision 1 cannot reach were seen to fail on changed copies
+of the bench: bytes 6 to 10 read as 1, every second stamp lowered by one
+(stamps going back along ``arx``), tick 0 placed a cycle late after a chip
+reset and two cycles off after memory BIST (crossing bounds in
+``stamp_after_reset``), and the command sweep started 23 cycles later (no
+response pushed in a take cycle).
+
+Not covered in revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The take is never seen at the pins. The takes in the first and last cycle
+  of a tick rest on a fixed drain in each sweep, and a stamp taken one cycle
+  off in every step of a run moves D by one and passes.
+- The turn of two events offered in one cycle is printed, not checked,
+  because the pins do not show that two offers met. The six pairs of
+  ``stamp_both_directions`` left in one order when run alone and in the
+  other after ``store_forward``.
+- Lower window ends can lie up to two ticks below the exact ones.
+- ``TICK_SLOTS`` writes whose tick end the pins leave open (``fibre_cut``,
+  ``commands``) are judged against every reading, and no new run places a
+  take next to such an end.
+- The tick stamps of a context entry stay masked in ``CTX_READ`` responses.
+- The command sweep uses fixed offsets from a tick start, measured on
+  revision 2. A command path a few cycles longer or shorter misses the take,
+  and the run then fails.
+- ``stamp_wrap`` needs 256 ticks of at least 1,920 cycles, about 500,000
+  cycles, and takes more than a quarter of the bench time.
