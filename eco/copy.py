@@ -54,8 +54,8 @@ def prefixed_design(source, prefix):
     bench["data"] = [os.path.join(prefix, name) for name in bench["data"]]
     cases = os.path.join(prefix, "tests", "cases")
     bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
-    for key in ("spec", "model"):
-        design[key] = os.path.join(prefix, design[key])
+    # the specification is the project's own document, which describes both revisions
+    design["model"] = os.path.join(prefix, design["model"])
     return design
 
 

@@ -94,10 +94,10 @@ ECO1_LAYERS := 8/0 8/22 19/0 10/0 10/22 29/0 30/0 30/22 49/0 50/0 50/22 66/0 67/
 .PHONY: eco1-checks eco1-bench-assert eco1-bench-floor eco1-xprop eco1-scan eco1-digest
 
 eco1-bench-assert: eco1-source
-	$(PYTHON) $(ECO1_SRC)/tb/run_bench.py --build $(ECO1_BUILD)/bench_assert
+	$(PYTHON) $(ECO1_SRC)/tb/run_bench.py --build $(abspath $(ECO1_BUILD))/bench_assert
 
 eco1-bench-floor: eco1-source
-	$(PYTHON) $(ECO1_SRC)/tb/run_bench.py --build $(ECO1_BUILD)/bench_floor --stage-bytes $(BENCH_FLOOR_BYTES)
+	$(PYTHON) $(ECO1_SRC)/tb/run_bench.py --build $(abspath $(ECO1_BUILD))/bench_floor --stage-bytes $(BENCH_FLOOR_BYTES)
 
 eco1-xprop: eco1-source
 	$(MAKE) --no-print-directory test-xprop TESTS_BUILD=$(ECO1_BUILD)/tests XPROP_RTL_FILES="$(ECO1_RTL_FILES)"
