@@ -9,6 +9,11 @@ functions, cell formats, commands and registers are given in the Interface
 specification. These notes give what the package, board, tester and host
 need beyond that.
 
+Release 1.6 delivers layout revision 2 (ECO 1): layout L15 of release 1.5
+with a change of function made in the metal layers only, on its spare cells
+(Layout revisions). Every base layer, every cell and every place of L15 is
+kept.
+
 Figures name the run that made them. The routed layout is L15, built and
 judged by run S8 (``make signoff`` on a clean checkout, ``runs/signoff.rst``)
 and again by S9 and S10. It differs from layout L14 of runs S5 to S7 only in
@@ -24,10 +29,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/`` (``HANDOFF_DIR``). It first builds the final layout if it
+``build/handoff/1.6/`` (``HANDOFF_DIR``). It first builds the final layout if it
 is missing or out of date, and reads the same routed database that sign-off
-judges (``build/flow/5_droute.odb``, with its DEF and merged GDS). None of
-the views is committed.
+judges: ECO 1's ``build/eco1/flow/5_droute.odb``, with its DEF and merged
+GDS. ``make handoff RELEASE=1.5`` gives release 1.5's views of L15
+(``build/flow/``) in ``build/handoff/1.5/``. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +44,7 @@ the views is committed.
    * - GDS
      - ``varberga_oam.gds``
      - merged layout with pads, corners, I/O fillers, bond pads, seal ring
-       and fill, a copy of ``build/flow/6_final.gds``
+       and fill, a copy of the release's ``6_final.gds``
    * - LEF
      - ``varberga_oam.lef``
      - abstract of the die, with each port's pin on its pad cell's pin
@@ -530,8 +536,9 @@ to the host.
 
 A host sets the chip up in this order:
 
-1. ``REG_READ`` of ``ID`` (0x4F414D01) and ``STATUS``, which shows the table
-   clear done and each port out of reset.
+1. ``REG_READ`` of ``ID`` (0x4F414D02 for layout revision 2, 0x4F414D01 for
+   revision 1) and ``STATUS``, which shows the table clear done and each port
+   out of reset.
 2. ``REG_WRITE`` of ``HASH_SEL`` before any connection is added, and of
    ``TICK_SLOTS`` (1,458 gives 1 ms).
 3. ``CONN_ADD`` for each connection, which returns its connection number.
@@ -541,6 +548,19 @@ A host sets the chip up in this order:
 
 After a chip reset or an MBIST run every register is at its reset value and
 every table is empty, so the host must provision again.
+
+Layout revisions
+~~~~~~~~~~~~~~~~
+
+The low byte of ``ID`` is the layout revision. Layout revision 1 (release
+1.5) reads 0x4F414D01 and sends byte 5 of every alarm event as zero. Layout
+revision 2 (release 1.6) reads 0x4F414D02 and sends in byte 5 the tick of
+report, the tick in which the response queue took the event (Interface
+specification, Alarm events and Tick count). Every other function is the
+same. A host reads ``ID`` once after each reset, and takes byte 5 as a tick
+only where the revision reads 2. The stamp tells the host that the change of
+state happened no later than that tick. It does not order events beyond
+their arrival, and after a wait of 256 ticks or more it is ambiguous.
 
 Cell port timing
 ----------------
@@ -704,8 +724,17 @@ sg13g2_nand2_1, sg13g2_nor2_1 and sg13g2_a21oi_1, with its inputs on two tie
 cells and the flip-flop's clock tied low.
 
 The spare-cell map ``runs/spare_map.csv`` gives each spare cell's group,
-tile, instance, master, role and place in um. ``checks/spares.py``
-(``make check-spares``) writes it from the final DEF, measures the distance
-from every cell to its nearest group, and fails when either rule is missed.
-In run S8 it found 100 groups of 500 cells, 1.07% of 46,806 logic
-instances, and the farthest cell 209.0 um from a group.
+tile, instance, master, role, place in um and state, free or used.
+``checks/spares.py`` (``make check-spares``) writes it from the final DEF,
+measures the distance from every cell to its nearest group with a free
+cell, and fails when either rule is missed. In run S8 it found 100 groups of
+500 cells, 1.07% of 46,806 logic instances, and the farthest cell 209.0 um
+from a group.
+
+ECO 1 used 14 cells in six groups near the configuration handler (six
+``sg13g2_mux2_1``, four ``sg13g2_a21oi_1`` and four ``sg13g2_nand2_1``), and
+its map ``runs/spare_map_eco1.csv`` marks them used. Every group keeps free
+cells, and the farthest cell is still 209.0 um from a group with a free cell
+(run C1 in the ECO 1 run record). On an ECO layout the check
+(``SPARES_ARGS=--allow-used``) takes a fully wired spare as used and any
+other wiring of a spare as a fault.
