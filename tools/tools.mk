@@ -17,6 +17,10 @@ KLAYOUT ?= klayout
 # (runs/cts.rst, runs K1 and K2, tree reports A1 and A2).
 PNR_TREE_LIMITS ?= -max_skew 0.45 -may_skew 0.1
 
+# laypnr's detailed router cures antennas with metal bridges alone under
+# -bridge_antennas, so an ECO on spare cells adds no diode
+PNR_ECO_ROUTE_ARGS ?= -bridge_antennas
+
 # laypnr reads no Python, so odb scripts in Python run in OpenROAD on a DEF
 PNR_PY ?= openroad -python -threads $(THREADS) -no_splash -exit
 
