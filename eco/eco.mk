@@ -50,13 +50,13 @@ $(ECO1_FLOW)/eco_plan.tcl: $(ECO1_FLOW)/eco_plan.sum
 
 $(ECO1_FLOW)/5_droute.sum: $(ECO1_FLOW)/eco_plan.tcl FORCE
 	@sha256sum $(ECO1_FLOW)/eco_plan.tcl $(ECO1_BASE).def $(FLOW_SDC_FILES) flow/setup.tcl flow/late_setup.tcl \
-	  flow/eco_route.tcl > $@.new
+	  flow/eco_route.tcl tools/tools.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_FLOW)/5_droute.odb: private THREADS = 8
 $(ECO1_FLOW)/5_droute.odb: $(ECO1_FLOW)/5_droute.sum
 	$(FLOW_LATE_ENV) FLOW_REPORTS=$(ECO1_FLOW)/reports ECO_REPORTS=$(ECO1_FLOW)/reports ECO_BASE=$(ECO1_BASE) \
-	  ECO_PLAN=$(ECO1_FLOW)/eco_plan.tcl ECO_OUT=$(ECO1_FLOW)/5_droute \
+	  ECO_PLAN=$(ECO1_FLOW)/eco_plan.tcl ECO_OUT=$(ECO1_FLOW)/5_droute ECO_ROUTE_ARGS="$(PNR_ECO_ROUTE_ARGS)" \
 	  $(PNR) flow/eco_route.tcl > $(ECO1_FLOW)/5_droute.log 2>&1 || { tail -20 $(ECO1_FLOW)/5_droute.log; exit 1; }
 	grep -h 'Number of violations' $(ECO1_FLOW)/5_droute.log | tail -1 | sed 's/.*= *\([0-9]*\).*/router violations \1/' \
 	  >> $(ECO1_FLOW)/reports/eco_checks.txt

@@ -64,8 +64,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_checks -path_delay max -group_path_count 5 -through [get_nets $eco_nets] -format full_clock_expanded \
   > $reports/eco_paths_global.txt
 
+# no diode can be added, so antennas are cured by changes of layer alone
 detailed_route -output_drc $reports/eco_droute_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -bridge_antennas -verbose 1
+  -verbose 1 {*}$::env(ECO_ROUTE_ARGS)
 
 if {[cell_masters $block] ne $cells_before} {
   error "eco: detailed routing added, removed, moved or resized a cell"
