@@ -554,6 +554,28 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - Pad.kR 0 on a 700 um corner (run D4); full deck in ``signoff.rst``
      - as L15
+   * - E1
+     - 12:40 (27 Dec)
+     - ECO 1 on L15's routed database (``make eco1-route``): 10 patches on
+       14 spare cells, 47 nets rerouted (``eco1.rst``)
+     - detailed route
+     - 0.584 (sign-off timing, run Q2)
+     - 0
+     - 0.052 fast (sign-off timing, run Q2)
+     - 0
+     - 0
+     - 2,089,967
+   * - G5
+     - 12:45 (27 Dec)
+     - GDS merge of E1 with the same ``flow/gds.py``
+     - GDS
+     - as E1
+     - as E1
+     - as E1
+     - 0
+     - the same markers as release 1.5 on a clip of every rerouted net (runs
+       D5, D6)
+     - as E1
 
 Runs K1 to K14 start from the placement of L14 and change only the clock
 tree stage; their figures are those of the flow's own session with both
