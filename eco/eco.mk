@@ -111,3 +111,26 @@ eco1-digest:
 
 eco1-checks: eco1-bench-assert eco1-bench-floor eco1-xprop eco1-scan eco1-digest
 	$(MAKE) --no-print-directory -k $(ECO1_CHECK_VARS) $(ECO1_LAYOUT_CHECKS)
+
+# revision 2's bench on revision 1's rtl, where every run that reads ID or
+# sees an alarm event must fail, the five stamp runs alone too
+ECO1_BASE_PASSING := workload reset_min
+ECO1_STAMP_RUNS := stamp_tick_edges stamp_wrap stamp_both_directions stamp_held stamp_after_reset
+ECO1_BASE_BENCH := $(abspath $(ECO1_BUILD))_base/bench
+
+.PHONY: eco1-bench-base
+eco1-bench-base: eco1-base-source
+	$(PYTHON) $(ECO1_BUILD)_base/src/tb/run_bench.py --build $(ECO1_BASE_BENCH) > $(ECO1_BASE_BENCH).log 2>&1; \
+	  test $$? -eq 1 || { echo "ECO1-BENCH-BASE FAIL the bench passed on revision 1"; exit 1; }
+	$(PYTHON) $(ECO1_BUILD)_base/src/tb/run_bench.py --build $(ECO1_BASE_BENCH) --no-build $(ECO1_STAMP_RUNS) \
+	  > $(ECO1_BASE_BENCH)_stamp.log 2>&1; test $$? -eq 1 || { echo "ECO1-BENCH-BASE FAIL a stamp run passed"; exit 1; }
+	@passing=$$(awk '/^test=/ && / BENCH PASS/ { sub(/^test=/, "", $$1); sub(/,.*/, "", $$1); print $$1 }' \
+	  $(ECO1_BASE_BENCH).log | sort | tr '\n' ' '); \
+	  wanted=$$(echo $(ECO1_BASE_PASSING) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	  failing=$$(grep -c '^test=.*  FAIL' $(ECO1_BASE_BENCH).log); \
+	  stamps=$$(grep -c '^test=.*  FAIL' $(ECO1_BASE_BENCH)_stamp.log); \
+	  grep -h '^test=' $(ECO1_BASE_BENCH).log $(ECO1_BASE_BENCH)_stamp.log | cut -c1-60; \
+	  if [ "$$passing" = "$$wanted" ] && [ "$$failing" = 10 ] && [ "$$stamps" = 5 ]; then \
+	    echo "ECO1-BENCH-BASE PASS on revision 1 only $$passing pass, 10 runs and the 5 stamp runs alone fail"; \
+	  else echo "ECO1-BENCH-BASE FAIL on revision 1 passing: $$passing, failing $$failing, stamp runs failing $$stamps"; \
+	    exit 1; fi
