@@ -61,6 +61,48 @@ Runs
        75 um to spare (39 min each)
      - 2,989 markers each, equal marker by marker (see Full deck)
 
+Bench
+-----
+
+The bench of revision 2 (``eco/eco1/model.patch``, ``tb.patch``,
+``design.patch``) checks byte 5 of every event cell of every run against the
+report window, bytes 6 to 10 against zero and ``ID`` against 0x4F414D02, and
+adds five directed runs, each after a base run in one entry, because the
+sign-off command takes at most 12 entries. Its plan is in the verification
+plan (Layout revision 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - V1
+     - every entry on the copy with the design's assertions
+       (``build/eco1/src/tb/run_bench.py``, 4 threads)
+     - 12 of 12 pass, 217 s of simulation; the five stamp runs alone pass at
+       64 and at 58 bytes (stamp_wrap 41 to 45 s)
+   * - V2
+     - ``make eco1-bench-base``: the same bench on revision 1's RTL
+     - only ``workload`` and ``reset_min``, which read no ``ID`` and see no
+       event, pass; the other 10 entries and the five stamp runs alone fail,
+       first on ``ID`` (``... 4f414d01 ...``) or on a stamp outside its
+       window (``vp_vc``: ``stamp 0 outside ticks 14 to 14``)
+   * - R10
+     - ``signoff run signoff/varberga_oam_eco1.toml --record --only``
+       bench, size, placement, routing, slack, exceptions, constrained,
+       power and goals
+     - bench 17 of 17 (89 s by the command's count), every other check
+       passed, 22 figures recorded in ``signoff.csv``; the goals on the
+       frozen figures could not be judged without ``frozen``
+
+The stamp checks were also seen to fail on their own, on scratch copies
+that were not committed: with a model whose ``ID`` is set back to
+0x4F414D01 on revision 1's RTL, every stamp run fails on a stamp outside its
+window or on its own count (no pair taken in one tick, no wrap past 255),
+and copies of the bench with bytes 6 to 10 forced to 1, stamps lowered by
+one, or tick 0 placed a cycle late each failed.
+
 The comparison
 --------------
 
