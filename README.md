@@ -13,9 +13,59 @@ core while the ports carry idle cells.
 
 ![merged GDS of the routed chip](runs/final.png)
 
-The picture is the merged GDS of run S10 (layout L15 with the bond pads of
-release 1.5): the pad ring with its bond pads and seal ring, the macro rows
-of the spine, north and south, and the two cell bands.
+The picture is the merged GDS of ECO 1 from run S11 (layout revision 2 on
+L15, with the bond pads of release 1.5): the pad ring with its bond pads and
+seal ring, the macro rows of the spine, north and south, and the two cell
+bands. The ECO's wires, near the configuration handler east of the centre,
+are too few to show at this scale.
+
+## Release 1.6
+
+Release 1.6 is layout revision 2 (ECO 1): a change of function made after
+sign-off in the metal layers only, on the spare cells of layout L15, so that
+every base layer, cell and place of release 1.5 is kept.
+
+- `ID` reads 0x4F414D02. Its low byte is the layout revision, so a host tells
+  the two layouts apart by one register read.
+- Byte 5 of an alarm event carries the tick of report, the tick in which the
+  response queue takes the event. It bounds the change of state from above
+  and orders events no better than their arrival (Interface specification,
+  Alarm events and Tick count).
+
+The RTL, model and bench of revision 2 are patches in `eco/eco1/` that make
+applies to a copy under `build/eco1/`; `rtl/`, `tb/`, `tests/cases/`,
+`constraints/` and the flow up to the GDS merge are release 1.5's, and make
+still rebuilds L15. The ECO stage (`make eco1-route`) compares L15's netlist
+with the copy's synthesis, proves every unchanged point equal, builds each
+patch from nets that L15 already has, places it on spare cells by distance
+and fanout, and routes only the nets whose pins changed. Before it starts,
+`make check-release-1.5` holds the rebuilt L15 to the committed
+fingerprints of release 1.5 (routed DEF checksum and a date-free GDS digest).
+The run record is `runs/eco1.rst`.
+
+| Item | ECO 1 | Run |
+|---|---|---|
+| Changed points | 18 register inputs (byte 5 of both response queue entries, `data[32]` and `data[33]`); 19,445 others proved equal | E1 |
+| Spare cells used | 14 in 6 groups: 6 `mux2_1`, 4 `a21oi_1`, 4 `nand2_1`; no repeater needed | E1, `runs/spare_map_eco1.csv` |
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | Q2 |
+| Nets rerouted | 47, exactly those whose pins changed | Q2, E1 |
+| Mask count | 8: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5; merged Metal1 unchanged | X4, X5 |
+| Base layers, TopMetal1, TopMetal2 and their vias | equal to release 1.5's, every cell and instance too | X4, Q2 (`frozen`) |
+| Timing | setup +0.584 ns slow, hold +0.052 ns fast, as L15 | Q2 |
+| Equivalence | final netlist equal to the copy's synthesis and RTL | Q2 |
+| Kit's full deck on a clip holding every rerouted net | the same 2,989 markers as release 1.5's clip | D5, D6 |
+
+Verdicts. Run S11, `make signoff THREADS=8` on a clean checkout of
+3d23e53 with the locked files beside it, rebuilt L15, found it to be
+release 1.5's layout, and ended in `SIGNOFF PASS` for both configurations:
+L15 with `signoff/varberga_oam.toml` (30 passed) and ECO 1 with
+`signoff/varberga_oam_eco1.toml` (31 passed, `frozen` and its goals
+among them). ECO 1's bench, coverage, mutants and gate simulation ran on
+the copy's RTL and bench: 17 of 17, 98.2% of lines, 26 of 30 and 18 of 20,
+24 of 24 (`runs/signoff.rst`, Release 1.6). Every project check passed on
+both layouts. The `--release` runs on each configuration (RL3 for L15,
+RL4 for ECO 1) follow S11 on the same checkout; their results are in
+`runs/signoff.rst` as they come.
 
 ## Release 1.5
 
@@ -259,7 +309,11 @@ Changes since release 1.1:
 Figures are from run S10 (`runs/signoff.rst`), the release run of release
 1.5, on layout L15 with the bond pads of release 1.5 (`runs/runs.rst`,
 G4) unless the row says otherwise. S10 rebuilt L15 and gave every figure
-of S9 and S8 again. Slack is taken with
+of S9 and S8 again, and S11 gave them once more. ECO 1 (release 1.6, run
+S11 and `runs/eco1.rst`) gives the same figures but for the largest rising
+latency of `clk` (3.311 ns), idle power (2.759 of 22.724 mW, 12.14%), power
+at full load (91.30 mW) and the bench time (68 s by the command's count);
+its spares are 100 groups with free cells, 14 cells used. Slack is taken with
 extracted wires, 5% OCV and the constraints' uncertainty.
 
 | Target | Limit | Measured | Source | State |
@@ -306,9 +360,13 @@ testbench, with a run for every review finding that had none (N3-1, N3-2,
 SF-1, SF-2, SF-6); the flow to the merged GDS; the hand-off views; in
 release 1.3, the clock network's power at full load (9.630 mW against the
 aim of 11.6 mW); in release 1.4, the mutant score (26 of 30) and the
-whole sign-off, `SIGNOFF PASS` in run S9; and in release 1.5, bond pads
+whole sign-off, `SIGNOFF PASS` in run S9; in release 1.5, bond pads
 without TopVia2 under the opening (`Pad.kR` 0 in run D3), signed off in
-runs S10 and RL2.
+runs S10 and RL2; and in release 1.6, layout revision 2 as a metal-only ECO
+on L15's spare cells, with its specification, patched bench (every new
+check failing on revision 1, run V2), ECO stage, fingerprints of release 1.5,
+own sign-off configuration and project checks, `SIGNOFF PASS` for both
+configurations in run S11.
 
 Open (`signoff/pending`, one row each):
 
@@ -342,7 +400,16 @@ Open (`signoff/pending`, one row each):
 The kit's full deck with its extra rules, which the sign-off DRC leaves out
 at this size, still finds 7,516 off-grid Metal1 pin shapes and 5 `M2.c1`
 markers inside the kit's own SRAM macros and pads (runs D2 and D3). They
-are the kit's layouts, which the project does not change.
+are the kit's layouts, which the project does not change. On ECO 1 the deck
+ran on a clip that holds every rerouted net (D5), not on the whole chip.
+
+Weaknesses of layout revision 2's bench, listed in the verification plan
+(Layout revision 2): the lower end of each report window is taken from the
+pins and can lie up to two ticks below the exact one; the take in the first
+and the last cycle of a tick is inferred from one fixed latency from take to
+first byte, so a stamp off by one cycle in every step would pass; which
+direction goes first when both offer in one cycle is printed, not checked;
+the full bench at 58 bytes ran only the five stamp runs.
 
 ## Building
 
@@ -359,9 +426,13 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 | `make check-gds-xor GDS_BEFORE=FILE` | compares the merged GDS with an earlier one cell by cell and layer by layer; differences may lie only on Passiv and the cuts Via2 to TopVia2, inside the 84 bond-pad boxes (`make check-gds-xor-moved` shows it failing on a moved wire) |
 | `make tests` | the four-state reset test on the RTL, the scan shift test on the placed netlist and the mutant tests (`tests/README.rst`): mutant 21 at the ingress unit and in the chip bench, and the own checks of survivors 18, 23, 24 and 31 |
 | `make bench-assert`, `make bench-floor` | every bench run with the design's assertions on, at 64 staged bytes and at the 58-byte floor |
-| `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares, TopMetal2 spacing and the strict antenna deck |
+| `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares, TopMetal2 spacing and the strict antenna deck; then, if the rebuilt L15 is release 1.5's, builds ECO 1 and runs the sign-off command with `signoff/varberga_oam_eco1.toml` and `make eco1-checks` |
 | `make report-clock-tree` | the final layout's clock trees level by level, after `make check-skew` and `make check-idle-power` |
-| `make handoff` | hand-off views of the final layout in `build/handoff/`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF at three corners |
+| `make handoff` | hand-off views of release 1.6 (ECO 1) in `build/handoff/1.6/`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF at three corners; `RELEASE=1.5` gives L15's in `build/handoff/1.5/` |
+| `make eco1-source`, `make eco1-synth` | layout revision 2's patched copy of RTL, model, bench and cases in `build/eco1/src/`, and its synthesis for the equivalence checks |
+| `make eco1-route`, `make eco1-gds` | the ECO stage on L15's routed database, and its merged GDS, in `build/eco1/flow/` (needs the `z3-solver` Python package, which `make eco-python` installs) |
+| `make eco1-checks` | the project's checks on ECO 1: its bench with assertions at 64 and 58 bytes, the four-state reset test on its RTL, scan, BIST, skew, utilization, idle power, decap, spares, TopMetal2, strict antenna deck and the GDS digest against release 1.5 |
+| `make check-release-1.5`, `make check-release-1.5-changed` | the rebuilt L15 against release 1.5's committed fingerprints (`eco/release_1.5.*`), and the same check failing on changed copies |
 | `make cases` | regenerates the bench's stimulus and expected results from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make equivalence-placed` | proves the placed netlist equal to the RTL (in two steps) |
@@ -374,8 +445,13 @@ a link to a cache.
 
 The sign-off command `signoff` is a required tool: it judges the design, and
 only `SIGNOFF PASS` counts as signed off. Its configuration is
-`signoff/varberga_oam.toml`, which includes the locked limits
-`signoff/varberga_oam.limits.toml`. Open items stand in `signoff/pending`; rows
+`signoff/varberga_oam.toml` for L15 and `signoff/varberga_oam_eco1.toml` for
+ECO 1; they include the locked limits `signoff/varberga_oam.limits.toml` and
+`signoff/varberga_oam_eco1.limits.toml` and share
+`signoff/varberga_oam.common.toml`. ECO 1's configuration adds a `[frozen]`
+table against L15's routed DEF; the command's `layers` there are the layers
+held unchanged (TopVia1 to TopMetal2), and its reason names the eight that
+ECO 1 changes. Open items stand in `signoff/pending`; rows
 of the project's own checks take a key without a colon. The synthesis, layout, simulation and equivalence tools
 are named only in `tools/`; `tools/README.rst` gives their versions and the
 steps that each runs.
@@ -392,6 +468,7 @@ steps that each runs.
 | `flow/` | floorplan, pad order, power grid, scan, placement, spares, clock tree, routing, GDS and hand-off scripts |
 | `checks/` | the project's own sign-off checks on the final layout |
 | `tools/` | tool commands, synthesis script and equivalence jobs |
+| `eco/` | the patched-copy script, release 1.5's fingerprints, and each ECO's patches (`eco/eco1/`) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
