@@ -42,6 +42,14 @@ Runs
      - ``make eco1-digest``: G5 against the digest of release 1.5's GDS
      - pass; 13 layers differ, all of them allowed; no cell below the top
        and none of the top's 211,857 instances differs
+   * - Q1
+     - ``signoff run signoff/varberga_oam_eco1.toml --only``
+       frozen, slack, electrical, clocks, antenna and goals, with the nine
+       changed layers named under ``[frozen] layers``
+     - ``frozen`` failed on each of the nine layers: the command holds the
+       layers named there unchanged, so the table names TopVia1 to
+       TopMetal2, and the reason the changed layers; slack, electrical,
+       clocks and antenna passed
    * - Q2
      - ``signoff run signoff/varberga_oam_eco1.toml --only`` every check
        but the bench's, power, IR and record (own ``--out``, ``-j 8``)
