@@ -47,12 +47,12 @@ The run record is `runs/eco1.rst`.
 |---|---|---|
 | Changed points | 18 register inputs (byte 5 of both response queue entries, `data[32]` and `data[33]`); 19,445 others proved equal | E1 |
 | Spare cells used | 14 in 6 groups: 6 `mux2_1`, 4 `a21oi_1`, 4 `nand2_1`; no repeater needed | E1, `runs/spare_map_eco1.csv` |
-| Cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | Q2 |
-| Nets rerouted | 47, exactly those whose pins changed | Q2, E1 |
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off goals) | Q2, S11 |
+| Nets rerouted | 47, exactly those whose pins changed | E1, Q2, S11 |
 | Mask count | 8: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5; merged Metal1 unchanged | X4, X5 |
-| Base layers, TopMetal1, TopMetal2 and their vias | equal to release 1.5's, every cell and instance too | X4, Q2 (`frozen`) |
-| Timing | setup +0.584 ns slow, hold +0.052 ns fast, as L15 | Q2 |
-| Equivalence | final netlist equal to the copy's synthesis and RTL | Q2 |
+| Base layers, TopMetal1, TopMetal2 and their vias | equal to release 1.5's, every cell and instance too | X4, S11 (`frozen`, `make eco1-digest`) |
+| Timing | setup +0.584 ns slow, hold +0.052 ns fast, as L15 | Q2, S11 |
+| Equivalence | final netlist equal to the copy's synthesis and RTL | Q2, S11 |
 | Kit's full deck on a clip holding every rerouted net | the same 2,989 markers as release 1.5's clip | D5, D6 |
 
 Verdicts. Run S11, `make signoff THREADS=8` on a clean checkout of
@@ -63,9 +63,11 @@ L15 with `signoff/varberga_oam.toml` (30 passed) and ECO 1 with
 among them). ECO 1's bench, coverage, mutants and gate simulation ran on
 the copy's RTL and bench: 17 of 17, 98.2% of lines, 26 of 30 and 18 of 20,
 24 of 24 (`runs/signoff.rst`, Release 1.6). Every project check passed on
-both layouts. The `--release` runs on each configuration (RL3 for L15,
-RL4 for ECO 1) follow S11 on the same checkout; their results are in
-`runs/signoff.rst` as they come.
+both layouts. `signoff run --release` on the same checkout then passed for
+L15 (RL3) and for ECO 1 (RL4), each `SIGNOFF PASS` with release true, so
+release 1.6 is signed off. `make handoff`
+gives release 1.6's views from ECO 1 (GDS 4e483f20...09b029 in S11's
+build); `make handoff RELEASE=1.5` gives release 1.5's.
 
 ## Release 1.5
 
@@ -383,9 +385,11 @@ Open (`signoff/pending`, one row each):
 - Idle power meets 15% but not the aim of 10% (12.14%): the ungated branch
   of the core clock, the receive port trees, the ingress ports and the timer
   scans run on every cycle (`runs/power.rst`).
-- The bench runs take 65 to 72 s by the sign-off command's count, with
+- The bench runs take 60 to 72 s by the sign-off command's count, with
   other runs on the machine, against its guide of 40 s (59 s in S8); the
-  zero-header bursts of release 1.4 add 2.3 to 2.7 s. No run was shortened.
+  zero-header bursts of release 1.4 add 2.3 to 2.7 s. Layout revision 2's
+  bench takes 68 to 89 s, since `stamp_wrap` needs 256 ticks at the
+  shortest tick (about 41 s). No run was shortened.
 - The receive staging buffers are not fenced beside their pads: the region
   tried in release 1.0 pushed the `rx.pm0` read-data registers away, and
   the one of release 1.3 (K12), clear of those rows, made the `frx` tree
