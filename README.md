@@ -412,8 +412,7 @@ Weaknesses of layout revision 2's bench, listed in the verification plan
 pins and can lie up to two ticks below the exact one; the take in the first
 and the last cycle of a tick is inferred from one fixed latency from take to
 first byte, so a stamp off by one cycle in every step would pass; which
-direction goes first when both offer in one cycle is printed, not checked;
-the full bench at 58 bytes ran only the five stamp runs.
+direction goes first when both offer in one cycle is printed, not checked.
 
 ## Building
 
