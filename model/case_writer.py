@@ -12,7 +12,7 @@ ARX = 1
 
 # stimulus ops
 S_END, S_CELL, S_BURST, S_IDLE_BYTES, S_WAIT_RSP, S_WAIT_FLAG, S_SET_FLAG, S_TRUNC, S_WAIT_CYCLES, S_SET_PPM, \
-    S_PHASE, S_STRAY, S_ALIGN, S_WAIT_READY, S_WAIT_RSP_START, S_GAPS_ON, S_GAPS_OFF = range(17)
+    S_PHASE, S_STRAY, S_ALIGN, S_WAIT_READY, S_WAIT_RSP_START, S_GAPS_ON, S_GAPS_OFF, S_TICK_ALIGN = range(18)
 
 # control ops
 C_END, C_WAIT_CYCLES, C_RESET, C_MBIST, C_WAIT_MBIST, C_SET_READY, C_WAIT_FLAG, C_SET_FLAG, C_SLOT_WINDOW, \
@@ -28,6 +28,11 @@ C_SAME_CAPTURE = 0x1C
 C_BACKLOG_LIMIT = 0x17
 C_READY_SPAN = 0x18
 C_FPM_MONITOR = 0x19
+C_TICK_WAIT = 0x1A
+C_EDGE_SWEEP = 0x1B
+C_PUSH_SWEEP = 0x1D
+C_BOTH_DIRECTIONS = 0x1E
+C_WRAP_CHECK = 0x1F
 MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO = range(4)
 
 KIND_BURST = 0x10
@@ -50,6 +55,7 @@ def payload_mask(*byte_indices):
 
 
 MASK_CTX_TICKS = payload_mask(5, 6, 7, 8)
+MASK_STAMP = payload_mask(5)
 MASK_DATA = payload_mask(3, 4, 5, 6, 7, 8, 9, 10)
 MASK_FPM_COUNTS = payload_mask(1, 2, 3, 4, 5)
 
@@ -119,6 +125,8 @@ class Case:
         self.event_slack = (0, 0)
         self.runt_limit = {FTX: 0, ARX: 0}
         self.gaps = {FRX: None, ATX: None}
+        self.cells_sent = {FRX: 0, ATX: 0}
+        self.windows = []
 
     # time keeping: cell effects wait in a queue and reach the model in time order
     def now(self):
@@ -216,6 +224,7 @@ class Case:
                 elif kind == "event":
                     key = (port, cell.desc)
                     self.events[key] = self.events.get(key, 0) + 1
+                    self.windows.append((cell.desc, cell.causes))
             self.chip.outputs[direction] = []
 
     def expect_pass(self, port, cell):
@@ -263,7 +272,7 @@ class Case:
         below, above = self.event_slack
         for (port, desc), count in self.events.items():
             most = 0xFFFF if above is None else min(0xFFFF, count + above)
-            self.expect_any(port, desc, max(0, count - below), most)
+            self.expect_any(port, desc, max(0, count - below), most, mask=MASK_STAMP)
         self.events = {}
 
     # gaps in valid
@@ -287,9 +296,15 @@ class Case:
         return sum(self.gaps[port].draw())
 
     # traffic
+    def number(self, port, cell):
+        """Whole cells are numbered on each port in the order sent, as the bench numbers them."""
+        cell.source = (port, self.cells_sent[port])
+        self.cells_sent[port] += 1
+
     def send(self, port, cell, pre_gap=0, mid_pos=0, mid_len=0, probe=0, model=True):
         self.stim[port].append(self.stim_op(S_CELL, desc=cell.desc, pre_gap=pre_gap, mid_pos=mid_pos,
                                              mid_len=mid_len, probe=probe))
+        self.number(port, cell)
         self.step(port, CELL_CYCLES + BYTE_CYCLES * (pre_gap + mid_len + self.gap_bytes(port)))
         if model:
             cell.probe = probe
@@ -338,8 +353,11 @@ class Case:
         self.burst_count += 1
         for i in range(count):
             self.step(port, CELL_CYCLES + BYTE_CYCLES * (pre_gap + self.gap_bytes(port)))
+            source = (port, self.cells_sent[port])
+            self.cells_sent[port] += 1
             if model:
                 cell = user_cell(self.keys[port][key_base + i % key_len], (seed_base + i) & 0xFFFFFFFF)
+                cell.source = source
                 cell.burst = (self.burst_count, i, key_base, key_len, seed_base)
                 cell.droppable = self.droppable
                 cell.group = self.group
@@ -379,6 +397,62 @@ class Case:
         """Idle until the first bytes of response number count have left arx."""
         self.stim[port].append(self.stim_op(S_WAIT_RSP_START, count))
 
+    # tick starts, which the bench knows exactly and the model only roughly
+    def next_tick_start(self, moment, margin):
+        chip = self.chip
+        length = max(24, chip.tick_slots) * SLOT_CYCLES
+        start = chip.next_tick
+        while start - length >= moment + margin:
+            start -= length
+        while start < moment + margin:
+            start += length
+        return start
+
+    def tick_align(self, port, offset, margin, picoseconds=3000):
+        """Idle until the next cell's first byte is captured picoseconds after the core edge that lies offset cycles
+        from the first tick start at least margin cycles ahead."""
+        self.flush(self.time[port])
+        start = self.next_tick_start(self.time[port], margin)
+        self.stim[port].append(self.stim_op(S_TICK_ALIGN, desc=(picoseconds << 56) | (margin << 32) |
+                                            (offset & 0xFFFFFFFF)))
+        self.time[port] = max(self.time[port], start + offset)
+
+    def tick_wait(self, offset, margin):
+        """The control stream waits until offset cycles from the first tick start at least margin cycles ahead."""
+        self.flush(self.time["ctl"])
+        start = self.next_tick_start(self.time["ctl"], margin)
+        self.ctl(C_TICK_WAIT, (margin << 32) | (offset & 0xFFFFFFFF))
+        self.time["ctl"] = max(self.time["ctl"], start + offset)
+
+    def tick_wait_swept(self, offset, margin):
+        """As tick_wait, and further ahead of the tick start by the lead that the bench's sweep has reached."""
+        self.flush(self.time["ctl"])
+        start = self.next_tick_start(self.time["ctl"], margin)
+        self.ctl(C_TICK_WAIT, (3 << 54) | (margin << 32) | (offset & 0xFFFFFFFF))
+        self.time["ctl"] = max(self.time["ctl"], start + offset)
+
+    def tick_wait_at(self, tick, offset):
+        """The control stream waits until offset cycles from the start of a tick counted since the last reset;
+        the model's own tick is brought to it, because the bench knows the start exactly."""
+        assert 0 < tick < 1 << 22
+        self.flush(self.time["ctl"])
+        chip = self.chip
+        length = max(24, chip.tick_slots) * SLOT_CYCLES
+        start = chip.tick_start + (tick - chip.tick) * length
+        assert start + offset >= self.time["ctl"], "tick already passed"
+        self.ctl(C_TICK_WAIT, (1 << 54) | (tick << 32) | (offset & 0xFFFFFFFF))
+        self.time["ctl"] = start + offset
+
+    def tick_wait_in(self, offset):
+        """The control stream waits until offset cycles from the start of the tick in progress."""
+        self.flush(self.time["ctl"])
+        start = self.next_tick_start(self.time["ctl"], 0)
+        length = max(24, self.chip.tick_slots) * SLOT_CYCLES
+        if start > self.time["ctl"]:
+            start -= length
+        self.ctl(C_TICK_WAIT, (2 << 54) | (offset & 0xFFFFFFFF))
+        self.time["ctl"] = max(self.time["ctl"], start + offset)
+
     def set_ppm(self, port, ppm):
         self.stim[port].append(self.stim_op(S_SET_PPM, int(round(ppm * 1000)) & 0xFFFFFFFF))
 
@@ -396,6 +470,7 @@ class Case:
         payload = list(payload) + [0x6A] * (11 - len(payload))
         cell = config_cell(payload)
         self.stim[ATX].append(self.stim_op(S_CELL, desc=cell.desc, timed=int(timed)))
+        self.number(ATX, cell)
         self.step(ATX, CELL_CYCLES + BYTE_CYCLES * self.gap_bytes(ATX))
         if not model:
             return None
@@ -403,6 +478,7 @@ class Case:
 
         def execute():
             self.chip.receive(TX, cell)
+            self.chip.command_source = cell.source
             response = self.chip.command(payload[:12])
             self.chip.emit(RX, response, "response")
             self.collect()
@@ -495,12 +571,24 @@ class Case:
 
         dump("ftx_expected.hex", entries(FTX), 72)
         dump("arx_expected.hex", entries(ARX), 72)
+        dump("events.hex", [window_record(desc, causes) for desc, causes in self.windows] + [KIND_END << 88], 24)
         for port, records in self.stim.items():
             assert len(records) < 16384, (self.name, port, len(records))
         for port, entries in self.expected.items():
             assert len(entries) < 16384, (self.name, port, len(entries))
         assert len(self.control) < 4096
         return self.now()
+
+
+def window_record(desc, causes):
+    """An alarm event's key (bytes 2 to 4) and the cells from whose last byte, plus a number of ticks, its report
+    window opens; the window opens at the earliest of them."""
+    assert 0 < len(causes) <= 2, causes
+    record = (0x01 << 88) | (((desc >> 48) & 0xFFFFFF) << 64)
+    for number, ((port, index), ticks) in enumerate(sorted(set(causes))):
+        assert index < 1 << 28 and 0 <= ticks <= 3
+        record |= ((1 << 31) | (port << 30) | (ticks << 28) | index) << (32 - 32 * number)
+    return record
 
 
 def oam(vpi, vci, pti, kind, fields=(), bad_crc=False):

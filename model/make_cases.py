@@ -13,9 +13,10 @@ from case_writer import (Case, FRX, ATX, FTX, ARX, MASK_CTX_TICKS, MASK_DATA, C_
                          C_SET_READY, C_MBIST, C_WAIT_MBIST, C_CHECK_MBIST, C_WINDOW_CHECK, C_CHECK_SKIPS, C_MARK,
                          MARK_LOAD_FROM, MARK_LOAD_TO, MARK_IDLE_FROM, MARK_IDLE_TO, C_LATENCY_CHECK, C_RESPONSE_LIMIT,
                          C_TEST_MODE, C_RESTART_LIMIT, C_SAME_CAPTURE, C_BACKLOG_LIMIT, C_READY_SPAN,
-                         C_FPM_MONITOR, GROUP_STREAM, GROUP_HOLD, payload_mask, oam, user)
+                         C_FPM_MONITOR, C_EDGE_SWEEP, C_PUSH_SWEEP, C_BOTH_DIRECTIONS, C_WRAP_CHECK, GROUP_STREAM,
+                         GROUP_HOLD, payload_mask, oam, user)
 from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word, oam_cell, user_cell, OAM_AIS, OAM_RDI,
-                       OAM_CC, OAM_LB, OAM_FPM, set_index)
+                       OAM_CC, OAM_LB, OAM_FPM, EVT_LB_RETURN, set_index)
 
 CASES = {}
 
@@ -1631,6 +1632,310 @@ def reset_together():
     run.burst(ATX, tx_keys, 5, 4, seed + 0x240)
     run.drain_commands()
     run.sync()
+    run.end()
+    return run
+
+
+# Alarm event stamps of layout revision 2. Each loopback that returns leaves
+# one event, and nothing follows it, so these runs use loopbacks to place
+# events. The bench keeps the tick count at the pins and checks every event.
+
+# Keys of known connection numbers under fold 0: the first in the scan (set
+# 0, connection 0) and two late in it (set 240, connections 480 and 481,
+# visited about 1,450 cycles into a tick).
+EARLY_KEY = (5, 0x0104)
+LATE_KEY = (242, 0x0200)
+LATER_KEY = (242, 0x0301)
+
+# Ticks of 25 and 26 slots are not a whole number of arx_clk periods, so
+# successive tick starts meet the forwarded clock at each of its phases.
+EDGE_SLOTS = 25
+RESET_SLOTS = (24, 25, 26)
+
+# Four responses fill the arx port, the builder and both places of the
+# response queue while arx_ready is low, and an event offered then waits.
+HELD_RESPONSES = 4
+HELD_FROM = 1000
+
+# Cycles before a tick start at which arx_ready first rises in a sweep, so
+# that a waiting event is taken about then (with the RTL of layout revision
+# 2 at its own depth). The bench moves each later release by the stamps that
+# it has seen, so the takes gather at the tick start, whatever the drain.
+SWEEP_RELEASE = 146
+EDGE_STEPS = 15
+RESET_STEPS = 12
+MBIST_STEPS = 3
+
+# Cycles from a tick start to the first byte of a command on atx, one
+# more at each step, so that its response is pushed before, in and after the
+# cycle in which the first connection's event is taken.
+PUSH_FIRST = -93
+PUSH_STEPS = 9
+PUSH_TAG = 0xD0
+
+
+def stamp_start(run, tick_slots):
+    """Chip reset released 4 ns after a clock edge, so that its edge 1 is certain; ID and TICK_SLOTS."""
+    run.reset(20, offset_ps=4000)
+    run.wait_cycles("ctl", 1500)
+    run.sync()
+    run.reg_read(0x00, tag=0x01)
+    run.reg_write(0x02, tick_slots, tag=0x02)
+    run.drain_commands()
+    run.sync()
+
+
+def event_key(direction, code, conn):
+    return (((direction << 4) | code) << 16) | conn
+
+
+def loopback_return(run, direction, conn, key, tag):
+    """A LOOPBACK and its returned cell, which sets lb_done; the event goes at the connection's next scan visit."""
+    port = FRX if direction == RX else ATX
+    run.port_waits_for_control(ATX)
+    run.conn_command(0x08, direction, conn, [tag >> 8, tag & 0xFF], tag=0x30)
+    run.drain_commands()
+    if port == FRX:
+        run.port_waits_for_port(FRX, ATX)
+    run.send(port, oam(key[0], key[1], 5, OAM_LB, [0, tag >> 8, tag & 0xFF]))
+    run.control_waits_for_port(port)
+
+
+def held_take(run, release, swept=False):
+    """arx_ready low from 1,000 cycles into the tick in progress, with four responses waiting, so an event of
+    connection 480 waits from its scan visit; arx_ready rises release cycles before the next tick start, or that
+    and the sweep's lead."""
+    run.tick_wait_in(HELD_FROM)
+    hold_ready(run, 1, 0)
+    run.port_waits_for_control(ATX)
+    for n in range(HELD_RESPONSES):
+        run.reg_read(0x00, tag=0x90 + n, wait=False)
+    run.control_waits_for_port(ATX)
+    if swept:
+        run.tick_wait_swept(-release, release + 200)
+    else:
+        run.tick_wait(-release, release + 200)
+    hold_ready(run, 1, 1)
+    run.drain_commands()
+    run.sync()
+
+
+@case
+def stamp_tick_edges():
+    """An event held behind a full response queue and released onto arx so that it is taken next to a tick start,
+    at each phase of arx_clk; then a response pushed before, in and after the cycle of a take."""
+    run = Case("stamp_tick_edges", 200000)
+    stamp_start(run, EDGE_SLOTS)
+    late = run.conn_add(RX, *LATE_KEY, settings=E2E_END | EVENTS)
+    pushed = run.conn_add(RX, *EARLY_KEY, settings=E2E_END | EVENTS)
+    assert (late, pushed) == (480, 0)
+    run.drain_commands()
+    run.sync()
+    run.ctl(C_EDGE_SWEEP, event_key(RX, EVT_LB_RETURN, late))
+    run.ctl(C_PUSH_SWEEP, (PUSH_STEPS << 32) | (PUSH_TAG << 24) | event_key(RX, EVT_LB_RETURN, pushed))
+
+    # one step a tick, so the tick starts meet each phase of arx_clk in turn
+    run.tick_wait(200, 0)
+    tag = 0x100
+    for _ in range(EDGE_STEPS):
+        loopback_return(run, RX, late, LATE_KEY, tag)
+        held_take(run, SWEEP_RELEASE, swept=True)
+        tag += 1
+
+    # a command a cycle later at each step against the take at the first connection's scan visit
+    run.tick_wait(300, 0)
+    for step in range(PUSH_STEPS):
+        loopback_return(run, RX, pushed, EARLY_KEY, tag)
+        tag += 1
+        run.tick_align(ATX, PUSH_FIRST + step, 400)
+        run.reg_read(0x00, tag=PUSH_TAG + step)
+        run.drain_commands()
+        run.sync()
+    run.end()
+    return run
+
+
+@case
+def stamp_after_reset():
+    """Ticks 1 and 2 after a chip reset and after memory BIST, with ticks of 24, 25 and 26 slots: an event taken
+    freely at its scan visit in tick 1, and one held so that it is taken next to the start of tick 2."""
+    run = Case("stamp_after_reset", 300000)
+    stamp_start(run, 24)
+    run.ctl(C_WINDOW_CHECK, 0)
+    run.ctl(C_EDGE_SWEEP, event_key(RX, EVT_LB_RETURN, 480))
+    tag = 0x400
+    steps = [(False, RESET_SLOTS[step % 3]) for step in range(RESET_STEPS)]
+    steps += [(True, RESET_SLOTS[step % 3]) for step in range(MBIST_STEPS)]
+    for mbist, slots in steps:
+        run.control_waits_for_port(ATX)
+        run.control_waits_for_port(FRX)
+        if mbist:
+            run.ctl(C_MBIST, 8)
+            run.ctl(C_WAIT_MBIST, 0)
+            run.ctl(C_CHECK_MBIST, 2)
+            run.time["ctl"] += 5800
+            run.chip.reset()
+            run.chip.cycles = run.time["ctl"]
+            run.chip.next_tick = run.chip.cycles + 1458 * SLOT_CYCLES
+            run.chip.tick_start = run.chip.cycles
+        else:
+            run.reset(20, offset_ps=4000)
+        run.port_waits_for_control(ATX)
+        run.port_waits_for_control(FRX)
+
+        # in tick 0: the tick length, the connections and their loopbacks, returned at once
+        run.wait_ready(ATX)
+        run.reg_write(0x02, slots, tag=0x03)
+        early = run.conn_add(RX, *EARLY_KEY, settings=E2E_END | EVENTS, tag=0x04)
+        late = run.conn_add(RX, *LATE_KEY, settings=E2E_END | EVENTS, tag=0x05)
+        assert (early, late) == (0, 480)
+        for conn, key in ((early, EARLY_KEY), (late, LATE_KEY)):
+            loopback_return(run, RX, conn, key, tag)
+            tag += 1
+
+        # the early event leaves at its visit in tick 1; the late one waits at a full queue from its visit
+        run.tick_wait(HELD_FROM, 0)
+        hold_ready(run, 1, 0)
+        run.port_waits_for_control(ATX)
+        for n in range(HELD_RESPONSES):
+            run.reg_read(0x00, tag=0x90 + n, wait=False)
+        run.control_waits_for_port(ATX)
+        run.tick_wait_swept(-SWEEP_RELEASE, SWEEP_RELEASE + 50)
+        hold_ready(run, 1, 1)
+        run.drain_commands()
+        run.sync()
+
+        # the event leaves a slot after the last response
+        run.wait_cycles("ctl", 2 * SLOT_CYCLES)
+    run.end()
+    return run
+
+
+@case
+def stamp_both_directions():
+    """The same connection number in both directions with a loopback returned in each: two rounds taken at the
+    scans' visits, then four held behind a full queue, so that both directions offer an event in the cycle in
+    which the queue frees."""
+    run = Case("stamp_both_directions", 200000)
+    stamp_start(run, 24)
+    conns = [run.conn_add(direction, *LATE_KEY, settings=E2E_END | EVENTS) for direction in (RX, TX)]
+    assert conns == [480, 480]
+    run.drain_commands()
+    run.sync()
+    run.ctl(C_BOTH_DIRECTIONS, 6)
+    run.tick_wait(200, 0)
+    tag = 0x200
+    for release in (None, None, 460, 445, 430, 415):
+        for direction in (RX, TX):
+            loopback_return(run, direction, 480, LATE_KEY, tag)
+            tag += 1
+        if release is None:
+            run.tick_wait(200, 400)
+        else:
+            held_take(run, release)
+    run.wait_cycles("ctl", 2 * 24 * SLOT_CYCLES)
+    run.sync()
+    run.end()
+    return run
+
+
+@case
+def stamp_held():
+    """Events that wait for arx: a transmit LOC and, a tick later, a receive AIS declared while arx_ready is low with
+    the response queue full, released three ticks after the AIS; then a loopback whose event waits behind a run of
+    responses across a tick start."""
+    run = Case("stamp_held", 250000)
+    stamp_start(run, 24)
+    tick = 24 * SLOT_CYCLES
+    ais = run.conn_add(RX, 9, 90, settings=E2E_END | EVENTS)
+    loc = run.conn_add(TX, 9, 91, settings=CC_SINK | EVENTS)
+    returned = run.conn_add(RX, *EARLY_KEY, settings=E2E_END | EVENTS)
+    run.drain_commands()
+    run.sync()
+
+    # continuity on the transmit connection stops early in a tick, so LOC is declared three ticks later
+    run.tick_wait(400, 0)
+    run.port_waits_for_control(ATX)
+    for n in range(3):
+        run.send(ATX, oam(9, 91, 5, OAM_CC))
+        run.idle_bytes(ATX, 200)
+    run.control_waits_for_port(ATX)
+
+    # arx held from the tick before the LOC, with one response more than the port, the builder and the queue keep
+    run.tick_wait(-500, tick)
+    hold_ready(run, 1, 0)
+    run.port_waits_for_control(ATX)
+    for n in range(HELD_RESPONSES + 1):
+        run.reg_read(0x00, tag=0xA0 + n, wait=False, droppable=n == HELD_RESPONSES)
+    run.control_waits_for_port(ATX)
+
+    # AIS on the receive connection a tick after the LOC, then arx released three ticks later
+    run.tick_wait(300, 2 * tick)
+    run.port_waits_for_control(FRX)
+    run.send(FRX, oam(9, 90, 5, OAM_AIS))
+    run.control_waits_for_port(FRX)
+    run.tick_wait(900, 2 * tick)
+    hold_ready(run, 1, 1)
+    run.drain_commands()
+    run.sync()
+
+    # AIS clears three ticks after its cell; a CC cell clears the LOC
+    run.wait_cycles(ATX, 4 * tick)
+    run.send(ATX, oam(9, 91, 5, OAM_CC))
+    run.wait_cycles(ATX, 2 * tick)
+    run.sync()
+
+    # responses back to back on atx from before a tick start to after it, with a loopback waiting
+    run.tick_wait(300, 0)
+    loopback_return(run, RX, returned, EARLY_KEY, 0x300)
+    run.tick_wait(-6 * SLOT_CYCLES, 8 * SLOT_CYCLES)
+    run.port_waits_for_control(ATX)
+    for n in range(10):
+        run.reg_read(0x00, tag=0xB0 + n)
+    run.drain_commands()
+    run.sync()
+    run.reg_read(counter("RSP_DROPS"), tag=0xBF, capture=1, mask=MASK_DATA)
+    run.drain_commands()
+    run.ctl(C_CHECK_SKIPS, (1 << 8) | (2 << 4) | ARX)
+    run.end()
+    return run
+
+
+@case
+def stamp_wrap():
+    """256 ticks of 24 slots: events taken at their scan visits in ticks 252 to 255, then in tick 255 two held
+    behind a full queue and released 146 cycles before tick 256 starts, so that the first is taken about then."""
+    run = Case("stamp_wrap", 600000)
+    stamp_start(run, 24)
+    early = run.conn_add(RX, *EARLY_KEY, settings=E2E_END | EVENTS)
+    late = run.conn_add(RX, *LATE_KEY, settings=E2E_END | EVENTS)
+    later = run.conn_add(RX, *LATER_KEY, settings=E2E_END | EVENTS)
+    assert (early, late, later) == (0, 480, 481)
+    run.drain_commands()
+    run.sync()
+    run.ctl(C_WRAP_CHECK, 1)
+
+    run.tick_wait_at(252, 200)
+    run.port_waits_for_control(FRX)
+    run.port_waits_for_control(ATX)
+    tag = 0x500
+    for tick in (252, 253, 254):
+        loopback_return(run, RX, later, LATER_KEY, tag)
+        tag += 1
+        if tick == 254:
+            loopback_return(run, RX, early, EARLY_KEY, tag)
+            tag += 1
+        run.tick_wait(200, 400)
+
+    # in tick 255 the first connection's event leaves at its visit, and 480 and 481 wait behind a full queue
+    for number, key in ((late, LATE_KEY), (later, LATER_KEY)):
+        loopback_return(run, RX, number, key, tag)
+        tag += 1
+    held_take(run, SWEEP_RELEASE)
+    run.wait_cycles("ctl", 2 * 24 * SLOT_CYCLES)
+    run.sync()
+    run.reg_read(0x00, tag=0x5F)
+    run.drain_commands()
     run.end()
     return run
 

@@ -16,7 +16,7 @@ OAM_FPM = 0x20
 EVT_AIS_ON, EVT_AIS_OFF, EVT_RDI_ON, EVT_RDI_OFF, EVT_LOC_ON, EVT_LOC_OFF, EVT_LB_RETURN = range(1, 8)
 
 BLOCK_CELLS = (128, 256, 512, 1024)
-ID_VALUE = 0x4F414D01
+ID_VALUE = 0x4F414D03
 
 REGISTERS = {
     0x10: "RX_FIFO_DROPS", 0x11: "TX_FIFO_DROPS", 0x12: "RSP_DROPS", 0x13: "ADD_REFUSED",
@@ -127,8 +127,11 @@ def response_cell(opcode, tag, status, data=b""):
     return config_cell([opcode | 0x80, tag, status] + data)
 
 
-def event_cell(direction, code, conn):
-    return config_cell([0xE0, 0, (direction << 4) | code, conn >> 8, conn & 0xFF, 0, 0, 0, 0, 0, 0])
+def event_cell(direction, code, conn, causes=()):
+    """An alarm event; byte 5, the tick of report, is left at 0 here and checked by the bench against its window."""
+    cell = config_cell([0xE0, 0, (direction << 4) | code, conn >> 8, conn & 0xFF, 0, 0, 0, 0, 0, 0])
+    cell.causes = tuple(causes)
+    return cell
 
 
 # lookup
@@ -159,13 +162,30 @@ def set_index(hash_sel, vp, vpi, vci):
 class Context:
     FLAG_NAMES = ("cc_source", "cc_sink", "seg_end", "e2e_end", "lb_end", "rdi_gen", "events")
 
-    def __init__(self, settings, tick):
+    def __init__(self, settings, tick, source=None):
         self.settings = settings & 0x7F
         self.provisioned = 1
         self.ais = self.rdi = self.loc = self.lb_done = 0
         self.ais_reported = self.rdi_reported = self.loc_reported = self.lb_pending = 0
         self.rx_tick = self.tx_tick = self.ais_tick = self.rdi_tick = tick
         self.lb_tag = 0
+
+        # the cell or command that set each stamp, and the causes of each state's change since its last report
+        self.stamp_source = {"rx": source, "ais": source, "rdi": source}
+        self.causes = {}
+
+    def change(self, name, value, causes):
+        """Set a reported state; a change away from its reported copy keeps the causes of the first such change."""
+        if getattr(self, name) == value:
+            return
+        setattr(self, name, value)
+        if name == "lb_done" or value != getattr(self, name + "_reported"):
+            self.causes.setdefault(name, list(causes))
+        else:
+            self.causes.pop(name, None)
+
+    def reported(self, name):
+        return [cause for cause in self.causes.pop(name, []) if cause[0] is not None]
 
     def flag(self, name):
         return (self.settings >> self.FLAG_NAMES.index(name)) & 1
@@ -235,6 +255,7 @@ class Chip:
 
     def __init__(self):
         self.outputs = {RX: [], TX: []}
+        self.command_source = None
         self.reset()
 
     def reset(self):
@@ -275,12 +296,13 @@ class Chip:
             context = direction.contexts[conn]
             if context is None or not context.provisioned:
                 continue
+            # the scan changes these states 3 ticks after the cell that set their stamp
             if context.flag("cc_sink") and tick - context.rx_tick >= 3:
-                context.loc = 1
+                context.change("loc", 1, [(context.stamp_source["rx"], 3)])
             if tick - context.ais_tick >= 3:
-                context.ais = 0
+                context.change("ais", 0, [(context.stamp_source["ais"], 3)])
             if tick - context.rdi_tick >= 3:
-                context.rdi = 0
+                context.change("rdi", 0, [(context.stamp_source["rdi"], 3)])
             if context.flag("cc_source") and tick - context.tx_tick >= 2:
                 self.emit(direction.index, oam_cell(direction.header_of(conn), [OAM_CC]), "built", conn)
             if context.flag("rdi_gen") and (context.ais or context.loc):
@@ -290,17 +312,22 @@ class Chip:
                 if context.ais != context.ais_reported:
                     code = EVT_AIS_ON if context.ais else EVT_AIS_OFF
                     context.ais_reported = context.ais
+                    causes = context.reported("ais")
                 elif context.rdi != context.rdi_reported:
                     code = EVT_RDI_ON if context.rdi else EVT_RDI_OFF
                     context.rdi_reported = context.rdi
+                    causes = context.reported("rdi")
                 elif context.loc != context.loc_reported:
                     code = EVT_LOC_ON if context.loc else EVT_LOC_OFF
                     context.loc_reported = context.loc
+                    causes = context.reported("loc")
                 elif context.lb_done:
                     code = EVT_LB_RETURN
                     context.lb_done = 0
+                    causes = context.reported("lb_done")
                 if code is not None:
-                    self.emit(RX, event_cell(direction.index, code, conn), "event", conn)
+                    assert causes, f"event {code} of connection {conn} in direction {direction.index} has no cause"
+                    self.emit(RX, event_cell(direction.index, code, conn, causes), "event", conn)
 
     # cells
     def receive(self, direction_index, cell):
@@ -336,10 +363,12 @@ class Chip:
             if conn is None:
                 continue
             context = direction.contexts[conn]
+            source = getattr(cell, "source", None)
             context.rx_tick = self.tick
             context.tx_tick = self.tick
-            context.loc = 0
-            context.ais = 0
+            context.stamp_source["rx"] = source
+            context.change("loc", 0, [(source, 0)])
+            context.change("ais", 0, [(source, 0), (context.stamp_source["ais"], 3)])
             if pti < 4:
                 fpm = self.count_block(direction, conn, cell)
                 if fpm is not None:
@@ -382,16 +411,20 @@ class Chip:
     def oam_effect(self, direction, conn, cell, terminated):
         context = direction.contexts[conn]
         kind = cell.payload[0]
+        source = getattr(cell, "source", None)
         if kind == OAM_CC:
             context.rx_tick = self.tick
-            context.loc = 0
-            context.ais = 0
+            context.stamp_source["rx"] = source
+            context.change("loc", 0, [(source, 0)])
+            context.change("ais", 0, [(source, 0), (context.stamp_source["ais"], 3)])
         elif kind == OAM_AIS:
-            context.ais = 1
+            context.change("ais", 1, [(source, 0)])
             context.ais_tick = self.tick
+            context.stamp_source["ais"] = source
         elif kind == OAM_RDI:
-            context.rdi = 1
+            context.change("rdi", 1, [(source, 0)])
             context.rdi_tick = self.tick
+            context.stamp_source["rdi"] = source
         elif kind == OAM_LB:
             indication = cell.payload[1] & 1
             tag = cell.payload[2] << 8 | cell.payload[3]
@@ -400,7 +433,7 @@ class Chip:
                           conn)
             elif not indication and context.lb_pending and tag == context.lb_tag:
                 context.lb_pending = 0
-                context.lb_done = 1
+                context.change("lb_done", 1, [(source, 0)])
         elif kind == OAM_FPM:
             block = direction.blocks[conn]
             if block.sink:
@@ -472,7 +505,7 @@ class Chip:
                 else:
                     conn = base + free[0]
                     direction.entries[conn] = (vp, vpi, vci)
-                    direction.contexts[conn] = Context(args[5], self.tick)
+                    direction.contexts[conn] = Context(args[5], self.tick, self.command_source)
                     direction.blocks[conn] = Block(args[6])
                     data = [conn >> 8, conn & 0xFF]
         elif opcode in (0x04, 0x05, 0x06, 0x07, 0x08, 0x0A):

@@ -24,6 +24,7 @@ module config_handler (
   input  oam_pkg::alarm_event_t tx_event,
   input  logic tx_event_valid,
   output logic tx_event_ready,
+  input  logic [7:0] tick,
   input  logic [1:0] fifo_drop,
   input  logic [1:0] crc_error,
   input  logic [1:0] runt,
@@ -337,6 +338,7 @@ module config_handler (
     .tx_event(tx_event),
     .tx_event_valid(tx_event_valid),
     .tx_event_ready(tx_event_ready),
+    .tick(tick),
     .rsp_req(rsp_req),
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready)

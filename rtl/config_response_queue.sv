@@ -11,6 +11,7 @@ module config_response_queue (
   input  oam_pkg::alarm_event_t tx_event,
   input  logic tx_event_valid,
   output logic tx_event_ready,
+  input  logic [7:0] tick,
   output oam_pkg::build_req_t rsp_req,
   output logic rsp_valid,
   input  logic rsp_ready
@@ -48,9 +49,9 @@ module config_response_queue (
   assign response_drop = response_push && !response_take;
   assign push = response_take || event_push;
 
-  // event cell bytes 0 to 10
+  // event cell bytes 0 to 10, byte 5 the tick of report
   assign alarm = tx_take ? tx_event : rx_event;
-  assign event_bytes = {oam_pkg::EVT_CODE, 8'h00, 3'b000, alarm.direction, alarm.kind, 7'b0, alarm.conn, 48'b0};
+  assign event_bytes = {oam_pkg::EVT_CODE, 8'h00, 3'b000, alarm.direction, alarm.kind, 7'b0, alarm.conn, tick, 40'b0};
   assign write_bytes = response_take ? response : event_bytes;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -138,6 +138,7 @@ module oam_core (
   logic [1:0] crc_error;
   logic [1:0] runt;
   logic [1:0] scan_overrun;
+  logic [7:0] rx_tick;
   logic [1:0] lb_drop;
   logic [1:0] cell_in;
   logic [1:0] cell_out;
@@ -379,6 +380,7 @@ module oam_core (
     .runt(runt[0]),
     .reserved_drop(rx_reserved_drop),
     .scan_overrun(scan_overrun[0]),
+    .tick(rx_tick),
     .lb_drop(lb_drop[0]),
     .cell_in(cell_in[0]),
     .cell_out(cell_out[0]),
@@ -442,6 +444,7 @@ module oam_core (
     .runt(runt[1]),
     .reserved_drop(),
     .scan_overrun(scan_overrun[1]),
+    .tick(),
     .lb_drop(lb_drop[1]),
     .cell_in(cell_in[1]),
     .cell_out(cell_out[1]),
@@ -482,6 +485,7 @@ module oam_core (
     .tx_event(tx_event),
     .tx_event_valid(tx_event_valid),
     .tx_event_ready(tx_event_ready),
+    .tick(rx_tick),
     .fifo_drop(fifo_drop),
     .crc_error(crc_error),
     .runt(runt),

@@ -53,6 +53,7 @@ module oam_direction
   output logic runt,
   output logic reserved_drop,
   output logic scan_overrun,
+  output logic [7:0] tick,
   output logic lb_drop,
   output logic cell_in,
   output logic cell_out,
@@ -176,7 +177,6 @@ module oam_direction
   build_req_t access_cross_request;
 
   // timer scan
-  logic [7:0] tick;
   logic cc_load;
   cell_header_t cc_load_header;
   logic scan_cross_load;
