@@ -35,13 +35,10 @@ include tb/bench.mk
 # the project's own sign-off checks on the final layout
 -include $(sort $(wildcard checks/*.mk))
 
-# engineering change orders on the signed-off layout
-include eco/eco.mk
-
 # the layout starts from this checkout's synthesis
 $(FLOW_BUILD)/1_floorplan.sum: $(SYNTH_NETLIST)
 
-.PHONY: handoff signoff-checks check-scan flow-final ci-eco1-bench tools-present synth equivalence equivalence-placed cases bench signoff early ci ci-bench ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: handoff signoff-checks check-scan flow-final tools-present synth equivalence equivalence-placed cases bench signoff early ci ci-bench ci-place ci-equivalence ci-early ci-floorplan
 
 synth: $(SYNTH_NETLIST)
 
@@ -68,19 +65,10 @@ flow-final: flow-droute flow-gds
 SIGNOFF_CHECKS := bench-assert bench-floor test-xprop check-scan check-bist check-skew check-utilization check-idle-power \
 	check-decap check-spares check-topmetal2 check-antenna-strict
 
-# ECO 1 is then built on L15 only if L15 is release 1.5's layout, and is
-# signed off with its own configuration and checked the same way.
 signoff: flow-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
-	if $(MAKE) check-release-1.5; then \
-	  $(MAKE) eco1-gds || status=1; \
-	  signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) -k eco1-checks || status=1; \
-	else \
-	  echo "signoff: ECO 1 not built, because the rebuilt layout is not release 1.5's"; status=1; \
-	fi; \
 	exit $$status
 
 signoff-checks: $(SIGNOFF_CHECKS)
@@ -88,15 +76,8 @@ signoff-checks: $(SIGNOFF_CHECKS)
 # hand-off views of the final layout, from the database that sign-off
 # judges: GDS, LEF, netlist and the SDC of each mode in one session, Liberty
 # and SPEF one corner a session
-# Release 1.6 hands off ECO 1's layout; RELEASE=1.5 gives L15's views.
-RELEASE ?= 1.6
-ifeq ($(RELEASE),1.5)
+RELEASE ?= 1.7
 HANDOFF_FLOW := $(FLOW_BUILD)
-else ifeq ($(RELEASE),1.6)
-HANDOFF_FLOW := $(ECO1_FLOW)
-else
-$(error RELEASE is 1.5 or 1.6, not $(RELEASE))
-endif
 HANDOFF_ODB := $(HANDOFF_FLOW)/5_droute.odb
 HANDOFF_DEF := $(HANDOFF_FLOW)/5_droute.def
 HANDOFF_NETLIST := $(HANDOFF_FLOW)/5_droute.v
@@ -164,14 +145,10 @@ early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # what CI runs
-ci: ci-bench ci-eco1-bench bench-assert bench-floor ci-place ci-equivalence ci-early ci-floorplan tests
+ci: ci-bench bench-assert bench-floor ci-place ci-equivalence ci-early ci-floorplan tests
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
-
-# layout revision 2's patched copy, its bench and the lock
-ci-eco1-bench: eco1-source
-	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS)
 
 # the placed design must be fully constrained, legal and supplied
 ci-place: flow-place
