@@ -505,8 +505,8 @@ A board brings the chip up in this order:
 2. Hold ``rst_n`` low for at least 16 core cycles with ``clk`` running, then
    release it.
 3. Start the receive clocks, if they are not running yet. Each receive port
-   leaves reset four of its clock periods after ``rst_n`` rises, or after its
-   clock starts.
+   leaves reset within four of its clock periods after ``rst_n`` rises, or
+   after its clock starts.
 4. Wait for the table clear (512 core cycles). Meanwhile ``atx_ready`` stays
    low, ``frx`` cells are dropped and both transmit ports send ``valid`` low.
 5. Once ``atx_ready`` rises, configuration cells can be sent on ``atx``.
@@ -670,7 +670,8 @@ Memory BIST runs in the functional mode at the full clock rate
    the 512-word macros, with two idle cycles around each edge of the macros'
    BIST enable, and then clears the tables.
 3. ``mbist_done`` rises 5,695 core cycles (48.8 us) after the start edge,
-   within 2 cycles. ``mbist_fail`` is then valid, 1 if any macro failed.
+   within 2 cycles, for a start after the table clear. A start during the
+   table clear ends up to 512 cycles later. ``mbist_fail`` is then valid, 1 if any macro failed.
    Both hold until the next rising edge of ``mbist_start`` or a chip reset.
 
 ``atx_ready`` stays low and no transmit port sends a cell during the run.

@@ -128,9 +128,11 @@ The receive ports (``frx``, ``atx``) capture on both edges of the forwarded
 clock. Their data is valid from 4.5 ns before to 4.5 ns after each edge.
 
 The transmit ports (``ftx``, ``arx``) forward a clock at ``clk``/3 with 50%
-duty (48.3% to 51.7% over the duty range of ``clk``) and change data half way
-between its edges. Data is valid from 3.5 ns before to 3.5 ns after each edge
-into 10 pF. A transmit port starts a cell on
+duty (48.3% to 51.7% over the duty range of ``clk``). Each byte is launched
+one core cycle before the forwarded edge that it is centred on, half a core
+cycle after the edge before it, behind delay cells that centre it at the slow
+corner only. What is guaranteed is the window: data is valid from 3.5 ns
+before to 3.5 ns after each edge into 10 pF. A transmit port starts a cell on
 any edge of its clock, and sends ``valid`` low for one byte time at a time
 when it has nothing to send.
 
@@ -148,17 +150,18 @@ no new cell; a cell already started is completed and accepted, unless the
 while the transmit user-cell FIFO holds more than two cells (user cells and
 queued FPM cells), and while any logic behind the ``atx`` port is in reset. It lowers
 ``atx_ready`` for at most 64 consecutive slots (5,088 core cycles) for a
-FIFO that does not drain. After that it raises ``atx_ready`` again, and a user
-cell that then finds the FIFO full is dropped and counted in
-``TX_FIFO_DROPS``. The 64-slot count starts again once the FIFO holds two
+FIFO that does not drain. After that it raises ``atx_ready`` again, and a cell
+that passes (a user cell or a passed OAM cell) and then finds the FIFO full is
+dropped and counted in ``TX_FIFO_DROPS``. The 64-slot count starts again once the FIFO holds two
 cells or fewer. This keeps
 configuration cells flowing while ``ftx`` is held.
 
 The FIFO has nine places. A cell that has left the FIFO for the ``ftx`` port
-holds no place while it waits there for ``ftx_ready``. With ``ftx`` held from
-an empty FIFO, ``atx_ready`` therefore falls once four cells have been
-received, and ten user cells, or nine and a queued FPM cell, are kept before
-cells are dropped.
+holds no place while it waits there for ``ftx_ready``. The egress buffer
+holds two whole cells at 106 staged bytes and one below. With ``ftx`` held
+from an empty FIFO, ``atx_ready`` therefore falls once three cells plus those
+in the egress buffer have been received, and nine user cells plus those, or
+one fewer and a queued FPM cell, are kept before cells are dropped.
 
 The rule above bounds the backlog of user cells. When a user cell starts on
 ``atx`` with ``atx_ready`` high, the FIFO holds at most two cells, and the cell
@@ -171,8 +174,9 @@ its first byte on ``atx``. At 64 staged bytes that is 359 core cycles. Each
 inserted cell that goes ahead of it adds a slot.
 
 ``frx`` cannot be held. A user cell takes its FIFO place once it has been
-received whole, and a receive user cell that then finds the FIFO full is
-dropped and counted in ``RX_FIFO_DROPS``. The context and performance updates
+received whole, and a receive cell that passes (a user cell or a passed OAM
+cell) and then finds the FIFO full is dropped and counted in
+``RX_FIFO_DROPS``. The context and performance updates
 of a user cell follow its FIFO place, so a cell dropped at a full FIFO, a runt
 and a cell cut by a port reset have no effect on any connection.
 
@@ -286,7 +290,7 @@ computed over payload bytes 0 to 45 and the six zero bits. Over all 48 bytes
 of a good cell it gives zero. Fields that the chip does not use are filled
 with 0x6A in cells that it builds, and ignored in cells that it receives.
 
-The OAM cells that the chip builds (CC, AIS, RDI, FPM and loopback) belong to
+The OAM cells that the chip builds (CC, RDI, FPM and loopback) belong to
 the end-to-end flow: on a VC connection the header is the connection's VPI and
 VCI with PTI 101, on a VP connection its VPI with VCI 4 and PTI 000, and CLP
 is 0. A turned-around loopback cell keeps the received header.
@@ -363,8 +367,8 @@ for a VP key and the fold chosen by ``HASH_SEL``:
      - ``VCI[7:0] ^ {VCI[14:8], VCI[15]} ^ {VPI[0:7]} ^ {4'h0, VPI[11:8]}`` where ``VPI[0:7]`` is bits 0 to 7 in reversed order
 
 Every fold maps 256 consecutive VCI values of one VPI, and 256 consecutive
-VPI values, to distinct sets. All 512 connections fit for keys allocated in
-consecutive ranges. For random keys the first refusal comes near the 69th add,
+VPI values, starting at a multiple of 256, to distinct sets. All 512
+connections fit for keys allocated in such ranges. For random keys the first refusal comes near the 69th add,
 and about 374 keys fit. ``HASH_SEL`` must be written before any connection is
 added; changing it with connections in the table makes them unreachable.
 
@@ -515,7 +519,7 @@ only its own user cells and its F5 OAM cells.
    * - RDI
      - ``rdi`` set, ``rdi_tick`` set
    * - LB, indication 1, on a terminated flow with ``lb_end``
-     - turned around: the same header and tag, indication 0, sent in the other direction; only with a good CRC-10
+     - turned around: the same header and tag, indication 0, bytes 4 to 45 0x6A and a new CRC-10, sent in the other direction; only with a good CRC-10
    * - LB, indication 0, ``lb_pending`` and tag equal to ``lb_tag``
      - ``lb_pending`` cleared, ``lb_done`` set
    * - FPM, with ``sink``
@@ -672,7 +676,8 @@ Order where requests meet
      - a lookup or context write waits while a cell is within 20 bytes of its last byte or waits for its decision, and until no cell is between its FIFO place and its last bank update (about 25 cycles); a cell whose lookup meets a table write repeats the lookup; ``CONN_ADD`` writes context and banks before the lookup entry
    * - a builder
      - FPM at the FIFO head, responses, RDI, loopback, CC, user cells
-     - in that order of priority
+     - in that order of priority, applied when the builder starts a cell,
+       which can be one cell ahead of the port
    * - the response queue
      - command responses, alarm events
      - two places; events may take only one, so a response always finds room
@@ -763,6 +768,8 @@ Numbers wider than a byte are sent most significant byte first. A response's
 byte 0 is the opcode with bit 7 set, byte 1 the tag, byte 2 the status, and
 bytes 3 to 10 the data. Unused bytes up to byte 10 are 0, and so is all data
 unless the status is 0. Bytes 11 to 45 are 0x6A fill. Any opcode outside 0x01 to 0x0A is a bad opcode.
+A host never sends opcode 0x60 or 0xE0, whose response would begin with
+0xE0, the alarm event's byte 0.
 A connection number above 511, or a VPI above 4095 in ``CONN_ADD``, is a bad
 argument. Reserved argument bits are ignored, and the ``provisioned`` bit
 cannot be set by a command.
@@ -790,7 +797,7 @@ bit. ``CTX_READ`` and ``PM_READ`` return the entry whatever its state.
 ``CTX_SET`` answers status 3 for a connection that is not provisioned,
 ``LOOPBACK`` for one whose lookup entry is invalid or not provisioned, and
 ``CONN_DEL`` for an invalid lookup entry. ``PM_CLEAR`` keeps bank 0 bits 59:56,
-zeroes the rest of bank 0 and all of bank 1, and always answers status 0. ``LOOPBACK`` sets ``lb_pending`` and ``lb_tag`` in the named
+zeroes the rest of bank 0 and all of bank 1, and answers status 0 for any connection up to 511. ``LOOPBACK`` sets ``lb_pending`` and ``lb_tag`` in the named
 connection's context and sends a loopback cell with indication 1 and that
 header in the opposite direction. ``PORT_RESET`` resets the named ports as
 under Resets, and answers when their 48-cycle reset has ended; an empty mask
@@ -883,12 +890,12 @@ are cleared by any ``REG_WRITE`` to them.
      - ``RX_FIFO_DROPS``
      - counter
      - 0
-     - receive user cells dropped at a full FIFO
+     - receive cells dropped at a full FIFO, user cells and passed OAM cells
    * - 0x11
      - ``TX_FIFO_DROPS``
      - counter
      - 0
-     - transmit user cells dropped at a full FIFO
+     - transmit cells dropped at a full FIFO, user cells and passed OAM cells
    * - 0x12
      - ``RSP_DROPS``
      - counter
@@ -933,7 +940,7 @@ are cleared by any ``REG_WRITE`` to them.
      - ``RX_RESERVED_DROPS``
      - counter
      - 0
-     - cells on ``frx`` with VPI 0, VCI 31
+     - cells on ``frx`` with VPI 0, VCI 31, counted at the fourth header byte, runts included
    * - 0x1B
      - ``CMD_DROPS``
      - counter
@@ -958,12 +965,12 @@ are cleared by any ``REG_WRITE`` to them.
      - ``RX_CELLS_OUT``
      - counter
      - 0
-     - cells sent on ``arx``
+     - cells sent on ``arx``, counted when loaded into the port's egress buffer, so a cell that waits there for ready, or is cut or dropped by a transmit-port reset, counts
    * - 0x23
      - ``TX_CELLS_OUT``
      - counter
      - 0
-     - cells sent on ``ftx``
+     - cells sent on ``ftx``, counted when loaded into the port's egress buffer, so a cell that waits there for ready, or is cut or dropped by a transmit-port reset, counts
 
 A read of an unused address, and a write of ``ID``, ``STATUS`` or an unused
 address, returns status 2 and changes nothing. A counter write clears the

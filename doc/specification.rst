@@ -296,7 +296,7 @@ behind the writes, so it can never overtake the hand-off. An assertion in
 
 The egress buffer is loaded in the core domain and read by a byte select, not
 shifted, so each byte lane is clocked only when it is loaded. It holds one
-whole cell, so a cell is loaded in one burst and the direction behind it can
+whole cell below 106 staged bytes and two at 106, so a cell is loaded in one burst and the direction behind it can
 stop for the rest of the slot. An idle egress sends ``valid`` low from its
 launch registers and loads nothing.
 
@@ -1009,9 +1009,10 @@ outer pads reach the cluster through the pad channel.
 Transmit-port timing
 --------------------
 
-A transmit port forwards ``clk``/3 and changes data half way between its
-edges, so each byte is centred on one forwarded edge and must be valid 3.5 ns
-either side of it into 10 pF. The forwarded edges fall alternately on a
+A transmit port forwards ``clk``/3, and each byte is centred on one forwarded
+edge and must be valid 3.5 ns either side of it into 10 pF. The byte is
+launched one core cycle before that edge, half a core cycle after the edge
+before it, and delay cells centre it at the slow corner only. The forwarded edges fall alternately on a
 rising and on a falling edge of ``clk``, 1.5 core periods apart, because a
 divide-by-3 with 50% duty needs both core edges.
 
