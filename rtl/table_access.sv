@@ -48,12 +48,17 @@ module table_access
   output logic active
 );
 
+  // A loopback whose cell finds the other builder's request register full
+  // waits this long for it without a bank access, and is then refused.
+  localparam int CROSS_WAIT_CYCLES = 160;
+
   typedef enum logic [2:0] {
     ACCESS_IDLE,
     ACCESS_QUIET,
     ACCESS_LOOKUP,
     ACCESS_DECIDE,
     ACCESS_BANKS,
+    ACCESS_CROSS_WAIT,
     ACCESS_STORE,
     ACCESS_RESPOND
   } access_state_e;
@@ -72,6 +77,8 @@ module table_access
   logic ctx_waiting;
   logic pm0_waiting;
   logic pm1_waiting;
+  logic [7:0] cross_wait;
+  logic cross_refused;
   status_e status;
   logic [63:0] data;
 
@@ -147,6 +154,7 @@ module table_access
   end
 
   assign cross_load = state == ACCESS_BANKS && is_loopback && ctx_data_valid && provisioned && cross_free;
+  assign cross_refused = state == ACCESS_CROSS_WAIT && cross_wait == 8'(CROSS_WAIT_CYCLES - 1);
   assign cross_request.header = flow_header(way0);
   assign cross_request.head = {OAM_LB, 8'h01, command.tag, {8{FILL_BYTE}}};
 
@@ -164,8 +172,8 @@ module table_access
   assign command_load = state == ACCESS_IDLE && bank_req_valid;
   assign way0_load = state == ACCESS_LOOKUP && lut_data_valid && reads_received == 2'd0;
   assign way1_load = state == ACCESS_LOOKUP && lut_data_valid && reads_received != 2'd0;
-  assign result_load = command_load || state == ACCESS_DECIDE || state == ACCESS_BANKS;
-  assign answer_load = !(state inside {ACCESS_IDLE, ACCESS_QUIET, ACCESS_LOOKUP, ACCESS_DECIDE, ACCESS_BANKS, ACCESS_STORE});
+  assign result_load = command_load || state == ACCESS_DECIDE || state == ACCESS_BANKS || cross_refused;
+  assign answer_load = state == ACCESS_RESPOND;
 
   clock_gate control_gate (.clk(clk), .enable(bank_req_valid || active || bank_rsp_valid), .test_enable(test_mode), .gclk(control_clk));
   clock_gate command_gate (.clk(clk), .enable(command_load), .test_enable(test_mode), .gclk(command_clk));
@@ -212,9 +220,17 @@ module table_access
       ctx_waiting <= 1'b0;
       pm0_waiting <= 1'b0;
       pm1_waiting <= 1'b0;
+      cross_wait <= '0;
       bank_rsp_valid <= 1'b0;
     end else begin
       bank_rsp_valid <= 1'b0;
+
+      // The wait count runs from the first full register to the answer, across
+      // repeated read-modify-writes, so a register that the cell path or the
+      // scan keeps refilling still ends the wait.
+      if ((state == ACCESS_CROSS_WAIT || cross_wait != '0) && cross_wait != 8'(CROSS_WAIT_CYCLES - 1)) begin
+        cross_wait <= cross_wait + 8'd1;
+      end
 
       case (state)
         ACCESS_IDLE: begin
@@ -228,6 +244,7 @@ module table_access
             ctx_waiting <= 1'b0;
             pm0_waiting <= 1'b0;
             pm1_waiting <= 1'b0;
+            cross_wait <= '0;
             case (bank_req.op)
               BANK_CONN_ADD, BANK_CONN_DEL: state <= ACCESS_QUIET;
               BANK_LB_START, BANK_LUT_READ: state <= ACCESS_LOOKUP;
@@ -321,8 +338,7 @@ module table_access
           if (ctx_data_valid) begin
             ctx_waiting <= 1'b0;
             if (is_loopback && provisioned && !cross_free) begin
-              ctx_pending <= 1'b1;
-              ctx_waiting <= 1'b1;
+              state <= ACCESS_CROSS_WAIT;
             end
           end
           if (pm0_data_valid) begin
@@ -333,6 +349,17 @@ module table_access
           end
           if (!ctx_waiting && !pm0_waiting && !pm1_waiting) begin
             state <= is_add ? ACCESS_STORE : ACCESS_RESPOND;
+          end
+        end
+
+        // no bank request while the loopback waits, so the scan keeps its share
+        ACCESS_CROSS_WAIT: begin
+          if (cross_refused) begin
+            state <= ACCESS_RESPOND;
+          end else if (cross_free) begin
+            ctx_pending <= 1'b1;
+            ctx_waiting <= 1'b1;
+            state <= ACCESS_BANKS;
           end
         end
 
@@ -410,6 +437,13 @@ module table_access
             if (command.op != BANK_CTX_READ && command.op != BANK_PM_READ) begin
               data <= '0;
             end
+          end
+        end
+
+        ACCESS_CROSS_WAIT: begin
+          if (cross_refused) begin
+            status <= ST_REFUSED;
+            data <= '0;
           end
         end
 
