@@ -78,6 +78,7 @@ module config_handler (
   logic direction;
   logic connection_ok;
   logic vpi_ok;
+  logic roles_ok;
   logic bank_command;
   logic arguments_ok;
   bank_op_e bank_op;
@@ -134,6 +135,10 @@ module config_handler (
   assign connection_ok = argument[3][7:1] == 7'd0;
   assign vpi_ok = argument[3][7:4] == 4'd0;
 
+  // Bank 0 has one set of TUC, MCSN and open-block fields, so a connection
+  // cannot be both block source and block sink.
+  assign roles_ok = !(argument[8][2] && argument[8][3]);
+
   always_comb begin
     bank_command = 1'b1;
     arguments_ok = connection_ok;
@@ -141,7 +146,7 @@ module config_handler (
     case (opcode)
       OP_CONN_ADD: begin
         bank_op = BANK_CONN_ADD;
-        arguments_ok = vpi_ok;
+        arguments_ok = vpi_ok && roles_ok;
       end
       OP_CONN_DEL: bank_op = BANK_CONN_DEL;
       OP_CTX_READ: bank_op = BANK_CTX_READ;
