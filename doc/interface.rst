@@ -569,9 +569,8 @@ the block's sent count is its TUC minus the previous TUC (modulo 65,536):
 - blocks checked counts one.
 
 The sink then stores the TUC and MCSN, sets primed, and restarts the open
-block. The first FPM cell only primes the sink. A connection that is both
-source and sink acts as the source for its user cells and as the sink for
-received FPM cells.
+block. The first FPM cell only primes the sink. A connection is never both
+source and sink, because ``CONN_ADD`` refuses the combination.
 
 Timer scan
 ~~~~~~~~~~
@@ -770,8 +769,9 @@ bytes 3 to 10 the data. Unused bytes up to byte 10 are 0, and so is all data
 unless the status is 0. Bytes 11 to 45 are 0x6A fill. Any opcode outside 0x01 to 0x0A is a bad opcode.
 A host never sends opcode 0x60 or 0xE0, whose response would begin with
 0xE0, the alarm event's byte 0.
-A connection number above 511, or a VPI above 4095 in ``CONN_ADD``, is a bad
-argument. Reserved argument bits are ignored, and the ``provisioned`` bit
+A connection number above 511, a VPI above 4095 in ``CONN_ADD``, and a
+``CONN_ADD`` with block source and block sink both set (byte 8 bits 2 and 3)
+are bad arguments. Reserved argument bits are ignored, and the ``provisioned`` bit
 cannot be set by a command.
 
 .. list-table::
@@ -782,7 +782,7 @@ cannot be set by a command.
    * - 0
      - done
    * - 1
-     - refused: a third key in a set (counted in ``ADD_REFUSED``), or a key already present (not counted)
+     - refused: a third key in a set (counted in ``ADD_REFUSED``), a key already present (not counted), or a ``LOOPBACK`` whose cell the other builder did not take in time
    * - 2
      - bad opcode, register or argument
    * - 3
@@ -799,7 +799,10 @@ bit. ``CTX_READ`` and ``PM_READ`` return the entry whatever its state.
 ``CONN_DEL`` for an invalid lookup entry. ``PM_CLEAR`` keeps bank 0 bits 59:56,
 zeroes the rest of bank 0 and all of bank 1, and answers status 0 for any connection up to 511. ``LOOPBACK`` sets ``lb_pending`` and ``lb_tag`` in the named
 connection's context and sends a loopback cell with indication 1 and that
-header in the opposite direction. ``PORT_RESET`` resets the named ports as
+header in the opposite direction. When the other direction's builder still
+holds a request, the handler waits for it without a table access, and
+after 160 core cycles ``LOOPBACK`` answers status 1, changes nothing and
+sends no cell. ``PORT_RESET`` resets the named ports as
 under Resets, and answers when their 48-cycle reset has ended; an empty mask
 answers status 0.
 
