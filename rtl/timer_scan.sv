@@ -46,6 +46,7 @@ module timer_scan
   logic [15:0] slot_count;
   logic last_slot;
   logic tick_pulse;
+  logic wait_allowed;
 
   assign tick_pulse = cycle_count == 7'd79 && last_slot;
 
@@ -54,9 +55,11 @@ module timer_scan
       cycle_count <= '0;
       slot_count <= '0;
       last_slot <= 1'b0;
+      wait_allowed <= 1'b0;
       tick <= '0;
     end else begin
       last_slot <= slot_count + 16'd1 >= tick_slots;
+      wait_allowed <= slot_count + 16'(TICK_MIN_SLOTS) < tick_slots;
       cycle_count <= cycle_count == 7'd79 ? 7'd0 : cycle_count + 7'd1;
       if (cycle_count == 7'd79) begin
         slot_count <= tick_pulse ? 16'd0 : slot_count + 16'd1;
@@ -93,6 +96,8 @@ module timer_scan
   logic [8:0] visited;
   logic refused_seen;
   logic [8:0] refused_index;
+  logic [2:0] wait_on;
+  logic holding;
   logic next_fetched;
   logic [31:0] key;
   logic last_entry;
@@ -102,7 +107,7 @@ module timer_scan
   assign burst = start_pending || state != SCAN_IDLE;
   assign last_entry = visited == 9'd511;
   assign lut_address = state == SCAN_WAIT ? index + 9'd1 : index;
-  assign lut_request = state == SCAN_LUT || (state == SCAN_WAIT && !next_fetched && !last_entry);
+  assign lut_request = (state == SCAN_LUT && !holding) || (state == SCAN_WAIT && !next_fetched && !last_entry);
   assign ctx_address = index;
   assign ctx_request = state == SCAN_CTX;
   assign next_granted = next_fetched || (state == SCAN_WAIT && lut_grant);
@@ -121,6 +126,8 @@ module timer_scan
   logic event_need;
   event_kind_e event_kind;
   logic refused;
+  logic retry;
+  logic offer;
   cell_header_t header;
 
   assign entry = ctx_read_data;
@@ -149,7 +156,13 @@ module timer_scan
     end
   end
 
+  // A refused entry is read again once its registers are free, for as long as the rest of the tick
+  // still holds a whole scan. It then offers all of its requests together or none, so a request that
+  // was taken is never offered twice.
   assign refused = (cc_need && !cc_free) || (rdi_need && !cross_free) || (event_need && !event_free);
+  assign retry = refused && wait_allowed;
+  assign offer = ctx_data_valid && !retry;
+  assign holding = wait_allowed && |(wait_on & {!event_free, !cross_free, !cc_free});
 
   function automatic logic [7:0] recent_stamp(input logic [7:0] now, input logic [7:0] stamp);
     logic [7:0] age;
@@ -167,7 +180,7 @@ module timer_scan
     ctx_write_data[31:24] = recent_stamp(tick, entry[31:24]);
     ctx_write_data[39:32] = recent_stamp(tick, entry[39:32]);
     ctx_write_data[47:40] = recent_stamp(tick, entry[47:40]);
-    if (event_need && event_free) begin
+    if (event_need && event_free && !retry) begin
       case (event_kind)
         EVT_AIS_ON, EVT_AIS_OFF: ctx_write_data[12] = ais_next;
         EVT_RDI_ON, EVT_RDI_OFF: ctx_write_data[13] = rdi_next;
@@ -177,12 +190,12 @@ module timer_scan
     end
   end
 
-  assign cc_load = ctx_data_valid && cc_need && cc_free;
+  assign cc_load = offer && cc_need && cc_free;
   assign cc_header = header;
-  assign cross_load = ctx_data_valid && rdi_need && cross_free;
+  assign cross_load = offer && rdi_need && cross_free;
   assign cross_request.header = header;
   assign cross_request.head = fill_head(OAM_RDI);
-  assign event_load = ctx_data_valid && event_need && event_free;
+  assign event_load = offer && event_need && event_free;
   assign event_data.direction = DIR;
   assign event_data.kind = event_kind;
   assign event_data.conn = index;
@@ -194,6 +207,7 @@ module timer_scan
       visited <= '0;
       refused_seen <= 1'b0;
       refused_index <= '0;
+      wait_on <= '0;
       next_fetched <= 1'b0;
       key <= '0;
     end else begin
@@ -214,6 +228,7 @@ module timer_scan
         end
         SCAN_LUT: begin
           if (lut_grant) begin
+            wait_on <= '0;
             state <= SCAN_CTX;
           end
         end
@@ -227,7 +242,11 @@ module timer_scan
           if (lut_grant) begin
             next_fetched <= 1'b1;
           end
-          if (ctx_data_valid) begin
+          if (ctx_data_valid && retry) begin
+            wait_on <= {event_need && !event_free, rdi_need && !cross_free, cc_need && !cc_free};
+            next_fetched <= 1'b0;
+            state <= SCAN_LUT;
+          end else if (ctx_data_valid) begin
             if (refused && !refused_seen) begin
               refused_seen <= 1'b1;
               refused_index <= index;
