@@ -59,7 +59,7 @@ module timer_scan
       tick <= '0;
     end else begin
       last_slot <= slot_count + 16'd1 >= tick_slots;
-      wait_allowed <= slot_count + 16'(TICK_MIN_SLOTS) < tick_slots;
+      wait_allowed <= slot_count < tick_slots - 16'(TICK_MIN_SLOTS);
       cycle_count <= cycle_count == 7'd79 ? 7'd0 : cycle_count + 7'd1;
       if (cycle_count == 7'd79) begin
         slot_count <= tick_pulse ? 16'd0 : slot_count + 16'd1;
@@ -156,9 +156,9 @@ module timer_scan
     end
   end
 
-  // A refused entry is read again once its registers are free, for as long as the rest of the tick
-  // still holds a whole scan. It then offers all of its requests together or none, so a request that
-  // was taken is never offered twice.
+  // While the rest of the tick still holds a whole scan, an entry with a refused request is read
+  // again once the registers that refused it are free. Until then it offers none of its requests, so
+  // none is sent twice.
   assign refused = (cc_need && !cc_free) || (rdi_need && !cross_free) || (event_need && !event_free);
   assign retry = refused && wait_allowed;
   assign offer = ctx_data_valid && !retry;
