@@ -591,8 +591,18 @@ finishes first. At tick T it:
   updates the copy when the event is accepted.
 
 A request is refused when the builder's request register for it is still
-full. A refused CC or RDI request is tried again at the next tick; a scan
-after one with no refusal starts at connection 0. Tick differences
+full, and each builder takes one request a slot. While more than 24 slots of
+the tick remain, the scan waits at an entry with a refused request, without a
+bank access, until the registers it needs are free, and then offers the
+entry's requests together. Every due connection is therefore served in its
+tick while the requests that meet one builder (CC cells of its own direction
+and RDI cells of the other) number at most ``TICK_SLOTS`` - 24, and fewer
+when that builder is busy with other cells: 76 at 100 slots, 1,434 at 1,458.
+While a port is held, a scan waiting for its builder holds back its
+direction's other requests until 24 slots remain. A request still refused
+in the last 24 slots is tried again at the next tick, whose scan starts at
+the first such connection; a scan after one with no refusal starts at
+connection 0. Tick differences
 are modulo 256, and the scan keeps every stamp within 8 ticks of T. LOC is
 cleared by the next user or CC cell.
 
@@ -808,7 +818,9 @@ answers status 0.
 
 When both directions offer an alarm event in the same cycle, they take turns,
 the receive direction first after reset. Events are never dropped: a
-direction's event waits in its context until the queue takes it. An event
+direction's event waits in its context until the queue takes it. Events leave
+on ``arx`` at up to one a slot for both directions together, while
+``arx_ready`` is high, in the slots that other inserted cells leave free. An event
 cell that is in transfer on ``arx`` when that port is reset is cut like any
 other cell there.
 

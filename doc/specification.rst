@@ -113,7 +113,8 @@ slot ahead of the scan. The budget in one slot follows.
 A full scan of 512 entries takes 1,536 bank cycles, which is 21.9 slots at 70
 cycles a slot, so a scan ends within 22 slots. The tick clamps to a minimum of
 24 slots, which leaves two slots of margin, and a scan that overruns its tick
-is counted. The lookup bank needs at most four reads a slot and the
+is counted. A scan waits at an entry whose request is refused only while more
+than 24 slots of its tick remain, so its reads still end within the tick. The lookup bank needs at most four reads a slot and the
 performance banks at most two read-modify-writes each.
 
 Cell order and rate matching
@@ -533,7 +534,7 @@ S5) it measures:
 The ports run at line rate whatever the traffic, and the trunk and the
 ungated branch run on every core cycle, so together they take three quarters
 of the idle figure. The rest follows traffic: the root gates open only for
-the timer bursts, at most 22 slots in every 1,458.
+the timer bursts, at most 22 slots in every 1,458 while no request waits.
 
 Resets
 ------
