@@ -267,6 +267,9 @@ class Chip:
         self.cycles = 0
         self.next_tick = 1458 * SLOT_CYCLES
         self.tick_start = 0
+        # The model has no cycle timing, so the caller sets a direction's entry while that direction's request
+        # register toward the other builder stays full through a LOOPBACK's wait of 160 core cycles.
+        self.cross_full = [False, False]
 
     # outputs are (cell, kind, connection) with kind "pass", "fpm", "built", "response" or "event"
     def emit(self, direction, cell, kind, conn=None):
@@ -492,7 +495,7 @@ class Chip:
             vp = (args[0] >> 1) & 1
             vpi = args[1] << 8 | args[2]
             vci = 0 if vp else args[3] << 8 | args[4]
-            if vpi > 0xFFF:
+            if vpi > 0xFFF or args[6] & 0x0C == 0x0C:
                 status = 2
             elif direction.lookup(vp, vpi, vci) is not None:
                 status = 1
@@ -513,7 +516,9 @@ class Chip:
             direction = self.directions[direction_index]
             conn = conn_arg()
             context, status = connection(direction_index, conn)
-            if status == 0:
+            if status == 0 and opcode == 0x08 and self.cross_full[direction_index]:
+                status = 1
+            elif status == 0:
                 if opcode == 0x04:
                     direction.entries[conn] = None
                     context.provisioned = 0
