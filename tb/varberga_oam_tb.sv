@@ -1346,6 +1346,182 @@ module varberga_oam_tb;
     end
   endfunction
 
+  // Timer scan checks. A tick watch counts the OAM cells of one type that
+  // each connection of a range of VC keys starts on a port in each of a run of
+  // ticks, in any order within a tick, and wants exactly one per connection
+  // and tick. A deadline wants the first OAM cell of one type and key within
+  // a number of cycles of its record.
+  localparam logic [7:0] C_TICK_WATCH = 8'h40;
+  localparam logic [7:0] C_CELL_DEADLINE = 8'h41;
+  localparam int WATCHES = 4;
+  localparam int WATCH_CONNS = 128;
+  localparam int WATCH_TICKS = 31;
+  localparam int DEADLINES = 8;
+
+  int watch_count;
+  int watch_port [WATCHES];
+  logic [7:0] watch_type [WATCHES];
+  logic [11:0] watch_vpi [WATCHES];
+  int watch_vci [WATCHES];
+  int watch_step [WATCHES];
+  int watch_conns [WATCHES];
+  int watch_ticks [WATCHES];
+  longint watch_first_tick [WATCHES];
+  longint watch_start [WATCHES][WATCH_TICKS + 1];
+  int watch_cells [WATCHES][WATCH_CONNS][WATCH_TICKS];
+
+  int deadline_count;
+  int deadline_port [DEADLINES];
+  logic [7:0] deadline_type [DEADLINES];
+  logic [27:0] deadline_key [DEADLINES];
+  longint deadline_from [DEADLINES];
+  longint deadline_limit [DEADLINES];
+  longint deadline_seen [DEADLINES];
+
+  function automatic void watch_clear();
+    watch_count = 0;
+    deadline_count = 0;
+  endfunction
+
+  // bit 0 port, 8:1 OAM type, 20:9 VPI, 36:21 first VCI, 43:37 connections less one, 47:44 log2 of the VCI step,
+  // 52:48 ticks, 55:53 tick starts passed over before the first watched tick
+  function automatic void watch_open(input logic [55:0] record);
+    int w;
+    longint boundary;
+    logic known;
+    logic all_known;
+    if (watch_count == WATCHES || record[52:48] == 5'd0) begin
+      fail("bad tick watch record");
+      return;
+    end
+    w = watch_count;
+    watch_count++;
+    watch_port[w] = int'(record[0]);
+    watch_type[w] = record[8:1];
+    watch_vpi[w] = record[20:9];
+    watch_vci[w] = int'(record[36:21]);
+    watch_conns[w] = int'(record[43:37]) + 1;
+    watch_step[w] = 1 << record[47:44];
+    watch_ticks[w] = int'(record[52:48]);
+    foreach (watch_cells[w][c, k]) watch_cells[w][c][k] = 0;
+
+    // tick starts as every reading of the epoch has them
+    boundary = next_boundary(cycle + 1, known);
+    all_known = known;
+    for (int k = 0; k < int'(record[55:53]) && boundary >= 0; k++) begin
+      boundary = next_boundary(boundary + 1, known);
+      all_known &= known;
+    end
+    watch_first_tick[w] = boundary < 0 ? -1 : current_tick(boundary);
+    for (int k = 0; k <= watch_ticks[w]; k++) begin
+      watch_start[w][k] = tick_start(watch_first_tick[w] + k, known);
+      all_known &= known;
+    end
+    if (!all_known || boundary < 0) begin
+      fail($sformatf("%s tick watch of type %02x: tick starts not known exactly", watch_port[w] == FTX ? "ftx" : "arx",
+                     watch_type[w]));
+      watch_ticks[w] = 0;
+    end
+  endfunction
+
+  // bit 0 port, 8:1 OAM type, 20:9 VPI, 36:21 VCI, 55:37 cycles
+  function automatic void deadline_open(input logic [55:0] record);
+    int d;
+    if (deadline_count == DEADLINES) begin
+      fail("too many cell deadlines");
+      return;
+    end
+    d = deadline_count;
+    deadline_count++;
+    deadline_port[d] = int'(record[0]);
+    deadline_type[d] = record[8:1];
+    deadline_key[d] = {record[20:9], record[36:21]};
+    deadline_from[d] = cycle;
+    deadline_limit[d] = longint'(record[55:37]);
+    deadline_seen[d] = -1;
+  endfunction
+
+  function automatic void watch_cell(input int port, input logic [127:0] seen);
+    logic [31:0] header;
+    header = seen[119:88];
+    if (seen[127:120] != KIND_OAM || header[3:1] != 3'b101) return;
+    for (int w = 0; w < watch_count; w++) begin
+      int offset;
+      if (watch_port[w] != port || seen[87:80] != watch_type[w] || header[31:20] != watch_vpi[w]) continue;
+      offset = int'(header[19:4]) - watch_vci[w];
+      if (offset < 0 || offset % watch_step[w] != 0 || offset / watch_step[w] >= watch_conns[w]) continue;
+      for (int k = 0; k < watch_ticks[w]; k++)
+        if (cell_launch[port] >= watch_start[w][k] && cell_launch[port] < watch_start[w][k + 1])
+          watch_cells[w][offset / watch_step[w]][k]++;
+    end
+    for (int d = 0; d < deadline_count; d++) begin
+      if (deadline_port[d] != port || seen[87:80] != deadline_type[d] || header[31:4] != deadline_key[d]) continue;
+      if (deadline_seen[d] < 0 && cell_launch[port] >= deadline_from[d]) deadline_seen[d] = cell_launch[port];
+    end
+  endfunction
+
+  function automatic void watch_report();
+    for (int w = 0; w < watch_count; w++) begin
+      string name;
+      string never_list;
+      int missed;
+      int doubled;
+      int never;
+      if (watch_ticks[w] == 0) continue;
+      name = $sformatf("%s cells of type %02x on vpi %0d vci %0d + %0d n for %0d connections",
+                       watch_port[w] == FTX ? "ftx" : "arx", watch_type[w], watch_vpi[w], watch_vci[w],
+                       watch_step[w], watch_conns[w]);
+      if (cycle < watch_start[w][watch_ticks[w]])
+        fail($sformatf("%s: the run ended in cycle %0d, before the watched ticks end in cycle %0d", name, cycle,
+                       watch_start[w][watch_ticks[w]]));
+      missed = 0;
+      doubled = 0;
+      for (int k = 0; k < watch_ticks[w]; k++) begin
+        int none;
+        int more;
+        none = 0;
+        more = 0;
+        for (int c = 0; c < watch_conns[w]; c++) begin
+          if (watch_cells[w][c][k] == 0) none++;
+          else if (watch_cells[w][c][k] > 1) more++;
+        end
+        $display("%s, tick %0d from cycle %0d: %0d sent one, %0d none, %0d more than one", name,
+                 watch_first_tick[w] + k, watch_start[w][k], watch_conns[w] - none - more, none, more);
+        missed += none;
+        doubled += more;
+      end
+      never = 0;
+      never_list = "";
+      for (int c = 0; c < watch_conns[w]; c++) begin
+        int total;
+        total = 0;
+        for (int k = 0; k < watch_ticks[w]; k++) total += watch_cells[w][c][k];
+        if (total == 0) begin
+          never++;
+          never_list = $sformatf("%s %0d", never_list, watch_vci[w] + c * watch_step[w]);
+        end
+      end
+      if (missed != 0 || doubled != 0)
+        fail($sformatf("%s: %0d connection ticks without a cell and %0d with more than one in ticks %0d to %0d%s",
+                       name, missed, doubled, watch_first_tick[w], watch_first_tick[w] + watch_ticks[w] - 1,
+                       never != 0 ? $sformatf("; no cell at all from vci%s", never_list) : ""));
+    end
+    for (int d = 0; d < deadline_count; d++) begin
+      string name;
+      name = $sformatf("%s cell of type %02x on vpi %0d vci %0d", deadline_port[d] == FTX ? "ftx" : "arx",
+                       deadline_type[d], deadline_key[d][27:16], deadline_key[d][15:0]);
+      if (deadline_seen[d] < 0) begin
+        fail($sformatf("%s: none left after cycle %0d, limit %0d cycles", name, deadline_from[d], deadline_limit[d]));
+      end else begin
+        $display("%s: first byte %0d cycles after cycle %0d, limit %0d", name, deadline_seen[d] - deadline_from[d],
+                 deadline_from[d], deadline_limit[d]);
+        if (deadline_seen[d] - deadline_from[d] > deadline_limit[d])
+          fail($sformatf("%s: first byte %0d cycles after cycle %0d, limit %0d", name,
+                         deadline_seen[d] - deadline_from[d], deadline_from[d], deadline_limit[d]));
+      end
+    end
+  endfunction
+
   // transmit port capture on both edges of the forwarded clock
   real last_change [2];
   real last_edge [2];
@@ -1443,6 +1619,7 @@ module varberga_oam_tb;
     seen = decode(octets);
     cells_seen[port]++;
     if (port == FTX) fpm_monitor(octets, seen);
+    watch_cell(port, seen);
     if (seen[127:120] == KIND_RAW && errors < ERROR_LIMIT) begin
       string text;
       text = "";
@@ -1516,6 +1693,7 @@ module varberga_oam_tb;
   endtask
 
   task automatic end_case();
+    watch_report();
     final_checks();
     if (figures_on) begin
       if (slot_result > 0.0) $display("FIGURE slot_cycles %0.2f", slot_result);
@@ -1727,6 +1905,8 @@ module varberga_oam_tb;
           monitor_fpm[m] = 0;
           monitor_sizes[m] = "";
         end
+        C_TICK_WATCH: watch_open(record[55:0]);
+        C_CELL_DEADLINE: deadline_open(record[55:0]);
         default: fail($sformatf("bad control record %0d", index - 1));
       endcase
     end
@@ -1766,6 +1946,7 @@ module varberga_oam_tb;
     span_window = 1'b0;
     span_longest = 0;
     foreach (monitor_on[m]) monitor_on[m] = 1'b0;
+    watch_clear();
     response_limit = 1.0e9;
     restart_limit = '{0.0, 0.0};
     restart_max = '{0.0, 0.0};
