@@ -69,7 +69,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +then=scan_every_tick",
       "+test=reset_mid +then=stamp_after_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_together +verilator+rand+reset+2 +verilator+seed+12",
