@@ -78,7 +78,7 @@
       "+test=backpressure +then=stamp_wrap",
       "+test=commands +then=stamp_tick_edges",
       "+test=oam_flows",
-      "+test=fibre_cut",
+      "+test=fibre_cut +then=loopback_held",
       "+test=store_forward +then=stamp_both_directions"
     ]
   },

@@ -1,16 +1,18 @@
 """Testbench runs of the timer scan's cell requests and of commands that the handler refuses."""
 
-from case_writer import Case, ATX, FTX, ARX
-from oam_model import RX, TX, SLOT_CYCLES, OAM_CC, OAM_RDI
+from case_writer import Case, FRX, ATX, FTX, ARX, C_RESPONSE_LIMIT, C_SET_READY, MASK_CTX_TICKS, oam, user
+from oam_model import RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, OAM_CC, OAM_RDI, OAM_LB, header_word, oam_cell
 
 CASES = {}
 
 C_TICK_WATCH = 0x40
+C_CELL_DEADLINE = 0x41
 
 # context settings
 CC_SOURCE = 0x01
 CC_SINK = 0x02
 RDI_GEN = 0x20
+EVENTS = 0x40
 
 # 64 VC connections a direction, spread over the table by a VCI step of 8,
 # in ticks of 100 slots, which have room for a cell from each
@@ -19,6 +21,15 @@ SCAN_TICK_SLOTS = 100
 SCAN_VCI = 64
 SCAN_VCI_SHIFT = 3
 WATCHED_TICKS = 8
+
+# A LOOPBACK whose cell meets a full request register waits about two slots
+# for it to empty. Its response then leaves within the limit of a loaded chip
+# (one slot above the 159 cycles of an idle one).
+LOOPBACK_WAIT_CYCLES = 160
+LOOPBACK_LIMIT_CYCLES = LOOPBACK_WAIT_CYCLES + 238
+HELD_TICK_SLOTS = 24
+HELD_TICKS = 7
+HELD_FEED_CELLS = 3
 
 
 def case(function):
@@ -35,12 +46,20 @@ def start(run, tick_slots=None):
         run.reg_write(0x02, tick_slots)
 
 
+def hold_ready(run, port, value):
+    run.ctl(C_SET_READY, (port << 8) | value)
+
+
 def tick_watch(run, port, kind, vpi, first_vci, shift, count, skipped):
     """Every connection of the keys first_vci + (n << shift) must send exactly one cell of the kind in each of
     WATCHED_TICKS ticks, the first of which starts at the tick start after the next skipped ones."""
     assert 0 < count <= 128 and skipped < 8
     run.ctl(C_TICK_WATCH, (skipped << 53) | (WATCHED_TICKS << 48) | (shift << 44) | ((count - 1) << 37) |
             (first_vci << 21) | (vpi << 9) | (kind << 1) | port)
+
+
+def cell_deadline(run, port, kind, vpi, vci, cycles):
+    run.ctl(C_CELL_DEADLINE, (cycles << 37) | (vci << 21) | (vpi << 9) | (kind << 1) | port)
 
 
 @case
@@ -77,5 +96,96 @@ def scan_every_tick():
     tick_watch(run, FTX, OAM_RDI, 14, SCAN_VCI, SCAN_VCI_SHIFT, SCAN_CONNECTIONS, 3)
     run.wait_cycles("ctl", (WATCHED_TICKS + 4) * tick + SLOT_CYCLES)
     run.sync()
+    run.end()
+    return run
+
+
+def held_loopbacks(run, direction, vpi):
+    """Six connections of a direction get CC cells and then none, while the egress port of the other direction is
+    held behind a full egress. LOOPBACK A fills the request register of the other builder, LOOPBACK B one tick
+    later meets it full, and a LOOPBACK of a connection of the other direction goes out on the free port."""
+    other = 1 - direction
+    tick = HELD_TICK_SLOTS * SLOT_CYCLES
+    cell_port = FRX if direction == RX else ATX
+    feed_port = ATX if direction == RX else FRX
+    held_port = FTX if direction == RX else ARX
+    free_port = ARX if direction == RX else FTX
+
+    # commands behind the held port are answered on arx only while that port is free
+    answer = {"timed": True} if direction == RX else {"wait": False}
+    keys = [(vpi, 0x100 + n) for n in range(6)]
+    conns = [run.conn_add(direction, *key, settings=CC_SINK | EVENTS, tag=n) for n, key in enumerate(keys)]
+    probe_key = (vpi + 1, 0x180)
+    probe = run.conn_add(other, *probe_key, tag=0x06)
+    run.drain_commands()
+    run.sync()
+    run.ctl(C_RESPONSE_LIMIT, LOOPBACK_LIMIT_CYCLES)
+
+    # the held port takes one cell and the FIFO holds the rest
+    hold_ready(run, held_port, 0)
+    run.port_waits_for_control(feed_port)
+    for n in range(HELD_FEED_CELLS):
+        run.send(feed_port, user(vpi + 2, 0x200 + n, 0x5600 + n))
+    run.idle_bytes(feed_port, 2 * 53)
+    run.port_waits_for_port(ATX, feed_port)
+
+    run.conn_command(0x08, direction, conns[0], [0x56, 0x00], tag=0x60, **answer)
+    run.port_waits_for_port(cell_port, ATX)
+    for key in keys:
+        run.send(cell_port, oam(*key, 5, OAM_CC))
+    run.port_waits_for_port(ATX, cell_port)
+    run.wait_cycles(ATX, tick)
+
+    run.flush(run.time[ATX])
+    run.chip.cross_full[direction] = True
+    run.conn_command(0x08, direction, conns[1], [0x56, 0x01], tag=0x61, **answer)
+    if direction == RX:
+        run.reg_read(0x00, tag=0x62, timed=True, wait=False)
+        run.conn_command(0x08, other, probe, [0x56, 0x02], tag=0x63, timed=True, wait=False)
+    else:
+        run.conn_command(0x08, other, probe, [0x56, 0x02], tag=0x63, wait=False, droppable=True)
+    run.control_waits_for_port(ATX)
+    cell_deadline(run, free_port, OAM_LB, *probe_key, LOOPBACK_LIMIT_CYCLES)
+    run.port_waits_for_port(cell_port, ATX)
+    for key in keys:
+        run.send(cell_port, oam(*key, 5, OAM_CC))
+
+    # LOC falls due three ticks after the last CC cell, while the port is still held
+    if direction == RX:
+        run.wait_cycles(ATX, 5 * tick)
+        for n, conn in enumerate(conns):
+            run.conn_command(0x05, RX, conn, tag=0x70 + n, mask=MASK_CTX_TICKS, timed=True)
+        run.reg_read(COUNTER_ADDRESS["RX_SCAN_OVERRUNS"], tag=0x78, timed=True)
+    run.wait_cycles("ctl", HELD_TICKS * tick)
+    hold_ready(run, held_port, 1)
+    run.sync()
+    run.chip.cross_full[direction] = False
+    run.flush(run.time[ATX])
+    run.exact_built(held_port, oam_cell(header_word(*keys[0], 5), [OAM_LB, 1, 0x56, 0x00]).desc)
+    run.exact_built(free_port, oam_cell(header_word(*probe_key, 5), [OAM_LB, 1, 0x56, 0x02]).desc)
+
+    # LOOPBACK B wrote nothing, and no scan overran its tick
+    run.wait_cycles(ATX, 2 * tick)
+    for n, conn in enumerate(conns):
+        run.conn_command(0x05, direction, conn, tag=0x80 + n, mask=MASK_CTX_TICKS)
+    run.reg_read(COUNTER_ADDRESS["RX_SCAN_OVERRUNS"], tag=0x88)
+    run.reg_read(COUNTER_ADDRESS["TX_SCAN_OVERRUNS"], tag=0x89)
+    run.drain_commands()
+    run.sync()
+
+
+@case
+def loopback_held():
+    """LOOPBACK commands against a request register that a held port keeps full, first with ftx held and receive
+    connections, then with arx held and transmit connections."""
+    run = Case("loopback_held", 300000)
+    run.event_slack = (0, 0)
+
+    # the first chip reset may cut a cell that the run before left on ftx
+    run.runt_limit = {FTX: 1, ARX: 0}
+    start(run, HELD_TICK_SLOTS)
+    held_loopbacks(run, RX, 0x56)
+    start(run, HELD_TICK_SLOTS)
+    held_loopbacks(run, TX, 0x66)
     run.end()
     return run
