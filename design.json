@@ -77,7 +77,7 @@
       "+test=fpm_order +then=stamp_held",
       "+test=backpressure +then=stamp_wrap",
       "+test=commands +then=stamp_tick_edges",
-      "+test=oam_flows",
+      "+test=oam_flows +then=source_and_sink",
       "+test=fibre_cut +then=loopback_held",
       "+test=store_forward +then=stamp_both_directions"
     ]

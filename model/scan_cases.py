@@ -1,7 +1,9 @@
 """Testbench runs of the timer scan's cell requests and of commands that the handler refuses."""
 
-from case_writer import Case, FRX, ATX, FTX, ARX, C_RESPONSE_LIMIT, C_SET_READY, MASK_CTX_TICKS, oam, user
-from oam_model import RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, OAM_CC, OAM_RDI, OAM_LB, header_word, oam_cell
+from case_writer import (Case, FRX, ATX, FTX, ARX, C_RESPONSE_LIMIT, C_SET_READY, C_FPM_MONITOR, MASK_CTX_TICKS,
+                         oam, user)
+from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, OAM_CC, OAM_RDI, OAM_LB, OAM_FPM, bip16, header_word,
+                       oam_cell, set_index, user_payload)
 
 CASES = {}
 
@@ -11,8 +13,13 @@ C_CELL_DEADLINE = 0x41
 # context settings
 CC_SOURCE = 0x01
 CC_SINK = 0x02
+E2E_END = 0x08
 RDI_GEN = 0x20
 EVENTS = 0x40
+
+# bank 0 settings
+PM_SOURCE = 0x4
+PM_SINK = 0x8
 
 # 64 VC connections a direction, spread over the table by a VCI step of 8,
 # in ticks of 100 slots, which have room for a cell from each
@@ -30,6 +37,12 @@ LOOPBACK_LIMIT_CYCLES = LOOPBACK_WAIT_CYCLES + 238
 HELD_TICK_SLOTS = 24
 HELD_TICKS = 7
 HELD_FEED_CELLS = 3
+
+# upstream blocks of 200 cells against the chip's own blocks of 128
+UPSTREAM_CELLS = 600
+UPSTREAM_BLOCK = 200
+UPSTREAM_MCSN = 168
+UPSTREAM_TUC = 54153
 
 
 def case(function):
@@ -187,5 +200,63 @@ def loopback_held():
     held_loopbacks(run, RX, 0x56)
     start(run, HELD_TICK_SLOTS)
     held_loopbacks(run, TX, 0x66)
+    run.end()
+    return run
+
+
+def upstream_cells(run, port, base, key, seed):
+    """600 user cells of a VC with an FPM cell of an upstream source after every 200 of them."""
+    for block in range(UPSTREAM_CELLS // UPSTREAM_BLOCK):
+        first = seed + block * UPSTREAM_BLOCK
+        bip = 0
+        for n in range(UPSTREAM_BLOCK):
+            bip ^= bip16(user_payload((first + n) & 0xFFFFFFFF))
+        run.burst(port, base, 1, UPSTREAM_BLOCK, first)
+        tuc = UPSTREAM_TUC + (block + 1) * UPSTREAM_BLOCK
+        fields = [UPSTREAM_MCSN + block, tuc >> 8, tuc & 0xFF, bip >> 8, bip & 0xFF]
+        run.send(port, oam_cell(header_word(*key, 5), [OAM_FPM] + fields))
+
+
+@case
+def source_and_sink():
+    """CONN_ADD of a block source that is also a block sink is refused with status 2 and changes nothing, and a
+    source's FPM cells keep their own sequence while FPM cells of an upstream source arrive."""
+    run = Case("source_and_sink", 300000)
+
+    # the first chip reset may cut a cell that the run before left on arx
+    run.runt_limit = {FTX: 0, ARX: 1}
+    start(run)
+    keys = {RX: (0x3C, 0x3C0), TX: (0x3D, 0x3D0)}
+    ports = {RX: FRX, TX: ATX}
+    bases = {direction: run.add_keys(ports[direction], [header_word(*key)]) for direction, key in keys.items()}
+    numbers = {direction: set_index(0, 0, *key) << 1 for direction, key in keys.items()}
+
+    # the refused add leaves the entry, context and banks as the table clear left them
+    for direction, key in keys.items():
+        assert run.conn_add(direction, *key, settings=E2E_END, pm=PM_SOURCE | PM_SINK, tag=0x20 + direction) is None
+        run.conn_command(0x05, direction, numbers[direction], tag=0x22 + direction)
+        run.conn_command(0x06, direction, numbers[direction], tag=0x24 + direction)
+        run.conn_command(0x06, direction | 2, numbers[direction], tag=0x26 + direction)
+    run.drain_commands()
+    run.sync()
+    for direction, key in keys.items():
+        upstream_cells(run, ports[direction], bases[direction], key, 0x3C000000 + (direction << 20))
+    run.sync()
+
+    # the same key as a source alone takes way 0 of its set
+    for direction, key in keys.items():
+        number = run.conn_add(direction, *key, settings=E2E_END, pm=PM_SOURCE, tag=0x28 + direction)
+        assert number == numbers[direction], (number, numbers[direction])
+    run.drain_commands()
+    run.sync()
+    run.ctl(C_FPM_MONITOR, (0 << 40) | (keys[TX][0] << 16) | keys[TX][1])
+    for direction, key in keys.items():
+        upstream_cells(run, ports[direction], bases[direction], key, 0x3D000000 + (direction << 20))
+    run.sync()
+    for direction in keys:
+        run.conn_command(0x05, direction, numbers[direction], tag=0x2A + direction, mask=MASK_CTX_TICKS)
+        run.conn_command(0x06, direction, numbers[direction], tag=0x2C + direction)
+        run.conn_command(0x06, direction | 2, numbers[direction], tag=0x2E + direction)
+    run.drain_commands()
     run.end()
     return run
