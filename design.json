@@ -69,7 +69,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +then=scan_every_tick",
       "+test=reset_mid +then=stamp_after_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_together +verilator+rand+reset+2 +verilator+seed+12",
@@ -77,8 +77,8 @@
       "+test=fpm_order +then=stamp_held",
       "+test=backpressure +then=stamp_wrap",
       "+test=commands +then=stamp_tick_edges",
-      "+test=oam_flows",
-      "+test=fibre_cut",
+      "+test=oam_flows +then=source_and_sink",
+      "+test=fibre_cut +then=loopback_held",
       "+test=store_forward +then=stamp_both_directions"
     ]
   },
