@@ -2,7 +2,7 @@ module port_egress (
   input  logic clk,
   input  logic load_clk,
   input  logic rst_n,
-  input  logic clock_rst_n,
+  input  logic chip_rst_n,
   input  logic test_mode,
   input  logic [7:0] in_byte,
   input  logic in_soc,
@@ -58,8 +58,8 @@ module port_egress (
   // cycle ahead of the forwarded edge that they are centred on.
   // The phase is one-hot so that each launch enable is a register output,
   // because the falling-edge registers leave only half a cycle for it.
-  always_ff @(posedge clk or negedge clock_rst_n) begin
-    if (!clock_rst_n) begin
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       phase <= 3'b001;
     end else begin
       phase <= {phase[1], phase[0], !(phase[0] || phase[1])};
@@ -70,19 +70,19 @@ module port_egress (
 
   // forwarded clock
   // Two toggle registers and the same xor as the data, so that clock and
-  // data leave through matched paths. The edge made on the falling core
-  // edge rises at the pad.
-  always_ff @(posedge clk or negedge clock_rst_n) begin
-    if (!clock_rst_n) begin
+  // data leave through matched paths. Both clear to 0, so the pin is low in
+  // reset and the edge made on the falling core edge rises at the pad.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       clock_rise <= 1'b0;
     end else if (phase[2]) begin
       clock_rise <= !clock_rise;
     end
   end
 
-  always_ff @(negedge clk or negedge clock_rst_n) begin
-    if (!clock_rst_n) begin
-      clock_fall <= 1'b1;
+  always_ff @(negedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      clock_fall <= 1'b0;
     end else if (phase[1]) begin
       clock_fall <= !clock_fall;
     end
@@ -200,16 +200,19 @@ module port_egress (
   // Each pin is the xor of a rising-edge and a falling-edge register, and
   // only one of them changes in a byte time. The falling-edge register
   // launches in phase 0, the rising-edge register at the end of phase 1.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Only the chip reset clears them. A port reset comes from a rising-edge
+  // register and can land on a forwarded edge, so it clears the byte choice
+  // instead, and the registers launch its valid low in their own phase.
+  always_ff @(negedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       fall_launch <= '0;
     end else if (phase[0]) begin
       fall_launch <= {next_valid, next_soc, next_data} ^ rise_launch;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       rise_launch <= '0;
     end else if (phase[1]) begin
       rise_launch <= {next_valid, next_soc, next_data} ^ fall_launch;
@@ -221,11 +224,11 @@ module port_egress (
   // launch phases
   // The transmit multicycle paths in the constraints hold only while each
   // launch and toggle register loads in its own phase of the divider.
-  phase_one_hot: assert property (@(posedge clk) disable iff (!clock_rst_n) $onehot(phase));
-  rise_in_phase: assert property (@(posedge clk) disable iff (!rst_n) rise_launch != $past(rise_launch) |-> $past(phase[1]));
-  fall_in_phase: assert property (@(negedge clk) disable iff (!rst_n) fall_launch != $past(fall_launch) |-> $past(phase[0]));
-  clock_rise_in_phase: assert property (@(posedge clk) disable iff (!clock_rst_n) clock_rise != $past(clock_rise) |-> $past(phase[2]));
-  clock_fall_in_phase: assert property (@(negedge clk) disable iff (!clock_rst_n) clock_fall != $past(clock_fall) |-> $past(phase[1]));
+  phase_one_hot: assert property (@(posedge clk) disable iff (!chip_rst_n) $onehot(phase));
+  rise_in_phase: assert property (@(posedge clk) disable iff (!chip_rst_n) rise_launch != $past(rise_launch) |-> $past(phase[1]));
+  fall_in_phase: assert property (@(negedge clk) disable iff (!chip_rst_n) fall_launch != $past(fall_launch) |-> $past(phase[0]));
+  clock_rise_in_phase: assert property (@(posedge clk) disable iff (!chip_rst_n) clock_rise != $past(clock_rise) |-> $past(phase[2]));
+  clock_fall_in_phase: assert property (@(negedge clk) disable iff (!chip_rst_n) clock_fall != $past(clock_fall) |-> $past(phase[1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
