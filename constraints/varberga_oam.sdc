@@ -93,7 +93,9 @@ if {$at_speed} {
 
   # Each transmit pin is the xor of a rising-edge and a falling-edge launch
   # register. Each register loads once in three core cycles, 4.287 ns after
-  # a forwarded edge, but the timer takes every core edge as a launch.
+  # a forwarded edge, but the timer takes every core edge as a launch. Only
+  # the chip reset, which stops the forwarded clock too, clears them, and a
+  # port reset reaches them through the byte choice in their own phase.
   # Against the forwarded edge that follows a real load by 21.43 ns the
   # setup launch moves back two core cycles, and every hold launch moves two
   # core cycles on, so that each check meets a real load.
