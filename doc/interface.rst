@@ -1024,14 +1024,15 @@ Resets
        after the port's release has returned through a synchronizer
    * - ``PORT_RESET`` of a transmit port
      - 48 core cycles, generated inside
-     - the port's egress staging and launch; a cell in transfer is cut, so the port sends ``valid`` low and the device sees a runt; the rest of that cell, and any cell that the chip starts toward the port during the reset, is dropped; a cell that waits when the reset ends starts at the port within 64 core cycles of that end
+     - the port's egress staging and byte choice; a cell in transfer is cut, so the port sends ``valid`` low, launched in its own phase like any byte, and the device sees a runt; the rest of that cell, and any cell that the chip starts toward the port during the reset, is dropped; a cell that waits when the reset ends starts at the port within 64 core cycles of that end
    * - MBIST
      - about 5,200 core cycles, then the table clear
      - every functional domain held in reset
 
 No port accepts a cell while the logic behind it is in reset: ``atx_ready`` is
-low, ``frx`` cells are dropped, and transmit ports send ``valid`` low. A
-receive port accepts the first ``soc`` that it sees after its reset has ended.
+low, ``frx`` cells are dropped, and transmit ports send ``valid`` low.
+``ftx_clk`` and ``arx_clk`` are low while the chip is in reset and run on
+through ``PORT_RESET`` and MBIST. A receive port accepts the first ``soc`` that it sees after its reset has ended.
 The receive port clocks must run for 4 of their periods after ``rst_n`` rises
 before the port leaves reset.
 
