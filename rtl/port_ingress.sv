@@ -46,6 +46,7 @@ module port_ingress
     logic head;
     logic last;
     logic tag;
+    logic cuts;
   } lane_t;
 
   typedef struct packed {
@@ -78,6 +79,10 @@ module port_ingress
   logic idle_second;
   logic idle_tag;
   logic idle_seen;
+  logic soc_first;
+  logic soc_second;
+  pair_t staged_early;
+  pair_t staged_late;
   lane_t held;
   lane_t kept;
   logic following;
@@ -158,15 +163,33 @@ module port_ingress
     lane.head = soc || state.index < 6'd4;
     lane.last = !soc && state.open && state.index == 6'(CELL_BYTES - 1);
     lane.tag = soc ? !state.tag : state.tag;
+    lane.cuts = soc && state.open && !state.zero;
     return lane;
   endfunction
 
   // the header of an idle cell is taken back out of the pre-stage
+  // An idle cell that cuts a cell short keeps its soc, which is staged alone
+  // so that the core side closes the cut cell at once.
   function automatic lane_t unstage(input lane_t lane, input logic idle, input logic tag);
     lane_t result;
     result = lane;
     if (idle && lane.head && lane.tag == tag) begin
-      result.valid = 1'b0;
+      if (lane.soc && lane.cuts) begin
+        result.last = 1'b1;
+      end else begin
+        result.valid = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  // A byte that a later soc has passed belongs to an older cell, which no
+  // idle check may take out, however many cells the tag has wrapped over.
+  function automatic lane_t passed(input lane_t lane, input logic later_soc);
+    lane_t result;
+    result = lane;
+    if (later_soc) begin
+      result.head = 1'b0;
     end
     return result;
   endfunction
@@ -235,14 +258,20 @@ module port_ingress
   // before the first one is staged, and an idle cell never moves the write
   // pointer.
   assign idle_seen = idle_first || idle_second;
+  assign soc_first = arriving.first.valid && arriving.first.soc;
+  assign soc_second = arriving.second.valid && arriving.second.soc;
+  assign staged_early = unstage_pair(arriving, idle_seen, idle_tag);
+  assign staged_late = unstage_pair(early, idle_seen, idle_tag);
 
   always_ff @(posedge port_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       early <= '0;
       late <= '0;
     end else begin
-      early <= unstage_pair(arriving, idle_seen, idle_tag);
-      late <= unstage_pair(early, idle_seen, idle_tag);
+      early.first <= passed(staged_early.first, soc_second);
+      early.second <= staged_early.second;
+      late.first <= passed(staged_late.first, soc_first || soc_second);
+      late.second <= passed(staged_late.second, soc_first || soc_second);
     end
   end
 
@@ -293,7 +322,7 @@ module port_ingress
     if (!port_rst_n) begin
       held <= '0;
     end else begin
-      held <= held_next;
+      held <= passed(held_next, soc_first || soc_second);
     end
   end
 
