@@ -62,6 +62,12 @@ module cell_parser
   logic tracked_class;
   logic job_load;
   logic tail_load;
+  logic [6:0] stop_count;
+  logic stopped;
+  logic [2:0] tail_delay;
+
+  localparam int STOP_CYCLES = 64;
+  localparam int STOP_DELAY = 4;
 
   // input register, away from the port reader's output
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,6 +151,7 @@ module cell_parser
       job_valid <= 1'b0;
       tail <= '0;
       tail_valid <= 1'b0;
+      tail_delay <= '0;
       cfg_byte <= '0;
       cfg_index <= '0;
       cfg_valid <= 1'b0;
@@ -167,6 +174,10 @@ module cell_parser
       end
       if (tail_take) begin
         tail_valid <= 1'b0;
+      end
+      if (tail_delay != '0) begin
+        tail_delay <= tail_delay - 3'd1;
+        tail_valid <= tail_delay == 3'd1;
       end
 
       // early soc, port down or table clear
@@ -244,7 +255,8 @@ module cell_parser
               issued <= 1'b0;
               config_cell <= 1'b0;
               if (issued) begin
-                tail_valid <= 1'b1;
+                tail_valid <= !stopped;
+                tail_delay <= stopped ? 3'(STOP_DELAY) : 3'd0;
                 tail.cut <= 1'b0;
                 tail.crc_ok <= crc_next == 10'd0;
                 tail.bip <= bip_next;
@@ -259,11 +271,33 @@ module cell_parser
   end
 
   // Twenty bytes take at least twenty cycles to cross, which covers a repeated lookup and peek.
-  assign tail_near = in_cell && issued && index >= 6'(CELL_BYTES - 20);
+  assign tail_near = in_cell && issued && index >= 6'(CELL_BYTES - 20) || tail_delay != '0;
+
+  // stop near the tail
+  // Table writes may pass a cell that has stopped near its tail for a while,
+  // and one may be granted just before the rest of the cell is seen at the
+  // port. The tail of a cell that stopped is therefore registered STOP_DELAY
+  // cycles late, so that the lookup repeated after such a write has ended.
+  // STOP_CYCLES must stay below the pause that releases the writes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_count <= '0;
+      stopped <= 1'b0;
+    end else if (!in_cell || !issued || drop_current || index < 6'(CELL_BYTES - 20)) begin
+      stop_count <= '0;
+      stopped <= 1'b0;
+    end else if (byte_ok) begin
+      stop_count <= '0;
+    end else if (stop_count == 7'(STOP_CYCLES)) begin
+      stopped <= 1'b1;
+    end else begin
+      stop_count <= stop_count + 7'd1;
+    end
+  end
 
   // pulses must see one more clock to return low
   assign active = valid || in_cell || job_valid || tail_valid || cfg_valid || cfg_abort || crc_error || runt
-                  || reserved_drop || cell_in || slot_freed;
+                  || reserved_drop || cell_in || slot_freed || tail_delay != '0;
 
   // the sequencer takes a header and a tail before the next ones are due
   assign job_load = data_byte && index == 6'd3 && tracked_class;

@@ -425,7 +425,27 @@ module oam_direction
   // table changes held off near a cell's tail
   // Their requests wait until the decision has been taken, so the decision
   // never waits for a repeated lookup.
-  assign change_hold = parser_tail_near || tail_valid;
+  // A cell that stops near its tail holds them for PAUSE_CYCLES only. After
+  // that many cycles with nothing on its way from the port, one change may
+  // pass, and the count starts again behind it, so its repeated lookup has
+  // ended long before the next. Any byte of the cell at the port ends the
+  // release before that byte can reach the parser.
+  localparam int PAUSE_CYCLES = 80;
+  logic [6:0] pause_count;
+  logic pause_release;
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pause_count <= '0;
+    end else if (!parser_tail_near || ingress_pending || table_write) begin
+      pause_count <= '0;
+    end else if (!pause_release) begin
+      pause_count <= pause_count + 1'b1;
+    end
+  end
+
+  assign pause_release = pause_count == 7'(PAUSE_CYCLES) && !ingress_pending;
+  assign change_hold = (parser_tail_near && !pause_release) || tail_valid;
   assign lut_request[1] = access_lut_request && !(lut_write[1] && change_hold);
   assign ctx_request[1] = access_ctx_request && !(ctx_write[1] && change_hold);
 

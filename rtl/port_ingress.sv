@@ -67,6 +67,10 @@ module port_ingress
   logic fall_valid;
   logic fall_soc;
   logic [7:0] fall_data;
+  logic rise_arrival;
+  logic fall_arrival;
+  logic rise_arrival_seen;
+  logic fall_arrival_seen;
 
   cell_state_t cell_state;
   cell_state_t middle_state;
@@ -250,6 +254,25 @@ module port_ingress
       cell_state <= '0;
     end else begin
       cell_state <= end_state;
+    end
+  end
+
+  // arrival of an open cell's bytes, flagged on the edge that captures them
+  // The core learns of a byte about three port cycles before it is staged,
+  // which covers a table write let past a stopped cell and its repeated lookup.
+  always_ff @(posedge port_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      rise_arrival <= 1'b0;
+    end else begin
+      rise_arrival <= port_valid && end_state.open && !end_state.zero;
+    end
+  end
+
+  always_ff @(negedge port_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      fall_arrival <= 1'b0;
+    end else begin
+      fall_arrival <= port_valid && middle_state.open && !middle_state.zero;
     end
   end
 
@@ -443,6 +466,24 @@ module port_ingress
     );
   end
 
+  sync_bit #(
+    .STAGES(2)
+  ) rise_arrival_sync (
+    .clk(clk),
+    .rst_n(reader_rst_n),
+    .d(rise_arrival),
+    .q(rise_arrival_seen)
+  );
+
+  sync_bit #(
+    .STAGES(2)
+  ) fall_arrival_sync (
+    .clk(clk),
+    .rst_n(reader_rst_n),
+    .d(fall_arrival),
+    .q(fall_arrival_seen)
+  );
+
   // status and flow control
   always_ff @(posedge clk or negedge reader_rst_n) begin
     if (!reader_rst_n) begin
@@ -459,7 +500,7 @@ module port_ingress
   // synchronizer still runs. The reader stops in that same cycle so that it
   // never takes the jump back to zero as new pairs.
   assign available = port_up && rst_n && !stop_pending && read_gray != write_gray_sync;
-  assign pending = available || out_valid || handoff_busy || handoff_valid;
+  assign pending = available || out_valid || handoff_busy || handoff_valid || rise_arrival_seen || fall_arrival_seen;
 
   // core-side reader
   // A staged pair is read at least two core cycles after it was written,
