@@ -18,6 +18,7 @@ module cell_parser
   output cell_tail_t tail,
   output logic tail_valid,
   input  logic tail_take,
+  input  logic tail_wait,
   output logic [7:0] cfg_byte,
   output logic [5:0] cfg_index,
   output logic cfg_valid,
@@ -62,12 +63,7 @@ module cell_parser
   logic tracked_class;
   logic job_load;
   logic tail_load;
-  logic [6:0] stop_count;
-  logic stopped;
-  logic [2:0] tail_delay;
-
-  localparam int STOP_CYCLES = 64;
-  localparam int STOP_DELAY = 4;
+  logic tail_late;
 
   // input register, away from the port reader's output
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,7 +147,7 @@ module cell_parser
       job_valid <= 1'b0;
       tail <= '0;
       tail_valid <= 1'b0;
-      tail_delay <= '0;
+      tail_late <= 1'b0;
       cfg_byte <= '0;
       cfg_index <= '0;
       cfg_valid <= 1'b0;
@@ -175,9 +171,9 @@ module cell_parser
       if (tail_take) begin
         tail_valid <= 1'b0;
       end
-      if (tail_delay != '0) begin
-        tail_delay <= tail_delay - 3'd1;
-        tail_valid <= tail_delay == 3'd1;
+      if (tail_late && !tail_wait) begin
+        tail_late <= 1'b0;
+        tail_valid <= 1'b1;
       end
 
       // early soc, port down or table clear
@@ -255,8 +251,8 @@ module cell_parser
               issued <= 1'b0;
               config_cell <= 1'b0;
               if (issued) begin
-                tail_valid <= !stopped;
-                tail_delay <= stopped ? 3'(STOP_DELAY) : 3'd0;
+                tail_valid <= !tail_wait;
+                tail_late <= tail_wait;
                 tail.cut <= 1'b0;
                 tail.crc_ok <= crc_next == 10'd0;
                 tail.bip <= bip_next;
@@ -271,33 +267,14 @@ module cell_parser
   end
 
   // Twenty bytes take at least twenty cycles to cross, which covers a repeated lookup and peek.
-  assign tail_near = in_cell && issued && index >= 6'(CELL_BYTES - 20) || tail_delay != '0;
-
-  // stop near the tail
-  // Table writes may pass a cell that has stopped near its tail for a while,
-  // and one may be granted just before the rest of the cell is seen at the
-  // port. The tail of a cell that stopped is therefore registered STOP_DELAY
-  // cycles late, so that the lookup repeated after such a write has ended.
-  // STOP_CYCLES must stay below the pause that releases the writes.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stop_count <= '0;
-      stopped <= 1'b0;
-    end else if (!in_cell || !issued || drop_current || index < 6'(CELL_BYTES - 20)) begin
-      stop_count <= '0;
-      stopped <= 1'b0;
-    end else if (byte_ok) begin
-      stop_count <= '0;
-    end else if (stop_count == 7'(STOP_CYCLES)) begin
-      stopped <= 1'b1;
-    end else begin
-      stop_count <= stop_count + 7'd1;
-    end
-  end
+  // A write let past a stopped cell can be granted just before the rest of
+  // the cell is seen at the port. Its tail then waits for tail_wait to fall,
+  // so that the repeated lookup has ended when the tail is shown.
+  assign tail_near = in_cell && issued && index >= 6'(CELL_BYTES - 20) || tail_late;
 
   // pulses must see one more clock to return low
   assign active = valid || in_cell || job_valid || tail_valid || cfg_valid || cfg_abort || crc_error || runt
-                  || reserved_drop || cell_in || slot_freed || tail_delay != '0;
+                  || reserved_drop || cell_in || slot_freed || tail_late;
 
   // the sequencer takes a header and a tail before the next ones are due
   assign job_load = data_byte && index == 6'd3 && tracked_class;

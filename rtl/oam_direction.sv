@@ -173,6 +173,7 @@ module oam_direction
   logic access_lut_request;
   logic access_ctx_request;
   logic change_hold;
+  logic change_settling;
   logic access_cross_load;
   build_req_t access_cross_request;
 
@@ -246,6 +247,7 @@ module oam_direction
     .tail(tail),
     .tail_valid(tail_valid),
     .tail_take(tail_take),
+    .tail_wait(change_settling),
     .cfg_byte(parser_cfg_byte),
     .cfg_index(parser_cfg_index),
     .cfg_valid(parser_cfg_valid),
@@ -429,10 +431,14 @@ module oam_direction
   // that many cycles with nothing on its way from the port, one change may
   // pass, and the count starts again behind it, so its repeated lookup has
   // ended long before the next. Any byte of the cell at the port ends the
-  // release before that byte can reach the parser.
+  // release before that byte can reach the parser. The cell's tail is kept
+  // back for SETTLE_CYCLES after a change that passed it, which covers the
+  // repeated lookup and peek if the rest of the cell was already on its way.
   localparam int PAUSE_CYCLES = 80;
+  localparam int SETTLE_CYCLES = 16;
   logic [6:0] pause_count;
   logic pause_release;
+  logic [4:0] settle_count;
 
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -445,6 +451,18 @@ module oam_direction
   end
 
   assign pause_release = pause_count == 7'(PAUSE_CYCLES) && !ingress_pending;
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (table_write && pause_release) begin
+      settle_count <= 5'(SETTLE_CYCLES);
+    end else if (change_settling) begin
+      settle_count <= settle_count - 1'b1;
+    end
+  end
+
+  assign change_settling = settle_count != '0;
   assign change_hold = (parser_tail_near && !pause_release) || tail_valid;
   assign lut_request[1] = access_lut_request && !(lut_write[1] && change_hold);
   assign ctx_request[1] = access_ctx_request && !(ctx_write[1] && change_hold);
