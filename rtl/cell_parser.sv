@@ -18,6 +18,7 @@ module cell_parser
   output cell_tail_t tail,
   output logic tail_valid,
   input  logic tail_take,
+  input  logic tail_wait,
   output logic [7:0] cfg_byte,
   output logic [5:0] cfg_index,
   output logic cfg_valid,
@@ -62,6 +63,7 @@ module cell_parser
   logic tracked_class;
   logic job_load;
   logic tail_load;
+  logic tail_late;
 
   // input register, away from the port reader's output
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,6 +147,7 @@ module cell_parser
       job_valid <= 1'b0;
       tail <= '0;
       tail_valid <= 1'b0;
+      tail_late <= 1'b0;
       cfg_byte <= '0;
       cfg_index <= '0;
       cfg_valid <= 1'b0;
@@ -167,6 +170,10 @@ module cell_parser
       end
       if (tail_take) begin
         tail_valid <= 1'b0;
+      end
+      if (tail_late && !tail_wait) begin
+        tail_late <= 1'b0;
+        tail_valid <= 1'b1;
       end
 
       // early soc, port down or table clear
@@ -244,7 +251,8 @@ module cell_parser
               issued <= 1'b0;
               config_cell <= 1'b0;
               if (issued) begin
-                tail_valid <= 1'b1;
+                tail_valid <= !tail_wait;
+                tail_late <= tail_wait;
                 tail.cut <= 1'b0;
                 tail.crc_ok <= crc_next == 10'd0;
                 tail.bip <= bip_next;
@@ -259,11 +267,14 @@ module cell_parser
   end
 
   // Twenty bytes take at least twenty cycles to cross, which covers a repeated lookup and peek.
-  assign tail_near = in_cell && issued && index >= 6'(CELL_BYTES - 20);
+  // A write let past a stopped cell can be granted just before the rest of
+  // the cell is seen at the port. Its tail then waits for tail_wait to fall,
+  // so that the repeated lookup has ended when the tail is shown.
+  assign tail_near = in_cell && issued && index >= 6'(CELL_BYTES - 20) || tail_late;
 
   // pulses must see one more clock to return low
   assign active = valid || in_cell || job_valid || tail_valid || cfg_valid || cfg_abort || crc_error || runt
-                  || reserved_drop || cell_in || slot_freed;
+                  || reserved_drop || cell_in || slot_freed || tail_late;
 
   // the sequencer takes a header and a tail before the next ones are due
   assign job_load = data_byte && index == 6'd3 && tracked_class;

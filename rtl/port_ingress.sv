@@ -46,6 +46,7 @@ module port_ingress
     logic head;
     logic last;
     logic tag;
+    logic cuts;
   } lane_t;
 
   typedef struct packed {
@@ -66,6 +67,10 @@ module port_ingress
   logic fall_valid;
   logic fall_soc;
   logic [7:0] fall_data;
+  logic rise_arrival;
+  logic fall_arrival;
+  logic rise_arrival_seen;
+  logic fall_arrival_seen;
 
   cell_state_t cell_state;
   cell_state_t middle_state;
@@ -78,6 +83,10 @@ module port_ingress
   logic idle_second;
   logic idle_tag;
   logic idle_seen;
+  logic soc_first;
+  logic soc_second;
+  pair_t staged_early;
+  pair_t staged_late;
   lane_t held;
   lane_t kept;
   logic following;
@@ -158,15 +167,33 @@ module port_ingress
     lane.head = soc || state.index < 6'd4;
     lane.last = !soc && state.open && state.index == 6'(CELL_BYTES - 1);
     lane.tag = soc ? !state.tag : state.tag;
+    lane.cuts = soc && state.open && !state.zero;
     return lane;
   endfunction
 
   // the header of an idle cell is taken back out of the pre-stage
+  // An idle cell that cuts a cell short keeps its soc, which is staged alone
+  // so that the core side closes the cut cell at once.
   function automatic lane_t unstage(input lane_t lane, input logic idle, input logic tag);
     lane_t result;
     result = lane;
     if (idle && lane.head && lane.tag == tag) begin
-      result.valid = 1'b0;
+      if (lane.soc && lane.cuts) begin
+        result.last = 1'b1;
+      end else begin
+        result.valid = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  // A byte that a later soc has passed belongs to an older cell, which no
+  // idle check may take out, however many cells the tag has wrapped over.
+  function automatic lane_t passed(input lane_t lane, input logic later_soc);
+    lane_t result;
+    result = lane;
+    if (later_soc) begin
+      result.head = 1'b0;
     end
     return result;
   endfunction
@@ -230,19 +257,44 @@ module port_ingress
     end
   end
 
+  // arrival of an open cell's bytes, flagged on the edge that captures them
+  // The core learns of a byte about three port cycles before it is staged,
+  // which covers a table write let past a stopped cell and its repeated lookup.
+  always_ff @(posedge port_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      rise_arrival <= 1'b0;
+    end else begin
+      rise_arrival <= port_valid && end_state.open && !end_state.zero;
+    end
+  end
+
+  always_ff @(negedge port_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      fall_arrival <= 1'b0;
+    end else begin
+      fall_arrival <= port_valid && middle_state.open && !middle_state.zero;
+    end
+  end
+
   // pre-stage
   // Every pair waits two port cycles, so the fourth header byte is seen
   // before the first one is staged, and an idle cell never moves the write
   // pointer.
   assign idle_seen = idle_first || idle_second;
+  assign soc_first = arriving.first.valid && arriving.first.soc;
+  assign soc_second = arriving.second.valid && arriving.second.soc;
+  assign staged_early = unstage_pair(arriving, idle_seen, idle_tag);
+  assign staged_late = unstage_pair(early, idle_seen, idle_tag);
 
   always_ff @(posedge port_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       early <= '0;
       late <= '0;
     end else begin
-      early <= unstage_pair(arriving, idle_seen, idle_tag);
-      late <= unstage_pair(early, idle_seen, idle_tag);
+      early.first <= passed(staged_early.first, soc_second);
+      early.second <= staged_early.second;
+      late.first <= passed(staged_late.first, soc_first || soc_second);
+      late.second <= passed(staged_late.second, soc_first || soc_second);
     end
   end
 
@@ -293,7 +345,7 @@ module port_ingress
     if (!port_rst_n) begin
       held <= '0;
     end else begin
-      held <= held_next;
+      held <= passed(held_next, soc_first || soc_second);
     end
   end
 
@@ -414,6 +466,24 @@ module port_ingress
     );
   end
 
+  sync_bit #(
+    .STAGES(2)
+  ) rise_arrival_sync (
+    .clk(clk),
+    .rst_n(reader_rst_n),
+    .d(rise_arrival),
+    .q(rise_arrival_seen)
+  );
+
+  sync_bit #(
+    .STAGES(2)
+  ) fall_arrival_sync (
+    .clk(clk),
+    .rst_n(reader_rst_n),
+    .d(fall_arrival),
+    .q(fall_arrival_seen)
+  );
+
   // status and flow control
   always_ff @(posedge clk or negedge reader_rst_n) begin
     if (!reader_rst_n) begin
@@ -430,7 +500,7 @@ module port_ingress
   // synchronizer still runs. The reader stops in that same cycle so that it
   // never takes the jump back to zero as new pairs.
   assign available = port_up && rst_n && !stop_pending && read_gray != write_gray_sync;
-  assign pending = available || out_valid || handoff_busy || handoff_valid;
+  assign pending = available || out_valid || handoff_busy || handoff_valid || rise_arrival_seen || fall_arrival_seen;
 
   // core-side reader
   // A staged pair is read at least two core cycles after it was written,
