@@ -1509,6 +1509,111 @@ module varberga_oam_tb;
 
   always @(posedge clk) if (span_window && atx_low_cycles > span_longest) span_longest = atx_low_cycles;
 
+  // forwarded clocks and launch phase
+  // A forwarded clock rises on a falling core edge, falls on a rising one and
+  // is low in reset. A transmit pin changes only one core cycle before the
+  // next forwarded edge, through port resets too, so never in the time step
+  // of an edge. Both are judged while rst_n is high, because rst_n clears the
+  // pins at once.
+  real forwarded_at [2];
+  real pins_at [2];
+  logic pins_open [2];
+  logic pins_twice [2];
+  int polarity_misses [2];
+  int reset_level_misses [2];
+  int launch_misses [2];
+
+  initial begin
+    forwarded_at = '{-1.0, -1.0};
+    pins_at = '{-1.0, -1.0};
+    pins_open = '{1'b0, 1'b0};
+    pins_twice = '{1'b0, 1'b0};
+  end
+
+  function automatic string transmit_name(input int port);
+    return port == FTX ? "ftx" : "arx";
+  endfunction
+
+  function automatic void launch_miss(input int port, input string message);
+    launch_misses[port]++;
+    if (launch_misses[port] <= 8) fail($sformatf("%s %s", transmit_name(port), message));
+  endfunction
+
+  function automatic void forwarded_edge(input int port, input logic level);
+    forwarded_at[port] = $realtime;
+    if (!capture_on || rst_n !== 1'b1) return;
+    if (level === clk) begin
+      polarity_misses[port]++;
+      if (polarity_misses[port] == 1)
+        fail($sformatf("%s_clk %s on a %s core edge", transmit_name(port), level ? "rose" : "fell",
+                       clk ? "rising" : "falling"));
+    end
+    if (pins_open[port]) begin
+      real lead;
+      lead = ($realtime - pins_at[port]) / period_ns;
+      if (lead < 1.0 - 1.0e-3 || lead > 1.0 + 1.0e-3)
+        launch_miss(port, $sformatf("pins changed %0.2f core cycles before a forwarded clock edge, not one%s", lead,
+                                    pins_twice[port] ? ", and once more before that" : ""));
+      else if (pins_twice[port])
+        launch_miss(port, "pins changed twice between forwarded clock edges");
+      pins_open[port] = 1'b0;
+      pins_twice[port] = 1'b0;
+    end
+  endfunction
+
+  function automatic void pins_changed(input int port);
+    if (!capture_on || rst_n !== 1'b1) return;
+    if (forwarded_at[port] == $realtime) begin
+      launch_miss(port, "pins changed in the time step of a forwarded clock edge");
+      return;
+    end
+    if (pins_open[port] && pins_at[port] != $realtime) pins_twice[port] = 1'b1;
+    pins_at[port] = $realtime;
+    pins_open[port] = 1'b1;
+  endfunction
+
+  always @(posedge ftx_clk) forwarded_edge(FTX, 1'b1);
+  always @(negedge ftx_clk) forwarded_edge(FTX, 1'b0);
+  always @(posedge arx_clk) forwarded_edge(ARX, 1'b1);
+  always @(negedge arx_clk) forwarded_edge(ARX, 1'b0);
+  always @(ftx_data or ftx_soc or ftx_valid) pins_changed(FTX);
+  always @(arx_data or arx_soc or arx_valid) pins_changed(ARX);
+  always @(negedge rst_n) begin
+    pins_open = '{1'b0, 1'b0};
+    pins_twice = '{1'b0, 1'b0};
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      for (int port = 0; port < 2; port++) begin
+        if ((port == FTX ? ftx_clk : arx_clk) !== 1'b0) begin
+          reset_level_misses[port]++;
+          if (reset_level_misses[port] == 1) fail($sformatf("%s_clk is not low in reset", transmit_name(port)));
+        end
+      end
+    end
+  end
+
+  function automatic void forwarded_start();
+    polarity_misses = '{0, 0};
+    reset_level_misses = '{0, 0};
+    launch_misses = '{0, 0};
+  endfunction
+
+  function automatic void forwarded_report();
+    for (int port = 0; port < 2; port++) begin
+      if (polarity_misses[port] > 1)
+        fail($sformatf("%s_clk edges on the wrong core edge: %0d in this run", transmit_name(port),
+                       polarity_misses[port]));
+      if (reset_level_misses[port] > 1)
+        fail($sformatf("%s_clk not low in reset at %0d core edges in this run", transmit_name(port),
+                       reset_level_misses[port]));
+      if (launch_misses[port] > 8)
+        fail($sformatf("%s pins changed off the launch phase %0d times in this run", transmit_name(port),
+                       launch_misses[port]));
+    end
+  endfunction
+
   task automatic wait_cycles(input longint count);
     longint stop_at;
     stop_at = cycle + count;
@@ -1517,6 +1622,7 @@ module varberga_oam_tb;
 
   task automatic end_case();
     final_checks();
+    forwarded_report();
     if (figures_on) begin
       if (slot_result > 0.0) $display("FIGURE slot_cycles %0.2f", slot_result);
       $display("FIGURE latency_cycles %0.2f", latency_max);
@@ -1822,6 +1928,7 @@ module varberga_oam_tb;
     push_keys = {};
     push_tags = {};
     push_steps = {};
+    forwarded_start();
     test_name = name;
     if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
     folder = {folder, "/", test_name, "/"};
