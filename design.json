@@ -68,7 +68,7 @@
     "seconds": 90,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=runts_idle",
       "+test=idle",
       "+test=reset_mid +then=stamp_after_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",

@@ -17,6 +17,7 @@ from case_writer import (Case, FRX, ATX, FTX, ARX, MASK_CTX_TICKS, MASK_DATA, C_
                          GROUP_HOLD, payload_mask, oam, user)
 from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word, oam_cell, user_cell, OAM_AIS, OAM_RDI,
                        OAM_CC, OAM_LB, OAM_FPM, EVT_LB_RETURN, set_index)
+from port_cases import PORT_CASES
 
 CASES = {}
 
@@ -1938,6 +1939,9 @@ def stamp_wrap():
     run.drain_commands()
     run.end()
     return run
+
+
+CASES.update(PORT_CASES)
 
 
 def main():
