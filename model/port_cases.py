@@ -1,7 +1,7 @@
-"""Runs at the cell ports: runts behind idle cells."""
+"""Runs at the cell ports: runts behind idle cells and transmit-port resets at each phase of the forwarded clock."""
 
-from case_writer import Case, FRX, ATX, user
-from oam_model import COUNTER_ADDRESS
+from case_writer import Case, FRX, ATX, FTX, ARX, C_SET_READY, user
+from oam_model import COUNTER_ADDRESS, header_word
 
 PORT_CASES = {}
 
@@ -91,5 +91,70 @@ def runts_idle():
                 run.truncated(port, user(0, 0, next_seed()), 32)
                 run.send(port, user(*key, next_seed()))
         read_and_clear(run, port, tag)
+    run.end()
+    return run
+
+
+def hold_ready(run, port, value):
+    run.ctl(C_SET_READY, (port << 8) | value)
+
+
+def lossy_burst(run, port, base, count, seed):
+    run.droppable = True
+    run.burst(port, base, 1, count, seed)
+    run.droppable = False
+
+
+# Each step moves the command half a core cycle and one byte time later
+# against the forwarded clock, so six steps put the reset at every phase of
+# it, whichever atx_clk edge follows a wait.
+RESET_STEPS = 6
+RESET_SHIFT_PS = 4287
+
+
+@case
+def egress_reset_phase():
+    """PORT_RESET of ftx and of arx while a cell leaves, swept over every phase of the forwarded clock."""
+    run = Case("egress_reset_phase", 200000)
+    start(run)
+    run.runt_limit = {FTX: RESET_STEPS, ARX: RESET_STEPS}
+    rx_key = run.add_keys(FRX, [header_word(82, 820)])
+    tx_key = run.add_keys(ATX, [header_word(83, 830)])
+    seed = 0x720000
+
+    # ftx: three cells held back by ftx_ready and released ahead of the command, so the reset cuts the second
+    for step in range(RESET_STEPS):
+        seed += 0x100
+        run.phase(ATX, RESET_SHIFT_PS)
+        run.control_waits_for_port(ATX)
+        hold_ready(run, 0, 0)
+        run.port_waits_for_control(ATX)
+        run.burst(ATX, tx_key, 1, 1, seed)
+        lossy_burst(run, ATX, tx_key, 2, seed + 0x10)
+        run.control_waits_for_port(ATX)
+        hold_ready(run, 0, 1)
+        run.port_waits_for_control(ATX)
+        run.idle_bytes(ATX, 30 + step)
+        run.command([0x09, 0x20 + step, 0x02])
+        lossy_burst(run, ATX, tx_key, 1, seed + 0x20)
+        run.drain_commands()
+        run.burst(ATX, tx_key, 1, 2, seed + 0x30)
+        run.sync()
+
+    # arx: back-to-back frx cells, the command in their middle
+    for step in range(RESET_STEPS):
+        seed += 0x100
+        run.phase(ATX, RESET_SHIFT_PS)
+        run.burst(FRX, rx_key, 1, 2, seed)
+        run.port_waits_for_port(ATX, FRX)
+        lossy_burst(run, FRX, rx_key, 6, seed + 0x10)
+        run.idle_bytes(ATX, 53 + step)
+        run.command([0x09, 0x30 + step, 0x08])
+        run.drain_commands()
+        run.port_waits_for_port(FRX, ATX)
+        run.burst(FRX, rx_key, 1, 2, seed + 0x20)
+        run.sync()
+    run.reg_read(0x03, tag=0x40)
+    run.drain_commands()
     run.end()
     return run
