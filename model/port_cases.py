@@ -48,8 +48,8 @@ RUNT_REPEATS = 8
 
 @case
 def runts_idle():
-    """Runts of one byte and of other lengths behind zero to two whole idle cells, and a 4-byte runt behind a whole
-    idle cell and a cut one, on frx and atx, with RUNTS and CELLS_IN read exactly."""
+    """Runts of one byte and of other lengths behind zero to two whole idle cells, two one-byte runts in a row, and a
+    4-byte runt behind a whole idle cell and a cut one, on frx and atx, with RUNTS and CELLS_IN read exactly."""
     run = Case("runts_idle", 200000)
     start(run)
     seed = 0x7100
@@ -81,6 +81,17 @@ def runts_idle():
                     run.send(port, user(*key, next_seed()))
             read_and_clear(run, port, tag)
             tag += 4
+
+        # two one-byte runts in a row
+        for idle in IDLE_BEHIND:
+            for falling in (False, True):
+                run.align(port, falling)
+                run.truncated(port, user(0x100, 0x0540, next_seed()), 1)
+                run.truncated(port, user(0x100, 0x0541, next_seed()), 1)
+                run.idle_cells(port, idle)
+                run.send(port, user(*key, next_seed()))
+        read_and_clear(run, port, tag)
+        tag += 4
 
         # a 4-byte runt, a whole idle cell and an idle cell cut after 32 bytes
         for falling in (False, True):
