@@ -73,7 +73,7 @@
       "+test=reset_mid +then=stamp_after_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_together +verilator+rand+reset+2 +verilator+seed+12 +then=egress_reset_phase",
-      "+test=vp_vc",
+      "+test=vp_vc +then=paused_cell",
       "+test=fpm_order +then=stamp_held",
       "+test=backpressure +then=stamp_wrap",
       "+test=commands +then=stamp_tick_edges",

@@ -1,7 +1,8 @@
-"""Runs at the cell ports: runts behind idle cells and transmit-port resets at each phase of the forwarded clock."""
+"""Runs at the cell ports: runts behind idle cells, transmit-port resets at each phase of the forwarded clock, and
+table writes behind a paused or cut receive cell."""
 
-from case_writer import Case, FRX, ATX, FTX, ARX, C_SET_READY, user
-from oam_model import COUNTER_ADDRESS, header_word
+from case_writer import Case, FRX, ATX, FTX, ARX, C_RESPONSE_LIMIT, C_SET_READY, MASK_CTX_TICKS, user
+from oam_model import RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word
 
 PORT_CASES = {}
 
@@ -166,6 +167,111 @@ def egress_reset_phase():
         run.burst(FRX, rx_key, 1, 2, seed + 0x20)
         run.sync()
     run.reg_read(0x03, tag=0x40)
+    run.drain_commands()
+    run.end()
+    return run
+
+
+# A response on an otherwise idle chip leaves arx within two slots of the
+# command's last byte.
+IDLE_RESPONSE_CYCLES = 2 * SLOT_CYCLES - 1
+
+# A receive cell that has stopped within 20 bytes of its end holds each
+# lookup or context write for at most 80 core cycles. CTX_SET and LOOPBACK
+# write a context entry, CONN_ADD and CONN_DEL a context and a lookup entry.
+PAUSE_HOLD_CYCLES = 80
+TABLE_WRITES = {"CTX_SET": 1, "LOOPBACK": 1, "CONN_ADD": 2, "CONN_DEL": 2}
+
+# A receive cell stops after 40 bytes, within 20 bytes of its end, and the
+# command follows 100 cycles later, or starts with the cell so that its
+# writes meet the whole hold. The link wakes up 4,000 cycles later, far
+# beyond the bound, so a late answer shows as late.
+PAUSE_BYTES = 40
+COMMAND_DELAY_CYCLES = 100
+PAUSE_CYCLES = 4000
+
+LB_END = 0x10
+EVENTS = 0x40
+
+
+@case
+def paused_cell():
+    """Table writes behind a receive cell paused within 20 bytes of its end, or cut there and followed by idle
+    cells, and behind a cut transmit cell: each command is answered in time and the commands behind it run."""
+    run = Case("paused_cell", 300000)
+    start(run)
+    rx_cell = (90, 900)
+    tx_cell = (91, 910)
+    held = {RX: run.conn_add(RX, *rx_cell, settings=EVENTS), TX: run.conn_add(TX, *tx_cell, settings=EVENTS)}
+    doomed = {RX: [run.conn_add(RX, 92, 920 + n) for n in range(3)],
+              TX: [run.conn_add(TX, 93, 930 + n) for n in range(2)]}
+    run.drain_commands()
+    run.sync()
+    seed = 0x730000
+    tag = 0x10
+
+    def table_write(direction, kind, variant):
+        nonlocal tag
+        tag += 1
+        if kind == "CTX_SET":
+            run.conn_command(0x07, direction, held[direction], [(EVENTS | LB_END, LB_END)[variant % 2]], tag=tag,
+                             wait=False, timed=True)
+        elif kind == "LOOPBACK":
+            run.conn_command(0x08, direction, held[direction], [0x5A, tag], tag=tag, wait=False, timed=True)
+        elif kind == "CONN_ADD":
+            run.conn_add(direction, 94 + direction, 940 + variant, tag=tag, wait=False, timed=True)
+        else:
+            run.conn_command(0x04, direction, doomed[direction][variant], tag=tag, wait=False, timed=True)
+
+    def behind():
+        nonlocal tag
+        tag += 1
+        run.reg_read(0x00, tag=tag, wait=False, timed=True)
+
+    kinds = ("CTX_SET", "LOOPBACK", "CONN_ADD", "CONN_DEL")
+
+    # frx: bytes 0 to 39 of a user cell, then nothing, or three whole idle cells and then nothing
+    for variant, (cut, early) in enumerate(((False, False), (True, False), (False, True))):
+        for number, kind in enumerate(kinds):
+            run.ctl(C_RESPONSE_LIMIT, IDLE_RESPONSE_CYCLES + (0 if cut else TABLE_WRITES[kind] * PAUSE_HOLD_CYCLES))
+            seed += 0x10
+            if early:
+                run.port_waits_for_port(ATX, FRX)
+            run.truncated(FRX, user(*rx_cell, seed), PAUSE_BYTES)
+            if cut:
+                run.idle_cells(FRX, 3)
+            if not early:
+                run.port_waits_for_port(ATX, FRX)
+                run.wait_cycles(ATX, COMMAND_DELAY_CYCLES)
+            table_write(RX, kind, variant)
+            behind()
+            run.wait_cycles(FRX, PAUSE_CYCLES)
+            run.send(FRX, user(*rx_cell, seed + 1))
+            run.drain_commands()
+            run.sync()
+            run.conn_command(0x05, RX, held[RX], tag=0xD0 + number + 4 * variant, mask=MASK_CTX_TICKS)
+            run.drain_commands()
+            run.sync()
+
+    # atx: the command's own soc ends the cell, with or without idle cells in between
+    run.ctl(C_RESPONSE_LIMIT, IDLE_RESPONSE_CYCLES)
+    for cut in (False, True):
+        for number, kind in enumerate(kinds):
+            seed += 0x10
+            run.truncated(ATX, user(*tx_cell, seed), PAUSE_BYTES)
+            if cut:
+                run.idle_cells(ATX, 3)
+            run.wait_cycles(ATX, COMMAND_DELAY_CYCLES)
+            table_write(TX, kind, int(cut))
+            behind()
+            run.drain_commands()
+            run.send(ATX, user(*tx_cell, seed + 1))
+            run.conn_command(0x05, TX, held[TX], tag=0xF0 + number + 4 * int(cut), mask=MASK_CTX_TICKS)
+            run.drain_commands()
+            run.sync()
+
+    run.reg_read(COUNTER_ADDRESS["RX_RUNTS"], tag=0x70)
+    run.reg_read(COUNTER_ADDRESS["TX_RUNTS"], tag=0x71)
     run.drain_commands()
     run.end()
     return run
