@@ -68,12 +68,12 @@
     "seconds": 90,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=runts_idle",
       "+test=idle +then=scan_every_tick",
       "+test=reset_mid +then=stamp_after_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_together +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=vp_vc",
+      "+test=reset_together +verilator+rand+reset+2 +verilator+seed+12 +then=egress_reset_phase",
+      "+test=vp_vc +then=paused_cell",
       "+test=fpm_order +then=stamp_held",
       "+test=backpressure +then=stamp_wrap",
       "+test=commands +then=stamp_tick_edges",

@@ -18,6 +18,7 @@ from case_writer import (Case, FRX, ATX, FTX, ARX, MASK_CTX_TICKS, MASK_DATA, C_
 from oam_model import (RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word, oam_cell, user_cell, OAM_AIS, OAM_RDI,
                        OAM_CC, OAM_LB, OAM_FPM, EVT_LB_RETURN, set_index)
 from scan_cases import CASES as SCAN_CASES
+from port_cases import PORT_CASES
 
 CASES = {}
 
@@ -1942,6 +1943,7 @@ def stamp_wrap():
 
 
 CASES.update(SCAN_CASES)
+CASES.update(PORT_CASES)
 
 
 def main():
