@@ -884,19 +884,15 @@ Not covered
   or reserved cell refreshes no continuity of VP 0 is a reading that no run
   checks.
 
-Layout revision 2
------------------
+Tick of report
+--------------
 
-Layout revision 2 reads 0x4F414D02 from ``ID`` and carries the tick of
-report in byte 5 of every alarm event (Interface specification, Alarm
-events, Tick count and Registers). Its model, bench and runs are patches in
-``eco/eco1`` beside the RTL patch, and the frozen model, bench and cases stay
-as they are. ``make eco1-source`` applies every patch to a copy under
-``build/eco1/src`` and writes the copy's cases with its own model. ``make
-eco1-base-source`` applies them without the RTL patch, which gives the bench
-of revision 2 on the RTL of revision 1, where each new check must fail.
+Byte 5 of every alarm event carries the tick of report (Interface
+specification, Alarm events, Tick count and Registers). It came with layout
+revision 2, whose model, bench and runs were patches in ``eco/eco1``; from
+layout revision 3 on they are part of the model, the bench and the cases.
 
-The model reads ``ID`` as 0x4F414D02 and leaves byte 5 of each event open in
+The model reads ``ID`` as 0x4F414D03 and leaves byte 5 of each event open in
 its expected cell. For each event it also names the cells from whose last
 byte the report window opens (``events.hex`` beside the other run files).
 Whole cells are numbered on each port in the order sent, by the case writer
@@ -1040,9 +1036,9 @@ Runs
        ``arx`` by one of tick 256, stamp 0
      - wrap of the stamp
 
-Every run reads ``ID``, and every response to it must carry 0x4F414D02. The
-sign-off command takes twelve runs at most, and release 1.5 has twelve, so
-each new run follows a base run in one plusargs entry (``+test=commands
+Every run reads ``ID``, and every response to it must carry 0x4F414D03. The
+sign-off command takes twelve runs at most, and the bench has twelve, so
+each later run follows a base run in one plusargs entry (``+test=commands
 +then=stamp_tick_edges``). The bench finishes the first run's checks and then
 starts the second from its own files and its own chip reset. The base runs
 that carry them end with no cell in flight: ``commands``, ``reset_mid``,
@@ -1087,7 +1083,8 @@ the next, the first step's response was pushed in the take cycle.
 Results
 ~~~~~~~
 
-These runs were made with ``tb/run_bench.py`` of each copy on a shared
+These runs were made on the patched copies of layout revision 2 (release
+1.6), with ``tb/run_bench.py`` of each copy on a shared
 machine with four threads, so the times are a guide only.
 
 .. list-table::
@@ -1129,8 +1126,8 @@ reset and two cycles off after memory BIST (crossing bounds in
 ``stamp_after_reset``), and the command sweep started 23 cycles later (no
 response pushed in a take cycle).
 
-Not covered in revision 2
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Not covered by the tick of report runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The take is never seen at the pins. The takes in the first and last cycle
   of a tick rest on a fixed drain in each sweep, and a stamp taken one cycle
@@ -1149,3 +1146,85 @@ Not covered in revision 2
   and the run then fails.
 - ``stamp_wrap`` needs 256 ticks of at least 1,920 cycles, about 500,000
   cycles, and takes more than a quarter of the bench time.
+
+Repairs of layout revision 3
+----------------------------
+
+Layout revision 3 mends seven faults that legal input showed at the pins of
+revision 2. Each has a run or a check of its own, written from the
+Interface specification and the Specification, and each was seen to fail on
+the RTL before its mend. The runs follow base runs in the plusargs entries,
+like the runs of the tick of report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``scan_every_tick`` (after ``idle``)
+     - ``TICK_SLOTS`` 100; 64 VC connections a direction with ``cc_source``
+       only and no cells for 8 ticks; then 64 receive connections with
+       ``cc_sink`` and ``rdi_gen`` and no cells
+     - every connection sends exactly one CC cell in every tick from the
+       second after its ``CONN_ADD``, and exactly one RDI cell on ``ftx`` in
+       every tick once its LOC is due; counted per connection and tick, in
+       any order within the tick
+     - CC and RDI cells for more than about 20 connections a direction
+   * - ``loopback_held`` (after ``fibre_cut``)
+     - ``TICK_SLOTS`` 24; six receive connections with ``cc_sink`` and
+       ``events``; ``ftx`` held with the egress full and a cell in the FIFO;
+       ``LOOPBACK`` of one connection with CC cells on all six, a tick later
+       a second ``LOOPBACK`` and the CC cells again, then ``REG_READ`` of
+       ``ID``, with ``ftx`` held for 7 ticks; the same for the transmit
+       direction with ``arx`` held
+     - the second ``LOOPBACK`` answers status 1, sends no cell and leaves
+       ``lb_pending`` and ``lb_tag`` at 0; ``RX_SCAN_OVERRUNS`` and
+       ``TX_SCAN_OVERRUNS`` stay 0; LOC declared on all six when due; every
+       response within 398 cycles (160 plus the loaded response limit of
+       238); a later loopback cell leaves within its bound
+     - a ``LOOPBACK`` at a held builder
+   * - ``source_and_sink`` (after ``oam_flows``)
+     - ``CONN_ADD`` with block source and sink both set; 600 user cells of a
+       source-only VC with an FPM cell of an upstream source after every 200
+     - status 2, and the entry reads zero in ``CTX_READ`` and both
+       ``PM_READ`` banks, and a later ``CONN_ADD`` of the key takes way 0; the
+       source's own FPM cells carry MCSN 0 to 3 and TUC 128 to 512, and
+       ``PM_READ`` gives MCSN 4, TUC 512 and 88 cells in the open block
+     - a connection that is both block source and sink
+   * - ``runts_idle`` (after ``workload``)
+     - on ``frx`` and on ``atx``: one-byte runts behind zero, one and two
+       whole idle cells, eight times each; two one-byte runts in a row; runts
+       of 2, 3, 4, 31 and 52 bytes; a 4-byte runt, a whole idle cell and an
+       idle cell cut after 32 bytes
+     - ``RX_RUNTS``, ``TX_RUNTS``, ``RX_CELLS_IN`` and ``TX_CELLS_IN`` read
+       exactly
+     - runts behind idle cells
+   * - ``egress_reset_phase`` (after ``reset_together``)
+     - ``PORT_RESET`` of ``ftx`` and of ``arx`` while a cell leaves, in six
+       steps a port, each half a core cycle plus a byte time later than the
+       one before, so that the reset meets every launch phase
+     - the cut as under Resets, and the launch check below
+     - a transmit-port reset at every phase
+   * - ``paused_cell`` (after ``vp_vc``)
+     - bytes 0 to 39 of a user cell on ``frx``, then no valid byte, or three
+       whole idle cells and then none; 100 cycles later ``CTX_SET``,
+       ``LOOPBACK``, ``CONN_ADD`` or ``CONN_DEL`` of a receive connection and
+       a ``REG_READ``; the same on ``atx``
+     - behind a cut cell each response within 159 cycles, as on an idle link;
+       behind a paused cell within 159 cycles plus 80 for each table write
+       (239 for one, 319 for two)
+     - a paused or cut receive cell
+
+Two checks run in every run while ``rst_n`` is high, with the design's
+launch rules rather than a run's cells:
+
+- Each forwarded clock is low while ``rst_n`` is low, rises on a falling
+  edge of ``clk`` and falls on a rising one.
+- Every change of ``valid``, ``soc`` or ``data`` on ``ftx`` and ``arx`` comes
+  exactly one core cycle before the next forwarded edge, so never in the
+  time step of an edge.
+
+The 3.5 ns window check stays off in the reset runs, as before.
