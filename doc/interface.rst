@@ -115,7 +115,8 @@ slot takes 79.5 core cycles.
 A cell is the 53 valid bytes that follow and include a byte with ``soc``.
 Valid bytes of one cell need not be adjacent. A ``soc`` that arrives before
 the 53rd byte of the current cell aborts that cell, which is dropped and
-counted as a runt. An idle cell cut short is not counted, because an idle
+counted as a runt, and so does the ``soc`` of an idle cell, however many
+idle cells follow. An idle cell cut short is not counted, because an idle
 cell is dropped at the port from its header, and neither is a cell cut short
 within its header while the bytes so far are all zero. A cell in transfer when its receive port goes
 into reset, or during the table clear, is dropped silently. A cell leaves a
@@ -682,7 +683,7 @@ Order where requests meet
        whole read-modify-write, never interleaved
    * - a connection
      - ``CONN_DEL`` or ``CONN_ADD`` against a cell in flight
-     - a lookup or context write waits while a cell is within 20 bytes of its last byte or waits for its decision, and until no cell is between its FIFO place and its last bank update (about 25 cycles); a cell whose lookup meets a table write repeats the lookup; ``CONN_ADD`` writes context and banks before the lookup entry
+     - a lookup or context write waits while a cell is within 20 bytes of its last byte, for at most 80 core cycles without a byte of that cell at its port, or waits for its decision; a cell cut by a ``soc`` holds nothing; and until no cell is between its FIFO place and its last bank update (about 25 cycles); a cell whose lookup meets a table write repeats the lookup; ``CONN_ADD`` writes context and banks before the lookup entry
    * - a builder
      - FPM at the FIFO head, responses, RDI, loopback, CC, user cells
      - in that order of priority, applied when the builder starts a cell,

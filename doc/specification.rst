@@ -310,7 +310,8 @@ read the first pair of the staged one. The port domain packs the valid bytes
 of the stream into full pairs, holding a lone byte until its partner
 arrives, so a cell touches exactly 27 pairs whatever the gaps in its
 ``valid``. Only byte 52 of a cell is written as a half pair, and only when no
-byte follows in the next port cycle. The writer advances at most one pair a
+byte follows in the next port cycle, apart from the ``soc`` of an idle cell
+that cuts a cell, which is staged alone so that the core ends the cut cell. The writer advances at most one pair a
 port cycle. An idle cell's header is held in a two-pair pre-stage until its
 fourth byte has been checked, which delays every byte by the same two port
 cycles and so leaves the floor unchanged.
