@@ -12,7 +12,7 @@ ARX = 1
 
 # stimulus ops
 S_END, S_CELL, S_BURST, S_IDLE_BYTES, S_WAIT_RSP, S_WAIT_FLAG, S_SET_FLAG, S_TRUNC, S_WAIT_CYCLES, S_SET_PPM, \
-    S_PHASE, S_STRAY, S_ALIGN, S_WAIT_READY, S_WAIT_RSP_START, S_GAPS_ON, S_GAPS_OFF, S_TICK_ALIGN = range(18)
+    S_PHASE, S_STRAY, S_ALIGN, S_WAIT_READY, S_WAIT_RSP_START, S_GAPS_ON, S_GAPS_OFF, S_TICK_ALIGN, S_REST = range(19)
 
 # control ops
 C_END, C_WAIT_CYCLES, C_RESET, C_MBIST, C_WAIT_MBIST, C_SET_READY, C_WAIT_FLAG, C_SET_FLAG, C_SLOT_WINDOW, \
@@ -326,6 +326,23 @@ class Case:
         elif not idle:
             self.chip.count(suffix + "RUNTS")
             self.chip.count(suffix + "CELLS_IN")
+
+    def stopped(self, port, cell, length):
+        """The first bytes of a cell whose valid then stays low until resumed() sends the rest."""
+        assert 0 < length < 53 and self.gaps[port] is None
+        self.stim[port].append(self.stim_op(S_TRUNC, desc=cell.desc, mid_pos=length))
+        self.step(port, length * BYTE_CYCLES)
+
+    def resumed(self, port, cell, first):
+        """Bytes first to 52 of a cell that stopped(), which then counts as one whole cell."""
+        assert 0 < first < 53 and self.gaps[port] is None
+        self.stim[port].append(self.stim_op(S_REST, desc=cell.desc, mid_pos=first))
+        self.number(port, cell)
+        self.step(port, (53 - first) * BYTE_CYCLES)
+        cell.probe = 0
+        cell.droppable = self.droppable
+        cell.group = self.group
+        self.schedule(self.time[port], lambda: self.chip.receive(RX if port == FRX else TX, cell))
 
     def partial(self, port, cell, length):
         """The first bytes of a cell that a port reset will cut; it is counted in, but is not a runt."""

@@ -31,6 +31,7 @@ module varberga_oam_tb;
   localparam logic [7:0] S_GAPS_ON = 8'h0f;
   localparam logic [7:0] S_GAPS_OFF = 8'h10;
   localparam logic [7:0] S_TICK_ALIGN = 8'h11;
+  localparam logic [7:0] S_REST = 8'h12;
 
   // control ops
   localparam logic [7:0] C_END = 8'h00;
@@ -627,7 +628,9 @@ module varberga_oam_tb;
     end
   endfunction
 
-  task automatic send_cell(input int port, input logic [159:0] record, input logic [127:0] desc, input int length);
+  // S_REST sends a cell from byte first on, after S_TRUNC has sent the bytes before it
+  task automatic send_cell(input int port, input logic [159:0] record, input logic [127:0] desc, input int length,
+                           input int first = 0);
     cell_t octets;
     int pre_gap;
     int mid_pos;
@@ -638,16 +641,16 @@ module varberga_oam_tb;
     pre_gap = int'(record[151:144]);
     mid_pos = int'(record[143:138]);
     mid_len = int'(record[137:132]);
-    if (length == 53) draw_gaps(port);
+    if (length == 53 && first == 0) draw_gaps(port);
     else foreach (gap_at[port][n]) gap_at[port][n] = 0;
     repeat (pre_gap + gap_at[port][0]) put_byte(port, 1'b0, 1'b0, 8'h00);
-    if (port == ATX) begin
+    if (port == ATX && first == 0) begin
       while (atx_ready !== 1'b1) put_byte(port, 1'b0, 1'b0, 8'h00);
     end
     first_byte = 0.0;
     inner_gaps = 0.0;
-    for (int n = 0; n < length; n++) begin
-      if (n != 0) begin
+    for (int n = first; n < length; n++) begin
+      if (n != first) begin
         real gap_from;
         gap_from = $realtime;
         if (n == mid_pos && length == 53) repeat (mid_len) put_byte(port, 1'b0, 1'b0, 8'h00);
@@ -655,7 +658,7 @@ module varberga_oam_tb;
         inner_gaps += $realtime - gap_from;
       end
       put_byte(port, 1'b1, n == 0, octets[n]);
-      if (n == 0) first_byte = $realtime + port_half_ns[port] / 2.0;
+      if (n == first) first_byte = $realtime + port_half_ns[port] / 2.0;
     end
 
     // a probe is timed from its first byte, less the time that valid was low inside it
@@ -688,6 +691,7 @@ module varberga_oam_tb;
         end
         S_CELL: send_cell(port, record, record[127:0], 53);
         S_TRUNC: send_cell(port, record, record[127:0], int'(record[143:138]));
+        S_REST: send_cell(port, record, record[127:0], 53, int'(record[143:138]));
         S_BURST: begin
           for (int i = 0; i < int'(record[119:100]); i++) send_cell(port, record, burst_cell(port, record[127:0], i), 53);
         end
