@@ -71,7 +71,7 @@
       "+test=workload +then=runts_idle",
       "+test=idle +then=scan_every_tick",
       "+test=reset_mid +then=stamp_after_reset",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11 +then=released_write",
       "+test=reset_together +verilator+rand+reset+2 +verilator+seed+12 +then=egress_reset_phase",
       "+test=vp_vc +then=paused_cell",
       "+test=fpm_order +then=stamp_held",

@@ -1,8 +1,8 @@
-"""Runs at the cell ports: runts behind idle cells, transmit-port resets at each phase of the forwarded clock, and
-table writes behind a paused or cut receive cell."""
+"""Runs at the cell ports: runts behind idle cells, transmit-port resets at each phase of the forwarded clock,
+table writes behind a paused or cut receive cell, and table writes let past a stopped one."""
 
-from case_writer import Case, FRX, ATX, FTX, ARX, C_RESPONSE_LIMIT, C_SET_READY, MASK_CTX_TICKS, user
-from oam_model import RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, header_word
+from case_writer import Case, FRX, ATX, FTX, ARX, C_RESPONSE_LIMIT, C_SET_READY, MASK_CTX_TICKS, oam, user
+from oam_model import RX, TX, SLOT_CYCLES, COUNTER_ADDRESS, OAM_CC, header_word
 
 PORT_CASES = {}
 
@@ -272,6 +272,98 @@ def paused_cell():
 
     run.reg_read(COUNTER_ADDRESS["RX_RUNTS"], tag=0x70)
     run.reg_read(COUNTER_ADDRESS["TX_RUNTS"], tag=0x71)
+    run.drain_commands()
+    run.end()
+    return run
+
+
+# A write let past a stopped cell keeps that cell's tail back for 16 cycles,
+# so its decision can come a few cycles late while the next cell is already
+# being staged behind it. The write passes 19 to 26 cycles after the
+# command's last byte. The rest of a cell that stopped one or two bytes short
+# of its end is therefore sent at every cycle around that time, and at every
+# tenth cycle from 0 to 49 otherwise.
+STOP_BYTES = range(49, 53)
+PHASE_STEP_PS = 1608
+
+
+def rest_delays(stop, group):
+    delays = set(range(group % 10, 50, 10))
+    if stop >= 51:
+        delays |= set(range(15, 25))
+    return sorted(delays)
+
+
+@case
+def released_write():
+    """Table writes let past a receive cell stopped after 49 to 52 bytes, with the rest of the cell sent 0 to 49
+    cycles after the command and a cell back to back behind it, for user and OAM cells, both pair alignments and
+    several port clock phases."""
+    run = Case("released_write", 200000)
+    start(run)
+    vpi, vci = 96, 960
+    held = run.conn_add(RX, vpi, vci, settings=LB_END)
+    run.drain_commands()
+    run.sync()
+
+    # frx 20 ppm fast, as in the worst case of the staging floor
+    run.set_ppm(FRX, 20)
+    seed = 0x740000
+    tag = 0x10
+    spare = 0
+    added = None
+    step = 0
+    kinds = ("CTX_SET", "LOOPBACK", "CONN_ADD", "CONN_DEL")
+
+    def table_write(kind):
+        nonlocal tag, spare, added
+        tag = (tag + 1) & 0xFF
+        if kind == "CTX_SET":
+            run.conn_command(0x07, RX, held, [(EVENTS | LB_END, LB_END)[tag % 2]], tag=tag, wait=False, timed=True)
+        elif kind == "LOOPBACK":
+            run.conn_command(0x08, RX, held, [0x5B, tag], tag=tag, wait=False, timed=True)
+        elif kind == "CONN_ADD":
+            spare += 1
+            added = run.conn_add(RX, 97, 970 + spare, tag=tag, wait=False, timed=True)
+        else:
+            run.conn_command(0x04, RX, added, tag=tag, wait=False, timed=True)
+
+    group = 0
+    for shift in (False, True):
+
+        # one more whole cell moves every later cell by one byte against the pairs
+        if shift:
+            seed += 1
+            run.send(FRX, user(vpi, vci, seed))
+            run.sync()
+
+        for oam_cell in (False, True):
+            for stop in STOP_BYTES:
+                run.phase(FRX, PHASE_STEP_PS)
+                for delay in rest_delays(stop, group):
+                    kind = kinds[step % len(kinds)]
+                    step += 1
+                    seed += 2
+                    cell = oam(vpi, vci, 5, OAM_CC) if oam_cell else user(vpi, vci, seed)
+
+                    # the previous response has left, so the new limit is in force for this command alone
+                    run.control_waits_for_port(ATX)
+                    run.ctl(C_RESPONSE_LIMIT, IDLE_RESPONSE_CYCLES + TABLE_WRITES[kind] * PAUSE_HOLD_CYCLES)
+
+                    run.stopped(FRX, cell, stop)
+                    run.port_waits_for_port(ATX, FRX)
+                    table_write(kind)
+                    run.port_waits_for_port(FRX, ATX)
+                    run.wait_cycles(FRX, delay)
+                    run.resumed(FRX, cell, stop)
+                    run.send(FRX, user(vpi, vci, seed + 1))
+                    run.drain_commands()
+                group += 1
+        run.sync()
+    run.set_ppm(FRX, 0)
+
+    run.conn_command(0x05, RX, held, tag=0xF0, mask=MASK_CTX_TICKS)
+    run.reg_read(COUNTER_ADDRESS["RX_RUNTS"], tag=0xF1)
     run.drain_commands()
     run.end()
     return run
