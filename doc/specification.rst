@@ -345,26 +345,33 @@ cell's last pair, one a port cycle. With ``STAGE_BYTES`` = 2P, the staged
 cell's first pair is overwritten 3 (P - 26) cycles after its last pair was
 written, so it is safe when
 
-``3 x (P - 26) > 8``, so ``P >= 29`` and ``STAGE_BYTES >= 58``
+``3 x (P - 26) > 8 + L``
+
+where L is the lateness of the decision. A configuration write to the lookup
+or context bank waits while a cell is within 20 bytes of its tail, because a
+lookup repeated after such a write takes up to 13 cycles. A cell that stops
+there holds the write for at most 80 core cycles, and a write let past it
+holds the cell's tail until 16 cycles after the write. When the rest of the
+cell arrives in that window, the decision comes up to 6 cycles late, so L is
+6, ``P >= 31`` and ``STAGE_BYTES >= 62``.
 
 The hand-off then reads a pair a cycle, three times as fast as the writer
 writes them, so once the first pair is safe every later pair is too. At 20
 ppm the next cell comes 0.002 cycles early, which leaves the result
-unchanged. The functional floor is therefore 58 bytes, with one cycle of
-margin, or two when byte 52 opens its pair. The decision is never later than
-the table: a configuration write to the lookup or context bank waits while a
-cell is within 20 bytes of its tail, because a lookup repeated after such a
-write takes up to 13 cycles. An assertion in ``port_ingress``
-(``staging_overrun``) checks that the writer never overwrites a pair that
-the hand-off still needs, and fires at 56 bytes. The ``store_forward`` run of
-the testbench runs at the floor (``make bench-floor``) with both receive clocks 20 ppm fast and the
-phase of the port clock swept against ``clk``.
+unchanged. The functional floor is therefore 62 bytes, with one cycle of
+margin behind a write let past a stopped cell. Without such a write, 58
+bytes would do. An assertion in ``port_ingress`` (``staging_overrun``)
+checks that the writer never overwrites a pair that the hand-off still
+needs. It fires at 60 bytes in the ``released_write`` run and at 56 bytes
+in ``store_forward``. Every run of the testbench runs at the floor (``make
+bench-floor``), ``store_forward`` with both receive clocks 20 ppm fast and
+the phase of the port clock swept against ``clk``.
 
 The depth is set to the even value from the floor to 106 that brings the
-logic cell count nearest 32,000. The sweep in the synthesis record (Sweep on
-the revised store) sets it at 64 bytes, where synthesis gives 31,927 logic
-cells. The user-cell latency limit is ``24.5 + 1.5 x STAGE_BYTES`` cycles,
-which is 111.5 cycles at the floor and 120.5 cycles at 64 bytes.
+logic cell count nearest 32,000. The sweep in the synthesis record (Layout
+revision 3) sets it at 64 bytes, where synthesis gives 32,322 logic cells.
+The user-cell latency limit is ``24.5 + 1.5 x STAGE_BYTES`` cycles, which is
+117.5 cycles at the floor and 120.5 cycles at 64 bytes.
 
 Clocks
 ------

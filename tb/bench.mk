@@ -1,8 +1,8 @@
 # bench runs outside the sign-off command
 
 # The sizing package is copied with STAGE_BYTES changed, so the rtl keeps
-# its own depth. 58 bytes is the functional floor of the specification.
-BENCH_FLOOR_BYTES ?= 58
+# its own depth. 62 bytes is the functional floor of the specification.
+BENCH_FLOOR_BYTES ?= 62
 BENCH_FLOOR_RUNS ?=
 BENCH_FLOOR_BUILD ?= build/bench_floor
 
