@@ -1217,6 +1217,18 @@ like the runs of the tick of report.
        behind a paused cell within 159 cycles plus 80 for each table write
        (239 for one, 319 for two)
      - a paused or cut receive cell
+   * - ``released_write`` (after ``reset_min``)
+     - a receive cell stopped after 49 to 52 bytes, a ``CTX_SET``,
+       ``LOOPBACK``, ``CONN_ADD`` or ``CONN_DEL`` of a receive connection at
+       once, so that its write passes after the 80-cycle hold, and the rest of
+       the cell 0 to 49 cycles later (every cycle from 15 to 24 for stops
+       after 51 or 52 bytes), a user cell back to back behind it; user and CC
+       cells, both pair alignments, eight ``frx`` phases and ``frx`` 20 ppm
+       fast; 152 stops
+     - every cell, each response within 159 cycles plus 80 a table write, the
+       connection's context, ``RX_RUNTS`` 0; with the design's assertions on,
+       no staging overrun
+     - the functional floor behind a write let past a stopped cell
 
 Two checks run in every run while ``rst_n`` is high, with the design's
 launch rules rather than a run's cells:
@@ -1228,3 +1240,33 @@ launch rules rather than a run's cells:
   time step of an edge.
 
 The 3.5 ns window check stays off in the reset runs, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Result
+   * - before the mends, with the runs of the CC, loopback and block repairs
+     - sign-off bench
+     - 14 of 17: ``scan_every_tick`` (343 connection ticks without a CC cell
+       on ``arx``, 337 on ``ftx``, 336 without an RDI cell),
+       ``loopback_held`` (the second ``LOOPBACK`` answered with status 0
+       only when ``ftx`` was released, ``RX_SCAN_OVERRUNS`` 7 during the
+       hold) and ``source_and_sink`` (``CONN_ADD`` answered 0) fail
+   * - before the mends, with the runs and checks of the port repairs
+     - sign-off bench, and each run alone
+     - 0 of 12, every run failing the forwarded clock check; alone,
+       ``runts_idle`` reads 7 runts of 8, ``egress_reset_phase`` fails 4 of 6
+       steps a port, and ``paused_cell`` answers 3,849.6 cycles after a
+       command against a limit of 239
+   * - revision 3, 64 bytes
+     - sign-off bench; every run with the design's assertions on
+     - 17 of 17; 12 of 12
+   * - revision 3, 62 bytes
+     - every run with the design's assertions on (``make bench-floor``)
+     - 12 of 12
+   * - revision 3, 58 and 60 bytes
+     - ``released_write`` with the design's assertions on, and without
+     - ``staging_overrun`` fires; without assertions cells on ``arx`` match
+       no cell form
