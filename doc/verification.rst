@@ -1270,3 +1270,16 @@ The 3.5 ns window check stays off in the reset runs, as before.
      - ``released_write`` with the design's assertions on, and without
      - ``staging_overrun`` fires; without assertions cells on ``arx`` match
        no cell form
+
+Not covered by the repair runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No run serves 512 connections a direction at the default tick of 1,458
+  slots, and no run fills a builder to ``TICK_SLOTS`` - 24 requests in a
+  tick.
+- A ``LOOPBACK`` whose wait sees the register refilled before it can take
+  it is not drawn, so its repeat is argued, not simulated.
+- With ``arx`` held, LOC on transmit connections during the hold does not
+  show at the pins, because events and responses wait on ``arx``.
+- ``released_write`` sweeps eight ``frx`` phases at +20 ppm only, in
+  one-cycle steps only where the overrun was found.
