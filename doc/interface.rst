@@ -8,7 +8,7 @@ from ATM-layer transmit (``atx``) to framer transmit (``ftx``). This document
 gives everything that can be seen at the pins: the cell ports, the cell
 formats, the configuration commands, the registers, the resets and the test
 modes. All numbers that verification needs are given here once. The document
-describes layout revision 2, which ``ID`` reports (Registers).
+describes layout revision 3, which ``ID`` reports (Registers).
 
 Pins
 ----
@@ -885,7 +885,7 @@ are cleared by any ``REG_WRITE`` to them.
    * - 0x00
      - ``ID``
      - read
-     - 0x4F414D02
+     - 0x4F414D03
      - device identifier; bits 7:0: layout revision
    * - 0x01
      - ``HASH_SEL``
@@ -996,10 +996,12 @@ value after a chip reset and after an MBIST run, because both reset the
 configuration handler.
 
 The low byte of ``ID`` is the layout revision, which is raised with every
-change of function. It is 2 for layout revision 2. Layout revision 1, the
-layout of release 1.5, reads 0x4F414D01 and sends byte 5 of every alarm event
-as zero. A host tells the two layouts apart by a ``REG_READ`` of ``ID``, and
-takes byte 5 as the tick of report only where the revision reads 2.
+change of function. It is 3 for layout revision 3. Layout revision 2 reads
+0x4F414D02, and layout revision 1, the layout of release 1.5, reads
+0x4F414D01 and sends byte 5 of every alarm event as zero. A host tells the
+layouts apart by a ``REG_READ`` of ``ID``, and takes byte 5 as the tick of
+report only where the revision reads 2 or more. The Specification (Layout
+revisions) names where revision 3 differs from revision 2.
 
 Resets
 ------

@@ -1284,54 +1284,32 @@ GDS.
 Layout revisions
 ----------------
 
-Layout revision 1 is L15, the signed-off layout of release 1.5, and release
-1.5 keeps it. Layout revision 2 changes function after sign-off in two ways,
-both given in full in the Interface specification (Registers, Alarm events and
-Tick count):
+The low byte of ``ID`` is the layout revision (Interface specification,
+Registers).
 
-- ``ID`` reads 0x4F414D02, and its low byte is the layout revision;
-- byte 5 of an alarm event cell carries the tick of report, which is the
-  receive timer scan's tick count in the cycle in which the response queue
-  takes the event.
+.. list-table::
+   :header-rows: 1
 
-Revision 2 is made in metal only, on the spare cells of L15, so every base
-layer and every cell of release 1.5 is kept. No cell is added, removed,
-moved or resized, and none is given another master. The frozen RTL,
-testbench, constraints and scripts stay as they are, so that make still
-rebuilds L15. The RTL change is a patch in ``eco/`` that make applies to a
-copy, which is synthesized only for the equivalence check. The ECO stage,
-also in ``eco/``, is a script on the routed database of L15. It finds the
-changed logic by comparing the netlists of the two copies, maps it onto spare
-cells, takes their inputs off the tie cells and routes only the nets that it
-touched.
+   * - Revision
+     - Release
+     - Layout
+     - Function
+   * - 1
+     - 1.5
+     - L15
+     - as specified, with byte 5 of an alarm event zero
+   * - 2
+     - 1.6
+     - ECO 1, a metal-only change of L15 on its spare cells
+     - byte 5 of an alarm event carries the tick of report
+   * - 3
+     - 1.7
+     - L16, a new layout of the whole chip
+     - as revision 2, with the repairs below
 
-The change lies in the configuration handler at the east end of the spine.
-In the response queue, byte 5 of an event was constant zero, and each of its
-eight bits becomes a select between the tick bit and the response bit, driven
-by the take of a response. ``ID`` changes in two bits of the register file's
-read data. The two directions' tick counts are equal in every cycle, so the
-stamp is taken from the receive direction alone and no select between the
-two counts is needed. The spare groups are chosen from the placement of the
-cells that the change touches, with at most two bits of byte 5 in one group.
-Before routing, the script lists each chosen group with its new nets' length,
-load and slew at the slow corner against the limits of the constraints, and
-a spare gate is used as a repeater only where a net needs one. The groups,
-the cells used and these figures are given in the "ECO 1" run record.
-
-A metal-only change has hazards of its own. No new cell can mend a hold miss
-or an antenna, so the router must avoid antennas by changing layers. The
-router can also move wires of nets that it was not asked to route, the clock
-trunks among them. Fill is redrawn only on the metals that change.
-
-The ECO has its own sign-off configuration, ``signoff/varberga_oam_eco1.toml``,
-with the chip's limits unchanged and a ``[frozen]`` table that starts from the
-routed database of L15. It keeps the ports, base layers, pins, pin order,
-outline and clock tree, and names the metal and via layers that the ECO may
-change. ``make signoff`` builds L15 and checks it against fingerprints of
-release 1.5 committed with the ECO (the routed DEF's checksum and a digest of
-the merged GDS by cell and layer, with dates left out), signs it off, and then
-builds ECO 1 on it and signs that off. A rebuild that differs from release
-1.5 by a single shape stops the ECO, because the new metal masks would no
-longer fit the base layers already made. The GDS of ECO 1 may differ from
-that of release 1.5 only on the named metal and via layers. Release 1.6 hands
-off layout revision 2, and release 1.5 stays buildable.
+Revision 3 behaves as the Interface specification gives in Timer scan,
+Configuration (``LOOPBACK`` and ``CONN_ADD``), Block sink, Cell ports, Order
+where requests meet and Resets, and as the Launch scheme here gives, where
+revision 2 did not. Its functional floor is 62 bytes (Functional floor). The
+patches, ECO stage and sign-off configuration of revision 2 (``eco/``,
+``signoff/varberga_oam_eco1.toml``) are no longer part of the build.
