@@ -9,17 +9,16 @@ functions, cell formats, commands and registers are given in the Interface
 specification. These notes give what the package, board, tester and host
 need beyond that.
 
-Release 1.6 delivers layout revision 2 (ECO 1): layout L15 of release 1.5
-with a change of function made in the metal layers only, on its spare cells
-(Layout revisions). Every base layer, every cell and every place of L15 is
-kept.
+Release 1.7 delivers layout revision 3 (Layout revisions), a new layout,
+L16, of the whole chip with the floorplan, pad ring, bond pads and flow of
+release 1.5.
 
-Figures name the run that made them. The routed layout is L15, built and
-judged by run S8 (``make signoff`` on a clean checkout, ``runs/signoff.rst``)
-and again by S9 and S10. It differs from layout L14 of runs S5 to S7 only in
-its clock tree. The GDS of release 1.5 (run S10) holds L15 with the bond
-pads described under Pad ring, and differs from the GDS of release 1.4
-only there.
+Figures name the run that made them. L16 is built and judged by run S12
+(``make signoff`` on a clean checkout, ``runs/signoff.rst``). Figures of
+runs S8 to S11 are of layout L15 (releases 1.3 to 1.6), which has the same
+floorplan, pads and flow, and are named only where a figure has not been
+measured again on L16. L15 differs from layout L14 of runs S5 to S7 only in
+its clock tree.
 Runs L9, G3 and S1 to S3 are the layout before the revision of the clock
 gating and the ingress store, and are named only where a figure has not
 been measured again. Figures that rest on the typical corner alone are
@@ -29,11 +28,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/1.6/`` (``HANDOFF_DIR``). It first builds the final layout if it
+``build/handoff/1.7/`` (``HANDOFF_DIR``). It first builds the final layout if it
 is missing or out of date, and reads the same routed database that sign-off
-judges: ECO 1's ``build/eco1/flow/5_droute.odb``, with its DEF and merged
-GDS. ``make handoff RELEASE=1.5`` gives release 1.5's views of L15
-(``build/flow/``) in ``build/handoff/1.5/``. None of the views is committed.
+judges, ``build/flow/5_droute.odb``, with its DEF and merged GDS. None of the
+views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -536,8 +534,8 @@ to the host.
 
 A host sets the chip up in this order:
 
-1. ``REG_READ`` of ``ID`` (0x4F414D02 for layout revision 2, 0x4F414D01 for
-   revision 1) and ``STATUS``, which shows the table clear done and each port
+1. ``REG_READ`` of ``ID`` (0x4F414D03 for layout revision 3, 0x4F414D02 for
+   revision 2, 0x4F414D01 for revision 1) and ``STATUS``, which shows the table clear done and each port
    out of reset.
 2. ``REG_WRITE`` of ``HASH_SEL`` before any connection is added, and of
    ``TICK_SLOTS`` (1,458 gives 1 ms).
@@ -556,9 +554,11 @@ The low byte of ``ID`` is the layout revision. Layout revision 1 (release
 1.5) reads 0x4F414D01 and sends byte 5 of every alarm event as zero. Layout
 revision 2 (release 1.6) reads 0x4F414D02 and sends in byte 5 the tick of
 report, the tick in which the response queue took the event (Interface
-specification, Alarm events and Tick count). Every other function is the
-same. A host reads ``ID`` once after each reset, and takes byte 5 as a tick
-only where the revision reads 2. The stamp tells the host that the change of
+specification, Alarm events and Tick count). Layout revision 3 (release 1.7)
+reads 0x4F414D03, sends the tick of report as revision 2 does, and differs
+from it where the Specification (Layout revisions) says. A host reads ``ID``
+once after each reset, and takes byte 5 as a tick only where the revision
+reads 2 or more. The stamp tells the host that the change of
 state happened no later than that tick. It does not order events beyond
 their arrival, and after a wait of 256 ticks or more it is ambiguous.
 

@@ -296,3 +296,36 @@ lies 173 below, so ``STAGE_BYTES`` is set to 64. The latency limit there is
 24.5 + 1.5 x 64 = 120.5 cycles. The builds scatter by up to about 150 cells
 around the line (98 bytes lies below 96), because each build draws its
 cells anew.
+
+Layout revision 3
+-----------------
+
+The repairs of layout revision 3 add state to the timer scans, the
+configuration handler and the ingress ports, and the functional floor rises
+to 62 bytes (Specification, Functional floor), so the depth was chosen again
+(run Y1). ``make synth THREADS=4`` ran on three copies of commit 04c20a9,
+which holds every RTL repair, each with ``STAGE_BYTES`` changed in
+``oam_pkg``. The counts are those of ``build/synth/count.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_BYTES``
+     - Logic cells
+     - All cells
+   * - 60
+     - 32,150
+     - 33,922
+   * - 62
+     - 32,338
+     - 34,077
+   * - 64
+     - 32,322
+     - 34,151
+
+The builds at 62 and 64 bytes lie within the scatter of about 150 cells
+that earlier sweeps showed, and 64 bytes lies 322 cells above 32,000, 16
+nearer than 62. 60 bytes lies below the floor. ``STAGE_BYTES`` therefore
+stays at 64, and the RTL did not change. Against revision 2 (31,980 logic
+cells at 64 bytes in run S10) the repairs add about 340 cells, most of them
+in the timer scans' wait and the handler's ``LOOPBACK`` wait.
