@@ -107,6 +107,11 @@ from = ["core.frx_ingress.port_reset.stage[1]", "core.atx_ingress.port_reset.sta
 reason = "release of a receive port's reset, returned to the core through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core.frx_ingress.rise_arrival", "core.frx_ingress.fall_arrival", "core.atx_ingress.rise_arrival", "core.atx_ingress.fall_arrival"]
+reason = "arrival flags of a receive port, each held for a whole port clock period by the edge that captures a byte of an open cell, through two-stage synchronizers; they only hold table writes back, so a sample one cycle off moves a release and no data"
+
+[[crossing]]
 scheme = "qualified"
 from = ["core.frx_ingress.g_pair[*].first_entry_q", "core.frx_ingress.g_pair[*].second_entry_q", "core.atx_ingress.g_pair[*].first_entry_q", "core.atx_ingress.g_pair[*].second_entry_q"]
 reason = "staged bytes, read only once the synchronized write pointer shows them"
