@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every layout run that decided something, from 25 to 27 December 2026, named P1
+Every layout run that decided something, from 25 to 28 December 2026, named P1
 onward in the order in which they were made. Placement runs stop after
 detailed placement, so no DRC count exists yet. WNS and TNS are the
 functional mode's setup side (recovery included) at the slow corner, hold is
@@ -576,6 +576,47 @@ Runs from P2 on use the RTL of commit a559456.
      - the same markers as release 1.5 on a clip of every rerouted net (runs
        D5, D6)
      - as E1
+   * - B1
+     - 03:07 (28 Dec)
+     - flow of commit 18e5ec8 (revision 2's RTL in the tree, ``ID``
+       0x4F414D03) on a new machine, ``make flow-final THREADS=8``
+     - GDS
+     - 0.59 (global route)
+     - 0
+     - 0.05 fast (global route)
+     - 0
+     - 0
+     - 2,087,942 (global route)
+   * - R4
+     - 03:49 (28 Dec)
+     - flow of commit 4b5e9ca (repairs of the timer scan, ``LOOPBACK``,
+       block roles, transmit reset and clock polarity; 32,331 logic cells)
+     - global route
+     - 0.51 (clock tree)
+     - 0
+     - -0.08 before repair (clock tree)
+     - 1 Metal2 edge over by one track at (2,362, 1,195) um
+     - not routed
+     - 2,075,872 (clock tree)
+   * - L16
+     - 04:18 (28 Dec)
+     - flow of commit 04c20a9 (every repair; 32,322 logic cells), rebuilt
+       byte for byte by make signoff on a clean checkout of 37be1dc (S12)
+       and of 1c76bee (S13)
+     - GDS
+     - 0.497 (sign-off timing, S12)
+     - 0
+     - 0.072 fast (sign-off timing, S12)
+     - 0
+     - 0 (router and sign-off DRC, S12)
+     - 2,103,603 (928,508 cells and 1,175,095 macros, S12)
+
+R4 stopped at global route on one Metal2 edge at the east end of the
+core, among the slot counters of both timer scans. The next run, L16, holds
+the ingress repairs as well; its placement differs and its global route
+ended with no overflow, so the router's settings did not change. B1's DEF
+(38933cdd...) differs from L15's, because the tree's RTL had revision 2's
+function. L16's routed DEF is 7e4df802...bada8235.
 
 Runs K1 to K14 start from the placement of L14 and change only the clock
 tree stage; their figures are those of the flow's own session with both
