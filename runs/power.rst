@@ -213,3 +213,29 @@ and east ends, and the builder balances it to the gated branches at about
 3 ns. What limits the figure is work that runs on every cycle by design:
 the ports carry idle cells at line rate, the ungated registers and their
 branch serve both directions, and the timer scans keep their tick.
+
+Release 1.7: layout L16
+-----------------------
+
+``make check-idle-power`` on L16, the layout of S12, at commit 54c365d
+(run S12's own check failed because the idle run's events file was missing,
+and passed once it was written):
+
+::
+
+   group                 full load mW    idle mW
+   sequential                  10.417      0.970
+   combinational                2.735      0.221
+   clock network                9.883      1.944
+   standard cells              23.035      3.136
+   CHECK-IDLE-POWER PASS idle 3.136 mW full 23.035 mW ratio 13.61% limit 15%
+
+The limit is met and the aim of 10% is missed by more than on L15 (12.14%).
+The rise lies in the clock network, 1.944 against 1.598 mW idle: the
+buffers of the ungated branch take 1.033 mW (0.808 on L15), and the two
+receive port trees 0.274 and 0.229 mW (0.176 and 0.171). The ingress ports'
+logic (0.271 and 0.263 mW) and the timer scans (0.105 and 0.103 mW) are
+within a few percent of L15's, so the root gates open as often as before.
+The trees were built anew for L16's placement, with the repairs' registers
+among their sinks. No tree setting changed, and the trees were not read
+level by level for this release.
