@@ -107,14 +107,14 @@ Timing is signed off at the slow (1.08 V, 125 C), typical and fast (1.32 V,
      - Value
      - Run
    * - power over the workload's full-load window, typical corner (estimate)
-     - 91.3 mW: macros 11.6, pads 49.3, standard cells the rest
-     - S8
+     - 91.6 mW: macros 11.6, pads 49.2, standard cells the rest
+     - S13
    * - static IR drop at that power, limit 1.6% (2% at 1.25 times full load)
-     - 0.196% (2.35 mV), estimate on the typical power above
-     - S8
+     - 0.175% (2.10 mV), estimate on the typical power above
+     - S13
    * - idle standard-cell power against full load, limit 15%
-     - 2.758 mW against 22.721 mW, 12.14%
-     - ``make check-idle-power`` in S8
+     - 3.136 mW against 23.035 mW, 13.61%
+     - ``make check-idle-power`` on S13's layout
 
 The drop is measured with the twelve core supply pads as sources, so each
 pad must be bonded.
@@ -494,7 +494,7 @@ Resets
      - the response comes when the reset has ended, and a receive port
        first finishes a started hand-off to the FIFO
    * - MBIST
-     - 5,695 core cycles with the table clear (S8)
+     - 5,695 core cycles with the table clear (S13)
      - every functional domain is held in reset
 
 A board brings the chip up in this order:
@@ -581,15 +581,15 @@ uncertainty and 5% OCV.
      - Run
    * - ``frx`` and ``atx`` data, ``soc``, ``valid`` in
      - valid 4.5 ns before and after every edge of the port clock
-     - at least the chip's worst paths, setup 0.584 / 1.954 / 2.561 and hold
-       0.233 / 0.143 / 0.052, which are core paths
-     - S8
+     - at least the chip's worst paths, setup 0.497 / 1.684 / 2.280 and hold
+       0.258 / 0.156 / 0.072, which are core paths
+     - S13
    * - ``ftx`` and ``arx`` data, ``soc``, ``valid`` out
      - valid 3.5 ns before and after every edge of the forwarded clock,
        into 10 pF
      - met in every mode at every corner (slack check, 81 of 81 items);
        per-pin figures in the run's timing reports
-     - S8
+     - S13
    * - ``ftx_ready``, ``arx_ready`` in
      - asynchronous
      - a cell may start up to three byte times after ready falls
@@ -599,8 +599,8 @@ uncertainty and 5% OCV.
      - the far device must start no new cell while it is low
      -
 
-The registers on the port paths lie within 0.173 ns of their clocks' mean
-arrival at the slow corner (port skew of run S8).
+The registers on the port paths lie within 0.237 ns of their clocks' mean
+arrival at the slow corner (port skew of run S13).
 
 Test modes
 ----------
@@ -677,7 +677,7 @@ Memory BIST runs in the functional mode at the full clock rate
 ``atx_ready`` stays low and no transmit port sends a cell during the run.
 Traffic resumes once ``atx_ready`` rises, and the host must provision
 again. The cycle count is from the BIST simulation of the release netlist in
-run S8, which also caught a stuck read bit in each of the ten macros
+run S13, which also caught a stuck read bit in each of the ten macros
 (``runs/bist.rst``).
 
 Far-end performance monitoring
@@ -728,14 +728,8 @@ The spare-cell map ``runs/spare_map.csv`` gives each spare cell's group,
 tile, instance, master, role, place in um and state, free or used.
 ``checks/spares.py`` (``make check-spares``) writes it from the final DEF,
 measures the distance from every cell to its nearest group with a free
-cell, and fails when either rule is missed. In run S8 it found 100 groups of
-500 cells, 1.07% of 46,806 logic instances, and the farthest cell 209.0 um
-from a group.
-
-ECO 1 used 14 cells in six groups near the configuration handler (six
-``sg13g2_mux2_1``, four ``sg13g2_a21oi_1`` and four ``sg13g2_nand2_1``), and
-its map ``runs/spare_map_eco1.csv`` marks them used. Every group keeps free
-cells, and the farthest cell is still 209.0 um from a group with a free cell
-(run C1 in the ECO 1 run record). On an ECO layout the check
+cell, and fails when either rule is missed. In run S13 it found 100 groups of
+500 cells, 1.06% of 47,343 logic instances, every spare free, and the
+farthest cell 209.3 um from a group. On an ECO layout the check
 (``SPARES_ARGS=--allow-used``) takes a fully wired spare as used and any
 other wiring of a spare as a fault.
