@@ -13,17 +13,64 @@ core while the ports carry idle cells.
 
 ![merged GDS of the routed chip](runs/final.png)
 
-The picture is the merged GDS of ECO 1 from run S11 (layout revision 2 on
-L15, with the bond pads of release 1.5): the pad ring with its bond pads and
-seal ring, the macro rows of the spine, north and south, and the two cell
-bands. The ECO's wires, near the configuration handler east of the centre,
-are too few to show at this scale.
+The picture is the merged GDS of layout L16 from run S13 (release 1.7,
+layout revision 3): the pad ring with its bond pads and seal ring, the macro
+rows of the spine, north and south, and the two cell bands.
+
+## Release 1.7
+
+Release 1.7 is layout revision 3: a new layout, L16, of the whole chip from
+the RTL in `rtl/`, which now holds the function of layout revision 2 (the
+tick of report in byte 5 of an alarm event) and seven repairs of faults that
+legal input showed at the pins of revision 2. `ID` reads 0x4F414D03. The
+floorplan, pad ring, bond pads, constraints and flow are those of release
+1.5, so every layer of the chip is drawn again.
+
+| Repair | At the pins now | Bench run that failed before the mend |
+|---|---|---|
+| Timer scan | a scan waits at an entry whose request meets a full register while more than 24 slots of its tick remain, so every due connection gets its CC and RDI cells and events in its tick while a builder meets at most `TICK_SLOTS` - 24 requests (76 at 100 slots, 1,434 at 1,458); before, about 20 a tick at any length | `scan_every_tick` |
+| `LOOPBACK` at a held builder | waits up to 160 core cycles without a bank access, then answers status 1 and sends nothing; neither scan is starved and later commands are answered | `loopback_held` |
+| Block source and sink | `CONN_ADD` with both bits answers status 2 and changes nothing | `source_and_sink` |
+| Runts behind idle cells | an idle cell's `soc` aborts the cell before it, and every runt is counted | `runts_idle` |
+| Transmit-port reset | the launch registers are cleared by the chip reset only, so `valid` low is launched in its own phase, one core cycle before its forwarded edge | `egress_reset_phase`, and the launch check in every run |
+| Paused or cut receive cell | a cut cell holds nothing; a cell stopped in its last 20 bytes holds a table write for at most 80 core cycles; the functional floor rises from 58 to 62 bytes | `paused_cell`, `released_write` |
+| Forwarded clock polarity | `ftx_clk` and `arx_clk` are low in reset and rise on a falling core edge, as the constraints and the flow time them, so the transmit window is signed off on the edges that the chip makes | the polarity check in every run |
+
+Each run was written from the Interface specification, seen to fail on the
+RTL before its mend and to pass after it (`doc/verification.rst`, Repairs of
+layout revision 3). The documents also close fourteen sentences that were
+false or left the outcome open (commit 66200f2, and c58b612 for the rate of alarm events).
+
+Layout revision 2's patches, ECO stage, fingerprints and sign-off
+configuration (`eco/`, `flow/eco_patch.py`, `flow/eco_route.tcl`,
+`checks/fingerprint.mk`, `signoff/varberga_oam_eco1.toml`) stay in the tree
+outside the build and CI.
+They run at commit b193ab9, where `make signoff` rebuilds L15 and ECO 1.
+
+Verdicts. Run S12, `make signoff THREADS=8` on a clean checkout of
+37be1dc, built L16 and ended in `SIGNOFF FAIL` on one check: `crossings`
+found the ingress repair's four arrival flags unlisted. Its `make
+check-idle-power` failed too, because the idle run's events file had never
+been written. Commits 1c76bee (the flags listed with their reason) and
+54c365d (the file) mend both. Run S13, `make signoff THREADS=8` on a clean
+checkout of 7fac2d0 with the locked files beside it (`runs/signoff.rst`,
+Release 1.7), rebuilt L16 byte for byte (routed DEF 7e4df802...bada8235)
+and **ended in `SIGNOFF PASS`**: all 30 checks of the sign-off command that
+apply pass, record 24 of 24 among them, and every project check of `make
+signoff` passes. `signoff run --release -j 8` then ran on the same checkout and build with its own output folder (run RL5, 47 minutes) and **ended in `SIGNOFF PASS` with release true and nothing left out, so release 1.7 is signed off.** CI (`bash .ci/run` with an empty home)
+passed on a clean checkout of 9b20536 in 28 minutes, with other runs on the
+machine; later commits change documents, run records, the picture and the
+spare map. `signoff run --only lock` passes at the head. `make handoff` wrote release 1.7's views from
+S13's build (GDS 9afa6859...0f4fc), and the picture and
+`runs/spare_map.csv` are S13's.
 
 ## Release 1.6
 
 Release 1.6 is layout revision 2 (ECO 1): a change of function made after
 sign-off in the metal layers only, on the spare cells of layout L15, so that
-every base layer, cell and place of release 1.5 is kept.
+every base layer, cell and place of release 1.5 is kept. This section
+describes the tree at commit b193ab9, where its commands run; release 1.7
+took its RTL, model and bench into the tree and its ECO out of the build.
 
 - `ID` reads 0x4F414D02. Its low byte is the layout revision, so a host tells
   the two layouts apart by one register read.
@@ -308,49 +355,46 @@ Changes since release 1.1:
 
 ## Targets and measured figures
 
-Figures are from run S10 (`runs/signoff.rst`), the release run of release
-1.5, on layout L15 with the bond pads of release 1.5 (`runs/runs.rst`,
-G4) unless the row says otherwise. S10 rebuilt L15 and gave every figure
-of S9 and S8 again, and S11 gave them once more. ECO 1 (release 1.6, run
-S11 and `runs/eco1.rst`) gives the same figures but for the largest rising
-latency of `clk` (3.311 ns), idle power (2.759 of 22.724 mW, 12.14%), power
-at full load (91.30 mW) and the bench time (68 s by the command's count);
-its spares are 100 groups with free cells, 14 cells used. Slack is taken with
-extracted wires, 5% OCV and the constraints' uncertainty.
+Figures are from run S13 (`runs/signoff.rst`, Release 1.7), `make signoff`
+on a clean checkout, on layout L16 (`runs/runs.rst`), unless the row says
+otherwise. S12 built the same routed DEF byte for byte and gave the same
+figures. Slack is taken with extracted wires, 5% OCV and the constraints'
+uncertainty. Figures of L15 (releases 1.3 to 1.6) stand in brackets where
+they help.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.584 ns slow, +1.954 typical, +2.561 fast (`func`, `mbist`); `capture` +2.474, `shift` +10.672 (slow) | S10 | met |
-| Hold, every corner | >= 0 | +0.233 ns slow, +0.143 typical, +0.052 fast, every mode | S10 | met |
-| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S10 | met |
-| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 96 = 8.59 (largest over the runs, `store_forward`; `workload` 103.90) | S10 | met |
-| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 58 (Specification, Functional floor); `make bench-floor` passes at 58 | `runs/synthesis.rst`, S10 | met |
-| Size | about 32,000 cells | 31,980 logic cells (33,698 with buffers, ties and pads) | S10 | met |
-| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items); port skew 0.173 ns | S10 | met |
-| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.322, `frx_clk` 0.256, `atx_clk` 0.257 ns, both edges together (slow); sign-off figure over every mode 0.368 ns | `make check-skew` in S10, S10 | met |
-| Clock network power (release 1.3) | at most 11.6 mW at full load | 9.630 mW (14.508 on L14) | `make check-idle-power` in S10 | met |
-| Clock latency (release 1.3) | largest rising latency of `clk` at most 2.8 ns, slow | 3.310 ns (3.555 on L14); sign-off figure 3.278 ns | `make check-skew` in S10, S10 | **missed** |
-| Clock slew at the registers | at most 150 ps, typical | 92.3 ps | S10 | met |
-| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,098, 2,097, 2,097 and 2,098 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S10, `make check-scan` in S10 | met |
-| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.19% (own check) | `make check-utilization` in S10, S10 | met |
+| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.497 ns slow, +1.684 typical, +2.280 fast (`func`, `mbist`); `capture` +1.023, `shift` +10.372 (slow) (L15 +0.584) | S13 | met |
+| Hold, every corner | >= 0 | +0.258 ns slow, +0.156 typical, +0.072 fast, every mode | S13 | met |
+| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S13 | met |
+| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 96 = 8.59 (largest over the runs, `store_forward`; `workload` 103.90) | S13 | met |
+| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 62 (Specification, Functional floor; 58 before the repair of paused cells); `make bench-floor` passes at 62, and `released_write` overruns at 58 and 60 | `runs/synthesis.rst` (Y1), S13 | met |
+| Size | about 32,000 cells | 32,322 logic cells (34,119 with buffers, ties and pads); 31,980 on L15 | S13 | met |
+| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items), the forwarded clocks now timed on the pad transitions that the chip makes; port skew 0.237 ns | S13 | met |
+| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.345, `frx_clk` 0.234, `atx_clk` 0.273 ns, both edges together (slow); sign-off figure over every mode 0.454 ns | `make check-skew` in S13, S13 | met |
+| Clock network power (release 1.3) | at most 11.6 mW at full load | 9.883 mW (9.630 on L15) | `make check-idle-power` in S13 | met |
+| Clock latency (release 1.3) | largest rising latency of `clk` at most 2.8 ns, slow | 3.268 ns (3.310 on L15); sign-off figure 3.165 ns | `make check-skew` in S13, S13 | **missed** |
+| Clock slew at the registers | at most 150 ps, typical | 100.3 ps | S13 | met |
+| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,116, 2,115, 2,115 and 2,116 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S13, `make check-scan` in S13 | met |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.54% (own check) | `make check-utilization` in S13, S13 | met |
 | Pads | 84, sides as planned, one supply pair a side | 84 placed; pad table in `doc/integration.rst` | CI floorplan check | met |
-| Static IR drop | <= 1.6% at full-load power | 0.196% (2.35 mV) at 91.3 mW | S10 | met |
-| Idle power | idle standard-cell power <= 15% of full load | 2.758 mW against 22.721 mW, 12.14% (the aim of 10% is not reached) | `make check-idle-power` in S10, `runs/power.rst` | met |
-| Decap | >= 60% of the free row area after spares | 82.8% | `make check-decap` in S10 | met |
-| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.07%; farthest cell 209.0 um; map `runs/spare_map.csv` | `make check-spares` in S10 | met |
-| Fill and density | density rules on every layer | no density marker | S10 DRC | met |
-| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S10, `make check-antenna-strict` in S10 | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S10 | met |
-| DRC | clean | kit deck, main rules and density: clean | S10 | met; the full deck with its extra rules, run by hand on the same GDS (D3), finds nothing in the project's own shapes (`Pad.kR` 12,096 in D2, 0 now) |
-| LVS | clean | 23 of 23 items | S10 | met |
-| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 58 bytes; the runs took 66 s in S10, 70 s in S9, 65 s in RL1 and 66 s in M3, where other runs shared the machine (59 s in S8, 55 s in S7, guide 40 s) | S10, M3 | met; time over the guide (open) |
-| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S10 | met |
-| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S10, `runs/bist.rst` | met |
-| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S10 | met |
-| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S10, CI | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 90% (18 of 20); mutant 21 caught by `store_forward`; survivors 18, 23, 24 and 31 each have an own check (`tests/README.rst`) | S10, M3, `runs/signoff.rst` | met |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.9% of branches | S10 | met |
-| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 13 of 13 | S10 | met |
+| Static IR drop | <= 1.6% at full-load power | 0.175% (2.10 mV) at 91.6 mW | S13 | met |
+| Idle power | idle standard-cell power <= 15% of full load | 3.136 mW against 23.035 mW, 13.61% (12.14% on L15; the aim of 10% is not reached) | `make check-idle-power` in S13, `runs/power.rst` | met |
+| Decap | >= 60% of the free row area after spares | 82.5% | `make check-decap` in S13 | met |
+| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.06%; farthest cell 209.3 um; map `runs/spare_map.csv` | `make check-spares` in S13 | met |
+| Fill and density | density rules on every layer | no density marker | S13 DRC | met |
+| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S13, `make check-antenna-strict` in S13 | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S13 | met |
+| DRC | clean | kit deck, main rules and density: clean | S13 | met; the kit's full deck by hand on L16's GDS (D7): its 37 main tables found only the 7,516 off-grid Metal1 pin shapes inside the kit's cells, as on L15; its extra rules had not ended when this release landed |
+| LVS | clean | 23 of 23 items | S13 | met |
+| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 62 bytes; the runs took 82 s in S13 and 99 s in S12 by the command's count (guide 40 s) | S13 | met; time over the guide (open) |
+| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S13 | met |
+| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S13, `runs/bist.rst` | met |
+| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S13 | met |
+| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S13, CI | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 90% (18 of 20); survivors 18, 23, 24 and 31 each have an own check (`tests/README.rst`) | S13, `runs/signoff.rst` | met |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | S13 | met |
+| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 14 of 14 (the receive ports' arrival flags listed, which S12 found unlisted) | S13 | met |
 
 ## Status
 
@@ -360,15 +404,13 @@ while idle; its specification, interface and review (`doc/`, findings FP-1,
 FP-2, R3-1 to R3-5 and N3-1 to N3-16); the reference model and the
 testbench, with a run for every review finding that had none (N3-1, N3-2,
 SF-1, SF-2, SF-6); the flow to the merged GDS; the hand-off views; in
-release 1.3, the clock network's power at full load (9.630 mW against the
-aim of 11.6 mW); in release 1.4, the mutant score (26 of 30) and the
-whole sign-off, `SIGNOFF PASS` in run S9; in release 1.5, bond pads
-without TopVia2 under the opening (`Pad.kR` 0 in run D3), signed off in
-runs S10 and RL2; and in release 1.6, layout revision 2 as a metal-only ECO
-on L15's spare cells, with its specification, patched bench (every new
-check failing on revision 1, run V2), ECO stage, fingerprints of release 1.5,
-own sign-off configuration and project checks, `SIGNOFF PASS` for both
-configurations in run S11.
+release 1.3, the clock network's power at full load; in release 1.4, the
+mutant score (26 of 30) and the whole sign-off; in release 1.5, bond pads
+without TopVia2 under the opening (`Pad.kR` 0 in run D3); in release 1.6,
+layout revision 2 as a metal-only ECO on L15's spare cells (run S11); and
+in release 1.7, layout revision 3 with the seven repairs, each with a bench
+run that failed before its mend, and the fourteen corrected sentences of
+the documents, `SIGNOFF PASS` in run S13 and with `--release` in run RL5.
 
 Open (`signoff/pending`, one row each):
 
@@ -377,42 +419,47 @@ Open (`signoff/pending`, one row each):
   and 21 s that its `patience` setting does not raise. Each has an own
   check that finds its unit's outputs equal to a copy with the mutation
   within the unit's protocol: a simulation of the drawn cases, not a proof.
-- Clock latency misses the release 1.3 aim: 3.310 ns against 2.8 ns. The
-  builder's tree needs about 3.1 ns for the gated branches however its
-  settings, the root gates and the routing layers were set (runs K1 to K14,
-  `runs/cts.rst`); a trunk built by hand was not tried, because the builder
-  then leaves the gated branches unbalanced.
-- Idle power meets 15% but not the aim of 10% (12.14%): the ungated branch
-  of the core clock, the receive port trees, the ingress ports and the timer
-  scans run on every cycle (`runs/power.rst`).
-- The bench runs take 60 to 72 s by the sign-off command's count, with
-  other runs on the machine, against its guide of 40 s (59 s in S8); the
-  zero-header bursts of release 1.4 add 2.3 to 2.7 s. Layout revision 2's
-  bench takes 68 to 89 s, since `stamp_wrap` needs 256 ticks at the
-  shortest tick (about 41 s). No run was shortened.
+- Clock latency misses the release 1.3 aim: 3.268 ns on L16 (3.310 on L15)
+  against 2.8 ns. The builder's tree needs about 3.1 ns for the gated
+  branches however its settings, the root gates and the routing layers were
+  set (runs K1 to K14, `runs/cts.rst`); a trunk built by hand was not tried,
+  because the builder then leaves the gated branches unbalanced.
+- Idle power meets 15% but not the aim of 10%: 13.61% on L16, 12.14% on
+  L15. The rise lies in the clock network (the ungated branch and the
+  receive port trees, built anew for L16), and the trees were not read level
+  by level for this release (`runs/power.rst`, Release 1.7).
+- The bench runs take about 100 s by the sign-off command's count against
+  its guide of 40 s: the seven repair runs add about 25 s, and `stamp_wrap`
+  needs 256 ticks at the shortest tick (about 41 s). No run was shortened.
 - The receive staging buffers are not fenced beside their pads: the region
   tried in release 1.0 pushed the `rx.pm0` read-data registers away, and
   the one of release 1.3 (K12), clear of those rows, made the `frx` tree
   longer (`runs/cts.rst`).
 - Cases that no run reaches are listed in `doc/verification.rst` (Not
-  covered): among them an FPM cell and a user cell that ask for the
-  transmit FIFO's last free place in the same cycle, six inserted transmit
-  cells strictly back to back, random keys in the transmit table and under
-  folds 1 to 3, drawn gaps together with resets or a full FIFO, and cells
-  on VP 0 with other gap arrangements.
+  covered, and the lists under the tick of report and the repairs): among
+  them an FPM cell and a user cell that ask for the transmit FIFO's last
+  free place in the same cycle, six inserted transmit cells strictly back to
+  back, random keys in the transmit table and under folds 1 to 3, 512
+  connections a direction at the default tick, a `LOOPBACK` whose wait sees
+  its register refilled, and `released_write` at other phases and offsets.
+
+Weaknesses that the verification plan lists: the lower end of each report
+window can lie up to two ticks below the exact one; the take in the first
+and last cycle of a tick is inferred from one fixed latency; which direction
+goes first when both offer an event in one cycle is printed, not checked;
+with `arx` held, LOC on transmit connections is not seen during the hold;
+and the functional floor of 62 bytes keeps one cycle of margin behind a
+write let past a stopped cell. While a port is held, a scan that waits for
+its builder holds back its direction's other requests until 24 slots of the
+tick remain (Interface specification, Timer scan).
 
 The kit's full deck with its extra rules, which the sign-off DRC leaves out
-at this size, still finds 7,516 off-grid Metal1 pin shapes and 5 `M2.c1`
-markers inside the kit's own SRAM macros and pads (runs D2 and D3). They
-are the kit's layouts, which the project does not change. On ECO 1 the deck
-ran on a clip that holds every rerouted net (D5), not on the whole chip.
-
-Weaknesses of layout revision 2's bench, listed in the verification plan
-(Layout revision 2): the lower end of each report window is taken from the
-pins and can lie up to two ticks below the exact one; the take in the first
-and the last cycle of a tick is inferred from one fixed latency from take to
-first byte, so a stamp off by one cycle in every step would pass; which
-direction goes first when both offer in one cycle is printed, not checked.
+at this size, found 7,516 off-grid Metal1 pin shapes and 5 `M2.c1` markers
+inside the kit's own SRAM macros and pads on L15 (runs D2 and D3). On L16
+(run D7, the GDS of run L16, whose routed DEF equals S13's) the 37 tables of
+its main rules finished with the same 7,516 pin shapes and nothing else; the
+run of its extra rules had not ended when release 1.7 landed, so the whole
+deck is not closed on L16.
 
 ## Building
 
@@ -428,14 +475,10 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 | `make flow-picture` | the placed picture |
 | `make check-gds-xor GDS_BEFORE=FILE` | compares the merged GDS with an earlier one cell by cell and layer by layer; differences may lie only on Passiv and the cuts Via2 to TopVia2, inside the 84 bond-pad boxes (`make check-gds-xor-moved` shows it failing on a moved wire) |
 | `make tests` | the four-state reset test on the RTL, the scan shift test on the placed netlist and the mutant tests (`tests/README.rst`): mutant 21 at the ingress unit and in the chip bench, and the own checks of survivors 18, 23, 24 and 31 |
-| `make bench-assert`, `make bench-floor` | every bench run with the design's assertions on, at 64 staged bytes and at the 58-byte floor |
-| `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares, TopMetal2 spacing and the strict antenna deck; then, if the rebuilt L15 is release 1.5's, builds ECO 1 and runs the sign-off command with `signoff/varberga_oam_eco1.toml` and `make eco1-checks` |
+| `make bench-assert`, `make bench-floor` | every bench run with the design's assertions on, at 64 staged bytes and at the 62-byte floor |
+| `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares, TopMetal2 spacing and the strict antenna deck |
 | `make report-clock-tree` | the final layout's clock trees level by level, after `make check-skew` and `make check-idle-power` |
-| `make handoff` | hand-off views of release 1.6 (ECO 1) in `build/handoff/1.6/`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF at three corners; `RELEASE=1.5` gives L15's in `build/handoff/1.5/` |
-| `make eco1-source`, `make eco1-synth` | layout revision 2's patched copy of RTL, model, bench and cases in `build/eco1/src/`, and its synthesis for the equivalence checks |
-| `make eco1-route`, `make eco1-gds` | the ECO stage on L15's routed database, and its merged GDS, in `build/eco1/flow/` (needs the `z3-solver` Python package, which `make eco-python` installs) |
-| `make eco1-checks` | the project's checks on ECO 1: its bench with assertions at 64 and 58 bytes, the four-state reset test on its RTL, scan, BIST, skew, utilization, idle power, decap, spares, TopMetal2, strict antenna deck and the GDS digest against release 1.5 |
-| `make check-release-1.5`, `make check-release-1.5-changed` | the rebuilt L15 against release 1.5's committed fingerprints (`eco/release_1.5.*`), and the same check failing on changed copies |
+| `make handoff` | hand-off views of release 1.7 in `build/handoff/1.7/`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF at three corners |
 | `make cases` | regenerates the bench's stimulus and expected results from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make equivalence-placed` | proves the placed netlist equal to the RTL (in two steps) |
@@ -448,13 +491,12 @@ a link to a cache.
 
 The sign-off command `signoff` is a required tool: it judges the design, and
 only `SIGNOFF PASS` counts as signed off. Its configuration is
-`signoff/varberga_oam.toml` for L15 and `signoff/varberga_oam_eco1.toml` for
-ECO 1; they include the locked limits `signoff/varberga_oam.limits.toml` and
-`signoff/varberga_oam_eco1.limits.toml` and share
-`signoff/varberga_oam.common.toml`. ECO 1's configuration adds a `[frozen]`
-table against L15's routed DEF; the command's `layers` there are the layers
-held unchanged (TopVia1 to TopMetal2), and its reason names the eight that
-ECO 1 changes. Open items stand in `signoff/pending`; rows
+`signoff/varberga_oam.toml`, which includes the locked limits
+`signoff/varberga_oam.limits.toml` and `signoff/varberga_oam.common.toml`.
+ECO 1's configuration, `signoff/varberga_oam_eco1.toml` with the locked
+`signoff/varberga_oam_eco1.limits.toml`, stays for commit b193ab9, where ECO
+1 is built; its `[frozen]` `layers` are the layers held unchanged (TopVia1
+to TopMetal2), and its reason names the eight that ECO 1 changes. Open items stand in `signoff/pending`; rows
 of the project's own checks take a key without a colon. The synthesis, layout, simulation and equivalence tools
 are named only in `tools/`; `tools/README.rst` gives their versions and the
 steps that each runs.
@@ -471,7 +513,7 @@ steps that each runs.
 | `flow/` | floorplan, pad order, power grid, scan, placement, spares, clock tree, routing, GDS and hand-off scripts |
 | `checks/` | the project's own sign-off checks on the final layout |
 | `tools/` | tool commands, synthesis script and equivalence jobs |
-| `eco/` | the patched-copy script, release 1.5's fingerprints, and each ECO's patches (`eco/eco1/`) |
+| `eco/` | ECO 1's patches and patched-copy script and release 1.5's fingerprints; with `flow/eco_patch.py` and `flow/eco_route.tcl` they run at commit b193ab9 and are outside the build |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
