@@ -1357,7 +1357,7 @@ module varberga_oam_tb;
   // a number of cycles of its record.
   localparam logic [7:0] C_TICK_WATCH = 8'h40;
   localparam logic [7:0] C_CELL_DEADLINE = 8'h41;
-  localparam int WATCHES = 4;
+  localparam int WATCHES = 8;
   localparam int WATCH_CONNS = 128;
   localparam int WATCH_TICKS = 31;
   localparam int DEADLINES = 8;
@@ -1873,11 +1873,14 @@ module varberga_oam_tb;
           end
           wait_cycles(2000);
 
-          // a second run follows in the same simulation, from its own chip reset
+          // the next run of +then= follows in the same simulation, from its own chip reset
           if (next_name != "") begin
+            int comma;
             end_case();
-            start_case(next_name);
-            next_name = "";
+            comma = next_name.len();
+            for (int k = next_name.len() - 1; k >= 0; k--) if (next_name[k] == ",") comma = k;
+            start_case(next_name.substr(0, comma - 1));
+            next_name = comma < next_name.len() ? next_name.substr(comma + 1, next_name.len() - 1) : "";
             case_number++;
             index = 0;
           end else begin
