@@ -79,7 +79,7 @@
       "+test=commands +then=stamp_tick_edges",
       "+test=oam_flows +then=source_and_sink",
       "+test=fibre_cut +then=loopback_held",
-      "+test=store_forward +then=stamp_both_directions"
+      "+test=store_forward +then=stamp_both_directions,scan_held_port"
     ]
   },
   "spec": "doc/specification.rst",

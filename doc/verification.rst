@@ -408,6 +408,17 @@ Runs
        lost where both directions offer one, at least one RDI cell a
        receive connection, every response, ``RSP_DROPS``
      - DR-03, R2-4
+   * - ``scan_held_port`` (after ``stamp_both_directions``)
+     - ``TICK_SLOTS`` 100; six phases, each with 40 VC connections of one
+       direction and 3 more in lower table entries, whose requests need the
+       builder of a port held for 15 ticks from the adds on: CC cells behind
+       RDI cells and RDI behind CC in each direction, then transmit CC and
+       receive RDI cells behind LOC events with ``arx`` held
+     - each of the 40 sends exactly one cell on the free port in each of 8
+       ticks, from the seventh tick start after the port is held; the 3
+       send at least one cell once it is released
+     - a held port at the timer scan; layout revision 3 fails the four
+       phases without events
 
 Figures
 -------

@@ -29,6 +29,15 @@ SCAN_VCI = 64
 SCAN_VCI_SHIFT = 3
 WATCHED_TICKS = 8
 
+# 40 connections whose cells must leave on the free port, behind 3 whose cells
+# wait at the held port; the keys put the 3 in lower table entries, so that
+# the scan meets them first
+HELD_PORT_CONNECTIONS = 40
+HELD_PORT_BLOCKING = 3
+HELD_PORT_VCI = 0x80
+HELD_PORT_BLOCKING_VCI = 0x20
+HELD_PORT_SKIPPED = 6
+
 # A LOOPBACK whose cell meets a full request register waits about two slots
 # for it to empty. Its response then leaves within the limit of a loaded chip
 # (one slot above the 159 cycles of an idle one).
@@ -200,6 +209,77 @@ def loopback_held():
     held_loopbacks(run, RX, 0x56)
     start(run, HELD_TICK_SLOTS)
     held_loopbacks(run, TX, 0x66)
+    run.end()
+    return run
+
+
+def held_port_phase(run, direction, settings, blocking, held_port, vpi):
+    """40 connections of a direction with settings and 3 with blocking settings, whose requests all meet the builder
+    of the held port. Every one of the 40 must still send its cell on the free port in each watched tick."""
+    tick = SCAN_TICK_SLOTS * SLOT_CYCLES
+    kind = OAM_CC if settings & CC_SOURCE else OAM_RDI
+    if kind == OAM_CC:
+        free_port = ARX if direction == RX else FTX
+    else:
+        free_port = FTX if direction == RX else ARX
+    assert free_port != held_port
+
+    start(run, SCAN_TICK_SLOTS)
+    watched = [run.conn_add(direction, vpi, HELD_PORT_VCI + n, settings=settings, tag=n)
+               for n in range(HELD_PORT_CONNECTIONS)]
+    blockers = [run.conn_add(direction, vpi, HELD_PORT_BLOCKING_VCI + n, settings=blocking, tag=0x40 + n)
+                for n in range(HELD_PORT_BLOCKING)]
+    assert None not in watched + blockers
+    assert max(blockers) < min(watched), (blockers, min(watched))
+    run.drain_commands()
+    run.control_waits_for_port(ATX)
+
+    # held before the first request of the 3 falls due
+    hold_ready(run, held_port, 0)
+    tick_watch(run, free_port, kind, vpi, HELD_PORT_VCI, 0, HELD_PORT_CONNECTIONS, HELD_PORT_SKIPPED)
+    run.wait_cycles("ctl", (WATCHED_TICKS + HELD_PORT_SKIPPED + 1) * tick + SLOT_CYCLES)
+    hold_ready(run, held_port, 1)
+    run.wait_cycles("ctl", tick)
+    run.sync()
+
+    # The tick in progress is stretched to the reset value and its cells are let out, so that no scan builds a
+    # cell after the phase and the next chip reset cuts none.
+    run.reg_write(0x02, 1458)
+    run.drain_commands()
+    run.wait_cycles(ATX, tick)
+    run.sync()
+
+    # cells of the 3 that wait at the held port
+    waiting = [cell_kind for bit, cell_kind in ((CC_SOURCE, OAM_CC), (RDI_GEN, OAM_RDI)) if blocking & bit]
+    return [(held_port, oam(vpi, HELD_PORT_BLOCKING_VCI + n, 5, cell_kind).desc)
+            for n in range(HELD_PORT_BLOCKING) for cell_kind in waiting]
+
+
+@case
+def scan_held_port():
+    """One output port held while 3 connections of a direction have requests for its builder: the other 40 send
+    their CC or RDI cells on the free port in every tick. CC behind RDI and RDI behind CC in each direction, then
+    CC and RDI behind alarm events that wait for arx."""
+    run = Case("scan_held_port", 1200000)
+    run.built_slack = (2, 2)
+    waiting = []
+    phases = [
+        (TX, CC_SOURCE, CC_SINK | RDI_GEN, ARX, 0x41),
+        (RX, CC_SOURCE, CC_SINK | RDI_GEN, FTX, 0x42),
+        (TX, CC_SINK | RDI_GEN, CC_SOURCE, FTX, 0x43),
+        (RX, CC_SINK | RDI_GEN, CC_SOURCE, ARX, 0x44),
+        (TX, CC_SOURCE, CC_SINK | EVENTS, ARX, 0x45),
+        (RX, CC_SINK | RDI_GEN, CC_SINK | EVENTS, ARX, 0x46),
+    ]
+    for direction, settings, blocking, held_port, vpi in phases:
+        waiting += held_port_phase(run, direction, settings, blocking, held_port, vpi)
+
+    # The cells of the 3 leave the held port only once it is released, so each must leave at least once and at
+    # most as often as the model builds it, plus the slack.
+    run.flush()
+    for port, desc in waiting:
+        count = run.built.pop((port, desc), 0)
+        run.expect_any(port, desc, 1, count + run.built_slack[1])
     run.end()
     return run
 
