@@ -409,16 +409,19 @@ Runs
        receive connection, every response, ``RSP_DROPS``
      - DR-03, R2-4
    * - ``scan_held_port`` (after ``stamp_both_directions``)
-     - ``TICK_SLOTS`` 100; six phases, each with 40 VC connections of one
-       direction and 3 more in lower table entries, whose requests need the
-       builder of a port held for 15 ticks from the adds on: CC cells behind
-       RDI cells and RDI behind CC in each direction, then transmit CC and
-       receive RDI cells behind LOC events with ``arx`` held
-     - each of the 40 sends exactly one cell on the free port in each of 8
-       ticks, from the seventh tick start after the port is held; the 3
-       send at least one cell once it is released
-     - a held port at the timer scan; layout revision 3 fails the four
-       phases without events
+     - ``TICK_SLOTS`` 110; 40 VC connections a direction whose cells meet
+       one builder, 80 a tick, with connections in lower table entries whose
+       requests need the held port's builder: with ``arx`` held, transmit CC
+       and receive RDI cells behind 3 receive CC and 3 transmit RDI
+       connections, then the same 80 behind 6 LOC events a direction alone;
+       with ``ftx`` held, receive CC and transmit RDI cells behind 3 transmit
+       CC and 3 receive RDI connections
+     - each of the 80 sends exactly one cell on the free port in each of 8
+       ticks (4 behind the events), from the seventh tick start after the
+       port is held; the blocking connections send at least one cell once
+       it is released, and every LOC event leaves once
+     - a held port at the timer scan; layout revision 3 fails all three
+       phases
 
 Figures
 -------
@@ -1050,10 +1053,12 @@ Runs
 Every run reads ``ID``, and every response to it must carry 0x4F414D03. The
 sign-off command takes twelve runs at most, and the bench has twelve, so
 each later run follows a base run in one plusargs entry (``+test=commands
-+then=stamp_tick_edges``). The bench finishes the first run's checks and then
-starts the second from its own files and its own chip reset. The base runs
-that carry them end with no cell in flight: ``commands``, ``reset_mid``,
-``fpm_order``, ``backpressure`` and ``store_forward``. ``tb/run_bench.py``
++then=stamp_tick_edges``). ``+then=`` takes a comma-separated list of runs
+(``+then=stamp_both_directions,scan_held_port``), and the bench finishes the
+checks of each run before it starts the next from its own files and its own
+chip reset. The base runs that carry them end with no cell in flight:
+``commands``, ``reset_mid``, ``fpm_order``, ``backpressure`` and
+``store_forward``. ``tb/run_bench.py``
 still runs any case alone by its name.
 
 What the bench forces and what it sees

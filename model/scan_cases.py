@@ -29,14 +29,30 @@ SCAN_VCI = 64
 SCAN_VCI_SHIFT = 3
 WATCHED_TICKS = 8
 
-# 40 connections whose cells must leave on the free port, behind 3 whose cells
-# wait at the held port; the keys put the 3 in lower table entries, so that
-# the scan meets them first
+# 40 connections a direction whose cells must leave on the free port, behind
+# blocking connections whose requests wait at the held port; keys with VPI
+# and VCI below 0x80 take lower table entries than VCI 0x80 up, so the scan
+# meets the blocking connections first
 HELD_PORT_CONNECTIONS = 40
 HELD_PORT_BLOCKING = 3
 HELD_PORT_VCI = 0x80
 HELD_PORT_BLOCKING_VCI = 0x20
+HELD_PORT_EVENT_VCI = 0x30
 HELD_PORT_SKIPPED = 6
+HELD_PORT_DRAIN_SLOTS = 16
+HELD_PORT_EVENT_TICKS = 4
+
+# Both directions' watched cells meet the free port's builder, 80 a tick, and
+# the scan serves every request only up to TICK_SLOTS - 24 of them, so the
+# tick is 110 slots (86 allowed).
+HELD_PORT_TICK_SLOTS = 110
+
+# With arx held, the egress buffer keeps one event cell at 64 staged bytes,
+# the receive builder a second and the response queue a third, which takes an
+# event only when empty. A fourth event of one direction fills that
+# direction's event register. Six event connections a direction keep both
+# registers full whichever direction's events come first.
+HELD_PORT_EVENTS = 6
 
 # A LOOPBACK whose cell meets a full request register waits about two slots
 # for it to empty. Its response then leaves within the limit of a loaded chip
@@ -72,11 +88,11 @@ def hold_ready(run, port, value):
     run.ctl(C_SET_READY, (port << 8) | value)
 
 
-def tick_watch(run, port, kind, vpi, first_vci, shift, count, skipped):
+def tick_watch(run, port, kind, vpi, first_vci, shift, count, skipped, ticks=WATCHED_TICKS):
     """Every connection of the keys first_vci + (n << shift) must send exactly one cell of the kind in each of
-    WATCHED_TICKS ticks, the first of which starts at the tick start after the next skipped ones."""
-    assert 0 < count <= 128 and skipped < 8
-    run.ctl(C_TICK_WATCH, (skipped << 53) | (WATCHED_TICKS << 48) | (shift << 44) | ((count - 1) << 37) |
+    ticks ticks, the first of which starts at the tick start after the next skipped ones."""
+    assert 0 < count <= 128 and skipped < 8 and 0 < ticks < 32
+    run.ctl(C_TICK_WATCH, (skipped << 53) | (ticks << 48) | (shift << 44) | ((count - 1) << 37) |
             (first_vci << 21) | (vpi << 9) | (kind << 1) | port)
 
 
@@ -213,69 +229,128 @@ def loopback_held():
     return run
 
 
-def held_port_phase(run, direction, settings, blocking, held_port, vpi):
-    """40 connections of a direction with settings and 3 with blocking settings, whose requests all meet the builder
-    of the held port. Every one of the 40 must still send its cell on the free port in each watched tick."""
-    tick = SCAN_TICK_SLOTS * SLOT_CYCLES
-    kind = OAM_CC if settings & CC_SOURCE else OAM_RDI
+def cell_port(direction, kind):
+    """Receive connections send CC cells on arx and RDI cells on ftx, transmit connections the other way round."""
     if kind == OAM_CC:
-        free_port = ARX if direction == RX else FTX
-    else:
-        free_port = FTX if direction == RX else ARX
-    assert free_port != held_port
+        return ARX if direction == RX else FTX
+    return FTX if direction == RX else ARX
 
-    start(run, SCAN_TICK_SLOTS)
-    watched = [run.conn_add(direction, vpi, HELD_PORT_VCI + n, settings=settings, tag=n)
-               for n in range(HELD_PORT_CONNECTIONS)]
-    blockers = [run.conn_add(direction, vpi, HELD_PORT_BLOCKING_VCI + n, settings=blocking, tag=0x40 + n)
-                for n in range(HELD_PORT_BLOCKING)]
-    assert None not in watched + blockers
-    assert max(blockers) < min(watched), (blockers, min(watched))
-    run.drain_commands()
-    run.control_waits_for_port(ATX)
 
-    # held before the first request of the 3 falls due
+def watched_kind(settings):
+    return OAM_CC if settings & CC_SOURCE else OAM_RDI
+
+
+def add_watched(run, direction, vpi, settings):
+    conns = [run.conn_add(direction, vpi, HELD_PORT_VCI + n, settings=settings, tag=n)
+             for n in range(HELD_PORT_CONNECTIONS)]
+    assert None not in conns
+    return conns
+
+
+def add_blocking(run, direction, vpi, settings, first_vci, count, held_port, watched):
+    """Connections in table entries below the watched ones whose requests need the held port's builder. Returns their
+    numbers and the CC and RDI cells that wait at the held port."""
+    conns = [run.conn_add(direction, vpi, first_vci + n, settings=settings, tag=0x40 + n) for n in range(count)]
+    assert None not in conns
+    assert max(conns) < min(watched), (conns, min(watched))
+    waiting = []
+    for bit, kind in ((CC_SOURCE, OAM_CC), (RDI_GEN, OAM_RDI)):
+        if settings & bit:
+            assert cell_port(direction, kind) == held_port
+            waiting += [(held_port, oam(vpi, first_vci + n, 5, kind).desc) for n in range(count)]
+    return conns, waiting
+
+
+def held_port_watch(run, held_port, groups, ticks):
+    """The port is held, and each group's watched connections must send one cell each on the free port in each of
+    ticks ticks from the seventh tick start on."""
     hold_ready(run, held_port, 0)
-    tick_watch(run, free_port, kind, vpi, HELD_PORT_VCI, 0, HELD_PORT_CONNECTIONS, HELD_PORT_SKIPPED)
-    run.wait_cycles("ctl", (WATCHED_TICKS + HELD_PORT_SKIPPED + 1) * tick + SLOT_CYCLES)
+    for direction, vpi, settings in groups:
+        kind = watched_kind(settings)
+        assert cell_port(direction, kind) != held_port
+        tick_watch(run, cell_port(direction, kind), kind, vpi, HELD_PORT_VCI, 0, HELD_PORT_CONNECTIONS,
+                   HELD_PORT_SKIPPED, ticks)
+
+
+def held_port_release(run, held_port, ticks):
+    """Released one slot into the tick after the last watched one, while its scan still waits at the blocking
+    connections, so that their cells leave in that tick."""
+    tick = HELD_PORT_TICK_SLOTS * SLOT_CYCLES
+    run.wait_cycles("ctl", (HELD_PORT_SKIPPED + ticks) * tick)
+    run.tick_wait(SLOT_CYCLES, 0)
     hold_ready(run, held_port, 1)
-    run.wait_cycles("ctl", tick)
     run.sync()
 
-    # The tick in progress is stretched to the reset value and its cells are let out, so that no scan builds a
-    # cell after the phase and the next chip reset cuts none.
+
+def held_port_stop(run):
+    """The tick in progress is stretched to the reset value and its cells are let out, so that no scan builds a cell
+    after the phase and the next chip reset cuts none."""
     run.reg_write(0x02, 1458)
     run.drain_commands()
-    run.wait_cycles(ATX, tick)
+    run.wait_cycles(ATX, HELD_PORT_TICK_SLOTS * SLOT_CYCLES)
     run.sync()
-
-    # cells of the 3 that wait at the held port
-    waiting = [cell_kind for bit, cell_kind in ((CC_SOURCE, OAM_CC), (RDI_GEN, OAM_RDI)) if blocking & bit]
-    return [(held_port, oam(vpi, HELD_PORT_BLOCKING_VCI + n, 5, cell_kind).desc)
-            for n in range(HELD_PORT_BLOCKING) for cell_kind in waiting]
 
 
 @case
 def scan_held_port():
-    """One output port held while 3 connections of a direction have requests for its builder: the other 40 send
-    their CC or RDI cells on the free port in every tick. CC behind RDI and RDI behind CC in each direction, then
-    CC and RDI behind alarm events that wait for arx."""
-    run = Case("scan_held_port", 1200000)
+    """One output port held while connections of both directions have requests for its builder: 40 connections a
+    direction send their CC or RDI cells on the free port in every tick. With arx held, transmit CC behind RDI and
+    receive RDI behind CC, then the same 80 behind alarm events alone. With ftx held, receive CC behind RDI and
+    transmit RDI behind CC."""
+    run = Case("scan_held_port", 500000)
     run.built_slack = (2, 2)
     waiting = []
-    phases = [
-        (TX, CC_SOURCE, CC_SINK | RDI_GEN, ARX, 0x41),
-        (RX, CC_SOURCE, CC_SINK | RDI_GEN, FTX, 0x42),
-        (TX, CC_SINK | RDI_GEN, CC_SOURCE, FTX, 0x43),
-        (RX, CC_SINK | RDI_GEN, CC_SOURCE, ARX, 0x44),
-        (TX, CC_SOURCE, CC_SINK | EVENTS, ARX, 0x45),
-        (RX, CC_SINK | RDI_GEN, CC_SINK | EVENTS, ARX, 0x46),
-    ]
-    for direction, settings, blocking, held_port, vpi in phases:
-        waiting += held_port_phase(run, direction, settings, blocking, held_port, vpi)
 
-    # The cells of the 3 leave the held port only once it is released, so each must leave at least once and at
-    # most as often as the model builds it, plus the slack.
+    # arx held, CC and RDI cells in front
+    groups = [(TX, 0x41, CC_SOURCE), (RX, 0x42, CC_SINK | RDI_GEN)]
+    blocking = {TX: CC_SINK | RDI_GEN, RX: CC_SOURCE}
+    start(run, HELD_PORT_TICK_SLOTS)
+    watched = {}
+    blockers = []
+    for direction, vpi, settings in groups:
+        watched[direction] = add_watched(run, direction, vpi, settings)
+        conns, cells = add_blocking(run, direction, vpi, blocking[direction], HELD_PORT_BLOCKING_VCI,
+                                    HELD_PORT_BLOCKING, ARX, watched[direction])
+        blockers += [(direction, conn) for conn in conns]
+        waiting += cells
+    run.drain_commands()
+    run.control_waits_for_port(ATX)
+    held_port_watch(run, ARX, groups, WATCHED_TICKS)
+    held_port_release(run, ARX, WATCHED_TICKS)
+
+    # arx held again, with the same watched connections and only alarm events in front. The blocking connections
+    # are deleted only once their cells have left arx (eight cells at most, one a slot), because a delete that
+    # reaches a connection before the scan's retry leaves it no cell to send.
+    run.wait_cycles(ATX, HELD_PORT_DRAIN_SLOTS * SLOT_CYCLES)
+    for number, (direction, conn) in enumerate(blockers):
+        run.conn_command(0x04, direction, conn, tag=0x50 + number)
+    for direction, vpi, settings in groups:
+        add_blocking(run, direction, vpi, CC_SINK | EVENTS, HELD_PORT_EVENT_VCI, HELD_PORT_EVENTS, ARX,
+                     watched[direction])
+    run.drain_commands()
+    run.control_waits_for_port(ATX)
+    held_port_watch(run, ARX, groups, HELD_PORT_EVENT_TICKS)
+    held_port_release(run, ARX, HELD_PORT_EVENT_TICKS)
+    held_port_stop(run)
+
+    # ftx carries no response, so it is held from before the adds, a tick earlier than arx can be
+    groups = [(RX, 0x43, CC_SOURCE), (TX, 0x44, CC_SINK | RDI_GEN)]
+    blocking = {RX: CC_SINK | RDI_GEN, TX: CC_SOURCE}
+    start(run, HELD_PORT_TICK_SLOTS)
+    run.drain_commands()
+    run.control_waits_for_port(ATX)
+    held_port_watch(run, FTX, groups, WATCHED_TICKS)
+    run.port_waits_for_control(ATX)
+    for direction, vpi, settings in groups:
+        conns = add_watched(run, direction, vpi, settings)
+        waiting += add_blocking(run, direction, vpi, blocking[direction], HELD_PORT_BLOCKING_VCI,
+                                HELD_PORT_BLOCKING, FTX, conns)[1]
+    run.drain_commands()
+    held_port_release(run, FTX, WATCHED_TICKS)
+    held_port_stop(run)
+
+    # The blocking connections' cells leave the held port only once it is released, so each must leave at least
+    # once and at most as often as the model builds it, plus the slack.
     run.flush()
     for port, desc in waiting:
         count = run.built.pop((port, desc), 0)
