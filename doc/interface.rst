@@ -579,9 +579,10 @@ Timer scan
 Each direction counts ticks of ``TICK_SLOTS`` times 80 core cycles, as given
 under Tick count. At the start of each tick its timer scan visits every
 provisioned connection once, starting at the first connection whose request
-was refused in the previous scan. A scan that has not finished when the next
-tick starts is counted in ``RX_SCAN_OVERRUNS`` or ``TX_SCAN_OVERRUNS`` and
-finishes first. At tick T it:
+was left unserved in the previous tick. A scan whose state updates have not
+reached the last connection when the next tick starts is counted in
+``RX_SCAN_OVERRUNS`` or ``TX_SCAN_OVERRUNS`` and finishes them first. At
+tick T it:
 
 - declares LOC with ``cc_sink`` when T - ``rx_tick`` is 3 or more;
 - clears ``ais`` when T - ``ais_tick`` is 3 or more, and ``rdi`` likewise;
@@ -592,18 +593,29 @@ finishes first. At tick T it:
   updates the copy when the event is accepted.
 
 A request is refused when the builder's request register for it is still
-full, and each builder takes one request a slot. While more than 24 slots of
-the tick remain, the scan waits at an entry with a refused request, without a
-bank access, until the registers it needs are free, and then offers the
-entry's requests together. Every due connection is therefore served in its
-tick while the requests that meet one builder (CC cells of its own direction
-and RDI cells of the other) number at most ``TICK_SLOTS`` - 24, and fewer
-when that builder is busy with other cells: 76 at 100 slots, 1,434 at 1,458.
-While a port is held, a scan waiting for its builder holds back its
-direction's other requests until 24 slots remain. A request still refused
-in the last 24 slots is tried again at the next tick, whose scan starts at
-the first such connection; a scan after one with no refusal starts at
-connection 0. Tick differences
+full, and each builder takes one request a slot. The scan keeps its place in
+the table for each kind of request (CC cells, RDI cells and alarm events)
+apart from the place of its state updates, which never wait. A kind whose
+request is refused waits at that connection, without a bank access, until its
+register is free, then offers the request and goes on, while the state
+updates and the other kinds go on without it. Kinds that stand at the same
+connection share one read of it, and a kind that has waited is read first
+until it has caught up. A register that stays full, such as the one in front
+of a held port's builder, therefore delays only the requests of its own
+kind, and the other port still carries every CC and RDI cell that is due on
+it.
+
+Every due connection is served in its tick while the requests that meet one
+builder (CC cells of its own direction and RDI cells of the other) number at
+most ``TICK_SLOTS`` - 24, and fewer when that builder is busy with other
+cells: 76 at 100 slots, 1,434 at 1,458. While more than one kind waits in a
+direction, the reads of each can wait behind those of the others, which
+lowers that bound by up to 22 slots for each further kind. In the last 24
+slots of a tick the state updates go first and the kinds go with them, so a
+request that is refused there is skipped. A request that was skipped, or not
+yet offered when the next tick starts, is offered in that tick, whose scan
+starts at the first such connection; a scan after a tick in which every
+request was offered starts at connection 0. Tick differences
 are modulo 256, and the scan keeps every stamp within 8 ticks of T. LOC is
 cleared by the next user or CC cell.
 
@@ -885,7 +897,7 @@ are cleared by any ``REG_WRITE`` to them.
    * - 0x00
      - ``ID``
      - read
-     - 0x4F414D03
+     - 0x4F414D04
      - device identifier; bits 7:0: layout revision
    * - 0x01
      - ``HASH_SEL``
@@ -996,12 +1008,13 @@ value after a chip reset and after an MBIST run, because both reset the
 configuration handler.
 
 The low byte of ``ID`` is the layout revision, which is raised with every
-change of function. It is 3 for layout revision 3. Layout revision 2 reads
-0x4F414D02, and layout revision 1, the layout of release 1.5, reads
-0x4F414D01 and sends byte 5 of every alarm event as zero. A host tells the
-layouts apart by a ``REG_READ`` of ``ID``, and takes byte 5 as the tick of
-report only where the revision reads 2 or more. The Specification (Layout
-revisions) names where revision 3 differs from revision 2.
+change of function. It is 4 for layout revision 4. Layout revision 3 reads
+0x4F414D03, layout revision 2 reads 0x4F414D02, and layout revision 1, the
+layout of release 1.5, reads 0x4F414D01 and sends byte 5 of every alarm
+event as zero. A host tells the layouts apart by a ``REG_READ`` of ``ID``,
+and takes byte 5 as the tick of report only where the revision reads 2 or
+more. The Specification (Layout revisions) names where each revision differs
+from the one before.
 
 Resets
 ------

@@ -113,8 +113,12 @@ slot ahead of the scan. The budget in one slot follows.
 A full scan of 512 entries takes 1,536 bank cycles, which is 21.9 slots at 70
 cycles a slot, so a scan ends within 22 slots. The tick clamps to a minimum of
 24 slots, which leaves two slots of margin, and a scan that overruns its tick
-is counted. A scan waits at an entry whose request is refused only while more
-than 24 slots of its tick remain, so its reads still end within the tick. The lookup bank needs at most four reads a slot and the
+is counted. A kind of request that waited (Interface specification, Timer
+scan) reads each entry again at most once a tick, so it adds at most 1,536
+bank cycles, taken from the scan's own share. Those reads go ahead of the
+state updates only while more than 24 slots of the tick remain, and in the
+last 24 slots the state updates go first, so their reads still end within
+the tick. The lookup bank needs at most four reads a slot and the
 performance banks at most two read-modify-writes each.
 
 Cell order and rate matching
@@ -1306,10 +1310,18 @@ Registers).
      - 1.7
      - L16, a new layout of the whole chip
      - as revision 2, with the repairs below
+   * - 4
+     - 1.8
+     - L17, a new layout of the whole chip
+     - as revision 3, with the timer scan below
 
-Revision 3 behaves as the Interface specification gives in Timer scan,
-Configuration (``LOOPBACK`` and ``CONN_ADD``), Block sink, Cell ports, Order
-where requests meet and Resets, and as the Launch scheme here gives, where
-revision 2 did not. Its functional floor is 62 bytes (Functional floor). The
-patches, ECO stage and sign-off configuration of revision 2 (``eco/``,
+Revision 3 behaves as the Interface specification gives in Configuration
+(``LOOPBACK`` and ``CONN_ADD``), Block sink, Cell ports, Order where requests
+meet and Resets, and as the Launch scheme here gives, where revision 2 did
+not. Its timer scan waits at an entry with a refused request, and holds back
+every other request of its direction, while more than 24 slots of the tick
+remain. Revision 4 behaves as the Interface specification gives in Timer scan
+as well, where each kind of request waits for its own register alone. The
+functional floor of both is 62 bytes (Functional floor). The patches, ECO
+stage and sign-off configuration of revision 2 (``eco/``,
 ``signoff/varberga_oam_eco1.toml``) are no longer part of the build.

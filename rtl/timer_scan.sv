@@ -46,7 +46,7 @@ module timer_scan
   logic [15:0] slot_count;
   logic last_slot;
   logic tick_pulse;
-  logic wait_allowed;
+  logic final_slots;
 
   assign tick_pulse = cycle_count == 7'd79 && last_slot;
 
@@ -55,11 +55,11 @@ module timer_scan
       cycle_count <= '0;
       slot_count <= '0;
       last_slot <= 1'b0;
-      wait_allowed <= 1'b0;
+      final_slots <= 1'b1;
       tick <= '0;
     end else begin
       last_slot <= slot_count + 16'd1 >= tick_slots;
-      wait_allowed <= slot_count < tick_slots - 16'(TICK_MIN_SLOTS);
+      final_slots <= slot_count >= tick_slots - 16'(TICK_MIN_SLOTS);
       cycle_count <= cycle_count == 7'd79 ? 7'd0 : cycle_count + 7'd1;
       if (cycle_count == 7'd79) begin
         slot_count <= tick_pulse ? 16'd0 : slot_count + 16'd1;
@@ -71,18 +71,19 @@ module timer_scan
   end
 
   // scan start
-  // A tick that finds the burst still running is an overrun, and the scan
-  // starts again as soon as the burst ends.
+  // A tick that finds the state lane still running is an overrun, and the scan starts again as
+  // soon as that lane ends. Request lanes still waiting at the tick are cut.
   scan_state_e state;
   logic start_pending;
   logic start_take;
+  logic state_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
       scan_overrun <= 1'b0;
     end else begin
-      scan_overrun <= tick_pulse && state != SCAN_IDLE;
+      scan_overrun <= tick_pulse && state_busy;
       if (tick_pulse) begin
         start_pending <= 1'b1;
       end else if (start_take) begin
@@ -91,23 +92,97 @@ module timer_scan
     end
   end
 
-  // scan burst, below the direction's root gate
-  logic [8:0] index;
-  logic [8:0] visited;
-  logic refused_seen;
-  logic [8:0] refused_index;
-  logic [2:0] wait_on;
-  logic holding;
-  logic next_fetched;
-  logic [31:0] key;
-  logic last_entry;
-  logic next_granted;
+  // lanes
+  // Lane 0 keeps the context state and never waits. Lanes 1 to 3 offer CC, RDI and event requests,
+  // and each waits at its own refused entry, so a full register holds back only its own kind.
+  // Lanes at the same entry share one bank access. In the last 24 slots the state lane goes first
+  // and the others ride with it, so that its reads end within the tick, and a request refused
+  // there is skipped.
+  localparam int LANES = 4;
+  localparam int CC_LANE = 1;
+  localparam int CROSS_LANE = 2;
+  localparam int EVENT_LANE = 3;
 
+  logic [LANES-1:0][9:0] visited;
+  logic [LANES-1:0] parked;
+  logic [LANES-1:0] free;
+  logic [LANES-1:0] done;
+  logic [LANES-1:0] ready;
+  logic [LANES-1:0] joins;
+  logic [LANES-1:0] need;
+  logic [LANES-1:0] advance;
+  logic [LANES-1:0] skip;
+  logic [LANES-1:0] jump;
+  logic [9:0] jumped_from;
+  logic [9:0] resume;
+  logic [8:0] scan_start;
+  logic [8:0] index;
+  logic [9:0] position;
+  logic [9:0] chosen;
+  logic chosen_valid;
+  logic [9:0] behind;
+  logic lanes_behind;
+  logic cut;
+  logic next_fetched;
+  logic next_granted;
+  logic prefetch;
+  logic continue_scan;
+  logic [31:0] key;
+
+  assign free = {event_free, cross_free, cc_free, 1'b1};
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      done[lane] = visited[lane][9];
+      ready[lane] = !done[lane] && (!parked[lane] || free[lane]);
+    end
+  end
+
+  // next entry: the lane furthest behind, or the state lane in the last 24 slots
+  always_comb begin
+    chosen = 10'd512;
+    chosen_valid = 1'b0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (ready[lane] && visited[lane] <= chosen) begin
+        chosen = visited[lane];
+        chosen_valid = 1'b1;
+      end
+    end
+    if (final_slots && ready[0]) begin
+      chosen = visited[0];
+    end
+  end
+
+  // lanes behind the state lane in the last 24 slots move up to it once they are ready
+  always_comb begin
+    jumped_from = 10'd512;
+    for (int lane = 0; lane < LANES; lane++) begin
+      jump[lane] = lane != 0 && state == SCAN_LUT && final_slots && ready[0] && ready[lane]
+                   && visited[lane] < visited[0];
+      if (jump[lane] && visited[lane] < jumped_from) begin
+        jumped_from = visited[lane];
+      end
+    end
+  end
+
+  // first entry that a lane skipped or left unserved
+  always_comb begin
+    behind = resume;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (visited[lane] < behind) begin
+        behind = visited[lane];
+      end
+    end
+  end
+
+  assign lanes_behind = !behind[9];
+  assign state_busy = state != SCAN_IDLE && !done[0];
+  assign cut = start_pending && done[0];
   assign start_take = state == SCAN_IDLE && start_pending;
   assign burst = start_pending || state != SCAN_IDLE;
-  assign last_entry = visited == 9'd511;
-  assign lut_address = state == SCAN_WAIT ? index + 9'd1 : index;
-  assign lut_request = (state == SCAN_LUT && !holding) || (state == SCAN_WAIT && !next_fetched && !last_entry);
+  assign prefetch = state == SCAN_WAIT && !next_fetched && position != 10'd511;
+  assign lut_address = state == SCAN_WAIT ? index + 9'd1 : scan_start + chosen[8:0];
+  assign lut_request = (state == SCAN_LUT && chosen_valid && !cut) || prefetch;
   assign ctx_address = index;
   assign ctx_request = state == SCAN_CTX;
   assign next_granted = next_fetched || (state == SCAN_WAIT && lut_grant);
@@ -125,9 +200,6 @@ module timer_scan
   logic rdi_need;
   logic event_need;
   event_kind_e event_kind;
-  logic refused;
-  logic retry;
-  logic offer;
   cell_header_t header;
 
   assign entry = ctx_read_data;
@@ -156,13 +228,31 @@ module timer_scan
     end
   end
 
-  // While the rest of the tick still holds a whole scan, an entry with a refused request is read
-  // again once the registers that refused it are free. Until then it offers none of its requests, so
-  // none is sent twice.
-  assign refused = (cc_need && !cc_free) || (rdi_need && !cross_free) || (event_need && !event_free);
-  assign retry = refused && wait_allowed;
-  assign offer = ctx_data_valid && !retry;
-  assign holding = wait_allowed && |(wait_on & {!event_free, !cross_free, !cc_free});
+  // lanes at the entry read
+  // A lane joins the access at its own entry unless it waits for a register that is still full.
+  // A joining lane whose register is full waits there and reads the entry again once it is free.
+  assign need = {event_need, rdi_need, cc_need, 1'b0};
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      joins[lane] = state == SCAN_WAIT && ctx_data_valid && ready[lane] && visited[lane] == position;
+      skip[lane] = joins[lane] && need[lane] && !free[lane] && final_slots && !done[0];
+      advance[lane] = joins[lane] && (!need[lane] || free[lane] || skip[lane]);
+    end
+  end
+
+  // The same lanes go on to the next entry unless a lane further behind is ready again.
+  always_comb begin
+    continue_scan = |advance && position != 10'd511 && !cut;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!joins[lane] && ready[lane] && visited[lane] <= position) begin
+        continue_scan = 1'b0;
+      end
+    end
+    if (final_slots && ready[0] && !advance[0]) begin
+      continue_scan = 1'b0;
+    end
+  end
 
   function automatic logic [7:0] recent_stamp(input logic [7:0] now, input logic [7:0] stamp);
     logic [7:0] age;
@@ -180,7 +270,7 @@ module timer_scan
     ctx_write_data[31:24] = recent_stamp(tick, entry[31:24]);
     ctx_write_data[39:32] = recent_stamp(tick, entry[39:32]);
     ctx_write_data[47:40] = recent_stamp(tick, entry[47:40]);
-    if (event_need && event_free && !retry) begin
+    if (event_load) begin
       case (event_kind)
         EVT_AIS_ON, EVT_AIS_OFF: ctx_write_data[12] = ais_next;
         EVT_RDI_ON, EVT_RDI_OFF: ctx_write_data[13] = rdi_next;
@@ -190,12 +280,12 @@ module timer_scan
     end
   end
 
-  assign cc_load = offer && cc_need && cc_free;
+  assign cc_load = joins[CC_LANE] && cc_need && cc_free;
   assign cc_header = header;
-  assign cross_load = offer && rdi_need && cross_free;
+  assign cross_load = joins[CROSS_LANE] && rdi_need && cross_free;
   assign cross_request.header = header;
   assign cross_request.head = fill_head(OAM_RDI);
-  assign event_load = offer && event_need && event_free;
+  assign event_load = joins[EVENT_LANE] && event_need && event_free;
   assign event_data.direction = DIR;
   assign event_data.kind = event_kind;
   assign event_data.conn = index;
@@ -203,11 +293,12 @@ module timer_scan
   always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SCAN_IDLE;
+      visited <= {LANES{10'd512}};
+      parked <= '0;
+      scan_start <= '0;
       index <= '0;
-      visited <= '0;
-      refused_seen <= 1'b0;
-      refused_index <= '0;
-      wait_on <= '0;
+      position <= '0;
+      resume <= 10'd512;
       next_fetched <= 1'b0;
       key <= '0;
     end else begin
@@ -215,20 +306,44 @@ module timer_scan
         key <= lut_read_data;
       end
 
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (jump[lane]) begin
+          visited[lane] <= visited[0];
+          parked[lane] <= 1'b0;
+        end else if (advance[lane]) begin
+          visited[lane] <= visited[lane] + 10'd1;
+          parked[lane] <= 1'b0;
+        end else if (joins[lane]) begin
+          parked[lane] <= 1'b1;
+        end
+      end
+      if (|skip && position < resume) begin
+        resume <= position;
+      end else if (|jump && jumped_from < resume) begin
+        resume <= jumped_from;
+      end
+
       case (state)
-        // The next scan starts at the first refused connection, not after it. Started after it,
-        // that connection came last in every scan and could be refused in each one.
+        // The next scan starts at the first entry that a cut lane left unserved, not after it.
+        // Started after it, that connection came last in every scan and could be refused in each one.
         SCAN_IDLE: begin
           if (start_take) begin
-            index <= refused_seen ? refused_index : 9'd0;
             visited <= '0;
-            refused_seen <= 1'b0;
+            parked <= '0;
+            resume <= 10'd512;
             state <= SCAN_LUT;
           end
         end
         SCAN_LUT: begin
-          if (lut_grant) begin
-            wait_on <= '0;
+          if (cut) begin
+            scan_start <= lanes_behind ? scan_start + behind[8:0] : 9'd0;
+            state <= SCAN_IDLE;
+          end else if (&done) begin
+            scan_start <= lanes_behind ? scan_start + behind[8:0] : 9'd0;
+            state <= SCAN_IDLE;
+          end else if (lut_grant) begin
+            index <= scan_start + chosen[8:0];
+            position <= chosen;
             state <= SCAN_CTX;
           end
         end
@@ -242,22 +357,14 @@ module timer_scan
           if (lut_grant) begin
             next_fetched <= 1'b1;
           end
-          if (ctx_data_valid && retry) begin
-            wait_on <= {event_need && !event_free, rdi_need && !cross_free, cc_need && !cc_free};
+          if (ctx_data_valid) begin
             next_fetched <= 1'b0;
-            state <= SCAN_LUT;
-          end else if (ctx_data_valid) begin
-            if (refused && !refused_seen) begin
-              refused_seen <= 1'b1;
-              refused_index <= index;
-            end
-            visited <= visited + 9'd1;
-            index <= index + 9'd1;
-            next_fetched <= 1'b0;
-            if (last_entry) begin
-              state <= SCAN_IDLE;
+            if (continue_scan && next_granted) begin
+              index <= index + 9'd1;
+              position <= position + 10'd1;
+              state <= SCAN_CTX;
             end else begin
-              state <= next_granted ? SCAN_CTX : SCAN_LUT;
+              state <= SCAN_LUT;
             end
           end
         end
