@@ -12,12 +12,12 @@ set reports $::env(FLOW_REPORTS)
 # capacity
 # Larger cuts (0.65 on Metal2, 0.5 on Metal3) overflowed at the east end of
 # the spine, where the clock root, the atx lane gates and the traffic
-# between the directions meet. At 0.15 and 0.1 one edge there stayed over
-# by a track in runs R4, R5 and R6, each time at another place, while the
-# whole chip fills a tenth of its tracks, so Metal2 keeps a cut of 0.1 and
-# the layers above none.
-set_global_routing_layer_adjustment Metal2 0.10
-set_global_routing_layer_adjustment Metal3-Metal5 0.0
+# between the directions meet. Smaller cuts still left one edge over by a
+# track in runs R4 to R7, each time at another place (the root cluster's
+# corner, the spine's east opening, beside a macro of the transmit band),
+# while the whole chip fills a tenth of its tracks. The router therefore
+# keeps the whole capacity of every layer.
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
 
 # The router finishes even with overflow, so the make rule fails the stage
 # on the last route's overflow.
