@@ -482,7 +482,7 @@ to N3-16.
    * - N3-13
      - The depth figures of the documents disagreed.
      - minor
-     - Fixed: the sweep on the revised RTL sets 64 bytes.
+     - Fixed: one sweep sets the depth, now 62 bytes (synthesis record, Layout revision 4).
      - synthesis record (Sweep on the revised store)
    * - N3-14
      - An idle cell no longer reaches the core, so it cannot free an

@@ -171,7 +171,7 @@ the new cell is received, so once it is whole at most three slots of cells
 stand ahead of it. With no inserted cell waiting, its first byte leaves
 ``ftx`` within the user-cell latency limit of the specification (Staging
 buffers and STAGE_BYTES) plus three slots (238.5 core cycles), measured from
-its first byte on ``atx``. At 64 staged bytes that is 359 core cycles. Each
+its first byte on ``atx``. At 62 staged bytes that is 356 core cycles. Each
 inserted cell that goes ahead of it adds a slot.
 
 ``frx`` cannot be held. A user cell takes its FIFO place once it has been

@@ -373,9 +373,9 @@ the phase of the port clock swept against ``clk``.
 
 The depth is set to the even value from the floor to 106 that brings the
 logic cell count nearest 32,000. The sweep in the synthesis record (Layout
-revision 3) sets it at 64 bytes, where synthesis gives 32,322 logic cells.
-The user-cell latency limit is ``24.5 + 1.5 x STAGE_BYTES`` cycles, which is
-117.5 cycles at the floor and 120.5 cycles at 64 bytes.
+revision 4) sets it at the floor, 62 bytes, where synthesis gives 34,172
+logic cells. The user-cell latency limit is ``24.5 + 1.5 x STAGE_BYTES``
+cycles, which is 117.5 cycles at 62 bytes.
 
 Clocks
 ------

@@ -1,7 +1,7 @@
 package oam_pkg;
 
   // sizing
-  parameter int STAGE_BYTES = 64;
+  parameter int STAGE_BYTES = 62;
   parameter int STAGE_PAIRS = STAGE_BYTES / 2;
   parameter int STAGE_SLOT_BITS = $clog2(STAGE_PAIRS);
   parameter int CELL_BYTES = 53;

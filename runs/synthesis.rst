@@ -329,3 +329,33 @@ nearer than 62. 60 bytes lies below the floor. ``STAGE_BYTES`` therefore
 stays at 64, and the RTL did not change. Against revision 2 (31,980 logic
 cells at 64 bytes in run S10) the repairs add about 340 cells, most of them
 in the timer scans' wait and the handler's ``LOOPBACK`` wait.
+
+Layout revision 4
+-----------------
+
+The timer scans of layout revision 4 keep four places in the table each
+(Interface specification, Timer scan), and the lanes' positions, their
+comparisons and the choice of the next entry add about 1,940 logic cells:
+``make synth THREADS=8`` on commit 8957d45 gives 34,261 logic cells at 64
+bytes, against 32,322 for revision 3. The depth was chosen again (run Y2),
+with ``STAGE_BYTES`` changed in a copy of ``oam_pkg``. 60 bytes lies below
+the floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_BYTES``
+     - Logic cells
+     - All cells
+   * - 62
+     - 34,172
+     - 36,053
+   * - 64
+     - 34,261
+     - 36,162
+
+The floor of 62 bytes now gives the count nearest 32,000, so ``STAGE_BYTES``
+is 62 from layout L18 on. No smaller depth is legal, so the chip stays
+about 2,170 cells above the estimate of 32,000. The latency limit is 24.5 +
+1.5 x 62 = 117.5 cycles, and the functional floor keeps its one cycle of
+margin (Specification, Functional floor).
