@@ -1299,3 +1299,45 @@ Not covered by the repair runs
   show at the pins, because events and responses wait on ``arx``.
 - ``released_write`` sweeps eight ``frx`` phases at +20 ppm only, in
   one-cycle steps only where the overrun was found.
+
+Repair of layout revision 4
+---------------------------
+
+On revision 3 a request refused by a held port's builder held its whole
+timer scan until 24 slots of the tick remained, so the other port carried
+CC and RDI cells for about 19 connections a tick. Revision 4 gives each
+kind of request its own place in the scan (Interface specification, Timer
+scan). ``scan_held_port`` was written from that rule and from the load
+bound of ``TICK_SLOTS`` - 24 requests a builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Result
+   * - revision 3
+     - ``scan_held_port`` (entry ``store_forward``)
+     - fails in every phase: 312 and 272 connection ticks without a cell in
+       the 8 ticks behind ``arx`` held, 156 and 136 in the 4 ticks behind
+       the events, 312 and 272 behind ``ftx`` held; 152 errors
+   * - revision 4
+     - sign-off bench entries, each with the design's assertions on
+     - 12 of 12; ``scan_held_port`` sees exactly one cell from each of the
+       80 watched connections in every watched tick, and every LOC event
+       inside its report window
+
+Not covered by the revision 4 run:
+
+- Only one kind of request waits in each direction's scan. No run has two
+  or three kinds waiting at once in one direction, where the bound is lower
+  by up to 22 slots for each further kind, and no run loads a builder to
+  ``TICK_SLOTS`` - 24 requests.
+- The blocking connections lie below the watched ones in table order, and
+  each hold starts before a blocking request is due. A blocker after the
+  watched connections, or a hold that starts during a scan, is not drawn.
+- The event phase needs six events a direction to keep the event register
+  full at 64 staged bytes; at 106 bytes the margin is one event.
+- The last 24 slots of a tick, where the lanes ride with the state lane and
+  skip refused requests, are reached with a waiting lane only in the runs at
+  24 slots (``fibre_cut``, ``loopback_held``), not in ``scan_held_port``.

@@ -610,6 +610,70 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - 0 (router and sign-off DRC, S12)
      - 2,103,603 (928,508 cells and 1,175,095 macros, S12)
+   * - R5
+     - 16:29 (28 Dec)
+     - flow of the lane scan of revision 4 (``ID`` still 0x4F414D03, 64
+       bytes, 34,158 logic cells), global route cuts 0.15 / 0.1
+     - global route
+     - 0.47 (global route)
+     - 0
+     - not judged
+     - 1 Metal2 edge over by one track at (2,239, 1,188) um, tightest area
+       (2,362, 1,195) um
+     - not routed
+     - 2,130,976 (global route)
+   * - R5b
+     - 16:50 (28 Dec)
+     - R5's clock tree, global route cuts 0.1 / 0.05 (one Metal3 edge over
+       with 0.1 on Metal2 alone)
+     - detailed route
+     - 0.50 (global route)
+     - 0
+     - 0.01 (global route)
+     - 0
+     - 0 (router)
+     - not reported
+   * - R6
+     - 16:58 (28 Dec)
+     - ``ID`` 0x4F414D04 (34,261 logic cells), cuts 0.1 / 0.05
+     - global route
+     - not reported
+     - 0
+     - not reported
+     - 1 Metal3 edge over by one track at (2,203, 1,526) um
+     - not routed
+     - not reported
+   * - L17
+     - 17:05 (28 Dec)
+     - R6 with cuts 0.1 / 0 (commit 8957d45 builds it)
+     - GDS
+     - 0.307 (sign-off timing)
+     - 0
+     - 0.064 fast (sign-off timing)
+     - 0
+     - 0 (router)
+     - 2,129,310 (954,215 cells and 1,175,095 macros)
+   * - R7
+     - 18:00 (28 Dec)
+     - 62 staged bytes (34,172 logic cells), cuts 0.1 / 0
+     - global route
+     - not reported
+     - 0
+     - not reported
+     - 1 Metal2 edge of three tracks over by one at (1,814, 713) um,
+       beside ``tx.pm0``
+     - not routed
+     - not reported
+   * - L18
+     - 18:15 (28 Dec)
+     - R7 with no cut on any layer (commit 2512c91)
+     - GDS
+     - see S14
+     - 0
+     - see S14
+     - 0
+     - 0 (router)
+     - see S14
 
 R4 stopped at global route on one Metal2 edge at the east end of the
 core, among the slot counters of both timer scans. The next run, L16, holds
@@ -617,6 +681,17 @@ the ingress repairs as well; its placement differs and its global route
 ended with no overflow, so the router's settings did not change. B1's DEF
 (38933cdd...) differs from L15's, because the tree's RTL had revision 2's
 function. L16's routed DEF is 7e4df802...bada8235.
+
+R5 to L18 build layout revision 4, the timer scan with a place for each
+kind of request. Each of R4, R5, R6 and R7 stopped on one global route edge
+over by a single track, each time at another place: the south-east corner of
+the root cluster, where the slot counters of both scans meet their logic
+below the region, the spine's east opening, and a three-track edge beside
+``tx.pm0``. The chip fills about a tenth of its tracks, so the capacity cuts
+were lowered step by step and are now gone (``flow/global_route.tcl``).
+L17 was routed and judged (slack and electrical checks, and a record run
+that was then thrown away) before the depth went to 62 bytes (synthesis
+record, Layout revision 4); L18 is the release layout of release 1.8.
 
 Runs K1 to K14 start from the placement of L14 and change only the clock
 tree stage; their figures are those of the flow's own session with both
