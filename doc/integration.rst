@@ -9,15 +9,15 @@ functions, cell formats, commands and registers are given in the Interface
 specification. These notes give what the package, board, tester and host
 need beyond that.
 
-Release 1.7 delivers layout revision 3 (Layout revisions), a new layout,
-L16, of the whole chip with the floorplan, pad ring, bond pads and flow of
-release 1.5.
+Release 1.8 delivers layout revision 4 (Layout revisions), a new layout,
+L18, of the whole chip with the floorplan, pad ring and bond pads of release
+1.5.
 
-Figures name the run that made them. L16 is built and judged by run S12
+Figures name the run that made them. L18 is built and judged by run S14
 (``make signoff`` on a clean checkout, ``runs/signoff.rst``). Figures of
-runs S8 to S11 are of layout L15 (releases 1.3 to 1.6), which has the same
-floorplan, pads and flow, and are named only where a figure has not been
-measured again on L16. L15 differs from layout L14 of runs S5 to S7 only in
+runs S8 to S13 are of layouts L15 and L16 (releases 1.3 to 1.7), which have
+the same floorplan and pads, and are named only where a figure has not been
+measured again on L18. L15 differs from layout L14 of runs S5 to S7 only in
 its clock tree.
 Runs L9, G3 and S1 to S3 are the layout before the revision of the clock
 gating and the ingress store, and are named only where a figure has not
@@ -28,7 +28,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/1.7/`` (``HANDOFF_DIR``). It first builds the final layout if it
+``build/handoff/1.8/`` (``HANDOFF_DIR``). It first builds the final layout if it
 is missing or out of date, and reads the same routed database that sign-off
 judges, ``build/flow/5_droute.odb``, with its DEF and merged GDS. None of the
 views is committed.
@@ -107,14 +107,14 @@ Timing is signed off at the slow (1.08 V, 125 C), typical and fast (1.32 V,
      - Value
      - Run
    * - power over the workload's full-load window, typical corner (estimate)
-     - 91.6 mW: macros 11.6, pads 49.2, standard cells the rest
-     - S13
+     - 98.6 mW: macros 11.6, pads 55.2, standard cells the rest
+     - S14
    * - static IR drop at that power, limit 1.6% (2% at 1.25 times full load)
-     - 0.175% (2.10 mV), estimate on the typical power above
-     - S13
+     - 0.192% (2.31 mV), estimate on the typical power above
+     - S14
    * - idle standard-cell power against full load, limit 15%
-     - 3.136 mW against 23.035 mW, 13.61%
-     - ``make check-idle-power`` on S13's layout
+     - 2.974 mW against 23.774 mW, 12.51%
+     - ``make check-idle-power`` on S14's layout
 
 The drop is measured with the twelve core supply pads as sources, so each
 pad must be bonded.
@@ -494,7 +494,7 @@ Resets
      - the response comes when the reset has ended, and a receive port
        first finishes a started hand-off to the FIFO
    * - MBIST
-     - 5,695 core cycles with the table clear (S13)
+     - 5,695 core cycles with the table clear (S14)
      - every functional domain is held in reset
 
 A board brings the chip up in this order:
@@ -584,15 +584,15 @@ uncertainty and 5% OCV.
      - Run
    * - ``frx`` and ``atx`` data, ``soc``, ``valid`` in
      - valid 4.5 ns before and after every edge of the port clock
-     - at least the chip's worst paths, setup 0.497 / 1.684 / 2.280 and hold
-       0.258 / 0.156 / 0.072, which are core paths
-     - S13
+     - at least the chip's worst paths, setup 0.349 / 1.865 / 2.472 and hold
+       0.089 / 0.075 / 0.050, which are core paths
+     - S14
    * - ``ftx`` and ``arx`` data, ``soc``, ``valid`` out
      - valid 3.5 ns before and after every edge of the forwarded clock,
        into 10 pF
      - met in every mode at every corner (slack check, 81 of 81 items);
        per-pin figures in the run's timing reports
-     - S13
+     - S14
    * - ``ftx_ready``, ``arx_ready`` in
      - asynchronous
      - a cell may start up to three byte times after ready falls
@@ -602,8 +602,8 @@ uncertainty and 5% OCV.
      - the far device must start no new cell while it is low
      -
 
-The registers on the port paths lie within 0.237 ns of their clocks' mean
-arrival at the slow corner (port skew of run S13).
+The registers on the port paths lie within 0.297 ns of their clocks' mean
+arrival at the slow corner (port skew of run S14).
 
 Test modes
 ----------
@@ -680,7 +680,7 @@ Memory BIST runs in the functional mode at the full clock rate
 ``atx_ready`` stays low and no transmit port sends a cell during the run.
 Traffic resumes once ``atx_ready`` rises, and the host must provision
 again. The cycle count is from the BIST simulation of the release netlist in
-run S13, which also caught a stuck read bit in each of the ten macros
+run S14, which also caught a stuck read bit in each of the ten macros
 (``runs/bist.rst``).
 
 Far-end performance monitoring
@@ -731,8 +731,8 @@ The spare-cell map ``runs/spare_map.csv`` gives each spare cell's group,
 tile, instance, master, role, place in um and state, free or used.
 ``checks/spares.py`` (``make check-spares``) writes it from the final DEF,
 measures the distance from every cell to its nearest group with a free
-cell, and fails when either rule is missed. In run S13 it found 100 groups of
-500 cells, 1.06% of 47,343 logic instances, every spare free, and the
-farthest cell 209.3 um from a group. On an ECO layout the check
+cell, and fails when either rule is missed. In run S14 it found 100 groups of
+500 cells, 1.01% of 49,317 logic instances, every spare free, and the
+farthest cell 210.5 um from a group. On an ECO layout the check
 (``SPARES_ARGS=--allow-used``) takes a fully wired spare as used and any
 other wiring of a spare as a fault.

@@ -1338,6 +1338,9 @@ Not covered by the revision 4 run:
   watched connections, or a hold that starts during a scan, is not drawn.
 - The event phase needs six events a direction to keep the event register
   full at 64 staged bytes; at 106 bytes the margin is one event.
-- The last 24 slots of a tick, where the lanes ride with the state lane and
-  skip refused requests, are reached with a waiting lane only in the runs at
-  24 slots (``fibre_cut``, ``loopback_held``), not in ``scan_held_port``.
+- In the last 24 slots of a tick the lanes ride with the state lane and
+  skip refused requests. Runs at 24 slots (``fibre_cut``, ``loopback_held``)
+  reach the skip, but no run reaches the jump of a waiting lane that becomes
+  ready behind the state lane there: coverage in run S14 finds its three
+  lines in ``timer_scan`` unreached, and a tick cut with no lane behind
+  unreached as well.

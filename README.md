@@ -13,9 +13,70 @@ core while the ports carry idle cells.
 
 ![merged GDS of the routed chip](runs/final.png)
 
-The picture is the merged GDS of layout L16 from run S13 (release 1.7,
-layout revision 3): the pad ring with its bond pads and seal ring, the macro
+The picture is the merged GDS of layout L18 from run S14 (release 1.8,
+layout revision 4): the pad ring with its bond pads and seal ring, the macro
 rows of the spine, north and south, and the two cell bands.
+
+## Release 1.8
+
+Release 1.8 is layout revision 4: a new layout, L18, of the whole chip, in
+which the timer scan keeps a place in the table for each kind of request.
+`ID` reads 0x4F414D04. On revision 3 a request that a held port's builder
+refused held its whole scan at that entry until 24 slots of the tick were
+left, so the other port carried CC and RDI cells for only about 19
+connections a tick, and alarm events that waited for a held `arx` did the
+same. On revision 4 the state updates never wait, and CC, RDI and event
+requests each wait for their own register alone. A held port therefore
+delays only the requests for its own builder, and the running port keeps
+every CC and RDI cell that is due on it (Interface specification, Timer
+scan).
+
+| Item | Revision 3 (L16) | Revision 4 (L18) | Run |
+|---|---|---|---|
+| `scan_held_port`: 80 connections on the free port, with `arx` held, behind 6 events a direction, then with `ftx` held | fails every phase (312, 272, 156, 136, 312 and 272 connection ticks without a cell) | every connection sends one cell in every watched tick | bench, S14 |
+| Logic cells | 32,322 at 64 bytes | 34,172 at 62 bytes (the lanes add about 1,940) | Y2, S14 |
+| Staging depth | 64 bytes | 62 bytes, the floor, now the count nearest 32,000 | Y2 |
+| Setup slack, slow corner | +0.497 ns | +0.349 ns | S13, S14 |
+| Hold slack, fast corner | +0.072 ns | +0.050 ns | S13, S14 |
+| Power at full load | 91.63 mW | 98.56 mW | S13, S14 |
+| Idle standard-cell power | 13.61% | 12.51% | S13, S14 |
+| Largest rising latency of `clk`, slow (own check) | 3.268 ns | 3.392 ns | S13, S14 |
+
+The scan follows each kind of request in a lane of its own. A lane that
+meets a full register waits at that connection without a bank access and
+reads it again once the register is free; lanes at the same connection
+share one read, and a lane that waited is read first until it catches up.
+In the last 24 slots the state lane goes first and the others ride with it,
+skipping refused requests, so the state reads still end within the tick
+(Specification, Bank access). A new bench run, `scan_held_port`, was
+written from the Interface specification: with `arx` held, then with `ftx`
+held, 40 connections a direction must each send their CC or RDI cell on the
+free port in every watched tick behind connections whose requests need the
+held builder, and behind six alarm events a direction. It fails every phase
+on revision 3 and passes on revision 4 (`doc/verification.rst`, Repair of
+layout revision 4). The lanes add about 1,940 logic cells, so the staging
+depth goes to its floor of 62 bytes, the even value nearest 32,000 cells
+(run Y2, `runs/synthesis.rst`).
+
+The flow is that of release 1.7 with one change: the global router keeps
+the whole capacity of every layer. Runs R4 to R7 each stopped on a single
+edge over by one track, each time at another place near the east end of the
+spine or beside a transmit-band macro, while the chip fills about a tenth
+of its tracks (`runs/runs.rst`).
+
+Verdicts. Run S14, `make signoff THREADS=8` on a clean checkout of 925603e
+with the locked files beside it (`runs/signoff.rst`, Release 1.8), built
+L18 (routed DEF 773e8126...a588807, the same as the flow's own run) and
+**ended in `SIGNOFF PASS`**: all 30 checks of the sign-off command that
+apply pass, record 24 of 24 after run R13 renewed the record on L18, and
+every project check of `make signoff` passes. RELEASE_LINE
+CI (`bash .ci/run` with an empty home) passed on a clean checkout of
+925603e in 38 minutes, with S14 running beside it.
+
+Layout revision 2's patches, ECO stage, fingerprints and sign-off
+configuration stay in the tree outside the build and CI; they run at
+commit b193ab9. Layout revision 4 needed no ECO, and the kit's full DRC
+deck by hand was not run on L18.
 
 ## Release 1.7
 
@@ -355,46 +416,45 @@ Changes since release 1.1:
 
 ## Targets and measured figures
 
-Figures are from run S13 (`runs/signoff.rst`, Release 1.7), `make signoff`
-on a clean checkout, on layout L16 (`runs/runs.rst`), unless the row says
-otherwise. S12 built the same routed DEF byte for byte and gave the same
-figures. Slack is taken with extracted wires, 5% OCV and the constraints'
-uncertainty. Figures of L15 (releases 1.3 to 1.6) stand in brackets where
-they help.
+Figures are from run S14 (`runs/signoff.rst`, Release 1.8), `make signoff`
+on a clean checkout, on layout L18 (`runs/runs.rst`), unless the row says
+otherwise. Slack is taken with extracted wires, 5% OCV and the constraints'
+uncertainty. Figures of L16 (release 1.7) stand in brackets where they
+help.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.497 ns slow, +1.684 typical, +2.280 fast (`func`, `mbist`); `capture` +1.023, `shift` +10.372 (slow) (L15 +0.584) | S13 | met |
-| Hold, every corner | >= 0 | +0.258 ns slow, +0.156 typical, +0.072 fast, every mode | S13 | met |
-| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S13 | met |
-| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 96 = 8.59 (largest over the runs, `store_forward`; `workload` 103.90) | S13 | met |
-| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 64 bytes; floor 62 (Specification, Functional floor; 58 before the repair of paused cells); `make bench-floor` passes at 62, and `released_write` overruns at 58 and 60 | `runs/synthesis.rst` (Y1), S13 | met |
-| Size | about 32,000 cells | 32,322 logic cells (34,119 with buffers, ties and pads); 31,980 on L15 | S13 | met |
-| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items), the forwarded clocks now timed on the pad transitions that the chip makes; port skew 0.237 ns | S13 | met |
-| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.345, `frx_clk` 0.234, `atx_clk` 0.273 ns, both edges together (slow); sign-off figure over every mode 0.454 ns | `make check-skew` in S13, S13 | met |
-| Clock network power (release 1.3) | at most 11.6 mW at full load | 9.883 mW (9.630 on L15) | `make check-idle-power` in S13 | met |
-| Clock latency (release 1.3) | largest rising latency of `clk` at most 2.8 ns, slow | 3.268 ns (3.310 on L15); sign-off figure 3.165 ns | `make check-skew` in S13, S13 | **missed** |
-| Clock slew at the registers | at most 150 ps, typical | 100.3 ps | S13 | met |
-| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; chains of 2,116, 2,115, 2,115 and 2,116 flip-flops, 0.05% apart; scan shift passes through every chain of the final netlist | S13, `make check-scan` in S13 | met |
-| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.54% (own check) | `make check-utilization` in S13, S13 | met |
+| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.349 ns slow, +1.865 typical, +2.472 fast (`func`, `mbist`); `capture` +2.187, `shift` +10.571 (slow) (L16 +0.497) | S14 | met |
+| Hold, every corner | >= 0 | +0.089 ns slow, +0.075 typical, +0.050 fast, every mode (L16 +0.072 fast) | S14 | met |
+| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S14 | met |
+| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 93 = 11.59 (largest over the runs, `store_forward`; `workload` 103.90) | S14 | met |
+| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 62 bytes, the floor (Specification, Functional floor) and now the count nearest 32,000; every run passes there with the design's assertions (`make bench-assert`, `make bench-floor`), and `released_write` overruns at 58 and 60 | `runs/synthesis.rst` (Y2), S14 | met |
+| Size | about 32,000 cells | 34,172 logic cells (36,021 with buffers, ties and pads); the timer scan's lanes add about 1,940 (32,322 on L16) | S14, Y2 | met; 2,172 above the estimate at the smallest legal depth |
+| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items), the forwarded clocks timed on the pad transitions that the chip makes; port skew 0.297 ns | S14 | met |
+| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.459, `frx_clk` 0.241, `atx_clk` 0.203 ns, both edges together (slow); sign-off figure over every mode 0.497 ns | `make check-skew` in S14, S14 | met |
+| Clock network power (release 1.3) | at most 11.6 mW at full load | 10.179 mW (9.883 on L16) | `make check-idle-power` in S14 | met |
+| Clock latency (release 1.3) | largest rising latency of `clk` at most 2.8 ns, slow | 3.392 ns (3.268 on L16); sign-off figure 3.215 ns | `make check-skew` in S14, S14 | **missed** |
+| Clock slew at the registers | at most 150 ps, typical | 96.8 ps | S14 | met |
+| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; four chains of 2,121 flip-flops; scan shift passes through every chain of the final netlist | S14, `make check-scan` in S14 | met |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.92% (own check) | `make check-utilization` in S14, S14 | met |
 | Pads | 84, sides as planned, one supply pair a side | 84 placed; pad table in `doc/integration.rst` | CI floorplan check | met |
-| Static IR drop | <= 1.6% at full-load power | 0.175% (2.10 mV) at 91.6 mW | S13 | met |
-| Idle power | idle standard-cell power <= 15% of full load | 3.136 mW against 23.035 mW, 13.61% (12.14% on L15; the aim of 10% is not reached) | `make check-idle-power` in S13, `runs/power.rst` | met |
-| Decap | >= 60% of the free row area after spares | 82.5% | `make check-decap` in S13 | met |
-| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.06%; farthest cell 209.3 um; map `runs/spare_map.csv` | `make check-spares` in S13 | met |
-| Fill and density | density rules on every layer | no density marker | S13 DRC | met |
-| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S13, `make check-antenna-strict` in S13 | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S13 | met |
-| DRC | clean | kit deck, main rules and density: clean | S13 | met; the kit's full deck by hand on L16's GDS (D7): its 37 main tables found only the 7,516 off-grid Metal1 pin shapes inside the kit's cells, as on L15; its extra rules had not ended when this release landed |
-| LVS | clean | 23 of 23 items | S13 | met |
-| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 64 and at 62 bytes; the runs took 82 s in S13 and 99 s in S12 by the command's count (guide 40 s) | S13 | met; time over the guide (open) |
-| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S13 | met |
-| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S13, `runs/bist.rst` | met |
-| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S13 | met |
-| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S13, CI | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 90% (18 of 20); survivors 18, 23, 24 and 31 each have an own check (`tests/README.rst`) | S13, `runs/signoff.rst` | met |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.8% of branches | S13 | met |
-| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 14 of 14 (the receive ports' arrival flags listed, which S12 found unlisted) | S13 | met |
+| Static IR drop | <= 1.6% at full-load power | 0.192% (2.31 mV) at 98.6 mW | S14 | met |
+| Idle power | idle standard-cell power <= 15% of full load | 2.974 mW against 23.774 mW, 12.51% (13.61% on L16; the aim of 10% is not reached) | `make check-idle-power` in S14 | met |
+| Decap | >= 60% of the free row area after spares | 82.0% | `make check-decap` in S14 | met |
+| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.01%; farthest cell 210.5 um; map `runs/spare_map.csv` | `make check-spares` in S14 | met |
+| Fill and density | density rules on every layer | no density marker | S14 DRC | met |
+| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S14, `make check-antenna-strict` in S14 | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S14 | met |
+| DRC | clean | kit deck, main rules and density: clean | S14 | met; the kit's full deck by hand was not run on L18 (on L16 its 37 main tables found only the 7,516 off-grid Metal1 pin shapes inside the kit's cells, run D7) |
+| LVS | clean | 23 of 23 items | S14 | met |
+| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 62 bytes; the runs took 164 s in S14 and 156 s in R13 by the command's count (guide 40 s) | S14 | met; time over the guide (open) |
+| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S14 | met |
+| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S14, `runs/bist.rst` | met |
+| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S14 | met |
+| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S14, CI | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30, 2 more proved equivalent) and 90% (18 of 20); survivors 18, 23 and 24 each have an own check (`tests/README.rst`), 96 and 101 in control logic none | S14 | met |
+| Coverage | 90% of lines and branches | 97.9% of lines, 97.4% of branches | S14 | met |
+| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 14 of 14 | S14 | met |
 
 ## Status
 
@@ -410,27 +470,34 @@ without TopVia2 under the opening (`Pad.kR` 0 in run D3); in release 1.6,
 layout revision 2 as a metal-only ECO on L15's spare cells (run S11); and
 in release 1.7, layout revision 3 with the seven repairs, each with a bench
 run that failed before its mend, and the fourteen corrected sentences of
-the documents, `SIGNOFF PASS` in run S13 and with `--release` in run RL5.
+the documents, `SIGNOFF PASS` in run S13 and with `--release` in run RL5;
+and in release 1.8, layout revision 4, whose timer scan lets a held port
+delay only the requests for its own builder, with `scan_held_port` failing
+on revision 3 and passing on revision 4, and `SIGNOFF PASS` in run S14.
 
 Open (`signoff/pending`, one row each):
 
-- Survivors 18, 23, 24 and 31 of the mutant check stay, within its bar.
-  The command's proofs, which would replace them, stop at CPU limits of 20
-  and 21 s that its `patience` setting does not raise. Each has an own
-  check that finds its unit's outputs equal to a copy with the mutation
-  within the unit's protocol: a simulation of the drawn cases, not a proof.
-- Clock latency misses the release 1.3 aim: 3.268 ns on L16 (3.310 on L15)
+- Survivors 18, 23 and 24 over all modules and 96 and 101 in control
+  logic stay, within the bars (run S14). The command's proofs, which would
+  replace them, stop at CPU limits of 20 and 21 s that its `patience`
+  setting does not raise. 18, 23 and 24 each have an own check that finds
+  its unit's outputs equal to a copy with the mutation within the unit's
+  protocol, a simulation of the drawn cases and not a proof; 96 and 101
+  have none.
+- Clock latency misses the release 1.3 aim: 3.392 ns on L18 (3.268 on L16)
   against 2.8 ns. The builder's tree needs about 3.1 ns for the gated
   branches however its settings, the root gates and the routing layers were
   set (runs K1 to K14, `runs/cts.rst`); a trunk built by hand was not tried,
   because the builder then leaves the gated branches unbalanced.
-- Idle power meets 15% but not the aim of 10%: 13.61% on L16, 12.14% on
-  L15. The rise lies in the clock network (the ungated branch and the
-  receive port trees, built anew for L16), and the trees were not read level
-  by level for this release (`runs/power.rst`, Release 1.7).
-- The bench runs take about 100 s by the sign-off command's count against
-  its guide of 40 s: the seven repair runs add about 25 s, and `stamp_wrap`
-  needs 256 ticks at the shortest tick (about 41 s). No run was shortened.
+- Idle power meets 15% but not the aim of 10%: 12.51% on L18, 13.61% on
+  L16. Of the 2.97 mW, the clock network draws 1.77 mW, most of it in the
+  ungated branch and the receive port trees, which run on every cycle by
+  design; the trees of L18 were not read level by level.
+- The bench runs take about 156 to 175 s by the sign-off command's count
+  against its guide of 40 s: `scan_held_port` adds about 60 s (three phases
+  of 10 to 14 ticks of 110 slots), the seven repair runs of revision 3
+  about 25 s, and `stamp_wrap` needs 256 ticks at the shortest tick (about
+  41 s). No run was shortened below what its rule needs.
 - The receive staging buffers are not fenced beside their pads: the region
   tried in release 1.0 pushed the `rx.pm0` read-data registers away, and
   the one of release 1.3 (K12), clear of those rows, made the `frx` tree
@@ -449,17 +516,20 @@ and last cycle of a tick is inferred from one fixed latency; which direction
 goes first when both offer an event in one cycle is printed, not checked;
 with `arx` held, LOC on transmit connections is not seen during the hold;
 and the functional floor of 62 bytes keeps one cycle of margin behind a
-write let past a stopped cell. While a port is held, a scan that waits for
-its builder holds back its direction's other requests until 24 slots of the
-tick remain (Interface specification, Timer scan).
+write let past a stopped cell. No run has two or three kinds of request
+waiting at once in one direction's timer scan, where the Interface
+specification (Timer scan) lowers the load bound by up to 22 slots for each
+further kind, and no run reaches the jump of a waiting lane that becomes
+ready behind the state lane in the last 24 slots of a tick (coverage in
+run S14).
 
 The kit's full deck with its extra rules, which the sign-off DRC leaves out
 at this size, found 7,516 off-grid Metal1 pin shapes and 5 `M2.c1` markers
 inside the kit's own SRAM macros and pads on L15 (runs D2 and D3). On L16
 (run D7, the GDS of run L16, whose routed DEF equals S13's) the 37 tables of
 its main rules finished with the same 7,516 pin shapes and nothing else; the
-run of its extra rules had not ended when release 1.7 landed, so the whole
-deck is not closed on L16.
+run of its extra rules had not ended when release 1.7 landed. The full deck
+was not run on L18, so it is not closed on the release layout.
 
 ## Building
 
@@ -475,7 +545,7 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 | `make flow-picture` | the placed picture |
 | `make check-gds-xor GDS_BEFORE=FILE` | compares the merged GDS with an earlier one cell by cell and layer by layer; differences may lie only on Passiv and the cuts Via2 to TopVia2, inside the 84 bond-pad boxes (`make check-gds-xor-moved` shows it failing on a moved wire) |
 | `make tests` | the four-state reset test on the RTL, the scan shift test on the placed netlist and the mutant tests (`tests/README.rst`): mutant 21 at the ingress unit and in the chip bench, and the own checks of survivors 18, 23, 24 and 31 |
-| `make bench-assert`, `make bench-floor` | every bench run with the design's assertions on, at 64 staged bytes and at the 62-byte floor |
+| `make bench-assert`, `make bench-floor` | every bench run with the design's assertions on, at the design's depth and at the 62-byte floor (both 62 bytes now) |
 | `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares, TopMetal2 spacing and the strict antenna deck |
 | `make report-clock-tree` | the final layout's clock trees level by level, after `make check-skew` and `make check-idle-power` |
 | `make handoff` | hand-off views of release 1.7 in `build/handoff/1.7/`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF at three corners |
