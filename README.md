@@ -69,7 +69,12 @@ with the locked files beside it (`runs/signoff.rst`, Release 1.8), built
 L18 (routed DEF 773e8126...a588807, the same as the flow's own run) and
 **ended in `SIGNOFF PASS`**: all 30 checks of the sign-off command that
 apply pass, record 24 of 24 after run R13 renewed the record on L18, and
-every project check of `make signoff` passes. RELEASE_LINE
+every project check of `make signoff` passes. `signoff run --release -j 8` then ran on the same checkout and build, updated
+to ec81d49 (which changes only `signoff/pending`), with its own output folder
+(run RL6, 60 minutes) and **ended in `SIGNOFF PASS` with release true, so
+release 1.8 is signed off.** `make handoff RELEASE=1.8` wrote the views from
+S14's build (GDS 4bb6470c...5ce15), and the picture and `runs/spare_map.csv`
+are S14's.
 CI (`bash .ci/run` with an empty home) passed on a clean checkout of
 925603e in 38 minutes, with S14 running beside it.
 
@@ -473,7 +478,8 @@ run that failed before its mend, and the fourteen corrected sentences of
 the documents, `SIGNOFF PASS` in run S13 and with `--release` in run RL5;
 and in release 1.8, layout revision 4, whose timer scan lets a held port
 delay only the requests for its own builder, with `scan_held_port` failing
-on revision 3 and passing on revision 4, and `SIGNOFF PASS` in run S14.
+on revision 3 and passing on revision 4, `SIGNOFF PASS` in run S14 and with
+`--release` in run RL6.
 
 Open (`signoff/pending`, one row each):
 
