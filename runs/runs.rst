@@ -666,14 +666,15 @@ Runs from P2 on use the RTL of commit a559456.
      - not reported
    * - L18
      - 18:15 (28 Dec)
-     - R7 with no cut on any layer (commit 2512c91)
+     - R7 with no cut on any layer (commit 2512c91), rebuilt byte for byte
+       by make signoff on a clean checkout of 925603e (S14)
      - GDS
-     - see S14
+     - 0.349 (sign-off timing, S14)
      - 0
-     - see S14
+     - 0.050 fast (sign-off timing, S14)
      - 0
-     - 0 (router)
-     - see S14
+     - 0 (router and sign-off DRC, S14)
+     - 2,119,053 (943,958 cells and 1,175,095 macros, S14)
 
 R4 stopped at global route on one Metal2 edge at the east end of the
 core, among the slot counters of both timer scans. The next run, L16, holds
