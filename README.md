@@ -554,7 +554,7 @@ IHP SG13G2 kit under `$PDK_ROOT` (default `/opt/pdk`).
 | `make bench-assert`, `make bench-floor` | every bench run with the design's assertions on, at the design's depth and at the 62-byte floor (both 62 bytes now) |
 | `make signoff` | rebuilds the chip to its merged GDS, runs the whole sign-off command, then the project's checks (`checks/`): scan shift and BIST simulations of the final netlist, four-state reset test, skew, utilization, idle power, decap, spares, TopMetal2 spacing and the strict antenna deck |
 | `make report-clock-tree` | the final layout's clock trees level by level, after `make check-skew` and `make check-idle-power` |
-| `make handoff` | hand-off views of release 1.7 in `build/handoff/1.7/`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF at three corners |
+| `make handoff` | hand-off views of the release that `RELEASE` names (the Makefile's default is the current release) in `build/handoff/<release>/`: GDS, LEF, netlist, SDC of each mode, Liberty and SPEF at three corners |
 | `make cases` | regenerates the bench's stimulus and expected results from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make equivalence-placed` | proves the placed netlist equal to the RTL (in two steps) |
