@@ -29,7 +29,7 @@ module config_register_file (
 
   localparam int COUNTERS = 17;
   localparam int PULSES = 18;
-  localparam logic [31:0] DEVICE_ID = 32'h4f41_4d04;
+  localparam logic [31:0] DEVICE_ID = 32'h4f41_4d05;
   localparam logic [15:0] TICK_RESET = 16'd1458;
   localparam logic [15:0] TICK_MIN = 16'(oam_pkg::TICK_MIN_SLOTS);
 

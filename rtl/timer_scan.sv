@@ -96,8 +96,7 @@ module timer_scan
   // Lane 0 keeps the context state and never waits. Lanes 1 to 3 offer CC, RDI and event requests,
   // and each waits at its own refused entry, so a full register holds back only its own kind.
   // Lanes at the same entry share one bank access. In the last 24 slots the state lane goes first
-  // and the others ride with it, so that its reads end within the tick, and a request refused
-  // there is skipped.
+  // until it ends, so that its reads end within the tick, and the other lanes go on after it.
   localparam int LANES = 4;
   localparam int CC_LANE = 1;
   localparam int CROSS_LANE = 2;
@@ -111,10 +110,7 @@ module timer_scan
   logic [LANES-1:0] joins;
   logic [LANES-1:0] need;
   logic [LANES-1:0] advance;
-  logic [LANES-1:0] skip;
-  logic [LANES-1:0] jump;
-  logic [9:0] jumped_from;
-  logic [9:0] resume;
+  logic state_first;
   logic [8:0] scan_start;
   logic [8:0] index;
   logic [9:0] position;
@@ -139,6 +135,8 @@ module timer_scan
   end
 
   // next entry: the lane furthest behind, or the state lane in the last 24 slots
+  assign state_first = final_slots && ready[0];
+
   always_comb begin
     chosen = 10'd512;
     chosen_valid = 1'b0;
@@ -148,26 +146,14 @@ module timer_scan
         chosen_valid = 1'b1;
       end
     end
-    if (final_slots && ready[0]) begin
+    if (state_first) begin
       chosen = visited[0];
     end
   end
 
-  // lanes behind the state lane in the last 24 slots move up to it once they are ready
+  // first entry that a lane left unserved
   always_comb begin
-    jumped_from = 10'd512;
-    for (int lane = 0; lane < LANES; lane++) begin
-      jump[lane] = lane != 0 && state == SCAN_LUT && final_slots && ready[0] && ready[lane]
-                   && visited[lane] < visited[0];
-      if (jump[lane] && visited[lane] < jumped_from) begin
-        jumped_from = visited[lane];
-      end
-    end
-  end
-
-  // first entry that a lane skipped or left unserved
-  always_comb begin
-    behind = resume;
+    behind = 10'd512;
     for (int lane = 1; lane < LANES; lane++) begin
       if (visited[lane] < behind) begin
         behind = visited[lane];
@@ -236,20 +222,20 @@ module timer_scan
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       joins[lane] = state == SCAN_WAIT && ctx_data_valid && ready[lane] && visited[lane] == position;
-      skip[lane] = joins[lane] && need[lane] && !free[lane] && final_slots && !done[0];
-      advance[lane] = joins[lane] && (!need[lane] || free[lane] || skip[lane]);
+      advance[lane] = joins[lane] && (!need[lane] || free[lane]);
     end
   end
 
-  // The same lanes go on to the next entry unless a lane further behind is ready again.
+  // The same lanes go on to the next entry unless a lane further behind is ready again. While the
+  // state lane goes first, lanes behind it wait until it ends.
   always_comb begin
     continue_scan = |advance && position != 10'd511 && !cut;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!joins[lane] && ready[lane] && visited[lane] <= position) begin
+      if (!state_first && !joins[lane] && ready[lane] && visited[lane] <= position) begin
         continue_scan = 1'b0;
       end
     end
-    if (final_slots && ready[0] && !advance[0]) begin
+    if (state_first && !advance[0]) begin
       continue_scan = 1'b0;
     end
   end
@@ -298,7 +284,6 @@ module timer_scan
       scan_start <= '0;
       index <= '0;
       position <= '0;
-      resume <= 10'd512;
       next_fetched <= 1'b0;
       key <= '0;
     end else begin
@@ -307,20 +292,12 @@ module timer_scan
       end
 
       for (int lane = 0; lane < LANES; lane++) begin
-        if (jump[lane]) begin
-          visited[lane] <= visited[0];
-          parked[lane] <= 1'b0;
-        end else if (advance[lane]) begin
+        if (advance[lane]) begin
           visited[lane] <= visited[lane] + 10'd1;
           parked[lane] <= 1'b0;
         end else if (joins[lane]) begin
           parked[lane] <= 1'b1;
         end
-      end
-      if (|skip && position < resume) begin
-        resume <= position;
-      end else if (|jump && jumped_from < resume) begin
-        resume <= jumped_from;
       end
 
       case (state)
@@ -330,7 +307,6 @@ module timer_scan
           if (start_take) begin
             visited <= '0;
             parked <= '0;
-            resume <= 10'd512;
             state <= SCAN_LUT;
           end
         end
