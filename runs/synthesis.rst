@@ -359,3 +359,32 @@ is 62 from layout L18 on. No smaller depth is legal, so the chip stays
 about 2,170 cells above the estimate of 32,000. The latency limit is 24.5 +
 1.5 x 62 = 117.5 cycles, and the functional floor keeps its one cycle of
 margin (Specification, Functional floor).
+
+Layout revision 5
+-----------------
+
+Revision 5 takes the skip, the jump and the resume entry out of the timer
+scans (Interface specification, Timer scan). ``make synth THREADS=8`` on
+commit fcb85cd gives 33,543 logic cells at 62 bytes, 629 fewer than
+revision 4. The depth was chosen again (run Y3), with ``STAGE_BYTES``
+changed in copies of ``oam_pkg`` and ``make synth THREADS=4`` in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGE_BYTES``
+     - Logic cells
+     - All cells
+   * - 62
+     - 33,543
+     - 35,390
+   * - 64
+     - 33,580
+     - 35,422
+   * - 66
+     - 34,293
+     - 36,140
+
+The floor of 62 bytes still gives the count nearest 32,000, so
+``STAGE_BYTES`` stays at 62, and the chip stays about 1,540 cells above the
+estimate at the smallest legal depth.
