@@ -534,8 +534,8 @@ to the host.
 
 A host sets the chip up in this order:
 
-1. ``REG_READ`` of ``ID`` (0x4F414D04 for layout revision 4, 0x4F414D03 for
-   revision 3, 0x4F414D02 for revision 2, 0x4F414D01 for revision 1) and ``STATUS``, which shows the table clear done and each port
+1. ``REG_READ`` of ``ID`` (0x4F414D05 for layout revision 5, 0x4F414D04 for
+   revision 4, 0x4F414D03 for revision 3, 0x4F414D02 for revision 2, 0x4F414D01 for revision 1) and ``STATUS``, which shows the table clear done and each port
    out of reset.
 2. ``REG_WRITE`` of ``HASH_SEL`` before any connection is added, and of
    ``TICK_SLOTS`` (1,458 gives 1 ms).
@@ -555,11 +555,13 @@ The low byte of ``ID`` is the layout revision. Layout revision 1 (release
 revision 2 (release 1.6) reads 0x4F414D02 and sends in byte 5 the tick of
 report, the tick in which the response queue took the event (Interface
 specification, Alarm events and Tick count). Layout revisions 3 (release
-1.7) and 4 (release 1.8) read 0x4F414D03 and 0x4F414D04, send the tick of
-report as revision 2 does, and differ from the revision before where the
-Specification (Layout revisions) says. On revision 4 a held port delays
-only the scan's requests for its own builder, so the other port keeps its
-CC and RDI cells. A host reads ``ID``
+1.7), 4 (release 1.8) and 5 (release 1.9) read 0x4F414D03, 0x4F414D04 and
+0x4F414D05, send the tick of report as revision 2 does, and differ from the
+revision before where the Specification (Layout revisions) says. From
+revision 4 on a held port delays only the scan's requests for its own
+builder, so the other port keeps its CC and RDI cells. On revision 5 a
+request that is refused in the last 24 slots of a short tick is still
+offered in that tick. A host reads ``ID``
 once after each reset, and takes byte 5 as a tick only where the revision
 reads 2 or more. The stamp tells the host that the change of
 state happened no later than that tick. It does not order events beyond

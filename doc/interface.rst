@@ -611,10 +611,11 @@ most ``TICK_SLOTS`` - 24, and fewer when that builder is busy with other
 cells: 76 at 100 slots, 1,434 at 1,458. While more than one kind waits in a
 direction, the reads of each can wait behind those of the others, which
 lowers that bound by up to 22 slots for each further kind. In the last 24
-slots of a tick the state updates go first and the kinds go with them, so a
-request that is refused there is skipped. A request that was skipped, or not
-yet offered when the next tick starts, is offered in that tick, whose scan
-starts at the first such connection; a scan after a tick in which every
+slots of a tick the state updates go first until they reach the last
+connection, and a kind that waits there offers its request once its register
+is free and the state updates have ended, while the tick lasts. A request
+not yet offered when the next tick starts is offered in that tick, whose
+scan starts at the first such connection; a scan after a tick in which every
 request was offered starts at connection 0. Tick differences
 are modulo 256, and the scan keeps every stamp within 8 ticks of T. LOC is
 cleared by the next user or CC cell.
@@ -897,7 +898,7 @@ are cleared by any ``REG_WRITE`` to them.
    * - 0x00
      - ``ID``
      - read
-     - 0x4F414D04
+     - 0x4F414D05
      - device identifier; bits 7:0: layout revision
    * - 0x01
      - ``HASH_SEL``
@@ -1008,8 +1009,8 @@ value after a chip reset and after an MBIST run, because both reset the
 configuration handler.
 
 The low byte of ``ID`` is the layout revision, which is raised with every
-change of function. It is 4 for layout revision 4. Layout revision 3 reads
-0x4F414D03, layout revision 2 reads 0x4F414D02, and layout revision 1, the
+change of function. It is 5 for layout revision 5. Layout revision 4 reads
+0x4F414D04, layout revision 3 reads 0x4F414D03, layout revision 2 reads 0x4F414D02, and layout revision 1, the
 layout of release 1.5, reads 0x4F414D01 and sends byte 5 of every alarm
 event as zero. A host tells the layouts apart by a ``REG_READ`` of ``ID``,
 and takes byte 5 as the tick of report only where the revision reads 2 or

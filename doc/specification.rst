@@ -116,9 +116,9 @@ cycles a slot, so a scan ends within 22 slots. The tick clamps to a minimum of
 is counted. A kind of request that waited (Interface specification, Timer
 scan) reads each entry again at most once a tick, so it adds at most 1,536
 bank cycles, taken from the scan's own share. Those reads go ahead of the
-state updates only while more than 24 slots of the tick remain, and in the
-last 24 slots the state updates go first, so their reads still end within
-the tick. The lookup bank needs at most four reads a slot and the
+state updates only while more than 24 slots of the tick remain. In the last
+24 slots the state updates go first, so their reads still end within the
+tick, and the waiting kinds read on after them until the tick ends. The lookup bank needs at most four reads a slot and the
 performance banks at most two read-modify-writes each.
 
 Cell order and rate matching
@@ -373,7 +373,7 @@ the phase of the port clock swept against ``clk``.
 
 The depth is set to the even value from the floor to 106 that brings the
 logic cell count nearest 32,000. The sweep in the synthesis record (Layout
-revision 4) sets it at the floor, 62 bytes, where synthesis gives 34,172
+revision 5) sets it at the floor, 62 bytes, where synthesis gives 33,543
 logic cells. The user-cell latency limit is ``24.5 + 1.5 x STAGE_BYTES``
 cycles, which is 117.5 cycles at 62 bytes.
 
@@ -1312,8 +1312,12 @@ Registers).
      - as revision 2, with the repairs below
    * - 4
      - 1.8
-     - L17, a new layout of the whole chip
+     - L18, a new layout of the whole chip
      - as revision 3, with the timer scan below
+   * - 5
+     - 1.9
+     - L19, a new layout of the whole chip
+     - as revision 4, with the timer scan below
 
 Revision 3 behaves as the Interface specification gives in Configuration
 (``LOOPBACK`` and ``CONN_ADD``), Block sink, Cell ports, Order where requests
@@ -1321,7 +1325,12 @@ meet and Resets, and as the Launch scheme here gives, where revision 2 did
 not. Its timer scan waits at an entry with a refused request, and holds back
 every other request of its direction, while more than 24 slots of the tick
 remain. Revision 4 behaves as the Interface specification gives in Timer scan
-as well, where each kind of request waits for its own register alone. The
-functional floor of both is 62 bytes (Functional floor). The patches, ECO
+as well, where each kind of request waits for its own register alone, but
+it skips a request that is refused in the last 24 slots while the state
+updates have not ended. Revision 5 offers that request once its register is
+free and the state updates have ended, while the tick lasts, so at ticks
+shorter than about 46 slots every due connection is served in its tick up
+to the load bound as well. The functional floor of revisions 3 to 5 is 62
+bytes (Functional floor). The patches, ECO
 stage and sign-off configuration of revision 2 (``eco/``,
 ``signoff/varberga_oam_eco1.toml``) are no longer part of the build.
