@@ -74,7 +74,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11 +then=released_write",
       "+test=reset_together +verilator+rand+reset+2 +verilator+seed+12 +then=egress_reset_phase",
       "+test=vp_vc +then=paused_cell",
-      "+test=fpm_order +then=stamp_held",
+      "+test=fpm_order +then=stamp_held,scan_short_tick",
       "+test=backpressure +then=stamp_wrap",
       "+test=commands +then=stamp_tick_edges",
       "+test=oam_flows +then=source_and_sink",

@@ -422,6 +422,16 @@ Runs
        it is released, and every LOC event leaves once
      - a held port at the timer scan; layout revision 3 fails all three
        phases
+   * - ``scan_short_tick`` (after ``stamp_held``)
+     - ``TICK_SLOTS`` 40; 16 VC connections a direction with ``cc_source``
+       only, then 16 a direction with ``cc_sink`` and ``rdi_gen``, placed in
+       table entries 448 to 510 at 2 or 4 entries apart, where the scan meets
+       them in the last 24 slots of the tick; no cells sent
+     - each connection sends exactly one CC cell in each of 12 ticks from
+       the third tick start after the adds, and exactly one RDI cell on the
+       other direction's port in each of 12 ticks once LOC is declared
+     - a builder loaded to ``TICK_SLOTS`` - 24 requests at a short tick;
+       layout revision 4 fails both phases in both directions
 
 Figures
 -------

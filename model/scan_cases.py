@@ -359,6 +359,57 @@ def scan_held_port():
     return run
 
 
+# At 40 slots a builder may be given 16 requests a tick. The scan meets about 26 entries a slot, so entries above
+# about 420 fall in the last 24 slots, and each watched group lies there in pairs 2 or 4 entries apart. Columns:
+# direction, VPI, first VCI, log2 of the VCI step, and the table entries that the adds must return.
+SHORT_TICK_SLOTS = 40
+SHORT_TICK_CONNECTIONS = 16
+SHORT_TICK_WATCHED = 12
+SHORT_TICK_CC = ((RX, 0xC0, 0x20, 1, range(448, 512, 4)), (TX, 0xD0, 0x20, 0, range(480, 512, 2)))
+SHORT_TICK_RDI = ((RX, 0xC1, 0x20, 1, range(450, 512, 4)), (TX, 0xD8, 0x28, 0, range(464, 496, 2)))
+
+
+def short_tick_phase(run, settings, groups, skipped):
+    """16 connections a direction whose CC or RDI cells meet one builder each, watched on both ports."""
+    tick = SHORT_TICK_SLOTS * SLOT_CYCLES
+    kind = watched_kind(settings)
+    start(run, SHORT_TICK_SLOTS)
+    for direction, vpi, first_vci, shift, entries in groups:
+        conns = [run.conn_add(direction, vpi, first_vci + (n << shift), settings=settings, tag=n)
+                 for n in range(SHORT_TICK_CONNECTIONS)]
+        assert sorted(conns) == list(entries), conns
+    run.drain_commands()
+    run.control_waits_for_port(ATX)
+    for direction, vpi, first_vci, shift, entries in groups:
+        tick_watch(run, cell_port(direction, kind), kind, vpi, first_vci, shift, SHORT_TICK_CONNECTIONS, skipped,
+                   SHORT_TICK_WATCHED)
+    run.wait_cycles("ctl", (skipped + 1 + SHORT_TICK_WATCHED) * tick + SLOT_CYCLES)
+    run.sync()
+
+    # The tick in progress is stretched to the reset value, so that no cell is built after the watch. A chip whose
+    # connections fell behind then shows it in the watch and in the cell counts, not in cells beyond the counts.
+    run.reg_write(0x02, 1458)
+    run.drain_commands()
+    run.wait_cycles(ATX, tick)
+    run.sync()
+
+
+@case
+def scan_short_tick():
+    """TICK_SLOTS 40 with 16 CC sources a direction in the last table entries, then 16 RDI generators a direction
+    there: every connection sends exactly one cell in each of 12 ticks."""
+    run = Case("scan_short_tick", 250000)
+    run.built_slack = (2, 2)
+
+    # CC cells from the second tick after each add, watched from the third tick start after the last one
+    short_tick_phase(run, CC_SOURCE, SHORT_TICK_CC, 2)
+
+    # RDI cells once LOC is declared three ticks after each add, watched from the fourth tick start
+    short_tick_phase(run, CC_SINK | RDI_GEN, SHORT_TICK_RDI, 3)
+    run.end()
+    return run
+
+
 def upstream_cells(run, port, base, key, seed):
     """600 user cells of a VC with an FPM cell of an upstream source after every 200 of them."""
     for block in range(UPSTREAM_CELLS // UPSTREAM_BLOCK):
