@@ -1301,8 +1301,8 @@ Not covered by the repair runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - No run serves 512 connections a direction at the default tick of 1,458
-  slots, and no run fills a builder to ``TICK_SLOTS`` - 24 requests in a
-  tick.
+  slots. Only ``scan_short_tick`` fills a builder to ``TICK_SLOTS`` - 24
+  requests in a tick, at 40 slots.
 - A ``LOOPBACK`` whose wait sees the register refilled before it can take
   it is not drawn, so its repeat is argued, not simulated.
 - With ``arx`` held, LOC on transmit connections during the hold does not
@@ -1341,16 +1341,51 @@ Not covered by the revision 4 run:
 
 - Only one kind of request waits in each direction's scan. No run has two
   or three kinds waiting at once in one direction, where the bound is lower
-  by up to 22 slots for each further kind, and no run loads a builder to
-  ``TICK_SLOTS`` - 24 requests.
+  by up to 22 slots for each further kind, and ``scan_held_port`` loads no
+  builder to ``TICK_SLOTS`` - 24 requests.
 - The blocking connections lie below the watched ones in table order, and
   each hold starts before a blocking request is due. A blocker after the
   watched connections, or a hold that starts during a scan, is not drawn.
 - The event phase needs six events a direction to keep the event register
   full at 64 staged bytes; at 106 bytes the margin is one event.
-- In the last 24 slots of a tick the lanes ride with the state lane and
-  skip refused requests. Runs at 24 slots (``fibre_cut``, ``loopback_held``)
-  reach the skip, but no run reaches the jump of a waiting lane that becomes
-  ready behind the state lane there: coverage in run S14 finds its three
-  lines in ``timer_scan`` unreached, and a tick cut with no lane behind
-  unreached as well.
+- A tick cut with no lane behind is unreached in the coverage of run S14.
+  The skip and the jump of revision 4 are gone in revision 5.
+
+Repair of layout revision 5
+---------------------------
+
+On revision 4 a request refused in the last 24 slots of a tick was skipped
+while the state updates had not ended. At ticks under about 46 slots the
+state updates reach the last connection only inside those slots, so
+connections well below the load bound sent their cell only in some ticks.
+Revision 5 offers the request once its register is free and the state
+updates have ended, while the tick lasts (Interface specification, Timer
+scan). ``scan_short_tick`` was written from that rule and from the load
+bound of ``TICK_SLOTS`` - 24 requests a builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Result
+   * - revision 4
+     - ``scan_short_tick`` (entry ``fpm_order``)
+     - fails both phases in both directions: 52 and 56 connection ticks
+       without a cell in the CC phase, 52 and 56 in the RDI phase, of 768;
+       58 errors
+   * - revision 5
+     - every bench entry
+     - 12 of 12; ``scan_short_tick`` sees exactly one cell from each of the
+       64 watched connections in every watched tick
+
+Not covered by the revision 5 run:
+
+- Every watched group lies in table entries 448 to 510 at 2 or 4 entries
+  apart, at one tick length of 40 slots. Other short ticks, groups mixed
+  with early connections and second-way entries of a set are not drawn.
+- Each builder carries only its 16 watched requests, with no responses,
+  loopbacks or user cells, and only one kind of request waits in each
+  direction.
+- The first watched tick comes one tick after the first tick in which the
+  cell is due, so lateness in that first tick is not seen.
