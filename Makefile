@@ -76,7 +76,7 @@ signoff-checks: $(SIGNOFF_CHECKS)
 # hand-off views of the final layout, from the database that sign-off
 # judges: GDS, LEF, netlist and the SDC of each mode in one session, Liberty
 # and SPEF one corner a session
-RELEASE ?= 1.8
+RELEASE ?= 1.9
 HANDOFF_FLOW := $(FLOW_BUILD)
 HANDOFF_ODB := $(HANDOFF_FLOW)/5_droute.odb
 HANDOFF_DEF := $(HANDOFF_FLOW)/5_droute.def

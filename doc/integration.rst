@@ -9,15 +9,15 @@ functions, cell formats, commands and registers are given in the Interface
 specification. These notes give what the package, board, tester and host
 need beyond that.
 
-Release 1.8 delivers layout revision 4 (Layout revisions), a new layout,
-L18, of the whole chip with the floorplan, pad ring and bond pads of release
+Release 1.9 delivers layout revision 5 (Layout revisions), a new layout,
+L19, of the whole chip with the floorplan, pad ring and bond pads of release
 1.5.
 
-Figures name the run that made them. L18 is built and judged by run S14
+Figures name the run that made them. L19 is built and judged by run S15
 (``make signoff`` on a clean checkout, ``runs/signoff.rst``). Figures of
-runs S8 to S13 are of layouts L15 and L16 (releases 1.3 to 1.7), which have
+runs S8 to S14 are of layouts L15, L16 and L18 (releases 1.3 to 1.8), which have
 the same floorplan and pads, and are named only where a figure has not been
-measured again on L18. L15 differs from layout L14 of runs S5 to S7 only in
+measured again on L19. L15 differs from layout L14 of runs S5 to S7 only in
 its clock tree.
 Runs L9, G3 and S1 to S3 are the layout before the revision of the clock
 gating and the ingress store, and are named only where a figure has not
@@ -28,7 +28,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/1.8/`` (``HANDOFF_DIR``). It first builds the final layout if it
+``build/handoff/1.9/`` (``HANDOFF_DIR``). It first builds the final layout if it
 is missing or out of date, and reads the same routed database that sign-off
 judges, ``build/flow/5_droute.odb``, with its DEF and merged GDS. None of the
 views is committed.
@@ -107,14 +107,14 @@ Timing is signed off at the slow (1.08 V, 125 C), typical and fast (1.32 V,
      - Value
      - Run
    * - power over the workload's full-load window, typical corner (estimate)
-     - 98.6 mW: macros 11.6, pads 55.2, standard cells the rest
-     - S14
+     - 91.4 mW: macros 11.6, pads 49.2, standard cells the rest
+     - S15
    * - static IR drop at that power, limit 1.6% (2% at 1.25 times full load)
-     - 0.192% (2.31 mV), estimate on the typical power above
-     - S14
+     - 0.204% (2.45 mV), estimate on the typical power above
+     - S15
    * - idle standard-cell power against full load, limit 15%
-     - 2.974 mW against 23.774 mW, 12.51%
-     - ``make check-idle-power`` on S14's layout
+     - 2.854 mW against 22.765 mW, 12.54%
+     - ``make check-idle-power`` on S15's layout
 
 The drop is measured with the twelve core supply pads as sources, so each
 pad must be bonded.
@@ -494,7 +494,7 @@ Resets
      - the response comes when the reset has ended, and a receive port
        first finishes a started hand-off to the FIFO
    * - MBIST
-     - 5,695 core cycles with the table clear (S14)
+     - 5,695 core cycles with the table clear (S15)
      - every functional domain is held in reset
 
 A board brings the chip up in this order:
@@ -586,15 +586,15 @@ uncertainty and 5% OCV.
      - Run
    * - ``frx`` and ``atx`` data, ``soc``, ``valid`` in
      - valid 4.5 ns before and after every edge of the port clock
-     - at least the chip's worst paths, setup 0.349 / 1.865 / 2.472 and hold
-       0.089 / 0.075 / 0.050, which are core paths
-     - S14
+     - at least the chip's worst paths, setup 0.369 / 1.665 / 2.313 and hold
+       0.230 / 0.141 / 0.073, which are core paths
+     - S15
    * - ``ftx`` and ``arx`` data, ``soc``, ``valid`` out
      - valid 3.5 ns before and after every edge of the forwarded clock,
        into 10 pF
      - met in every mode at every corner (slack check, 81 of 81 items);
        per-pin figures in the run's timing reports
-     - S14
+     - S15
    * - ``ftx_ready``, ``arx_ready`` in
      - asynchronous
      - a cell may start up to three byte times after ready falls
@@ -604,8 +604,8 @@ uncertainty and 5% OCV.
      - the far device must start no new cell while it is low
      -
 
-The registers on the port paths lie within 0.297 ns of their clocks' mean
-arrival at the slow corner (port skew of run S14).
+The registers on the port paths lie within 0.335 ns of their clocks' mean
+arrival at the slow corner (port skew of run S15).
 
 Test modes
 ----------
@@ -682,7 +682,7 @@ Memory BIST runs in the functional mode at the full clock rate
 ``atx_ready`` stays low and no transmit port sends a cell during the run.
 Traffic resumes once ``atx_ready`` rises, and the host must provision
 again. The cycle count is from the BIST simulation of the release netlist in
-run S14, which also caught a stuck read bit in each of the ten macros
+run S15, which also caught a stuck read bit in each of the ten macros
 (``runs/bist.rst``).
 
 Far-end performance monitoring
@@ -733,8 +733,8 @@ The spare-cell map ``runs/spare_map.csv`` gives each spare cell's group,
 tile, instance, master, role, place in um and state, free or used.
 ``checks/spares.py`` (``make check-spares``) writes it from the final DEF,
 measures the distance from every cell to its nearest group with a free
-cell, and fails when either rule is missed. In run S14 it found 100 groups of
-500 cells, 1.01% of 49,317 logic instances, every spare free, and the
-farthest cell 210.5 um from a group. On an ECO layout the check
+cell, and fails when either rule is missed. In run S15 it found 100 groups of
+500 cells, 1.04% of 47,941 logic instances, every spare free, and the
+farthest cell 209.5 um from a group. On an ECO layout the check
 (``SPARES_ARGS=--allow-used``) takes a fully wired spare as used and any
 other wiring of a spare as a fault.

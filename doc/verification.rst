@@ -1389,3 +1389,7 @@ Not covered by the revision 5 run:
   direction.
 - The first watched tick comes one tick after the first tick in which the
   cell is due, so lateness in that first tick is not seen.
+- Coverage in run S15 finds two arms of the scan's next start unreached in
+  ``timer_scan``: a cut at the tick with no lane behind, and a scan whose
+  lanes all ended with a lane behind. The second cannot occur on revision
+  5, since a lane that has ended stands behind no entry.

@@ -675,6 +675,18 @@ Runs from P2 on use the RTL of commit a559456.
      - 0
      - 0 (router and sign-off DRC, S14)
      - 2,119,053 (943,958 cells and 1,175,095 macros, S14)
+   * - L19
+     - 03:37 (29 Dec)
+     - layout revision 5 (commit fcb85cd, 33,543 logic cells at 62 bytes),
+       flow unchanged, rebuilt byte for byte by make signoff on a clean
+       checkout of fac19f5 (S15)
+     - GDS
+     - 0.369 (sign-off timing, S15)
+     - 0
+     - 0.073 fast (sign-off timing, S15)
+     - 0
+     - 0 (router and sign-off DRC, S15)
+     - 2,104,812 (929,717 cells and 1,175,095 macros, S15)
 
 R4 stopped at global route on one Metal2 edge at the east end of the
 core, among the slot counters of both timer scans. The next run, L16, holds
@@ -693,6 +705,12 @@ were lowered step by step and are now gone (``flow/global_route.tcl``).
 L17 was routed and judged (slack and electrical checks, and a record run
 that was then thrown away) before the depth went to 62 bytes (synthesis
 record, Layout revision 4); L18 is the release layout of release 1.8.
+
+L19 builds layout revision 5, whose timer scan no longer skips a request
+refused in the last 24 slots. Synthesis, floorplan and flow settings are
+those of L18, and the run went from synthesis to the merged GDS in 9
+minutes with no global route overflow and no router or antenna violation.
+Its routed DEF is ae8d8db5...cd12239.
 
 Runs K1 to K14 start from the placement of L14 and change only the clock
 tree stage; their figures are those of the flow's own session with both

@@ -13,9 +13,61 @@ core while the ports carry idle cells.
 
 ![merged GDS of the routed chip](runs/final.png)
 
-The picture is the merged GDS of layout L18 from run S14 (release 1.8,
-layout revision 4): the pad ring with its bond pads and seal ring, the macro
+The picture is the merged GDS of layout L19 from run S15 (release 1.9,
+layout revision 5): the pad ring with its bond pads and seal ring, the macro
 rows of the spine, north and south, and the two cell bands.
+
+## Release 1.9
+
+Release 1.9 is layout revision 5: a new layout, L19, of the whole chip, in
+which the timer scan no longer skips a request that is refused in the last
+24 slots of a tick. `ID` reads 0x4F414D05. On revision 4 such a request was
+skipped while the state updates had not ended, and at ticks under about 46
+slots the state updates end only inside those slots, so connections well
+below the load bound sent their CC or RDI cell only in some ticks. On
+revision 5 a refused request waits for its register, and in the last 24
+slots it is offered once the state updates have reached the last
+connection, while the tick lasts (Interface specification, Timer scan). The
+state updates still go first there, so they still end within the tick.
+
+| Item | Revision 4 (L18) | Revision 5 (L19) | Run |
+|---|---|---|---|
+| `scan_short_tick`: at 40 slots, 16 CC sources a direction, then 16 RDI generators a direction, late in the table | fails both phases in both directions (52 and 56 connection ticks without a cell in each, 216 of 768) | every connection sends one cell in every watched tick | bench, S15 |
+| Logic cells at 62 bytes | 34,172 | 33,543 | Y3, S15 |
+
+A new bench run, `scan_short_tick`, was written from the Interface
+specification and the load bound of `TICK_SLOTS` - 24 requests a builder.
+It fails on revision 4 and passes on revision 5 (`doc/verification.rst`,
+Repair of layout revision 5), and every earlier run still passes. The
+floorplan, pad ring, constraints and flow are those of release 1.8. The
+staging depth stays at its floor of 62 bytes, which still gives the count
+nearest 32,000 (run Y3, `runs/synthesis.rst`).
+
+Figures that are worse on L19 than on L18, each still within its limit:
+
+| Figure | L18 (S14) | L19 (S15) |
+|---|---|---|
+| Setup slack, typical and fast corners | +1.865 and +2.472 ns | +1.665 and +2.313 ns |
+| Setup slack, `shift`, slow | +10.571 ns | +10.496 ns |
+| Static IR drop | 0.192% | 0.204% |
+| Skew, sign-off figure over every mode | 0.497 ns | 0.549 ns |
+| Port skew | 0.297 ns | 0.335 ns |
+| Idle standard-cell power | 12.51% | 12.54% |
+
+Verdicts. Run S15, `make signoff THREADS=8` on a clean checkout of fac19f5
+with the locked files beside it (`runs/signoff.rst`, Release 1.9), built
+L19 (routed DEF ae8d8db5...cd12239, the same as the flow's own run) and
+**ended in `SIGNOFF PASS`**: all 30 checks of the sign-off command that
+apply pass, record 24 of 24 after run R14 renewed the record on L19, and
+every project check of `make signoff` passes. `signoff run --release`
+on the same checkout and build (run RL7) follows.
+CI (`bash .ci/run` with an empty home) passed on a clean checkout of
+fac19f5 in 39 minutes, with S15 running beside it.
+
+Layout revision 2's patches, ECO stage, fingerprints and sign-off
+configuration stay in the tree outside the build and CI; they run at
+commit b193ab9. Layout revisions 4 and 5 needed no ECO, and the kit's full
+DRC deck by hand was not run on L18 or L19.
 
 ## Release 1.8
 
@@ -46,9 +98,8 @@ The scan follows each kind of request in a lane of its own. A lane that
 meets a full register waits at that connection without a bank access and
 reads it again once the register is free; lanes at the same connection
 share one read, and a lane that waited is read first until it catches up.
-In the last 24 slots the state lane goes first and the others ride with it,
-skipping refused requests, so the state reads still end within the tick
-(Specification, Bank access). A new bench run, `scan_held_port`, was
+In the last 24 slots the state lane went first and the others rode with
+it, skipping refused requests, which release 1.9 mends. A new bench run, `scan_held_port`, was
 written from the Interface specification: with `arx` held, then with `ftx`
 held, 40 connections a direction must each send their CC or RDI cell on the
 free port in every watched tick behind connections whose requests need the
@@ -73,8 +124,7 @@ every project check of `make signoff` passes. `signoff run --release -j 8` then 
 to ec81d49 (which changes only `signoff/pending`), with its own output folder
 (run RL6, 60 minutes) and **ended in `SIGNOFF PASS` with release true, so
 release 1.8 is signed off.** `make handoff RELEASE=1.8` wrote the views from
-S14's build (GDS 4bb6470c...5ce15), and the picture and `runs/spare_map.csv`
-are S14's.
+S14's build (GDS 4bb6470c...5ce15).
 CI (`bash .ci/run` with an empty home) passed on a clean checkout of
 925603e in 38 minutes, with S14 running beside it.
 
@@ -421,45 +471,44 @@ Changes since release 1.1:
 
 ## Targets and measured figures
 
-Figures are from run S14 (`runs/signoff.rst`, Release 1.8), `make signoff`
-on a clean checkout, on layout L18 (`runs/runs.rst`), unless the row says
+Figures are from run S15 (`runs/signoff.rst`, Release 1.9), `make signoff`
+on a clean checkout, on layout L19 (`runs/runs.rst`), unless the row says
 otherwise. Slack is taken with extracted wires, 5% OCV and the constraints'
-uncertainty. Figures of L16 (release 1.7) stand in brackets where they
-help.
+uncertainty. Figures of L18 (release 1.8, run S14) stand in brackets.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.349 ns slow, +1.865 typical, +2.472 fast (`func`, `mbist`); `capture` +2.187, `shift` +10.571 (slow) (L16 +0.497) | S14 | met |
-| Hold, every corner | >= 0 | +0.089 ns slow, +0.075 typical, +0.050 fast, every mode (L16 +0.072 fast) | S14 | met |
-| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S14 | met |
-| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 93 = 11.59 (largest over the runs, `store_forward`; `workload` 103.90) | S14 | met |
-| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 62 bytes, the floor (Specification, Functional floor) and now the count nearest 32,000; every run passes there with the design's assertions (`make bench-assert`, `make bench-floor`), and `released_write` overruns at 58 and 60 | `runs/synthesis.rst` (Y2), S14 | met |
-| Size | about 32,000 cells | 34,172 logic cells (36,021 with buffers, ties and pads); the timer scan's lanes add about 1,940 (32,322 on L16) | S14, Y2 | met; 2,172 above the estimate at the smallest legal depth |
-| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items), the forwarded clocks timed on the pad transitions that the chip makes; port skew 0.297 ns | S14 | met |
-| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.459, `frx_clk` 0.241, `atx_clk` 0.203 ns, both edges together (slow); sign-off figure over every mode 0.497 ns | `make check-skew` in S14, S14 | met |
-| Clock network power (release 1.3) | at most 11.6 mW at full load | 10.179 mW (9.883 on L16) | `make check-idle-power` in S14 | met |
-| Clock latency (release 1.3) | largest rising latency of `clk` at most 2.8 ns, slow | 3.392 ns (3.268 on L16); sign-off figure 3.215 ns | `make check-skew` in S14, S14 | **missed** |
-| Clock slew at the registers | at most 150 ps, typical | 96.8 ps | S14 | met |
-| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; four chains of 2,121 flip-flops; scan shift passes through every chain of the final netlist | S14, `make check-scan` in S14 | met |
-| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.92% (own check) | `make check-utilization` in S14, S14 | met |
+| Core clock, setup at slow corner | WNS >= 0 at 8.573 ns | +0.369 ns slow, +1.665 typical, +2.313 fast (`func`, `mbist`); `capture` +2.519, `shift` +10.496 (slow) (L18 +0.349, +1.865, +2.472; `shift` +10.571) | S15 | met |
+| Hold, every corner | >= 0 | +0.230 ns slow, +0.141 typical, +0.073 fast, every mode (L18 +0.050 fast) | S15 | met |
+| Throughput (`bench_slot_cycles`) | <= 79.5 cycles a cell | 79.50 | bench `workload`, S15 | met |
+| Latency (`latency_cycles - 1.5 x staged_bytes`) | <= 24.5 | 104.59 - 93 = 11.59 (largest over the runs, `store_forward`; `workload` 103.90) | S15 | met |
+| Staging depth | even, 28 to 106, at or above the floor, nearest 32,000 cells | 62 bytes, the floor (Specification, Functional floor) and the count nearest 32,000 (33,580 at 64 bytes); every run passes there with the design's assertions (`make bench-assert`, `make bench-floor`), and `released_write` overruns at 58 and 60 | `runs/synthesis.rst` (Y3), S15 | met |
+| Size | about 32,000 cells | 33,543 logic cells (35,358 with buffers, ties and pads; L18 34,172) | S15, Y3 | met; 1,543 above the estimate at the smallest legal depth |
+| Receive and transmit ports | 4.5 ns either side (receive), 3.5 ns either side into 10 pF (transmit) | met in every mode at every corner (slack, 81 of 81 items), the forwarded clocks timed on the pad transitions that the chip makes; port skew 0.335 ns (L18 0.297) | S15 | met |
+| Skew within 0.7 ns a domain | <= 0.7 ns | `clk` 0.447 ns, both edges together (slow), the worst of the three domains; sign-off figure over every mode 0.549 ns (L18 0.459 and 0.497) | `make check-skew` in S15, S15 | met |
+| Clock network power (release 1.3) | at most 11.6 mW at full load | 9.317 mW (L18 10.179) | `make check-idle-power` in S15 | met |
+| Clock latency (release 1.3) | largest rising latency of `clk` at most 2.8 ns, slow | 3.178 ns (L18 3.392); sign-off figure 3.098 ns | `make check-skew` in S15, S15 | **missed** |
+| Clock slew at the registers | at most 150 ps, typical | 92.5 ps (L18 96.8) | S15 | met |
+| Modes | `func`, `shift` at 25 MHz in four chains within 5%, `mbist` at speed | all four modes meet setup and hold; four chains of 2,116 flip-flops; scan shift passes through every chain of the final netlist | S15, `make check-scan` in S15 | met |
+| Floorplan | square core at 52% utilization | core 1,995.84 um square in a 2,783 um die (7,745,089 um2, the locked outline); 52.57% (own check; L18 52.92%) | `make check-utilization` in S15, S15 | met |
 | Pads | 84, sides as planned, one supply pair a side | 84 placed; pad table in `doc/integration.rst` | CI floorplan check | met |
-| Static IR drop | <= 1.6% at full-load power | 0.192% (2.31 mV) at 98.6 mW | S14 | met |
-| Idle power | idle standard-cell power <= 15% of full load | 2.974 mW against 23.774 mW, 12.51% (13.61% on L16; the aim of 10% is not reached) | `make check-idle-power` in S14 | met |
-| Decap | >= 60% of the free row area after spares | 82.0% | `make check-decap` in S14 | met |
-| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.01%; farthest cell 210.5 um; map `runs/spare_map.csv` | `make check-spares` in S14 | met |
-| Fill and density | density rules on every layer | no density marker | S14 DRC | met |
-| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S14, `make check-antenna-strict` in S14 | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S14 | met |
-| DRC | clean | kit deck, main rules and density: clean | S14 | met; the kit's full deck by hand was not run on L18 (on L16 its 37 main tables found only the 7,516 off-grid Metal1 pin shapes inside the kit's cells, run D7) |
-| LVS | clean | 23 of 23 items | S14 | met |
-| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 62 bytes; the runs took 164 s in S14 and 156 s in R13 by the command's count (guide 40 s) | S14 | met; time over the guide (open) |
-| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S14 | met |
-| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S14, `runs/bist.rst` | met |
-| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S14 | met |
-| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S14, CI | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30, 2 more proved equivalent) and 90% (18 of 20); survivors 18, 23 and 24 each have an own check (`tests/README.rst`), 96 and 101 in control logic none | S14 | met |
-| Coverage | 90% of lines and branches | 97.9% of lines, 97.4% of branches | S14 | met |
-| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 14 of 14 | S14 | met |
+| Static IR drop | <= 1.6% at full-load power | 0.204% (2.45 mV) at 91.4 mW (L18 0.192% at 98.6 mW) | S15 | met |
+| Idle power | idle standard-cell power <= 15% of full load | 2.854 mW against 22.765 mW, 12.54% (L18 12.51%; the aim of 10% is not reached) | `make check-idle-power` in S15 | met |
+| Decap | >= 60% of the free row area after spares | 82.4% (L18 82.0%) | `make check-decap` in S15 | met |
+| Spares | about 1% of instances, every cell within 250 um of a group | 100 groups, 500 cells, 1.04%; farthest cell 209.5 um (L18 210.5); map `runs/spare_map.csv` | `make check-spares` in S15 | met |
+| Fill and density | density rules on every layer | no density marker | S15 DRC | met |
+| Antenna | no violation | 0 by the sign-off antenna check and the router's; 0 markers from the strict copy of the kit's deck | S15, `make check-antenna-strict` in S15 | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | no run under 5 um, closest 5.000 um | `make check-topmetal2` in S15 | met |
+| DRC | clean | kit deck, main rules and density: clean | S15 | met; the kit's full deck by hand was not run on L18 or L19 (on L16 its 37 main tables found only the 7,516 off-grid Metal1 pin shapes inside the kit's cells, run D7) |
+| LVS | clean | 23 of 23 items | S15 | met |
+| Bench on the RTL | every run passes | 17 of 17 items; with the design's assertions 12 of 12 runs at 62 bytes; the runs took 169 s in S15 and 187 s in R14 by the command's count (guide 40 s) | S15 | met; time over the guide (open) |
+| Gate simulation | every run on the synthesized and final netlists, random starts | 24 of 24 | S15 | met |
+| Memory BIST on the final netlist | clean run passes, faults caught | passes in 5,695 cycles; a stuck read bit caught in each of the ten macros | `make check-bist` in S15, `runs/bist.rst` | met |
+| Four-state reset test | no control output unknown after reset | passes | `make test-xprop` in S15 | met |
+| Equivalence of the final netlist with the RTL | proved | sign-off equivalence 6 of 6; the placed netlist proved in CI | S15, CI | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30, 2 more proved equivalent) and 90% (18 of 20); survivors 18, 23 and 24 each have an own check (`tests/README.rst`), 96 and 101 in control logic none | S15 | met |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches (L18 97.9% and 97.4%) | S15 | met |
+| Structure and crossings | no unlisted latch, loop or crossing | 7 of 7, 14 of 14 | S15 | met |
 
 ## Status
 
@@ -479,29 +528,33 @@ the documents, `SIGNOFF PASS` in run S13 and with `--release` in run RL5;
 and in release 1.8, layout revision 4, whose timer scan lets a held port
 delay only the requests for its own builder, with `scan_held_port` failing
 on revision 3 and passing on revision 4, `SIGNOFF PASS` in run S14 and with
-`--release` in run RL6.
+`--release` in run RL6; and in release 1.9, layout revision 5, whose timer
+scan offers a request refused in the last 24 slots of a tick in that tick,
+with `scan_short_tick` failing on revision 4 and passing on revision 5,
+`SIGNOFF PASS` in run S15.
 
 Open (`signoff/pending`, one row each):
 
 - Survivors 18, 23 and 24 over all modules and 96 and 101 in control
-  logic stay, within the bars (run S14). The command's proofs, which would
+  logic stay, within the bars (runs S14 and S15). The command's proofs, which would
   replace them, stop at CPU limits of 20 and 21 s that its `patience`
   setting does not raise. 18, 23 and 24 each have an own check that finds
   its unit's outputs equal to a copy with the mutation within the unit's
   protocol, a simulation of the drawn cases and not a proof; 96 and 101
   have none.
-- Clock latency misses the release 1.3 aim: 3.392 ns on L18 (3.268 on L16)
+- Clock latency misses the release 1.3 aim: 3.178 ns on L19 (3.392 on L18)
   against 2.8 ns. The builder's tree needs about 3.1 ns for the gated
   branches however its settings, the root gates and the routing layers were
   set (runs K1 to K14, `runs/cts.rst`); a trunk built by hand was not tried,
   because the builder then leaves the gated branches unbalanced.
-- Idle power meets 15% but not the aim of 10%: 12.51% on L18, 13.61% on
-  L16. Of the 2.97 mW, the clock network draws 1.77 mW, most of it in the
+- Idle power meets 15% but not the aim of 10%: 12.54% on L19, 12.51% on
+  L18. Of the 2.85 mW, the clock network draws 1.69 mW, most of it in the
   ungated branch and the receive port trees, which run on every cycle by
-  design; the trees of L18 were not read level by level.
-- The bench runs take about 156 to 175 s by the sign-off command's count
+  design; the trees of L19 were not read level by level.
+- The bench runs take about 169 to 187 s by the sign-off command's count
   against its guide of 40 s: `scan_held_port` adds about 60 s (three phases
-  of 10 to 14 ticks of 110 slots), the seven repair runs of revision 3
+  of 10 to 14 ticks of 110 slots), `scan_short_tick` about 17 s (two phases
+  of 12 watched ticks of 40 slots), the seven repair runs of revision 3
   about 25 s, and `stamp_wrap` needs 256 ticks at the shortest tick (about
   41 s). No run was shortened below what its rule needs.
 - The receive staging buffers are not fenced beside their pads: the region
@@ -525,9 +578,14 @@ and the functional floor of 62 bytes keeps one cycle of margin behind a
 write let past a stopped cell. No run has two or three kinds of request
 waiting at once in one direction's timer scan, where the Interface
 specification (Timer scan) lowers the load bound by up to 22 slots for each
-further kind, and no run reaches the jump of a waiting lane that becomes
-ready behind the state lane in the last 24 slots of a tick (coverage in
-run S14).
+further kind. `scan_short_tick` draws one tick length (40 slots) and one
+table layout (entries 448 to 510), and its builders carry no other cells.
+Coverage in run S15 finds two arms of the timer scan's next start
+unreached: a cut at the tick with no lane behind, and a scan whose lanes
+all ended with a lane behind (`rtl/timer_scan.sv`, lines 315 and 318). The
+second can no longer occur on revision 5, since a lane that has ended
+stands behind no entry, so that select is left from revision 4 and holds
+one constant arm.
 
 The kit's full deck with its extra rules, which the sign-off DRC leaves out
 at this size, found 7,516 off-grid Metal1 pin shapes and 5 `M2.c1` markers
